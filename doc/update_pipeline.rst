@@ -1,0 +1,62 @@
+Table update pipeline
+=====================
+
+Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them.
+
+Sequence numbers
+----------------
+
+The bucket banks are read by lookups in even cycles and by table updates in odd cycles. A read counter ``read_seq`` counts bucket reads of both kinds, and every read records its value. Every bucket write records the value of ``read_seq`` at the cycle it is made as its ``write_seq``. A read with ``seq < write_seq`` did not see that write, and a read with ``seq >= write_seq`` did.
+
+The update list
+---------------
+
+The decision stage keeps a short list of the changes that it decided. Each entry is one slot assignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``bank``, ``bucket``, ``slot``
+     - The slot that changes
+   * - ``value``
+     - New slot content: valid, fingerprint, key pointer
+   * - ``kind``
+     - set by insert, set by relocation, clear by relocation, clear that frees the pointer (delete, reclaim), renew
+   * - ``tuple``, ``backend``
+     - For an insert, the flow's key and backend
+   * - ``write_seq``
+     - Unset until the bucket write is made
+
+An entry leaves the list once its write is made and no lookup or update whose bucket read has ``seq < write_seq`` is still waiting for its decision. A renew entry names only a pointer and leaves the list when no reclaim read before it is still waiting. When the list is full, the decision stage stalls.
+
+The view of a bucket
+--------------------
+
+A decision never uses a bucket word as read. It uses the view: the word as read, patched with every entry on the list for that bank and bucket whose ``write_seq`` is unset or greater than the read's ``seq``, applied in list order. Because each entry assigns a whole slot, a patch applied to a word that already holds it changes nothing.
+
+Decisions
+---------
+
+A lookup's hit is found from its key-store compares and from the list.
+
+1. A candidate from the word as read whose key matched in the key store is a hit only if no list entry newer than the read names its slot, and no entry newer than the read frees its pointer. Such an entry means the slot or the key may have changed after the read.
+2. Otherwise, a slot of the view that a list entry set by insert, and whose fingerprint matches, is a hit when the entry's tuple equals the lookup's tuple. A slot set by relocation is a hit when it holds a pointer that the lookup's own key-store compare matched and that no newer entry freed.
+3. Otherwise the flow is absent, and the free slots and the full-bucket test come from the view.
+
+The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
+
+A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write.
+
+Reclaims and relocations
+------------------------
+
+The scrubber reads a bucket in a spare bank slot, reads the insert time of each valid slot in a spare key-store cycle, and offers each expired entry to the decision stage as a reclaim with the sequence number of its bucket read. The decision stage takes it in an odd cycle and drops it when a newer entry names the slot or renews the pointer. Otherwise it appends a clear that frees the pointer.
+
+A relocation is started by a lookup that found its flow absent and both buckets full. ``table_update`` takes the victim from that lookup's view (the highest slot of bank 0), reads the victim's other bucket in bank 1, and offers the move to the decision stage with the sequence numbers of both reads. The decision stage drops it when a newer entry names either slot, and otherwise appends a set of the new slot and then a clear of the old one. The two bucket writes are made in that order.
+
+Bank and key-store slots
+------------------------
+
+Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads.
