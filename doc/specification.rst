@@ -1,0 +1,268 @@
+Glassfish-FT specification
+==========================
+
+Glassfish-FT is the connection table of one port slice of a two-port 400GbE load-balancer SmartNIC. It takes one lookup every two core cycles (595 Mpps at 1.19 GHz), finds the flow in a two-bank bucketed hash table, confirms it against the full 5-tuple, and returns the flow's backend. A miss below the occupancy threshold is inserted. Above it, a SYN gets a SYN cookie and a returning ACK is checked against its cookie. The block also carries the port's 522-bit MAC-to-buffer bus from its north edge to its south edge through two register stages.
+
+The block is one hardened level, ``glassfish_ft``, in ASAP7, timed, placed and signed off flat. Its ports, results, registers and reset behaviour are given in the interface page (Glassfish-FT interface), and the rules of the decision stage in the update-pipeline page (Table update pipeline). This page gives the structure, the sizes and the margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lookup_ingress``
+     - core
+     - Input register, one lookup per two cycles on the even phase, credit count of everything in flight
+   * - ``flow_hash``
+     - core
+     - CRC-32 of the tuple over two cycles: bucket index, fingerprint, alternate index, backend-table index
+   * - ``fingerprint_hash``
+     - 
+     - The 8-bit hash of a fingerprint that gives the alternate bucket
+   * - ``bucket_store``
+     - core
+     - The two bucket banks, read together in even cycles, one update per bank in odd cycles
+   * - ``slot_match``
+     - core
+     - Fingerprint compare over 2 x ``SLOTS`` slots and the candidate pointers in slot order
+   * - ``key_store``
+     - core
+     - Eight key-store slices as one 312-bit word, the key registers at the pin channels and the 296-bit compare
+   * - ``table_update``
+     - core
+     - The decision stage and update list, inserts, renewals, deletes, reclaims, relocations, the table clear
+   * - ``free_list``
+     - core
+     - Free bitmap in words 0 to 31 of the register file, summary register, prefetched free pointers
+   * - ``age_scrubber``
+     - core
+     - Walk of the buckets and insert times in spare slots, reclaim offers
+   * - ``backend_table``
+     - core
+     - 128 x 6-bit backends in flip-flops, written over AXI
+   * - ``siphash_mac``
+     - core
+     - SipHash-1-3, four stages of two rounds, one round per cycle, one message every two cycles
+   * - ``cookie_unit``
+     - core
+     - Time and key selection, cookie build for a SYN and check for an ACK
+   * - ``result_egress``
+     - core
+     - In-order result queue and the result link
+   * - ``pass_through``
+     - core
+     - Two register stages on the 522-bit bus, never stalled and never reset
+   * - ``control_registers``
+     - core
+     - Registers, counters, cookie time and age counters
+   * - ``axi_slave``
+     - AXI
+     - AXI4-Lite slave, toggle handshake to ``control_registers``
+   * - ``tap_controller``
+     - TCK
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and RUNBIST
+   * - ``mbist_controller``
+     - core
+     - Checkerboard and March C- on all eleven macros at once
+
+The wrappers ``bucket_ram``, ``key_ram``, ``bitmap_ram``, ``clock_gate``, ``reset_sync`` and ``bit_sync`` hold every macro, kit cell and synchronizer. Their ports and the connections between the units are listed in the units page (Units and their connections).
+
+Table format
+------------
+
+A bucket word holds ``SLOTS`` slots of 32 bits, slot ``s`` in bits ``32s + 31`` to ``32s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot bits
+     - Field
+   * - 31
+     - valid
+   * - 30:11
+     - fingerprint
+   * - 10:0
+     - key pointer
+
+A key-store word holds the 296-bit tuple in bits 295:0, the backend in bits 301:296 and the 10-bit insert time in bits 311:302. Slice ``n`` holds bits ``39n + 38`` to ``39n``, so slice 7 alone holds the backend and the insert time, and a renewal or a scrubber time read uses slice 7 only.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Lookup in the input register
+   * - 1 to 2
+     - Hash, alternate index, backend-table index
+   * - 1 to 8
+     - SipHash for every lookup; the cookie fields enter with the fifth block in cycle 5
+   * - 3
+     - Bucket addresses registered at both banks, backend table read
+   * - 4
+     - Bucket words registered
+   * - 5
+     - Fingerprint compare, first candidate pointer
+   * - 6
+     - Key-store address and key registered at the pin channels
+   * - 7
+     - Key-store read and 296-bit compare, match registered
+   * - 9
+     - Cookie built or checked
+   * - 10
+     - Decision, against the update list
+   * - 11 to 12
+     - Result queue and result register
+
+A result leaves 13 cycles after its request when nothing contends, against the specification's limit of 22. Each further candidate from a false fingerprint match costs one key-store cycle. With 20-bit fingerprints and 16 slots read, a lookup meets a false match with a probability of about 16 in 2^20, so the lookup rate is not affected in practice.
+
+The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Bucket banks
+     - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - 256 buckets of ``SLOTS`` x 32 bits
+   * - Key store
+     - ``fakeram7_2048x39``
+     - 8
+     - 20.33 x 166.6
+     - One 312-bit word of 2048 entries, single port
+   * - Free bitmap
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - Words 0 to 31 hold the 2048-bit free bitmap, words 32 to 63 are tested by BIST only
+
+The macros cover 32,916 um2. They have a typical view only, so timing derates them by 10%, and their access time of 218 ps becomes 240 ps. Their inputs need 50 ps of hold at every corner. The kit ships no correct simulation model for the register file, and its RAM models OR the write data into the word, so the project's own models in ``sim/`` are used in every simulation and named in the sign-off configuration.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Note
+   * - ``core_clk``
+     - ``clk``
+     - 840 ps
+     - 25 / 10 ps
+     - 10 ns in shift mode
+   * - ``axi_clk``
+     - ``axi_aclk``
+     - 1680 ps
+     - 50 / 10 ps
+     - Core divided by two outside the block, rising edges aligned; timed with ``core_clk`` as one synchronous pair. 10 ns in shift mode
+   * - ``tck``
+     - ``jtag_tck``
+     - 20 ns
+     - 25 / 10 ps
+     - Asynchronous to both others
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer in its own domain. Two plain flip-flops follow each synchronizer, and every synchronous reset and every reset status seen by another domain is taken from the second. An assertion that arrives just before a clock edge therefore reaches every user on the same edge. Every other flip-flop is a plain flip-flop that scan can replace.
+
+The AXI slave passes each access to ``control_registers`` by a toggle handshake. The two clocks are one synchronous pair, so the handshake is timed as ordinary paths of at least one core period. The TCK crossings (the RUNBIST start toggle and the 13 result bits) use two-stage synchronizers, bounded by a maximum delay of one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - 840 ps, 1680 ps, 20 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - 10 ns, 10 ns, 20 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - ``bist``
+     - ``constraints/bist.sdc``
+     - as ``func``
+     - BIST owns every macro port
+
+Test
+----
+
+Every flip-flop on ``core_clk`` and ``axi_clk`` becomes a scan flip-flop, in sixteen chains stitched by location: fifteen on ``core_clk`` and one on ``axi_clk``. No chain mixes clocks, so no lockup latch is needed. The TAP and the first two stages of each reset synchronizer keep their asynchronous resets and stay out of the chains. Clock gates are ICG cells whose test enable is ``scan_en``.
+
+RUNBIST runs the memory BIST from the TAP. BIST first drops ``lookup_ready`` and waits until every taken lookup has its result and every update is written. All eleven macros are then tested at once at core rate. The key store sets the length: 2048 words and 14 operations a word (4 of checkerboard and 10 of March C-) take about 28,700 cycles, or 24 us.
+
+Floorplan
+---------
+
+The outline follows from 53% utilization, counted as standard cells and macros over the core area, with the width 1.2 times the height. With about 9,000 um2 of standard cells and 32,916 um2 of macros, the core needs 41,916 / 0.53 = 79,090 um2, which gives a height of sqrt(79,090 / 1.2) = 257 um and a width of 308 um. The cell area is replaced by the measured figure at RTL freeze.
+
+The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare and their hold buffers, and the eight partial matches meet in one AND at the north edge of the row's centre.
+
+The two bucket banks (168 um together) stand against the west edge with their pins facing east, and the free-bitmap register file sits beside them. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 75 um deep, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
+
+The pass-through bus enters the north edge above the centre of the key-store row. Its first stage sits in the north band beside its pins, and its second stage in the south band beside the south pins. The bus crosses the key-store macros on M5 and M7, about 170 um with no room for a repeater, so that crossing takes the full cycle between the stages and is driven by strong buffers at the row's north edge.
+
+Pins follow the interface: lookup on the west edge, result, AXI, TAP, clocks, resets and scan on the east edge, ``pass_in`` on the north edge and ``pass_out`` on the south edge.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps under a bump array at 50 um pitch in which VDD and VSS bumps alternate. Each macro gets M5 straps over its M4 supply pins. Signals use M1 to M7 only. The IR analysis feeds each rail only at its own bumps, and the bump map is written by a script from the outline.
+
+The specification allows 3% of static drop per rail at 1.2 times the virus power at the FF corner (0.77 V). Static drop scales with current, so the limit at the virus power itself is 3% / 1.2 = 2.5% (19 mV). Every clock-tree cell must stay within 2% at 1.2 times, which is 1.67% (12.8 mV) at the measured power, and the project's own script checks it.
+
+SRAM power uses the specification's estimates at one access per cycle: 4 mW per bucket bank, 2.5 mW per key-store slice and 1 mW for the register file, 29 mW together. These figures are estimates, because the macros have no power view. With about 70 mW of logic the block draws about 100 mW, or 1.3 W/mm2 over the core.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+   * - Key-store read and compare
+     - 240 ps access with the 10% derate, 90 ps compare, 60 ps to the central AND, 60 ps AND and setup, 25 ps uncertainty: about 480 of 840 ps
+   * - SipHash round
+     - Two 64-bit adds, the message XORs, two XORs and the stage mux, 14 to 15 levels; needs low-Vt cells within the 35% SLVT share
+   * - Pass-through input
+     - 840 - 420 - 25 = 395 ps from the pin to stage one, counted from the mean clock arrival
+   * - Pass-through crossing
+     - Stage one to stage two, about 190 um, in one cycle
+   * - Pass-through output
+     - 395 ps from the mean clock arrival at stage two to the south pins
+   * - Lookup input
+     - 840 - 380 - 25 = 435 ps from the west pins to the input register
+   * - Result output
+     - 840 - 340 - 25 = 475 ps from the result register to the east pins
+
+Sizing
+------
+
+The slot count ``SLOTS`` is the sizing parameter, from four to eight. It changes the slot compare, the free-slot search and the update list, and it does not change the macros, which stay at 256 x 256. It is set once at the first synthesis to bring the cell count nearest 50,000. The released value is 8.
+
+Verification
+------------
+
+The testbench in ``tb/`` is written from the interface page and checks every result against the reference model in ``model/``. Its runs are listed in ``design.json``. The workload run is the power virus and prints ``FIGURE lookup_mpps``, and the latency run prints ``FIGURE latency_cycles``. The Murphi models of the update pipeline are run by ``make model``, and their findings are in the model-check page (Model checking of the update pipeline).

@@ -1,0 +1,49 @@
+# Glassfish-FT sign-off configuration
+
+include = ["signoff/glassfish_ft.limits.toml", "signoff/bumps.toml"]
+design = "design.json"
+patience = 4.0
+
+[files]
+synth = "build/flow/results/asap7/glassfish_ft/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/glassfish_ft/base/6_final.odb"
+gds = "build/flow/results/asap7/glassfish_ft/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Macros with own simulation models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Scan chains added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and their chains are inserted after synthesis"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn", "jtag_trst_n"]
+reason = "asynchronous resets, released through two-stage synchronizers in each domain"
