@@ -44,10 +44,23 @@ module backend_table (
         end
     endgenerate
 
-    // Read the lookup and register ports
+    // Select the entries for both read ports
+    reg [5:0] lookup_value;
+    reg [5:0] read_value;
+    integer   index;
+
+    always @(*) begin
+        lookup_value = 6'd0;
+        read_value = 6'd0;
+        for (index = 0; index < 128; index = index + 1) begin
+            lookup_value = lookup_value | (entries[index * 6 +: 6] & {6{lookup_index == index}});
+            read_value = read_value | (entries[index * 6 +: 6] & {6{read_index == index}});
+        end
+    end
+
     always @(posedge clk) begin
-        lookup_data <= entries[lookup_index * 6 +: 6];
-        read_data <= entries[read_index * 6 +: 6];
+        lookup_data <= lookup_value;
+        read_data <= read_value;
     end
 
 endmodule
