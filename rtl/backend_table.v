@@ -45,18 +45,26 @@ module backend_table (
     endgenerate
 
     // Select the entries for both read ports
-    reg [5:0] lookup_value;
-    reg [5:0] read_value;
-    integer   index;
+    // Each column holds one data bit of every entry, masked by its index match.
+    wire [767:0] lookup_column;
+    wire [767:0] read_column;
+    wire [5:0]   lookup_value;
+    wire [5:0]   read_value;
 
-    always @(*) begin
-        lookup_value = 6'd0;
-        read_value = 6'd0;
-        for (index = 0; index < 128; index = index + 1) begin
-            lookup_value = lookup_value | (entries[index * 6 +: 6] & {6{lookup_index == index}});
-            read_value = read_value | (entries[index * 6 +: 6] & {6{read_index == index}});
+    genvar bit_index;
+    generate
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_select
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin : g_bit
+                assign lookup_column[bit_index * 128 + entry] = entries[entry * 6 + bit_index] & (lookup_index == entry);
+                assign read_column[bit_index * 128 + entry] = entries[entry * 6 + bit_index] & (read_index == entry);
+            end
         end
-    end
+
+        for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin : g_value
+            assign lookup_value[bit_index] = |lookup_column[bit_index * 128 +: 128];
+            assign read_value[bit_index] = |read_column[bit_index * 128 +: 128];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         lookup_data <= lookup_value;

@@ -185,23 +185,34 @@ module control_registers (
     endgenerate
 
     // Age counter and its tick
+    // The tick is due in the cycle in which the remaining count is 0. The due
+    // flag is computed a cycle ahead, so the 32-bit compare and the decrement
+    // sit in parallel paths.
     reg [31:0] age_remaining;
+    reg        age_due;
     reg [9:0]  age_counter;
     reg        age_restart;
     wire       age_running;
+    wire       age_reload;
     wire       age_step;
 
     assign age_running = (age_period != 32'd0);
-    assign age_step = age_running & ~age_restart & (age_remaining == 32'd0);
+    assign age_reload = age_restart | age_due;
+    assign age_step = age_due & ~age_restart;
     assign age_time = age_counter;
 
     always @(posedge clk) begin
         if (core_reset) begin
             age_remaining <= 32'd0;
-        end else if (age_restart | age_step) begin
+            age_due <= 1'b0;
+        end else if (age_reload) begin
             age_remaining <= age_period - 32'd1;
+            age_due <= age_running & (age_period == 32'd1);
         end else if (age_running) begin
             age_remaining <= age_remaining - 32'd1;
+            age_due <= (age_remaining == 32'd1);
+        end else begin
+            age_due <= 1'b0;
         end
     end
 
@@ -217,22 +228,30 @@ module control_registers (
 
     // Cookie time counter and its tick
     reg [31:0] cookie_remaining;
+    reg        cookie_due;
     reg [15:0] cookie_counter;
     reg        cookie_restart;
     wire       cookie_running;
+    wire       cookie_reload;
     wire       cookie_step;
 
     assign cookie_running = (cookie_period != 32'd0);
-    assign cookie_step = cookie_running & ~cookie_restart & (cookie_remaining == 32'd0);
+    assign cookie_reload = cookie_restart | cookie_due;
+    assign cookie_step = cookie_due & ~cookie_restart;
     assign cookie_time = cookie_counter;
 
     always @(posedge clk) begin
         if (core_reset) begin
             cookie_remaining <= 32'd0;
-        end else if (cookie_restart | cookie_step) begin
+            cookie_due <= 1'b0;
+        end else if (cookie_reload) begin
             cookie_remaining <= cookie_period - 32'd1;
+            cookie_due <= cookie_running & (cookie_period == 32'd1);
         end else if (cookie_running) begin
             cookie_remaining <= cookie_remaining - 32'd1;
+            cookie_due <= (cookie_remaining == 32'd1);
+        end else begin
+            cookie_due <= 1'b0;
         end
     end
 
