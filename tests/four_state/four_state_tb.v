@@ -35,8 +35,12 @@ module four_state_tb;
   reg skip_axi_reset;
 
   // Generate clocks: core 840 ps, AXI at half rate with aligned rising edges, TCK 20 ns
-  always #0.42 clk = ~clk;
-  always @(posedge clk) axi_aclk <= ~axi_aclk;
+  // Both clocks change in one blocking step, so that neither samples the other's registers late.
+  always #0.42 begin
+    clk = ~clk;
+    if (clk)
+      axi_aclk = ~axi_aclk;
+  end
   always #10 jtag_tck = ~jtag_tck;
 
   glassfish_ft dut (
