@@ -1,0 +1,254 @@
+// Age scrubber
+
+module age_scrubber #(
+    parameter SLOTS = 8
+) (
+    input  wire                clk,
+    input  wire                core_reset,
+    input  wire                enable,
+    input  wire [9:0]          age_limit,
+    input  wire [9:0]          age_time,
+
+    output wire                bank_request,
+    output wire                bank_select,
+    output wire [7:0]          bank_bucket,
+    input  wire                bank_grant,
+    input  wire [255:0]        read_data_0,
+    input  wire [255:0]        read_data_1,
+    input  wire [97:0]         queued_0,
+    input  wire [97:0]         queued_1,
+    input  wire [48:0]         broadcast_0,
+    input  wire [48:0]         broadcast_1,
+
+    output wire                key_request,
+    output wire [10:0]         key_pointer,
+    input  wire                key_grant,
+    input  wire                key_valid,
+    input  wire [9:0]          key_time,
+
+    input  wire                renew_valid,
+    input  wire [10:0]         renew_pointer,
+
+    output wire                offer_valid,
+    output wire [2:0]          offer_slot,
+    output wire [10:0]         offer_pointer,
+    output wire [255:0]        offer_word,
+    input  wire                offer_taken,
+
+    output wire                idle
+);
+
+    localparam STATE_IDLE  = 3'd0;
+    localparam STATE_READ  = 3'd1;
+    localparam STATE_WAIT  = 3'd2;
+    localparam STATE_TIMES = 3'd3;
+    localparam STATE_OFFER = 3'd4;
+
+    reg [2:0]        state;
+    reg [1:0]        wait_count;
+    reg [8:0]        position;
+    reg [255:0]      word;
+    reg [6*SLOTS-1:0] flags;
+    reg [SLOTS-1:0]  unread;
+    reg [SLOTS-1:0]  expired;
+    reg [SLOTS-1:0]  renewed;
+    reg              key_busy;
+    reg [SLOTS-1:0]  key_slot;
+
+    wire [255:0]       patched_word;
+    wire [6*SLOTS-1:0] patched_flags;
+    wire [255:0]       older_word;
+    wire [6*SLOTS-1:0] older_flags;
+    wire [255:0]       queued_word;
+    wire [6*SLOTS-1:0] queued_flags;
+    wire [255:0]       fresh_word;
+    wire [6*SLOTS-1:0] fresh_flags;
+    wire [255:0]       read_word;
+    wire [97:0]        queued;
+    wire [48:0]        broadcast;
+    wire [SLOTS-1:0]   valid;
+    wire [SLOTS-1:0]   changed;
+    wire [SLOTS-1:0]   renew_hit;
+    wire [SLOTS-1:0]   next_read;
+    wire [SLOTS-1:0]   ready;
+    wire [SLOTS-1:0]   first_ready;
+    wire [10:0]        read_pointer;
+    wire [10:0]        ready_pointer;
+    wire [2:0]         ready_index;
+    wire [9:0]         age;
+
+    assign bank_select = position[0];
+    assign bank_bucket = position[8:1];
+    assign read_word = bank_select ? read_data_1 : read_data_0;
+    assign queued = bank_select ? queued_1 : queued_0;
+    assign broadcast = bank_select ? broadcast_1 : broadcast_0;
+
+    // Keep the bucket up to date
+    slot_patch #(.SLOTS(SLOTS)) u_held (
+        .bucket(bank_bucket), .word_in(word), .flags_in(flags),
+        .entry_valid(broadcast[48]), .entry_bucket(broadcast[47:40]), .entry_slot(broadcast[39:37]),
+        .entry_value(broadcast[36:5]), .entry_kind(broadcast[4:3]), .entry_history(broadcast[2:0]),
+        .word_out(patched_word), .flags_out(patched_flags)
+    );
+
+    // Apply the queued writes and the broadcast to a fresh read
+    slot_patch #(.SLOTS(SLOTS)) u_queued_older (
+        .bucket(bank_bucket), .word_in(read_word), .flags_in({6*SLOTS{1'b0}}),
+        .entry_valid(queued[48]), .entry_bucket(queued[47:40]), .entry_slot(queued[39:37]),
+        .entry_value(queued[36:5]), .entry_kind(queued[4:3]), .entry_history(queued[2:0]),
+        .word_out(older_word), .flags_out(older_flags)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_queued_newer (
+        .bucket(bank_bucket), .word_in(older_word), .flags_in(older_flags),
+        .entry_valid(queued[97]), .entry_bucket(queued[96:89]), .entry_slot(queued[88:86]),
+        .entry_value(queued[85:54]), .entry_kind(queued[53:52]), .entry_history(queued[51:49]),
+        .word_out(queued_word), .flags_out(queued_flags)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_fresh (
+        .bucket(bank_bucket), .word_in(queued_word), .flags_in(queued_flags),
+        .entry_valid(broadcast[48]), .entry_bucket(broadcast[47:40]), .entry_slot(broadcast[39:37]),
+        .entry_value(broadcast[36:5]), .entry_kind(broadcast[4:3]), .entry_history(broadcast[2:0]),
+        .word_out(fresh_word), .flags_out(fresh_flags)
+    );
+
+    genvar s;
+    generate
+        wire [10:0] read_pick [0:SLOTS];
+        wire [10:0] ready_pick [0:SLOTS];
+        wire [2:0]  index_pick [0:SLOTS];
+        assign read_pick[0] = 11'd0;
+        assign ready_pick[0] = 11'd0;
+        assign index_pick[0] = 3'd0;
+        for (s = 0; s < SLOTS; s = s + 1) begin : slot
+            assign valid[s] = word[32*s+31];
+            assign changed[s] = flags[6*s];
+            assign renew_hit[s] = renew_valid & (word[32*s+10:32*s] == renew_pointer);
+            assign read_pick[s+1] = read_pick[s] | (next_read[s] ? word[32*s+10:32*s] : 11'd0);
+            assign ready_pick[s+1] = ready_pick[s] | (first_ready[s] ? word[32*s+10:32*s] : 11'd0);
+            assign index_pick[s+1] = index_pick[s] | (first_ready[s] ? s : 3'd0);
+        end
+        assign read_pointer = read_pick[SLOTS];
+        assign ready_pointer = ready_pick[SLOTS];
+        assign ready_index = index_pick[SLOTS];
+    endgenerate
+
+    // Insert times are read one slot at a time
+    assign next_read = unread & ~(unread - 1'b1);
+    assign key_request = (state == STATE_TIMES) & ~key_busy & (unread != 0) & enable;
+    assign key_pointer = read_pointer;
+    assign age = age_time - key_time;
+
+    // Offer expired entries that nothing has changed or renewed since the read
+    assign ready = expired & valid & ~changed & ~renewed & ~renew_hit;
+    assign first_ready = ready & ~(ready - 1'b1);
+    assign offer_valid = (state == STATE_OFFER) & (ready != 0) & enable;
+    assign offer_slot = ready_index;
+    assign offer_pointer = ready_pointer;
+    assign offer_word = word;
+
+    assign bank_request = (state == STATE_READ) & enable;
+    assign idle = (state == STATE_IDLE);
+
+    always @(posedge clk) begin
+        if (core_reset | ~enable) begin
+            state <= STATE_IDLE;
+            key_busy <= 1'b0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    state <= STATE_READ;
+                end
+                STATE_READ: begin
+                    if (bank_grant) begin
+                        state <= STATE_WAIT;
+                        wait_count <= 2'd0;
+                    end
+                end
+                STATE_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 2'd1) begin
+                        state <= STATE_TIMES;
+                    end
+                end
+                STATE_TIMES: begin
+                    if (key_grant) begin
+                        key_busy <= 1'b1;
+                    end else if (key_valid) begin
+                        key_busy <= 1'b0;
+                    end
+                    if (~key_busy & (unread == 0)) begin
+                        state <= STATE_OFFER;
+                    end
+                end
+                default: begin
+                    if (ready == 0) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Walk both banks of each bucket in turn
+    always @(posedge clk) begin
+        if (core_reset) begin
+            position <= 9'd0;
+        end else if ((state == STATE_OFFER) & (ready == 0) & enable) begin
+            position <= position + 1'b1;
+        end
+    end
+
+    // Bucket word, captured two cycles after the grant
+    always @(posedge clk) begin
+        if ((state == STATE_WAIT) & (wait_count == 2'd1)) begin
+            word <= fresh_word;
+            flags <= fresh_flags;
+        end else begin
+            word <= patched_word;
+            flags <= patched_flags;
+        end
+    end
+
+    // Per-slot progress
+    always @(posedge clk) begin
+        if ((state == STATE_WAIT) & (wait_count == 2'd1)) begin
+            unread <= slot_valid(fresh_word) & ~changed_bits(fresh_flags);
+            expired <= {SLOTS{1'b0}};
+            renewed <= {SLOTS{1'b0}};
+        end else begin
+            if (key_grant) begin
+                unread <= unread & ~next_read;
+                key_slot <= next_read;
+            end
+            if (key_valid & key_busy & (age >= age_limit)) begin
+                expired <= expired | key_slot;
+            end else if (offer_taken) begin
+                expired <= expired & ~first_ready;
+            end
+            renewed <= renewed | (renew_hit & valid);
+        end
+    end
+
+    function [SLOTS-1:0] slot_valid;
+        input [255:0] bucket_word;
+        integer i;
+        begin
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                slot_valid[i] = bucket_word[32*i+31];
+            end
+        end
+    endfunction
+
+    function [SLOTS-1:0] changed_bits;
+        input [6*SLOTS-1:0] slot_flags;
+        integer i;
+        begin
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                changed_bits[i] = slot_flags[6*i];
+            end
+        end
+    endfunction
+
+endmodule

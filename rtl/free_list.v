@@ -1,0 +1,241 @@
+// Free key-store pointers
+
+module free_list (
+    input  wire         clk,
+    input  wire         core_reset,
+
+    input  wire         clear,
+    output wire         clear_busy,
+
+    output wire         available,
+    output wire [10:0]  head,
+    input  wire         pop,
+
+    input  wire [1:0]   release_valid,
+    input  wire [10:0]  release_pointer_0,
+    input  wire [10:0]  release_pointer_1,
+
+    output wire         idle,
+
+    input  wire         bist_active,
+    input  wire         bist_enable,
+    input  wire         bist_write,
+    input  wire [5:0]   bist_address,
+    input  wire [63:0]  bist_write_data,
+    output wire [63:0]  read_data
+);
+
+    localparam DEPTH = 4;
+
+    // Prefetched pointers
+    reg [10:0] queue [0:DEPTH-1];
+    reg [2:0]  queue_count;
+
+    // Returned pointers waiting for the queue or the bitmap
+    reg [10:0] returned [0:3];
+    reg [2:0]  returned_count;
+
+    // Bitmap access in two steps: read a word, then write it back changed
+    reg        step_valid;
+    reg        step_refill;
+    reg [4:0]  step_word;
+    reg [5:0]  step_bit;
+    reg [31:0] summary;
+
+    reg        clearing;
+    reg [5:0]  clear_word;
+
+    wire [63:0] word;
+    wire [63:0] lowest;
+    wire [5:0]  lowest_index;
+    wire [63:0] changed;
+    wire [31:0] candidates;
+    wire [31:0] candidate;
+    wire [4:0]  candidate_index;
+    wire        to_queue;
+    wire        to_bitmap;
+    wire        start_refill;
+    wire        start_release;
+    wire [10:0] returned_head;
+    wire        refilled;
+    wire        push;
+    wire [10:0] push_pointer;
+    wire [2:0]  returned_next;
+    wire [2:0]  refill_place;
+    wire [2:0]  return_place;
+    wire [1:0]  refill_slot;
+    wire [1:0]  return_slot;
+
+    integer k;
+
+    // Summary picks a word with a free pointer, away from the word in flight
+    assign candidates = summary & ~(step_valid ? (32'd1 << step_word) : 32'd0);
+    assign candidate = candidates & ~(candidates - 1'b1);
+    assign candidate_index = encode32(candidate);
+
+    // Priority of the single bitmap port: returned pointers first
+    assign returned_head = returned[0];
+    assign to_queue = (returned_count != 0) & ~clearing & (queue_count + {2'b00, step_valid & step_refill} < DEPTH);
+    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue
+                       & ~(step_valid & (step_word == returned_head[10:6]));
+    assign start_release = to_bitmap;
+    assign start_refill = ~clearing & ~start_release & ~to_queue & (candidates != 0)
+                          & (queue_count + {2'b00, step_valid & step_refill} < DEPTH)
+                          & (returned_count == 0);
+
+    function [4:0] encode32;
+        input [31:0] onehot;
+        integer i;
+        begin
+            encode32 = 5'd0;
+            for (i = 0; i < 32; i = i + 1) begin
+                if (onehot[i]) begin
+                    encode32 = encode32 | i[4:0];
+                end
+            end
+        end
+    endfunction
+
+    function [5:0] encode64;
+        input [63:0] onehot;
+        integer i;
+        begin
+            encode64 = 6'd0;
+            for (i = 0; i < 64; i = i + 1) begin
+                if (onehot[i]) begin
+                    encode64 = encode64 | i[5:0];
+                end
+            end
+        end
+    endfunction
+
+    // Second step: take the lowest free bit, or set the returned bit
+    assign word = read_data;
+    assign lowest = word & ~(word - 1'b1);
+    assign lowest_index = encode64(lowest);
+    assign changed = step_refill ? (word & ~lowest) : (word | (64'd1 << step_bit));
+    assign refilled = step_valid & step_refill;
+
+    // Queue input: a refilled pointer or a returned one
+    assign push = refilled | to_queue;
+    assign push_pointer = refilled ? {step_word, lowest_index} : returned_head;
+
+    assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
+    assign return_place = refill_place + (refilled ? 3'd1 : 3'd0);
+    assign refill_slot = refill_place[1:0];
+    assign return_slot = return_place[1:0];
+
+    always @(posedge clk) begin
+        if (core_reset | clearing) begin
+            queue_count <= 3'd0;
+        end else begin
+            queue_count <= queue_count + (refilled ? 3'd1 : 3'd0) + (to_queue ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+        end
+    end
+
+    // A refill and a return can land in the same cycle
+    always @(posedge clk) begin
+        for (k = 0; k < DEPTH; k = k + 1) begin
+            if (pop) begin
+                queue[k] <= (k < DEPTH - 1) ? queue[k+1] : queue[k];
+            end
+        end
+        if (refilled) begin
+            queue[refill_slot] <= {step_word, lowest_index};
+        end
+        if (to_queue) begin
+            queue[return_slot] <= returned_head;
+        end
+    end
+
+    assign available = (queue_count != 0);
+    assign head = queue[0];
+
+    // Returned pointers, two per cycle at most
+    assign returned_next = returned_count - ((to_queue | to_bitmap) ? 3'd1 : 3'd0);
+
+    always @(posedge clk) begin
+        if (core_reset | clearing) begin
+            returned_count <= 3'd0;
+        end else begin
+            returned_count <= returned_next + {2'b00, release_valid[0]} + {2'b00, release_valid[1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (to_queue | to_bitmap) begin
+            returned[0] <= returned[1];
+            returned[1] <= returned[2];
+            returned[2] <= returned[3];
+        end
+        if (release_valid[0]) begin
+            returned[returned_next[1:0]] <= release_pointer_0;
+        end
+        if (release_valid[1]) begin
+            returned[returned_next[1:0] + {1'b0, release_valid[0]}] <= release_pointer_1;
+        end
+    end
+
+    // Bitmap steps
+    always @(posedge clk) begin
+        if (core_reset | clearing) begin
+            step_valid <= 1'b0;
+        end else begin
+            step_valid <= start_refill | start_release;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_refill) begin
+            step_refill <= 1'b1;
+            step_word <= candidate_index;
+        end else if (start_release) begin
+            step_refill <= 1'b0;
+            step_word <= returned_head[10:6];
+            step_bit <= returned_head[5:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            summary <= 32'd0;
+        end else if (clearing) begin
+            summary <= 32'hFFFFFFFF;
+        end else if (step_valid) begin
+            summary[step_word] <= (changed != 64'd0);
+        end
+    end
+
+    // Table clear writes every bitmap word as all free
+    always @(posedge clk) begin
+        if (core_reset) begin
+            clearing <= 1'b0;
+            clear_word <= 6'd0;
+        end else if (clear & ~clearing) begin
+            clearing <= 1'b1;
+            clear_word <= 6'd0;
+        end else if (clearing) begin
+            clear_word <= clear_word + 1'b1;
+            clearing <= (clear_word != 6'd31);
+        end
+    end
+
+    assign clear_busy = clearing;
+    assign idle = ~step_valid & (returned_count == 0);
+
+    bitmap_ram u_bitmap (
+        .clk             (clk),
+        .read_enable     (start_refill | start_release),
+        .read_address    ({1'b0, start_refill ? candidate_index : returned_head[10:6]}),
+        .write_enable    (clearing | step_valid),
+        .write_address   (clearing ? clear_word : {1'b0, step_word}),
+        .write_data      (clearing ? 64'hFFFFFFFFFFFFFFFF : changed),
+        .bist_active     (bist_active),
+        .bist_enable     (bist_enable),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_write_data (bist_write_data),
+        .read_data       (read_data)
+    );
+
+endmodule

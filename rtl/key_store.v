@@ -1,0 +1,289 @@
+// Key store, candidate reads and the full-key compare
+
+module key_store #(
+    parameter SLOTS = 8
+) (
+    input  wire                  clk,
+    input  wire                  core_reset,
+    input  wire                  odd,
+    input  wire                  advance,
+
+    input  wire [2*SLOTS-1:0]    candidate_mask,
+    input  wire [22*SLOTS-1:0]   candidate_pointers,
+    input  wire [295:0]          tuple,
+
+    output wire [2*SLOTS-1:0]    result_mask,
+    output wire [10:0]           result_pointer,
+    output wire [5:0]            result_backend,
+    output wire [9:0]            result_time,
+    output wire                  key_hold,
+    output wire                  sequencer_busy,
+
+    input  wire                  write_reserve,
+    input  wire                  write_commit,
+    input  wire                  write_all,
+    input  wire [10:0]           write_pointer,
+    input  wire [295:0]          write_tuple,
+    input  wire [5:0]            write_backend,
+    input  wire [9:0]            write_time,
+
+    input  wire                  scrub_request,
+    input  wire [10:0]           scrub_pointer,
+    output wire                  scrub_grant,
+    output reg                   scrub_valid,
+    output wire [9:0]            scrub_time,
+
+    input  wire                  bist_active,
+    input  wire                  bist_enable,
+    input  wire                  bist_write,
+    input  wire [10:0]           bist_address,
+    input  wire [38:0]           bist_write_data,
+
+    output wire [311:0]          read_data
+);
+
+    localparam ACCESS_NONE   = 2'd0;
+    localparam ACCESS_LOOKUP = 2'd1;
+    localparam ACCESS_SCRUB  = 2'd2;
+    localparam ACCESS_WRITE  = 2'd3;
+
+    reg [2*SLOTS-1:0]  pending;
+    reg [22*SLOTS-1:0] pointers;
+    reg                buffer;
+    reg                load_key;
+
+    reg [1:0]          access_kind;
+    reg [2*SLOTS-1:0]  access_slot;
+    reg [10:0]         access_pointer;
+    reg                access_buffer;
+    reg [1:0]          data_kind;
+    reg [2*SLOTS-1:0]  data_slot;
+    reg [10:0]         data_pointer;
+    reg                data_buffer;
+
+    reg [2*SLOTS-1:0]  match_mask_0;
+    reg [2*SLOTS-1:0]  match_mask_1;
+    reg [10:0]         match_pointer_0;
+    reg [10:0]         match_pointer_1;
+    reg [15:0]         match_entry_0;
+    reg [15:0]         match_entry_1;
+
+    wire               start;
+    wire [2*SLOTS-1:0] source;
+    wire [2*SLOTS-1:0] first;
+    wire [10:0]        first_pointer;
+    wire               read_lookup;
+    wire               read_scrub;
+    wire               write_now;
+    wire [10:0]        next_address;
+    wire [3:0]         partial;
+    wire               full_match;
+
+    // Every advancing even cycle hands the lookup in cycle 5 to the
+    // sequencer, with or without candidates, so the result buffers alternate
+    // in step with the pipeline.
+    assign start = advance & ~odd;
+
+    // Lowest candidate first
+    assign source = start ? candidate_mask : pending;
+    assign first = source & ~(source - 1'b1);
+
+    genvar s;
+    generate
+        wire [10:0] pick [0:2*SLOTS];
+        assign pick[0] = 11'd0;
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : select
+            wire [10:0] slot_pointer;
+            assign slot_pointer = start ? candidate_pointers[11*s+10:11*s] : pointers[11*s+10:11*s];
+            assign pick[s+1] = pick[s] | (first[s] ? slot_pointer : 11'd0);
+        end
+        assign first_pointer = pick[2*SLOTS];
+    endgenerate
+
+    // Port priority: lookup reads, then the decision's write, then the scrubber
+    assign read_lookup = (source != 0);
+    assign write_now = ~read_lookup & odd & write_reserve;
+    assign read_scrub = ~read_lookup & ~write_now & scrub_request;
+    assign scrub_grant = read_scrub;
+    assign next_address = read_lookup ? first_pointer : (write_now ? write_pointer : scrub_pointer);
+
+    // A lookup whose remaining reads cannot finish by the end of cycle 7
+    // holds the pipeline for another pair of cycles.
+    assign key_hold = odd & ((pending & (pending - 1'b1)) != 0);
+    assign sequencer_busy = (pending != 0);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            pending <= {2*SLOTS{1'b0}};
+            buffer <= 1'b0;
+            load_key <= 1'b0;
+        end else begin
+            pending <= source & ~first;
+            if (start) begin
+                buffer <= ~buffer;
+            end
+            load_key <= start;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            pointers <= candidate_pointers;
+        end
+    end
+
+    // Access and data stages
+    always @(posedge clk) begin
+        if (core_reset) begin
+            access_kind <= ACCESS_NONE;
+            data_kind <= ACCESS_NONE;
+            scrub_valid <= 1'b0;
+        end else begin
+            if (read_lookup) begin
+                access_kind <= ACCESS_LOOKUP;
+            end else if (write_now) begin
+                access_kind <= write_commit ? ACCESS_WRITE : ACCESS_NONE;
+            end else if (read_scrub) begin
+                access_kind <= ACCESS_SCRUB;
+            end else begin
+                access_kind <= ACCESS_NONE;
+            end
+            data_kind <= access_kind;
+            scrub_valid <= (access_kind == ACCESS_SCRUB);
+        end
+    end
+
+    always @(posedge clk) begin
+        access_slot <= first;
+        access_pointer <= first_pointer;
+        access_buffer <= start ? ~buffer : buffer;
+        data_slot <= access_slot;
+        data_pointer <= access_pointer;
+        data_buffer <= access_buffer;
+    end
+
+    // Pin channels
+    // Each pair of slices has its own address register and its own 78 key
+    // bits, so the compare stays beside the read-data pins.
+    wire [311:0] write_word;
+    wire [311:0] key_word;
+    assign write_word = {write_time, write_backend, write_tuple};
+    assign key_word = {16'd0, tuple};
+
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : channel
+            reg [10:0] address;
+            reg [1:0]  enable;
+            reg [1:0]  write;
+            reg [77:0] key;
+            reg [77:0] write_data;
+            wire [77:0] data;
+            wire [77:0] compare_mask;
+
+            always @(posedge clk) begin
+                address <= next_address;
+            end
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    enable <= 2'b00;
+                    write <= 2'b00;
+                end else if (read_lookup) begin
+                    enable <= 2'b11;
+                    write <= 2'b00;
+                end else if (write_now & write_commit) begin
+                    enable <= (write_all | (n == 3)) ? {1'b1, write_all} : 2'b00;
+                    write <= (write_all | (n == 3)) ? {1'b1, write_all} : 2'b00;
+                end else if (read_scrub) begin
+                    enable <= (n == 3) ? 2'b10 : 2'b00;
+                    write <= 2'b00;
+                end else begin
+                    enable <= 2'b00;
+                    write <= 2'b00;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (write_now) begin
+                    write_data <= write_word[78*n+77:78*n];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (load_key) begin
+                    key <= key_word[78*n+77:78*n];
+                end
+            end
+
+            key_ram u_slice_low (
+                .clk             (clk),
+                .enable          (enable[0]),
+                .write           (write[0]),
+                .address         (address),
+                .write_data      (write_data[38:0]),
+                .bist_active     (bist_active),
+                .bist_enable     (bist_enable),
+                .bist_write      (bist_write),
+                .bist_address    (bist_address),
+                .bist_write_data (bist_write_data),
+                .read_data       (read_data[78*n+38:78*n])
+            );
+
+            key_ram u_slice_high (
+                .clk             (clk),
+                .enable          (enable[1]),
+                .write           (write[1]),
+                .address         (address),
+                .write_data      (write_data[77:39]),
+                .bist_active     (bist_active),
+                .bist_enable     (bist_enable),
+                .bist_write      (bist_write),
+                .bist_address    (bist_address),
+                .bist_write_data (bist_write_data),
+                .read_data       (read_data[78*n+77:78*n+39])
+            );
+
+            // The backend and insert time in channel 3 are not compared
+            assign data = read_data[78*n+77:78*n];
+            assign compare_mask = (n == 3) ? {16'd0, {62{1'b1}}} : {78{1'b1}};
+            assign partial[n] = (((data ^ key) & compare_mask) == 78'd0);
+        end
+    endgenerate
+
+    // Compare and collect the matches per result buffer
+    assign full_match = (data_kind == ACCESS_LOOKUP) & (&partial);
+
+    always @(posedge clk) begin
+        if (start & buffer) begin
+            match_mask_0 <= {2*SLOTS{1'b0}};
+        end else if (full_match & ~data_buffer) begin
+            match_mask_0 <= match_mask_0 | data_slot;
+        end
+        if (start & ~buffer) begin
+            match_mask_1 <= {2*SLOTS{1'b0}};
+        end else if (full_match & data_buffer) begin
+            match_mask_1 <= match_mask_1 | data_slot;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (full_match & ~data_buffer) begin
+            match_pointer_0 <= data_pointer;
+            match_entry_0 <= read_data[311:296];
+        end
+        if (full_match & data_buffer) begin
+            match_pointer_1 <= data_pointer;
+            match_entry_1 <= read_data[311:296];
+        end
+    end
+
+    // The lookup in cycle 9 started two hand-overs ago
+    assign result_mask = buffer ? match_mask_0 : match_mask_1;
+    assign result_pointer = buffer ? match_pointer_0 : match_pointer_1;
+    assign result_backend = buffer ? match_entry_0[5:0] : match_entry_1[5:0];
+    assign result_time = buffer ? match_entry_0[15:6] : match_entry_1[15:6];
+
+    assign scrub_time = read_data[311:302];
+
+endmodule

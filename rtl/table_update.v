@@ -1,0 +1,997 @@
+// Decision stage and table updates
+
+module table_update #(
+    parameter SLOTS = 8,
+    parameter HISTORY = 6
+) (
+    input  wire                clk,
+    input  wire                core_reset,
+    input  wire                odd,
+    input  wire                advance,
+
+    input  wire                e_valid,
+    input  wire [295:0]        e_tuple,
+    input  wire [1:0]          e_class,
+    input  wire [15:0]         e_tag,
+    input  wire [7:0]          e_index,
+    input  wire [7:0]          e_alt_index,
+    input  wire [19:0]         e_fingerprint,
+    input  wire [5:0]          e_table_backend,
+    input  wire [255:0]        view_0,
+    input  wire [255:0]        view_1,
+    input  wire [6*SLOTS-1:0]  view_flags_0,
+    input  wire [6*SLOTS-1:0]  view_flags_1,
+    input  wire [2*SLOTS-1:0]  key_mask,
+    input  wire [10:0]         key_pointer,
+    input  wire [5:0]          key_backend,
+    input  wire [9:0]          key_time,
+    input  wire [31:0]         cookie,
+    input  wire                cookie_ok,
+    input  wire [5:0]          cookie_backend,
+
+    input  wire [11:0]         threshold,
+    input  wire [9:0]          age_limit,
+    input  wire [9:0]          age_time,
+
+    input  wire                sequencer_busy,
+    output wire                decision_hold,
+
+    output wire                write_reserve,
+    output wire                write_commit,
+    output wire                write_all,
+    output wire [10:0]         write_pointer,
+    output wire [295:0]        write_tuple,
+    output wire [5:0]          write_backend,
+    output wire [9:0]          write_time,
+
+    input  wire                free_available,
+    input  wire [10:0]         free_head,
+    output wire                free_pop,
+    output reg  [1:0]          release_valid,
+    output reg  [10:0]         release_pointer_0,
+    output reg  [10:0]         release_pointer_1,
+
+    output wire [1:0]          update_enable,
+    output wire [1:0]          update_write,
+    output wire [7:0]          update_address_0,
+    output wire [7:0]          update_address_1,
+    output wire [255:0]        write_data_0,
+    output wire [255:0]        write_data_1,
+    input  wire [1:0]          update_data_valid,
+    input  wire [255:0]        read_data_0,
+    input  wire [255:0]        read_data_1,
+    output wire [97:0]         queued_0,
+    output wire [97:0]         queued_1,
+    output reg  [48:0]         broadcast_0,
+    output reg  [48:0]         broadcast_1,
+
+    input  wire                scrub_bank_request,
+    input  wire                scrub_bank_select,
+    input  wire [7:0]          scrub_bank_bucket,
+    output wire                scrub_bank_grant,
+    input  wire                scrub_offer_valid,
+    input  wire [2:0]          scrub_offer_slot,
+    input  wire [10:0]         scrub_offer_pointer,
+    input  wire [255:0]        scrub_offer_word,
+    output wire                scrub_offer_taken,
+    output reg                 renew_valid,
+    output reg  [10:0]         renew_pointer,
+
+    output reg                 result_write,
+    output reg                 result_hit,
+    output reg  [2:0]          result_action,
+    output reg  [5:0]          result_backend,
+    output reg  [31:0]         result_cookie,
+    output reg  [15:0]         result_tag,
+
+    output reg                 count_hit,
+    output reg                 count_insert,
+    output reg                 count_cookie_issued,
+    output reg                 count_cookie_accepted,
+    output reg                 count_cookie_rejected,
+    output reg                 count_delete,
+    output reg                 count_reclaim,
+    output reg                 count_relocation,
+    output reg                 count_miss,
+    output reg  [11:0]         occupancy,
+
+    input  wire                clear_request,
+    input  wire                lookups_busy,
+    output reg                 clear_active,
+    output reg  [7:0]          clear_address,
+    output wire                free_clear,
+    input  wire                free_clear_busy,
+    output wire                clear_running,
+    output wire                idle
+);
+
+    localparam CLASS_OTHER = 2'd0;
+    localparam CLASS_SYN   = 2'd1;
+    localparam CLASS_ACK   = 2'd2;
+    localparam CLASS_RST   = 2'd3;
+
+    localparam KIND_CLEAR  = 2'd0;
+    localparam KIND_INSERT = 2'd1;
+    localparam KIND_MOVE   = 2'd2;
+
+    localparam ACTION_MISS     = 3'd0;
+    localparam ACTION_HIT      = 3'd1;
+    localparam ACTION_INSERT   = 3'd2;
+    localparam ACTION_ISSUED   = 3'd3;
+    localparam ACTION_ACCEPTED = 3'd4;
+    localparam ACTION_REJECTED = 3'd5;
+    localparam ACTION_DELETE   = 3'd6;
+
+    localparam RELOCATION_IDLE  = 2'd0;
+    localparam RELOCATION_READ  = 2'd1;
+    localparam RELOCATION_WAIT  = 2'd2;
+    localparam RELOCATION_READY = 2'd3;
+
+    localparam AGE_COUNT = 4'd8;
+    localparam integer LAST_SLOT = SLOTS - 1;
+
+    integer k;
+    genvar s;
+
+    reg [1:0]         relocation_state;
+    reg [31:0]        victim;
+    reg [7:0]         relocation_bucket_0;
+    reg [7:0]         relocation_bucket_1;
+    reg [255:0]       relocation_word_0;
+    reg [6*SLOTS-1:0] relocation_flags_0;
+    reg [255:0]       relocation_word_1;
+    reg [6*SLOTS-1:0] relocation_flags_1;
+    reg [1:0]         relocation_wait;
+
+    // ------------------------------------------------------------------
+    // Slot fields of the view in cycle 9
+    // ------------------------------------------------------------------
+
+    wire [2*SLOTS-1:0] slot_valid;
+    wire [2*SLOTS-1:0] slot_changed;
+    wire [2*SLOTS-1:0] slot_inserted;
+    wire [2*SLOTS-1:0] slot_moved;
+    wire [2*SLOTS-1:0] slot_fingerprint_match;
+    wire [2*SLOTS-1:0] slot_pointer_match;
+    wire [3*2*SLOTS-1:0] slot_history;
+
+    generate
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : view_slot
+            wire [31:0] value;
+            wire [5:0]  flags;
+            if (s < SLOTS) begin : low
+                assign value = view_0[32*s+31:32*s];
+                assign flags = view_flags_0[6*s+5:6*s];
+            end else begin : high
+                assign value = view_1[32*(s-SLOTS)+31:32*(s-SLOTS)];
+                assign flags = view_flags_1[6*(s-SLOTS)+5:6*(s-SLOTS)];
+            end
+            assign slot_valid[s] = value[31];
+            assign slot_changed[s] = flags[0];
+            assign slot_inserted[s] = flags[0] & (flags[2:1] == KIND_INSERT);
+            assign slot_moved[s] = flags[0] & (flags[2:1] == KIND_MOVE);
+            assign slot_fingerprint_match[s] = (value[30:11] == e_fingerprint);
+            assign slot_pointer_match[s] = (value[10:0] == key_pointer);
+            assign slot_history[3*s+2:3*s] = flags[5:3];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Insert history
+    // ------------------------------------------------------------------
+
+    reg [HISTORY-1:0] history_valid;
+    reg [HISTORY-1:0] history_written;
+    reg [3:0]         history_age [0:HISTORY-1];
+    reg [295:0]       history_tuple [0:HISTORY-1];
+    reg [5:0]         history_backend [0:HISTORY-1];
+    reg [9:0]         history_time [0:HISTORY-1];
+
+    wire [HISTORY-1:0] history_match;
+    wire [HISTORY-1:0] history_renew;
+    wire [HISTORY-1:0] history_free;
+    wire [HISTORY-1:0] history_next;
+    wire               history_full;
+    wire [9:0]         renew_age;
+
+    assign renew_age = {1'b0, age_limit[9:1]};
+
+    generate
+        for (s = 0; s < HISTORY; s = s + 1) begin : history_slot
+            wire [9:0] age;
+            assign age = age_time - history_time[s];
+            assign history_match[s] = history_valid[s] & (history_tuple[s] == e_tuple);
+            assign history_renew[s] = (age_limit != 10'd0) & (age >= renew_age);
+        end
+    endgenerate
+
+    assign history_free = ~history_valid;
+    assign history_next = history_free & ~(history_free - 1'b1);
+    assign history_full = (history_free == {HISTORY{1'b0}});
+
+    // ------------------------------------------------------------------
+    // Cycle 9: hit from the key store, candidates for a late insert,
+    // free slots and the relocation victim
+    // ------------------------------------------------------------------
+
+    wire [2*SLOTS-1:0] kept;
+    wire [2*SLOTS-1:0] moved;
+    wire [2*SLOTS-1:0] key_hit_slots;
+    wire [2*SLOTS-1:0] key_location;
+    wire [2*SLOTS-1:0] late_inserts;
+    wire [SLOTS-1:0]   empty_0;
+    wire [SLOTS-1:0]   empty_1;
+    wire [9:0]         key_age;
+    wire               key_renew;
+    wire               key_hit;
+
+    assign kept = key_mask & ~slot_changed;
+    assign moved = slot_moved & slot_valid & slot_pointer_match & {2*SLOTS{key_mask != 0}};
+    assign key_hit_slots = (kept != 0) ? kept : moved;
+    assign key_location = key_hit_slots & ~(key_hit_slots - 1'b1);
+    assign key_hit = (key_hit_slots != 0);
+    assign late_inserts = slot_inserted & slot_valid & slot_fingerprint_match;
+    assign empty_0 = ~slot_valid[SLOTS-1:0];
+    assign empty_1 = ~slot_valid[2*SLOTS-1:SLOTS];
+    assign key_age = age_time - key_time;
+    assign key_renew = (age_limit != 10'd0) & (key_age >= renew_age);
+
+    // ------------------------------------------------------------------
+    // Stage F, cycle 10
+    // ------------------------------------------------------------------
+
+    reg                 f_valid;
+    reg [295:0]         f_tuple;
+    reg [1:0]           f_class;
+    reg [15:0]          f_tag;
+    reg [7:0]           f_index;
+    reg [7:0]           f_alt_index;
+    reg [19:0]          f_fingerprint;
+    reg [5:0]           f_table_backend;
+    reg [31:0]          f_cookie;
+    reg                 f_cookie_ok;
+    reg [5:0]           f_cookie_backend;
+    reg [255:0]         f_view_0;
+    reg [255:0]         f_view_1;
+    reg                 f_key_hit;
+    reg [2*SLOTS-1:0]   f_key_location;
+    reg [10:0]          f_key_pointer;
+    reg [5:0]           f_key_backend;
+    reg                 f_key_renew;
+    reg [2*SLOTS-1:0]   f_late_inserts;
+    reg [3*2*SLOTS-1:0] f_late_history;
+    reg [HISTORY-1:0]   f_history_match;
+    reg [HISTORY-1:0]   f_history_renew;
+    reg [SLOTS-1:0]     f_free_0;
+    reg [SLOTS-1:0]     f_free_1;
+    reg                 f_full_0;
+    reg                 f_full_1;
+    reg                 f_might_insert;
+    reg                 f_might_renew;
+
+    wire load_f;
+    wire decide;
+
+    assign load_f = advance & ~odd;
+    assign decide = advance & odd & f_valid;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            f_valid <= 1'b0;
+        end else if (load_f) begin
+            f_valid <= e_valid;
+        end else if (decide) begin
+            f_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_f) begin
+            f_tuple <= e_tuple;
+            f_class <= e_class;
+            f_tag <= e_tag;
+            f_index <= e_index;
+            f_alt_index <= e_alt_index;
+            f_fingerprint <= e_fingerprint;
+            f_table_backend <= e_table_backend;
+            f_cookie <= cookie;
+            f_cookie_ok <= cookie_ok;
+            f_cookie_backend <= cookie_backend;
+            f_view_0 <= view_0;
+            f_view_1 <= view_1;
+            f_key_hit <= key_hit;
+            f_key_location <= key_location;
+            f_key_pointer <= key_pointer;
+            f_key_backend <= key_backend;
+            f_key_renew <= key_renew;
+            f_late_inserts <= late_inserts;
+            f_late_history <= slot_history;
+            f_history_match <= history_match;
+            f_history_renew <= history_renew;
+            f_free_0 <= empty_0 & ~(empty_0 - 1'b1);
+            f_free_1 <= empty_1 & ~(empty_1 - 1'b1);
+            f_full_0 <= (empty_0 == {SLOTS{1'b0}});
+            f_full_1 <= (empty_1 == {SLOTS{1'b0}});
+            f_might_insert <= ~key_hit & (e_class != CLASS_RST);
+            f_might_renew <= key_hit & key_renew & (e_class != CLASS_RST);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Cycle 10: the decision
+    // ------------------------------------------------------------------
+
+    wire [2*SLOTS-1:0] late_hits;
+    wire [HISTORY-1:0] late_history;
+    wire [10:0]        late_pointer;
+    wire               late_hit;
+    wire               hit;
+    wire [2*SLOTS-1:0] location;
+    wire [10:0]        hit_pointer;
+    wire [5:0]         hit_backend;
+    wire               renew;
+    wire               below_full;
+    wire               below_threshold;
+    wire               room;
+    wire               is_syn;
+    wire               is_ack;
+    wire               is_rst;
+    wire               is_other;
+    wire               cookie_accepted;
+    wire               do_insert;
+    wire               do_delete;
+    wire               do_relocate;
+    wire [5:0]         insert_backend;
+    wire               insert_bank;
+    wire [SLOTS-1:0]   insert_slot;
+    wire [2:0]         insert_index;
+    wire               delete_bank;
+    wire [SLOTS-1:0]   delete_slot;
+    wire [2:0]         delete_index;
+    reg  [2:0]         action;
+    reg  [5:0]         backend;
+
+    generate
+        wire [HISTORY-1:0] history_pick [0:2*SLOTS];
+        wire [10:0]        pointer_pick [0:2*SLOTS];
+        assign history_pick[0] = {HISTORY{1'b0}};
+        assign pointer_pick[0] = 11'd0;
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : late
+            wire [2:0]  index;
+            wire [10:0] pointer;
+            assign index = f_late_history[3*s+2:3*s];
+            if (s < SLOTS) begin : low
+                assign pointer = f_view_0[32*s+10:32*s];
+            end else begin : high
+                assign pointer = f_view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
+            end
+            assign late_hits[s] = f_late_inserts[s] & f_history_match[index];
+            assign history_pick[s+1] = history_pick[s] | (late_hits[s] ? ({{(HISTORY-1){1'b0}}, 1'b1} << index) : {HISTORY{1'b0}});
+            assign pointer_pick[s+1] = pointer_pick[s] | (late_hits[s] ? pointer : 11'd0);
+        end
+        assign late_history = history_pick[2*SLOTS];
+        assign late_pointer = pointer_pick[2*SLOTS];
+    endgenerate
+
+    // A flow inserted after this lookup read its buckets is found by the
+    // full-key compare against the insert history.
+    assign late_hit = (late_hits != 0);
+    assign hit = f_key_hit | late_hit;
+    assign location = f_key_hit ? f_key_location : late_hits;
+    assign hit_pointer = f_key_hit ? f_key_pointer : late_pointer;
+
+    reg [5:0] late_backend;
+    always @(*) begin
+        late_backend = 6'd0;
+        for (k = 0; k < HISTORY; k = k + 1) begin
+            if (late_history[k]) begin
+                late_backend = late_backend | history_backend[k];
+            end
+        end
+    end
+
+    assign hit_backend = f_key_hit ? f_key_backend : late_backend;
+    assign renew = hit & ~is_rst & (f_key_hit ? f_key_renew : ((late_history & f_history_renew) != 0));
+
+    assign below_full = ~occupancy[11];
+    assign below_threshold = (occupancy < threshold);
+    assign room = (~f_full_0 | ~f_full_1) & below_full;
+
+    assign is_syn = (f_class == CLASS_SYN);
+    assign is_ack = (f_class == CLASS_ACK);
+    assign is_rst = (f_class == CLASS_RST);
+    assign is_other = (f_class == CLASS_OTHER);
+    assign cookie_accepted = is_ack & f_cookie_ok;
+
+    assign do_insert = ~hit & ~is_rst & room & (below_threshold | cookie_accepted);
+    assign do_delete = hit & is_rst;
+    assign do_relocate = ~hit & ~is_rst & f_full_0 & f_full_1 & below_full & (relocation_state == RELOCATION_IDLE);
+    assign insert_backend = cookie_accepted ? f_cookie_backend : f_table_backend;
+
+    always @(*) begin
+        if (is_rst) begin
+            action = hit ? ACTION_DELETE : ACTION_MISS;
+        end else if (hit) begin
+            action = ACTION_HIT;
+        end else if (is_syn) begin
+            action = do_insert ? ACTION_INSERT : ACTION_ISSUED;
+        end else if (is_ack) begin
+            action = cookie_accepted ? ACTION_ACCEPTED : (do_insert ? ACTION_INSERT : ACTION_REJECTED);
+        end else begin
+            action = do_insert ? ACTION_INSERT : ACTION_MISS;
+        end
+    end
+
+    always @(*) begin
+        case (action)
+            ACTION_HIT, ACTION_DELETE: backend = hit_backend;
+            ACTION_INSERT, ACTION_ISSUED: backend = f_table_backend;
+            ACTION_ACCEPTED: backend = f_cookie_backend;
+            default: backend = 6'd0;
+        endcase
+    end
+
+    // Insert into the lowest free slot, bank 0 first
+    assign insert_bank = f_full_0;
+    assign insert_slot = f_full_0 ? f_free_1 : f_free_0;
+    assign insert_index = encode_slot(insert_slot);
+    assign delete_bank = (location[2*SLOTS-1:SLOTS] != 0);
+    assign delete_slot = delete_bank ? location[2*SLOTS-1:SLOTS] : location[SLOTS-1:0];
+    assign delete_index = encode_slot(delete_slot);
+
+    function [2:0] encode_slot;
+        input [SLOTS-1:0] onehot;
+        integer i;
+        begin
+            encode_slot = 3'd0;
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                if (onehot[i]) begin
+                    encode_slot = encode_slot | i[2:0];
+                end
+            end
+        end
+    endfunction
+
+    function [255:0] assign_slot;
+        input [255:0]     word;
+        input [SLOTS-1:0] onehot;
+        input [31:0]      value;
+        integer i;
+        begin
+            assign_slot = word;
+            for (i = 0; i < SLOTS; i = i + 1) begin
+                if (onehot[i]) begin
+                    assign_slot[32*i+:32] = value;
+                end
+            end
+        end
+    endfunction
+
+    // Key-store write in cycle 11
+    // The even cycle after a decision is kept for its key-store write
+    // whenever an insert or a renewal is possible, so the write always lands
+    // before the bucket write of cycle 12.
+    assign write_reserve = decide & (f_might_insert | f_might_renew);
+    assign write_commit = do_insert | renew;
+    assign write_all = do_insert;
+    assign write_pointer = do_insert ? free_head : hit_pointer;
+    assign write_tuple = f_tuple;
+    assign write_backend = do_insert ? insert_backend : hit_backend;
+    assign write_time = age_time;
+    assign free_pop = decide & do_insert;
+
+    // ------------------------------------------------------------------
+    // Write queues, one per bank
+    // ------------------------------------------------------------------
+
+    reg         queue_valid [0:1][0:1];
+    reg [7:0]   queue_bucket [0:1][0:1];
+    reg [2:0]   queue_slot [0:1][0:1];
+    reg [31:0]  queue_value [0:1][0:1];
+    reg [1:0]   queue_kind [0:1][0:1];
+    reg [2:0]   queue_history [0:1][0:1];
+    reg         queue_frees [0:1][0:1];
+    reg [10:0]  queue_freed [0:1][0:1];
+    reg [255:0] queue_word [0:1][0:1];
+    reg [1:0]   queue_count [0:1];
+    reg [1:0]   writing;
+    wire [1:0]  popping;
+
+    reg         push [0:1];
+    reg [7:0]   push_bucket [0:1];
+    reg [2:0]   push_slot [0:1];
+    reg [31:0]  push_value [0:1];
+    reg [1:0]   push_kind [0:1];
+    reg [2:0]   push_history [0:1];
+    reg         push_frees [0:1];
+    reg [10:0]  push_freed [0:1];
+    reg [255:0] push_word [0:1];
+
+    wire [1:0] queue_empty;
+    wire [1:0] queue_full;
+
+    assign popping = writing & {2{odd}};
+    assign queue_empty = {queue_count[1] == 2'd0, queue_count[0] == 2'd0};
+    assign queue_full = {queue_count[1] == 2'd2, queue_count[0] == 2'd2};
+
+    assign queued_0 = {queue_valid[0][1], queue_bucket[0][1], queue_slot[0][1], queue_value[0][1], queue_kind[0][1], queue_history[0][1],
+                       queue_valid[0][0], queue_bucket[0][0], queue_slot[0][0], queue_value[0][0], queue_kind[0][0], queue_history[0][0]};
+    assign queued_1 = {queue_valid[1][1], queue_bucket[1][1], queue_slot[1][1], queue_value[1][1], queue_kind[1][1], queue_history[1][1],
+                       queue_valid[1][0], queue_bucket[1][0], queue_slot[1][0], queue_value[1][0], queue_kind[1][0], queue_history[1][0]};
+
+    // ------------------------------------------------------------------
+    // Relocation
+    // ------------------------------------------------------------------
+
+
+    wire [7:0]         victim_hash;
+    wire [255:0]       held_word_0;
+    wire [6*SLOTS-1:0] held_flags_0;
+    wire [255:0]       held_word_1;
+    wire [6*SLOTS-1:0] held_flags_1;
+    wire [255:0]       older_word_1;
+    wire [6*SLOTS-1:0] older_flags_1;
+    wire [255:0]       queued_word_1;
+    wire [6*SLOTS-1:0] queued_flags_1;
+    wire [255:0]       fresh_word_1;
+    wire [6*SLOTS-1:0] fresh_flags_1;
+    wire [SLOTS-1:0]   target_free;
+    wire [SLOTS-1:0]   target;
+
+    fingerprint_hash u_victim_hash (
+        .fingerprint (f_view_0[32*(SLOTS-1)+30:32*(SLOTS-1)+11]),
+        .hash        (victim_hash)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_held_0 (
+        .bucket(relocation_bucket_0), .word_in(relocation_word_0), .flags_in(relocation_flags_0),
+        .entry_valid(broadcast_0[48]), .entry_bucket(broadcast_0[47:40]), .entry_slot(broadcast_0[39:37]),
+        .entry_value(broadcast_0[36:5]), .entry_kind(broadcast_0[4:3]), .entry_history(broadcast_0[2:0]),
+        .word_out(held_word_0), .flags_out(held_flags_0)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_held_1 (
+        .bucket(relocation_bucket_1), .word_in(relocation_word_1), .flags_in(relocation_flags_1),
+        .entry_valid(broadcast_1[48]), .entry_bucket(broadcast_1[47:40]), .entry_slot(broadcast_1[39:37]),
+        .entry_value(broadcast_1[36:5]), .entry_kind(broadcast_1[4:3]), .entry_history(broadcast_1[2:0]),
+        .word_out(held_word_1), .flags_out(held_flags_1)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_older (
+        .bucket(relocation_bucket_1), .word_in(read_data_1), .flags_in({6*SLOTS{1'b0}}),
+        .entry_valid(queued_1[48]), .entry_bucket(queued_1[47:40]), .entry_slot(queued_1[39:37]),
+        .entry_value(queued_1[36:5]), .entry_kind(queued_1[4:3]), .entry_history(queued_1[2:0]),
+        .word_out(older_word_1), .flags_out(older_flags_1)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_newer (
+        .bucket(relocation_bucket_1), .word_in(older_word_1), .flags_in(older_flags_1),
+        .entry_valid(queued_1[97]), .entry_bucket(queued_1[96:89]), .entry_slot(queued_1[88:86]),
+        .entry_value(queued_1[85:54]), .entry_kind(queued_1[53:52]), .entry_history(queued_1[51:49]),
+        .word_out(queued_word_1), .flags_out(queued_flags_1)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_fresh (
+        .bucket(relocation_bucket_1), .word_in(queued_word_1), .flags_in(queued_flags_1),
+        .entry_valid(broadcast_1[48]), .entry_bucket(broadcast_1[47:40]), .entry_slot(broadcast_1[39:37]),
+        .entry_value(broadcast_1[36:5]), .entry_kind(broadcast_1[4:3]), .entry_history(broadcast_1[2:0]),
+        .word_out(fresh_word_1), .flags_out(fresh_flags_1)
+    );
+
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : target_slot
+            assign target_free[s] = ~relocation_word_1[32*s+31];
+        end
+    endgenerate
+
+    assign target = target_free & ~(target_free - 1'b1);
+
+    // ------------------------------------------------------------------
+    // Background decisions in even cycles: relocation moves and reclaims
+    // ------------------------------------------------------------------
+
+    wire background;
+    wire relocation_ready;
+    wire relocation_blocked;
+    wire relocation_go;
+    wire relocation_move;
+    wire reclaim_blocked;
+    wire reclaim_go;
+
+    // A background decision must not change a bucket whose view is being
+    // taken into stage F or waits there, or one that the broadcast of this
+    // cycle changes, because neither would see it.
+    wire relocation_touch_0;
+    wire relocation_touch_1;
+    wire scrub_touch_0;
+    wire scrub_touch_1;
+    wire scrub_touch;
+
+    assign relocation_touch_0 = (e_valid & (relocation_bucket_0 == e_index))
+                              | (f_valid & (relocation_bucket_0 == f_index))
+                              | (broadcast_0[48] & (broadcast_0[47:40] == relocation_bucket_0));
+    assign relocation_touch_1 = (e_valid & (relocation_bucket_1 == e_alt_index))
+                              | (f_valid & (relocation_bucket_1 == f_alt_index))
+                              | (broadcast_1[48] & (broadcast_1[47:40] == relocation_bucket_1));
+    assign scrub_touch_0 = (e_valid & (scrub_bank_bucket == e_index))
+                         | (f_valid & (scrub_bank_bucket == f_index))
+                         | (broadcast_0[48] & (broadcast_0[47:40] == scrub_bank_bucket));
+    assign scrub_touch_1 = (e_valid & (scrub_bank_bucket == e_alt_index))
+                         | (f_valid & (scrub_bank_bucket == f_alt_index))
+                         | (broadcast_1[48] & (broadcast_1[47:40] == scrub_bank_bucket));
+    assign scrub_touch = scrub_bank_select ? scrub_touch_1 : scrub_touch_0;
+
+    assign background = ~odd & ~clear_active;
+    assign relocation_ready = (relocation_state == RELOCATION_READY);
+    assign relocation_blocked = relocation_touch_0 | relocation_touch_1 | ~queue_empty[0] | ~queue_empty[1];
+    assign relocation_go = background & relocation_ready & ~relocation_blocked;
+    assign relocation_move = relocation_go & ~relocation_flags_0[6*(SLOTS-1)] & (target_free != 0);
+    assign reclaim_blocked = scrub_touch | ~queue_empty[scrub_bank_select];
+    assign reclaim_go = background & ~relocation_go & scrub_offer_valid & ~reclaim_blocked;
+    assign scrub_offer_taken = reclaim_go;
+
+    // ------------------------------------------------------------------
+    // Bank update slots, granted in even cycles
+    // ------------------------------------------------------------------
+
+    wire [1:0] write_head;
+    wire       relocation_read;
+    wire       scrub_read;
+
+    assign write_head = {~queue_empty[1], ~queue_empty[0]} & {2{~odd}};
+    assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
+    assign scrub_read = ~odd & scrub_bank_request & ~write_head[scrub_bank_select]
+                        & ~(scrub_bank_select & relocation_read);
+    assign scrub_bank_grant = scrub_read;
+
+    assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
+    assign update_write = write_head;
+    assign update_address_0 = write_head[0] ? queue_bucket[0][0] : scrub_bank_bucket;
+    assign update_address_1 = write_head[1] ? queue_bucket[1][0] : (relocation_read ? relocation_bucket_1 : scrub_bank_bucket);
+    assign write_data_0 = queue_word[0][0];
+    assign write_data_1 = queue_word[1][0];
+
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            writing <= 2'b00;
+        end else begin
+            writing <= write_head;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Entries of this cycle's decision
+    // ------------------------------------------------------------------
+
+    always @(*) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            push[k] = 1'b0;
+            push_bucket[k] = 8'd0;
+            push_slot[k] = 3'd0;
+            push_value[k] = 32'd0;
+            push_kind[k] = KIND_CLEAR;
+            push_history[k] = 3'd0;
+            push_frees[k] = 1'b0;
+            push_freed[k] = 11'd0;
+            push_word[k] = 256'd0;
+        end
+        if (decide & do_insert) begin
+            push[insert_bank] = 1'b1;
+            push_bucket[insert_bank] = insert_bank ? f_alt_index : f_index;
+            push_slot[insert_bank] = insert_index;
+            push_value[insert_bank] = {1'b1, f_fingerprint, free_head};
+            push_kind[insert_bank] = KIND_INSERT;
+            push_history[insert_bank] = encode_history(history_next);
+            push_word[insert_bank] = assign_slot(insert_bank ? f_view_1 : f_view_0, insert_slot, {1'b1, f_fingerprint, free_head});
+        end else if (decide & do_delete) begin
+            push[delete_bank] = 1'b1;
+            push_bucket[delete_bank] = delete_bank ? f_alt_index : f_index;
+            push_slot[delete_bank] = delete_index;
+            push_frees[delete_bank] = 1'b1;
+            push_freed[delete_bank] = hit_pointer;
+            push_word[delete_bank] = assign_slot(delete_bank ? f_view_1 : f_view_0, delete_slot, 32'd0);
+        end else if (relocation_move) begin
+            push[1] = 1'b1;
+            push_bucket[1] = relocation_bucket_1;
+            push_slot[1] = encode_slot(target);
+            push_value[1] = victim;
+            push_kind[1] = KIND_MOVE;
+            push_word[1] = assign_slot(relocation_word_1, target, victim);
+            push[0] = 1'b1;
+            push_bucket[0] = relocation_bucket_0;
+            push_slot[0] = LAST_SLOT[2:0];
+            push_word[0] = assign_slot(relocation_word_0, {1'b1, {(SLOTS-1){1'b0}}}, 32'd0);
+        end else if (reclaim_go) begin
+            push[scrub_bank_select] = 1'b1;
+            push_bucket[scrub_bank_select] = scrub_bank_bucket;
+            push_slot[scrub_bank_select] = scrub_offer_slot;
+            push_frees[scrub_bank_select] = 1'b1;
+            push_freed[scrub_bank_select] = scrub_offer_pointer;
+            push_word[scrub_bank_select] = assign_slot(scrub_offer_word, {{(SLOTS-1){1'b0}}, 1'b1} << scrub_offer_slot, 32'd0);
+        end
+    end
+
+    function [2:0] encode_history;
+        input [HISTORY-1:0] onehot;
+        integer i;
+        begin
+            encode_history = 3'd0;
+            for (i = 0; i < HISTORY; i = i + 1) begin
+                if (onehot[i]) begin
+                    encode_history = encode_history | i[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // Broadcast each entry for one cycle to every bucket word in flight
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            broadcast_0 <= 49'd0;
+            broadcast_1 <= 49'd0;
+        end else begin
+            broadcast_0 <= {push[0], push_bucket[0], push_slot[0], push_value[0], push_kind[0], push_history[0]};
+            broadcast_1 <= {push[1], push_bucket[1], push_slot[1], push_value[1], push_kind[1], push_history[1]};
+        end
+    end
+
+    // Queue update: the head leaves at the end of its write cycle
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            if (core_reset | clear_active) begin
+                queue_count[k] <= 2'd0;
+                queue_valid[k][0] <= 1'b0;
+                queue_valid[k][1] <= 1'b0;
+            end else begin
+                queue_count[k] <= queue_count[k] + {1'b0, push[k]} - {1'b0, popping[k]};
+                if (popping[k]) begin
+                    queue_valid[k][0] <= queue_valid[k][1];
+                    queue_bucket[k][0] <= queue_bucket[k][1];
+                    queue_slot[k][0] <= queue_slot[k][1];
+                    queue_value[k][0] <= queue_value[k][1];
+                    queue_kind[k][0] <= queue_kind[k][1];
+                    queue_history[k][0] <= queue_history[k][1];
+                    queue_frees[k][0] <= queue_frees[k][1];
+                    queue_freed[k][0] <= queue_freed[k][1];
+                    queue_word[k][0] <= queue_word[k][1];
+                    queue_valid[k][1] <= 1'b0;
+                end
+                if (push[k]) begin
+                    if (queue_count[k] == {1'b0, popping[k]}) begin
+                        queue_valid[k][0] <= 1'b1;
+                        queue_bucket[k][0] <= push_bucket[k];
+                        queue_slot[k][0] <= push_slot[k];
+                        queue_value[k][0] <= push_value[k];
+                        queue_kind[k][0] <= push_kind[k];
+                        queue_history[k][0] <= push_history[k];
+                        queue_frees[k][0] <= push_frees[k];
+                        queue_freed[k][0] <= push_freed[k];
+                        queue_word[k][0] <= push_word[k];
+                    end else begin
+                        queue_valid[k][1] <= 1'b1;
+                        queue_bucket[k][1] <= push_bucket[k];
+                        queue_slot[k][1] <= push_slot[k];
+                        queue_value[k][1] <= push_value[k];
+                        queue_kind[k][1] <= push_kind[k];
+                        queue_history[k][1] <= push_history[k];
+                        queue_frees[k][1] <= push_frees[k];
+                        queue_freed[k][1] <= push_freed[k];
+                        queue_word[k][1] <= push_word[k];
+                    end
+                end
+            end
+        end
+    end
+
+    // Return a freed pointer once its bucket write is made
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            release_valid <= 2'b00;
+        end else begin
+            release_valid[0] <= writing[0] & odd & queue_frees[0][0];
+            release_valid[1] <= writing[1] & odd & queue_frees[1][0];
+        end
+        release_pointer_0 <= queue_freed[0][0];
+        release_pointer_1 <= queue_freed[1][0];
+    end
+
+    // ------------------------------------------------------------------
+    // History slots
+    // ------------------------------------------------------------------
+
+    // A slot lives until its bucket write is made and every lookup that
+    // read the bucket before that write has passed its decision, which takes
+    // fewer than AGE_COUNT advancing cycles.
+    always @(posedge clk) begin
+        for (k = 0; k < HISTORY; k = k + 1) begin
+            if (core_reset | clear_active) begin
+                history_valid[k] <= 1'b0;
+                history_written[k] <= 1'b0;
+                history_age[k] <= 4'd0;
+            end else if (decide & do_insert & history_next[k]) begin
+                history_valid[k] <= 1'b1;
+                history_written[k] <= 1'b0;
+                history_age[k] <= 4'd0;
+            end else begin
+                if ((writing[0] & odd & (queue_kind[0][0] == KIND_INSERT) & (queue_history[0][0] == k[2:0]))
+                    | (writing[1] & odd & (queue_kind[1][0] == KIND_INSERT) & (queue_history[1][0] == k[2:0]))) begin
+                    history_written[k] <= 1'b1;
+                end
+                if (history_written[k] & advance) begin
+                    history_age[k] <= history_age[k] + 1'b1;
+                    if (history_age[k] == AGE_COUNT - 1) begin
+                        history_valid[k] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < HISTORY; k = k + 1) begin
+            if (decide & do_insert & history_next[k]) begin
+                history_tuple[k] <= f_tuple;
+                history_backend[k] <= insert_backend;
+                history_time[k] <= age_time;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Relocation engine
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            relocation_state <= RELOCATION_IDLE;
+        end else begin
+            case (relocation_state)
+                RELOCATION_IDLE: begin
+                    if (decide & do_relocate) begin
+                        relocation_state <= RELOCATION_READ;
+                    end
+                end
+                RELOCATION_READ: begin
+                    if (relocation_read) begin
+                        relocation_state <= RELOCATION_WAIT;
+                        relocation_wait <= 2'd0;
+                    end
+                end
+                RELOCATION_WAIT: begin
+                    relocation_wait <= relocation_wait + 1'b1;
+                    if (relocation_wait == 2'd1) begin
+                        relocation_state <= RELOCATION_READY;
+                    end
+                end
+                default: begin
+                    if (relocation_go) begin
+                        relocation_state <= RELOCATION_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (decide & do_relocate & (relocation_state == RELOCATION_IDLE)) begin
+            victim <= f_view_0[32*(SLOTS-1)+31:32*(SLOTS-1)];
+            relocation_bucket_0 <= f_index;
+            relocation_bucket_1 <= f_index ^ victim_hash;
+            relocation_word_0 <= f_view_0;
+            relocation_flags_0 <= {6*SLOTS{1'b0}};
+        end else begin
+            relocation_word_0 <= held_word_0;
+            relocation_flags_0 <= held_flags_0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if ((relocation_state == RELOCATION_WAIT) & (relocation_wait == 2'd1)) begin
+            relocation_word_1 <= fresh_word_1;
+            relocation_flags_1 <= fresh_flags_1;
+        end else begin
+            relocation_word_1 <= held_word_1;
+            relocation_flags_1 <= held_flags_1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Outcome in cycle 11: result, renewal notice, counters, occupancy
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            result_write <= 1'b0;
+            renew_valid <= 1'b0;
+            count_hit <= 1'b0;
+            count_insert <= 1'b0;
+            count_cookie_issued <= 1'b0;
+            count_cookie_accepted <= 1'b0;
+            count_cookie_rejected <= 1'b0;
+            count_delete <= 1'b0;
+            count_reclaim <= 1'b0;
+            count_relocation <= 1'b0;
+            count_miss <= 1'b0;
+        end else begin
+            result_write <= decide;
+            renew_valid <= decide & renew;
+            count_hit <= decide & (action == ACTION_HIT);
+            count_insert <= decide & do_insert;
+            count_cookie_issued <= decide & (action == ACTION_ISSUED);
+            count_cookie_accepted <= decide & (action == ACTION_ACCEPTED);
+            count_cookie_rejected <= decide & (action == ACTION_REJECTED);
+            count_delete <= decide & (action == ACTION_DELETE);
+            count_reclaim <= reclaim_go;
+            count_relocation <= relocation_move;
+            count_miss <= decide & (action == ACTION_MISS);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (decide) begin
+            result_hit <= hit;
+            result_action <= action;
+            result_backend <= backend;
+            result_cookie <= (action == ACTION_ISSUED) ? f_cookie : 32'd0;
+            result_tag <= f_tag;
+            renew_pointer <= hit_pointer;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            occupancy <= 12'd0;
+        end else if (decide & do_insert) begin
+            occupancy <= occupancy + 1'b1;
+        end else if ((decide & do_delete) | reclaim_go) begin
+            occupancy <= occupancy - 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Hold of the decision
+    // ------------------------------------------------------------------
+
+    // Every condition comes from registers, because the hold gates the whole
+    // lookup pipeline in the same cycle.
+    assign decision_hold = f_valid & (((f_might_insert | f_might_renew) & sequencer_busy)
+                                      | (queue_full != 2'b00)
+                                      | (f_might_insert & ~free_available & below_full)
+                                      | (f_might_insert & history_full));
+
+    // ------------------------------------------------------------------
+    // Table clear
+    // ------------------------------------------------------------------
+
+    reg clear_pending;
+    reg clear_started;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            clear_pending <= 1'b1;
+            clear_active <= 1'b0;
+            clear_address <= 8'd0;
+            clear_started <= 1'b0;
+        end else begin
+            clear_started <= 1'b0;
+            if (clear_request) begin
+                clear_pending <= 1'b1;
+            end
+            if (clear_pending & ~clear_active & ~lookups_busy & idle) begin
+                clear_pending <= 1'b0;
+                clear_active <= 1'b1;
+                clear_address <= 8'd0;
+                clear_started <= 1'b1;
+            end else if (clear_active) begin
+                clear_address <= clear_address + 1'b1;
+                clear_active <= (clear_address != 8'd255);
+            end
+        end
+    end
+
+    assign free_clear = clear_started;
+    assign clear_running = clear_pending | clear_active | clear_started | free_clear_busy;
+    assign idle = ~f_valid & ~result_write & (queue_count[0] == 2'd0) & (queue_count[1] == 2'd0)
+                  & (relocation_state == RELOCATION_IDLE) & (writing == 2'b00);
+
+endmodule
