@@ -630,9 +630,9 @@ Each reset is asserted asynchronously and released synchronously inside its own 
 
 The pass-through registers are never reset, and ``pass_out`` is ``pass_in`` of two ``clk`` cycles before in every cycle, through every reset.
 
-While ``rst_n`` is low, ``lookup_ready`` and ``result_valid`` are low, and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An AXI access that a reset of either domain cuts off, after its address was taken and before its response, ends with SLVERR once the AXI side is out of reset, or is dropped with the AXI side itself when ``axi_aresetn`` is the reset. An access whose response was sent before the reset is complete and took effect. After any reset, the first access behaves as in normal operation.
+A reset reaches the logic through its synchronizer, so its effects start a few cycles after the reset input falls. From at most four ``clk`` cycles after ``rst_n`` falls until the core is out of reset, ``lookup_ready`` and ``result_valid`` are low and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access taken in those first cycles ends with SLVERR. An AXI access that a reset of either domain cuts off, after its address was taken and before its response, ends with SLVERR once the AXI side is out of reset, or is dropped with the AXI side itself when ``axi_aresetn`` is the reset. An access whose response was sent before the reset is complete and took effect. After any reset, the first access behaves as in normal operation.
 
-While ``axi_aresetn`` is low, every AXI ready and valid output is low. A result in flight on the result link, and a lookup, are not affected by the AXI reset.
+From at most four ``axi_aclk`` cycles after ``axi_aresetn`` falls until the AXI side is out of reset, every AXI ready and valid output is low. A result in flight on the result link, and a lookup, are not affected by the AXI reset.
 
 An access in the first cycle after a reset ends is accepted as in normal operation, except that the core domain holds ``lookup_ready`` low until the table clear ends and ``ENABLE`` is set.
 
