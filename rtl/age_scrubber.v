@@ -52,8 +52,8 @@ module age_scrubber #(
     reg [SLOTS-1:0]  unread;
     reg [SLOTS-1:0]  expired;
     reg [SLOTS-1:0]  renewed;
-    reg              key_busy;
-    reg [SLOTS-1:0]  key_slot;
+    reg [SLOTS-1:0]  key_access;
+    reg [SLOTS-1:0]  key_data;
 
     wire [255:0]       patched_word;
     wire [6*SLOTS-1:0] patched_flags;
@@ -134,9 +134,9 @@ module age_scrubber #(
         assign ready_index = index_pick[SLOTS];
     endgenerate
 
-    // Insert times are read one slot at a time
+    // Insert times are read one slot per granted cycle, two in flight at most
     assign next_read = unread & ~(unread - 1'b1);
-    assign key_request = (state == STATE_TIMES) & ~key_busy & (unread != 0) & enable;
+    assign key_request = (state == STATE_TIMES) & (unread != 0) & enable;
     assign key_pointer = read_pointer;
     assign age = age_time - key_time;
 
@@ -154,7 +154,6 @@ module age_scrubber #(
     always @(posedge clk) begin
         if (core_reset | ~enable) begin
             state <= STATE_IDLE;
-            key_busy <= 1'b0;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -173,12 +172,7 @@ module age_scrubber #(
                     end
                 end
                 STATE_TIMES: begin
-                    if (key_grant) begin
-                        key_busy <= 1'b1;
-                    end else if (key_valid) begin
-                        key_busy <= 1'b0;
-                    end
-                    if (~key_busy & (unread == 0)) begin
+                    if ((unread == 0) & (key_access == 0) & (key_data == 0)) begin
                         state <= STATE_OFFER;
                     end
                 end
@@ -211,6 +205,17 @@ module age_scrubber #(
         end
     end
 
+    // Slots of the time reads in flight
+    always @(posedge clk) begin
+        if (core_reset | ~enable) begin
+            key_access <= {SLOTS{1'b0}};
+            key_data <= {SLOTS{1'b0}};
+        end else begin
+            key_access <= key_grant ? next_read : {SLOTS{1'b0}};
+            key_data <= key_access;
+        end
+    end
+
     // Per-slot progress
     always @(posedge clk) begin
         if ((state == STATE_WAIT) & (wait_count == 2'd1)) begin
@@ -220,10 +225,9 @@ module age_scrubber #(
         end else begin
             if (key_grant) begin
                 unread <= unread & ~next_read;
-                key_slot <= next_read;
             end
-            if (key_valid & key_busy & (age >= age_limit)) begin
-                expired <= expired | key_slot;
+            if (key_valid & (age >= age_limit)) begin
+                expired <= expired | key_data;
             end else if (offer_taken) begin
                 expired <= expired & ~first_ready;
             end

@@ -455,7 +455,7 @@ module glassfish_ft #(
     wire [5:0]           key_backend;
     wire [9:0]           key_time;
     wire                 sequencer_busy;
-    wire                 write_reserve;
+    wire                 write_capture;
     wire                 write_commit;
     wire                 write_all;
     wire [10:0]          write_pointer;
@@ -567,7 +567,7 @@ module glassfish_ft #(
         .result_time        (key_time),
         .key_hold           (key_hold),
         .sequencer_busy     (sequencer_busy),
-        .write_reserve      (write_reserve),
+        .write_capture      (write_capture),
         .write_commit       (write_commit),
         .write_all          (write_all),
         .write_pointer      (write_pointer),
@@ -667,9 +667,8 @@ module glassfish_ft #(
         .threshold             (threshold),
         .age_limit             (age_limit),
         .age_time              (age_time),
-        .sequencer_busy        (sequencer_busy),
         .decision_hold         (decision_hold),
-        .write_reserve         (write_reserve),
+        .write_capture         (write_capture),
         .write_commit          (write_commit),
         .write_all             (write_all),
         .write_pointer         (write_pointer),

@@ -19,7 +19,7 @@ module key_store #(
     output wire                  key_hold,
     output wire                  sequencer_busy,
 
-    input  wire                  write_reserve,
+    input  wire                  write_capture,
     input  wire                  write_commit,
     input  wire                  write_all,
     input  wire [10:0]           write_pointer,
@@ -69,7 +69,6 @@ module key_store #(
     reg [15:0]         match_entry_1;
 
     wire               start;
-    wire [2*SLOTS-1:0] source;
     wire [2*SLOTS-1:0] first;
     wire [10:0]        first_pointer;
     wire               read_lookup;
@@ -85,30 +84,29 @@ module key_store #(
     assign start = advance & ~odd;
 
     // Lowest candidate first
-    assign source = start ? candidate_mask : pending;
-    assign first = source & ~(source - 1'b1);
+    // The candidates are registered at the end of cycle 5, and the first
+    // address is picked in cycle 6 for a read at the end of cycle 7.
+    assign first = pending & ~(pending - 1'b1);
 
     genvar s;
     generate
         wire [10:0] pick [0:2*SLOTS];
         assign pick[0] = 11'd0;
         for (s = 0; s < 2*SLOTS; s = s + 1) begin : select
-            wire [10:0] slot_pointer;
-            assign slot_pointer = start ? candidate_pointers[11*s+10:11*s] : pointers[11*s+10:11*s];
-            assign pick[s+1] = pick[s] | (first[s] ? slot_pointer : 11'd0);
+            assign pick[s+1] = pick[s] | (first[s] ? pointers[11*s+10:11*s] : 11'd0);
         end
         assign first_pointer = pick[2*SLOTS];
     endgenerate
 
     // Port priority: lookup reads, then the decision's write, then the scrubber
-    assign read_lookup = (source != 0);
-    assign write_now = ~read_lookup & odd & write_reserve;
+    assign read_lookup = (pending != 0);
+    assign write_now = ~read_lookup & write_pending;
     assign read_scrub = ~read_lookup & ~write_now & scrub_request;
     assign scrub_grant = read_scrub;
-    assign next_address = read_lookup ? first_pointer : (write_now ? write_pointer : scrub_pointer);
+    assign next_address = read_lookup ? first_pointer : (write_now ? pending_pointer : scrub_pointer);
 
-    // A lookup whose remaining reads cannot finish by the end of cycle 7
-    // holds the pipeline for another pair of cycles.
+    // Only the read loaded in cycle 6 reaches its compare by cycle 8, so a
+    // lookup with more candidates holds the pipeline for pairs of cycles.
     assign key_hold = odd & ((pending & (pending - 1'b1)) != 0);
     assign sequencer_busy = (pending != 0);
 
@@ -118,11 +116,33 @@ module key_store #(
             buffer <= 1'b0;
             load_key <= 1'b0;
         end else begin
-            pending <= source & ~first;
+            pending <= start ? candidate_mask : (pending & ~first);
             if (start) begin
                 buffer <= ~buffer;
             end
             load_key <= start;
+        end
+    end
+
+    // Write decided in cycle 10, made at the end of cycle 12 with its bucket write
+    reg        write_pending;
+    reg        pending_all;
+    reg [10:0] pending_pointer;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            write_pending <= 1'b0;
+        end else if (write_capture) begin
+            write_pending <= write_commit;
+        end else if (write_now) begin
+            write_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_capture) begin
+            pending_all <= write_all;
+            pending_pointer <= write_pointer;
         end
     end
 
@@ -142,7 +162,7 @@ module key_store #(
             if (read_lookup) begin
                 access_kind <= ACCESS_LOOKUP;
             end else if (write_now) begin
-                access_kind <= write_commit ? ACCESS_WRITE : ACCESS_NONE;
+                access_kind <= ACCESS_WRITE;
             end else if (read_scrub) begin
                 access_kind <= ACCESS_SCRUB;
             end else begin
@@ -156,7 +176,7 @@ module key_store #(
     always @(posedge clk) begin
         access_slot <= first;
         access_pointer <= first_pointer;
-        access_buffer <= start ? ~buffer : buffer;
+        access_buffer <= buffer;
         data_slot <= access_slot;
         data_pointer <= access_pointer;
         data_buffer <= access_buffer;
@@ -192,9 +212,9 @@ module key_store #(
                 end else if (read_lookup) begin
                     enable <= 2'b11;
                     write <= 2'b00;
-                end else if (write_now & write_commit) begin
-                    enable <= (write_all | (n == 3)) ? {1'b1, write_all} : 2'b00;
-                    write <= (write_all | (n == 3)) ? {1'b1, write_all} : 2'b00;
+                end else if (write_now) begin
+                    enable <= (pending_all | (n == 3)) ? {1'b1, pending_all} : 2'b00;
+                    write <= (pending_all | (n == 3)) ? {1'b1, pending_all} : 2'b00;
                 end else if (read_scrub) begin
                     enable <= (n == 3) ? 2'b10 : 2'b00;
                     write <= 2'b00;
@@ -205,7 +225,7 @@ module key_store #(
             end
 
             always @(posedge clk) begin
-                if (write_now) begin
+                if (write_capture) begin
                     write_data <= write_word[78*n+77:78*n];
                 end
             end

@@ -33,10 +33,9 @@ module table_update #(
     input  wire [9:0]          age_limit,
     input  wire [9:0]          age_time,
 
-    input  wire                sequencer_busy,
     output wire                decision_hold,
 
-    output wire                write_reserve,
+    output wire                write_capture,
     output wire                write_commit,
     output wire                write_all,
     output wire [10:0]         write_pointer,
@@ -131,6 +130,9 @@ module table_update #(
     localparam integer LAST_SLOT = SLOTS - 1;
 
     integer k;
+    integer b;
+    integer h;
+    integer g;
     genvar s;
 
     reg [1:0]         relocation_state;
@@ -383,9 +385,9 @@ module table_update #(
     reg [5:0] late_backend;
     always @(*) begin
         late_backend = 6'd0;
-        for (k = 0; k < HISTORY; k = k + 1) begin
-            if (late_history[k]) begin
-                late_backend = late_backend | history_backend[k];
+        for (g = 0; g < HISTORY; g = g + 1) begin
+            if (late_history[g]) begin
+                late_backend = late_backend | history_backend[g];
             end
         end
     end
@@ -467,11 +469,9 @@ module table_update #(
         end
     endfunction
 
-    // Key-store write in cycle 11
-    // The even cycle after a decision is kept for its key-store write
-    // whenever an insert or a renewal is possible, so the write always lands
-    // before the bucket write of cycle 12.
-    assign write_reserve = decide & (f_might_insert | f_might_renew);
+    // Key-store write at the end of cycle 12, on the same edge as the bucket
+    // write, so a lookup that sees the new slot always reads the new key.
+    assign write_capture = decide;
     assign write_commit = do_insert | renew;
     assign write_all = do_insert;
     assign write_pointer = do_insert ? free_head : hit_pointer;
@@ -638,7 +638,9 @@ module table_update #(
     wire       relocation_read;
     wire       scrub_read;
 
-    assign write_head = {~queue_empty[1], ~queue_empty[0]} & {2{~odd}};
+    // A background decision is written in the odd cycle right after it, so
+    // its queue is empty again before the next lookup decides.
+    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | {push[1], push[0]}) & {2{~odd}};
     assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
     assign scrub_read = ~odd & scrub_bank_request & ~write_head[scrub_bank_select]
                         & ~(scrub_bank_select & relocation_read);
@@ -646,8 +648,9 @@ module table_update #(
 
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
-    assign update_address_0 = write_head[0] ? queue_bucket[0][0] : scrub_bank_bucket;
-    assign update_address_1 = write_head[1] ? queue_bucket[1][0] : (relocation_read ? relocation_bucket_1 : scrub_bank_bucket);
+    assign update_address_0 = ~write_head[0] ? scrub_bank_bucket : (queue_empty[0] ? push_bucket[0] : queue_bucket[0][0]);
+    assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
+                                             : (queue_empty[1] ? push_bucket[1] : queue_bucket[1][0]);
     assign write_data_0 = queue_word[0][0];
     assign write_data_1 = queue_word[1][0];
 
@@ -663,51 +666,82 @@ module table_update #(
     // Entries of this cycle's decision
     // ------------------------------------------------------------------
 
+    // The entry data is chosen by the cycle and the class alone, because a
+    // lookup of class RST can only delete and any other can only insert. The
+    // decision itself only sets the push bits.
+    wire [255:0] insert_word;
+    wire [255:0] delete_word;
+    wire [255:0] move_word;
+    wire [255:0] vacate_word;
+    wire [255:0] reclaim_word;
+    wire [SLOTS-1:0] reclaim_slot;
+
+    assign insert_word = assign_slot(insert_bank ? f_view_1 : f_view_0, insert_slot, {1'b1, f_fingerprint, free_head});
+    assign delete_word = assign_slot(delete_bank ? f_view_1 : f_view_0, delete_slot, 32'd0);
+    assign move_word = assign_slot(relocation_word_1, target, victim);
+    assign vacate_word = assign_slot(relocation_word_0, {1'b1, {(SLOTS-1){1'b0}}}, 32'd0);
+    assign reclaim_slot = {{(SLOTS-1){1'b0}}, 1'b1} << scrub_offer_slot;
+    assign reclaim_word = assign_slot(scrub_offer_word, reclaim_slot, 32'd0);
+
     always @(*) begin
         for (k = 0; k < 2; k = k + 1) begin
             push[k] = 1'b0;
-            push_bucket[k] = 8'd0;
-            push_slot[k] = 3'd0;
-            push_value[k] = 32'd0;
             push_kind[k] = KIND_CLEAR;
             push_history[k] = 3'd0;
             push_frees[k] = 1'b0;
-            push_freed[k] = 11'd0;
-            push_word[k] = 256'd0;
+            push_value[k] = 32'd0;
         end
-        if (decide & do_insert) begin
-            push[insert_bank] = 1'b1;
-            push_bucket[insert_bank] = insert_bank ? f_alt_index : f_index;
-            push_slot[insert_bank] = insert_index;
-            push_value[insert_bank] = {1'b1, f_fingerprint, free_head};
-            push_kind[insert_bank] = KIND_INSERT;
-            push_history[insert_bank] = encode_history(history_next);
-            push_word[insert_bank] = assign_slot(insert_bank ? f_view_1 : f_view_0, insert_slot, {1'b1, f_fingerprint, free_head});
-        end else if (decide & do_delete) begin
-            push[delete_bank] = 1'b1;
-            push_bucket[delete_bank] = delete_bank ? f_alt_index : f_index;
-            push_slot[delete_bank] = delete_index;
-            push_frees[delete_bank] = 1'b1;
-            push_freed[delete_bank] = hit_pointer;
-            push_word[delete_bank] = assign_slot(delete_bank ? f_view_1 : f_view_0, delete_slot, 32'd0);
-        end else if (relocation_move) begin
-            push[1] = 1'b1;
+        push_freed[0] = hit_pointer;
+        push_freed[1] = hit_pointer;
+        if (odd) begin
+            if (is_rst) begin
+                push[delete_bank] = decide & do_delete;
+                push_bucket[0] = f_index;
+                push_bucket[1] = f_alt_index;
+                push_slot[0] = delete_index;
+                push_slot[1] = delete_index;
+                push_frees[0] = 1'b1;
+                push_frees[1] = 1'b1;
+                push_word[0] = delete_word;
+                push_word[1] = delete_word;
+            end else begin
+                push[insert_bank] = decide & do_insert;
+                push_bucket[0] = f_index;
+                push_bucket[1] = f_alt_index;
+                push_slot[0] = insert_index;
+                push_slot[1] = insert_index;
+                push_value[0] = {1'b1, f_fingerprint, free_head};
+                push_value[1] = {1'b1, f_fingerprint, free_head};
+                push_kind[0] = KIND_INSERT;
+                push_kind[1] = KIND_INSERT;
+                push_history[0] = encode_history(history_next);
+                push_history[1] = encode_history(history_next);
+                push_word[0] = insert_word;
+                push_word[1] = insert_word;
+            end
+        end else if (relocation_go) begin
+            push[0] = relocation_move;
+            push[1] = relocation_move;
+            push_bucket[0] = relocation_bucket_0;
             push_bucket[1] = relocation_bucket_1;
+            push_slot[0] = LAST_SLOT[2:0];
             push_slot[1] = encode_slot(target);
             push_value[1] = victim;
             push_kind[1] = KIND_MOVE;
-            push_word[1] = assign_slot(relocation_word_1, target, victim);
-            push[0] = 1'b1;
-            push_bucket[0] = relocation_bucket_0;
-            push_slot[0] = LAST_SLOT[2:0];
-            push_word[0] = assign_slot(relocation_word_0, {1'b1, {(SLOTS-1){1'b0}}}, 32'd0);
-        end else if (reclaim_go) begin
-            push[scrub_bank_select] = 1'b1;
-            push_bucket[scrub_bank_select] = scrub_bank_bucket;
-            push_slot[scrub_bank_select] = scrub_offer_slot;
-            push_frees[scrub_bank_select] = 1'b1;
-            push_freed[scrub_bank_select] = scrub_offer_pointer;
-            push_word[scrub_bank_select] = assign_slot(scrub_offer_word, {{(SLOTS-1){1'b0}}, 1'b1} << scrub_offer_slot, 32'd0);
+            push_word[0] = vacate_word;
+            push_word[1] = move_word;
+        end else begin
+            push[scrub_bank_select] = reclaim_go;
+            push_bucket[0] = scrub_bank_bucket;
+            push_bucket[1] = scrub_bank_bucket;
+            push_slot[0] = scrub_offer_slot;
+            push_slot[1] = scrub_offer_slot;
+            push_frees[0] = 1'b1;
+            push_frees[1] = 1'b1;
+            push_freed[0] = scrub_offer_pointer;
+            push_freed[1] = scrub_offer_pointer;
+            push_word[0] = reclaim_word;
+            push_word[1] = reclaim_word;
         end
     end
 
@@ -736,49 +770,61 @@ module table_update #(
     end
 
     // Queue update: the head leaves at the end of its write cycle
+    // Entry data is loaded into the next free place in every cycle and only
+    // the count says whether it was pushed, which keeps the decision off the
+    // enables of the wide registers.
     always @(posedge clk) begin
-        for (k = 0; k < 2; k = k + 1) begin
+        for (b = 0; b < 2; b = b + 1) begin
             if (core_reset | clear_active) begin
-                queue_count[k] <= 2'd0;
-                queue_valid[k][0] <= 1'b0;
-                queue_valid[k][1] <= 1'b0;
+                queue_count[b] <= 2'd0;
+                queue_valid[b][0] <= 1'b0;
+                queue_valid[b][1] <= 1'b0;
             end else begin
-                queue_count[k] <= queue_count[k] + {1'b0, push[k]} - {1'b0, popping[k]};
-                if (popping[k]) begin
-                    queue_valid[k][0] <= queue_valid[k][1];
-                    queue_bucket[k][0] <= queue_bucket[k][1];
-                    queue_slot[k][0] <= queue_slot[k][1];
-                    queue_value[k][0] <= queue_value[k][1];
-                    queue_kind[k][0] <= queue_kind[k][1];
-                    queue_history[k][0] <= queue_history[k][1];
-                    queue_frees[k][0] <= queue_frees[k][1];
-                    queue_freed[k][0] <= queue_freed[k][1];
-                    queue_word[k][0] <= queue_word[k][1];
-                    queue_valid[k][1] <= 1'b0;
+                queue_count[b] <= queue_count[b] + {1'b0, push[b]} - {1'b0, popping[b]};
+                if (queue_count[b] == {1'b0, popping[b]}) begin
+                    queue_valid[b][0] <= push[b];
+                end else if (popping[b]) begin
+                    queue_valid[b][0] <= queue_valid[b][1];
                 end
-                if (push[k]) begin
-                    if (queue_count[k] == {1'b0, popping[k]}) begin
-                        queue_valid[k][0] <= 1'b1;
-                        queue_bucket[k][0] <= push_bucket[k];
-                        queue_slot[k][0] <= push_slot[k];
-                        queue_value[k][0] <= push_value[k];
-                        queue_kind[k][0] <= push_kind[k];
-                        queue_history[k][0] <= push_history[k];
-                        queue_frees[k][0] <= push_frees[k];
-                        queue_freed[k][0] <= push_freed[k];
-                        queue_word[k][0] <= push_word[k];
-                    end else begin
-                        queue_valid[k][1] <= 1'b1;
-                        queue_bucket[k][1] <= push_bucket[k];
-                        queue_slot[k][1] <= push_slot[k];
-                        queue_value[k][1] <= push_value[k];
-                        queue_kind[k][1] <= push_kind[k];
-                        queue_history[k][1] <= push_history[k];
-                        queue_frees[k][1] <= push_frees[k];
-                        queue_freed[k][1] <= push_freed[k];
-                        queue_word[k][1] <= push_word[k];
-                    end
+                if (queue_count[b] - {1'b0, popping[b]} == 2'd1) begin
+                    queue_valid[b][1] <= push[b];
+                end else if (popping[b]) begin
+                    queue_valid[b][1] <= 1'b0;
                 end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (b = 0; b < 2; b = b + 1) begin
+            if (queue_count[b] == {1'b0, popping[b]}) begin
+                queue_bucket[b][0] <= push_bucket[b];
+                queue_slot[b][0] <= push_slot[b];
+                queue_value[b][0] <= push_value[b];
+                queue_kind[b][0] <= push_kind[b];
+                queue_history[b][0] <= push_history[b];
+                queue_frees[b][0] <= push_frees[b];
+                queue_freed[b][0] <= push_freed[b];
+                queue_word[b][0] <= push_word[b];
+            end else if (popping[b]) begin
+                queue_bucket[b][0] <= queue_bucket[b][1];
+                queue_slot[b][0] <= queue_slot[b][1];
+                queue_value[b][0] <= queue_value[b][1];
+                queue_kind[b][0] <= queue_kind[b][1];
+                queue_history[b][0] <= queue_history[b][1];
+                queue_frees[b][0] <= queue_frees[b][1];
+                queue_freed[b][0] <= queue_freed[b][1];
+                queue_word[b][0] <= queue_word[b][1];
+            end
+            if (queue_count[b] - {1'b0, popping[b]} == 2'd1) begin
+                queue_bucket[b][1] <= push_bucket[b];
+                queue_slot[b][1] <= push_slot[b];
+                queue_value[b][1] <= push_value[b];
+                queue_kind[b][1] <= push_kind[b];
+                queue_history[b][1] <= push_history[b];
+                queue_frees[b][1] <= push_frees[b];
+                queue_freed[b][1] <= push_freed[b];
+                queue_word[b][1] <= push_word[b];
             end
         end
     end
@@ -803,24 +849,24 @@ module table_update #(
     // read the bucket before that write has passed its decision, which takes
     // fewer than AGE_COUNT advancing cycles.
     always @(posedge clk) begin
-        for (k = 0; k < HISTORY; k = k + 1) begin
+        for (h = 0; h < HISTORY; h = h + 1) begin
             if (core_reset | clear_active) begin
-                history_valid[k] <= 1'b0;
-                history_written[k] <= 1'b0;
-                history_age[k] <= 4'd0;
-            end else if (decide & do_insert & history_next[k]) begin
-                history_valid[k] <= 1'b1;
-                history_written[k] <= 1'b0;
-                history_age[k] <= 4'd0;
+                history_valid[h] <= 1'b0;
+                history_written[h] <= 1'b0;
+                history_age[h] <= 4'd0;
+            end else if (decide & do_insert & history_next[h]) begin
+                history_valid[h] <= 1'b1;
+                history_written[h] <= 1'b0;
+                history_age[h] <= 4'd0;
             end else begin
-                if ((writing[0] & odd & (queue_kind[0][0] == KIND_INSERT) & (queue_history[0][0] == k[2:0]))
-                    | (writing[1] & odd & (queue_kind[1][0] == KIND_INSERT) & (queue_history[1][0] == k[2:0]))) begin
-                    history_written[k] <= 1'b1;
+                if ((writing[0] & odd & (queue_kind[0][0] == KIND_INSERT) & (queue_history[0][0] == h[2:0]))
+                    | (writing[1] & odd & (queue_kind[1][0] == KIND_INSERT) & (queue_history[1][0] == h[2:0]))) begin
+                    history_written[h] <= 1'b1;
                 end
-                if (history_written[k] & advance) begin
-                    history_age[k] <= history_age[k] + 1'b1;
-                    if (history_age[k] == AGE_COUNT - 1) begin
-                        history_valid[k] <= 1'b0;
+                if (history_written[h] & advance) begin
+                    history_age[h] <= history_age[h] + 1'b1;
+                    if (history_age[h] == AGE_COUNT - 1) begin
+                        history_valid[h] <= 1'b0;
                     end
                 end
             end
@@ -828,11 +874,11 @@ module table_update #(
     end
 
     always @(posedge clk) begin
-        for (k = 0; k < HISTORY; k = k + 1) begin
-            if (decide & do_insert & history_next[k]) begin
-                history_tuple[k] <= f_tuple;
-                history_backend[k] <= insert_backend;
-                history_time[k] <= age_time;
+        for (h = 0; h < HISTORY; h = h + 1) begin
+            if (decide & do_insert & history_next[h]) begin
+                history_tuple[h] <= f_tuple;
+                history_backend[h] <= insert_backend;
+                history_time[h] <= age_time;
             end
         end
     end
@@ -954,8 +1000,7 @@ module table_update #(
 
     // Every condition comes from registers, because the hold gates the whole
     // lookup pipeline in the same cycle.
-    assign decision_hold = f_valid & (((f_might_insert | f_might_renew) & sequencer_busy)
-                                      | (queue_full != 2'b00)
+    assign decision_hold = f_valid & ((queue_full != 2'b00)
                                       | (f_might_insert & ~free_available & below_full)
                                       | (f_might_insert & history_full));
 
