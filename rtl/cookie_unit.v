@@ -17,18 +17,27 @@ module cookie_unit (
     output wire [5:0]   out_cookie_backend
 );
 
-    // Decode the request
-    wire [31:0] received = in_ack - 32'd1;
+    // Find the time field of ack - 1
+    // Only the top five bits of the cookie are needed in cycle 0. The rest of the subtraction
+    // runs in cycle 1.
+    wire       ack_low_zero = ~|in_ack[26:0];
+    wire [4:0] received_time = in_ack[31:27] - {4'd0, ack_low_zero};
+
     wire [15:0] time_previous = in_time - 16'd1;
+
+    // Decode the request
     wire is_ack = in_flags[4] & ~in_flags[1] & ~in_flags[2];
-    wire time_now = received[31:27] == in_time[4:0];
-    wire time_before = received[31:27] == time_previous[4:0];
+    wire time_now = received_time == in_time[4:0];
+    wire time_before = received_time == time_previous[4:0];
 
     // Pick the cookie time
     // An ACK takes T unless its time field matches only T - 1. Every other class is built as a
-    // SYN from T, so the outputs stay defined.
+    // SYN from T, so the outputs stay defined. Both keys are formed ahead, so the late time
+    // compare only drives the final select.
     wire use_previous = is_ack & ~time_now;
-    wire [15:0] time_full = use_previous ? time_previous : in_time;
+    wire [4:0]  cookie_time = use_previous ? time_previous[4:0] : in_time[4:0];
+    wire [63:0] key_now = secret[127:64] ^ {53'd0, in_time[15:5]};
+    wire [63:0] key_previous = secret[127:64] ^ {53'd0, time_previous[15:5]};
 
     // Register the MAC inputs for cycle 1
     reg         mac_valid;
@@ -44,7 +53,7 @@ module cookie_unit (
     end
 
     always @(posedge clk) begin
-        mac_k1 <= secret[127:64] ^ {53'd0, time_full[15:5]};
+        mac_k1 <= use_previous ? key_previous : key_now;
         mac_tuple <= in_tuple;
     end
 
@@ -69,20 +78,21 @@ module cookie_unit (
     reg        is_ack_1;
     reg        time_ok_1;
     reg [4:0]  cookie_time_1;
-    reg [1:0]  cookie_mss_1;
-    reg [5:0]  received_backend_1;
-    reg [18:0] received_mac_1;
+    reg [1:0]  request_mss_1;
+    reg [26:0] ack_low_1;
 
     always @(posedge clk) begin
         if (in_valid) begin
             is_ack_1 <= is_ack;
             time_ok_1 <= time_now | time_before;
-            cookie_time_1 <= time_full[4:0];
-            cookie_mss_1 <= is_ack ? received[26:25] : in_mss;
-            received_backend_1 <= received[24:19];
-            received_mac_1 <= received[18:0];
+            cookie_time_1 <= cookie_time;
+            request_mss_1 <= in_mss;
+            ack_low_1 <= in_ack[26:0];
         end
     end
+
+    // Finish ack - 1 in cycle 1
+    wire [26:0] received_low = ack_low_1 - 27'd1;
 
     reg        is_ack_3;
     reg        time_ok_3;
@@ -96,9 +106,9 @@ module cookie_unit (
             is_ack_3 <= is_ack_1;
             time_ok_3 <= time_ok_1;
             cookie_time_3 <= cookie_time_1;
-            cookie_mss_3 <= cookie_mss_1;
-            received_backend_3 <= received_backend_1;
-            received_mac_3 <= received_mac_1;
+            cookie_mss_3 <= is_ack_1 ? received_low[26:25] : request_mss_1;
+            received_backend_3 <= received_low[24:19];
+            received_mac_3 <= received_low[18:0];
         end
     end
 

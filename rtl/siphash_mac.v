@@ -84,8 +84,8 @@ module siphash_mac (
     wire [63:0] tail_word = {8'd0, in_tail[7:0], in_tail[15:8], 40'd0};
 
     // Stage 1, cycles 1 and 2
-    // Every stage XORs the current word into v0 and the next word into v3 at its output,
-    // so no message XOR sits in front of the first add.
+    // Each pass XORs the current word into v0 and the next word into v3 at its output, so no
+    // message XOR sits in front of the first add.
     reg [255:0] state_1;
     wire [255:0] round_1_in;
     wire [255:0] round_1_out;
@@ -105,26 +105,30 @@ module siphash_mac (
         .out_fold (round_1_fold)
     );
 
-    wire [63:0] stage_1_current = valid_2 ? early_1 : word_0;
-    wire [63:0] stage_1_next = valid_2 ? early_2 : word_1;
-
     always @(posedge clk) begin
-        state_1 <= round_1_out ^ {stage_1_next, 128'd0, stage_1_current};
+        state_1 <= round_1_out ^ {word_1, 128'd0, word_0};
     end
 
-    // Stage 2, cycles 3 and 4
+    // Stages 2 to 4 read only their own register
+    // The register takes the previous stage on its second pass and the stage itself otherwise.
+    // The stage select thus drives the register input muxes at the end of the cycle, where its
+    // buffer tree is off the critical path.
     reg [255:0] state_2;
-    wire [255:0] round_2_in;
+    reg [255:0] state_3;
+    reg [255:0] state_4;
     wire [255:0] round_2_out;
+    wire [255:0] round_3_out;
+    wire [255:0] round_4_out;
+    wire [255:0] round_3_in;
     wire [63:0]  round_2_fold;
-
-    assign round_2_in = valid_4 ? state_2 : state_1;
+    wire [63:0]  round_3_fold;
+    wire [63:0]  round_4_fold;
 
     siphash_round round_2 (
-        .in_v0    (round_2_in[63:0]),
-        .in_v1    (round_2_in[127:64]),
-        .in_v2    (round_2_in[191:128]),
-        .in_v3    (round_2_in[255:192]),
+        .in_v0    (state_2[63:0]),
+        .in_v1    (state_2[127:64]),
+        .in_v2    (state_2[191:128]),
+        .in_v3    (state_2[255:192]),
         .out_v0   (round_2_out[63:0]),
         .out_v1   (round_2_out[127:64]),
         .out_v2   (round_2_out[191:128]),
@@ -132,22 +136,12 @@ module siphash_mac (
         .out_fold (round_2_fold)
     );
 
-    wire [63:0] stage_2_current = valid_4 ? late_3 : early_2;
-    wire [63:0] stage_2_next = valid_4 ? late_4 : early_3;
+    // Add the tail bytes on the first pass of stage 3
+    // They arrive only in cycle 5, so they join v3 in front of the adds. They sit in bits
+    // 55:40, where the carry path to bit 63 is short.
+    wire [63:0] tail_entry = valid_5 ? tail_word : 64'd0;
 
-    always @(posedge clk) begin
-        state_2 <= round_2_out ^ {stage_2_next, 128'd0, stage_2_current};
-    end
-
-    // Stage 3, cycles 5 and 6
-    // The tail bytes arrive only in cycle 5, so they join v3 in front of the adds. They sit in
-    // bits 55:40, where the carry path to bit 63 is short.
-    reg [255:0] state_3;
-    wire [255:0] round_3_in;
-    wire [255:0] round_3_out;
-    wire [63:0]  round_3_fold;
-
-    assign round_3_in = valid_6 ? state_3 : state_2 ^ {tail_word, 192'd0};
+    assign round_3_in = state_3 ^ {tail_entry, 192'd0};
 
     siphash_round round_3 (
         .in_v0    (round_3_in[63:0]),
@@ -161,27 +155,11 @@ module siphash_mac (
         .out_fold (round_3_fold)
     );
 
-    // Close the last block and start finalization
-    wire [63:0] stage_3_current = valid_6 ? 64'd0 : (late_4 ^ tail_word);
-    wire [63:0] stage_3_final = valid_6 ? 64'd0 : 64'hFF;
-
-    always @(posedge clk) begin
-        state_3 <= round_3_out ^ {64'd0, stage_3_final, 64'd0, stage_3_current};
-    end
-
-    // Stage 4, cycles 7 and 8
-    reg [255:0] state_4;
-    wire [255:0] round_4_in;
-    wire [255:0] round_4_out;
-    wire [63:0]  round_4_fold;
-
-    assign round_4_in = valid_8 ? state_4 : state_3;
-
     siphash_round round_4 (
-        .in_v0    (round_4_in[63:0]),
-        .in_v1    (round_4_in[127:64]),
-        .in_v2    (round_4_in[191:128]),
-        .in_v3    (round_4_in[255:192]),
+        .in_v0    (state_4[63:0]),
+        .in_v1    (state_4[127:64]),
+        .in_v2    (state_4[191:128]),
+        .in_v3    (state_4[255:192]),
         .out_v0   (round_4_out[63:0]),
         .out_v1   (round_4_out[127:64]),
         .out_v2   (round_4_out[191:128]),
@@ -189,8 +167,13 @@ module siphash_mac (
         .out_fold (round_4_fold)
     );
 
+    // Close the last block and start finalization on the first pass of stage 3
+    wire [63:0] last_word = late_4 ^ tail_word;
+
     always @(posedge clk) begin
-        state_4 <= round_4_out;
+        state_2 <= valid_2 ? round_1_out ^ {early_2, 128'd0, early_1} : round_2_out ^ {early_3, 128'd0, early_2};
+        state_3 <= valid_4 ? round_2_out ^ {late_4, 128'd0, late_3} : round_3_out ^ {64'd0, 64'hFF, 64'd0, last_word};
+        state_4 <= valid_6 ? round_3_out : round_4_out;
         out_mac <= round_4_fold[18:0];
     end
 
