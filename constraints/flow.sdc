@@ -1,0 +1,10 @@
+# Glassfish-FT implementation constraints
+
+set core_period 840
+set axi_period 1680
+# Read from the checkout, since the flow works on a copy of this file
+source [file join $::env(PROJECT_DIR) constraints common.sdc]
+
+# Scan control inputs, left free so that shift paths are built and repaired with the functional ones
+set_input_delay -clock core_clk -max [expr {0.3 * $core_period}] [get_ports {scan_mode scan_en}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_mode scan_en}]

@@ -1,0 +1,51 @@
+# Power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bump array at 50 um pitch, centred on the die, VDD and VSS alternating
+# Each bump column and row carries a VDD strap 3.2 um before its centre and a
+# VSS strap 3.2 um after it, so that every 16 um pad covers a strap of its own net.
+# A second pair halfway between bump lines spreads the current.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set bump_pitch 50.0
+set strap_width 1.6
+set strap_gap [expr {6.4 - $strap_width}]
+set bump_x [expr {([$die xMax] / double($dbu)) / 2.0 - 2.5 * $bump_pitch}]
+set bump_y [expr {([$die yMax] / double($dbu)) / 2.0 - 2.0 * $bump_pitch}]
+set strap_pitch [expr {$bump_pitch / 2.0}]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set m9_offset [expr {fmod($bump_x - 3.2 - $core_left, $strap_pitch)}]
+set m8_offset [expr {fmod($bump_y - 3.2 - $core_bottom, $strap_pitch)}]
+
+# Standard-cell grid
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+# Space the V6 cuts 78 nm apart, since pdngen's default array breaks the deck's V6 spacing
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core_grid -layers {M7 M8}
+# Space the V8 cuts 114 nm apart, or the GDS check of the wires fails
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grid: M5 straps over the SRAMs' M4 supply pins, tied to the M6 straps above
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
+  -cells {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64}
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}

@@ -1,0 +1,94 @@
+# Glassfish-FT physical flow
+
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_THREADS ?= $(or $(THREADS),8)
+FLOW_VARIANT ?= base
+FLOW_WORK = $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/glassfish_ft/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/glassfish_ft/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/glassfish_ft/$(FLOW_VARIANT)
+FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOW_FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+
+# Keep DFFHQx4 out, since it has no scan twin; the platform sets the rest of the list
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(FLOW_RTL),FLOW_RTL=$(FLOW_RTL))
+
+.PHONY: synth floorplan place global-place cts route gds flow-ci flow-checks \
+	check-floorplan check-floorplan-bad bump-map bump-map-current flow-clean
+
+# Stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+$(FLOW_PLACED_ODB):
+	$(ORFS) place
+
+# Flow through placement, held to its constraints, supplies and macros
+flow-ci: place
+	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk flow-checks bump-map-current
+
+FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/checks.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
+
+flow-checks: $(FLOW_PLACED_ODB)
+	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/flow.sdc CHECK_LEGAL=1 \
+		CHECK_TIMING=$(FLOW_REPORTS)/placed_timing.rpt RUN_LOG_NAME_STEM=check_flow_sdc
+	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/func.sdc RUN_LOG_NAME_STEM=check_func_sdc
+	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/shift.sdc RUN_LOG_NAME_STEM=check_shift_sdc
+	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/bist.sdc RUN_LOG_NAME_STEM=check_bist_sdc
+
+# Floorplan and scan targets, and the check's own failure on a wrong setting
+FLOOR_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
+
+check-floorplan: $(FLOW_PLACED_ODB)
+	$(FLOOR_CHECK) RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-bad: $(FLOW_PLACED_ODB)
+	@echo "check-floorplan-bad: running the floorplan check with signals allowed up to M8"
+	@if $(FLOOR_CHECK) MAX_ROUTING_LAYER=M8 RUN_LOG_NAME_STEM=check_floorplan_bad > $(FLOW_WORK)/check_floorplan_bad.out 2>&1; then \
+		echo "check-floorplan-bad: FAIL, the check accepted M8 for signals"; exit 1; fi
+	@grep -F "FAIL  signal routing ends at M8" $(FLOW_WORK)/check_floorplan_bad.out || \
+		{ echo "check-floorplan-bad: FAIL, the check stopped for another reason"; tail -20 $(FLOW_WORK)/check_floorplan_bad.out; exit 1; }
+	@echo "check-floorplan-bad: the check refused the wrong setting, as it must"
+
+# Bump map for the IR-drop analysis, written from the floorplan
+BUMP_MAP = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/bump_map.tcl BUMP_ODB=$(FLOW_FLOORPLAN_ODB)
+
+bump-map: $(FLOW_PLACED_ODB)
+	$(BUMP_MAP) BUMP_TOML=$(FLOW_PROJECT)/signoff/bumps.toml RUN_LOG_NAME_STEM=bump_map
+
+bump-map-current: $(FLOW_PLACED_ODB)
+	$(BUMP_MAP) BUMP_TOML=$(FLOW_WORK)/bumps.toml RUN_LOG_NAME_STEM=bump_map_current
+	@cmp $(FLOW_WORK)/bumps.toml $(FLOW_PROJECT)/signoff/bumps.toml || \
+		{ echo "signoff/bumps.toml is stale: run make bump-map and commit it"; exit 1; }
+	@echo "signoff/bumps.toml matches the floorplan"
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/glassfish_ft/$(FLOW_VARIANT)
+
+# Any ORFS target, such as orfs-do-place to rerun one stage without its dependencies
+orfs-%:
+	$(ORFS) $*
