@@ -313,7 +313,7 @@ Let ``H`` be the CRC-32 of the 296 tuple bits with the generator polynomial 0x04
      - 7
      - ``H[31:25]``
 
-A flow lives in bank 0 at bucket ``i`` or in bank 1 at bucket ``j``. Each bucket has ``SLOTS`` slots, numbered from 0. The released design has ``SLOTS`` = 8 (see the specification's sizing section).
+A flow lives in bank 0 at bucket ``i`` or in bank 1 at bucket ``j``. Each bucket has ``SLOTS`` slots, numbered from 0. The released design has ``SLOTS`` = 4 (see the specification's sizing section).
 
 Decision rules
 ~~~~~~~~~~~~~~

@@ -260,7 +260,7 @@ Timing budgets
 Sizing
 ------
 
-The slot count ``SLOTS`` is the sizing parameter, from four to eight. It changes the slot compare, the free-slot search and the update list, and it does not change the macros, which stay at 256 x 256. It is set once at the first synthesis to bring the cell count nearest 50,000. The released value is 8.
+The slot count ``SLOTS`` is the sizing parameter, from four to eight. It changes the slot compare, the free-slot search and the update list, and it does not change the macros, which stay at 256 x 256. It was set once at the first synthesis to bring the cell count nearest 50,000. That synthesis gave 90,718 cells at eight slots and 76,321 at four, both above 50,000, so the released value is 4. The run record (Sizing of SLOTS at the first synthesis) gives the figures.
 
 Verification
 ------------
