@@ -27,8 +27,7 @@ module bucket_store (
 
     output wire [255:0] read_data_0,
     output wire [255:0] read_data_1,
-    output reg          lookup_data_valid,
-    output reg  [1:0]   update_data_valid
+    output reg          lookup_data_valid
 );
 
     reg [1:0] port_enable;
@@ -37,7 +36,6 @@ module bucket_store (
     reg [7:0] port_address_0;
     reg [7:0] port_address_1;
     reg       lookup_access;
-    reg [1:0] update_read;
 
     wire [255:0] bank_data_0;
     wire [255:0] bank_data_1;
@@ -51,25 +49,21 @@ module bucket_store (
             port_write <= 2'b00;
             port_zero <= 1'b0;
             lookup_access <= 1'b0;
-            update_read <= 2'b00;
         end else if (clear) begin
             port_enable <= 2'b11;
             port_write <= 2'b11;
             port_zero <= 1'b1;
             lookup_access <= 1'b0;
-            update_read <= 2'b00;
         end else if (odd) begin
             port_enable <= {2{lookup_read}};
             port_write <= 2'b00;
             port_zero <= 1'b0;
             lookup_access <= lookup_read;
-            update_read <= 2'b00;
         end else begin
             port_enable <= update_enable;
             port_write <= update_write;
             port_zero <= 1'b0;
             lookup_access <= 1'b0;
-            update_read <= update_enable & ~update_write;
         end
     end
 
@@ -90,10 +84,8 @@ module bucket_store (
     always @(posedge clk) begin
         if (core_reset) begin
             lookup_data_valid <= 1'b0;
-            update_data_valid <= 2'b00;
         end else begin
             lookup_data_valid <= lookup_access;
-            update_data_valid <= update_read;
         end
     end
 

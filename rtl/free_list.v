@@ -58,8 +58,6 @@ module free_list (
     wire        start_release;
     wire [10:0] returned_head;
     wire        refilled;
-    wire        push;
-    wire [10:0] push_pointer;
     wire [2:0]  returned_next;
     wire [2:0]  refill_place;
     wire [2:0]  return_place;
@@ -115,10 +113,6 @@ module free_list (
     assign lowest_index = encode64(lowest);
     assign changed = step_refill ? (word & ~lowest) : (word | (64'd1 << step_bit));
     assign refilled = step_valid & step_refill;
-
-    // Queue input: a refilled pointer or a returned one
-    assign push = refilled | to_queue;
-    assign push_pointer = refilled ? {step_word, lowest_index} : returned_head;
 
     assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
     assign return_place = refill_place + (refilled ? 3'd1 : 3'd0);

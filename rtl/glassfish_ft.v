@@ -273,7 +273,6 @@ module glassfish_ft #(
     wire [15:0]  ingress_tag;
     wire [15:0]  ingress_time;
 
-    wire         hash_valid;
     wire [7:0]   hash_index;
     wire [7:0]   hash_alt_index;
     wire [19:0]  hash_fingerprint;
@@ -281,7 +280,6 @@ module glassfish_ft #(
     wire [6:0]   backend_index;
     wire [5:0]   table_backend;
 
-    wire         cookie_valid;
     wire [31:0]  cookie;
     wire         cookie_ok;
     wire [5:0]   cookie_backend;
@@ -292,8 +290,6 @@ module glassfish_ft #(
     wire [7:0]   c_index;
     wire [7:0]   c_alt_index;
     wire [19:0]  c_fingerprint;
-    wire [295:0] c_tuple;
-    wire         d_valid;
     wire [7:0]   d_index;
     wire [7:0]   d_alt_index;
     wire [295:0] d_tuple;
@@ -350,7 +346,7 @@ module glassfish_ft #(
         .clk               (lookup_clk),
         .in_valid          (ingress_first),
         .in_tuple          (ingress_tuple),
-        .out_valid         (hash_valid),
+        .out_valid         (),
         .out_index         (hash_index),
         .out_alt_index     (hash_alt_index),
         .out_fingerprint   (hash_fingerprint),
@@ -368,7 +364,7 @@ module glassfish_ft #(
         .in_time            (ingress_time),
         .secret             (secret),
         .in_table_backend   (table_backend),
-        .out_valid          (cookie_valid),
+        .out_valid          (),
         .out_cookie         (cookie),
         .out_cookie_ok      (cookie_ok),
         .out_cookie_backend (cookie_backend)
@@ -408,8 +404,6 @@ module glassfish_ft #(
         .c_index            (c_index),
         .c_alt_index        (c_alt_index),
         .c_fingerprint      (c_fingerprint),
-        .c_tuple            (c_tuple),
-        .d_valid            (d_valid),
         .d_index            (d_index),
         .d_alt_index        (d_alt_index),
         .d_tuple            (d_tuple),
@@ -437,7 +431,6 @@ module glassfish_ft #(
     wire                 clear_active;
     wire [7:0]           clear_address;
     wire                 lookup_data_valid;
-    wire [1:0]           update_data_valid;
     wire [97:0]          queued_0;
     wire [97:0]          queued_1;
     wire [48:0]          broadcast_0;
@@ -499,7 +492,6 @@ module glassfish_ft #(
     wire [31:0]          decision_cookie;
     wire [15:0]          decision_tag;
     wire                 table_idle;
-    wire                 results_empty;
 
     bucket_store u_bucket_store (
         .clk               (clk),
@@ -523,8 +515,7 @@ module glassfish_ft #(
         .bist_write_data   (bist_write_data),
         .read_data_0       (bank_data_0),
         .read_data_1       (bank_data_1),
-        .lookup_data_valid (lookup_data_valid),
-        .update_data_valid (update_data_valid)
+        .lookup_data_valid (lookup_data_valid)
     );
 
     slot_match #(.SLOTS(SLOTS)) u_slot_match (
@@ -687,8 +678,6 @@ module glassfish_ft #(
         .update_address_1      (update_address_1),
         .write_data_0          (write_data_0),
         .write_data_1          (write_data_1),
-        .update_data_valid     (update_data_valid),
-        .read_data_0           (bank_data_0),
         .read_data_1           (bank_data_1),
         .queued_0              (queued_0),
         .queued_1              (queued_1),
@@ -747,8 +736,7 @@ module glassfish_ft #(
         .result_backend (result_backend),
         .result_cookie  (result_cookie),
         .result_tag     (result_tag),
-        .taken          (result_taken),
-        .empty          (results_empty)
+        .taken          (result_taken)
     );
 
     // Nothing in flight before BIST takes the macros

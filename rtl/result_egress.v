@@ -21,8 +21,7 @@ module result_egress #(
     output reg  [31:0] result_cookie,
     output reg  [15:0] result_tag,
 
-    output wire        taken,
-    output wire        empty
+    output wire        taken
 );
 
     localparam WIDTH = 58;
@@ -50,7 +49,6 @@ module result_egress #(
     assign from_queue = load_output & (count != 0);
     assign bypass = load_output & (count == 0) & write;
     assign push = write & ~bypass;
-    assign empty = (count == 0) & ~result_valid;
 
     always @(posedge clk) begin
         if (core_reset) begin

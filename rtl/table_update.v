@@ -56,8 +56,6 @@ module table_update #(
     output wire [7:0]          update_address_1,
     output wire [255:0]        write_data_0,
     output wire [255:0]        write_data_1,
-    input  wire [1:0]          update_data_valid,
-    input  wire [255:0]        read_data_0,
     input  wire [255:0]        read_data_1,
     output wire [97:0]         queued_0,
     output wire [97:0]         queued_1,
@@ -104,7 +102,6 @@ module table_update #(
     output wire                idle
 );
 
-    localparam CLASS_OTHER = 2'd0;
     localparam CLASS_SYN   = 2'd1;
     localparam CLASS_ACK   = 2'd2;
     localparam CLASS_RST   = 2'd3;
@@ -269,7 +266,6 @@ module table_update #(
     reg                 f_full_0;
     reg                 f_full_1;
     reg                 f_might_insert;
-    reg                 f_might_renew;
 
     wire load_f;
     wire decide;
@@ -315,7 +311,6 @@ module table_update #(
             f_full_0 <= (empty_0 == {SLOTS{1'b0}});
             f_full_1 <= (empty_1 == {SLOTS{1'b0}});
             f_might_insert <= ~key_hit & (e_class != CLASS_RST);
-            f_might_renew <= key_hit & key_renew & (e_class != CLASS_RST);
         end
     end
 
@@ -338,7 +333,6 @@ module table_update #(
     wire               is_syn;
     wire               is_ack;
     wire               is_rst;
-    wire               is_other;
     wire               cookie_accepted;
     wire               do_insert;
     wire               do_delete;
@@ -402,7 +396,6 @@ module table_update #(
     assign is_syn = (f_class == CLASS_SYN);
     assign is_ack = (f_class == CLASS_ACK);
     assign is_rst = (f_class == CLASS_RST);
-    assign is_other = (f_class == CLASS_OTHER);
     assign cookie_accepted = is_ack & f_cookie_ok;
 
     assign do_insert = ~hit & ~is_rst & room & (below_threshold | cookie_accepted);
@@ -640,7 +633,11 @@ module table_update #(
 
     // A background decision is written in the odd cycle right after it, so
     // its queue is empty again before the next lookup decides.
-    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | {push[1], push[0]}) & {2{~odd}};
+    wire [1:0] background_push;
+
+    assign background_push[0] = relocation_move | (reclaim_go & ~scrub_bank_select);
+    assign background_push[1] = relocation_move | (reclaim_go & scrub_bank_select);
+    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~odd}};
     assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
     assign scrub_read = ~odd & scrub_bank_request & ~write_head[scrub_bank_select]
                         & ~(scrub_bank_select & relocation_read);
@@ -648,9 +645,10 @@ module table_update #(
 
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
-    assign update_address_0 = ~write_head[0] ? scrub_bank_bucket : (queue_empty[0] ? push_bucket[0] : queue_bucket[0][0]);
+    assign update_address_0 = ~write_head[0] ? scrub_bank_bucket
+                                             : (queue_empty[0] ? (relocation_go ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0][0]);
     assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
-                                             : (queue_empty[1] ? push_bucket[1] : queue_bucket[1][0]);
+                                             : (queue_empty[1] ? (relocation_go ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1][0]);
     assign write_data_0 = queue_word[0][0];
     assign write_data_1 = queue_word[1][0];
 
