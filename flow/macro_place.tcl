@@ -103,5 +103,5 @@ foreach bank $bucket_banks {
 }
 
 # Free bitmap on top of the banks, pins facing east
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-put [lindex $bitmaps 0] $core_left [expr {$y + 2 * $halo}] MY
+set bitmap_gap [lindex $::env(MACRO_PLACE_HALO) 1]
+put [lindex $bitmaps 0] $core_left [expr {$y + 2 * $bitmap_gap}] MY

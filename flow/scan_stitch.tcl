@@ -58,14 +58,16 @@ proc flop_driver {net} {
 }
 
 # Keep each synchronizer's first stage right before its second stage, so that
-# the first stage feeds no other flip-flop and never ends a chain.
+# the first stage feeds no other flip-flop and never ends a chain. A first stage
+# takes its data from a flip-flop on TCK; core_clk and axi_clk are one
+# synchronous pair, so their handshake flip-flops are ordinary chain members.
 set first_stages {}
 foreach inst [dict keys $domain] {
   set source [flop_driver [[$inst findITerm D] getNet]]
   if {$source eq "" || [$source findITerm CLK] eq "NULL"} {
     continue
   }
-  if {[flop_clock_port $source] eq [dict get $domain $inst]} {
+  if {[flop_clock_port $source] in $::scan_clock_ports} {
     continue
   }
   set next [flop_loads [[$inst findITerm QN] getNet]]
@@ -207,3 +209,6 @@ foreach chain $chains {
 }
 close $file
 utl::info FLW 734 "Stitched $index chains, [dict size $first_stages] synchronizer stages kept in pairs, list in $::env(SCAN_CHAIN_FILE)"
+
+# Join the supplies of the cells added since the grid was built
+source $::env(FLOW_DIR)/global_connect.tcl

@@ -7,8 +7,9 @@ FLOW_WORK = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/glassfish_ft/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/glassfish_ft/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/glassfish_ft/$(FLOW_VARIANT)
-FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_LEGAL_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # Keep DFFHQx4 out, since it has no scan twin; the platform sets the rest of the list
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -19,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(if $(FLOW_RTL),FLOW_RTL=$(FLOW_RTL))
 
-.PHONY: synth floorplan place global-place cts route gds flow-ci flow-checks \
+.PHONY: synth floorplan global-place place cts route gds flow-ci flow-checks place-checks \
+	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
 	check-floorplan check-floorplan-bad bump-map bump-map-current flow-clean
 
 # Stages
@@ -30,10 +32,11 @@ floorplan:
 	$(ORFS) floorplan
 
 global-place:
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(FLOW_PLACED_ODB)
 
 place:
 	$(ORFS) place
+	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk place-checks
 
 cts:
 	$(ORFS) cts
@@ -45,20 +48,33 @@ gds:
 	$(ORFS) finish
 
 $(FLOW_PLACED_ODB):
+	$(ORFS) $(FLOW_PLACED_ODB)
+
+$(FLOW_LEGAL_ODB):
 	$(ORFS) place
 
-# Flow through placement, held to its constraints, supplies and macros
-flow-ci: place
-	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk flow-checks bump-map-current
+# Flow through global placement, held to its constraints, supplies and macros
+flow-ci: global-place
+	$(MAKE) --no-print-directory -j4 -f $(FLOW_PROJECT)/mk/flow.mk flow-checks bump-map-current
 
-FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/checks.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
+FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/checks.tcl
 
-flow-checks: $(FLOW_PLACED_ODB)
-	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/flow.sdc CHECK_LEGAL=1 \
-		CHECK_TIMING=$(FLOW_REPORTS)/placed_timing.rpt RUN_LOG_NAME_STEM=check_flow_sdc
-	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/func.sdc RUN_LOG_NAME_STEM=check_func_sdc
-	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/shift.sdc RUN_LOG_NAME_STEM=check_shift_sdc
-	$(FLOW_CHECK) CHECK_SDC=$(FLOW_PROJECT)/constraints/bist.sdc RUN_LOG_NAME_STEM=check_bist_sdc
+flow-checks: check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist
+
+check-sdc-flow: $(FLOW_PLACED_ODB)
+	$(FLOW_CHECK) CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SDC=$(FLOW_PROJECT)/constraints/flow.sdc \
+		CHECK_SCOPE=full CHECK_LEGAL=0 CHECK_TIMING=$(FLOW_REPORTS)/global_place_timing.rpt \
+		NUM_CORES=2 RUN_LOG_NAME_STEM=check_flow_sdc
+
+check-sdc-%: $(FLOW_PLACED_ODB)
+	$(FLOW_CHECK) CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SDC=$(FLOW_PROJECT)/constraints/$*.sdc \
+		CHECK_SCOPE=constraints NUM_CORES=2 RUN_LOG_NAME_STEM=check_$*_sdc
+
+# Legal placement and its timing, outside CI
+place-checks: $(FLOW_LEGAL_ODB)
+	$(FLOW_CHECK) CHECK_ODB=$(FLOW_LEGAL_ODB) CHECK_SDC=$(FLOW_PROJECT)/constraints/flow.sdc \
+		CHECK_SCOPE=full CHECK_LEGAL=1 CHECK_TIMING=$(FLOW_REPORTS)/placed_timing.rpt \
+		RUN_LOG_NAME_STEM=check_placed
 
 # Floorplan and scan targets, and the check's own failure on a wrong setting
 FLOOR_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
@@ -81,7 +97,7 @@ bump-map: $(FLOW_PLACED_ODB)
 	$(BUMP_MAP) BUMP_TOML=$(FLOW_PROJECT)/signoff/bumps.toml RUN_LOG_NAME_STEM=bump_map
 
 bump-map-current: $(FLOW_PLACED_ODB)
-	$(BUMP_MAP) BUMP_TOML=$(FLOW_WORK)/bumps.toml RUN_LOG_NAME_STEM=bump_map_current
+	$(BUMP_MAP) BUMP_TOML=$(FLOW_WORK)/bumps.toml NUM_CORES=1 RUN_LOG_NAME_STEM=bump_map_current
 	@cmp $(FLOW_WORK)/bumps.toml $(FLOW_PROJECT)/signoff/bumps.toml || \
 		{ echo "signoff/bumps.toml is stale: run make bump-map and commit it"; exit 1; }
 	@echo "signoff/bumps.toml matches the floorplan"

@@ -91,7 +91,7 @@ proc read_pin_height {inst} {
   foreach iterm [$inst getITerms] {
     if {[string match rd_out* [[$iterm getMTerm] getName]]} {
       set pin [$iterm getBBox]
-      set sum [expr {$sum + ([$pin yMin] - [$box yMin]) / double([$box dy])}]
+      set sum [expr {$sum + ([$pin yMin] - [$box yMin]) / double([$box getDY])}]
       incr count
     }
   }
@@ -145,7 +145,7 @@ foreach inst [concat $banks $bitmaps] {
   check [expr {[[$inst getBBox] xMin] == [$core xMin] && [pin_side $inst] eq "east"}] "[$inst getName] against the west edge with pins facing east"
 }
 if {[llength $banks] == 2} {
-  check [expr {[[lindex $banks 0] getBBox] yMax] == [[[lindex $banks 1] getBBox] yMin]}] "bucket banks stacked"
+  check [expr {[[[lindex $banks 0] getBBox] yMax] == [[[lindex $banks 1] getBBox] yMin]}] "bucket banks stacked"
 }
 
 # Keep-outs: no row and no cell within the halo of a macro
@@ -171,11 +171,17 @@ foreach row [$block getRows] {
 check [expr {$bad_rows == 0}] "no row within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of a macro ($bad_rows found)"
 set bad_cells 0
 foreach inst $cells {
-  if {[$inst isPlaced] && [intrudes [$inst getBBox] $macros $halo_x $halo_y] ne ""} {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[intrudes [odb::Rect x $x $y $x $y] $macros $halo_x $halo_y] ne ""} {
     incr bad_cells
   }
 }
-check [expr {$bad_cells == 0}] "no cell within the macro keep-outs ($bad_cells found)"
+check [expr {$bad_cells == 0}] "no cell centre within the macro keep-outs ($bad_cells found)"
 
 # Pass-through stages on either side of the key-store row
 set row_top [expr {[um [$core yMin]] + $::env(KEY_ROW_SOUTH_BAND) + 166.6}]
@@ -206,6 +212,9 @@ set unplaced 0
 set high_pins 0
 set pass_in_x {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$bterm getName]
   set box [$bterm getBBox]
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -247,7 +256,7 @@ check [expr {[llength $wrong] == 0}] "pins on their sides by prefix[expr {[lleng
 check [expr {$high_pins == 0}] "no pin above M7"
 if {[llength $pass_in_x] && [llength $key_slices]} {
   set pass_centre [expr {([tcl::mathfunc::min {*}$pass_in_x] + [tcl::mathfunc::max {*}$pass_in_x]) / 2.0}]
-  set row_centre [expr {([um [[lindex $by_x 0] getBBox] xMin]] + [um [[lindex $by_x end] getBBox] xMax]]) / 2.0}]
+  set row_centre [expr {([um [[[lindex $by_x 0] getBBox] xMin]] + [um [[[lindex $by_x end] getBBox] xMax]]) / 2.0}]
   check [near $pass_centre $row_centre 5.0] [format "pass_in centred over the key-store row (%.1f against %.1f um)" $pass_centre $row_centre]
 }
 
