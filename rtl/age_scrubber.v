@@ -15,8 +15,8 @@ module age_scrubber #(
     input  wire                bank_grant,
     input  wire [255:0]        read_data_0,
     input  wire [255:0]        read_data_1,
-    input  wire [97:0]         queued_0,
-    input  wire [97:0]         queued_1,
+    input  wire [48:0]         queued_0,
+    input  wire [48:0]         queued_1,
     input  wire [48:0]         broadcast_0,
     input  wire [48:0]         broadcast_1,
 
@@ -57,14 +57,12 @@ module age_scrubber #(
 
     wire [255:0]       patched_word;
     wire [6*SLOTS-1:0] patched_flags;
-    wire [255:0]       older_word;
-    wire [6*SLOTS-1:0] older_flags;
     wire [255:0]       queued_word;
     wire [6*SLOTS-1:0] queued_flags;
     wire [255:0]       fresh_word;
     wire [6*SLOTS-1:0] fresh_flags;
     wire [255:0]       read_word;
-    wire [97:0]        queued;
+    wire [48:0]        queued;
     wire [48:0]        broadcast;
     wire [SLOTS-1:0]   valid;
     wire [SLOTS-1:0]   changed;
@@ -91,18 +89,11 @@ module age_scrubber #(
         .word_out(patched_word), .flags_out(patched_flags)
     );
 
-    // Apply the queued writes and the broadcast to a fresh read
-    slot_patch #(.SLOTS(SLOTS)) u_queued_older (
+    // Apply the waiting write and the broadcast to a fresh read
+    slot_patch #(.SLOTS(SLOTS)) u_queued (
         .bucket(bank_bucket), .word_in(read_word), .flags_in({6*SLOTS{1'b0}}),
         .entry_valid(queued[48]), .entry_bucket(queued[47:40]), .entry_slot(queued[39:37]),
         .entry_value(queued[36:5]), .entry_kind(queued[4:3]), .entry_history(queued[2:0]),
-        .word_out(older_word), .flags_out(older_flags)
-    );
-
-    slot_patch #(.SLOTS(SLOTS)) u_queued_newer (
-        .bucket(bank_bucket), .word_in(older_word), .flags_in(older_flags),
-        .entry_valid(queued[97]), .entry_bucket(queued[96:89]), .entry_slot(queued[88:86]),
-        .entry_value(queued[85:54]), .entry_kind(queued[53:52]), .entry_history(queued[51:49]),
         .word_out(queued_word), .flags_out(queued_flags)
     );
 

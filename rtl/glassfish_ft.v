@@ -290,6 +290,7 @@ module glassfish_ft #(
     wire [7:0]   c_index;
     wire [7:0]   c_alt_index;
     wire [19:0]  c_fingerprint;
+    wire         d_valid;
     wire [7:0]   d_index;
     wire [7:0]   d_alt_index;
     wire [295:0] d_tuple;
@@ -404,6 +405,7 @@ module glassfish_ft #(
         .c_index            (c_index),
         .c_alt_index        (c_alt_index),
         .c_fingerprint      (c_fingerprint),
+        .d_valid            (d_valid),
         .d_index            (d_index),
         .d_alt_index        (d_alt_index),
         .d_tuple            (d_tuple),
@@ -431,8 +433,8 @@ module glassfish_ft #(
     wire                 clear_active;
     wire [7:0]           clear_address;
     wire                 lookup_data_valid;
-    wire [97:0]          queued_0;
-    wire [97:0]          queued_1;
+    wire [48:0]          queued_0;
+    wire [48:0]          queued_1;
     wire [48:0]          broadcast_0;
     wire [48:0]          broadcast_1;
 
@@ -636,6 +638,8 @@ module glassfish_ft #(
         .core_reset            (core_reset),
         .odd                   (odd),
         .advance               (advance),
+        .c_valid               (c_valid),
+        .d_valid               (d_valid),
         .e_valid               (e_valid),
         .e_tuple               (e_tuple),
         .e_class               (e_class),

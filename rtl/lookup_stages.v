@@ -26,6 +26,7 @@ module lookup_stages (
     output reg  [7:0]   c_alt_index,
     output reg  [19:0]  c_fingerprint,
 
+    output reg          d_valid,
     output reg  [7:0]   d_index,
     output reg  [7:0]   d_alt_index,
     output reg  [295:0] d_tuple,
@@ -54,7 +55,6 @@ module lookup_stages (
     reg [295:0] c_tuple;
     reg [1:0]   c_class;
     reg [15:0]  c_tag;
-    reg         d_valid;
     reg [1:0]   d_class;
     reg [15:0]  d_tag;
     reg [19:0]  d_fingerprint;

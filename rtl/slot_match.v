@@ -19,8 +19,8 @@ module slot_match #(
     input  wire [7:0]            e_index,
     input  wire [7:0]            e_alt_index,
 
-    input  wire [97:0]           queued_0,
-    input  wire [97:0]           queued_1,
+    input  wire [48:0]           queued_0,
+    input  wire [48:0]           queued_1,
     input  wire [48:0]           broadcast_0,
     input  wire [48:0]           broadcast_1,
 
@@ -52,10 +52,6 @@ module slot_match #(
     wire [255:0]       queued_word_1;
     wire [6*SLOTS-1:0] queued_flags_0;
     wire [6*SLOTS-1:0] queued_flags_1;
-    wire [255:0]       older_word_0;
-    wire [255:0]       older_word_1;
-    wire [6*SLOTS-1:0] older_flags_0;
-    wire [6*SLOTS-1:0] older_flags_1;
     wire [255:0]       fresh_word_0;
     wire [255:0]       fresh_word_1;
     wire [6*SLOTS-1:0] fresh_flags_0;
@@ -74,19 +70,12 @@ module slot_match #(
     assign load_next = advance & ~odd;
 
     // Bring a fresh read up to date
-    // The read cannot see the assignments still waiting in the write queue,
-    // so they are applied oldest first, then the assignment broadcast now.
-    slot_patch #(.SLOTS(SLOTS)) u_queued_older_0 (
+    // The read cannot see an assignment still waiting for its bank write, so
+    // it is applied first, then the assignment broadcast now.
+    slot_patch #(.SLOTS(SLOTS)) u_queued_0 (
         .bucket(c_index), .word_in(read_data_0), .flags_in({6*SLOTS{1'b0}}),
         .entry_valid(queued_0[48]), .entry_bucket(queued_0[47:40]), .entry_slot(queued_0[39:37]),
         .entry_value(queued_0[36:5]), .entry_kind(queued_0[4:3]), .entry_history(queued_0[2:0]),
-        .word_out(older_word_0), .flags_out(older_flags_0)
-    );
-
-    slot_patch #(.SLOTS(SLOTS)) u_queued_newer_0 (
-        .bucket(c_index), .word_in(older_word_0), .flags_in(older_flags_0),
-        .entry_valid(queued_0[97]), .entry_bucket(queued_0[96:89]), .entry_slot(queued_0[88:86]),
-        .entry_value(queued_0[85:54]), .entry_kind(queued_0[53:52]), .entry_history(queued_0[51:49]),
         .word_out(queued_word_0), .flags_out(queued_flags_0)
     );
 
@@ -97,17 +86,10 @@ module slot_match #(
         .word_out(fresh_word_0), .flags_out(fresh_flags_0)
     );
 
-    slot_patch #(.SLOTS(SLOTS)) u_queued_older_1 (
+    slot_patch #(.SLOTS(SLOTS)) u_queued_1 (
         .bucket(c_alt_index), .word_in(read_data_1), .flags_in({6*SLOTS{1'b0}}),
         .entry_valid(queued_1[48]), .entry_bucket(queued_1[47:40]), .entry_slot(queued_1[39:37]),
         .entry_value(queued_1[36:5]), .entry_kind(queued_1[4:3]), .entry_history(queued_1[2:0]),
-        .word_out(older_word_1), .flags_out(older_flags_1)
-    );
-
-    slot_patch #(.SLOTS(SLOTS)) u_queued_newer_1 (
-        .bucket(c_alt_index), .word_in(older_word_1), .flags_in(older_flags_1),
-        .entry_valid(queued_1[97]), .entry_bucket(queued_1[96:89]), .entry_slot(queued_1[88:86]),
-        .entry_value(queued_1[85:54]), .entry_kind(queued_1[53:52]), .entry_history(queued_1[51:49]),
         .word_out(queued_word_1), .flags_out(queued_flags_1)
     );
 

@@ -2,13 +2,15 @@
 
 module table_update #(
     parameter SLOTS = 8,
-    parameter HISTORY = 6
+    parameter HISTORY = 5
 ) (
     input  wire                clk,
     input  wire                core_reset,
     input  wire                odd,
     input  wire                advance,
 
+    input  wire                c_valid,
+    input  wire                d_valid,
     input  wire                e_valid,
     input  wire [295:0]        e_tuple,
     input  wire [1:0]          e_class,
@@ -57,8 +59,8 @@ module table_update #(
     output wire [255:0]        write_data_0,
     output wire [255:0]        write_data_1,
     input  wire [255:0]        read_data_1,
-    output wire [97:0]         queued_0,
-    output wire [97:0]         queued_1,
+    output wire [48:0]         queued_0,
+    output wire [48:0]         queued_1,
     output reg  [48:0]         broadcast_0,
     output reg  [48:0]         broadcast_1,
 
@@ -123,7 +125,6 @@ module table_update #(
     localparam RELOCATION_WAIT  = 2'd2;
     localparam RELOCATION_READY = 2'd3;
 
-    localparam AGE_COUNT = 4'd8;
     localparam integer LAST_SLOT = SLOTS - 1;
 
     integer k;
@@ -181,7 +182,7 @@ module table_update #(
 
     reg [HISTORY-1:0] history_valid;
     reg [HISTORY-1:0] history_written;
-    reg [3:0]         history_age [0:HISTORY-1];
+    reg [3:0]         history_readers [0:HISTORY-1];
     reg [295:0]       history_tuple [0:HISTORY-1];
     reg [5:0]         history_backend [0:HISTORY-1];
     reg [9:0]         history_time [0:HISTORY-1];
@@ -477,16 +478,15 @@ module table_update #(
     // Write queues, one per bank
     // ------------------------------------------------------------------
 
-    reg         queue_valid [0:1][0:1];
-    reg [7:0]   queue_bucket [0:1][0:1];
-    reg [2:0]   queue_slot [0:1][0:1];
-    reg [31:0]  queue_value [0:1][0:1];
-    reg [1:0]   queue_kind [0:1][0:1];
-    reg [2:0]   queue_history [0:1][0:1];
-    reg         queue_frees [0:1][0:1];
-    reg [10:0]  queue_freed [0:1][0:1];
-    reg [255:0] queue_word [0:1][0:1];
-    reg [1:0]   queue_count [0:1];
+    reg [1:0]   queue_valid;
+    reg [7:0]   queue_bucket [0:1];
+    reg [2:0]   queue_slot [0:1];
+    reg [31:0]  queue_value [0:1];
+    reg [1:0]   queue_kind [0:1];
+    reg [2:0]   queue_history [0:1];
+    reg [1:0]   queue_frees;
+    reg [10:0]  queue_freed [0:1];
+    reg [255:0] queue_word [0:1];
     reg [1:0]   writing;
     wire [1:0]  popping;
 
@@ -501,16 +501,18 @@ module table_update #(
     reg [255:0] push_word [0:1];
 
     wire [1:0] queue_empty;
-    wire [1:0] queue_full;
+    wire [1:0] queue_blocked;
 
+    // One write waits per bank at most. A lookup decision is written two
+    // cycles later and a background decision one cycle later, and both bank
+    // writes of a pair of decisions fall on the same odd edge as the next
+    // push, so a second place is never needed.
     assign popping = writing & {2{odd}};
-    assign queue_empty = {queue_count[1] == 2'd0, queue_count[0] == 2'd0};
-    assign queue_full = {queue_count[1] == 2'd2, queue_count[0] == 2'd2};
+    assign queue_empty = ~queue_valid;
+    assign queue_blocked = queue_valid & ~popping;
 
-    assign queued_0 = {queue_valid[0][1], queue_bucket[0][1], queue_slot[0][1], queue_value[0][1], queue_kind[0][1], queue_history[0][1],
-                       queue_valid[0][0], queue_bucket[0][0], queue_slot[0][0], queue_value[0][0], queue_kind[0][0], queue_history[0][0]};
-    assign queued_1 = {queue_valid[1][1], queue_bucket[1][1], queue_slot[1][1], queue_value[1][1], queue_kind[1][1], queue_history[1][1],
-                       queue_valid[1][0], queue_bucket[1][0], queue_slot[1][0], queue_value[1][0], queue_kind[1][0], queue_history[1][0]};
+    assign queued_0 = {queue_valid[0], queue_bucket[0], queue_slot[0], queue_value[0], queue_kind[0], queue_history[0]};
+    assign queued_1 = {queue_valid[1], queue_bucket[1], queue_slot[1], queue_value[1], queue_kind[1], queue_history[1]};
 
     // ------------------------------------------------------------------
     // Relocation
@@ -522,8 +524,6 @@ module table_update #(
     wire [6*SLOTS-1:0] held_flags_0;
     wire [255:0]       held_word_1;
     wire [6*SLOTS-1:0] held_flags_1;
-    wire [255:0]       older_word_1;
-    wire [6*SLOTS-1:0] older_flags_1;
     wire [255:0]       queued_word_1;
     wire [6*SLOTS-1:0] queued_flags_1;
     wire [255:0]       fresh_word_1;
@@ -550,17 +550,10 @@ module table_update #(
         .word_out(held_word_1), .flags_out(held_flags_1)
     );
 
-    slot_patch #(.SLOTS(SLOTS)) u_relocation_older (
+    slot_patch #(.SLOTS(SLOTS)) u_relocation_queued (
         .bucket(relocation_bucket_1), .word_in(read_data_1), .flags_in({6*SLOTS{1'b0}}),
         .entry_valid(queued_1[48]), .entry_bucket(queued_1[47:40]), .entry_slot(queued_1[39:37]),
         .entry_value(queued_1[36:5]), .entry_kind(queued_1[4:3]), .entry_history(queued_1[2:0]),
-        .word_out(older_word_1), .flags_out(older_flags_1)
-    );
-
-    slot_patch #(.SLOTS(SLOTS)) u_relocation_newer (
-        .bucket(relocation_bucket_1), .word_in(older_word_1), .flags_in(older_flags_1),
-        .entry_valid(queued_1[97]), .entry_bucket(queued_1[96:89]), .entry_slot(queued_1[88:86]),
-        .entry_value(queued_1[85:54]), .entry_kind(queued_1[53:52]), .entry_history(queued_1[51:49]),
         .word_out(queued_word_1), .flags_out(queued_flags_1)
     );
 
@@ -646,11 +639,11 @@ module table_update #(
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
     assign update_address_0 = ~write_head[0] ? scrub_bank_bucket
-                                             : (queue_empty[0] ? (relocation_go ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0][0]);
+                                             : (queue_empty[0] ? (relocation_go ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0]);
     assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
-                                             : (queue_empty[1] ? (relocation_go ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1][0]);
-    assign write_data_0 = queue_word[0][0];
-    assign write_data_1 = queue_word[1][0];
+                                             : (queue_empty[1] ? (relocation_go ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1]);
+    assign write_data_0 = queue_word[0];
+    assign write_data_1 = queue_word[1];
 
     always @(posedge clk) begin
         if (core_reset | clear_active) begin
@@ -767,62 +760,30 @@ module table_update #(
         end
     end
 
-    // Queue update: the head leaves at the end of its write cycle
-    // Entry data is loaded into the next free place in every cycle and only
-    // the count says whether it was pushed, which keeps the decision off the
-    // enables of the wide registers.
+    // Queue update: the entry leaves at the end of its write cycle
+    // Entry data is loaded whenever the place is free and only the valid bit
+    // says whether it was pushed, which keeps the decision off the enables of
+    // the wide registers.
     always @(posedge clk) begin
-        for (b = 0; b < 2; b = b + 1) begin
-            if (core_reset | clear_active) begin
-                queue_count[b] <= 2'd0;
-                queue_valid[b][0] <= 1'b0;
-                queue_valid[b][1] <= 1'b0;
-            end else begin
-                queue_count[b] <= queue_count[b] + {1'b0, push[b]} - {1'b0, popping[b]};
-                if (queue_count[b] == {1'b0, popping[b]}) begin
-                    queue_valid[b][0] <= push[b];
-                end else if (popping[b]) begin
-                    queue_valid[b][0] <= queue_valid[b][1];
-                end
-                if (queue_count[b] - {1'b0, popping[b]} == 2'd1) begin
-                    queue_valid[b][1] <= push[b];
-                end else if (popping[b]) begin
-                    queue_valid[b][1] <= 1'b0;
-                end
-            end
+        if (core_reset | clear_active) begin
+            queue_valid <= 2'b00;
+        end else begin
+            queue_valid[0] <= push[0] | queue_blocked[0];
+            queue_valid[1] <= push[1] | queue_blocked[1];
         end
     end
 
     always @(posedge clk) begin
         for (b = 0; b < 2; b = b + 1) begin
-            if (queue_count[b] == {1'b0, popping[b]}) begin
-                queue_bucket[b][0] <= push_bucket[b];
-                queue_slot[b][0] <= push_slot[b];
-                queue_value[b][0] <= push_value[b];
-                queue_kind[b][0] <= push_kind[b];
-                queue_history[b][0] <= push_history[b];
-                queue_frees[b][0] <= push_frees[b];
-                queue_freed[b][0] <= push_freed[b];
-                queue_word[b][0] <= push_word[b];
-            end else if (popping[b]) begin
-                queue_bucket[b][0] <= queue_bucket[b][1];
-                queue_slot[b][0] <= queue_slot[b][1];
-                queue_value[b][0] <= queue_value[b][1];
-                queue_kind[b][0] <= queue_kind[b][1];
-                queue_history[b][0] <= queue_history[b][1];
-                queue_frees[b][0] <= queue_frees[b][1];
-                queue_freed[b][0] <= queue_freed[b][1];
-                queue_word[b][0] <= queue_word[b][1];
-            end
-            if (queue_count[b] - {1'b0, popping[b]} == 2'd1) begin
-                queue_bucket[b][1] <= push_bucket[b];
-                queue_slot[b][1] <= push_slot[b];
-                queue_value[b][1] <= push_value[b];
-                queue_kind[b][1] <= push_kind[b];
-                queue_history[b][1] <= push_history[b];
-                queue_frees[b][1] <= push_frees[b];
-                queue_freed[b][1] <= push_freed[b];
-                queue_word[b][1] <= push_word[b];
+            if (~queue_blocked[b]) begin
+                queue_bucket[b] <= push_bucket[b];
+                queue_slot[b] <= push_slot[b];
+                queue_value[b] <= push_value[b];
+                queue_kind[b] <= push_kind[b];
+                queue_history[b] <= push_history[b];
+                queue_frees[b] <= push_frees[b];
+                queue_freed[b] <= push_freed[b];
+                queue_word[b] <= push_word[b];
             end
         end
     end
@@ -832,11 +793,11 @@ module table_update #(
         if (core_reset | clear_active) begin
             release_valid <= 2'b00;
         end else begin
-            release_valid[0] <= writing[0] & odd & queue_frees[0][0];
-            release_valid[1] <= writing[1] & odd & queue_frees[1][0];
+            release_valid[0] <= popping[0] & queue_frees[0];
+            release_valid[1] <= popping[1] & queue_frees[1];
         end
-        release_pointer_0 <= queue_freed[0][0];
-        release_pointer_1 <= queue_freed[1][0];
+        release_pointer_0 <= queue_freed[0];
+        release_pointer_1 <= queue_freed[1];
     end
 
     // ------------------------------------------------------------------
@@ -844,28 +805,40 @@ module table_update #(
     // ------------------------------------------------------------------
 
     // A slot lives until its bucket write is made and every lookup that
-    // read the bucket before that write has passed its decision, which takes
-    // fewer than AGE_COUNT advancing cycles.
+    // read the bucket before that write has decided. At the write each slot
+    // notes which of the stages C to F hold such a lookup, and the note moves
+    // with the pipeline. A held pipeline therefore only keeps the slots that
+    // its own lookups still need.
+    wire [HISTORY-1:0] history_landing;
+
+    generate
+        for (s = 0; s < HISTORY; s = s + 1) begin : history_write
+            assign history_landing[s] = (popping[0] & (queue_kind[0] == KIND_INSERT) & (queue_history[0] == s))
+                                      | (popping[1] & (queue_kind[1] == KIND_INSERT) & (queue_history[1] == s));
+        end
+    endgenerate
+
     always @(posedge clk) begin
         for (h = 0; h < HISTORY; h = h + 1) begin
             if (core_reset | clear_active) begin
                 history_valid[h] <= 1'b0;
                 history_written[h] <= 1'b0;
-                history_age[h] <= 4'd0;
+                history_readers[h] <= 4'd0;
             end else if (decide & do_insert & history_next[h]) begin
                 history_valid[h] <= 1'b1;
                 history_written[h] <= 1'b0;
-                history_age[h] <= 4'd0;
-            end else begin
-                if ((writing[0] & odd & (queue_kind[0][0] == KIND_INSERT) & (queue_history[0][0] == h[2:0]))
-                    | (writing[1] & odd & (queue_kind[1][0] == KIND_INSERT) & (queue_history[1][0] == h[2:0]))) begin
-                    history_written[h] <= 1'b1;
+                history_readers[h] <= 4'd0;
+            end else if (history_landing[h]) begin
+                history_written[h] <= 1'b1;
+                history_readers[h] <= {f_valid & ~decide, e_valid, d_valid, c_valid};
+            end else if (history_written[h]) begin
+                if (history_readers[h] == 4'd0) begin
+                    history_valid[h] <= 1'b0;
                 end
-                if (history_written[h] & advance) begin
-                    history_age[h] <= history_age[h] + 1'b1;
-                    if (history_age[h] == AGE_COUNT - 1) begin
-                        history_valid[h] <= 1'b0;
-                    end
+                if (load_f) begin
+                    history_readers[h] <= {history_readers[h][2:0], 1'b0};
+                end else if (decide) begin
+                    history_readers[h] <= {1'b0, history_readers[h][2:0]};
                 end
             end
         end
@@ -998,7 +971,7 @@ module table_update #(
 
     // Every condition comes from registers, because the hold gates the whole
     // lookup pipeline in the same cycle.
-    assign decision_hold = f_valid & ((queue_full != 2'b00)
+    assign decision_hold = f_valid & ((queue_blocked != 2'b00)
                                       | (f_might_insert & ~free_available & below_full)
                                       | (f_might_insert & history_full));
 
@@ -1034,7 +1007,7 @@ module table_update #(
 
     assign free_clear = clear_started;
     assign clear_running = clear_pending | clear_active | clear_started | free_clear_busy;
-    assign idle = ~f_valid & ~result_write & (queue_count[0] == 2'd0) & (queue_count[1] == 2'd0)
+    assign idle = ~f_valid & ~result_write & (queue_valid == 2'b00)
                   & (relocation_state == RELOCATION_IDLE) & (writing == 2'b00);
 
 endmodule
