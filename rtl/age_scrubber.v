@@ -1,7 +1,7 @@
 // Age scrubber
 
 module age_scrubber #(
-    parameter SLOTS = 8
+    parameter SLOTS = 4
 ) (
     input  wire                clk,
     input  wire                core_reset,

@@ -35,51 +35,56 @@ module free_list (
     reg [10:0] returned [0:3];
     reg [2:0]  returned_count;
 
-    // Bitmap access in two steps: read a word, then write it back changed
-    reg        step_valid;
-    reg        step_refill;
-    reg [4:0]  step_word;
-    reg [5:0]  step_bit;
+    // A bitmap word is read, registered, then written back changed
+    reg        read_valid;
+    reg        read_refill;
+    reg [4:0]  read_word;
+    reg [5:0]  read_bit;
+    reg        modify_valid;
+    reg        modify_refill;
+    reg [4:0]  modify_word;
+    reg [5:0]  modify_bit;
+    reg [63:0] fetched;
     reg [31:0] summary;
 
     reg        clearing;
     reg [5:0]  clear_word;
 
-    wire [63:0] word;
-    wire [63:0] lowest;
-    wire [5:0]  lowest_index;
-    wire [63:0] changed;
+    wire [31:0] busy;
     wire [31:0] candidates;
     wire [31:0] candidate;
     wire [4:0]  candidate_index;
+    wire [2:0]  refills;
+    wire [10:0] returned_head;
+    wire        returned_busy;
     wire        to_queue;
     wire        to_bitmap;
     wire        start_refill;
-    wire        start_release;
-    wire [10:0] returned_head;
+    wire [63:0] below;
+    wire [63:0] lowest;
+    wire [5:0]  lowest_index;
+    wire [63:0] changed;
     wire        refilled;
-    wire [2:0]  returned_next;
     wire [2:0]  refill_place;
     wire [2:0]  return_place;
-    wire [1:0]  refill_slot;
-    wire [1:0]  return_slot;
+    wire [2:0]  returned_next;
 
     integer k;
+    genvar n;
 
-    // Summary picks a word with a free pointer, away from the word in flight
-    assign candidates = summary & ~(step_valid ? (32'd1 << step_word) : 32'd0);
+    // Words in flight are kept out of new accesses
+    assign busy = (read_valid ? (32'd1 << read_word) : 32'd0) | (modify_valid ? (32'd1 << modify_word) : 32'd0);
+    assign candidates = summary & ~busy;
     assign candidate = candidates & ~(candidates - 1'b1);
     assign candidate_index = encode32(candidate);
+    assign refills = {2'b00, read_valid & read_refill} + {2'b00, modify_valid & modify_refill};
 
-    // Priority of the single bitmap port: returned pointers first
+    // Returned pointers first, into the queue when it has room
     assign returned_head = returned[0];
-    assign to_queue = (returned_count != 0) & ~clearing & (queue_count + {2'b00, step_valid & step_refill} < DEPTH);
-    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue
-                       & ~(step_valid & (step_word == returned_head[10:6]));
-    assign start_release = to_bitmap;
-    assign start_refill = ~clearing & ~start_release & ~to_queue & (candidates != 0)
-                          & (queue_count + {2'b00, step_valid & step_refill} < DEPTH)
-                          & (returned_count == 0);
+    assign returned_busy = busy[returned_head[10:6]];
+    assign to_queue = (returned_count != 0) & ~clearing & (queue_count + refills < DEPTH);
+    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue & ~returned_busy;
+    assign start_refill = ~clearing & (returned_count == 0) & (candidates != 0) & (queue_count + refills < DEPTH);
 
     function [4:0] encode32;
         input [31:0] onehot;
@@ -107,17 +112,22 @@ module free_list (
         end
     endfunction
 
-    // Second step: take the lowest free bit, or set the returned bit
-    assign word = read_data;
-    assign lowest = word & ~(word - 1'b1);
-    assign lowest_index = encode64(lowest);
-    assign changed = step_refill ? (word & ~lowest) : (word | (64'd1 << step_bit));
-    assign refilled = step_valid & step_refill;
+    // Lowest free bit of the fetched word
+    assign below[0] = 1'b0;
+    generate
+        for (n = 1; n < 64; n = n + 1) begin : scan
+            assign below[n] = below[n-1] | fetched[n-1];
+        end
+    endgenerate
 
+    assign lowest = fetched & ~below;
+    assign lowest_index = encode64(lowest);
+    assign changed = modify_refill ? (fetched & ~lowest) : (fetched | (64'd1 << modify_bit));
+    assign refilled = modify_valid & modify_refill;
+
+    // Queue of prefetched pointers
     assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
     assign return_place = refill_place + (refilled ? 3'd1 : 3'd0);
-    assign refill_slot = refill_place[1:0];
-    assign return_slot = return_place[1:0];
 
     always @(posedge clk) begin
         if (core_reset | clearing) begin
@@ -127,18 +137,17 @@ module free_list (
         end
     end
 
-    // A refill and a return can land in the same cycle
     always @(posedge clk) begin
         for (k = 0; k < DEPTH; k = k + 1) begin
-            if (pop) begin
-                queue[k] <= (k < DEPTH - 1) ? queue[k+1] : queue[k];
+            if (pop & (k < DEPTH - 1)) begin
+                queue[k] <= queue[k+1];
             end
-        end
-        if (refilled) begin
-            queue[refill_slot] <= {step_word, lowest_index};
-        end
-        if (to_queue) begin
-            queue[return_slot] <= returned_head;
+            if (refilled & (refill_place == k[2:0])) begin
+                queue[k] <= {modify_word, lowest_index};
+            end
+            if (to_queue & (return_place == k[2:0])) begin
+                queue[k] <= returned_head;
+            end
         end
     end
 
@@ -173,21 +182,27 @@ module free_list (
     // Bitmap steps
     always @(posedge clk) begin
         if (core_reset | clearing) begin
-            step_valid <= 1'b0;
+            read_valid <= 1'b0;
+            modify_valid <= 1'b0;
         end else begin
-            step_valid <= start_refill | start_release;
+            read_valid <= start_refill | to_bitmap;
+            modify_valid <= read_valid;
         end
     end
 
     always @(posedge clk) begin
         if (start_refill) begin
-            step_refill <= 1'b1;
-            step_word <= candidate_index;
-        end else if (start_release) begin
-            step_refill <= 1'b0;
-            step_word <= returned_head[10:6];
-            step_bit <= returned_head[5:0];
+            read_refill <= 1'b1;
+            read_word <= candidate_index;
+        end else begin
+            read_refill <= 1'b0;
+            read_word <= returned_head[10:6];
+            read_bit <= returned_head[5:0];
         end
+        modify_refill <= read_refill;
+        modify_word <= read_word;
+        modify_bit <= read_bit;
+        fetched <= read_data;
     end
 
     always @(posedge clk) begin
@@ -195,8 +210,8 @@ module free_list (
             summary <= 32'd0;
         end else if (clearing) begin
             summary <= 32'hFFFFFFFF;
-        end else if (step_valid) begin
-            summary[step_word] <= (changed != 64'd0);
+        end else if (modify_valid) begin
+            summary[modify_word] <= (changed != 64'd0);
         end
     end
 
@@ -215,14 +230,14 @@ module free_list (
     end
 
     assign clear_busy = clearing;
-    assign idle = ~step_valid & (returned_count == 0);
+    assign idle = ~read_valid & ~modify_valid & (returned_count == 0);
 
     bitmap_ram u_bitmap (
         .clk             (clk),
-        .read_enable     (start_refill | start_release),
+        .read_enable     (start_refill | to_bitmap),
         .read_address    ({1'b0, start_refill ? candidate_index : returned_head[10:6]}),
-        .write_enable    (clearing | step_valid),
-        .write_address   (clearing ? clear_word : {1'b0, step_word}),
+        .write_enable    (clearing | modify_valid),
+        .write_address   (clearing ? clear_word : {1'b0, modify_word}),
         .write_data      (clearing ? 64'hFFFFFFFFFFFFFFFF : changed),
         .bist_active     (bist_active),
         .bist_enable     (bist_enable),

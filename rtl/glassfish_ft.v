@@ -1,7 +1,7 @@
 // Glassfish-FT connection table
 
 module glassfish_ft #(
-    parameter SLOTS = 8
+    parameter SLOTS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -522,6 +522,7 @@ module glassfish_ft #(
 
     slot_match #(.SLOTS(SLOTS)) u_slot_match (
         .clk                (clk),
+        .core_reset         (core_reset),
         .odd                (odd),
         .advance            (advance),
         .capture            (lookup_data_valid),

@@ -1,7 +1,7 @@
 // Key store, candidate reads and the full-key compare
 
 module key_store #(
-    parameter SLOTS = 8
+    parameter SLOTS = 4
 ) (
     input  wire                  clk,
     input  wire                  core_reset,
@@ -78,10 +78,25 @@ module key_store #(
     wire [3:0]         partial;
     wire               full_match;
 
+    // Local copies of the phase and of the even-cycle advance, because both
+    // steer hundreds of registers here
+    reg local_odd;
+    reg advance_even;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            local_odd <= 1'b0;
+            advance_even <= 1'b0;
+        end else begin
+            local_odd <= ~odd;
+            advance_even <= odd & advance;
+        end
+    end
+
     // Every advancing even cycle hands the lookup in cycle 5 to the
     // sequencer, with or without candidates, so the result buffers alternate
     // in step with the pipeline.
-    assign start = advance & ~odd;
+    assign start = advance_even;
 
     // Lowest candidate first
     // The candidates are registered at the end of cycle 5, and the first
@@ -107,7 +122,7 @@ module key_store #(
 
     // Only the read loaded in cycle 6 reaches its compare by cycle 8, so a
     // lookup with more candidates holds the pipeline for pairs of cycles.
-    assign key_hold = odd & ((pending & (pending - 1'b1)) != 0);
+    assign key_hold = local_odd & ((pending & (pending - 1'b1)) != 0);
     assign sequencer_busy = (pending != 0);
 
     always @(posedge clk) begin

@@ -64,7 +64,20 @@ module lookup_stages (
     wire load_even;
     wire load_odd;
 
-    assign load_even = advance & ~odd;
+    // Local copy of the even-cycle advance, because it steers hundreds of
+    // registers here
+    reg advance_even;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            advance_even <= 1'b0;
+        end else begin
+            advance_even <= odd & advance;
+        end
+    end
+
+
+    assign load_even = advance_even;
     assign load_odd = advance & odd;
 
     // Classify the flags

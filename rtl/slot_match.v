@@ -1,9 +1,10 @@
 // Bucket words of the lookups in flight and the fingerprint compare
 
 module slot_match #(
-    parameter SLOTS = 8
+    parameter SLOTS = 4
 ) (
     input  wire                  clk,
+    input  wire                  core_reset,
     input  wire                  odd,
     input  wire                  advance,
 
@@ -65,9 +66,21 @@ module slot_match #(
     wire [6*SLOTS-1:0] held_flags_6_0;
     wire [6*SLOTS-1:0] held_flags_6_1;
 
+    // Local copy of the even-cycle advance, because it steers hundreds of
+    // registers here
+    reg advance_even;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            advance_even <= 1'b0;
+        end else begin
+            advance_even <= odd & advance;
+        end
+    end
+
     wire load_next;
 
-    assign load_next = advance & ~odd;
+    assign load_next = advance_even;
 
     // Bring a fresh read up to date
     // The read cannot see an assignment still waiting for its bank write, so

@@ -1,7 +1,7 @@
 // Apply one slot assignment to a bucket word
 
 module slot_patch #(
-    parameter SLOTS = 8
+    parameter SLOTS = 4
 ) (
     input  wire [7:0]         bucket,
     input  wire [255:0]       word_in,

@@ -1,7 +1,7 @@
 // Decision stage and table updates
 
 module table_update #(
-    parameter SLOTS = 8,
+    parameter SLOTS = 4,
     parameter HISTORY = 5
 ) (
     input  wire                clk,
@@ -268,11 +268,26 @@ module table_update #(
     reg                 f_full_1;
     reg                 f_might_insert;
 
+    // Local copies of the phase and of the even-cycle advance, because both
+    // steer hundreds of registers here
+    reg local_odd;
+    reg advance_even;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            local_odd <= 1'b0;
+            advance_even <= 1'b0;
+        end else begin
+            local_odd <= ~odd;
+            advance_even <= odd & advance;
+        end
+    end
+
     wire load_f;
     wire decide;
 
-    assign load_f = advance & ~odd;
-    assign decide = advance & odd & f_valid;
+    assign load_f = advance_even;
+    assign decide = advance & local_odd & f_valid;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -507,7 +522,7 @@ module table_update #(
     // cycles later and a background decision one cycle later, and both bank
     // writes of a pair of decisions fall on the same odd edge as the next
     // push, so a second place is never needed.
-    assign popping = writing & {2{odd}};
+    assign popping = writing & {2{local_odd}};
     assign queue_empty = ~queue_valid;
     assign queue_blocked = queue_valid & ~popping;
 
@@ -607,7 +622,7 @@ module table_update #(
                          | (broadcast_1[48] & (broadcast_1[47:40] == scrub_bank_bucket));
     assign scrub_touch = scrub_bank_select ? scrub_touch_1 : scrub_touch_0;
 
-    assign background = ~odd & ~clear_active;
+    assign background = ~local_odd & ~clear_active;
     assign relocation_ready = (relocation_state == RELOCATION_READY);
     assign relocation_blocked = relocation_touch_0 | relocation_touch_1 | ~queue_empty[0] | ~queue_empty[1];
     assign relocation_go = background & relocation_ready & ~relocation_blocked;
@@ -630,9 +645,9 @@ module table_update #(
 
     assign background_push[0] = relocation_move | (reclaim_go & ~scrub_bank_select);
     assign background_push[1] = relocation_move | (reclaim_go & scrub_bank_select);
-    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~odd}};
-    assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
-    assign scrub_read = ~odd & scrub_bank_request & ~write_head[scrub_bank_select]
+    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~local_odd}};
+    assign relocation_read = ~local_odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
+    assign scrub_read = ~local_odd & scrub_bank_request & ~write_head[scrub_bank_select]
                         & ~(scrub_bank_select & relocation_read);
     assign scrub_bank_grant = scrub_read;
 
@@ -684,7 +699,7 @@ module table_update #(
         end
         push_freed[0] = hit_pointer;
         push_freed[1] = hit_pointer;
-        if (odd) begin
+        if (local_odd) begin
             if (is_rst) begin
                 push[delete_bank] = decide & do_delete;
                 push_bucket[0] = f_index;
@@ -844,9 +859,11 @@ module table_update #(
         end
     end
 
+    // The free slot takes the lookup's key on every decision, and only the
+    // valid bit records whether the decision inserted.
     always @(posedge clk) begin
         for (h = 0; h < HISTORY; h = h + 1) begin
-            if (decide & do_insert & history_next[h]) begin
+            if (decide & history_next[h]) begin
                 history_tuple[h] <= f_tuple;
                 history_backend[h] <= insert_backend;
                 history_time[h] <= age_time;
@@ -889,8 +906,10 @@ module table_update #(
         end
     end
 
+    // An idle engine takes the victim's bucket from every decision, and the
+    // state records whether the decision started a relocation.
     always @(posedge clk) begin
-        if (decide & do_relocate & (relocation_state == RELOCATION_IDLE)) begin
+        if (decide & (relocation_state == RELOCATION_IDLE)) begin
             victim <= f_view_0[32*(SLOTS-1)+31:32*(SLOTS-1)];
             relocation_bucket_0 <= f_index;
             relocation_bucket_1 <= f_index ^ victim_hash;
@@ -955,13 +974,20 @@ module table_update #(
         end
     end
 
+    // Both neighbours are formed beside the decision, which only selects
+    wire [11:0] occupancy_up;
+    wire [11:0] occupancy_down;
+
+    assign occupancy_up = occupancy + 12'd1;
+    assign occupancy_down = occupancy - 12'd1;
+
     always @(posedge clk) begin
         if (core_reset | clear_active) begin
             occupancy <= 12'd0;
         end else if (decide & do_insert) begin
-            occupancy <= occupancy + 1'b1;
+            occupancy <= occupancy_up;
         end else if ((decide & do_delete) | reclaim_go) begin
-            occupancy <= occupancy - 1'b1;
+            occupancy <= occupancy_down;
         end
     end
 
