@@ -67,6 +67,9 @@ module key_store #(
     reg [10:0]         match_pointer_1;
     reg [15:0]         match_entry_0;
     reg [15:0]         match_entry_1;
+    reg                write_pending;
+    reg                pending_all;
+    reg [10:0]         pending_pointer;
 
     wire               start;
     wire [2*SLOTS-1:0] first;
@@ -140,9 +143,6 @@ module key_store #(
     end
 
     // Write decided in cycle 10, made at the end of cycle 12 with its bucket write
-    reg        write_pending;
-    reg        pending_all;
-    reg [10:0] pending_pointer;
 
     always @(posedge clk) begin
         if (core_reset) begin
