@@ -1,0 +1,1120 @@
+// Glassfish-FT testbench runs
+
+  // Workload settings
+  // Every SYN and ACK pair adds one entry, so about one insert every four
+  // cycles. The age limit keeps the occupancy near the threshold, and the
+  // cookie tick is far longer than a SYN's wait for its ACK.
+  localparam int WORKLOAD_THRESHOLD = 400;
+  localparam int WORKLOAD_AGE_LIMIT = 24;
+  localparam int WORKLOAD_AGE_TICK = 64;
+  localparam int WORKLOAD_COOKIE_TICK = 2048;
+  localparam int WORKLOAD_WARMUP = 6000;
+  localparam int WORKLOAD_WINDOW = 36000;
+
+  // ---------------------------------------------------------------------
+  // Power virus: full rate, SYNs and ACKs, occupancy held at the threshold
+  task automatic test_workload();
+    real         mpps;
+    logic [31:0] inserts, reclaims, deletes, occupancy;
+    int          low_occupancy, high_occupancy;
+    watchdog_cycles = 49500;
+    power_on();
+    configure(WORKLOAD_THRESHOLD, WORKLOAD_AGE_LIMIT, WORKLOAD_AGE_TICK, WORKLOAD_COOKIE_TICK);
+    $display("configured after %0d cycles", cycle);
+
+    // Run the traffic and sample the occupancy over AXI
+    @(posedge clk);
+    measure_from = cycle + WORKLOAD_WARMUP;
+    measure_to = measure_from + WORKLOAD_WINDOW;
+    generator = GEN_WORKLOAD;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    low_occupancy = 4096;
+    high_occupancy = 0;
+    while (cycle < measure_to) begin
+      wait_cycles(400);
+      axi_read(REG_OCCUPANCY);
+      if (cycle > measure_from && axi_data < low_occupancy) low_occupancy = axi_data;
+      if (cycle > measure_from && axi_data > high_occupancy) high_occupancy = axi_data;
+    end
+    generator = GEN_QUEUE;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    mpps = measure_taken * 1000.0 / (WORKLOAD_WINDOW * period_ns);
+    $display("lookups taken in the window: %0d in %0d cycles", measure_taken, WORKLOAD_WINDOW);
+    $display("FIGURE lookup_mpps %0.2f", mpps);
+    $display("occupancy in the window: %0d to %0d, threshold %0d", low_occupancy, high_occupancy, WORKLOAD_THRESHOLD);
+    drain();
+
+    // Stop the scrubber and close the books
+    axi_write(REG_AGE_LIMIT, 0);
+    wait_cycles(100);
+    axi_read(REG_INSERTS);
+    inserts = axi_data;
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    axi_read(REG_DELETES);
+    deletes = axi_data;
+    axi_read(REG_OCCUPANCY);
+    occupancy = axi_data;
+    $display("inserts %0d, reclaims %0d, SYN inserts %0d, cookies issued %0d, cookies accepted %0d, hits %0d",
+             inserts, reclaims, count_syn_inserts, count_cookies_issued, count_cookies_accepted, count_hits);
+    if (occupancy != inserts - deletes - reclaims)
+      fail($sformatf("OCCUPANCY %0d is not INSERTS %0d less DELETES %0d and RECLAIMS %0d", occupancy, inserts, deletes, reclaims));
+    if (occupancy < occupancy_low() || occupancy > occupancy_high())
+      fail($sformatf("OCCUPANCY %0d, the model allows %0d to %0d", occupancy, occupancy_low(), occupancy_high()));
+    if (reclaims < count_known_reclaims) fail($sformatf("RECLAIMS %0d, the model saw %0d entries go", reclaims, count_known_reclaims));
+    check_counters(0);
+    if (count_syn_inserts == 0 || count_cookies_issued == 0 || reclaims == 0)
+      fail("the workload did not run SYN inserts, cookies and reclaims together");
+    if (workload_acks * 3 < workload_syns * 2) fail("too few ACKs in the workload");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Uncontended latency of every kind of result
+  task automatic test_latency();
+    logic [295:0] flows [10];
+    logic [31:0] cookie;
+    int kinds [8];
+    int targets [8];
+    int actions [8];
+    watchdog_cycles = 30000;
+    power_on();
+    configure(3, 0, 0, 0);
+    for (int k = 0; k < 10; k++) flows[k] = fresh();
+
+    // Send each alone, on alternating phases
+    kinds = '{SEND_SYN, SEND_SYN, SEND_OTHER, SEND_SYN, SEND_ACK, SEND_FIN, SEND_ACK, SEND_RST};
+    targets = '{0, 1, 2, 0, 1, 2, 5, 6};
+    actions = '{ACTION_INSERT, ACTION_INSERT, ACTION_INSERT, ACTION_HIT, ACTION_HIT, ACTION_HIT, ACTION_REJECTED, ACTION_MISS};
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(30 + k % 2);
+      expect_lookup(kinds[k], flows[targets[k]], 0, actions[k]);
+    end
+    wait_cycles(31);
+    expect_lookup(SEND_OTHER, flows[7], 0, ACTION_MISS);
+
+    // Cookie issued, accepted, then the flow hits and is deleted
+    wait_cycles(30);
+    expect_lookup(SEND_SYN, flows[3], 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    wait_cycles(31);
+    expect_lookup(SEND_ACK_COOKIE, flows[3], cookie, ACTION_ACCEPTED);
+    wait_cycles(30);
+    expect_lookup(SEND_ACK, flows[3], 0, ACTION_HIT);
+    wait_cycles(31);
+    expect_lookup(SEND_RST, flows[0], 0, ACTION_DELETE);
+
+    // Below the threshold again
+    set_threshold(100);
+    wait_cycles(30);
+    expect_lookup(SEND_ACK, flows[8], 0, ACTION_INSERT);
+    wait_cycles(31);
+    expect_lookup(SEND_SYNACK, flows[9], 0, ACTION_INSERT);
+
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > 22) fail($sformatf("uncontended latency of %0d cycles is above the specification's 22", worst_latency));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Lookups of one flow back to back
+
+  // lookup_ready must not follow lookup_valid, nor result_valid follow
+  // result_ready, inside one cycle
+  task automatic probe_independence();
+    bit ready_before, valid_before;
+    logic saved_valid, saved_ready;
+    for (int k = 0; k < 40; k++) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+      ready_before = lookup_ready;
+      valid_before = result_valid;
+      saved_valid = lookup_valid;
+      saved_ready = result_ready;
+      lookup_valid = !saved_valid;
+      result_ready = !saved_ready;
+      #(period_ns / 8.0);
+      if (lookup_ready !== ready_before) fail("lookup_ready changed with lookup_valid in the same cycle");
+      if (result_valid !== valid_before) fail("result_valid changed with result_ready in the same cycle");
+      lookup_valid = saved_valid;
+      result_ready = saved_ready;
+    end
+  endtask
+
+  task automatic test_ordering();
+    logic [295:0] a, b, c, e1, e2, f, g;
+    logic [295:0] pool [6];
+    logic [7:0] shared_index, shared_mix;
+    logic [15:0] tags [8];
+    logic [31:0] cookie;
+    int which;
+    watchdog_cycles = 60000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    a = fresh();
+    b = fresh();
+    c = fresh();
+    f = fresh();
+    g = fresh();
+    shared_index = 8'(random32());
+    shared_mix = 8'(random32());
+    e1 = tuple_with_pair(fresh(), shared_index, shared_mix);
+    e2 = tuple_with_pair(fresh(), shared_index, shared_mix);
+
+    $display("SYN, SYN, ACK, ACK of one flow");
+    void'(send(SEND_SYN, a, 0, ACTION_INSERT));
+    void'(send(SEND_SYN, a, 0, ACTION_HIT));
+    void'(send(SEND_ACK, a, 0, ACTION_HIT));
+    void'(send(SEND_ACK, a, 0, ACTION_HIT));
+    drain();
+
+    $display("SYN then RST, RST then SYN");
+    void'(send(SEND_SYN, b, 0, ACTION_INSERT));
+    void'(send(SEND_RST, b, 0, ACTION_DELETE));
+    void'(send(SEND_RST, b, 0, ACTION_MISS));
+    void'(send(SEND_SYN, b, 0, ACTION_INSERT));
+    void'(send(SEND_RST, b, 0, ACTION_DELETE));
+    void'(send(SEND_SYN, b, 0, ACTION_INSERT));
+    drain();
+
+    $display("FIN hits, later ACKs hit, FIN then RST");
+    tags[0] = send(SEND_SYN, c, 0, ACTION_INSERT);
+    tags[1] = send(SEND_FIN, c, 0, ACTION_HIT);
+    tags[2] = send(SEND_ACK, c, 0, ACTION_HIT);
+    tags[3] = send(SEND_FIN, c, 0, ACTION_HIT);
+    void'(send(SEND_RST, c, 0, ACTION_DELETE));
+    void'(send(SEND_RST, c, 0, ACTION_MISS));
+    void'(send(SEND_FIN, c, 0, ACTION_INSERT));
+    drain();
+    if (result_by_tag[tags[1]].backend != result_by_tag[tags[0]].backend ||
+        result_by_tag[tags[2]].backend != result_by_tag[tags[0]].backend ||
+        result_by_tag[tags[3]].backend != result_by_tag[tags[0]].backend)
+      fail("a FIN or a later ACK did not return the stored backend");
+
+    $display("Two flows of one bucket, interleaved");
+    void'(send(SEND_SYN, e1, 0, ACTION_INSERT));
+    void'(send(SEND_SYN, e2, 0, ACTION_INSERT));
+    void'(send(SEND_RST, e1, 0, ACTION_DELETE));
+    void'(send(SEND_ACK, e2, 0, ACTION_HIT));
+    void'(send(SEND_SYN, e1, 0, ACTION_INSERT));
+    void'(send(SEND_RST, e2, 0, ACTION_DELETE));
+    void'(send(SEND_ACK, e1, 0, ACTION_HIT));
+    void'(send(SEND_SYN, e2, 0, ACTION_INSERT));
+    drain();
+
+    $display("One valid cookie in ACKs back to back");
+    set_threshold(0);
+    expect_lookup(SEND_SYN, f, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    void'(send(SEND_ACK_COOKIE, f, cookie, ACTION_ACCEPTED));
+    void'(send(SEND_ACK_COOKIE, f, cookie, ACTION_HIT));
+    void'(send(SEND_RST, f, 0, ACTION_DELETE));
+    void'(send(SEND_ACK_COOKIE, f, cookie, ACTION_ACCEPTED));
+    void'(send(SEND_ACK_COOKIE, f, cookie, ACTION_HIT));
+    drain();
+
+    $display("SYN, ACK, FIN and RST of a new flow back to back above the threshold");
+    expect_lookup(SEND_SYN, g, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    void'(send(SEND_SYN, g, 0, ACTION_COOKIE));
+    void'(send(SEND_ACK_COOKIE, g, cookie, ACTION_ACCEPTED));
+    void'(send(SEND_SYN, g, 0, ACTION_HIT));
+    void'(send(SEND_FIN, g, 0, ACTION_HIT));
+    void'(send(SEND_RST, g, 0, ACTION_DELETE));
+    void'(send(SEND_RST, g, 0, ACTION_MISS));
+    drain();
+    expect_occupancy();
+
+    $display("Outputs do not follow inputs inside a cycle");
+    set_threshold(2048);
+    for (int k = 0; k < 20; k++) void'(send(SEND_SYN, fresh()));
+    probe_independence();
+    drain();
+
+    $display("Random lookups of six flows in one bucket pair, back to back");
+    for (int k = 0; k < 6; k++) pool[k] = tuple_with_pair(fresh(), shared_index ^ 8'h5A, shared_mix);
+    set_threshold(occupancy_exact() + 3);
+    for (int round = 0; round < 20; round++) begin
+      for (int k = 0; k < 100; k++) begin
+        which = random_below(6);
+        void'(send(random_below(7), pool[which], cookie_of(pool[which])));
+      end
+      drain();
+    end
+    wait_cycles(50);
+    check_counters(1);
+    expect_occupancy();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Aging: renewal, reclaim and the age limit's ceiling
+  task automatic test_aging();
+    logic [295:0] keep, keep_half, idle, longer, longest, still;
+    logic [295:0] late [6];
+    longint start;
+    watchdog_cycles = 40000;
+    power_on();
+    configure(2048, 8, 32, 0);
+    keep = fresh();
+    keep_half = fresh();
+    idle = fresh();
+    for (int k = 0; k < 6; k++) late[k] = fresh();
+
+    $display("Insert the flows");
+    void'(send(SEND_SYN, keep, 0, ACTION_INSERT));
+    void'(send(SEND_SYN, keep_half, 0, ACTION_INSERT));
+    void'(send(SEND_SYN, idle, 0, ACTION_INSERT));
+    for (int k = 0; k < 6; k++) void'(send(SEND_SYN, late[k], 0, ACTION_INSERT));
+    drain();
+    start = cycle;
+
+    // One flow gets a packet every 6 ticks and another every 3. Six flows are
+    // looked at once each, just as they reach the limit.
+    $display("Keep flows alive across several age limits");
+    for (int tick = 1; tick <= 90; tick++) begin
+      while (cycle < start + 32 * tick) @(posedge clk);
+      if (tick % 6 == 0) void'(send(SEND_ACK, keep, 0, ACTION_HIT));
+      if (tick % 3 == 0) void'(send(SEND_ACK, keep_half, 0, ACTION_HIT));
+      if (tick >= 7 && tick <= 12) void'(send(SEND_ACK, late[tick - 7]));
+    end
+    drain();
+
+    $display("Idle flow after a whole walk");
+    expect_lookup(SEND_SYN, idle, 0, ACTION_INSERT);
+    for (int k = 0; k < 6; k++) expect_lookup(SEND_SYN, late[k], 0, -1);
+    expect_lookup(SEND_ACK, keep, 0, ACTION_HIT);
+    expect_lookup(SEND_ACK, keep_half, 0, ACTION_HIT);
+    expect_occupancy();
+    check_counters(occupancy_exact() >= 0);
+    axi_read(REG_RECLAIMS);
+    if (axi_data == 0) fail("the scrubber reclaimed nothing");
+
+    // Empty the table before the age counter is loaded again
+    $display("Age limit above 511");
+    for (int k = 0; k < 6; k++) void'(send(SEND_RST, late[k], 0, ACTION_DELETE));
+    void'(send(SEND_RST, keep, 0, ACTION_DELETE));
+    void'(send(SEND_RST, keep_half, 0, ACTION_DELETE));
+    void'(send(SEND_RST, idle, 0, ACTION_DELETE));
+    drain();
+    expect_register(REG_OCCUPANCY, 0);
+    set_age_time(8, 0);
+    axi_write(REG_AGE_LIMIT, 1000);
+    expect_register(REG_AGE_LIMIT, 1000);
+    wait_cycles(20);
+    longer = fresh();
+    longest = fresh();
+    void'(send(SEND_SYN, longer, 0, ACTION_INSERT));
+    void'(send(SEND_SYN, longest, 0, ACTION_INSERT));
+    drain();
+    start = cycle;
+    while (cycle < start + 8 * 470) @(posedge clk);
+    expect_lookup(SEND_ACK, longest, 0, ACTION_HIT);
+    while (cycle < start + 8 * 820) @(posedge clk);
+    expect_lookup(SEND_ACK, longer, 0, ACTION_INSERT);
+    expect_lookup(SEND_ACK, longest, 0, ACTION_HIT);
+
+    $display("Age limit 0 stops the scrubber");
+    axi_write(REG_AGE_LIMIT, 0);
+    wait_cycles(20);
+    still = fresh();
+    expect_lookup(SEND_SYN, still, 0, ACTION_INSERT);
+    set_age_time(4, 0);
+    wait_cycles(2400);
+    expect_lookup(SEND_ACK, still, 0, ACTION_HIT);
+    expect_lookup(SEND_FIN, longest, 0, ACTION_HIT);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Cookies at the threshold, replay, window edges and the enable bit
+  task automatic test_cookies();
+    logic [295:0] p, q, r, s, u, v;
+    logic [31:0] cookie, second, tampered;
+    longint taken_before;
+    int time_zero;
+    watchdog_cycles = 60000;
+    power_on();
+    configure(4, 0, 0, 0);
+    time_zero = 16'h1234;
+    set_cookie_time(0, time_zero);
+
+    $display("Fill to the threshold");
+    for (int k = 0; k < 4; k++) expect_lookup(SEND_SYN, fresh(), 0, ACTION_INSERT);
+
+    $display("A SYN at the threshold gets a cookie, its ACK is inserted");
+    p = fresh();
+    expect_lookup(SEND_SYN, p, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_lookup(SEND_ACK_COOKIE, p, cookie, ACTION_ACCEPTED);
+    expect_lookup(SEND_ACK, p, 0, ACTION_HIT);
+    if (last_result.backend != cookie[24:19]) fail("a flow inserted from its cookie lost the cookie's backend");
+    expect_register(REG_OCCUPANCY, 5);
+
+    $display("Replay 32 ticks later and the edges of the window");
+    q = fresh();
+    expect_lookup(SEND_SYN, q, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    set_cookie_time(0, time_zero + 32);
+    expect_lookup(SEND_ACK_COOKIE, q, cookie, ACTION_REJECTED);
+    set_cookie_time(0, time_zero + 33);
+    expect_lookup(SEND_ACK_COOKIE, q, cookie, ACTION_REJECTED);
+    set_cookie_time(0, time_zero + 2);
+    expect_lookup(SEND_ACK_COOKIE, q, cookie, ACTION_REJECTED);
+    set_cookie_time(0, time_zero - 1);
+    expect_lookup(SEND_ACK_COOKIE, q, cookie, ACTION_REJECTED);
+    set_cookie_time(0, time_zero + 1);
+    expect_lookup(SEND_ACK_COOKIE, q, cookie, ACTION_ACCEPTED);
+    expect_lookup(SEND_ACK, q, 0, ACTION_HIT);
+
+    // Cookies issued at the end of a 32-tick span and of the counter
+    set_cookie_time(0, 16'h003F);
+    r = fresh();
+    s = fresh();
+    expect_lookup(SEND_SYN, r, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_lookup(SEND_SYN, s, 0, ACTION_COOKIE);
+    second = last_result.cookie;
+    set_cookie_time(0, 16'h0040);
+    expect_lookup(SEND_ACK_COOKIE, r, cookie, ACTION_ACCEPTED);
+    set_cookie_time(0, 16'h0041);
+    expect_lookup(SEND_ACK_COOKIE, s, second, ACTION_REJECTED);
+    set_cookie_time(0, 16'hFFFF);
+    expect_lookup(SEND_SYN, s, 0, ACTION_COOKIE);
+    second = last_result.cookie;
+    set_cookie_time(0, 16'h0000);
+    expect_lookup(SEND_ACK_COOKIE, s, second, ACTION_ACCEPTED);
+
+    $display("Altered cookies");
+    set_cookie_time(0, time_zero);
+    u = fresh();
+    expect_lookup(SEND_SYN, u, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0000_0001, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0004_0000, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0008_0000, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0200_0000, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0800_0000, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, fresh(), cookie, ACTION_REJECTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie, ACTION_ACCEPTED);
+
+    $display("Other classes at and below the threshold");
+    v = fresh();
+    expect_lookup(SEND_OTHER, v, 0, ACTION_MISS);
+    expect_lookup(SEND_RST, v, 0, ACTION_MISS);
+    expect_lookup(SEND_SYNACK, v, 0, ACTION_MISS);
+    set_threshold(100);
+    expect_lookup(SEND_ACK, v, 0, ACTION_INSERT);
+    expect_lookup(SEND_OTHER, fresh(), 0, ACTION_INSERT);
+    expect_lookup(SEND_RST, fresh(), 0, ACTION_MISS);
+    set_threshold(0);
+    expect_lookup(SEND_SYN, fresh(), 0, ACTION_COOKIE);
+
+    $display("A new secret ends the old cookies");
+    set_threshold(8);
+    u = fresh();
+    expect_lookup(SEND_SYN, u, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    load_secret();
+    wait_cycles(20);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie, ACTION_REJECTED);
+    expect_lookup(SEND_SYN, u, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_lookup(SEND_ACK_COOKIE, u, cookie, ACTION_ACCEPTED);
+
+    $display("Running cookie time");
+    set_cookie_time(60, 100);
+    for (int k = 0; k < 6; k++) begin
+      u = fresh();
+      expect_lookup(SEND_SYN, u, 0, ACTION_COOKIE);
+      cookie = last_result.cookie;
+      wait_cycles(k * 40);
+      expect_lookup(SEND_ACK_COOKIE, u, cookie, -1);
+    end
+
+    $display("Core reset in traffic, lookups wait for ENABLE");
+    start_random_traffic(32);
+    wait_cycles(300);
+    hold_core_reset();
+    wait_cycles(2);
+    taken_before = taken_count;
+    load_secret();
+    load_backends();
+    axi_write(REG_THRESHOLD, 2);
+    set_cookie_time(0, 16'h2222);
+    wait_clear_done();
+    expect_register(REG_STATUS, 0);
+    wait_cycles(300);
+    if (taken_count != taken_before) fail("lookups were taken before ENABLE was set");
+    axi_write(REG_CONTROL, 1);
+    wait_cycles(12);
+    if (taken_count == taken_before) fail("no lookup was taken within 8 cycles of the ENABLE write response");
+    expect_register(REG_STATUS, 4);
+    wait_cycles(2000);
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Full bucket pairs, relocation and the capacity limit
+  // Flows in a[] share one bucket pair. SLOTS - 1 of them and moved fill bank
+  // 0, SLOTS more fill bank 1, and the three after that meet a full pair.
+  task automatic test_full_buckets();
+    logic [295:0] a [2 * SLOTS + 2];
+    logic [295:0] moved, mover, outsider, removed;
+    logic [7:0] index, mix;
+    logic [31:0] cookie;
+    int first, second, third;
+    watchdog_cycles = 60000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    index = 8'(random32());
+    mix = 8'(random32());
+    for (int k = 0; k < 2 * SLOTS + 2; k++) a[k] = tuple_with_pair(fresh(), index, mix);
+    moved = tuple_with_pair(fresh(), index, mix ^ 8'h33);
+    mover = tuple_with_pair(fresh(), index, mix ^ 8'hC5);
+    first = 2 * SLOTS - 1;
+    second = 2 * SLOTS;
+    third = 2 * SLOTS + 1;
+
+    $display("Fill bank 0 and bank 1 of one pair");
+    for (int k = 0; k < SLOTS - 1; k++) expect_lookup(SEND_SYN, a[k], 0, ACTION_INSERT);
+    expect_lookup(SEND_SYN, moved, 0, ACTION_INSERT);
+    for (int k = SLOTS - 1; k < first; k++) expect_lookup(SEND_SYN, a[k], 0, ACTION_INSERT);
+
+    $display("A full pair gives a cookie and moves the highest bank-0 slot");
+    expect_lookup(SEND_SYN, a[first], 0, ACTION_COOKIE);
+    expect_lookup(SEND_ACK, moved, 0, ACTION_HIT);
+    wait_cycles(64);
+    expect_lookup(SEND_SYN, a[first], 0, ACTION_INSERT);
+    expect_lookup(SEND_ACK, moved, 0, ACTION_HIT);
+    expect_register(REG_RELOCATIONS, 1);
+
+    $display("A victim whose other bucket is full stays");
+    expect_lookup(SEND_SYN, a[second], 0, ACTION_COOKIE);
+    wait_cycles(64);
+    expect_lookup(SEND_SYN, a[second], 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_register(REG_RELOCATIONS, 1);
+    wait_cycles(64);
+    expect_lookup(SEND_ACK_COOKIE, a[second], cookie, ACTION_ACCEPTED);
+    wait_cycles(64);
+    expect_lookup(SEND_ACK, a[second], 0, ACTION_REJECTED);
+    wait_cycles(64);
+    expect_lookup(SEND_RST, a[second], 0, ACTION_MISS);
+
+    $display("Inserts take the lowest free bank-0 slot");
+    expect_lookup(SEND_RST, a[1], 0, ACTION_DELETE);
+    expect_lookup(SEND_RST, a[first], 0, ACTION_DELETE);
+    expect_lookup(SEND_SYN, a[third], 0, ACTION_INSERT);
+    expect_lookup(SEND_SYN, mover, 0, ACTION_INSERT);
+    expect_lookup(SEND_SYN, a[second], 0, ACTION_COOKIE);
+    wait_cycles(64);
+    expect_register(REG_RELOCATIONS, 2);
+    expect_lookup(SEND_SYN, a[second], 0, ACTION_INSERT);
+    expect_lookup(SEND_ACK, mover, 0, ACTION_HIT);
+    for (int k = 0; k < 2 * SLOTS + 2; k++) if (k != 1 && k != first) expect_lookup(SEND_ACK, a[k], 0, ACTION_HIT);
+    check_counters(1);
+    expect_occupancy();
+
+    // Every pair (i, i ^ mix) takes 2 x SLOTS flows, which fill its bank-0 and
+    // bank-1 buckets without a full pair on the way
+    $display("Capacity of 2048 entries");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    removed = 0;
+    for (int pair = 0; pair < CAPACITY / (2 * SLOTS); pair++) begin
+      for (int k = 0; k < 2 * SLOTS; k++) begin
+        outsider = tuple_with_pair(fresh(), 8'(pair), mix);
+        if (pair == 100 && k == 1) removed = outsider;
+        void'(send(SEND_SYN, outsider, 0, ACTION_INSERT));
+      end
+    end
+    drain(40000);
+    expect_register(REG_OCCUPANCY, 2048);
+    outsider = tuple_with_pair(fresh(), 8'd100, mix ^ 8'h0F);
+    expect_lookup(SEND_SYN, outsider, 0, ACTION_COOKIE);
+    cookie = last_result.cookie;
+    expect_lookup(SEND_ACK_COOKIE, outsider, cookie, ACTION_ACCEPTED);
+    expect_lookup(SEND_ACK, outsider, 0, ACTION_REJECTED);
+    expect_lookup(SEND_OTHER, outsider, 0, ACTION_MISS);
+    expect_lookup(SEND_RST, removed, 0, ACTION_DELETE);
+    expect_lookup(SEND_ACK_COOKIE, outsider, cookie, ACTION_ACCEPTED);
+    expect_lookup(SEND_ACK, outsider, 0, ACTION_HIT);
+    expect_register(REG_OCCUPANCY, 2048);
+    expect_register(REG_RELOCATIONS, 0);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Memory BIST through the TAP
+
+  task automatic start_random_traffic(input int flows);
+    pool_size = 0;
+    for (int k = 0; k < flows; k++) begin
+      pool_tuple[k] = fresh();
+      pool_cookie[k] = random32();
+      pool_grouped[k] = 0;
+      pool_size++;
+    end
+    idle_percent = 0;
+    generator = GEN_RANDOM;
+  endtask
+
+  // Poll until BIST ends. No lookup may be taken while BIST runs.
+  longint bist_done_cycle = 0;
+
+  task automatic wait_bist_done(input int interval);
+    longint taken_start;
+    int polls;
+    taken_start = -1;
+    bist_done_cycle = -1;
+    for (polls = 0; polls < 100000 / (interval + 10); polls++) begin
+      axi_read(REG_STATUS);
+      if (axi_data[1] && taken_start < 0) taken_start = taken_count;
+      if (axi_data[1] && taken_count != taken_start) fail("a lookup was taken while BIST ran");
+      if (taken_start >= 0 && !axi_data[1]) begin
+        bist_done_cycle = cycle;
+        break;
+      end
+      wait_cycles(interval);
+    end
+    if (bist_done_cycle < 0) fail("BIST did not finish");
+  endtask
+
+  task automatic test_bist();
+    longint start_cycle, first_length;
+    watchdog_cycles = 150000;
+    power_on();
+
+    $display("IDCODE, IR capture and BYPASS");
+    check_idcode();
+    tap_ir(IR_BYPASS, 0);
+    tap_dr(9, 64'h1A5);
+    if (tap_data_out[8:0] != 9'h14A) fail($sformatf("BYPASS shifted %h out for 1A5", tap_data_out[8:0]));
+    tap_ir(4'b0101, 0);
+    tap_dr(5, 64'h13);
+    if (tap_data_out[4:0] != 5'h06) fail($sformatf("an unused instruction does not select the bypass register (%h)", tap_data_out[4:0]));
+    tap_ir(IR_IDCODE, 0);
+    check_idcode();
+    tap_reset_by_tms();
+    check_idcode();
+
+    configure(64, 0, 0, 0);
+    start_random_traffic(200);
+    wait_cycles(3000);
+
+    $display("RUNBIST in mid-traffic");
+    clear_expected = 1;
+    clear_gap = 64;
+    tap_ir(IR_RUNBIST, 0);
+    start_cycle = cycle;
+    wait_bist_done(100);
+    first_length = bist_done_cycle - start_cycle;
+    $display("BIST ran for about %0d cycles", first_length);
+    expect_register(REG_BIST_STATUS, 32'h0000_0003);
+    expect_bist_by_tap(13'h0003);
+    wait_cycles(1000);
+    generator = GEN_QUEUE;
+    drain();
+    expect_occupancy();
+    start_random_traffic(200);
+
+    // A start while BIST runs is ignored, so BIST ends as early as before.
+    // The next scan waits in Exit1-IR, so that its Update-IR can land in the
+    // table clear that follows.
+    $display("RUNBIST during BIST and during the table clear");
+    wait_cycles(2000);
+    clear_expected = 1;
+    tap_ir(IR_RUNBIST, 0);
+    start_cycle = cycle;
+    wait_cycles(3000);
+    tap_ir(IR_RUNBIST, 0);
+    tap_ir(IR_RUNBIST, 1);
+    wait_bist_done(0);
+    axi_read(REG_STATUS);
+    if (!axi_data[0]) fail("the table clear was not running after BIST, so the start during the clear was not tried");
+    tap_update_ir();
+    if (bist_done_cycle - start_cycle > first_length + 600)
+      fail($sformatf("BIST ran for %0d cycles after a second start, %0d before", bist_done_cycle - start_cycle, first_length));
+    wait_cycles(3000);
+    axi_read(REG_STATUS);
+    if (axi_data[1]) fail("RUNBIST during the table clear started BIST");
+    expect_register(REG_BIST_STATUS, 32'h0000_0003);
+    generator = GEN_QUEUE;
+    drain();
+    expect_occupancy();
+    start_random_traffic(200);
+
+    $display("Core reset during BIST");
+    clear_expected = 0;
+    tap_ir(IR_RUNBIST, 0);
+    wait_cycles(3000);
+    axi_read(REG_STATUS);
+    if (!axi_data[1]) fail("BIST is not running after RUNBIST");
+    hold_core_reset();
+    wait_cycles(40);
+    expect_register(REG_BIST_STATUS, 0);
+    axi_read(REG_STATUS);
+    if (axi_data[1]) fail("BIST still runs after a core reset");
+    expect_bist_by_tap(13'h0000);
+    configure(64, 0, 0, 0);
+    start_random_traffic(100);
+    wait_cycles(2000);
+
+    $display("TAP reset during BIST");
+    clear_expected = 1;
+    tap_ir(IR_RUNBIST, 0);
+    wait_cycles(3000);
+    axi_read(REG_STATUS);
+    if (!axi_data[1]) fail("BIST is not running after RUNBIST");
+    hold_tap_reset();
+    for (int polls = 0; polls < 100; polls++) begin
+      axi_read(REG_STATUS);
+      if (axi_data[1:0] == 0) break;
+      wait_cycles(20);
+    end
+    if (axi_data[1]) fail("BIST still runs after a TAP reset");
+    expect_register(REG_BIST_STATUS, 0);
+    check_idcode();
+    wait_cycles(2000);
+    generator = GEN_QUEUE;
+    drain();
+    expect_occupancy();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  // Start an AXI access and reset a domain some core cycles later
+  localparam int RESET_CORE = 0;
+  localparam int RESET_AXI = 1;
+  localparam int RESET_ALL = 2;
+
+  task automatic reset_during_access(input int domain, input bit write, input int offset, input logic [11:0] address,
+                                     input logic [31:0] data);
+    fork
+      begin
+        if (write) axi_write(address, data);
+        else axi_read(address);
+      end
+      begin
+        wait_cycles(offset);
+        case (domain)
+          RESET_CORE: hold_core_reset();
+          RESET_AXI: hold_axi_reset();
+          default: begin
+            fork
+              hold_core_reset();
+              hold_axi_reset();
+              hold_tap_reset();
+            join
+          end
+        endcase
+      end
+    join
+  endtask
+
+  task automatic test_reset_core();
+    watchdog_cycles = 120000;
+    power_on();
+    configure(32, 0, 0, 0);
+    start_random_traffic(48);
+    wait_cycles(1500);
+
+    $display("Core reset alone in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      hold_core_reset();
+
+      // Accesses from the first AXI cycle after the reset ends
+      expect_register(REG_ID, BLOCK_ID);
+      expect_register(REG_CONTROL, 0);
+      expect_register(REG_THRESHOLD, 0);
+      expect_register(REG_LOOKUPS, 0);
+      expect_register(REG_BACKEND0 + 12'h004, 0);
+      configure(2 + 30 * round, 0, 0, 0);
+      wait_cycles(1500);
+    end
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+
+    $display("Core reset in each cycle of an AXI write and read");
+    for (int offset = 0; offset < 28; offset++) begin
+      reset_during_access(RESET_CORE, 1, offset, REG_THRESHOLD, 32'h100 + offset);
+      wait_cycles(4);
+      axi_write(REG_THRESHOLD, 32'h55);
+      expect_register(REG_THRESHOLD, 32'h55);
+    end
+    for (int offset = 0; offset < 28; offset++) begin
+      reset_during_access(RESET_CORE, 0, offset, REG_ID, 0);
+      expect_register(REG_ID, BLOCK_ID);
+    end
+
+    $display("Traffic after the resets");
+    configure(16, 0, 0, 0);
+    start_random_traffic(48);
+    wait_cycles(3000);
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+  endtask
+
+  // The cookie time counter runs at one tick per cycle, so a write that the
+  // core performs again after an AXI reset shows as a jump back
+  function automatic bit on_count(logic [31:0] value, int base, longint low, longint high);
+    for (longint t = low; t <= high; t++) if (value[15:0] == 16'(base + t)) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_reset_axi();
+    longint taken_before, load_low, load_high, cut_low;
+    int loaded;
+    bit on_first, on_second, completed;
+    watchdog_cycles = 120000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    start_random_traffic(64);
+    wait_cycles(1000);
+
+    $display("AXI reset alone in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      taken_before = taken_count;
+      hold_axi_reset();
+      expect_register(REG_ID, BLOCK_ID);
+      expect_register(REG_CONTROL, 1);
+      expect_register(REG_THRESHOLD, 2048);
+      expect_register(REG_BACKEND0 + 12'h00C, {26'b0, backend_table[3]});
+      if (taken_count - taken_before < 8) fail("lookups stopped during an AXI reset");
+      wait_cycles(300);
+    end
+
+    // No cookies are issued at this threshold, so writes that a reset cut
+    // off may leave the cookie time unsure
+    $display("AXI reset in each cycle of an AXI write and read");
+    axi_write(REG_COOKIE_TICK, 1);
+    for (int offset = 0; offset < 24; offset++) begin
+      axi_write(REG_COOKIE_TIME, 0);
+      load_low = axi_accept_cycle;
+      load_high = axi_response_cycle + 8;
+      loaded = 0;
+      if (offset % 2 == 1) expect_register(REG_ID, BLOCK_ID);
+      reset_during_access(RESET_AXI, 1, offset, REG_COOKIE_TIME, 32'h8000 + offset);
+      completed = axi_completed;
+      cut_low = axi_accept_cycle;
+      if (completed) begin
+        load_low = axi_accept_cycle;
+        load_high = axi_response_cycle + 8;
+        loaded = 16'h8000 + offset;
+      end
+      axi_read(REG_COOKIE_TIME);
+      on_first = on_count(axi_data, loaded, axi_accept_cycle - load_high - CLOCK_SLACK, axi_response_cycle - load_low + CLOCK_SLACK);
+      on_second = !completed && cut_low >= 0 &&
+                  on_count(axi_data, 16'h8000 + offset, axi_accept_cycle - last_axi_reset_cycle - 8 - CLOCK_SLACK,
+                           axi_response_cycle - cut_low + CLOCK_SLACK);
+      if (!on_first && !on_second)
+        fail($sformatf("COOKIE_TIME reads %h after an AXI reset %0d cycles into a write: a write was made that nobody sent",
+                       axi_data, offset));
+      cookie_time.phase_known = 0;
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      reset_during_access(RESET_AXI, 0, offset, REG_LOOKUPS, 0);
+      expect_register(REG_ID, BLOCK_ID);
+    end
+    axi_write(REG_COOKIE_TICK, 0);
+    axi_write(REG_COOKIE_TIME, 7);
+    wait_cycles(20);
+    expect_register(REG_COOKIE_TIME, 7);
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+  endtask
+
+  task automatic test_reset_tap_all();
+    longint taken_before;
+    watchdog_cycles = 120000;
+
+    // Start from whatever state random inputs leave behind
+    $display("Random start state");
+    checking = 0;
+    rst_n = 1;
+    axi_aresetn = 1;
+    jtag_trst_n = 1;
+    generator = GEN_JUNK;
+    ready_mode = READY_RANDOM;
+    fork
+      begin
+        for (int k = 0; k < 300; k++) begin
+          @(negedge axi_aclk);
+          s_axi_awvalid = random32() % 2;
+          s_axi_awaddr = 12'(random32());
+          s_axi_wvalid = random32() % 2;
+          s_axi_wdata = random32();
+          s_axi_wstrb = 4'(random32());
+          s_axi_bready = random32() % 2;
+          s_axi_arvalid = random32() % 2;
+          s_axi_araddr = 12'(random32());
+          s_axi_rready = random32() % 2;
+        end
+      end
+      begin
+        for (int k = 0; k < 20; k++) begin
+          @(negedge jtag_tck);
+          jtag_tms = random32() % 2;
+          jtag_tdi = random32() % 2;
+        end
+      end
+    join
+    generator = GEN_QUEUE;
+    offering = 0;
+    ready_mode = READY_ALWAYS;
+    @(negedge clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    jtag_tms = 1;
+
+    $display("All resets together at their minimum lengths");
+    fork
+      begin
+        #(period_ns * 0.3);
+        checking = 1;
+      end
+      hold_core_reset();
+      hold_axi_reset();
+      hold_tap_reset();
+    join
+    check_idcode();
+    expect_register(REG_ID, BLOCK_ID);
+    configure(20, 0, 0, 0);
+    start_random_traffic(64);
+    wait_cycles(1000);
+
+    $display("TAP reset alone in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      taken_before = taken_count;
+      hold_tap_reset();
+      check_idcode();
+      tap_ir(IR_BYPASS, 0);
+      if (taken_count - taken_before < 100) fail("lookups stopped during a TAP reset");
+      axi_read(REG_STATUS);
+      if (axi_data[1:0] != 0) fail("a TAP reset without BIST started the table clear or BIST");
+    end
+
+    $display("All resets together in mid-traffic and in each cycle of an AXI access");
+    for (int offset = 0; offset < 20; offset++) begin
+      reset_during_access(RESET_ALL, offset % 2, offset, REG_THRESHOLD, 32'h200 + offset);
+      check_idcode();
+      expect_register(REG_THRESHOLD, 0);
+      if (offset % 5 == 4) begin
+        configure(20, 0, 0, 0);
+        wait_cycles(600);
+      end
+    end
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register map
+  task automatic test_registers();
+    logic [11:0] address;
+    logic [11:0] unmapped [12];
+    longint written, response;
+    longint low, high;
+    watchdog_cycles = 80000;
+    power_on();
+
+    $display("Reset values");
+    expect_register(REG_ID, BLOCK_ID);
+    expect_register(REG_CONTROL, 0);
+    axi_read(REG_STATUS);
+    if (axi_data[31:2] != 0 || axi_data[1]) fail($sformatf("STATUS reads %h after reset", axi_data));
+    for (address = REG_THRESHOLD; address <= REG_OCCUPANCY; address += 4) expect_register(address, 0);
+    for (address = REG_SECRET0; address <= 12'h03C; address += 4) expect_register(address, 0);
+    expect_register(REG_BIST_STATUS, 0);
+    for (address = REG_LOOKUPS; address <= REG_MISSES; address += 4) expect_register(address, 0);
+    for (int n = 0; n < 128; n += 9) expect_register(REG_BACKEND0 + 12'(4 * n), 0);
+    expect_register(REG_BACKEND0 + 12'h1FC, 0);
+
+    $display("Writes and reads with the unused bits");
+    axi_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register(REG_THRESHOLD, 32'h0000_0FFF);
+    axi_write(REG_AGE_LIMIT, 32'hFFFF_FFFF);
+    expect_register(REG_AGE_LIMIT, 32'h0000_03FF);
+    axi_write(REG_AGE_LIMIT, 0);
+    axi_write(REG_AGE_TICK, 32'hA5A5_5A5A);
+    expect_register(REG_AGE_TICK, 32'hA5A5_5A5A);
+    axi_write(REG_AGE_TICK, 0);
+    axi_write(REG_COOKIE_TICK, 32'h5A5A_A5A5);
+    expect_register(REG_COOKIE_TICK, 32'h5A5A_A5A5);
+    axi_write(REG_COOKIE_TICK, 0);
+    axi_write(REG_COOKIE_TIME, 32'hFFFF_FFFF);
+    expect_register(REG_COOKIE_TIME, 32'h0000_FFFF);
+    axi_write(REG_AGE_TIME, 32'hFFFF_FFFF);
+    expect_register(REG_AGE_TIME, 32'h0000_03FF);
+    axi_write(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_register(REG_CONTROL, 0);
+    for (int n = 0; n < 128; n++) axi_write(REG_BACKEND0 + 12'(4 * n), random32() | 32'hFFFF_FFC0 ^ 32'(n));
+    for (int n = 0; n < 128; n++) expect_register(REG_BACKEND0 + 12'(4 * n), {26'b0, backend_new[n]});
+    for (int w = 0; w < 4; w++) axi_write(REG_SECRET0 + 12'(4 * w), random32() | 32'h1);
+    for (int w = 0; w < 4; w++) expect_register(REG_SECRET0 + 12'(4 * w), 0);
+
+    $display("SLVERR cases change nothing");
+    axi_write(REG_THRESHOLD, 32'h123);
+    axi_write_timed(REG_THRESHOLD, 32'h456, 4'b0111, 0, 0, 0);
+    axi_write_timed(REG_THRESHOLD, 32'h456, 4'b1110, 0, 0, 0);
+    axi_write_timed(REG_THRESHOLD, 32'h456, 4'b0000, 0, 0, 0);
+    axi_write_timed(REG_THRESHOLD, 32'h456, 4'b1000, 0, 0, 0);
+    axi_write_timed(REG_THRESHOLD, 32'h456, 4'b0001, 0, 0, 0);
+    axi_write(REG_THRESHOLD + 12'h1, 32'h456);
+    axi_write(REG_THRESHOLD + 12'h2, 32'h456);
+    expect_register(REG_THRESHOLD, 32'h123);
+    unmapped = '{12'h028, 12'h02C, 12'h044, 12'h048, 12'h07C, 12'h0A8, 12'h0FC, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'hFFC};
+    foreach (unmapped[k]) begin
+      axi_write(unmapped[k], 32'hFFFF_FFFF);
+      expect_register(unmapped[k], 0);
+    end
+    axi_write(REG_ID, 32'h7);
+    axi_write(REG_STATUS, 32'h7);
+    axi_write(REG_OCCUPANCY, 32'h7);
+    axi_write(REG_BIST_STATUS, 32'h7);
+    for (address = REG_LOOKUPS; address <= REG_MISSES; address += 4) axi_write(address, 32'h7);
+    expect_register(REG_ID, BLOCK_ID);
+    expect_register(REG_OCCUPANCY, 0);
+    expect_register(REG_BIST_STATUS, 0);
+    for (address = REG_LOOKUPS; address <= REG_MISSES; address += 4) expect_register(address, 0);
+    expect_register(12'h001, 0);
+    expect_register(12'h406, 0);
+    expect_register(REG_CONTROL, 0);
+    expect_register(REG_THRESHOLD, 32'h123);
+    expect_register(REG_AGE_LIMIT, 0);
+    for (int n = 0; n < 128; n += 7) expect_register(REG_BACKEND0 + 12'(4 * n), {26'b0, backend_new[n]});
+
+    $display("Channel timing");
+    axi_write_timed(REG_AGE_TICK, 32'h11, 4'hF, 0, 3, 0);
+    expect_register(REG_AGE_TICK, 32'h11);
+    axi_write_timed(REG_AGE_TICK, 32'h22, 4'hF, 4, 0, 0);
+    expect_register(REG_AGE_TICK, 32'h22);
+    axi_write_timed(REG_AGE_TICK, 32'h33, 4'hF, 0, 0, 9);
+    expect_register(REG_AGE_TICK, 32'h33);
+    axi_read_timed(REG_AGE_TICK, 7);
+    if (axi_data != 32'h33) fail("a read with a late rready returned the wrong data");
+    axi_write(REG_AGE_TICK, 0);
+
+    $display("Running counters");
+    set_cookie_time(3, 16'h0100);
+    written = axi_accept_cycle;
+    response = axi_response_cycle + 8;
+    wait_cycles(300);
+    axi_read(REG_COOKIE_TIME);
+    low = (axi_accept_cycle - response - CLOCK_SLACK) / 3;
+    high = (axi_response_cycle - written + CLOCK_SLACK) / 3;
+    if (axi_data[31:16] != 0 || !on_count(axi_data, 16'h0100, low, high))
+      fail($sformatf("COOKIE_TIME reads %h, expected 0100 plus %0d to %0d", axi_data, low, high));
+    set_age_time(1, 1000);
+    written = axi_accept_cycle;
+    response = axi_response_cycle + 8;
+    wait_cycles(60);
+    axi_read(REG_AGE_TIME);
+    low = axi_accept_cycle - response - CLOCK_SLACK;
+    high = axi_response_cycle - written + CLOCK_SLACK;
+    if (axi_data > 1023 || !(on_count(axi_data, 1000 - 1024, low, high)))
+      fail($sformatf("AGE_TIME reads %0d, expected 1000 plus %0d to %0d, wrapped at 1024", axi_data, low, high));
+    set_age_time(0, 0);
+    set_cookie_time(0, 0);
+
+    $display("ENABLE takes effect within 8 cycles");
+    configure(4, 0, 0, 0);
+    start_random_traffic(40);
+    wait_cycles(500);
+    axi_write(REG_CONTROL, 0);
+    response = axi_response_cycle;
+    wait_cycles(400);
+    if (last_take_cycle > response + 10) fail("a lookup was taken more than 8 cycles after ENABLE was cleared");
+    axi_read(REG_STATUS);
+    if (axi_data[2]) fail("STATUS shows ready with ENABLE cleared");
+    axi_write(REG_CONTROL, 1);
+    response = axi_response_cycle;
+    wait_cycles(12);
+    if (last_take_cycle < response || last_take_cycle > response + 10) fail("no lookup taken within 8 cycles of setting ENABLE");
+    axi_read(REG_STATUS);
+    if (!axi_data[2]) fail("STATUS does not show ready with ENABLE set");
+
+    $display("Backend and threshold writes while traffic runs");
+    for (int round = 0; round < 6; round++) begin
+      for (int n = round; n < 128; n += 5) axi_write(REG_BACKEND0 + 12'(4 * n), random32());
+      axi_write(REG_THRESHOLD, random_below(60));
+      wait_cycles(200);
+    end
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+    expect_occupancy();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random traffic with back-pressure and register reads
+  task automatic test_random();
+    logic [7:0] index, mix;
+    logic [11:0] address;
+    counter_read_t read;
+    logic [11:0] counters [7];
+    watchdog_cycles = 60000;
+    power_on();
+    configure(10 + random_below(30), 0, 0, 40 + random_below(400));
+
+    // A pool of single flows and a group that shares one bucket pair
+    index = 8'(random32());
+    mix = 8'(random32());
+    pool_size = 0;
+    for (int k = 0; k < 60; k++) begin
+      pool_grouped[k] = k >= 42;
+      pool_tuple[k] = pool_grouped[k] ? tuple_with_pair(fresh(), index, mix) : fresh();
+      pool_cookie[k] = random32();
+      pool_size++;
+    end
+    group_spacing = 120;
+    idle_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    generator = GEN_RANDOM;
+
+    counters = '{REG_LOOKUPS, REG_HITS, REG_MISSES, REG_DELETES, REG_COOKIES_ISSUED, REG_COOKIES_ACCEPTED, REG_COOKIES_REJECTED};
+    while (cycle < 45000) begin
+      wait_cycles(random_below(40));
+      case (random_below(4))
+        0: begin
+          address = counters[random_below(7)];
+          axi_read(address);
+          read.history_base = history_at_reset;
+          read.address = address;
+          read.value = axi_data;
+          read.accept = axi_accept_cycle;
+          read.response = axi_response_cycle;
+          counter_reads.push_back(read);
+        end
+        1: expect_register(REG_THRESHOLD, register_value[REG_THRESHOLD >> 2]);
+        2: begin
+          address = REG_BACKEND0 + 12'(4 * random_below(128));
+          expect_register(address, {26'b0, backend_new[address[8:2]]});
+        end
+        default: begin
+          axi_read(REG_STATUS);
+          if (axi_data[1:0] != 0) fail($sformatf("STATUS reads %h while traffic runs", axi_data));
+        end
+      endcase
+    end
+    generator = GEN_QUEUE;
+    ready_mode = READY_ALWAYS;
+    result_pause = 0;
+    drain();
+    check_counter_reads();
+    check_counters(1);
+    expect_occupancy();
+    $display("actions: miss %0d, hit %0d, insert %0d, cookie %0d, accepted %0d, rejected %0d, delete %0d, relocations %0d",
+             action_count[0], action_count[1], action_count[2], action_count[3], action_count[4], action_count[5],
+             action_count[6], count_relocations);
+  endtask
