@@ -8,6 +8,7 @@ module free_list (
     output wire         clear_busy,
 
     output wire         available,
+    output wire         available_next,
     output wire [10:0]  head,
     input  wire         pop,
 
@@ -45,6 +46,10 @@ module free_list (
     reg [4:0]  modify_word;
     reg [5:0]  modify_bit;
     reg [63:0] fetched;
+    reg        last_valid;
+    reg [4:0]  last_word;
+    reg [63:0] last_changed;
+    reg [63:0] fresh;
     reg [31:0] summary;
 
     reg        clearing;
@@ -56,7 +61,6 @@ module free_list (
     wire [4:0]  candidate_index;
     wire [2:0]  refills;
     wire [10:0] returned_head;
-    wire        returned_busy;
     wire        to_queue;
     wire        to_bitmap;
     wire        start_refill;
@@ -69,21 +73,26 @@ module free_list (
     wire [2:0]  return_place;
     wire [2:0]  returned_next;
 
+    wire [63:0] word_prefix [0:6];
+    wire [31:0] summary_prefix [0:5];
+    wire [31:0] below_candidates;
+
     integer k;
     genvar n;
 
-    // Words in flight are kept out of new accesses
+    // Words in flight are avoided while another word has free bits. A word
+    // can still be taken again at once, because its newest contents are
+    // forwarded to the fetch, and a fetch that finds no free bit adds none.
     assign busy = (read_valid ? (32'd1 << read_word) : 32'd0) | (modify_valid ? (32'd1 << modify_word) : 32'd0);
-    assign candidates = summary & ~busy;
-    assign candidate = candidates & ~(candidates - 1'b1);
+    assign candidates = ((summary & ~busy) != 32'd0) ? (summary & ~busy) : summary;
+    assign candidate = candidates & ~below_candidates;
     assign candidate_index = encode32(candidate);
     assign refills = {2'b00, read_valid & read_refill} + {2'b00, modify_valid & modify_refill};
 
     // Returned pointers first, into the queue when it has room
     assign returned_head = returned[0];
-    assign returned_busy = busy[returned_head[10:6]];
     assign to_queue = (returned_count != 0) & ~clearing & (queue_count + refills < DEPTH);
-    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue & ~returned_busy;
+    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue;
     assign start_refill = ~clearing & (returned_count == 0) & (candidates != 0) & (queue_count + refills < DEPTH);
 
     function [4:0] encode32;
@@ -112,18 +121,27 @@ module free_list (
         end
     endfunction
 
-    // Lowest free bit of the fetched word
-    assign below[0] = 1'b0;
+    // Lowest set bits through log-depth prefix ORs
+
+    assign word_prefix[0] = fetched;
+    assign summary_prefix[0] = candidates;
+
     generate
-        for (n = 1; n < 64; n = n + 1) begin : scan
-            assign below[n] = below[n-1] | fetched[n-1];
+        for (n = 0; n < 6; n = n + 1) begin : word_scan
+            assign word_prefix[n+1] = word_prefix[n] | (word_prefix[n] << (1 << n));
+        end
+        for (n = 0; n < 5; n = n + 1) begin : summary_scan
+            assign summary_prefix[n+1] = summary_prefix[n] | (summary_prefix[n] << (1 << n));
         end
     endgenerate
+
+    assign below = {word_prefix[6][62:0], 1'b0};
+    assign below_candidates = {summary_prefix[5][30:0], 1'b0};
 
     assign lowest = fetched & ~below;
     assign lowest_index = encode64(lowest);
     assign changed = modify_refill ? (fetched & ~lowest) : (fetched | (64'd1 << modify_bit));
-    assign refilled = modify_valid & modify_refill;
+    assign refilled = modify_valid & modify_refill & (fetched != 64'd0);
 
     // Queue of prefetched pointers
     assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
@@ -152,6 +170,7 @@ module free_list (
     end
 
     assign available = (queue_count != 0);
+    assign available_next = (queue_count != 3'd0) & ~(pop & (queue_count == 3'd1)) | refilled | to_queue;
     assign head = queue[0];
 
     // Returned pointers, two per cycle at most
@@ -202,7 +221,21 @@ module free_list (
         modify_refill <= read_refill;
         modify_word <= read_word;
         modify_bit <= read_bit;
-        fetched <= read_data;
+        fetched <= fresh;
+        last_valid <= modify_valid;
+        last_word <= modify_word;
+        last_changed <= changed;
+    end
+
+    // Forward the writes that the read of the same word could not see
+    always @(*) begin
+        if (modify_valid & (modify_word == read_word)) begin
+            fresh = changed;
+        end else if (last_valid & (last_word == read_word)) begin
+            fresh = last_changed;
+        end else begin
+            fresh = read_data;
+        end
     end
 
     always @(posedge clk) begin

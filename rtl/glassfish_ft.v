@@ -258,6 +258,7 @@ module glassfish_ft #(
 
     wire         odd;
     wire         advance;
+    wire         advance_even;
     wire         key_hold;
     wire         decision_hold;
     wire         lookup_clk;
@@ -323,6 +324,7 @@ module glassfish_ft #(
         .decision_hold    (decision_hold),
         .odd              (odd),
         .advance          (advance),
+        .advance_even     (advance_even),
         .ingress_valid    (ingress_valid),
         .ingress_first    (ingress_first),
         .ingress_tuple    (ingress_tuple),
@@ -389,6 +391,7 @@ module glassfish_ft #(
         .core_reset         (core_reset),
         .odd                (odd),
         .advance            (advance),
+        .advance_even       (advance_even),
         .ingress_valid      (ingress_valid),
         .ingress_first      (ingress_first),
         .ingress_tuple      (ingress_tuple),
@@ -464,6 +467,7 @@ module glassfish_ft #(
     wire [9:0]           scrub_key_time;
 
     wire                 free_available;
+    wire                 free_available_next;
     wire [10:0]          free_head;
     wire                 free_pop;
     wire [1:0]           release_valid;
@@ -522,9 +526,7 @@ module glassfish_ft #(
 
     slot_match #(.SLOTS(SLOTS)) u_slot_match (
         .clk                (clk),
-        .core_reset         (core_reset),
-        .odd                (odd),
-        .advance            (advance),
+        .advance_even       (advance_even),
         .capture            (lookup_data_valid),
         .read_data_0        (bank_data_0),
         .read_data_1        (bank_data_1),
@@ -550,8 +552,7 @@ module glassfish_ft #(
     key_store #(.SLOTS(SLOTS)) u_key_store (
         .clk                (clk),
         .core_reset         (core_reset),
-        .odd                (odd),
-        .advance            (advance),
+        .advance_even       (advance_even),
         .candidate_mask     (candidate_mask & {2*SLOTS{c_valid}}),
         .candidate_pointers (candidate_pointers),
         .tuple              (d_tuple),
@@ -587,6 +588,7 @@ module glassfish_ft #(
         .clear             (free_clear),
         .clear_busy        (free_clear_busy),
         .available         (free_available),
+        .available_next    (free_available_next),
         .head              (free_head),
         .pop               (free_pop),
         .release_valid     (release_valid),
@@ -639,6 +641,7 @@ module glassfish_ft #(
         .core_reset            (core_reset),
         .odd                   (odd),
         .advance               (advance),
+        .advance_even          (advance_even),
         .c_valid               (c_valid),
         .d_valid               (d_valid),
         .e_valid               (e_valid),
@@ -671,7 +674,7 @@ module glassfish_ft #(
         .write_tuple           (write_tuple),
         .write_backend         (write_backend),
         .write_time            (write_time),
-        .free_available        (free_available),
+        .free_available_next   (free_available_next),
         .free_head             (free_head),
         .free_pop              (free_pop),
         .release_valid         (release_valid),

@@ -5,8 +5,7 @@ module key_store #(
 ) (
     input  wire                  clk,
     input  wire                  core_reset,
-    input  wire                  odd,
-    input  wire                  advance,
+    input  wire                  advance_even,
 
     input  wire [2*SLOTS-1:0]    candidate_mask,
     input  wire [22*SLOTS-1:0]   candidate_pointers,
@@ -16,7 +15,7 @@ module key_store #(
     output wire [10:0]           result_pointer,
     output wire [5:0]            result_backend,
     output wire [9:0]            result_time,
-    output wire                  key_hold,
+    output reg                   key_hold,
     output wire                  sequencer_busy,
 
     input  wire                  write_capture,
@@ -81,21 +80,6 @@ module key_store #(
     wire [3:0]         partial;
     wire               full_match;
 
-    // Local copies of the phase and of the even-cycle advance, because both
-    // steer hundreds of registers here
-    reg local_odd;
-    reg advance_even;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            local_odd <= 1'b0;
-            advance_even <= 1'b0;
-        end else begin
-            local_odd <= ~odd;
-            advance_even <= odd & advance;
-        end
-    end
-
     // Every advancing even cycle hands the lookup in cycle 5 to the
     // sequencer, with or without candidates, so the result buffers alternate
     // in step with the pipeline.
@@ -124,9 +108,21 @@ module key_store #(
     assign next_address = read_lookup ? first_pointer : (write_now ? pending_pointer : scrub_pointer);
 
     // Only the read loaded in cycle 6 reaches its compare by cycle 8, so a
-    // lookup with more candidates holds the pipeline for pairs of cycles.
-    assign key_hold = local_odd & ((pending & (pending - 1'b1)) != 0);
+    // lookup with more candidates holds the pipeline for pairs of cycles. The
+    // hold is formed from the next candidate set and registered, and it is
+    // only looked at in odd cycles.
+    wire [2*SLOTS-1:0] pending_next;
+
+    assign pending_next = start ? candidate_mask : (pending & ~first);
     assign sequencer_busy = (pending != 0);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            key_hold <= 1'b0;
+        end else begin
+            key_hold <= ((pending_next & (pending_next - 1'b1)) != 0);
+        end
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -134,7 +130,7 @@ module key_store #(
             buffer <= 1'b0;
             load_key <= 1'b0;
         end else begin
-            pending <= start ? candidate_mask : (pending & ~first);
+            pending <= pending_next;
             if (start) begin
                 buffer <= ~buffer;
             end

@@ -22,6 +22,7 @@ module lookup_ingress #(
     input  wire         decision_hold,
     output reg          odd,
     output wire         advance,
+    output reg          advance_even,
 
     output reg          ingress_valid,
     output reg          ingress_first,
@@ -43,7 +44,8 @@ module lookup_ingress #(
 
     // Free-running phase. Lookups are taken in even cycles, so cycle 0 of a
     // lookup is odd. A hold always covers an odd cycle and the even cycle
-    // after it, which keeps every lookup on its phase.
+    // after it, which keeps every lookup on its phase. Both holds come from
+    // registers, so the advance is one gate deep.
     always @(posedge clk) begin
         if (core_reset) begin
             odd <= 1'b0;
@@ -59,6 +61,15 @@ module lookup_ingress #(
             advance_held <= 1'b1;
         end else if (odd) begin
             advance_held <= ~(key_hold | decision_hold);
+        end
+    end
+
+    // Advance of the even cycle, registered for the stage registers
+    always @(posedge clk) begin
+        if (core_reset) begin
+            advance_even <= 1'b0;
+        end else begin
+            advance_even <= odd & advance;
         end
     end
 

@@ -5,6 +5,7 @@ module lookup_stages (
     input  wire         core_reset,
     input  wire         odd,
     input  wire         advance,
+    input  wire         advance_even,
 
     input  wire         ingress_valid,
     input  wire         ingress_first,
@@ -63,18 +64,6 @@ module lookup_stages (
 
     wire load_even;
     wire load_odd;
-
-    // Local copy of the even-cycle advance, because it steers hundreds of
-    // registers here
-    reg advance_even;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            advance_even <= 1'b0;
-        end else begin
-            advance_even <= odd & advance;
-        end
-    end
 
 
     assign load_even = advance_even;

@@ -4,9 +4,7 @@ module slot_match #(
     parameter SLOTS = 4
 ) (
     input  wire                  clk,
-    input  wire                  core_reset,
-    input  wire                  odd,
-    input  wire                  advance,
+    input  wire                  advance_even,
 
     input  wire                  capture,
     input  wire [255:0]          read_data_0,
@@ -65,18 +63,6 @@ module slot_match #(
     wire [255:0]       held_word_6_1;
     wire [6*SLOTS-1:0] held_flags_6_0;
     wire [6*SLOTS-1:0] held_flags_6_1;
-
-    // Local copy of the even-cycle advance, because it steers hundreds of
-    // registers here
-    reg advance_even;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            advance_even <= 1'b0;
-        end else begin
-            advance_even <= odd & advance;
-        end
-    end
 
     wire load_next;
 

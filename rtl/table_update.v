@@ -8,6 +8,7 @@ module table_update #(
     input  wire                core_reset,
     input  wire                odd,
     input  wire                advance,
+    input  wire                advance_even,
 
     input  wire                c_valid,
     input  wire                d_valid,
@@ -35,7 +36,7 @@ module table_update #(
     input  wire [9:0]          age_limit,
     input  wire [9:0]          age_time,
 
-    output wire                decision_hold,
+    output reg                 decision_hold,
 
     output wire                write_capture,
     output wire                write_commit,
@@ -45,7 +46,7 @@ module table_update #(
     output wire [5:0]          write_backend,
     output wire [9:0]          write_time,
 
-    input  wire                free_available,
+    input  wire                free_available_next,
     input  wire [10:0]         free_head,
     output wire                free_pop,
     output reg  [1:0]          release_valid,
@@ -191,7 +192,6 @@ module table_update #(
     wire [HISTORY-1:0] history_renew;
     wire [HISTORY-1:0] history_free;
     wire [HISTORY-1:0] history_next;
-    wire               history_full;
     wire [9:0]         renew_age;
 
     assign renew_age = {1'b0, age_limit[9:1]};
@@ -207,7 +207,6 @@ module table_update #(
 
     assign history_free = ~history_valid;
     assign history_next = history_free & ~(history_free - 1'b1);
-    assign history_full = (history_free == {HISTORY{1'b0}});
 
     // ------------------------------------------------------------------
     // Cycle 9: hit from the key store, candidates for a late insert,
@@ -268,26 +267,11 @@ module table_update #(
     reg                 f_full_1;
     reg                 f_might_insert;
 
-    // Local copies of the phase and of the even-cycle advance, because both
-    // steer hundreds of registers here
-    reg local_odd;
-    reg advance_even;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            local_odd <= 1'b0;
-            advance_even <= 1'b0;
-        end else begin
-            local_odd <= ~odd;
-            advance_even <= odd & advance;
-        end
-    end
-
     wire load_f;
     wire decide;
 
     assign load_f = advance_even;
-    assign decide = advance & local_odd & f_valid;
+    assign decide = advance & odd & f_valid;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -522,7 +506,7 @@ module table_update #(
     // cycles later and a background decision one cycle later, and both bank
     // writes of a pair of decisions fall on the same odd edge as the next
     // push, so a second place is never needed.
-    assign popping = writing & {2{local_odd}};
+    assign popping = writing & {2{odd}};
     assign queue_empty = ~queue_valid;
     assign queue_blocked = queue_valid & ~popping;
 
@@ -622,7 +606,7 @@ module table_update #(
                          | (broadcast_1[48] & (broadcast_1[47:40] == scrub_bank_bucket));
     assign scrub_touch = scrub_bank_select ? scrub_touch_1 : scrub_touch_0;
 
-    assign background = ~local_odd & ~clear_active;
+    assign background = ~odd & ~clear_active;
     assign relocation_ready = (relocation_state == RELOCATION_READY);
     assign relocation_blocked = relocation_touch_0 | relocation_touch_1 | ~queue_empty[0] | ~queue_empty[1];
     assign relocation_go = background & relocation_ready & ~relocation_blocked;
@@ -645,10 +629,12 @@ module table_update #(
 
     assign background_push[0] = relocation_move | (reclaim_go & ~scrub_bank_select);
     assign background_push[1] = relocation_move | (reclaim_go & scrub_bank_select);
-    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~local_odd}};
-    assign relocation_read = ~local_odd & (relocation_state == RELOCATION_READ) & ~write_head[1];
-    assign scrub_read = ~local_odd & scrub_bank_request & ~write_head[scrub_bank_select]
-                        & ~(scrub_bank_select & relocation_read);
+    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~odd}};
+    // Reads are granted from registered state alone. A waiting write, or a
+    // background decision that may write now, keeps the read off its bank.
+    assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & queue_empty[1] & ~scrub_offer_valid;
+    assign scrub_read = ~odd & scrub_bank_request & queue_empty[scrub_bank_select] & ~relocation_ready
+                        & ~(scrub_bank_select & (relocation_state == RELOCATION_READ));
     assign scrub_bank_grant = scrub_read;
 
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
@@ -699,7 +685,7 @@ module table_update #(
         end
         push_freed[0] = hit_pointer;
         push_freed[1] = hit_pointer;
-        if (local_odd) begin
+        if (odd) begin
             if (is_rst) begin
                 push[delete_bank] = decide & do_delete;
                 push_bucket[0] = f_index;
@@ -824,40 +810,41 @@ module table_update #(
     // notes which of the stages C to F hold such a lookup, and the note moves
     // with the pipeline. A held pipeline therefore only keeps the slots that
     // its own lookups still need.
-    wire [HISTORY-1:0] history_landing;
+    wire [HISTORY-1:0] history_valid_next;
 
     generate
-        for (s = 0; s < HISTORY; s = s + 1) begin : history_write
-            assign history_landing[s] = (popping[0] & (queue_kind[0] == KIND_INSERT) & (queue_history[0] == s))
-                                      | (popping[1] & (queue_kind[1] == KIND_INSERT) & (queue_history[1] == s));
-        end
-    endgenerate
+        for (s = 0; s < HISTORY; s = s + 1) begin : history_state
+            wire       landing;
+            wire       taken;
+            wire [3:0] readers;
+            wire [3:0] readers_next;
+            wire       written_next;
 
-    always @(posedge clk) begin
-        for (h = 0; h < HISTORY; h = h + 1) begin
-            if (core_reset | clear_active) begin
-                history_valid[h] <= 1'b0;
-                history_written[h] <= 1'b0;
-                history_readers[h] <= 4'd0;
-            end else if (decide & do_insert & history_next[h]) begin
-                history_valid[h] <= 1'b1;
-                history_written[h] <= 1'b0;
-                history_readers[h] <= 4'd0;
-            end else if (history_landing[h]) begin
-                history_written[h] <= 1'b1;
-                history_readers[h] <= {f_valid & ~decide, e_valid, d_valid, c_valid};
-            end else if (history_written[h]) begin
-                if (history_readers[h] == 4'd0) begin
-                    history_valid[h] <= 1'b0;
-                end
-                if (load_f) begin
-                    history_readers[h] <= {history_readers[h][2:0], 1'b0};
-                end else if (decide) begin
-                    history_readers[h] <= {1'b0, history_readers[h][2:0]};
+            assign landing = (popping[0] & (queue_kind[0] == KIND_INSERT) & (queue_history[0] == s))
+                           | (popping[1] & (queue_kind[1] == KIND_INSERT) & (queue_history[1] == s));
+            assign taken = decide & do_insert & history_next[s];
+            assign readers = history_readers[s];
+            assign readers_next = taken ? 4'd0
+                                : landing ? {f_valid & ~decide, e_valid, d_valid, c_valid}
+                                : load_f ? {readers[2:0], 1'b0}
+                                : decide ? {1'b0, readers[2:0]}
+                                : readers;
+            assign written_next = ~taken & (landing | history_written[s]);
+            assign history_valid_next[s] = taken | (history_valid[s] & ~(written_next & (readers_next == 4'd0)));
+
+            always @(posedge clk) begin
+                if (core_reset | clear_active) begin
+                    history_valid[s] <= 1'b0;
+                    history_written[s] <= 1'b0;
+                    history_readers[s] <= 4'd0;
+                end else begin
+                    history_valid[s] <= history_valid_next[s];
+                    history_written[s] <= written_next;
+                    history_readers[s] <= readers_next;
                 end
             end
         end
-    end
+    endgenerate
 
     // The free slot takes the lookup's key on every decision, and only the
     // valid bit records whether the decision inserted.
@@ -995,11 +982,26 @@ module table_update #(
     // Hold of the decision
     // ------------------------------------------------------------------
 
-    // Every condition comes from registers, because the hold gates the whole
-    // lookup pipeline in the same cycle.
-    assign decision_hold = f_valid & ((queue_blocked != 2'b00)
-                                      | (f_might_insert & ~free_available & below_full)
-                                      | (f_might_insert & history_full));
+    // The hold of the next odd cycle is formed one cycle ahead from the next
+    // states of the free list and the history, and registered, because it
+    // gates the whole lookup pipeline. A reclaim now can bring
+    // the occupancy below 2048 before its pointer returns, so it counts too.
+    // The write queue needs no term, because every waiting write is made in
+    // the odd cycle after it.
+    wire next_valid;
+    wire next_might_insert;
+
+    assign next_valid = load_f ? e_valid : (f_valid & ~decide);
+    assign next_might_insert = load_f ? (~key_hit & (e_class != CLASS_RST)) : f_might_insert;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            decision_hold <= 1'b0;
+        end else begin
+            decision_hold <= next_valid & next_might_insert
+                             & ((~free_available_next & (below_full | reclaim_go)) | (history_valid_next == {HISTORY{1'b1}}));
+        end
+    end
 
     // ------------------------------------------------------------------
     // Table clear
