@@ -38,6 +38,41 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 sta::redirect_string_begin
 set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -multiple_clock -no_clock -loops -generated_clocks]
 set findings [string trim [sta::redirect_string_end]]
+set unconstrained_only [regexp {^Warning: There are \d+ unconstrained endpoints\.(\n  \S+)*$} $findings]
+
+# OpenSTA passes no edge through an ICG whose enable is held at 1, as scan_en
+# holds it in shift mode, so the registers behind the gates look unconstrained
+# although sign-off times them. Hold the scan flip-flops' SE pins instead of the
+# port, let the gates pass the clock, and require every endpoint constrained then.
+if {$unconstrained_only && [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]] eq "1"} {
+  progress "[lindex $findings 3] endpoints unconstrained behind clock gates held open; checking again with the gates passing the clock"
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_enables [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SE"]
+    }
+  }
+  set_case_analysis 1 $scan_enables
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set listed [split [string trim [sta::redirect_string_end]] \n]
+
+  # The gates' own SE pins are now fed by a port without a delay; drop them
+  set findings {}
+  foreach line [lrange $listed 1 end] {
+    set pin [string trim $line]
+    set found [sta::find_pin $pin]
+    if {$found ne "NULL" && [file tail $pin] eq "SE" && [string match ICG* [[[$found instance] cell] name]]} {
+      continue
+    }
+    lappend findings $pin
+  }
+  set clean [expr {[llength $findings] == 0}]
+  if {!$clean} {
+    set findings "[llength $findings] endpoints unconstrained: [join [lrange $findings 0 20] {, }]"
+  }
+}
 if {!$clean || $findings ne ""} {
   fail "check_setup: $findings"
 }
@@ -68,7 +103,10 @@ if {$full} {
     if {$joined != [dict get $expected $net]} {
       fail "$joined of [dict get $expected $net] $net pins are on $net: run global_connect after adding cells"
     }
-    if {[catch {check_power_grid -net $net} message]} {
+    # Cells join the rails only once they are legal, so before detailed
+    # placement only the grid's own shapes are checked.
+    set grid_args [expr {$::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net $net {*}$grid_args} message]} {
       fail "check_power_grid $net: $message"
     }
   }

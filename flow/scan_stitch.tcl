@@ -159,6 +159,20 @@ proc port_buffer {bterm} {
   return $inner
 }
 
+# Drive each scan output through a buffer at its port, as for every other output
+proc output_buffer {bterm source} {
+  set block [ord::get_db_block]
+  set name [regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_output_buffer_$name"]
+  set outer [odb::dbNet_create $block "${name}_port"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $outer
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $outer
+}
+
 # Free a scan output from its tie-low driver
 proc free_output {bterm} {
   set net [$bterm getNet]
@@ -199,7 +213,7 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
   free_output $scan_out
-  $scan_out connect $previous
+  $scan_out connect [output_buffer $scan_out $previous]
   puts $file "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $insts]"
   foreach inst $insts {
     puts $file "  [$inst getName]"

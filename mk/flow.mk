@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts route gds flow-ci flow-checks place-checks \
 	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
-	check-floorplan check-floorplan-bad bump-map bump-map-current flow-clean
+	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image flow-clean
 
 # Stages
 synth:
@@ -66,7 +66,9 @@ check-sdc-flow: $(FLOW_PLACED_ODB)
 		CHECK_SCOPE=full CHECK_LEGAL=0 CHECK_TIMING=$(FLOW_REPORTS)/global_place_timing.rpt \
 		NUM_CORES=2 RUN_LOG_NAME_STEM=check_flow_sdc
 
-check-sdc-%: $(FLOW_PLACED_ODB)
+FLOW_MODES = func shift bist
+
+$(addprefix check-sdc-,$(FLOW_MODES)): check-sdc-%: $(FLOW_PLACED_ODB)
 	$(FLOW_CHECK) CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SDC=$(FLOW_PROJECT)/constraints/$*.sdc \
 		CHECK_SCOPE=constraints NUM_CORES=2 RUN_LOG_NAME_STEM=check_$*_sdc
 
@@ -77,7 +79,7 @@ place-checks: $(FLOW_LEGAL_ODB)
 		RUN_LOG_NAME_STEM=check_placed
 
 # Floorplan and scan targets, and the check's own failure on a wrong setting
-FLOOR_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_PLACED_ODB)
+FLOOR_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_LEGAL=0 NUM_CORES=1
 
 check-floorplan: $(FLOW_PLACED_ODB)
 	$(FLOOR_CHECK) RUN_LOG_NAME_STEM=check_floorplan
@@ -101,6 +103,13 @@ bump-map-current: $(FLOW_PLACED_ODB)
 	@cmp $(FLOW_WORK)/bumps.toml $(FLOW_PROJECT)/signoff/bumps.toml || \
 		{ echo "signoff/bumps.toml is stale: run make bump-map and commit it"; exit 1; }
 	@echo "signoff/bumps.toml matches the floorplan"
+
+# Picture of the placed layout for the run records
+layout-image: $(FLOW_LEGAL_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/layout_image.tcl LAYOUT_ODB=$(FLOW_LEGAL_ODB) \
+		LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes.txt NUM_CORES=1 RUN_LOG_NAME_STEM=layout_image
+	LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes.txt LAYOUT_PNG=$(FLOW_PROJECT)/runs/glassfish_ft_placed.png \
+		klayout -zz -r $(FLOW_PROJECT)/flow/layout_image.py
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/glassfish_ft/$(FLOW_VARIANT)

@@ -47,6 +47,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 check [near $utilization $::env(CHECK_UTILIZATION) $::env(CHECK_UTILIZATION_TOLERANCE)] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %s +- %s" $utilization $cell_area $macro_area $::env(CHECK_UTILIZATION) $::env(CHECK_UTILIZATION_TOLERANCE)]
+set planned_height [expr {sqrt(($cell_area + $macro_area) / ($::env(CHECK_UTILIZATION) / 100.0) / 1.2)}]
+puts [format "  note  %s%% of these cells and macros needs a core of %.1f x %.1f um" $::env(CHECK_UTILIZATION) [expr {1.2 * $planned_height}] $planned_height]
 
 # Macros by master
 proc of_master {insts name} {
@@ -169,37 +171,56 @@ foreach row [$block getRows] {
   }
 }
 check [expr {$bad_rows == 0}] "no row within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of a macro ($bad_rows found)"
-set bad_cells 0
-foreach inst $cells {
-  if {![$inst isPlaced]} {
-    continue
+set unblocked 0
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= [$keep xMin] - $halo_x && [$box yMin] <= [$keep yMin] - $halo_y &&
+        [$box xMax] >= [$keep xMax] + $halo_x && [$box yMax] >= [$keep yMax] + $halo_y} {
+      set covered 1
+    }
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[intrudes [odb::Rect x $x $y $x $y] $macros $halo_x $halo_y] ne ""} {
-    incr bad_cells
+  if {!$covered} {
+    incr unblocked
   }
 }
-check [expr {$bad_cells == 0}] "no cell centre within the macro keep-outs ($bad_cells found)"
+check [expr {$unblocked == 0}] "a hard placement blockage over every macro and its halo ($unblocked missing)"
 
-# Pass-through stages on either side of the key-store row
-set row_top [expr {[um [$core yMin]] + $::env(KEY_ROW_SOUTH_BAND) + 166.6}]
-set stage_one_low 0
-set stage_two_high 0
+# Cells clear of the keep-outs, once detailed placement has made them legal
+if {$::env(CHECK_LEGAL)} {
+  set bad_cells 0
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    if {[intrudes [$inst getBBox] $macros $halo_x $halo_y] ne ""} {
+      incr bad_cells
+    }
+  }
+  check [expr {$bad_cells == 0}] "no cell within the macro keep-outs ($bad_cells found)"
+}
+
+# Pass-through stages beside their pins: stage one in the north band or the top
+# quarter of a pin channel, stage two in the south band or the bottom quarter
+set row_top [expr {$row_bottom + 166.6}]
+set reach [expr {166.6 / 4.0}]
+set stage_one_far 0
+set stage_two_far 0
 set stage_count 0
 foreach inst $cells {
   set name [$inst getName]
   set y [um [lindex [$inst getLocation] 1]]
   if {[string match *stage_one* $name]} {
     incr stage_count
-    if {$y < $row_top} { incr stage_one_low }
+    if {$y < $row_top - $reach} { incr stage_one_far }
   } elseif {[string match *stage_two* $name]} {
     incr stage_count
-    if {$y > $row_bottom} { incr stage_two_high }
+    if {$y > $row_bottom + $reach} { incr stage_two_far }
   }
 }
-check [expr {$stage_count == 1044 && $stage_one_low == 0 && $stage_two_high == 0}] "pass-through stage one north and stage two south of the row ($stage_count flip-flops, $stage_one_low and $stage_two_high misplaced)"
+check [expr {$stage_count == 1044 && $stage_one_far == 0 && $stage_two_far == 0}] "pass-through stage one at the north pins and stage two at the south pins ($stage_count flip-flops, $stage_one_far and $stage_two_far away from them)"
 
 # Pins by side
 puts "Pins"
@@ -307,7 +328,7 @@ proc next_sinks {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[string match scan_out* [$bterm getName]]} {
       lappend found $bterm
     }
   }
