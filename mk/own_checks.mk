@@ -26,3 +26,99 @@ check-slvt-bad:
 	@grep -q '^CHECK-SLVT FAIL: .* SLVT of' $(OWN_DIR)/check_slvt_bad.log || \
 		{ echo "check-slvt-bad: the check stopped for another reason"; exit 1; }
 	@echo "check-slvt-bad: the check refused the database, as it must"
+
+.PHONY: scan-shift scan-shift-bad
+
+# Scan shift through every chain of the stitched netlist
+SCAN_ODB ?= $(OWN_LATEST_ODB)
+SCAN_CHAINS ?= $(OWN_RESULTS)/scan_chains.txt
+SCAN_DIR = $(OWN_DIR)/scan_shift
+KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+MACRO_MODELS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v sim/fakeregfile_64x64.v
+SCAN_LENGTHS = $$(awk '/^chain /{printf "+length%d=%d ", $$2, $$6}' $(SCAN_CHAINS))
+
+# Build and run the shift bench on one netlist: $(1) netlist, $(2) run name
+define scan_shift_run
+	tclsh scripts/scan_shift/sim_netlist.tcl $(1) $(SCAN_DIR)/$(2)_sim.v $(SCAN_DIR)/$(2)_flops.v
+	iverilog -g2012 -o $(SCAN_DIR)/$(2).vvp -s scan_shift_tb scripts/scan_shift/scan_shift_tb.v \
+		$(SCAN_DIR)/$(2)_flops.v $(SCAN_DIR)/$(2)_sim.v $(MACRO_MODELS) $(KIT_MODELS)
+	test -s $(SCAN_CHAINS)
+	vvp -n $(SCAN_DIR)/$(2).vvp $(SCAN_LENGTHS) 2>&1 | tee $(SCAN_DIR)/$(2).log
+endef
+
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_NETLIST=$(SCAN_DIR)/netlist.v $(OWN_OPENROAD) scripts/scan_shift/write_netlist.tcl
+	$(call scan_shift_run,$(SCAN_DIR)/netlist.v,shift)
+	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/shift.log
+
+# Cut one link in the middle of chain 7; the shift must fail there
+scan-shift-bad:
+	@mkdir -p $(SCAN_DIR)
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_NETLIST=$(SCAN_DIR)/cut_netlist.v $(OWN_OPENROAD) tests/cases/scan_cut_link.tcl
+	$(call scan_shift_run,$(SCAN_DIR)/cut_netlist.v,shift_cut)
+	@grep -q '^SCAN-SHIFT FAIL' $(SCAN_DIR)/shift_cut.log || { echo "scan-shift-bad: the shift passed with a cut chain"; exit 1; }
+	@grep -q '^scan-shift: chain  7 .* [1-9][0-9]* mismatches' $(SCAN_DIR)/shift_cut.log || \
+		{ echo "scan-shift-bad: chain 7 showed no mismatch"; exit 1; }
+	@echo "scan-shift-bad: the shift failed on the cut chain, as it must"
+
+.PHONY: gate-bist gate-bist-bad
+
+# Memory BIST through the TAP on the latest netlist
+BIST_NETLIST ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.v) $(OWN_RESULTS)/1_2_yosys.v)
+BIST_DIR = $(OWN_DIR)/gate_bist
+
+# Build and run the BIST bench: $(1) macro models, $(2) run name
+define gate_bist_run
+	test -s $(BIST_NETLIST)
+	tclsh scripts/scan_shift/sim_netlist.tcl $(BIST_NETLIST) $(BIST_DIR)/netlist_sim.v $(BIST_DIR)/flops.v
+	iverilog -g2012 -o $(BIST_DIR)/$(2).vvp -s gate_bist_tb tests/gate_bist/gate_bist_tb.v \
+		$(BIST_DIR)/flops.v $(BIST_DIR)/netlist_sim.v $(1) $(KIT_MODELS)
+	vvp -n $(BIST_DIR)/$(2).vvp 2>&1 | tee $(BIST_DIR)/$(2).log
+endef
+
+gate-bist:
+	@mkdir -p $(BIST_DIR)
+	$(call gate_bist_run,$(MACRO_MODELS),bist)
+	@grep -q '^GATE-BIST PASS' $(BIST_DIR)/bist.log
+
+# Hold bit 12 of the free-bitmap read data at 1; only that macro may fail
+gate-bist-bad:
+	@mkdir -p $(BIST_DIR)
+	sed 's/rdata_out <= mem\[raddr_in\];/rdata_out <= mem[raddr_in] | 64'"'"'h1000;/' sim/fakeregfile_64x64.v > $(BIST_DIR)/fakeregfile_64x64_stuck.v
+	grep -q "64'h1000" $(BIST_DIR)/fakeregfile_64x64_stuck.v
+	$(call gate_bist_run,sim/fakeram7_256x256.v sim/fakeram7_2048x39.v $(BIST_DIR)/fakeregfile_64x64_stuck.v,bist_stuck)
+	@grep -q '^GATE-BIST FAIL: result 1000000000001 ' $(BIST_DIR)/bist_stuck.log || \
+		{ echo "gate-bist-bad: the run did not report the free bitmap alone as failed"; exit 1; }
+	@echo "gate-bist-bad: BIST failed on the stuck free-bitmap bit, as it must"
+
+.PHONY: check-clock-ir check-clock-ir-bad
+
+# Static drop at every clock-tree cell, from the sign-off run's voltage files
+CLOCK_IR_ODB ?= $(OWN_RESULTS)/6_final.odb
+CLOCK_IR_DIR ?= build/signoff-full/ir
+CLOCK_IR_SUPPLY = 0.77
+CLOCK_IR_CASE = tests/cases/clock_ir
+CLOCK_IR_CASE_ENV = CLOCK_IR_DEF=$(CLOCK_IR_CASE)/clock_tree.def CLOCK_IR_SUPPLY=$(CLOCK_IR_SUPPLY) \
+	CLOCK_IR_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+
+check-clock-ir:
+	@mkdir -p $(OWN_DIR)
+	CLOCK_IR_ODB=$(CLOCK_IR_ODB) CLOCK_IR_DIR=$(CLOCK_IR_DIR) CLOCK_IR_SUPPLY=$(CLOCK_IR_SUPPLY) \
+		$(OWN_OPENROAD) scripts/check_clock_ir.tcl 2>&1 | tee $(OWN_DIR)/check_clock_ir.log
+	@grep -q '^CHECK-CLOCK-IR PASS' $(OWN_DIR)/check_clock_ir.log
+
+# The hand-written case passes as written and fails with one clock buffer 1.9% low
+check-clock-ir-bad:
+	@mkdir -p $(OWN_DIR)
+	$(CLOCK_IR_CASE_ENV) CLOCK_IR_DIR=$(CLOCK_IR_CASE)/pass $(OWN_OPENROAD) scripts/check_clock_ir.tcl 2>&1 | tee $(OWN_DIR)/check_clock_ir_case.log
+	@grep -q '^CHECK-CLOCK-IR PASS: 6 clock-tree cells' $(OWN_DIR)/check_clock_ir_case.log || \
+		{ echo "check-clock-ir-bad: the hand-written case did not pass with its six clock-tree cells"; exit 1; }
+	$(CLOCK_IR_CASE_ENV) CLOCK_IR_DIR=$(CLOCK_IR_CASE)/drop $(OWN_OPENROAD) scripts/check_clock_ir.tcl > $(OWN_DIR)/check_clock_ir_bad.log 2>&1; \
+		status=$$?; cat $(OWN_DIR)/check_clock_ir_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check-clock-ir-bad: the check accepted the low clock buffer"; exit 1; fi
+	@grep -q '^check-clock-ir: VDD: clk_leaf (BUFx2_ASAP7_75t_R on clk) drops' $(OWN_DIR)/check_clock_ir_bad.log || \
+		{ echo "check-clock-ir-bad: the check stopped for another reason"; exit 1; }
+	@echo "check-clock-ir-bad: the check refused the low clock buffer, as it must"
