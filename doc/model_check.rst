@@ -1,0 +1,186 @@
+Model checking of the table update pipeline
+===========================================
+
+The rules of the decision stage (Table update pipeline) are checked by two Murphi models in ``model/murphi``. Both hold the two bucket banks, the key store, the free pointers and the update list with its sequence numbers and views, and both compare every decision with a sequential reference table that applies lookups, reclaims and relocations in decision order.
+
+``update_messages.m`` treats each unit as a process that exchanges messages with the others: the decision stage, the key-store port, the bucket writer, the free list, the scrubber and the relocation engine. Messages wait in channels for any length of time, so the model covers every order in which key-store writes, bucket writes, pointer returns, scrubber reads and relocation reads can land between decisions. A unit that receives a message its state does not expect stops the run with an error. A lookup is decided in one step, on a fresh read.
+
+``update_pipeline.m`` is cycle-exact. Lookups read both banks in even cycles, compare keys three cycles later in an odd cycle, and decide six cycles after the read. In odd cycles each bank makes one table update (writes first, the oldest entry of the bank first), and the decision stage takes relocation moves and reclaims. The key-store port serves lookup reads, then writes in decision order, then scrubber time reads. Each cycle is one rule, and its inputs are chosen freely: a lookup (flow and class) in an even cycle, a scrubber read of any bucket in an odd cycle, and the aging of one entry.
+
+Running the models
+------------------
+
+Run ``make model`` from the top of the checkout. It translates each model with ``rumur --threads 2``, compiles the result with ``cc -O2 -mcx16 -pthread`` under ``build/model``, runs the verifiers one after another with a limit of 300 s each, and fails when a verifier reports an error or runs out of time. Each run leaves its log in ``build/model/NAME.log``, where the error trace of a failing run can be read. The target is not part of CI.
+
+Each model runs at two sizes. The second size is made from the same source by ``sed`` on its constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flows
+     - Pointers
+     - Buckets (bank 0, bank 1)
+     - Slots per bucket
+     - Scrubber
+   * - ``update_messages``, ``update_pipeline``
+     - 2
+     - 2
+     - 1, 1
+     - 2
+     - yes
+   * - ``update_messages_move``, ``update_pipeline_move``
+     - 3
+     - 3
+     - 1, 2
+     - 1
+     - no
+
+At the first size both flows share one bucket pair and one fingerprint, so every valid slot is a candidate and only the key store tells the flows apart. With two pointers and two slots per bucket a bucket pair is never full, so a relocation cannot start at the plan's size. It needs a full pair, a free pointer and a lookup of a flow outside the pair, which at one slot per bucket takes three flows and three pointers. The second size gives the last flow another fingerprint and another bank 1 bucket, so that it can be the victim of a move. In both models the update list has three entries.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - Ownership
+     - Every pointer is free, held by exactly one valid slot of the decided table (the banks with every unwritten entry applied), or held by an unwritten clear that frees it. No valid slot in a bank holds a free pointer.
+   * - Data
+     - In the pipeline model, a hit returns the backend written at the flow's insert. In both models the key store holds the flow and backend of every owned pointer whose key write is done.
+   * - Order
+     - The decided table equals the reference slot for slot, and the view that each reclaim and move decides on equals the decided table. In the pipeline model each lookup's outcome (present or absent) and view are checked the same way. A reclaim removes only an entry that aged and was not renewed since.
+   * - No duplicates
+     - No flow is present twice in the reference, and an insert goes only into a slot that the reference holds free.
+   * - Deadlock
+     - The liveness property that everything drains (no lookup in flight, empty list, empty queues, idle scrubber and relocation engine) is reachable from every state. Rumur's own deadlock check is left on.
+   * - Bounded progress
+     - In the pipeline model the decision stage never stalls a lookup for more than 16 cycles in a row.
+
+Results
+-------
+
+These are the figures of the last ``make model`` run, at two threads. The whole target, with translation and compilation, took 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``update_messages``
+     - 212,260
+     - 871,253
+     - 11 s
+     - no error
+   * - ``update_pipeline``
+     - 539,225
+     - 2,538,244
+     - 86 s
+     - no error
+   * - ``update_messages_move``
+     - 662,637
+     - 3,323,659
+     - 75 s
+     - no error
+   * - ``update_pipeline_move``
+     - 64,804
+     - 202,659
+     - 8 s
+     - no error
+
+The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out.
+
+What the models leave out
+-------------------------
+
+The pipeline model lets at most two lookups sit between bucket read and decision. At full rate the block has up to four there. With three or four the state space did not finish in five minutes at either size. Two lookups of one flow in the window, which is the collision that the rules are written for, is covered.
+
+Only the last flow sends the class that renews on a hit (ACK). The other flows send SYN and RST. Aging is chosen only while the scrubber walks a bucket, because it has no effect on a decision otherwise.
+
+The runs at the second size leave out the scrubber, and there only the last flow (the one that can be moved) sends RST. A reclaim against a relocation is therefore not checked, and neither is a move into a bucket that a delete has just emptied. A delete of the moved entry against its move is checked.
+
+A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
+
+Counterexamples
+---------------
+
+The rules of Table update pipeline failed in four ways. Each corrected rule below is modeled and switched by a constant of the same name in the model source, so that you can set it to ``false`` and see the trace again.
+
+**Insert with no free pointer** (``POOL_WAIT``). Lookups are taken in cycles 0 (SYN of B), 4 (ACK of B), 8 (SYN of A) and 12 (SYN of B), and the table is full after A's insert. The scrubber reads the bucket in cycle 11, B ages, and the reclaim of B is decided in an odd cycle before cycle 15. Its clear waits in bank 0 behind A's insert, which waits for its key-store write. The SYN of B decides in cycle 18. It finds B absent, and room, because the occupancy dropped at the reclaim's decision, but the free list has no pointer, since the pointer returns only after the clear's bucket write.
+
+Corrected rule: an insert that finds no free pointer holds the decision stage until a pointer returns. The wait ends because the clear that holds the pointer is written in a later odd cycle whatever the decision stage does. The occupancy, and so the outcome, are unchanged.
+
+Bench test: fill the table with ``THRESHOLD`` at 2048 and a short ``AGE_LIMIT``, then send SYNs of new flows every two cycles while the scrubber reclaims, and check that every SYN that finds room reports insert and that ``OCCUPANCY`` and ``INSERTS`` agree with the reference model.
+
+**Full list held by the waiting lookup** (``LIST_CREDITS``). With a list of three entries, a SYN, an RST, a SYN and a SYN of one flow are taken in cycles 0, 2, 6 and 8. The first three decide an insert, a delete and an insert, and their writes come after the fourth lookup's read. When the fourth lookup reaches the decision stage in cycle 14 the list is full, so the stage stalls, and no entry can leave because each one is newer than the fourth lookup's read. The pipeline stops for good. A longer list needs more traffic in the window to reach this, but the rules give no size that rules it out, because reclaims and moves add entries in odd cycles besides the lookups ahead.
+
+Corrected rule: each lookup takes a credit for one list entry, and gives it back when it decides. A lookup is not taken while the entries on the list and the credits out fill the list, so the decision stage never stalls a lookup for room. A reclaim or a move is decided only with room beyond the credits out, and when that room is missing it is dropped, not held (see the next counterexample). The model takes the credit at the bucket read. The block can take it when ``lookup_ingress`` accepts the lookup, which is earlier and so also safe. Note that at full rate the list must then hold the lookups between acceptance and decision (five) plus the entries that wait for older reads (about four by the cycle counts above, not checked by the models), or lookups will be held back. Because ``lookup_ready`` then also falls while the credits are out, the list of reasons for a low ``lookup_ready`` in the interface's lookup rate section gains one.
+
+Bench test: send SYN, RST, SYN, SYN of one new flow every two cycles, repeated for at least twice the list size, with ``result_ready`` high, and check insert, delete, insert, hit results within 22 cycles of each request.
+
+**Reclaim waiting for room** (``DROP_WITHOUT_ROOM`` in the message model, the drop in ``LIST_CREDITS`` in the pipeline model). Flow B is inserted by an ACK, and flow A is inserted and deleted. The scrubber reads the bucket, an ACK of B then renews B, and B ages. Every entry on the full list is newer than the scrubber's read. The scrubber offers a reclaim of B, which waits for room, while lookups also wait for room. No entry can leave while the reclaim's read is waiting, so nothing moves again.
+
+Corrected rule: a reclaim or a move that finds no room on the list is dropped. The scrubber comes back to the bucket on its next walk, and a dropped move leaves the victim where it was.
+
+Bench test: with ``AGE_LIMIT`` and ``AGE_TICK`` small so that the scrubber reclaims often, send back-to-back SYN and RST of flows in the bucket pair being scrubbed, and check that results keep arriving and that ``RECLAIMS`` increases.
+
+**Pointer freed while a move still holds it** (``FREE_AFTER_OLDER``). Flows V and W are inserted in bank 0 and bank 1, and a SYN of X, whose buckets are both full, starts a move of V to its other bank 1 bucket. An RST of V is decided right after the move. Bank 1 writes the move's new slot and then the delete's clear, and the pointer returns to the free list, while the move's clear of the old slot has not yet been written in bank 0. Bank 0 then holds a free pointer, which the next insert can take, so one pointer sits in two valid slots. With the rule switched off, the pipeline model at the second size found no wrong lookup outcome, because rule 1 of the decisions ignores a slot that a newer entry names, but the ownership property fails.
+
+Corrected rule: the bucket write of a clear that frees a pointer waits until every older list entry that names the pointer has been written. In the block this affects only a delete or reclaim that follows a move of the same entry.
+
+Bench test: fill both buckets of flow X's pair so that a SYN of X starts a move of victim V, then send an RST of V two cycles later and a SYN of a new flow in V's old bucket two cycles after that, and check delete, insert and later hits of the new flow and a miss for V.
+
+Checks seen to fail
+-------------------
+
+Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Three other changes were tried on the pipeline model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - ``newer`` ignores ``write_seq``, so entries written after a read are left out of its view
+     - "view differs from the decided table" after 1,874 states
+   * - Rule 1 without the test that no newer entry frees the pointer
+     - no error at either size
+   * - A decided move is made an error (on ``update_pipeline_move``)
+     - "move decided" after 30,791 states, so moves are reached at the second size
+
+The second result means that the pointer test of rule 1 never decided an outcome in the models. Whenever a newer entry freed a candidate's pointer, a newer entry also named the candidate's slot. The models keep it as written.
+
+Decisions
+---------
+
+Table update pipeline leaves the following open. The models follow the choices below. Where the RTL chooses otherwise, the models must be changed to match before their results can be relied on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Choice in the models
+   * - Sequence number of reads and writes in one cycle
+     - Every read of a cycle gets the ``read_seq`` of that cycle, and ``read_seq`` then counts up once. A write records the ``read_seq`` of its cycle. A read and a write in one cycle are always in different banks.
+   * - ``write_seq`` of a renew entry
+     - The ``read_seq`` at its decision. A scrubber read with a lower number did not see the renewal.
+   * - Word written by an entry
+     - Each entry carries the whole bucket word, which is the view it was decided on with its own slot applied. Because of this, the oldest unwritten entry of a bank is always written first, and an insert that waits for its key-store write holds back the younger writes of its bank (the bank may serve a read meanwhile).
+   * - Order of key-store writes
+     - Insert and renew writes are made in decision order, and a scrubber time read waits for every write requested before it.
+   * - A relocation on the list
+     - A relocation counts as a waiting update from its start until its decision, with the read number of its starting lookup and, once made, its own read number. Entries newer than either stay on the list.
+   * - New slot of a move
+     - The lowest free slot of the victim's other bucket as read. The move is dropped when that bucket has no free slot or a newer entry names the chosen slot.
+   * - Move and reclaim in one odd cycle
+     - The move is decided first, and the reclaim waits for the next odd cycle.
+   * - End of a pending relocation
+     - A relocation stays pending until the relocation engine has taken the decision stage's answer. The message model found that a flag cleared at the decision lets a second start reach an engine that is still busy with the first.
+   * - Free pointer taken by an insert
+     - The lowest free pointer.
+   * - When a freed pointer can be taken again
+     - From the cycle after the bucket write of its clear.
