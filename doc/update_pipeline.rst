@@ -1,7 +1,7 @@
 Table update pipeline
 =====================
 
-Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them.
+Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears.
 
 Sequence numbers
 ----------------
@@ -29,7 +29,9 @@ The decision stage keeps a short list of the changes that it decided. Each entry
    * - ``write_seq``
      - Unset until the bucket write is made
 
-An entry leaves the list once its write is made and no lookup or update whose bucket read has ``seq < write_seq`` is still waiting for its decision. A renew entry names only a pointer and leaves the list when no reclaim read before it is still waiting. When the list is full, the decision stage stalls.
+An entry leaves the list once its write is made and no lookup or update whose bucket read has ``seq < write_seq`` is still waiting for its decision. A renew entry names only a pointer and leaves the list when no reclaim read before it is still waiting.
+
+The list must never fill while a lookup waits for its decision, because the entries newer than that lookup's read cannot leave before it decides, and a stall there never ends. Each lookup therefore takes a credit for one list entry when it is taken and gives it back when it decides, and a lookup is not taken while the entries on the list and the credits out fill the list. A reclaim or a relocation move is decided only when the list has room beyond the credits out. Without that room it is dropped, not held: the scrubber comes back to the bucket on its next walk, and a dropped move leaves the victim where it was.
 
 The view of a bucket
 --------------------
@@ -45,9 +47,9 @@ A lookup's hit is found from its key-store compares and from the list.
 2. Otherwise, a slot of the view that a list entry set by insert, and whose fingerprint matches, is a hit when the entry's tuple equals the lookup's tuple. A slot set by relocation is a hit when it holds a pointer that the lookup's own key-store compare matched and that no newer entry freed.
 3. Otherwise the flow is absent, and the free slots and the full-bucket test come from the view.
 
-The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
+The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. The occupancy drops at the decision of a delete or reclaim, but the pointer returns only after the clear's bucket write, so an insert can find room and no free pointer. It then holds the decision stage until a pointer returns, which always happens because the clear is written in a later odd cycle whatever the decision stage does. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
 
-A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write.
+A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write. That bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot and free the pointer while the move's clear of the old slot is still unwritten, and the pointer would sit in two valid slots.
 
 Reclaims and relocations
 ------------------------
