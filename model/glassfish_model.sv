@@ -5,7 +5,7 @@ package glassfish_model_pkg;
   localparam int SLOTS = 4;
   localparam int BUCKETS = 256;
   localparam int CAPACITY = 2048;
-  localparam int RECORDS = 8192;
+  localparam int RECORDS = 16384;
   localparam int CLOCK_SLACK = 4;
   localparam int CONFIG_WINDOW = 16;
   localparam int RELOCATION_WINDOW = 32;
@@ -332,6 +332,7 @@ package glassfish_model_pkg;
   logic [7:0] relocation_to = 0;
   bit     relocation_moves = 0;
   longint relocation_until = 0;
+  longint relocation_unsure_until = -1;
 
   // Counts of what the model has seen
   longint count_lookups = 0;
@@ -396,6 +397,7 @@ package glassfish_model_pkg;
     sweep_horizon = -1;
     last_sweep_take = 0;
     relocation_pending = 0;
+    relocation_unsure_until = -1;
   endfunction
 
   function automatic void core_reset(longint cycle);
@@ -449,9 +451,6 @@ package glassfish_model_pkg;
         register_value[word] = {31'b0, data[0]};
       end
       12'h00C: begin
-        threshold_old = threshold_new;
-        threshold_new = int'(data[11:0]);
-        threshold_from = accept;
         threshold_until = response + CONFIG_WINDOW;
         register_value[word] = {20'b0, data[11:0]};
       end
@@ -490,9 +489,6 @@ package glassfish_model_pkg;
       default: begin
         if (address >= 12'h400 && address <= 12'h5FC) begin
           n = word - 256;
-          backend_old[n] = backend_new[n];
-          backend_new[n] = data[5:0];
-          backend_from[n] = accept;
           backend_until[n] = response + CONFIG_WINDOW;
           register_value[word] = {26'b0, data[5:0]};
         end
@@ -500,11 +496,34 @@ package glassfish_model_pkg;
     endcase
   endfunction
 
+  // A write to the threshold or the backend table can reach lookups from the
+  // cycle its address is taken. register_write closes the window once the
+  // response is known. A write that ended without OKAY leaves both values
+  // open until the next write.
+  function automatic void register_write_begin(logic [11:0] address, logic [31:0] data, longint accept);
+    int n;
+    if (address == 12'h00C) begin
+      threshold_old = threshold_new;
+      threshold_new = int'(data[11:0]);
+      threshold_from = accept;
+      threshold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    end else if (address >= 12'h400 && address <= 12'h5FC && address[1:0] == 0) begin
+      n = int'(address[11:2]) - 256;
+      backend_old[n] = backend_new[n];
+      backend_new[n] = data[5:0];
+      backend_from[n] = accept;
+      backend_until[n] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+  endfunction
+
   // Configuration seen by a lookup taken in a given cycle
 
-  function automatic void threshold_range(longint take, output int low, output int high);
-    if (take < threshold_from || take > threshold_until) begin
-      low = (take < threshold_from) ? threshold_old : threshold_new;
+  // A lookup decided before the write was taken sees the old value, one taken
+  // after the window sees the new value, and one in flight between may see
+  // either
+  function automatic void threshold_range(longint take, longint decided, output int low, output int high);
+    if (decided < threshold_from || take > threshold_until) begin
+      low = (decided < threshold_from) ? threshold_old : threshold_new;
       high = low;
     end else begin
       low = (threshold_old < threshold_new) ? threshold_old : threshold_new;
@@ -512,8 +531,8 @@ package glassfish_model_pkg;
     end
   endfunction
 
-  function automatic bit backend_allowed(logic [6:0] n, longint take, logic [5:0] backend);
-    if (take < backend_from[n]) return backend == backend_old[n];
+  function automatic bit backend_allowed(logic [6:0] n, longint take, longint decided, logic [5:0] backend);
+    if (decided < backend_from[n]) return backend == backend_old[n];
     if (take > backend_until[n]) return backend == backend_new[n];
     return backend == backend_old[n] || backend == backend_new[n];
   endfunction
@@ -740,6 +759,32 @@ package glassfish_model_pkg;
 
   // Relocation
 
+  // Unsure relocations
+  // When the model cannot tell whether a relocation started, which entry it
+  // picked or whether it moved, every bank-0 entry of that bucket is taken as
+  // possibly moved to its bank-1 bucket. Presence is the same either way, so
+  // only the room and slot order of those buckets become unsure.
+  function automatic void blur_bucket(logic [7:0] bucket, longint result_cycle);
+    int ids [$];
+    for (int k = 0; k < members[0][bucket].size(); k++) ids.push_back(members[0][bucket][k]);
+    foreach (ids[k]) begin
+      if (entries[ids[k]].place == PLACE_BANK0) begin
+        unplace(ids[k]);
+        place_record(ids[k], PLACE_EITHER, -1);
+      end
+    end
+    count_unsure_relocations++;
+    if (result_cycle + RELOCATION_WINDOW > relocation_unsure_until) relocation_unsure_until = result_cycle + RELOCATION_WINDOW;
+  endfunction
+
+  function automatic void blur_relocation(logic [7:0] bucket, longint result_cycle);
+    if (relocation_pending) begin
+      relocation_pending = 0;
+      blur_bucket(relocation_from, result_cycle);
+    end
+    blur_bucket(bucket, result_cycle);
+  endfunction
+
   function automatic void apply_relocation();
     int victim;
     victim = relocation_victim;
@@ -747,7 +792,7 @@ package glassfish_model_pkg;
     if (!relocation_moves) return;
     if (victim < 0 || !entries[victim].used || entries[victim].place != PLACE_BANK0 || entries[victim].slot != SLOTS - 1
         || bucket_free(1, relocation_to) != YES) begin
-      lose_track("a relocation met a change of its buckets inside its window");
+      blur_bucket(relocation_from, relocation_until);
       return;
     end
     unplace(victim);
@@ -759,19 +804,19 @@ package glassfish_model_pkg;
     int victim;
     int target_free;
     victim = slot_owner[bucket][SLOTS - 1];
-    if (victim < 0 || lowest_slot(bucket) != -1 || entries[victim].maybe) begin
-      lose_track($sformatf("relocation victim of bucket %0d is not known", bucket));
+    if (victim < 0 || lowest_slot(bucket) != -1 || entries[victim].maybe || result_cycle <= relocation_unsure_until) begin
+      blur_relocation(bucket, result_cycle);
       return;
     end
     for (int k = 0; k < members[0][bucket].size(); k++) begin
       if (entries[members[0][bucket][k]].maybe || entries[members[0][bucket][k]].place != PLACE_BANK0) begin
-        lose_track($sformatf("relocation victim of bucket %0d is not known", bucket));
+        blur_relocation(bucket, result_cycle);
         return;
       end
     end
     target_free = bucket_free(1, entries[victim].alt);
     if (target_free == EITHER) begin
-      lose_track("relocation target may or may not have room");
+      blur_relocation(bucket, result_cycle);
       return;
     end
     relocation_pending = 1;
@@ -824,7 +869,7 @@ package glassfish_model_pkg;
     int matched, adding, adding0, adding1, relocating, under_count;
     bit room, full_pair, adds;
     packet = packet_class(request.flags);
-    threshold_range(request.take_cycle, threshold_low, threshold_high);
+    threshold_range(request.take_cycle, request.result_cycle, threshold_low, threshold_high);
     free0 = bucket_free(0, hash.index);
     free1 = bucket_free(1, hash.alt);
     capacity = below(CAPACITY);
@@ -1013,7 +1058,9 @@ package glassfish_model_pkg;
         use_after = 1;
         verdict = judged_after;
       end else if (judged_after.allowed && judged_before.allowed && relocation_moves && (judged_before.add != 0 || judged_after.add != 0)) begin
-        lose_track("an insert inside a relocation window can land in either bucket");
+        // The insert and the move can land either way round
+        verdict.place = PLACE_EITHER;
+        blur_relocation(relocation_from, request.result_cycle);
       end
     end
 
@@ -1022,12 +1069,12 @@ package glassfish_model_pkg;
     // Result fields
     case (result.action)
       ACTION_INSERT: begin
-        if (!backend_allowed(hash.backend_index, request.take_cycle, result.backend))
+        if (!backend_allowed(hash.backend_index, request.take_cycle, request.result_cycle, result.backend))
           return $sformatf("insert with backend %0d, BACKEND[%0d] is %0d", result.backend, hash.backend_index, backend_new[hash.backend_index]);
         if (result.cookie != 0) return "nonzero cookie with an insert";
       end
       ACTION_COOKIE: begin
-        if (!backend_allowed(hash.backend_index, request.take_cycle, result.backend))
+        if (!backend_allowed(hash.backend_index, request.take_cycle, request.result_cycle, result.backend))
           return $sformatf("cookie with backend %0d, BACKEND[%0d] is %0d", result.backend, hash.backend_index, backend_new[hash.backend_index]);
         if (!issued_cookie_ok(request, result.cookie, result.backend))
           return $sformatf("cookie %h is not the cookie of this tuple, T, MSS class and backend", result.cookie);
@@ -1068,14 +1115,14 @@ package glassfish_model_pkg;
     end
 
     if (verdict.relocate == 2) begin
-      lose_track("a relocation may or may not have started");
+      blur_relocation(hash.index, request.result_cycle);
     end else if (verdict.relocate == 1 && !relocation_pending) begin
       start_relocation(hash.index, request.result_cycle);
     end else if (verdict.relocate == 1) begin
       // The pending move may have ended; a new start from the same full pair
       // would pick the same victim and the same target, so both are one.
       if (relocation_moves || hash.index != relocation_from || slot_owner[hash.index][SLOTS - 1] != relocation_victim)
-        lose_track("a full bucket pair met inside a relocation window");
+        blur_relocation(hash.index, request.result_cycle);
       else if (request.result_cycle + RELOCATION_WINDOW > relocation_until)
         relocation_until = request.result_cycle + RELOCATION_WINDOW;
     end

@@ -155,6 +155,7 @@ module glassfish_ft_tb;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   int     errors = 0;
+  int     selected = 0;
   bit     trace = 0;
   bit     checking = 1;
   bit     finished = 0;
@@ -272,11 +273,11 @@ module glassfish_ft_tb;
   longint   clear_gap = 64;
   int       result_pause = 0;
 
-  // Lookups must not be taken while ENABLE is 0. An ENABLE write takes effect
-  // within eight cycles of its response.
-  bit       enable_written = 0;
-  longint   enable_accept = 0;
-  longint   enable_response = 0;
+  // Lookups must not be taken while ENABLE is 0. An ENABLE write can take
+  // effect from the cycle its address is taken until eight cycles after its
+  // response.
+  longint   enable_from = -1;
+  longint   enable_until = -1;
 
   // Results
   result_t  result_by_tag [65536];
@@ -303,6 +304,37 @@ module glassfish_ft_tb;
     tuple_next = (tuple_next + 1) % TUPLES;
     return tuple_store[tuple_next];
   endfunction
+
+  // Tuples that share a bucket pair come from one process, which keeps the
+  // hash code in one place. make_pairs fills pair_out from the lists of
+  // indexes and fingerprint hashes in one exchange.
+  bit           pair_start = 0;
+  int           pair_count = 0;
+  logic [7:0]   pair_index [TUPLES];
+  logic [7:0]   pair_mix [TUPLES];
+  logic [295:0] pair_out [TUPLES];
+  logic [295:0] pair_tuple = '0;
+
+  initial begin
+    forever begin
+      wait (pair_start);
+      for (int k = 0; k < pair_count; k++) pair_out[k] = tuple_with_pair(fresh(), pair_index[k], pair_mix[k]);
+      pair_start = 0;
+    end
+  end
+
+  task automatic make_pairs(input int count);
+    pair_count = count;
+    pair_start = 1;
+    wait (!pair_start);
+  endtask
+
+  task automatic make_pair(input logic [7:0] index, input logic [7:0] mix);
+    pair_index[0] = index;
+    pair_mix[0] = mix;
+    make_pairs(1);
+    pair_tuple = pair_out[0];
+  endtask
 
   function automatic logic [15:0] send(int kind, logic [295:0] tuple, logic [31:0] extra = 0, int expected = -1);
     order_t order;
@@ -342,9 +374,7 @@ module glassfish_ft_tb;
   endfunction
 
   function automatic bit enable_allows(longint take);
-    if (!enable_written) return 0;
-    if (enable) return take >= enable_accept;
-    return take <= enable_response + 10;
+    return enable_from >= 0 && take >= enable_from && (enable_until < 0 || take <= enable_until);
   endfunction
 
   // Check one result against the model and the test's expectation
@@ -353,17 +383,20 @@ module glassfish_ft_tb;
     lookup_t request;
     request = flight.request;
     request.result_cycle = cycle;
-    if (flight.clear_before) clear_table();
+    if (flight.clear_before) begin
+      clear_table();
+      if (trace) $display("cycle %0d: the table was cleared before the lookup taken in cycle %0d", cycle, request.take_cycle);
+    end
     problem = check_lookup(request, result);
     if (trace)
-      $display("cycle %0d: lookup tag %h flags %h ack %h taken %0d: hit %0d action %0d backend %0d cookie %h",
-               cycle, request.tag, request.flags, request.ack, request.take_cycle, result.hit, result.action,
-               result.backend, result.cookie);
+      $display("cycle %0d: lookup tag %h flags %h ack %h tuple %h taken %0d: hit %0d action %0d backend %0d cookie %h",
+               cycle, request.tag, request.flags, request.ack, request.tuple[295:264], request.take_cycle, result.hit,
+               result.action, result.backend, result.cookie);
     if (problem != "")
       fail($sformatf("lookup tag %h (flags %h, ack %h, taken in cycle %0d, tuple %h...): %s; result hit %0d action %0d backend %0d cookie %h",
                      request.tag, request.flags, request.ack, request.take_cycle, request.tuple[295:264], problem,
                      result.hit, result.action, result.backend, result.cookie));
-    if (generator == GEN_QUEUE && expected_action[request.tag] >= 0 && result.action != 3'(expected_action[request.tag]))
+    if (expected_action[request.tag] >= 0 && result.action != 3'(expected_action[request.tag]))
       fail($sformatf("lookup tag %h (flags %h): expected %s, got %s", request.tag, request.flags,
                      action_name(3'(expected_action[request.tag])), action_name(result.action)));
     result_by_tag[request.tag] = result;
@@ -401,7 +434,8 @@ module glassfish_ft_tb;
           core_reset_cycle = cycle;
           in_flight.delete();
           result_held = 0;
-          enable_written = 0;
+          enable_from = -1;
+          enable_until = -1;
           history_at_reset = history_count;
           core_reset(cycle);
         end
@@ -473,6 +507,7 @@ module glassfish_ft_tb;
           offered = workload_request();
           next_tag++;
           offered.tag = next_tag;
+          expected_action[next_tag] = -1;
           offering = 1;
         end
         GEN_RANDOM: begin
@@ -480,6 +515,7 @@ module glassfish_ft_tb;
             offered = random_request();
             next_tag++;
             offered.tag = next_tag;
+            expected_action[next_tag] = -1;
             offering = 1;
           end
         end
@@ -631,7 +667,15 @@ module glassfish_ft_tb;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
-    axi_write_timed(address, data, 4'hF, 0, 0, 0);
+    agent_write = 1;
+    agent_address = address;
+    agent_data = data;
+    agent_strobe = 4'hF;
+    agent_address_delay = 0;
+    agent_data_delay = 0;
+    agent_response_delay = 0;
+    agent_compare = 0;
+    agent_run();
   endtask
 
   task automatic axi_read_timed(input logic [11:0] address, input int response_delay);
@@ -643,7 +687,11 @@ module glassfish_ft_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] address);
-    axi_read_timed(address, 0);
+    agent_write = 0;
+    agent_address = address;
+    agent_response_delay = 0;
+    agent_compare = 0;
+    agent_run();
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
@@ -695,6 +743,12 @@ module glassfish_ft_tb;
           address_done = 1;
           axi_accept_cycle = cycle;
           core_events = rst_n ? core_reset_events : core_reset_events - 1;
+          if (agent_write && agent_address == REG_CONTROL && agent_strobe == 4'hF && agent_data[0] &&
+              !(enable_from >= 0 && enable_until < 0)) begin
+            enable_from = cycle;
+            enable_until = -1;
+          end
+          if (agent_write && agent_strobe == 4'hF && rst_n) register_write_begin(agent_address, agent_data, cycle);
         end
         if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1;
         if (first_valid < 0 && (agent_write ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1)) begin
@@ -749,11 +803,7 @@ module glassfish_ft_tb;
                          agent_strobe, axi_response, expected_response));
         if (axi_response == RESP_OKAY && core_reset_events == core_reset_seen_events && axi_accept_cycle > core_reset_cycle) begin
           register_write(agent_address, agent_data, axi_accept_cycle, axi_response_cycle);
-          if (agent_address == REG_CONTROL) begin
-            enable_written = 1;
-            enable_accept = axi_accept_cycle;
-            enable_response = axi_response_cycle;
-          end
+          if (agent_address == REG_CONTROL && !agent_data[0]) enable_until = axi_response_cycle + 10;
         end
       end else if (kind == 0) begin
         if (axi_response != RESP_SLVERR) fail($sformatf("read of unmapped address %h: response %0d", agent_address, axi_response));
@@ -1007,7 +1057,10 @@ module glassfish_ft_tb;
     if (axi_data < 32'(count_inserts) || axi_data > 32'(count_inserts + count_unsure_inserts))
       fail($sformatf("INSERTS reads %0d, the model counts %0d sure and %0d unsure", axi_data, count_inserts, count_unsure_inserts));
     if (exact_reclaims) expect_register(REG_RECLAIMS, 32'(count_known_reclaims));
-    if (count_unsure_relocations == 0) expect_register(REG_RELOCATIONS, 32'(count_relocations));
+    axi_read(REG_RELOCATIONS);
+    if (axi_data < 32'(count_relocations) || axi_data > 32'(count_relocations + count_unsure_relocations))
+      fail($sformatf("RELOCATIONS reads %0d, the model counts %0d sure and %0d unsure", axi_data, count_relocations,
+                     count_unsure_relocations));
     exact = occupancy_exact();
     if (exact >= 0) expect_register(REG_OCCUPANCY, 32'(exact));
   endtask
@@ -1206,21 +1259,37 @@ module glassfish_ft_tb;
     if (!build_pair_table()) fail("no 16-bit tuple field moves the bucket pair one to one");
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ordering": test_ordering();
-      "aging": test_aging();
-      "cookies": test_cookies();
-      "full_buckets": test_full_buckets();
-      "bist": test_bist();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_tap_all": test_reset_tap_all();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": selected = 1;
+      "latency": selected = 2;
+      "ordering": selected = 3;
+      "aging": selected = 4;
+      "cookies": selected = 5;
+      "full_buckets": selected = 6;
+      "bist": selected = 7;
+      "reset_core": selected = 8;
+      "reset_axi": selected = 9;
+      "reset_tap_all": selected = 10;
+      "registers": selected = 11;
+      "random": selected = 12;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
   end
+
+  // One process for each run keeps each run's code in a function of its own
+  initial begin wait (selected == 1); test_workload(); finish_run(); end
+  initial begin wait (selected == 2); test_latency(); finish_run(); end
+  initial begin wait (selected == 3); test_ordering(); finish_run(); end
+  initial begin wait (selected == 4); test_aging(); finish_run(); end
+  initial begin wait (selected == 5); test_cookies(); finish_run(); end
+  initial begin wait (selected == 6); test_full_buckets(); finish_run(); end
+  initial begin wait (selected == 7); test_bist(); finish_run(); end
+  initial begin wait (selected == 8); test_reset_core(); finish_run(); end
+  initial begin wait (selected == 9); test_reset_axi(); finish_run(); end
+  initial begin wait (selected == 10); test_reset_tap_all(); finish_run(); end
+  initial begin wait (selected == 11); test_registers(); finish_run(); end
+  initial begin wait (selected == 12); test_random(); finish_run(); end
 
 endmodule

@@ -2,32 +2,43 @@
 
   // Workload settings
   // Every SYN and ACK pair adds one entry, so about one insert every four
-  // cycles. The age limit keeps the occupancy near the threshold, and the
-  // cookie tick is far longer than a SYN's wait for its ACK.
-  localparam int WORKLOAD_THRESHOLD = 400;
-  localparam int WORKLOAD_AGE_LIMIT = 24;
-  localparam int WORKLOAD_AGE_TICK = 64;
+  // cycles, and the age limit and the scrubber's walk set the occupancy. The
+  // threshold is set to the occupancy measured after the first half of the
+  // warm-up. The cookie tick is far longer than a SYN's wait for its ACK.
+  localparam int WORKLOAD_AGE_LIMIT = 16;
+  localparam int WORKLOAD_AGE_TICK = 16;
   localparam int WORKLOAD_COOKIE_TICK = 2048;
-  localparam int WORKLOAD_WARMUP = 6000;
-  localparam int WORKLOAD_WINDOW = 36000;
+  localparam int WORKLOAD_WARMUP = 10000;
+  localparam int WORKLOAD_WINDOW = 34000;
 
   // ---------------------------------------------------------------------
   // Power virus: full rate, SYNs and ACKs, occupancy held at the threshold
   task automatic test_workload();
     real         mpps;
     logic [31:0] inserts, reclaims, deletes, occupancy;
-    int          low_occupancy, high_occupancy;
+    int          low_occupancy, high_occupancy, threshold;
     watchdog_cycles = 49500;
     power_on();
-    configure(WORKLOAD_THRESHOLD, WORKLOAD_AGE_LIMIT, WORKLOAD_AGE_TICK, WORKLOAD_COOKIE_TICK);
+    configure(2048, WORKLOAD_AGE_LIMIT, WORKLOAD_AGE_TICK, WORKLOAD_COOKIE_TICK);
     $display("configured after %0d cycles", cycle);
 
-    // Run the traffic and sample the occupancy over AXI
+    // Run the traffic, hold the threshold at the settled occupancy
     @(posedge clk);
     measure_from = cycle + WORKLOAD_WARMUP;
     measure_to = measure_from + WORKLOAD_WINDOW;
     generator = GEN_WORKLOAD;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_cycles(WORKLOAD_WARMUP / 2);
+    threshold = 0;
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(500);
+      axi_read(REG_OCCUPANCY);
+      threshold += axi_data;
+    end
+    threshold /= 8;
+    axi_write(REG_THRESHOLD, threshold);
+
+    // Sample the occupancy over AXI
     low_occupancy = 4096;
     high_occupancy = 0;
     while (cycle < measure_to) begin
@@ -41,7 +52,7 @@
     mpps = measure_taken * 1000.0 / (WORKLOAD_WINDOW * period_ns);
     $display("lookups taken in the window: %0d in %0d cycles", measure_taken, WORKLOAD_WINDOW);
     $display("FIGURE lookup_mpps %0.2f", mpps);
-    $display("occupancy in the window: %0d to %0d, threshold %0d", low_occupancy, high_occupancy, WORKLOAD_THRESHOLD);
+    $display("occupancy in the window: %0d to %0d, threshold %0d", low_occupancy, high_occupancy, threshold);
     drain();
 
     // Stop the scrubber and close the books
@@ -156,8 +167,10 @@
     g = fresh();
     shared_index = 8'(random32());
     shared_mix = 8'(random32());
-    e1 = tuple_with_pair(fresh(), shared_index, shared_mix);
-    e2 = tuple_with_pair(fresh(), shared_index, shared_mix);
+    make_pair(shared_index, shared_mix);
+    e1 = pair_tuple;
+    make_pair(shared_index, shared_mix);
+    e2 = pair_tuple;
 
     $display("SYN, SYN, ACK, ACK of one flow");
     void'(send(SEND_SYN, a, 0, ACTION_INSERT));
@@ -230,7 +243,12 @@
     drain();
 
     $display("Random lookups of six flows in one bucket pair, back to back");
-    for (int k = 0; k < 6; k++) pool[k] = tuple_with_pair(fresh(), shared_index ^ 8'h5A, shared_mix);
+    for (int k = 0; k < 6; k++) begin
+      pair_index[k] = shared_index ^ 8'h5A;
+      pair_mix[k] = shared_mix;
+    end
+    make_pairs(6);
+    for (int k = 0; k < 6; k++) pool[k] = pair_out[k];
     set_threshold(occupancy_exact() + 3);
     for (int round = 0; round < 20; round++) begin
       for (int k = 0; k < 100; k++) begin
@@ -467,9 +485,16 @@
     configure(2048, 0, 0, 0);
     index = 8'(random32());
     mix = 8'(random32());
-    for (int k = 0; k < 2 * SLOTS + 2; k++) a[k] = tuple_with_pair(fresh(), index, mix);
-    moved = tuple_with_pair(fresh(), index, mix ^ 8'h33);
-    mover = tuple_with_pair(fresh(), index, mix ^ 8'hC5);
+    for (int k = 0; k < 2 * SLOTS + 2; k++) begin
+      pair_index[k] = index;
+      pair_mix[k] = mix;
+    end
+    make_pairs(2 * SLOTS + 2);
+    for (int k = 0; k < 2 * SLOTS + 2; k++) a[k] = pair_out[k];
+    make_pair(index, mix ^ 8'h33);
+    moved = pair_tuple;
+    make_pair(index, mix ^ 8'hC5);
+    mover = pair_tuple;
     first = 2 * SLOTS - 1;
     second = 2 * SLOTS;
     third = 2 * SLOTS + 1;
@@ -521,16 +546,17 @@
     wait_cycles(4);
     configure(2048, 0, 0, 0);
     removed = 0;
-    for (int pair = 0; pair < CAPACITY / (2 * SLOTS); pair++) begin
-      for (int k = 0; k < 2 * SLOTS; k++) begin
-        outsider = tuple_with_pair(fresh(), 8'(pair), mix);
-        if (pair == 100 && k == 1) removed = outsider;
-        void'(send(SEND_SYN, outsider, 0, ACTION_INSERT));
-      end
+    for (int k = 0; k < CAPACITY; k++) begin
+      pair_index[k] = 8'(k / (2 * SLOTS));
+      pair_mix[k] = mix;
     end
+    make_pairs(CAPACITY);
+    for (int k = 0; k < CAPACITY; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    removed = pair_out[100 * 2 * SLOTS + 1];
     drain(40000);
     expect_register(REG_OCCUPANCY, 2048);
-    outsider = tuple_with_pair(fresh(), 8'd100, mix ^ 8'h0F);
+    make_pair(8'd100, mix ^ 8'h0F);
+    outsider = pair_tuple;
     expect_lookup(SEND_SYN, outsider, 0, ACTION_COOKIE);
     cookie = last_result.cookie;
     expect_lookup(SEND_ACK_COOKIE, outsider, cookie, ACTION_ACCEPTED);
@@ -1071,8 +1097,13 @@
     mix = 8'(random32());
     pool_size = 0;
     for (int k = 0; k < 60; k++) begin
+      pair_index[k] = index;
+      pair_mix[k] = mix;
+    end
+    make_pairs(60);
+    for (int k = 0; k < 60; k++) begin
       pool_grouped[k] = k >= 42;
-      pool_tuple[k] = pool_grouped[k] ? tuple_with_pair(fresh(), index, mix) : fresh();
+      pool_tuple[k] = pool_grouped[k] ? pair_out[k] : fresh();
       pool_cookie[k] = random32();
       pool_size++;
     end
