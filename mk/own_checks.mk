@@ -122,3 +122,36 @@ check-clock-ir-bad:
 	@grep -q '^check-clock-ir: VDD: clk_leaf (BUFx2_ASAP7_75t_R on clk) drops' $(OWN_DIR)/check_clock_ir_bad.log || \
 		{ echo "check-clock-ir-bad: the check stopped for another reason"; exit 1; }
 	@echo "check-clock-ir-bad: the check refused the low clock buffer, as it must"
+
+.PHONY: check-skew check-skew-bad
+
+# Core clock skew at both corners, on the latest database with a clock tree
+SKEW_ODB ?= $(lastword $(wildcard $(addprefix $(OWN_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
+SKEW_SPEF ?= $(wildcard $(basename $(SKEW_ODB)).spef)
+SKEW_SDC = constraints/func.sdc
+
+check-skew:
+	@mkdir -p $(OWN_DIR)
+	@test -n "$(SKEW_ODB)" || { echo "CHECK-SKEW FAIL: no database after clock tree synthesis in $(OWN_RESULTS)"; exit 1; }
+	for corner in SS FF; do \
+		SKEW_CORNER=$$corner SKEW_ODB=$(SKEW_ODB) SKEW_SDC=$(SKEW_SDC) SKEW_SPEF=$(SKEW_SPEF) \
+			$(OWN_OPENROAD) scripts/check_skew.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' | tee $(OWN_DIR)/check_skew_$$corner.log; \
+	done
+	@grep -q '^CHECK-SKEW PASS: SS ' $(OWN_DIR)/check_skew_SS.log
+	@grep -q '^CHECK-SKEW PASS: FF ' $(OWN_DIR)/check_skew_FF.log
+
+# Delay one flip-flop's clock by sixteen buffers; the check must refuse the copy
+check-skew-bad:
+	@mkdir -p $(OWN_DIR)
+	@test -n "$(SKEW_ODB)" || { echo "check-skew-bad: no database after clock tree synthesis in $(OWN_RESULTS)"; exit 1; }
+	SKEW_SOURCE_ODB=$(SKEW_ODB) SKEW_BAD_ODB=$(OWN_DIR)/skew_late_flop.odb $(OWN_OPENROAD) tests/cases/skew_late_flop.tcl \
+		| tee $(OWN_DIR)/skew_late_flop.log
+	SKEW_CORNER=SS SKEW_ODB=$(OWN_DIR)/skew_late_flop.odb SKEW_SDC=$(SKEW_SDC) SKEW_SPEF= \
+		$(OWN_OPENROAD) scripts/check_skew.tcl > $(OWN_DIR)/check_skew_bad.log 2>&1; \
+		status=$$?; grep -v '^\[WARNING STA-1212\]' $(OWN_DIR)/check_skew_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check-skew-bad: the check accepted the late flip-flop"; exit 1; fi
+	@flop=$$(sed -n 's/^skew_late_flop: sixteen buffers before //p' $(OWN_DIR)/skew_late_flop.log); \
+		test -n "$$flop" && grep '^check-skew: SS: latest ' $(OWN_DIR)/check_skew_bad.log | grep -qF " at $$flop" && \
+		grep -q '^CHECK-SKEW FAIL: SS core_clk spread' $(OWN_DIR)/check_skew_bad.log || \
+		{ echo "check-skew-bad: the check stopped for another reason"; exit 1; }
+	@echo "check-skew-bad: the check refused the late flip-flop, as it must"
