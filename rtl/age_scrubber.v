@@ -74,6 +74,8 @@ module age_scrubber #(
     wire [10:0]        ready_pointer;
     wire [2:0]         ready_index;
     wire [9:0]         age;
+    wire [SLOTS-1:0]   fresh_unread;
+    wire               bucket_done;
 
     assign bank_select = position[0];
     assign bank_bucket = position[8:1];
@@ -139,6 +141,11 @@ module age_scrubber #(
     assign offer_pointer = ready_pointer;
     assign offer_word = word;
 
+    // An empty bucket is left right after its read, so an idle walk reads
+    // one bucket every four cycles.
+    assign fresh_unread = slot_valid(fresh_word) & ~changed_bits(fresh_flags);
+    assign bucket_done = ((state == STATE_OFFER) & (ready == 0))
+                       | ((state == STATE_WAIT) & (wait_count == 2'd1) & (fresh_unread == 0));
     assign bank_request = (state == STATE_READ) & enable;
     assign idle = (state == STATE_IDLE);
 
@@ -159,7 +166,7 @@ module age_scrubber #(
                 STATE_WAIT: begin
                     wait_count <= wait_count + 1'b1;
                     if (wait_count == 2'd1) begin
-                        state <= STATE_TIMES;
+                        state <= (fresh_unread == 0) ? STATE_READ : STATE_TIMES;
                     end
                 end
                 STATE_TIMES: begin
@@ -169,7 +176,7 @@ module age_scrubber #(
                 end
                 default: begin
                     if (ready == 0) begin
-                        state <= STATE_IDLE;
+                        state <= STATE_READ;
                     end
                 end
             endcase
@@ -180,7 +187,7 @@ module age_scrubber #(
     always @(posedge clk) begin
         if (core_reset) begin
             position <= 9'd0;
-        end else if ((state == STATE_OFFER) & (ready == 0) & enable) begin
+        end else if (bucket_done & enable) begin
             position <= position + 1'b1;
         end
     end
@@ -210,7 +217,7 @@ module age_scrubber #(
     // Per-slot progress
     always @(posedge clk) begin
         if ((state == STATE_WAIT) & (wait_count == 2'd1)) begin
-            unread <= slot_valid(fresh_word) & ~changed_bits(fresh_flags);
+            unread <= fresh_unread;
             expired <= {SLOTS{1'b0}};
             renewed <= {SLOTS{1'b0}};
         end else begin

@@ -1034,7 +1034,9 @@ module table_update #(
     end
 
     assign free_clear = clear_started;
-    assign clear_running = clear_pending | clear_active | clear_started | free_clear_busy;
+    // The end of BIST counts at once, because its drain request falls in the
+    // same cycle and no lookup may be taken before the clear.
+    assign clear_running = clear_request | clear_pending | clear_active | clear_started | free_clear_busy;
     assign idle = ~f_valid & ~result_write & (queue_valid == 2'b00)
                   & (relocation_state == RELOCATION_IDLE) & (writing == 2'b00);
 
