@@ -135,7 +135,7 @@ check-skew:
 	@test -n "$(SKEW_ODB)" || { echo "CHECK-SKEW FAIL: no database after clock tree synthesis in $(OWN_RESULTS)"; exit 1; }
 	for corner in SS FF; do \
 		SKEW_CORNER=$$corner SKEW_ODB=$(SKEW_ODB) SKEW_SDC=$(SKEW_SDC) SKEW_SPEF=$(SKEW_SPEF) \
-			$(OWN_OPENROAD) scripts/check_skew.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' | tee $(OWN_DIR)/check_skew_$$corner.log; \
+			$(OWN_OPENROAD) scripts/check_skew.tcl 2>&1 | tee $(OWN_DIR)/check_skew_$$corner.log; \
 	done
 	@grep -q '^CHECK-SKEW PASS: SS ' $(OWN_DIR)/check_skew_SS.log
 	@grep -q '^CHECK-SKEW PASS: FF ' $(OWN_DIR)/check_skew_FF.log
@@ -148,7 +148,7 @@ check-skew-bad:
 		| tee $(OWN_DIR)/skew_late_flop.log
 	SKEW_CORNER=SS SKEW_ODB=$(OWN_DIR)/skew_late_flop.odb SKEW_SDC=$(SKEW_SDC) SKEW_SPEF= \
 		$(OWN_OPENROAD) scripts/check_skew.tcl > $(OWN_DIR)/check_skew_bad.log 2>&1; \
-		status=$$?; grep -v '^\[WARNING STA-1212\]' $(OWN_DIR)/check_skew_bad.log; \
+		status=$$?; cat $(OWN_DIR)/check_skew_bad.log; \
 		if [ $$status -eq 0 ]; then echo "check-skew-bad: the check accepted the late flip-flop"; exit 1; fi
 	@flop=$$(sed -n 's/^skew_late_flop: sixteen buffers before //p' $(OWN_DIR)/skew_late_flop.log); \
 		test -n "$$flop" && grep '^check-skew: SS: latest ' $(OWN_DIR)/check_skew_bad.log | grep -qF " at $$flop" && \

@@ -23,6 +23,8 @@ foreach input [list $odb_file $sdc_file] {
 }
 
 # Read the corner's Liberty for every threshold voltage
+# The kit's Liberty has timing groups on output ports, which OpenSTA warns about at every cell.
+suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
