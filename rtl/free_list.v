@@ -7,7 +7,6 @@ module free_list (
     input  wire         clear,
     output wire         clear_busy,
 
-    output wire         available,
     output wire         available_next,
     output wire [10:0]  head,
     input  wire         pop,
@@ -46,6 +45,8 @@ module free_list (
     reg [4:0]  modify_word;
     reg [5:0]  modify_bit;
     reg [63:0] fetched;
+    reg        picked;
+    reg [10:0] picked_pointer;
     reg        last_valid;
     reg [4:0]  last_word;
     reg [63:0] last_changed;
@@ -87,7 +88,7 @@ module free_list (
     assign candidates = ((summary & ~busy) != 32'd0) ? (summary & ~busy) : summary;
     assign candidate = candidates & ~below_candidates;
     assign candidate_index = encode32(candidate);
-    assign refills = {2'b00, read_valid & read_refill} + {2'b00, modify_valid & modify_refill};
+    assign refills = {2'b00, read_valid & read_refill} + {2'b00, modify_valid & modify_refill} + {2'b00, picked};
 
     // Returned pointers first, into the queue when it has room
     assign returned_head = returned[0];
@@ -141,7 +142,17 @@ module free_list (
     assign lowest = fetched & ~below;
     assign lowest_index = encode64(lowest);
     assign changed = modify_refill ? (fetched & ~lowest) : (fetched | (64'd1 << modify_bit));
-    assign refilled = modify_valid & modify_refill & (fetched != 64'd0);
+    // The picked pointer enters the queue one cycle later
+    always @(posedge clk) begin
+        if (core_reset | clearing) begin
+            picked <= 1'b0;
+        end else begin
+            picked <= modify_valid & modify_refill & (fetched != 64'd0);
+        end
+        picked_pointer <= {modify_word, lowest_index};
+    end
+
+    assign refilled = picked;
 
     // Queue of prefetched pointers
     assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
@@ -161,7 +172,7 @@ module free_list (
                 queue[k] <= queue[k+1];
             end
             if (refilled & (refill_place == k[2:0])) begin
-                queue[k] <= {modify_word, lowest_index};
+                queue[k] <= picked_pointer;
             end
             if (to_queue & (return_place == k[2:0])) begin
                 queue[k] <= returned_head;
@@ -169,7 +180,6 @@ module free_list (
         end
     end
 
-    assign available = (queue_count != 0);
     assign available_next = (queue_count != 3'd0) & ~(pop & (queue_count == 3'd1)) | refilled | to_queue;
     assign head = queue[0];
 
@@ -263,7 +273,7 @@ module free_list (
     end
 
     assign clear_busy = clearing;
-    assign idle = ~read_valid & ~modify_valid & (returned_count == 0);
+    assign idle = ~read_valid & ~modify_valid & ~picked & (returned_count == 0);
 
     bitmap_ram u_bitmap (
         .clk             (clk),

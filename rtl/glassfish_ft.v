@@ -466,7 +466,6 @@ module glassfish_ft #(
     wire                 scrub_key_valid;
     wire [9:0]           scrub_key_time;
 
-    wire                 free_available;
     wire                 free_available_next;
     wire [10:0]          free_head;
     wire                 free_pop;
@@ -587,7 +586,6 @@ module glassfish_ft #(
         .core_reset        (core_reset),
         .clear             (free_clear),
         .clear_busy        (free_clear_busy),
-        .available         (free_available),
         .available_next    (free_available_next),
         .head              (free_head),
         .pop               (free_pop),

@@ -144,6 +144,34 @@ module table_update #(
     reg [6*SLOTS-1:0] relocation_flags_1;
     reg [1:0]         relocation_wait;
 
+    reg                 f_valid;
+    reg [295:0]         f_tuple;
+    reg [1:0]           f_class;
+    reg [15:0]          f_tag;
+    reg [7:0]           f_index;
+    reg [7:0]           f_alt_index;
+    reg [19:0]          f_fingerprint;
+    reg [5:0]           f_table_backend;
+    reg [31:0]          f_cookie;
+    reg                 f_cookie_ok;
+    reg [5:0]           f_cookie_backend;
+    reg [255:0]         f_view_0;
+    reg [255:0]         f_view_1;
+    reg                 f_hit;
+    reg [2*SLOTS-1:0]   f_location;
+    reg [10:0]          f_hit_pointer;
+    reg [5:0]           f_hit_backend;
+    reg                 f_renew_due;
+    reg [SLOTS-1:0]     f_free_0;
+    reg [SLOTS-1:0]     f_free_1;
+    reg                 f_full_0;
+    reg                 f_full_1;
+    reg                 f_might_insert;
+
+    wire load_f;
+    wire decide;
+    wire do_insert;
+
     // ------------------------------------------------------------------
     // Slot fields of the view in cycle 9
     // ------------------------------------------------------------------
@@ -193,9 +221,13 @@ module table_update #(
     wire [HISTORY-1:0] history_free;
     wire [HISTORY-1:0] history_next;
     wire [9:0]         renew_age;
+    wire               previous_match;
 
     assign renew_age = {1'b0, age_limit[9:1]};
 
+    // The full-key compares against the history are made while the lookup
+    // is in cycle 8 and registered. The insert decided in that same cycle is
+    // covered by a compare with the tuple of the deciding lookup.
     generate
         for (s = 0; s < HISTORY; s = s + 1) begin : history_slot
             wire [9:0] age;
@@ -204,6 +236,8 @@ module table_update #(
             assign history_renew[s] = (age_limit != 10'd0) & (age >= renew_age);
         end
     endgenerate
+
+    assign previous_match = f_valid & (f_tuple == e_tuple);
 
     assign history_free = ~history_valid;
     assign history_next = history_free & ~(history_free - 1'b1);
@@ -235,40 +269,67 @@ module table_update #(
     assign key_age = age_time - key_time;
     assign key_renew = (age_limit != 10'd0) & (key_age >= renew_age);
 
+    // A flow inserted after this lookup read its buckets is found by the
+    // full-key compare against the insert history.
+    reg  [HISTORY-1:0] match_early;
+    reg                previous_early;
+    reg  [HISTORY-1:0] allocated;
+    wire [HISTORY-1:0] match_now;
+    wire [2*SLOTS-1:0] late_hits;
+    wire [HISTORY-1:0] late_history;
+    wire [10:0]        late_pointer;
+    wire               late_hit;
+    wire               late_renew;
+    wire               hit_now;
+    reg  [5:0]         late_backend;
+
+    always @(posedge clk) begin
+        match_early <= history_match;
+        previous_early <= previous_match;
+        allocated <= (decide & do_insert) ? history_next : {HISTORY{1'b0}};
+    end
+
+    assign match_now = (match_early & ~allocated) | (allocated & {HISTORY{previous_early}});
+
+    generate
+        wire [HISTORY-1:0] history_pick [0:2*SLOTS];
+        wire [10:0]        pointer_pick [0:2*SLOTS];
+        assign history_pick[0] = {HISTORY{1'b0}};
+        assign pointer_pick[0] = 11'd0;
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : late
+            wire [2:0]  index;
+            wire [10:0] pointer;
+            assign index = slot_history[3*s+2:3*s];
+            if (s < SLOTS) begin : low
+                assign pointer = view_0[32*s+10:32*s];
+            end else begin : high
+                assign pointer = view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
+            end
+            assign late_hits[s] = late_inserts[s] & match_now[index];
+            assign history_pick[s+1] = history_pick[s] | (late_hits[s] ? ({{(HISTORY-1){1'b0}}, 1'b1} << index) : {HISTORY{1'b0}});
+            assign pointer_pick[s+1] = pointer_pick[s] | (late_hits[s] ? pointer : 11'd0);
+        end
+        assign late_history = history_pick[2*SLOTS];
+        assign late_pointer = pointer_pick[2*SLOTS];
+    endgenerate
+
+    always @(*) begin
+        late_backend = 6'd0;
+        for (g = 0; g < HISTORY; g = g + 1) begin
+            if (late_history[g]) begin
+                late_backend = late_backend | history_backend[g];
+            end
+        end
+    end
+
+    assign late_hit = (late_hits != 0);
+    assign late_renew = ((late_history & history_renew) != 0);
+    assign hit_now = key_hit | late_hit;
+
     // ------------------------------------------------------------------
     // Stage F, cycle 10
     // ------------------------------------------------------------------
 
-    reg                 f_valid;
-    reg [295:0]         f_tuple;
-    reg [1:0]           f_class;
-    reg [15:0]          f_tag;
-    reg [7:0]           f_index;
-    reg [7:0]           f_alt_index;
-    reg [19:0]          f_fingerprint;
-    reg [5:0]           f_table_backend;
-    reg [31:0]          f_cookie;
-    reg                 f_cookie_ok;
-    reg [5:0]           f_cookie_backend;
-    reg [255:0]         f_view_0;
-    reg [255:0]         f_view_1;
-    reg                 f_key_hit;
-    reg [2*SLOTS-1:0]   f_key_location;
-    reg [10:0]          f_key_pointer;
-    reg [5:0]           f_key_backend;
-    reg                 f_key_renew;
-    reg [2*SLOTS-1:0]   f_late_inserts;
-    reg [3*2*SLOTS-1:0] f_late_history;
-    reg [HISTORY-1:0]   f_history_match;
-    reg [HISTORY-1:0]   f_history_renew;
-    reg [SLOTS-1:0]     f_free_0;
-    reg [SLOTS-1:0]     f_free_1;
-    reg                 f_full_0;
-    reg                 f_full_1;
-    reg                 f_might_insert;
-
-    wire load_f;
-    wire decide;
 
     assign load_f = advance_even;
     assign decide = advance & odd & f_valid;
@@ -297,20 +358,16 @@ module table_update #(
             f_cookie_backend <= cookie_backend;
             f_view_0 <= view_0;
             f_view_1 <= view_1;
-            f_key_hit <= key_hit;
-            f_key_location <= key_location;
-            f_key_pointer <= key_pointer;
-            f_key_backend <= key_backend;
-            f_key_renew <= key_renew;
-            f_late_inserts <= late_inserts;
-            f_late_history <= slot_history;
-            f_history_match <= history_match;
-            f_history_renew <= history_renew;
+            f_hit <= hit_now;
+            f_location <= key_hit ? key_location : late_hits;
+            f_hit_pointer <= key_hit ? key_pointer : late_pointer;
+            f_hit_backend <= key_hit ? key_backend : late_backend;
+            f_renew_due <= key_hit ? key_renew : late_renew;
             f_free_0 <= empty_0 & ~(empty_0 - 1'b1);
             f_free_1 <= empty_1 & ~(empty_1 - 1'b1);
             f_full_0 <= (empty_0 == {SLOTS{1'b0}});
             f_full_1 <= (empty_1 == {SLOTS{1'b0}});
-            f_might_insert <= ~key_hit & (e_class != CLASS_RST);
+            f_might_insert <= ~hit_now & (e_class != CLASS_RST);
         end
     end
 
@@ -318,10 +375,6 @@ module table_update #(
     // Cycle 10: the decision
     // ------------------------------------------------------------------
 
-    wire [2*SLOTS-1:0] late_hits;
-    wire [HISTORY-1:0] late_history;
-    wire [10:0]        late_pointer;
-    wire               late_hit;
     wire               hit;
     wire [2*SLOTS-1:0] location;
     wire [10:0]        hit_pointer;
@@ -334,7 +387,6 @@ module table_update #(
     wire               is_ack;
     wire               is_rst;
     wire               cookie_accepted;
-    wire               do_insert;
     wire               do_delete;
     wire               do_relocate;
     wire [5:0]         insert_backend;
@@ -347,47 +399,11 @@ module table_update #(
     reg  [2:0]         action;
     reg  [5:0]         backend;
 
-    generate
-        wire [HISTORY-1:0] history_pick [0:2*SLOTS];
-        wire [10:0]        pointer_pick [0:2*SLOTS];
-        assign history_pick[0] = {HISTORY{1'b0}};
-        assign pointer_pick[0] = 11'd0;
-        for (s = 0; s < 2*SLOTS; s = s + 1) begin : late
-            wire [2:0]  index;
-            wire [10:0] pointer;
-            assign index = f_late_history[3*s+2:3*s];
-            if (s < SLOTS) begin : low
-                assign pointer = f_view_0[32*s+10:32*s];
-            end else begin : high
-                assign pointer = f_view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
-            end
-            assign late_hits[s] = f_late_inserts[s] & f_history_match[index];
-            assign history_pick[s+1] = history_pick[s] | (late_hits[s] ? ({{(HISTORY-1){1'b0}}, 1'b1} << index) : {HISTORY{1'b0}});
-            assign pointer_pick[s+1] = pointer_pick[s] | (late_hits[s] ? pointer : 11'd0);
-        end
-        assign late_history = history_pick[2*SLOTS];
-        assign late_pointer = pointer_pick[2*SLOTS];
-    endgenerate
-
-    // A flow inserted after this lookup read its buckets is found by the
-    // full-key compare against the insert history.
-    assign late_hit = (late_hits != 0);
-    assign hit = f_key_hit | late_hit;
-    assign location = f_key_hit ? f_key_location : late_hits;
-    assign hit_pointer = f_key_hit ? f_key_pointer : late_pointer;
-
-    reg [5:0] late_backend;
-    always @(*) begin
-        late_backend = 6'd0;
-        for (g = 0; g < HISTORY; g = g + 1) begin
-            if (late_history[g]) begin
-                late_backend = late_backend | history_backend[g];
-            end
-        end
-    end
-
-    assign hit_backend = f_key_hit ? f_key_backend : late_backend;
-    assign renew = hit & ~is_rst & (f_key_hit ? f_key_renew : ((late_history & f_history_renew) != 0));
+    assign hit = f_hit;
+    assign location = f_location;
+    assign hit_pointer = f_hit_pointer;
+    assign hit_backend = f_hit_backend;
+    assign renew = f_hit & ~is_rst & f_renew_due;
 
     assign below_full = ~occupancy[11];
     assign below_threshold = (occupancy < threshold);
@@ -466,10 +482,10 @@ module table_update #(
     // write, so a lookup that sees the new slot always reads the new key.
     assign write_capture = decide;
     assign write_commit = do_insert | renew;
-    assign write_all = do_insert;
-    assign write_pointer = do_insert ? free_head : hit_pointer;
+    assign write_all = ~f_hit;
+    assign write_pointer = f_hit ? hit_pointer : free_head;
     assign write_tuple = f_tuple;
-    assign write_backend = do_insert ? insert_backend : hit_backend;
+    assign write_backend = f_hit ? hit_backend : insert_backend;
     assign write_time = age_time;
     assign free_pop = decide & do_insert;
 
@@ -992,7 +1008,7 @@ module table_update #(
     wire next_might_insert;
 
     assign next_valid = load_f ? e_valid : (f_valid & ~decide);
-    assign next_might_insert = load_f ? (~key_hit & (e_class != CLASS_RST)) : f_might_insert;
+    assign next_might_insert = load_f ? (~hit_now & (e_class != CLASS_RST)) : f_might_insert;
 
     always @(posedge clk) begin
         if (core_reset) begin
