@@ -746,11 +746,14 @@ package glassfish_model_pkg;
     now_high = counter_high(age_time, decide_high);
     age_low = now_low - entries[id].time_high;
     age_high = now_high - entries[id].time_low;
+    // Without a renewal the age was below half the limit, which bounds the
+    // time from below
     if (age_low >= age_limit / 2) begin
       entries[id].time_low = now_low;
       entries[id].time_high = now_high;
-    end else if (age_high >= age_limit / 2) begin
-      entries[id].time_high = now_high;
+    end else begin
+      if (entries[id].time_low < now_low - age_limit / 2 + 1) entries[id].time_low = now_low - age_limit / 2 + 1;
+      if (age_high >= age_limit / 2) entries[id].time_high = now_high;
     end
     entries[id].aged = 0;
     entries[id].sure_aged_cycle = -1;
@@ -1141,6 +1144,20 @@ package glassfish_model_pkg;
   // Final relocation once traffic has stopped
   function automatic void settle(longint cycle);
     if (relocation_pending && cycle > relocation_until) apply_relocation();
+  endfunction
+
+  function automatic string describe_unsure();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int id = 0; id < RECORDS && shown < 4; id++) begin
+      if (!entries[id].used || !entries[id].maybe) continue;
+      text = {text, $sformatf(" %h... (time %0d to %0d, aged %0d, unsure add %0d)", entries[id].tuple[295:264],
+                              entries[id].time_low, entries[id].time_high, entries[id].aged, entries[id].unsure_add)};
+      shown++;
+    end
+    return text;
   endfunction
 
   function automatic int occupancy_exact();

@@ -1068,7 +1068,7 @@ module glassfish_ft_tb;
   task automatic expect_occupancy();
     int exact;
     exact = occupancy_exact();
-    if (exact < 0) fail("the model holds entries of unsure presence where an exact occupancy is needed");
+    if (exact < 0) fail({"the model holds entries of unsure presence where an exact occupancy is needed:", describe_unsure()});
     else expect_register(REG_OCCUPANCY, exact);
   endtask
 

@@ -3,8 +3,7 @@
   // Workload settings
   // Every SYN and ACK pair adds one entry, so about one insert every four
   // cycles, and the age limit and the scrubber's walk set the occupancy. The
-  // threshold is set to the occupancy measured after the first half of the
-  // warm-up. The cookie tick is far longer than a SYN's wait for its ACK.
+  // cookie tick is far longer than a SYN's wait for its ACK.
   localparam int WORKLOAD_AGE_LIMIT = 16;
   localparam int WORKLOAD_AGE_TICK = 16;
   localparam int WORKLOAD_COOKIE_TICK = 2048;
@@ -16,43 +15,48 @@
   task automatic test_workload();
     real         mpps;
     logic [31:0] inserts, reclaims, deletes, occupancy;
-    int          low_occupancy, high_occupancy, threshold;
+    int          low_occupancy, high_occupancy, threshold, low_threshold, high_threshold;
+    bit          window_open;
     watchdog_cycles = 49500;
+    window_open = 0;
     power_on();
     configure(2048, WORKLOAD_AGE_LIMIT, WORKLOAD_AGE_TICK, WORKLOAD_COOKIE_TICK);
     $display("configured after %0d cycles", cycle);
 
-    // Run the traffic, hold the threshold at the settled occupancy
+    // Run the traffic and move the threshold to the occupancy read every
+    // 1600 cycles, so that SYNs meet the threshold from both sides
     @(posedge clk);
     measure_from = cycle + WORKLOAD_WARMUP;
     measure_to = measure_from + WORKLOAD_WINDOW;
     generator = GEN_WORKLOAD;
-    $display("FIGURE workload_start_ns %0.1f", $realtime);
-    wait_cycles(WORKLOAD_WARMUP / 2);
-    threshold = 0;
-    for (int k = 0; k < 8; k++) begin
-      wait_cycles(500);
-      axi_read(REG_OCCUPANCY);
-      threshold += axi_data;
-    end
-    threshold /= 8;
-    axi_write(REG_THRESHOLD, threshold);
-
-    // Sample the occupancy over AXI
     low_occupancy = 4096;
     high_occupancy = 0;
-    while (cycle < measure_to) begin
+    low_threshold = 4096;
+    high_threshold = 0;
+    for (int sample = 1; cycle < measure_to; sample++) begin
       wait_cycles(400);
+      if (cycle >= measure_from && !window_open) begin
+        $display("FIGURE workload_start_ns %0.1f", $realtime);
+        window_open = 1;
+      end
       axi_read(REG_OCCUPANCY);
-      if (cycle > measure_from && axi_data < low_occupancy) low_occupancy = axi_data;
-      if (cycle > measure_from && axi_data > high_occupancy) high_occupancy = axi_data;
+      occupancy = axi_data;
+      if (window_open && occupancy < low_occupancy) low_occupancy = occupancy;
+      if (window_open && occupancy > high_occupancy) high_occupancy = occupancy;
+      if (sample % 4 == 0) begin
+        threshold = occupancy;
+        axi_write(REG_THRESHOLD, threshold);
+        if (window_open && threshold < low_threshold) low_threshold = threshold;
+        if (window_open && threshold > high_threshold) high_threshold = threshold;
+      end
     end
     generator = GEN_QUEUE;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     mpps = measure_taken * 1000.0 / (WORKLOAD_WINDOW * period_ns);
     $display("lookups taken in the window: %0d in %0d cycles", measure_taken, WORKLOAD_WINDOW);
     $display("FIGURE lookup_mpps %0.2f", mpps);
-    $display("occupancy in the window: %0d to %0d, threshold %0d", low_occupancy, high_occupancy, threshold);
+    $display("occupancy in the window: %0d to %0d, threshold %0d to %0d", low_occupancy, high_occupancy, low_threshold,
+             high_threshold);
     drain();
 
     // Stop the scrubber and close the books
