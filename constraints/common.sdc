@@ -79,14 +79,14 @@ set_input_delay {*}$tck_outside -min 0 $jtag_inputs
 set_output_delay {*}$tck_outside -max 8000 $jtag_outputs
 set_output_delay {*}$tck_outside -min 0 $jtag_outputs
 
-# Scan ports, 30% of the clock period at either side; chain 15 shifts on axi_clk
-set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_inputs
+# Scan ports, 10% of the clock period at either side; chain 15 shifts on axi_clk
+set_input_delay {*}$core_outside -max [expr {0.1 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.1 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$axi_outside -max [expr {0.3 * $axi_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_outside -max [expr {0.1 * $axi_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi_outside -max [expr {0.3 * $axi_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_outside -max [expr {0.1 * $axi_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets

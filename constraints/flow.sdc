@@ -6,5 +6,5 @@ set axi_period 1680
 source [file join $::env(PROJECT_DIR) constraints common.sdc]
 
 # Scan control inputs, left free so that shift paths are built and repaired with the functional ones
-set_input_delay -clock core_clk -max [expr {0.3 * $core_period}] [get_ports {scan_mode scan_en}]
+set_input_delay -clock core_clk -max [expr {0.1 * $core_period}] [get_ports {scan_mode scan_en}]
 set_input_delay -clock core_clk -min 0 [get_ports {scan_mode scan_en}]

@@ -1,9 +1,9 @@
 # Setup repair at placement
 
 # Repair setup against placement parasitics, ahead of detailed placement. The
-# passes are bounded, because a path that is structurally too long is for the
-# RTL to fix and would otherwise keep the repair busy for hours.
+# iterations are bounded, because a path that is structurally too long is for
+# the RTL to fix and would otherwise keep the repair busy for hours.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes $::env(PLACE_REPAIR_PASSES) -verbose
+repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
