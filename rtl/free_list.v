@@ -96,15 +96,18 @@ module free_list (
     assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue;
     assign start_refill = ~clearing & (returned_count == 0) & (candidates != 0) & (queue_count + refills < DEPTH);
 
+    // Index of a one-hot word, each bit an OR over a fixed mask
     function [4:0] encode32;
         input [31:0] onehot;
         integer i;
+        integer b;
+        reg [31:0] mask;
         begin
-            encode32 = 5'd0;
-            for (i = 0; i < 32; i = i + 1) begin
-                if (onehot[i]) begin
-                    encode32 = encode32 | i[4:0];
+            for (b = 0; b < 5; b = b + 1) begin
+                for (i = 0; i < 32; i = i + 1) begin
+                    mask[i] = i[b];
                 end
+                encode32[b] = |(onehot & mask);
             end
         end
     endfunction
@@ -112,12 +115,14 @@ module free_list (
     function [5:0] encode64;
         input [63:0] onehot;
         integer i;
+        integer b;
+        reg [63:0] mask;
         begin
-            encode64 = 6'd0;
-            for (i = 0; i < 64; i = i + 1) begin
-                if (onehot[i]) begin
-                    encode64 = encode64 | i[5:0];
+            for (b = 0; b < 6; b = b + 1) begin
+                for (i = 0; i < 64; i = i + 1) begin
+                    mask[i] = i[b];
                 end
+                encode64[b] = |(onehot & mask);
             end
         end
     endfunction

@@ -294,6 +294,7 @@ module glassfish_ft #(
     wire         d_valid;
     wire [7:0]   d_index;
     wire [7:0]   d_alt_index;
+    wire [19:0]  d_fingerprint;
     wire [295:0] d_tuple;
     wire         e_valid;
     wire [295:0] e_tuple;
@@ -411,6 +412,7 @@ module glassfish_ft #(
         .d_valid            (d_valid),
         .d_index            (d_index),
         .d_alt_index        (d_alt_index),
+        .d_fingerprint      (d_fingerprint),
         .d_tuple            (d_tuple),
         .e_valid            (e_valid),
         .e_tuple            (e_tuple),
@@ -447,6 +449,7 @@ module glassfish_ft #(
     wire [255:0]         view_1;
     wire [6*SLOTS-1:0]   view_flags_0;
     wire [6*SLOTS-1:0]   view_flags_1;
+    wire [2*SLOTS-1:0]   view_fingerprint_match;
 
     wire [2*SLOTS-1:0]   key_mask;
     wire [10:0]          key_pointer;
@@ -534,8 +537,10 @@ module glassfish_ft #(
         .c_fingerprint      (c_fingerprint),
         .d_index            (d_index),
         .d_alt_index        (d_alt_index),
+        .d_fingerprint      (d_fingerprint),
         .e_index            (e_index),
         .e_alt_index        (e_alt_index),
+        .e_fingerprint      (e_fingerprint),
         .queued_0           (queued_0),
         .queued_1           (queued_1),
         .broadcast_0        (broadcast_0),
@@ -545,7 +550,8 @@ module glassfish_ft #(
         .view_0             (view_0),
         .view_1             (view_1),
         .view_flags_0       (view_flags_0),
-        .view_flags_1       (view_flags_1)
+        .view_flags_1       (view_flags_1),
+        .view_fingerprint_match (view_fingerprint_match)
     );
 
     key_store #(.SLOTS(SLOTS)) u_key_store (
@@ -654,6 +660,7 @@ module glassfish_ft #(
         .view_1                (view_1),
         .view_flags_0          (view_flags_0),
         .view_flags_1          (view_flags_1),
+        .view_fingerprint_match (view_fingerprint_match),
         .key_mask              (key_mask),
         .key_pointer           (key_pointer),
         .key_backend           (key_backend),

@@ -30,6 +30,7 @@ module lookup_stages (
     output reg          d_valid,
     output reg  [7:0]   d_index,
     output reg  [7:0]   d_alt_index,
+    output reg  [19:0]  d_fingerprint,
     output reg  [295:0] d_tuple,
 
     output reg          e_valid,
@@ -58,7 +59,6 @@ module lookup_stages (
     reg [15:0]  c_tag;
     reg [1:0]   d_class;
     reg [15:0]  d_tag;
-    reg [19:0]  d_fingerprint;
     reg [5:0]   d_table_backend;
     reg [1:0]   ingress_class;
 

@@ -15,8 +15,10 @@ module slot_match #(
     input  wire [19:0]           c_fingerprint,
     input  wire [7:0]            d_index,
     input  wire [7:0]            d_alt_index,
+    input  wire [19:0]           d_fingerprint,
     input  wire [7:0]            e_index,
     input  wire [7:0]            e_alt_index,
+    input  wire [19:0]           e_fingerprint,
 
     input  wire [48:0]           queued_0,
     input  wire [48:0]           queued_1,
@@ -29,7 +31,8 @@ module slot_match #(
     output wire [255:0]          view_0,
     output wire [255:0]          view_1,
     output wire [6*SLOTS-1:0]    view_flags_0,
-    output wire [6*SLOTS-1:0]    view_flags_1
+    output wire [6*SLOTS-1:0]    view_flags_1,
+    output wire [2*SLOTS-1:0]    view_fingerprint_match
 );
 
     localparam KIND_INSERT = 2'd1;
@@ -185,6 +188,38 @@ module slot_match #(
             flags_8_0 <= view_flags_0;
             flags_8_1 <= view_flags_1;
         end
+    end
+
+    // Fingerprint compare of the held words, one cycle ahead
+    // The compare for cycle 9 is registered with the word in cycle 8, and
+    // only a slot that the broadcast of cycle 9 names is compared again, so
+    // the decision inputs do not wait for a 20-bit compare behind the patch.
+    reg  [2*SLOTS-1:0] equal_8;
+    wire [2*SLOTS-1:0] equal_next;
+    wire               broadcast_equal_0;
+    wire               broadcast_equal_1;
+    wire               broadcast_here_0;
+    wire               broadcast_here_1;
+
+    assign broadcast_equal_0 = (broadcast_0[35:16] == e_fingerprint);
+    assign broadcast_equal_1 = (broadcast_1[35:16] == e_fingerprint);
+    assign broadcast_here_0 = broadcast_0[48] & (broadcast_0[47:40] == e_index);
+    assign broadcast_here_1 = broadcast_1[48] & (broadcast_1[47:40] == e_alt_index);
+
+    genvar t;
+    generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : held_compare
+            assign equal_next[t] = load_next ? (held_word_6_0[32*t+30:32*t+11] == d_fingerprint)
+                                             : (view_0[32*t+30:32*t+11] == e_fingerprint);
+            assign equal_next[SLOTS+t] = load_next ? (held_word_6_1[32*t+30:32*t+11] == d_fingerprint)
+                                                   : (view_1[32*t+30:32*t+11] == e_fingerprint);
+            assign view_fingerprint_match[t] = (broadcast_here_0 & (broadcast_0[39:37] == t)) ? broadcast_equal_0 : equal_8[t];
+            assign view_fingerprint_match[SLOTS+t] = (broadcast_here_1 & (broadcast_1[39:37] == t)) ? broadcast_equal_1 : equal_8[SLOTS+t];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        equal_8 <= equal_next;
     end
 
     // Fingerprint compare in cycle 5

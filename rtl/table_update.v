@@ -24,6 +24,7 @@ module table_update #(
     input  wire [255:0]        view_1,
     input  wire [6*SLOTS-1:0]  view_flags_0,
     input  wire [6*SLOTS-1:0]  view_flags_1,
+    input  wire [2*SLOTS-1:0]  view_fingerprint_match,
     input  wire [2*SLOTS-1:0]  key_mask,
     input  wire [10:0]         key_pointer,
     input  wire [5:0]          key_backend,
@@ -199,7 +200,7 @@ module table_update #(
             assign slot_changed[s] = flags[0];
             assign slot_inserted[s] = flags[0] & (flags[2:1] == KIND_INSERT);
             assign slot_moved[s] = flags[0] & (flags[2:1] == KIND_MOVE);
-            assign slot_fingerprint_match[s] = (value[30:11] == e_fingerprint);
+            assign slot_fingerprint_match[s] = view_fingerprint_match[s];
             assign slot_pointer_match[s] = (value[10:0] == key_pointer);
             assign slot_history[3*s+2:3*s] = flags[5:3];
         end
