@@ -5,6 +5,7 @@ module age_scrubber #(
 ) (
     input  wire                clk,
     input  wire                core_reset,
+    input  wire                odd,
     input  wire                enable,
     input  wire [9:0]          age_limit,
     input  wire [9:0]          age_time,
@@ -134,11 +135,33 @@ module age_scrubber #(
     assign age = age_time - key_time;
 
     // Offer expired entries that nothing has changed or renewed since the read
+    // The offer is picked in the odd cycle before the even cycle of the
+    // decision. In that cycle only its own slot is checked again, against the
+    // flags and a renewal decided in the odd cycle.
+    reg        offer_ready;
+    reg [2:0]        offer_index;
+    reg [SLOTS-1:0]  offer_select;
+    reg [10:0]       offer_entry;
+
     assign ready = expired & valid & ~changed & ~renewed & ~renew_hit;
     assign first_ready = ready & ~(ready - 1'b1);
-    assign offer_valid = (state == STATE_OFFER) & (ready != 0) & enable;
-    assign offer_slot = ready_index;
-    assign offer_pointer = ready_pointer;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            offer_ready <= 1'b0;
+        end else begin
+            offer_ready <= odd & (ready != 0);
+        end
+        offer_index <= ready_index;
+        offer_select <= first_ready;
+        offer_entry <= ready_pointer;
+    end
+
+    assign offer_valid = (state == STATE_OFFER) & enable & offer_ready
+                         & ((offer_select & expired & ~changed & ~renewed) != 0)
+                         & ~(renew_valid & (renew_pointer == offer_entry));
+    assign offer_slot = offer_index;
+    assign offer_pointer = offer_entry;
     assign offer_word = word;
 
     // An empty bucket is left right after its read, so an idle walk reads
@@ -227,7 +250,7 @@ module age_scrubber #(
             if (key_valid & (age >= age_limit)) begin
                 expired <= expired | key_data;
             end else if (offer_taken) begin
-                expired <= expired & ~first_ready;
+                expired <= expired & ~offer_select;
             end
             renewed <= renewed | (renew_hit & valid);
         end

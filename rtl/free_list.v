@@ -56,10 +56,10 @@ module free_list (
     reg        clearing;
     reg [5:0]  clear_word;
 
-    wire [31:0] busy;
     wire [31:0] candidates;
     wire [31:0] candidate;
-    wire [4:0]  candidate_index;
+    reg  [4:0]  candidate_index;
+    reg         candidate_any;
     wire [2:0]  refills;
     wire [10:0] returned_head;
     wire        to_queue;
@@ -81,20 +81,28 @@ module free_list (
     integer k;
     genvar n;
 
-    // Words in flight are avoided while another word has free bits. A word
-    // can still be taken again at once, because its newest contents are
-    // forwarded to the fetch, and a fetch that finds no free bit adds none.
-    assign busy = (read_valid ? (32'd1 << read_word) : 32'd0) | (modify_valid ? (32'd1 << modify_word) : 32'd0);
-    assign candidates = ((summary & ~busy) != 32'd0) ? (summary & ~busy) : summary;
+    // The word to read next is picked from the summary one cycle ahead. A
+    // word can be taken again while it is in flight, because its newest
+    // contents are forwarded to the fetch, and a fetch that finds no free bit
+    // adds no pointer.
+    assign candidates = summary;
     assign candidate = candidates & ~below_candidates;
-    assign candidate_index = encode32(candidate);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            candidate_any <= 1'b0;
+        end else begin
+            candidate_any <= (summary != 32'd0);
+        end
+        candidate_index <= encode32(candidate);
+    end
     assign refills = {2'b00, read_valid & read_refill} + {2'b00, modify_valid & modify_refill} + {2'b00, picked};
 
     // Returned pointers first, into the queue when it has room
     assign returned_head = returned[0];
     assign to_queue = (returned_count != 0) & ~clearing & (queue_count + refills < DEPTH);
     assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue;
-    assign start_refill = ~clearing & (returned_count == 0) & (candidates != 0) & (queue_count + refills < DEPTH);
+    assign start_refill = ~clearing & (returned_count == 0) & candidate_any & (queue_count + refills < DEPTH);
 
     // Index of a one-hot word, each bit an OR over a fixed mask
     function [4:0] encode32;

@@ -612,6 +612,7 @@ module glassfish_ft #(
     age_scrubber #(.SLOTS(SLOTS)) u_age_scrubber (
         .clk           (clk),
         .core_reset    (core_reset),
+        .odd           (odd),
         .enable        (scrub_enable),
         .age_limit     (age_limit),
         .age_time      (age_time),

@@ -158,11 +158,14 @@ module table_update #(
     reg [5:0]           f_cookie_backend;
     reg [255:0]         f_view_0;
     reg [255:0]         f_view_1;
-    reg                 f_hit;
+    reg                 f_key_hit;
+    reg                 f_late_hit;
     reg [2*SLOTS-1:0]   f_location;
     reg [10:0]          f_hit_pointer;
-    reg [5:0]           f_hit_backend;
-    reg                 f_renew_due;
+    reg [5:0]           f_key_backend;
+    reg [5:0]           f_late_backend;
+    reg                 f_key_renew;
+    reg                 f_late_renew;
     reg [SLOTS-1:0]     f_free_0;
     reg [SLOTS-1:0]     f_free_1;
     reg                 f_full_0;
@@ -251,7 +254,6 @@ module table_update #(
     wire [2*SLOTS-1:0] kept;
     wire [2*SLOTS-1:0] moved;
     wire [2*SLOTS-1:0] key_hit_slots;
-    wire [2*SLOTS-1:0] key_location;
     wire [2*SLOTS-1:0] late_inserts;
     wire [SLOTS-1:0]   empty_0;
     wire [SLOTS-1:0]   empty_1;
@@ -261,8 +263,9 @@ module table_update #(
 
     assign kept = key_mask & ~slot_changed;
     assign moved = slot_moved & slot_valid & slot_pointer_match & {2*SLOTS{key_mask != 0}};
-    assign key_hit_slots = (kept != 0) ? kept : moved;
-    assign key_location = key_hit_slots & ~(key_hit_slots - 1'b1);
+    // A flow has one slot, so at most one slot is kept or moved and no
+    // priority is needed between them.
+    assign key_hit_slots = kept | moved;
     assign key_hit = (key_hit_slots != 0);
     assign late_inserts = slot_inserted & slot_valid & slot_fingerprint_match;
     assign empty_0 = ~slot_valid[SLOTS-1:0];
@@ -278,7 +281,6 @@ module table_update #(
     wire [HISTORY-1:0] match_now;
     wire [2*SLOTS-1:0] late_hits;
     wire [HISTORY-1:0] late_history;
-    wire [10:0]        late_pointer;
     wire               late_hit;
     wire               late_renew;
     wire               hit_now;
@@ -294,24 +296,14 @@ module table_update #(
 
     generate
         wire [HISTORY-1:0] history_pick [0:2*SLOTS];
-        wire [10:0]        pointer_pick [0:2*SLOTS];
         assign history_pick[0] = {HISTORY{1'b0}};
-        assign pointer_pick[0] = 11'd0;
         for (s = 0; s < 2*SLOTS; s = s + 1) begin : late
             wire [2:0]  index;
-            wire [10:0] pointer;
             assign index = slot_history[3*s+2:3*s];
-            if (s < SLOTS) begin : low
-                assign pointer = view_0[32*s+10:32*s];
-            end else begin : high
-                assign pointer = view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
-            end
             assign late_hits[s] = late_inserts[s] & match_now[index];
             assign history_pick[s+1] = history_pick[s] | (late_hits[s] ? ({{(HISTORY-1){1'b0}}, 1'b1} << index) : {HISTORY{1'b0}});
-            assign pointer_pick[s+1] = pointer_pick[s] | (late_hits[s] ? pointer : 11'd0);
         end
         assign late_history = history_pick[2*SLOTS];
-        assign late_pointer = pointer_pick[2*SLOTS];
     endgenerate
 
     always @(*) begin
@@ -326,6 +318,25 @@ module table_update #(
     assign late_hit = (late_hits != 0);
     assign late_renew = ((late_history & history_renew) != 0);
     assign hit_now = key_hit | late_hit;
+
+    // The hit's pointer is read from its slot, which holds the matched
+    // pointer for a key-store hit too.
+    wire [10:0] hit_pointer_now;
+
+    generate
+        wire [10:0] hit_pick [0:2*SLOTS];
+        assign hit_pick[0] = 11'd0;
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : hit_slot
+            wire [10:0] pointer;
+            if (s < SLOTS) begin : low
+                assign pointer = view_0[32*s+10:32*s];
+            end else begin : high
+                assign pointer = view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
+            end
+            assign hit_pick[s+1] = hit_pick[s] | ((key_hit_slots[s] | late_hits[s]) ? pointer : 11'd0);
+        end
+        assign hit_pointer_now = hit_pick[2*SLOTS];
+    endgenerate
 
     // ------------------------------------------------------------------
     // Stage F, cycle 10
@@ -359,11 +370,14 @@ module table_update #(
             f_cookie_backend <= cookie_backend;
             f_view_0 <= view_0;
             f_view_1 <= view_1;
-            f_hit <= hit_now;
-            f_location <= key_hit ? key_location : late_hits;
-            f_hit_pointer <= key_hit ? key_pointer : late_pointer;
-            f_hit_backend <= key_hit ? key_backend : late_backend;
-            f_renew_due <= key_hit ? key_renew : late_renew;
+            f_key_hit <= key_hit;
+            f_late_hit <= late_hit;
+            f_location <= key_hit_slots | late_hits;
+            f_hit_pointer <= hit_pointer_now;
+            f_key_backend <= key_backend;
+            f_late_backend <= late_backend;
+            f_key_renew <= key_renew;
+            f_late_renew <= late_renew;
             f_free_0 <= empty_0 & ~(empty_0 - 1'b1);
             f_free_1 <= empty_1 & ~(empty_1 - 1'b1);
             f_full_0 <= (empty_0 == {SLOTS{1'b0}});
@@ -400,11 +414,11 @@ module table_update #(
     reg  [2:0]         action;
     reg  [5:0]         backend;
 
-    assign hit = f_hit;
+    assign hit = f_key_hit | f_late_hit;
     assign location = f_location;
     assign hit_pointer = f_hit_pointer;
-    assign hit_backend = f_hit_backend;
-    assign renew = f_hit & ~is_rst & f_renew_due;
+    assign hit_backend = f_key_hit ? f_key_backend : f_late_backend;
+    assign renew = ~is_rst & ((f_key_hit & f_key_renew) | (f_late_hit & f_late_renew));
 
     assign below_full = ~occupancy[11];
     assign below_threshold = (occupancy < threshold);
@@ -483,10 +497,10 @@ module table_update #(
     // write, so a lookup that sees the new slot always reads the new key.
     assign write_capture = decide;
     assign write_commit = do_insert | renew;
-    assign write_all = ~f_hit;
-    assign write_pointer = f_hit ? hit_pointer : free_head;
+    assign write_all = ~hit;
+    assign write_pointer = hit ? hit_pointer : free_head;
     assign write_tuple = f_tuple;
-    assign write_backend = f_hit ? hit_backend : insert_backend;
+    assign write_backend = hit ? hit_backend : insert_backend;
     assign write_time = age_time;
     assign free_pop = decide & do_insert;
 
