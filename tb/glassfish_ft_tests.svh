@@ -268,8 +268,11 @@
 
   // ---------------------------------------------------------------------
   // Aging: renewal, reclaim and the age limit's ceiling
+  localparam int RACING = 600;
+
   task automatic test_aging();
     logic [295:0] keep, keep_half, idle, longer, longest, still;
+    logic [295:0] racing [RACING];
     logic [295:0] late [6];
     longint start;
     watchdog_cycles = 40000;
@@ -342,6 +345,26 @@
     wait_cycles(2400);
     expect_lookup(SEND_ACK, still, 0, ACTION_HIT);
     expect_lookup(SEND_FIN, longest, 0, ACTION_HIT);
+
+    // Many entries age together and are hit while the scrubber reclaims
+    // them, so renewals meet reclaims of the same entries. A hit renews, an
+    // ACK that misses inserts again, and either way the next round hits.
+    $display("Renewals racing the scrubber");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 8, 256, 0);
+    for (int k = 0; k < RACING; k++) racing[k] = fresh();
+    for (int k = 0; k < RACING; k++) void'(send(SEND_SYN, racing[k], 0, ACTION_INSERT));
+    start = cycle;
+    drain();
+    while (cycle < start + 8 * 256 + 2000) @(posedge clk);
+    for (int k = 0; k < RACING; k++) void'(send(SEND_ACK, racing[k], 0, -1));
+    drain();
+    for (int k = 0; k < RACING; k++) void'(send(SEND_FIN, racing[k], 0, ACTION_HIT));
+    drain();
+    axi_read(REG_RECLAIMS);
+    $display("%0d of %0d entries were reclaimed before their hit", axi_data, RACING);
+    if (axi_data == 0 || axi_data == RACING) fail("the hits did not meet the scrubber's reclaims");
   endtask
 
   // ---------------------------------------------------------------------
@@ -414,7 +437,14 @@
     expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0200_0000, ACTION_REJECTED);
     expect_lookup(SEND_ACK_COOKIE, u, cookie ^ 32'h0800_0000, ACTION_REJECTED);
     expect_lookup(SEND_ACK_COOKIE, fresh(), cookie, ACTION_REJECTED);
-    expect_lookup(SEND_ACK_COOKIE, u, cookie, ACTION_ACCEPTED);
+
+    // A cookie that carries the MAC of T - 1 but another time field
+    tampered = make_cookie(u, 16'(time_zero - 1), cookie[26:25], cookie[24:19], secret);
+    tampered[31:27] = 5'(time_zero + 9);
+    expect_lookup(SEND_ACK_COOKIE, u, tampered, ACTION_REJECTED);
+    tampered[31:27] = 5'(time_zero - 1);
+    expect_lookup(SEND_ACK_COOKIE, u, tampered, ACTION_ACCEPTED);
+    expect_lookup(SEND_ACK_COOKIE, u, cookie, ACTION_HIT);
 
     $display("Other classes at and below the threshold");
     v = fresh();
@@ -480,6 +510,8 @@
   // 0, SLOTS more fill bank 1, and the three after that meet a full pair.
   task automatic test_full_buckets();
     logic [295:0] a [2 * SLOTS + 2];
+    logic [295:0] neighbours [SLOTS + 2];
+    logic [295:0] fill [CAPACITY];
     logic [295:0] moved, mover, outsider, removed;
     logic [7:0] index, mix;
     logic [31:0] cookie;
@@ -503,17 +535,30 @@
     second = 2 * SLOTS;
     third = 2 * SLOTS + 1;
 
+    // Two flows of another bank-0 bucket wait in the bank-1 bucket that the
+    // move will fill, so that the move must keep them
+    for (int k = 0; k < SLOTS + 2; k++) begin
+      pair_index[k] = index ^ 8'h81;
+      pair_mix[k] = (k < SLOTS) ? mix : (index ^ 8'h81) ^ (index ^ mix ^ 8'h33);
+    end
+    make_pairs(SLOTS + 2);
+    for (int k = 0; k < SLOTS + 2; k++) neighbours[k] = pair_out[k];
+
     $display("Fill bank 0 and bank 1 of one pair");
+    for (int k = 0; k < SLOTS + 2; k++) expect_lookup(SEND_SYN, neighbours[k], 0, ACTION_INSERT);
     for (int k = 0; k < SLOTS - 1; k++) expect_lookup(SEND_SYN, a[k], 0, ACTION_INSERT);
     expect_lookup(SEND_SYN, moved, 0, ACTION_INSERT);
     for (int k = SLOTS - 1; k < first; k++) expect_lookup(SEND_SYN, a[k], 0, ACTION_INSERT);
 
+    // The victim is looked up back to back while it moves
     $display("A full pair gives a cookie and moves the highest bank-0 slot");
-    expect_lookup(SEND_SYN, a[first], 0, ACTION_COOKIE);
-    expect_lookup(SEND_ACK, moved, 0, ACTION_HIT);
+    void'(send(SEND_SYN, a[first], 0, ACTION_COOKIE));
+    for (int k = 0; k < 8; k++) void'(send(SEND_ACK, moved, 0, ACTION_HIT));
+    drain();
     wait_cycles(64);
     expect_lookup(SEND_SYN, a[first], 0, ACTION_INSERT);
     expect_lookup(SEND_ACK, moved, 0, ACTION_HIT);
+    for (int k = 0; k < SLOTS + 2; k++) expect_lookup(SEND_FIN, neighbours[k], 0, ACTION_HIT);
     expect_register(REG_RELOCATIONS, 1);
 
     $display("A victim whose other bucket is full stays");
@@ -534,7 +579,9 @@
     expect_lookup(SEND_RST, a[first], 0, ACTION_DELETE);
     expect_lookup(SEND_SYN, a[third], 0, ACTION_INSERT);
     expect_lookup(SEND_SYN, mover, 0, ACTION_INSERT);
-    expect_lookup(SEND_SYN, a[second], 0, ACTION_COOKIE);
+    void'(send(SEND_SYN, a[second], 0, ACTION_COOKIE));
+    for (int k = 0; k < 8; k++) void'(send(SEND_FIN, mover, 0, ACTION_HIT));
+    drain();
     wait_cycles(64);
     expect_register(REG_RELOCATIONS, 2);
     expect_lookup(SEND_SYN, a[second], 0, ACTION_INSERT);
@@ -558,6 +605,31 @@
     for (int k = 0; k < CAPACITY; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
     removed = pair_out[100 * 2 * SLOTS + 1];
     drain(40000);
+    expect_register(REG_OCCUPANCY, 2048);
+    for (int k = 0; k < CAPACITY; k++) void'(send(SEND_ACK, pair_out[k], 0, ACTION_HIT));
+    drain(40000);
+
+    // At capacity an insert needs the pointer that the RST just before it
+    // frees, so the decision must wait for it
+    $display("Deletes and inserts back to back at capacity");
+    for (int k = 0; k < CAPACITY; k++) fill[k] = pair_out[k];
+    for (int k = 0; k < 8; k++) begin
+      pair_index[k] = 8'(200 + k / 2);
+      pair_mix[k] = mix;
+    end
+    make_pairs(8);
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, fill[(200 + k) * 2 * SLOTS], 0, ACTION_DELETE));
+      void'(send(SEND_SYN, pair_out[2 * k], 0, ACTION_INSERT));
+      void'(send(SEND_SYN, pair_out[2 * k + 1], 0, ACTION_COOKIE));
+      void'(send(SEND_ACK, pair_out[2 * k], 0, ACTION_HIT));
+    end
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, pair_out[2 * k], 0, ACTION_DELETE));
+      void'(send(SEND_SYN, fill[(200 + k) * 2 * SLOTS], 0, ACTION_INSERT));
+    end
+    drain();
     expect_register(REG_OCCUPANCY, 2048);
     make_pair(8'd100, mix ^ 8'h0F);
     outsider = pair_tuple;
@@ -763,6 +835,24 @@
       expect_register(REG_BACKEND0 + 12'h004, 0);
       configure(2 + 30 * round, 0, 0, 0);
       wait_cycles(1500);
+    end
+    generator = GEN_QUEUE;
+    drain();
+    check_counters(1);
+
+    // Resets at many points of full-rate traffic, with the reset values of
+    // the secret and the backend table
+    $display("Core resets at many points of full-rate traffic");
+    configure(8, 0, 0, 0);
+    start_random_traffic(48);
+    wait_cycles(500);
+    for (int round = 0; round < 16; round++) begin
+      wait_cycles(40 + random_below(40));
+      hold_core_reset();
+      wait_clear_done();
+      axi_write(REG_THRESHOLD, 8);
+      axi_write(REG_CONTROL, 1);
+      wait_cycles(60 + round);
     end
     generator = GEN_QUEUE;
     drain();
