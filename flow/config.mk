@@ -45,7 +45,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_keepout.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/placement_guides.tcl
+export PASS_STAGE_STRIP = 6.48
 export KEY_ROW_SOUTH_BAND = 15.12
 export KEY_PAIR_CHANNEL = 16.2
 export MACRO_PLACE_HALO = 2 2
@@ -59,8 +60,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_REPAIR_PASSES = 200
+export PLACE_REPAIR_ITERATIONS = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl

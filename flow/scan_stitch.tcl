@@ -224,5 +224,3 @@ foreach chain $chains {
 close $file
 utl::info FLW 734 "Stitched $index chains, [dict size $first_stages] synchronizer stages kept in pairs, list in $::env(SCAN_CHAIN_FILE)"
 
-# Join the supplies of the cells added since the grid was built
-source $::env(FLOW_DIR)/global_connect.tcl

@@ -1,0 +1,32 @@
+# Pass-through stage placement
+
+# Put each pass-through flip-flop right beside its own pin, stage one under
+# pass_in at the north edge and stage two over pass_out at the south edge, in
+# six staggered rows inside the stage's fence. Global placement does not keep
+# the fences, and once put both stages at the south pins; detailed placement
+# then legalizes each flip-flop inside its fence.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+foreach {stage port} {stage_one pass_in stage_two pass_out} {
+  set region [$block findRegion pass_$stage]
+  set fence [lindex [$region getBoundaries] 0]
+  set moved 0
+  foreach inst [$region getRegionInsts] {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      continue
+    }
+    set pin [[$block findBTerm "$port\[$bit\]"] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max([$fence xMin], min([$fence xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
+    set row [expr {$bit % 6}]
+    if {$stage eq "stage_one"} {
+      set y [expr {[$fence yMax] - ($row + 1) * $row_height}]
+    } else {
+      set y [expr {[$fence yMin] + $row * $row_height}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 707 "Placed $moved flip-flops of pass-through $stage beside their $port pins"
+}
