@@ -80,9 +80,19 @@ module age_scrubber #(
 
     assign bank_select = position[0];
     assign bank_bucket = position[8:1];
-    assign read_word = bank_select ? read_data_1 : read_data_0;
-    assign queued = bank_select ? queued_1 : queued_0;
-    assign broadcast = bank_select ? broadcast_1 : broadcast_0;
+    // The bank of the bucket in work is kept in its own register, which steers
+    // the wide read and patch selects
+    reg read_bank;
+
+    always @(posedge clk) begin
+        if (bank_grant) begin
+            read_bank <= position[0];
+        end
+    end
+
+    assign read_word = read_bank ? read_data_1 : read_data_0;
+    assign queued = read_bank ? queued_1 : queued_0;
+    assign broadcast = read_bank ? broadcast_1 : broadcast_0;
 
     // Keep the bucket up to date
     slot_patch #(.SLOTS(SLOTS)) u_held (

@@ -261,13 +261,29 @@ module free_list (
         end
     end
 
+    // The summary follows each bitmap write one cycle later. A stale summary
+    // bit only costs a fetch that finds no free bit.
+    reg       summary_update;
+    reg [4:0] summary_word;
+    reg       summary_free;
+
+    always @(posedge clk) begin
+        if (core_reset | clearing) begin
+            summary_update <= 1'b0;
+        end else begin
+            summary_update <= modify_valid;
+        end
+        summary_word <= modify_word;
+        summary_free <= ~modify_refill | ((fetched & below) != 64'd0);
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
             summary <= 32'd0;
         end else if (clearing) begin
             summary <= 32'hFFFFFFFF;
-        end else if (modify_valid) begin
-            summary[modify_word] <= (changed != 64'd0);
+        end else if (summary_update) begin
+            summary[summary_word] <= summary_free;
         end
     end
 

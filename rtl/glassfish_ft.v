@@ -442,6 +442,7 @@ module glassfish_ft #(
     wire [48:0]          queued_1;
     wire [48:0]          broadcast_0;
     wire [48:0]          broadcast_1;
+    wire [1:0]           broadcast_here;
 
     wire [2*SLOTS-1:0]   candidate_mask;
     wire [22*SLOTS-1:0]  candidate_pointers;
@@ -545,6 +546,7 @@ module glassfish_ft #(
         .queued_1           (queued_1),
         .broadcast_0        (broadcast_0),
         .broadcast_1        (broadcast_1),
+        .broadcast_here     (broadcast_here),
         .candidate_mask     (candidate_mask),
         .candidate_pointers (candidate_pointers),
         .view_0             (view_0),
@@ -649,6 +651,8 @@ module glassfish_ft #(
         .advance_even          (advance_even),
         .c_valid               (c_valid),
         .d_valid               (d_valid),
+        .d_index               (d_index),
+        .d_alt_index           (d_alt_index),
         .e_valid               (e_valid),
         .e_tuple               (e_tuple),
         .e_class               (e_class),
@@ -697,6 +701,7 @@ module glassfish_ft #(
         .queued_1              (queued_1),
         .broadcast_0           (broadcast_0),
         .broadcast_1           (broadcast_1),
+        .broadcast_here        (broadcast_here),
         .scrub_bank_request    (scrub_bank_request),
         .scrub_bank_select     (scrub_bank_select),
         .scrub_bank_bucket     (scrub_bank_bucket),

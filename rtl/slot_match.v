@@ -24,6 +24,7 @@ module slot_match #(
     input  wire [48:0]           queued_1,
     input  wire [48:0]           broadcast_0,
     input  wire [48:0]           broadcast_1,
+    input  wire [1:0]            broadcast_here,
 
     output wire [2*SLOTS-1:0]    candidate_mask,
     output wire [22*SLOTS-1:0]   candidate_pointers,
@@ -68,6 +69,8 @@ module slot_match #(
     wire [6*SLOTS-1:0] held_flags_6_1;
 
     wire load_next;
+    wire broadcast_here_0;
+    wire broadcast_here_1;
 
     assign load_next = advance_even;
 
@@ -131,16 +134,17 @@ module slot_match #(
         .word_out(held_word_6_1), .flags_out(held_flags_6_1)
     );
 
+    // The bucket compare for stage E was made when the broadcast was formed
     slot_patch #(.SLOTS(SLOTS)) u_held_8_0 (
         .bucket(e_index), .word_in(word_8_0), .flags_in(flags_8_0),
-        .entry_valid(broadcast_0[48]), .entry_bucket(broadcast_0[47:40]), .entry_slot(broadcast_0[39:37]),
+        .entry_valid(broadcast_here_0), .entry_bucket(e_index), .entry_slot(broadcast_0[39:37]),
         .entry_value(broadcast_0[36:5]), .entry_kind(broadcast_0[4:3]), .entry_history(broadcast_0[2:0]),
         .word_out(view_0), .flags_out(view_flags_0)
     );
 
     slot_patch #(.SLOTS(SLOTS)) u_held_8_1 (
         .bucket(e_alt_index), .word_in(word_8_1), .flags_in(flags_8_1),
-        .entry_valid(broadcast_1[48]), .entry_bucket(broadcast_1[47:40]), .entry_slot(broadcast_1[39:37]),
+        .entry_valid(broadcast_here_1), .entry_bucket(e_alt_index), .entry_slot(broadcast_1[39:37]),
         .entry_value(broadcast_1[36:5]), .entry_kind(broadcast_1[4:3]), .entry_history(broadcast_1[2:0]),
         .word_out(view_1), .flags_out(view_flags_1)
     );
@@ -198,13 +202,11 @@ module slot_match #(
     wire [2*SLOTS-1:0] equal_next;
     wire               broadcast_equal_0;
     wire               broadcast_equal_1;
-    wire               broadcast_here_0;
-    wire               broadcast_here_1;
 
     assign broadcast_equal_0 = (broadcast_0[35:16] == e_fingerprint);
     assign broadcast_equal_1 = (broadcast_1[35:16] == e_fingerprint);
-    assign broadcast_here_0 = broadcast_0[48] & (broadcast_0[47:40] == e_index);
-    assign broadcast_here_1 = broadcast_1[48] & (broadcast_1[47:40] == e_alt_index);
+    assign broadcast_here_0 = broadcast_0[48] & broadcast_here[0];
+    assign broadcast_here_1 = broadcast_1[48] & broadcast_here[1];
 
     genvar t;
     generate

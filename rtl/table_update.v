@@ -12,6 +12,8 @@ module table_update #(
 
     input  wire                c_valid,
     input  wire                d_valid,
+    input  wire [7:0]          d_index,
+    input  wire [7:0]          d_alt_index,
     input  wire                e_valid,
     input  wire [295:0]        e_tuple,
     input  wire [1:0]          e_class,
@@ -65,6 +67,7 @@ module table_update #(
     output wire [48:0]         queued_1,
     output reg  [48:0]         broadcast_0,
     output reg  [48:0]         broadcast_1,
+    output reg  [1:0]          broadcast_here,
 
     input  wire                scrub_bank_request,
     input  wire                scrub_bank_select,
@@ -643,7 +646,7 @@ module table_update #(
     assign relocation_go = background & relocation_ready & ~relocation_blocked;
     assign relocation_move = relocation_go & ~relocation_flags_0[6*(SLOTS-1)] & (target_free != 0);
     assign reclaim_blocked = scrub_touch | ~queue_empty[scrub_bank_select];
-    assign reclaim_go = background & ~relocation_go & scrub_offer_valid & ~reclaim_blocked;
+    assign reclaim_go = background & ~relocation_ready & scrub_offer_valid & ~reclaim_blocked;
     assign scrub_offer_taken = reclaim_go;
 
     // ------------------------------------------------------------------
@@ -671,9 +674,9 @@ module table_update #(
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
     assign update_address_0 = ~write_head[0] ? scrub_bank_bucket
-                                             : (queue_empty[0] ? (relocation_go ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0]);
+                                             : (queue_empty[0] ? (relocation_ready ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0]);
     assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
-                                             : (queue_empty[1] ? (relocation_go ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1]);
+                                             : (queue_empty[1] ? (relocation_ready ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1]);
     assign write_data_0 = queue_word[0];
     assign write_data_1 = queue_word[1];
 
@@ -742,7 +745,7 @@ module table_update #(
                 push_word[0] = insert_word;
                 push_word[1] = insert_word;
             end
-        end else if (relocation_go) begin
+        end else if (relocation_ready) begin
             push[0] = relocation_move;
             push[1] = relocation_move;
             push_bucket[0] = relocation_bucket_0;
@@ -780,6 +783,13 @@ module table_update #(
             end
         end
     endfunction
+
+    // Note whether each broadcast names a bucket of the lookup that will be in
+    // stage E, so that its view in cycle 9 needs no bucket compare.
+    always @(posedge clk) begin
+        broadcast_here[0] <= (push_bucket[0] == (advance_even ? d_index : e_index));
+        broadcast_here[1] <= (push_bucket[1] == (advance_even ? d_alt_index : e_alt_index));
+    end
 
     // Broadcast each entry for one cycle to every bucket word in flight
     always @(posedge clk) begin
