@@ -13,20 +13,22 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci ci-function ci-early signoff signoff-own
 
 help:
-	@echo "make ci        checks run by CI: lock, design, bench, mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make -j2 ci    checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench     every testbench run on the RTL"
 	@echo "make model     Murphi models of the update pipeline (outside CI)"
 	@echo "make signoff   the whole flow to GDS and the complete sign-off run"
 
-# Function checks on the sources
+# Function checks on the sources, beside the flow's eight threads
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 
-# Constraints and taps on the placed database
+# Constraints, taps, floorplan and scan targets on the placed database
 ci-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
 
-ci: ci-function ci-early check-floorplan check-floorplan-bad
+ci: ci-function ci-early
 	@echo "CI checks finished"
 
 # Whole sign-off from a clean checkout
