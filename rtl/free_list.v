@@ -46,7 +46,7 @@ module free_list (
     reg [5:0]  modify_bit;
     reg [63:0] fetched;
     reg        picked;
-    reg [10:0] picked_pointer;
+    wire [10:0] picked_pointer;
     reg        last_valid;
     reg [4:0]  last_word;
     reg [63:0] last_changed;
@@ -67,7 +67,6 @@ module free_list (
     wire        start_refill;
     wire [63:0] below;
     wire [63:0] lowest;
-    wire [5:0]  lowest_index;
     wire [63:0] changed;
     wire        refilled;
     wire [2:0]  refill_place;
@@ -153,17 +152,22 @@ module free_list (
     assign below_candidates = {summary_prefix[5][30:0], 1'b0};
 
     assign lowest = fetched & ~below;
-    assign lowest_index = encode64(lowest);
     assign changed = modify_refill ? (fetched & ~lowest) : (fetched | (64'd1 << modify_bit));
-    // The picked pointer enters the queue one cycle later
+    // The picked bit enters the queue one cycle later, encoded on the way
+    reg [4:0]  picked_word;
+    reg [63:0] picked_bit;
+
     always @(posedge clk) begin
         if (core_reset | clearing) begin
             picked <= 1'b0;
         end else begin
             picked <= modify_valid & modify_refill & (fetched != 64'd0);
         end
-        picked_pointer <= {modify_word, lowest_index};
+        picked_word <= modify_word;
+        picked_bit <= lowest;
     end
+
+    assign picked_pointer = {picked_word, encode64(picked_bit)};
 
     assign refilled = picked;
 

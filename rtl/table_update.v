@@ -164,7 +164,8 @@ module table_update #(
     reg                 f_key_hit;
     reg                 f_late_hit;
     reg [2*SLOTS-1:0]   f_location;
-    reg [10:0]          f_hit_pointer;
+    reg [10:0]          f_key_pointer;
+    reg [10:0]          f_late_pointer;
     reg [5:0]           f_key_backend;
     reg [5:0]           f_late_backend;
     reg                 f_key_renew;
@@ -322,23 +323,22 @@ module table_update #(
     assign late_renew = ((late_history & history_renew) != 0);
     assign hit_now = key_hit | late_hit;
 
-    // The hit's pointer is read from its slot, which holds the matched
-    // pointer for a key-store hit too.
-    wire [10:0] hit_pointer_now;
+    // Pointer of a late-insert hit, read from its slot
+    wire [10:0] late_pointer;
 
     generate
-        wire [10:0] hit_pick [0:2*SLOTS];
-        assign hit_pick[0] = 11'd0;
-        for (s = 0; s < 2*SLOTS; s = s + 1) begin : hit_slot
+        wire [10:0] late_pick [0:2*SLOTS];
+        assign late_pick[0] = 11'd0;
+        for (s = 0; s < 2*SLOTS; s = s + 1) begin : late_slot
             wire [10:0] pointer;
             if (s < SLOTS) begin : low
                 assign pointer = view_0[32*s+10:32*s];
             end else begin : high
                 assign pointer = view_1[32*(s-SLOTS)+10:32*(s-SLOTS)];
             end
-            assign hit_pick[s+1] = hit_pick[s] | ((key_hit_slots[s] | late_hits[s]) ? pointer : 11'd0);
+            assign late_pick[s+1] = late_pick[s] | (late_hits[s] ? pointer : 11'd0);
         end
-        assign hit_pointer_now = hit_pick[2*SLOTS];
+        assign late_pointer = late_pick[2*SLOTS];
     endgenerate
 
     // ------------------------------------------------------------------
@@ -376,7 +376,8 @@ module table_update #(
             f_key_hit <= key_hit;
             f_late_hit <= late_hit;
             f_location <= key_hit_slots | late_hits;
-            f_hit_pointer <= hit_pointer_now;
+            f_key_pointer <= key_pointer;
+            f_late_pointer <= late_pointer;
             f_key_backend <= key_backend;
             f_late_backend <= late_backend;
             f_key_renew <= key_renew;
@@ -419,7 +420,7 @@ module table_update #(
 
     assign hit = f_key_hit | f_late_hit;
     assign location = f_location;
-    assign hit_pointer = f_hit_pointer;
+    assign hit_pointer = f_key_hit ? f_key_pointer : f_late_pointer;
     assign hit_backend = f_key_hit ? f_key_backend : f_late_backend;
     assign renew = ~is_rst & ((f_key_hit & f_key_renew) | (f_late_hit & f_late_renew));
 
