@@ -11,6 +11,11 @@ set model_file [file join $::env(FLOW_HOME) platforms asap7 verilog stdcell asap
 # Each flip-flop output is delayed by 50 ps. Without it the zero-delay clock
 # buffers and clock gates let a flip-flop late in the tree take the value that
 # an earlier flip-flop loaded on the same edge.
+# A flip-flop also shows a start value until it first holds a known one, as a
+# powered-up flip-flop would. Without it, logic such as a hold multiplexer that
+# the netlist builds from XORs keeps an unreset register unknown for ever, where
+# the RTL loads it. The start value is random, or all ones or zeros with
+# +start_ones or +start_zeros.
 set stream [open $model_file]
 set models [read $stream]
 close $stream
@@ -28,8 +33,12 @@ foreach {match base pins} [regexp -all -inline {module ((?:DFF|SDF)\w+)_ASAP7_75
   append wrappers "  output $output;\n"
   append wrappers "  input [join $inputs {, }];\n"
   append wrappers "  wire cell_output;\n"
+  append wrappers "  reg start_value;\n"
+  append wrappers "  reg known = 1'b0;\n"
   append wrappers "  ${base}_ASAP7_75t_R model ([join $connections {, }]);\n"
-  append wrappers "  assign #50 $output = cell_output;\n"
+  append wrappers "  initial start_value = \$test\$plusargs(\"start_ones\") ? 1'b1 : \$test\$plusargs(\"start_zeros\") ? 1'b0 : \$random;\n"
+  append wrappers "  always @(cell_output) known = known | (cell_output === 1'b0) | (cell_output === 1'b1);\n"
+  append wrappers "  assign #50 $output = known ? cell_output : start_value;\n"
   append wrappers "endmodule\n"
   lappend flops $base
 }
