@@ -32,14 +32,14 @@ export REMOVE_ABC_BUFFERS = 1
 
 # The plan's outline: 53% of 9,000 um2 of cells and 32,916 um2 of macros, width
 # 1.2 times height, is 308 x 257 um, here 5706 sites by 951 rows inside a die
-# with a 1.08 um margin. The first full synthesis measured 11,816 um2 of cells,
-# and global placement 14,564 um2 with scan flip-flops, taps and port buffers,
-# which fills this core to 60% and would need 328 x 273 um at 53%. The plan's
-# outline stays until RTL freeze, so the floorplan check admits up to 63%.
+# with a 1.08 um margin. With four slots, detailed placement measures 12,140 um2
+# of cells (scan flip-flops, taps, port and repair buffers included), which
+# fills this core to 56.9% and would need 319 x 266 um at 53%. The plan's
+# outline stays until RTL freeze, so the floorplan check admits up to 60%.
 export DIE_AREA = 0 0 310.284 258.93
 export CORE_AREA = 1.08 1.08 309.204 257.85
 export CHECK_UTILIZATION = 53
-export CHECK_UTILIZATION_TOLERANCE = 10
+export CHECK_UTILIZATION_TOLERANCE = 7
 export FOOTPRINT_TCL = $(FLOW_DIR)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts route gds flow-ci flow-checks place-checks \
 	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
-	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image flow-clean
+	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image unit-paths flow-clean
 
 # Stages
 synth:
@@ -77,6 +77,12 @@ place-checks: $(FLOW_LEGAL_ODB)
 	$(FLOW_CHECK) CHECK_ODB=$(FLOW_LEGAL_ODB) CHECK_SDC=$(FLOW_PROJECT)/constraints/flow.sdc \
 		CHECK_SCOPE=full CHECK_LEGAL=1 CHECK_TIMING=$(FLOW_REPORTS)/placed_timing.rpt \
 		RUN_LOG_NAME_STEM=check_placed
+
+# Worst setup path of each pair of units, for the RTL owners
+unit-paths: $(FLOW_LEGAL_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/unit_paths.tcl UNIT_ODB=$(FLOW_LEGAL_ODB) \
+		UNIT_SDC=$(FLOW_PROJECT)/constraints/flow.sdc UNIT_REPORT=$(FLOW_REPORTS)/unit_paths.rpt \
+		NUM_CORES=1 RUN_LOG_NAME_STEM=unit_paths
 
 # Floorplan and scan targets, and the check's own failure on a wrong setting
 FLOOR_CHECK = $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_LEGAL=0 NUM_CORES=1

@@ -3,3 +3,5 @@ r01,r01_first_synthesis.rst,synth,3332882+edits,85641,11816,56.5,-567.7,-497634,
 r02,r02_stitch_on_handshake.rst,global place (stopped),3332882+edits,,,,,,,,
 r03,r03_first_placement.rst,detailed place,3332882+edits,96880,14218,59.6,-652.5,-2351564,,,
 r04,r04_flow_ci_checks.rst,global place,601334b,100455,14564,60.0,-522.8,-1254815,,,
+r05,r05_pass_stages.rst,global place,ff9f5e1,79512,11763,56.5,-551.3,-352782,,,
+r06,r06_placed_timing.rst,detailed place,ff9f5e1,82012,12140,56.9,-284.4,-167201,,,
