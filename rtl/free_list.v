@@ -81,9 +81,9 @@ module free_list (
     genvar n;
 
     // The word to read next is picked from the summary one cycle ahead. A
-    // word can be taken again while it is in flight, because its newest
-    // contents are forwarded to the fetch, and a fetch that finds no free bit
-    // adds no pointer.
+    // word can be taken again every other cycle while it is in flight,
+    // because its newest contents are forwarded to the fetch, and a fetch
+    // that finds no free bit adds no pointer.
     assign candidates = summary;
     assign candidate = candidates & ~below_candidates;
 
@@ -100,8 +100,9 @@ module free_list (
     // Returned pointers first, into the queue when it has room
     assign returned_head = returned[0];
     assign to_queue = (returned_count != 0) & ~clearing & (queue_count + refills < DEPTH);
-    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue;
-    assign start_refill = ~clearing & (returned_count == 0) & candidate_any & (queue_count + refills < DEPTH);
+    assign to_bitmap = (returned_count != 0) & ~clearing & ~to_queue & ~(read_valid & (read_word == returned_head[10:6]));
+    assign start_refill = ~clearing & (returned_count == 0) & candidate_any & (queue_count + refills < DEPTH)
+                          & ~(read_valid & (read_word == candidate_index));
 
     // Index of a one-hot word, each bit an OR over a fixed mask
     function [4:0] encode32;
@@ -254,11 +255,11 @@ module free_list (
         last_changed <= changed;
     end
 
-    // Forward the writes that the read of the same word could not see
+    // Forward the write that the read of the same word could not see. A
+    // word is never read in the cycle after its own read, so the write it
+    // needs is always the registered one.
     always @(*) begin
-        if (modify_valid & (modify_word == read_word)) begin
-            fresh = changed;
-        end else if (last_valid & (last_word == read_word)) begin
+        if (last_valid & (last_word == read_word)) begin
             fresh = last_changed;
         end else begin
             fresh = read_data;
