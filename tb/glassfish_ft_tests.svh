@@ -643,6 +643,24 @@
     expect_lookup(SEND_ACK, outsider, 0, ACTION_HIT);
     expect_register(REG_OCCUPANCY, 2048);
     expect_register(REG_RELOCATIONS, 0);
+
+    // Churn at capacity: every freed pointer goes to a new flow, and every
+    // entry must still hold its own key afterwards
+    $display("Churn of 256 entries at capacity");
+    for (int k = 0; k < 256; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(256);
+    for (int k = 0; k < 256; k++) begin
+      if (k == 100) continue;
+      void'(send(SEND_RST, fill[8 * k + 2], 0, ACTION_DELETE));
+      void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    end
+    drain();
+    for (int k = 0; k < CAPACITY; k++) if (k % 8 != 2 && k != 100 * 8 + 1) void'(send(SEND_FIN, fill[k], 0, ACTION_HIT));
+    for (int k = 0; k < 256; k++) if (k != 100) void'(send(SEND_ACK, pair_out[k], 0, ACTION_HIT));
+    drain(40000);
     check_counters(1);
   endtask
 
