@@ -22,6 +22,12 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Power-virus window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Macros with own simulation models
 [[macro]]
 name = "fakeram7_256x256"
