@@ -65,7 +65,6 @@ module free_list (
     wire        to_queue;
     wire        to_bitmap;
     wire        start_refill;
-    wire [63:0] below;
     wire [63:0] lowest;
     wire [63:0] changed;
     wire        refilled;
@@ -73,7 +72,9 @@ module free_list (
     wire [2:0]  return_place;
     wire [2:0]  returned_next;
 
-    wire [63:0] word_prefix [0:6];
+    wire [7:0]  group_free;
+    wire [7:0]  group_first;
+    wire [63:0] group_lowest;
     wire [31:0] summary_prefix [0:5];
     wire [31:0] below_candidates;
 
@@ -137,22 +138,27 @@ module free_list (
 
     // Lowest set bits through log-depth prefix ORs
 
-    assign word_prefix[0] = fetched;
     assign summary_prefix[0] = candidates;
 
+    // Lowest free bit of the fetched word in two levels of eight: the first
+    // group with a free bit, and the first free bit of each group
     generate
-        for (n = 0; n < 6; n = n + 1) begin : word_scan
-            assign word_prefix[n+1] = word_prefix[n] | (word_prefix[n] << (1 << n));
-        end
         for (n = 0; n < 5; n = n + 1) begin : summary_scan
             assign summary_prefix[n+1] = summary_prefix[n] | (summary_prefix[n] << (1 << n));
         end
+        for (n = 0; n < 8; n = n + 1) begin : group
+            wire [7:0] bits;
+            assign bits = fetched[8*n+7:8*n];
+            assign group_free[n] = (bits != 8'd0);
+            assign group_lowest[8*n+7:8*n] = bits & ~(bits - 8'd1);
+        end
     endgenerate
 
-    assign below = {word_prefix[6][62:0], 1'b0};
+    assign group_first = group_free & ~(group_free - 8'd1);
     assign below_candidates = {summary_prefix[5][30:0], 1'b0};
 
-    assign lowest = fetched & ~below;
+    assign lowest = group_lowest & {{8{group_first[7]}}, {8{group_first[6]}}, {8{group_first[5]}}, {8{group_first[4]}},
+                                    {8{group_first[3]}}, {8{group_first[2]}}, {8{group_first[1]}}, {8{group_first[0]}}};
     assign changed = modify_refill ? (fetched & ~lowest) : (fetched | (64'd1 << modify_bit));
     // The picked bit enters the queue one cycle later, encoded on the way
     reg [4:0]  picked_word;
@@ -231,9 +237,11 @@ module free_list (
         if (core_reset | clearing) begin
             read_valid <= 1'b0;
             modify_valid <= 1'b0;
+            last_valid <= 1'b0;
         end else begin
             read_valid <= start_refill | to_bitmap;
             modify_valid <= read_valid;
+            last_valid <= modify_valid;
         end
     end
 
@@ -250,7 +258,6 @@ module free_list (
         modify_word <= read_word;
         modify_bit <= read_bit;
         fetched <= fresh;
-        last_valid <= modify_valid;
         last_word <= modify_word;
         last_changed <= changed;
     end
@@ -268,27 +275,13 @@ module free_list (
 
     // The summary follows each bitmap write one cycle later. A stale summary
     // bit only costs a fetch that finds no free bit.
-    reg       summary_update;
-    reg [4:0] summary_word;
-    reg       summary_free;
-
-    always @(posedge clk) begin
-        if (core_reset | clearing) begin
-            summary_update <= 1'b0;
-        end else begin
-            summary_update <= modify_valid;
-        end
-        summary_word <= modify_word;
-        summary_free <= ~modify_refill | ((fetched & below) != 64'd0);
-    end
-
     always @(posedge clk) begin
         if (core_reset) begin
             summary <= 32'd0;
         end else if (clearing) begin
             summary <= 32'hFFFFFFFF;
-        end else if (summary_update) begin
-            summary[summary_word] <= summary_free;
+        end else if (last_valid) begin
+            summary[last_word] <= (last_changed != 64'd0);
         end
     end
 
@@ -307,7 +300,7 @@ module free_list (
     end
 
     assign clear_busy = clearing;
-    assign idle = ~read_valid & ~modify_valid & ~picked & (returned_count == 0);
+    assign idle = ~read_valid & ~modify_valid & ~last_valid & ~picked & (returned_count == 0);
 
     bitmap_ram u_bitmap (
         .clk             (clk),
