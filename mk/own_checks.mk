@@ -6,6 +6,13 @@ OWN_OPENROAD = openroad -exit -no_init -threads $(OWN_THREADS)
 OWN_RESULTS = build/flow/results/asap7/glassfish_ft/base
 OWN_LATEST_ODB = $(lastword $(wildcard $(addprefix $(OWN_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 
+.PHONY: own-checks own-checks-bad
+
+# The clock-tree IR check reads the voltage files of a whole sign-off run, so run it after one
+own-checks: check-slvt check-skew check-clock-ir scan-shift gate-bist
+
+own-checks-bad: check-slvt-bad check-skew-bad check-clock-ir-bad scan-shift-bad gate-bist-bad
+
 .PHONY: check-slvt check-slvt-bad
 
 # SLVT share of the standard cells
