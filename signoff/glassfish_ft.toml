@@ -22,6 +22,52 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Scan chains, 10% of the shifting clock's period on either side
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and static test controls
+[[timing.port]]
+name = ["clk", "axi_aclk", "jtag_tck", "rst_n", "axi_aresetn", "jtag_trst_n", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "lookup_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Power-virus window of the workload run
 [power]
 workload = "test=workload"
