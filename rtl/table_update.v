@@ -179,6 +179,7 @@ module table_update #(
     wire load_f;
     wire decide;
     wire do_insert;
+    reg  threshold_room;
 
     // ------------------------------------------------------------------
     // Slot fields of the view in cycle 9
@@ -320,7 +321,17 @@ module table_update #(
     end
 
     assign late_hit = (late_hits != 0);
-    assign late_renew = ((late_history & history_renew) != 0);
+    // The renewal test of each slot is registered. A slot filled in the cycle
+    // before holds an insert time of age 0.
+    reg  [HISTORY-1:0] renew_early;
+    wire [HISTORY-1:0] renew_now;
+
+    always @(posedge clk) begin
+        renew_early <= history_renew;
+    end
+
+    assign renew_now = (renew_early & ~allocated) | (allocated & {HISTORY{(age_limit != 10'd0) & (renew_age == 10'd0)}});
+    assign late_renew = ((late_history & renew_now) != 0);
     assign hit_now = key_hit | late_hit;
 
     // Pointer of a late-insert hit, read from its slot
@@ -425,7 +436,7 @@ module table_update #(
     assign renew = ~is_rst & ((f_key_hit & f_key_renew) | (f_late_hit & f_late_renew));
 
     assign below_full = ~occupancy[11];
-    assign below_threshold = (occupancy < threshold);
+    assign below_threshold = threshold_room;
     assign room = (~f_full_0 | ~f_full_1) & below_full;
 
     assign is_syn = (f_class == CLASS_SYN);
@@ -1001,6 +1012,14 @@ module table_update #(
             result_tag <= f_tag;
             renew_pointer <= hit_pointer;
         end
+    end
+
+    // The threshold test is registered for the occupancy of the next cycle,
+    // which only a reclaim can change in an even cycle. A lookup decision
+    // changes it in an odd cycle, and the next decision comes two cycles
+    // later.
+    always @(posedge clk) begin
+        threshold_room <= reclaim_go ? (occupancy <= threshold) : (occupancy < threshold);
     end
 
     // Both neighbours are formed beside the decision, which only selects
