@@ -13,7 +13,7 @@ DFFHQNx1 and can later become an SDFH scan flip-flop.
    * - Figure
      - Value
    * - Cells
-     - 85,641 (7,300 of them ABC buffers)
+     - 85,641 (about 7,300 of them buffers from ABC)
    * - Standard-cell area
      - 11,816 um2 (44,345 um2 with the eleven macros)
    * - Flip-flops
