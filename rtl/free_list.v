@@ -68,8 +68,6 @@ module free_list (
     wire [63:0] lowest;
     wire [63:0] changed;
     wire        refilled;
-    wire [2:0]  refill_place;
-    wire [2:0]  return_place;
     wire [2:0]  returned_next;
 
     wire [7:0]  group_free;
@@ -78,7 +76,6 @@ module free_list (
     wire [31:0] summary_prefix [0:5];
     wire [31:0] below_candidates;
 
-    integer k;
     genvar n;
 
     // The word to read next is picked from the summary one cycle ahead. A
@@ -178,34 +175,33 @@ module free_list (
 
     assign refilled = picked;
 
-    // Queue of prefetched pointers
-    assign refill_place = queue_count - (pop ? 3'd1 : 3'd0);
-    assign return_place = refill_place + (refilled ? 3'd1 : 3'd0);
+    // Queue of prefetched pointers, a ring so that a pop moves no entry
+    reg [1:0] queue_head;
+    reg [1:0] queue_tail;
 
     always @(posedge clk) begin
         if (core_reset | clearing) begin
             queue_count <= 3'd0;
+            queue_head <= 2'd0;
+            queue_tail <= 2'd0;
         end else begin
             queue_count <= queue_count + (refilled ? 3'd1 : 3'd0) + (to_queue ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+            queue_head <= queue_head + (pop ? 2'd1 : 2'd0);
+            queue_tail <= queue_tail + (refilled ? 2'd1 : 2'd0) + (to_queue ? 2'd1 : 2'd0);
         end
     end
 
     always @(posedge clk) begin
-        for (k = 0; k < DEPTH; k = k + 1) begin
-            if (pop & (k < DEPTH - 1)) begin
-                queue[k] <= queue[k+1];
-            end
-            if (refilled & (refill_place == k[2:0])) begin
-                queue[k] <= picked_pointer;
-            end
-            if (to_queue & (return_place == k[2:0])) begin
-                queue[k] <= returned_head;
-            end
+        if (refilled) begin
+            queue[queue_tail] <= picked_pointer;
+        end
+        if (to_queue) begin
+            queue[queue_tail + (refilled ? 2'd1 : 2'd0)] <= returned_head;
         end
     end
 
     assign available_next = (queue_count != 3'd0) & ~(pop & (queue_count == 3'd1)) | refilled | to_queue;
-    assign head = queue[0];
+    assign head = queue[queue_head];
 
     // Returned pointers, two per cycle at most
     assign returned_next = returned_count - ((to_queue | to_bitmap) ? 3'd1 : 3'd0);

@@ -167,9 +167,8 @@ module table_update #(
     reg [10:0]          f_key_pointer;
     reg [10:0]          f_late_pointer;
     reg [5:0]           f_key_backend;
-    reg [5:0]           f_late_backend;
     reg                 f_key_renew;
-    reg                 f_late_renew;
+    reg [HISTORY-1:0]   f_late_history;
     reg [SLOTS-1:0]     f_free_0;
     reg [SLOTS-1:0]     f_free_1;
     reg                 f_full_0;
@@ -311,27 +310,26 @@ module table_update #(
         assign late_history = history_pick[2*SLOTS];
     endgenerate
 
+    // Backend and renewal of a late-insert hit are read in cycle 10
     always @(*) begin
         late_backend = 6'd0;
         for (g = 0; g < HISTORY; g = g + 1) begin
-            if (late_history[g]) begin
+            if (f_late_history[g]) begin
                 late_backend = late_backend | history_backend[g];
             end
         end
     end
 
     assign late_hit = (late_hits != 0);
-    // The renewal test of each slot is registered. A slot filled in the cycle
-    // before holds an insert time of age 0.
+    // The renewal test of each slot is registered, so in cycle 10 it covers
+    // every slot filled up to cycle 9.
     reg  [HISTORY-1:0] renew_early;
-    wire [HISTORY-1:0] renew_now;
 
     always @(posedge clk) begin
         renew_early <= history_renew;
     end
 
-    assign renew_now = (renew_early & ~allocated) | (allocated & {HISTORY{(age_limit != 10'd0) & (renew_age == 10'd0)}});
-    assign late_renew = ((late_history & renew_now) != 0);
+    assign late_renew = ((f_late_history & renew_early) != 0);
     assign hit_now = key_hit | late_hit;
 
     // Pointer of a late-insert hit, read from its slot
@@ -390,9 +388,8 @@ module table_update #(
             f_key_pointer <= key_pointer;
             f_late_pointer <= late_pointer;
             f_key_backend <= key_backend;
-            f_late_backend <= late_backend;
             f_key_renew <= key_renew;
-            f_late_renew <= late_renew;
+            f_late_history <= late_history;
             f_free_0 <= empty_0 & ~(empty_0 - 1'b1);
             f_free_1 <= empty_1 & ~(empty_1 - 1'b1);
             f_full_0 <= (empty_0 == {SLOTS{1'b0}});
@@ -432,8 +429,8 @@ module table_update #(
     assign hit = f_key_hit | f_late_hit;
     assign location = f_location;
     assign hit_pointer = f_key_hit ? f_key_pointer : f_late_pointer;
-    assign hit_backend = f_key_hit ? f_key_backend : f_late_backend;
-    assign renew = ~is_rst & ((f_key_hit & f_key_renew) | (f_late_hit & f_late_renew));
+    assign hit_backend = f_key_hit ? f_key_backend : late_backend;
+    assign renew = ~is_rst & ((f_key_hit & f_key_renew) | (f_late_hit & late_renew));
 
     assign below_full = ~occupancy[11];
     assign below_threshold = threshold_room;
