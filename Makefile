@@ -31,6 +31,12 @@ ci-early: flow-ci
 ci: ci-function ci-early
 	@echo "CI checks finished"
 
-# Whole sign-off from a clean checkout
-signoff: gds signoff-own
+# Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS)
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own:
+	$(MAKE) --no-print-directory four-state four-state-bad
+	$(MAKE) --no-print-directory own-checks own-checks-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
