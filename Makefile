@@ -33,8 +33,10 @@ ci: ci-function ci-early
 
 # Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS)
-	$(MAKE) --no-print-directory signoff-own
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 signoff-own:
 	$(MAKE) --no-print-directory four-state four-state-bad
