@@ -184,3 +184,8 @@ Table update pipeline leaves the following open. The models follow the choices b
      - The lowest free pointer.
    * - When a freed pointer can be taken again
      - From the cycle after the bucket write of its clear.
+
+What the models do not cover in the RTL
+---------------------------------------
+
+The RTL implements the rules with broadcast patches of in-flight bucket words and a history of recent inserts, not with the list of the update-pipeline page (section How the RTL implements the rules). The models check the list form. That the RTL's form gives the same outcomes rests on the argument in that section and on the bench's directed and random runs, not on a model of the RTL's own structure.

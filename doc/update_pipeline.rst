@@ -62,3 +62,26 @@ Bank and key-store slots
 ------------------------
 
 Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads.
+
+How the RTL implements the rules
+--------------------------------
+
+``table_update`` gives the same order with a different structure from the list above. It keeps no list with sequence numbers. Each decided slot change is broadcast for one cycle to every bucket word still in flight (the words of the lookups between their bucket read and their decision, the scrubber's bucket and the relocation's two buckets), and each of those words applies it at once. A word read while a change still waits for its bank write is patched from that waiting write when it is captured. Each bank has at most one waiting write, and it is made in the next odd cycle. The tuples of recent inserts stay in five history slots for the full-key check of the lookups behind them.
+
+The four rules that the models added are met as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - In the RTL
+   * - An insert with room and no free pointer waits for the pointer
+     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns.
+   * - Lookups hold credits for the list
+     - There is no list to fill. A lookup decision needs the waiting write of one bank, which is always free in an odd cycle, and one of five history slots, of which at most four belong to earlier lookups.
+   * - A reclaim or move without room is dropped
+     - A background decision waits while its bank's waiting write is taken or its bucket belongs to the lookup being decided. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
+   * - A freeing clear waits for older entries with the same pointer
+     - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer is always written after both.
+
+The Murphi models check the list form of this page, not this broadcast form. The argument that the two give the same outcomes is written here and has not been model-checked.
