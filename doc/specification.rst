@@ -121,7 +121,7 @@ Pipeline
    * - 11 to 12
      - Result queue and result register
 
-A result leaves 13 cycles after its request when nothing contends, against the specification's limit of 22. Each further candidate from a false fingerprint match costs one key-store cycle. With 20-bit fingerprints and 2 x ``SLOTS`` = 8 slots read, a lookup meets a false match with a probability of about 8 in 2^20, so the lookup rate is not affected in practice.
+A result leaves 13 cycles after its request when nothing contends. The latency run of the bench, which counts from the cycle of the lookup transfer to the cycle of the result transfer, measures 14, against the specification's limit of 22. Insert and renew writes to the key store are made on the same edge as the bucket write, in cycle 12. A lookup with a second fingerprint candidate holds the pipeline for a pair of cycles per further candidate, so that every lookup keeps its phase. Each further candidate from a false fingerprint match costs one key-store cycle. With 20-bit fingerprints and 2 x ``SLOTS`` = 8 slots read, a lookup meets a false match with a probability of about 8 in 2^20, so the lookup rate is not affected in practice.
 
 The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk.
 
