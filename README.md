@@ -1,0 +1,68 @@
+# Glassfish-FT
+
+Glassfish-FT is the connection table with SYN-cookie fallback of one port slice of a two-port 400GbE load-balancer SmartNIC. It takes one lookup every two cycles of its 1.19 GHz clock (595 Mpps), finds the flow in a two-bank bucketed hash table backed by a 2048-entry key store, and returns the flow's backend. New flows are inserted below an occupancy threshold, and above it SYNs get SipHash-1-3 cookies that returning ACKs must carry. The block also carries the port's 522-bit MAC-to-buffer bus through two register stages. It is one flat hardened level, `glassfish_ft`, in ASAP7 with eleven SRAM macros.
+
+![Placed layout](runs/glassfish_ft_placed.png)
+
+The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), not a routed layout. The eight key-store slices stand in a row along the south edge in four facing pairs, the bucket banks and the free-bitmap register file stand at the west edge, and the pass-through stages (green) sit at the north and south pins.
+
+## Status
+
+The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round, 284 ps short after placement (run r06), and further RTL paths of 17 to 28 levels are listed in that record. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every miss of a check that CI runs stands in `signoff/pending`.
+
+## Targets
+
+Figures come from the runs named beside them. Bench figures come from `signoff run --only bench` on the RTL of the commit named in the Bench row below.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps | bench, `test=workload` |
+| Result latency without contention | at most 22 cycles | 14 cycles | bench, `test=latency` |
+| Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | bench |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | bench |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passed its bars (see CI) | `signoff run --only mutants` |
+| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -284.4 ps, TNS -167 ns | r06 (RTL ff9f5e1) |
+| Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
+| Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
+| SLVT share | at most 35% of instances | 9.7% | `make check-slvt` on r06's database |
+| Scan chains | 16, by location, one clock each | 16 chains, 12,580 flip-flops, shift passes | `make scan-shift` on r06's database |
+| Memory BIST on a netlist | passes on all eleven macros | passes on the synthesis netlist in 30,921 cycles | `make gate-bist` (synthesis netlist, not the final one) |
+| No unknown control output after reset | four-state simulation | passes on the RTL | `make four-state` |
+| Core-domain skew | at most 80 ps | not measured (no clock tree yet) | |
+| Static IR drop | 3% at 1.2 times the virus power (2.5% at the virus power) | not measured (no routed grid yet) | |
+| Clock-tree cell IR drop | 2% at 1.2 times (1.67% at the virus power) | not measured | |
+| Hold at FF | no violation | not measured | |
+
+## Using the repository
+
+You need the tools that this machine kind provides: OpenROAD with the OpenROAD flow scripts (`$FLOW_HOME`), Yosys, Verilator 5, Icarus Verilog, KLayout, and the installed sign-off command `signoff`, which judges every result. `make model` also needs `rumur` (Debian package `rumur`).
+
+| Command | What it does |
+|---|---|
+| `make -j2 ci` | The test command that CI runs: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input case |
+| `make bench` | Every testbench run on the RTL, with its wall time and figures |
+| `make model` | The Murphi models of the update pipeline (outside CI) |
+| `make synth`, `make floorplan`, `make place` | Flow stages, under `build/flow` |
+| `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
+| `make signoff` | The whole flow to GDS and the complete sign-off run (hours) |
+
+`build/` holds every product and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The RTL, one module per file; macros, clock gates and synchronizers sit behind wrappers |
+| `sim/` | Simulation models of the three macros, used by every simulation and by sign-off |
+| `tb/`, `model/` | The self-checking testbench and its reference model, written from the interface page |
+| `model/murphi/` | Murphi models of the table update pipeline |
+| `constraints/` | One SDC per mode (`func`, `shift`, `bist`) and the flow's SDC |
+| `flow/` | ORFS configuration and the project's stage scripts: scan, macro and pin placement, power grid, taps |
+| `scripts/` | Own checks: floorplan and scan targets, SLVT share, skew, clock-tree IR, scan shift, bump map |
+| `signoff/` | Sign-off configuration, locked limits, bump map and the pending list |
+| `doc/` | Specification, interface, units, update pipeline, model check, design review |
+| `runs/` | Table of runs, run records and the layout picture |
+| `tests/` | Unit tests, test cases and the four-state reset check |
+
+The scan chains leave out the TAP, whose flip-flops keep the asynchronous `jtag_trst_n`, and the first two stages of each reset synchronizer.
