@@ -25,6 +25,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export TIE_SEPARATION = 5
+# Map each 64-bit adder of the SipHash rounds on its own. Flattened, ABC
+# merges the Kogge-Stone trees into the logic around them, and the worst
+# round path after placement grew from 31 to 35 cells and lost 56 ps.
+export SYNTH_KEEP_MODULES = prefix_adder
 
 # Floorplan
 # Leave setup repair to placement, where wires are known
