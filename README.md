@@ -8,7 +8,7 @@ The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), 
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round, 284 ps short after placement (run r06), and further RTL paths of 17 to 28 levels are listed in that record. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every miss of a check that CI runs stands in `signoff/pending`.
+The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round of 34 gates, 181 ps short after placement even on SLVT cells (run r08), and further RTL paths of 17 to 28 levels are listed in run r06. The plan's fallback, SipHash in half rounds with the result in cycle 20, is the next step for the first. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every miss of a check that CI runs stands in `signoff/pending`.
 
 ## Targets
 
@@ -22,10 +22,10 @@ Figures come from the runs named beside them. Bench figures come from `signoff r
 | Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | bench |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passed its bars (see CI) | `signoff run --only mutants` |
-| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -284.4 ps, TNS -167 ns | r06 (RTL ff9f5e1) |
+| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -181.0 ps, TNS -69.7 ns | r08 (RTL bb5b2c6) |
 | Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
 | Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
-| SLVT share | at most 35% of instances | 9.7% | `make check-slvt` on r06's database |
+| SLVT share | at most 35% of instances | 29.9% after the SipHash stages move to SLVT | r08 (9.7% before, `make check-slvt` on r06's database) |
 | Scan chains | 16, by location, one clock each | 16 chains, 12,580 flip-flops, shift passes | `make scan-shift` on r06's database |
 | Memory BIST on a netlist | passes on all eleven macros | passes on the synthesis netlist in 30,921 cycles | `make gate-bist` (synthesis netlist, not the final one) |
 | No unknown control output after reset | four-state simulation | passes on the RTL | `make four-state` |
