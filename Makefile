@@ -13,7 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci ci-function ci-early signoff signoff-own
 
 help:
-	@echo "make -j2 ci    checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make ci        checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench     every testbench run on the RTL"
 	@echo "make model     Murphi models of the update pipeline (outside CI)"
 	@echo "make signoff   the whole flow to GDS and the complete sign-off run"
@@ -28,8 +28,15 @@ ci-early: flow-ci
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-ci: ci-function ci-early
-	@echo "CI checks finished"
+# The flow's own make rules must not run in parallel, so only the two halves run side by side
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-early; early_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	echo "--- function checks"; cat build/ci-function.log; \
+	echo "function checks exit $$function_status, flow and early checks exit $$early_status"; \
+	test $$function_status -eq 0 -a $$early_status -eq 0
 
 # Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
 signoff: gds

@@ -40,7 +40,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command that CI runs: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input case |
+| `make ci` | The test command that CI runs: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input case |
 | `make bench` | Every testbench run on the RTL, with its wall time and figures |
 | `make model` | The Murphi models of the update pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | Flow stages, under `build/flow` |
