@@ -114,7 +114,25 @@ target, since ``clock_period.txt`` comes out empty: ORFS looks for a number
 after ``-period`` in ``constraints/flow.sdc``, which sets the period through a
 variable in ``common.sdc``. Setting ``ABC_CLOCK_PERIOD_IN_PS`` was not tried.
 
-``make flow-checks bump-map-current check-floorplan check-floorplan-bad`` passed
-on the global placement with the adders kept. Not checked here: hold, which the
-larger SLVT share makes harder at the fast corner, and the setup repair with a
-higher iteration bound.
+Check of the committed flow
+---------------------------
+
+The committed flow (commit b29e357) then ran in an empty variant on the RTL of
+commit 57343be, one thread a step: global placement, the four constraint
+checks, the bump map, ``check-floorplan`` and ``check-floorplan-bad`` (the
+targets of ``make flow-ci check-floorplan check-floorplan-bad``, run one after
+another rather than four at a time), and then ``make place``. Every check
+passed, and the placed checks gave:
+
+.. code-block:: text
+
+   SipHash cone: 23396 cells, 18359 moved to SLVT, 3444 already SLVT or kept
+   SLVT share: 24465 of 83750 cells, 29.2%
+   Placed setup: WNS -172.3 ps, TNS -62040.6 ps
+   Placed design checks passed on flow.sdc
+
+The run took 19 min 5 s. ``signoff run --early`` on its global placement, with
+the committed sign-off configuration and one job, gave ``SIGNOFF PARTIAL`` with
+5 passed in 8 min 28 s. Not checked here: hold, which the larger SLVT share
+makes harder at the fast corner, and the setup repair with a higher iteration
+bound.

@@ -7,3 +7,4 @@ r05,r05_pass_stages.rst,global place,ff9f5e1,79512,11763,56.5,-551.3,-352782,,,
 r06,r06_placed_timing.rst,detailed place,ff9f5e1,82012,12140,56.9,-284.4,-167201,,,
 r07,r07_clean_checkout_ci.rst,global place,53f42bb,79889,11822,56.5,-539.2,-402235,,,
 r08,r08_siphash_placement.rst,detailed place,bb5b2c6,84011,12088,,-181.0,-69681,,,
+r09,r08_siphash_placement.rst,detailed place,57343be,83750,,,-172.3,-62041,,,
