@@ -36,7 +36,9 @@ ci:
 	wait $$function_pid; function_status=$$?; \
 	echo "--- function checks"; cat build/ci-function.log; \
 	echo "function checks exit $$function_status, flow and early checks exit $$early_status"; \
-	test $$function_status -eq 0 -a $$early_status -eq 0
+	failed=$$(( (function_status != 0) + (early_status != 0) )); \
+	echo "ci: $$(( 2 - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
 signoff: gds
