@@ -1,0 +1,22 @@
+CI from a clean clone
+=====================
+
+``bash .ci/run`` ran in a fresh clone of commit 08c5f35 with an empty ``HOME``, ``CI=true`` and the shared lock beside the clone. It took 14.5 minutes and exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants``
+     - PARTIAL with every item passed: design 14 of 14, bench 17 of 17 (91 s), coverage 3 of 3 (94 s), mutants 2 of 2 (356 s)
+   * - Flow through global placement with its SDC, supply and macro checks
+     - passed
+   * - ``signoff run --early`` on the global placement
+     - PARTIAL with every item passed: placement, exceptions, constrained 26 of 26, sdc 34 of 34
+   * - Floorplan and scan check, and its bad-input case
+     - passed, and the bad case failed with ``FAIL  signal routing ends at M8`` as it must
+
+The bench figures of that run were ``bench_lookup_mpps`` 595.2 and ``bench_latency_cycles`` 14. Placed timing is not judged in CI. The mutant run left survivors that the bars allow, among them ``u_table_update.relocation_wait[1]`` and a reset condition of ``u_lookup_ingress.advance_even``, which have no dedicated test yet.
+
+An earlier attempt the same hour, with ``make -j2 ci``, failed in the flow with ``No rule to make target .../2_1_floorplan.sdc``, because the flow's make rules were started in parallel. The two halves of CI now run side by side from one recipe, and the flow's own make runs alone.
