@@ -12,16 +12,17 @@ The design is not signed off. The RTL, testbench, reference model, Murphi models
 
 ## Targets
 
-Figures come from the runs named beside them. Bench figures come from `signoff run --only bench` on the RTL of the commit named in the Bench row below.
+Figures come from the runs named beside them. The bench, coverage and mutant figures come from the CI run on a clean clone of commit 08c5f35 (runs/ci_clean_clone.rst), whose RTL is that of commit 57343be.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps | bench, `test=workload` |
+| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | bench, `test=workload` |
 | Result latency without contention | at most 22 cycles | 14 cycles | bench, `test=latency` |
 | Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | bench |
 | Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | bench |
+| CI | under 20 minutes | 14.5 minutes, every check passed | runs/ci_clean_clone.rst |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | passed its bars (see CI) | `signoff run --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | both bars passed | `signoff run --only mutants` |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -181.0 ps, TNS -69.7 ns | r08 (RTL bb5b2c6) |
 | Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
 | Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
