@@ -22,7 +22,7 @@ Figures come from the runs named beside them. The bench, coverage and mutant fig
 | Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | bench |
 | CI | under 20 minutes | 14.5 minutes, every check passed | runs/ci_clean_clone.rst |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | both bars passed | `signoff run --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 17 of 20 | `signoff run --only mutants` |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -181.0 ps, TNS -69.7 ns | r08 (RTL bb5b2c6) |
 | Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
 | Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
