@@ -8,7 +8,7 @@ The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), 
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round of 34 gates, 181 ps short after placement even on SLVT cells (run r08), and further RTL paths of 17 to 28 levels are listed in run r06. The plan's fallback, SipHash in half rounds with the result in cycle 20, is the next step for the first. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every miss of a check that CI runs stands in `signoff/pending`.
+The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round of 34 gates, 172 ps short after placement even on SLVT cells (runs r08 and r09), and further RTL paths of 17 to 28 levels are listed in run r06. The plan's fallback, SipHash in half rounds with the result in cycle 20, is the next step for the first. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every miss of a check that CI runs stands in `signoff/pending`.
 
 ## Targets
 
@@ -23,7 +23,7 @@ Figures come from the runs named beside them. The bench, coverage and mutant fig
 | CI | under 20 minutes | 14.5 minutes, every check passed | runs/ci_clean_clone.rst |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 17 of 20 | `signoff run --only mutants` |
-| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -181.0 ps, TNS -69.7 ns | r08 (RTL bb5b2c6) |
+| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -172.3 ps, TNS -62.0 ns | r09 (RTL 57343be) |
 | Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
 | Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
 | SLVT share | at most 35% of instances | 29.9% after the SipHash stages move to SLVT | r08 (9.7% before, `make check-slvt` on r06's database) |
