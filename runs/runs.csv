@@ -8,3 +8,4 @@ r06,r06_placed_timing.rst,detailed place,ff9f5e1,82012,12140,56.9,-284.4,-167201
 r07,r07_clean_checkout_ci.rst,global place,53f42bb,79889,11822,56.5,-539.2,-402235,,,
 r08,r08_siphash_placement.rst,detailed place,bb5b2c6,84011,12088,,-181.0,-69681,,,
 r09,r08_siphash_placement.rst,detailed place,57343be,83750,,,-172.3,-62041,,,
+r10,r10_first_clock_tree.rst,clock tree,bb5b2c6,,,,-284.7,-116843,7.2,,
