@@ -135,7 +135,53 @@ was not checked.
 Global route
 ------------
 
-Global routing of the trial was still running when this record was written.
+The ORFS global-route step spent its first eight minutes in pin access, which
+only detailed routing needs, and had done 20,000 instance groups when it was
+stopped. ``flow/trial_global_route.tcl`` then ran ``global_route`` with the
+ORFS arguments (30 congestion iterations) on the same database, four threads:
+
+.. code-block:: text
+
+   [INFO GRT-0019] Found 1399 clock nets.
+   M2 Horizontal 1715184 1233763 28.07%   ...   M7 Vertical 1949546 1316155 32.49%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+
+Its congestion reports after 5 and 10 extra iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Gcells over capacity
+     - Total overflow
+     - Share in gcells with clock nets
+     - Worst gcell
+   * - 5
+     - 1,541
+     - 23,547
+     - 93%
+     - 194 over, at (163.0, 240.0) um
+   * - 10
+     - 1,108
+     - 10,350
+     - 89%
+     - 195 over, at (163.0, 240.5) um
+
+.. code-block:: text
+
+   srcs: net:clknet_0_u_backend_table.g_entry\[98\].entry_clk net:clknet_0_u_backend_table.g_entry\[48\].entry_clk ...
+   comment: capacity:22 usage:212 overflow:190
+   bbox = (168.7200, 238.2600) - (169.2900, 238.8300)
+
+Nine tenths of the overflow lies in gcells that clock nets cross. The worst of
+them, near (165, 236) um, carry the root nets of the gated clocks of
+``u_backend_table`` (one clock gate for each entry, six registers each). Root
+nets get the tree builder's double-spacing rule on ASAP7, which was not checked
+on this database. The iterations slowed from 25 s to over 4 minutes each, and the run had
+done 13 of 30 when the session's time ran out, so no global-route timing was
+taken. The next try should build those trees without the rule (``-apply_ndr
+none``) or give the entries fewer, larger gates, and look at where the clock
+gates are placed. Detailed routing was not started.
 
 Not run or not checked: detailed routing, DRC, antennas, the final report and
 its drop analysis, signoff's clock checks, and hold at the fast corner with
