@@ -178,8 +178,8 @@ them, near (165, 236) um, carry the root nets of the gated clocks of
 ``u_backend_table`` (one clock gate for each entry, six registers each). Root
 nets get the tree builder's double-spacing rule on ASAP7, which was not checked
 on this database. The iterations slowed from 25 s to over 4 minutes each, and the run had
-done 13 of 30 when the session's time ran out, so no global-route timing was
-taken. The next try should build those trees without the rule (``-apply_ndr
+done 13 of 30 after 19 minutes, when this record was written, so no
+global-route timing was taken. The next try should build those trees without the rule (``-apply_ndr
 none``) or give the entries fewer, larger gates, and look at where the clock
 gates are placed. Detailed routing was not started.
 
