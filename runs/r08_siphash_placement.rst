@@ -85,7 +85,8 @@ result:
      - 29.3%
      - 84,011
 
-WNS, TNS, path depth and SLVT share are read on the detailed placement, the
+The SipHash path counts the launching flip-flop and every gate to the next
+stage register. WNS, TNS, path depth and SLVT share are read on the detailed placement, the
 failing endpoints at the end of the repair. The row without the swap stopped
 after the repair. Core cells exclude taps and end caps, and their area grew
 from 12,066 to 12,088 um2. The swap on the earlier global placement of the
