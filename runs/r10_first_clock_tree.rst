@@ -146,7 +146,7 @@ ORFS arguments (30 congestion iterations) on the same database, four threads:
    M2 Horizontal 1715184 1233763 28.07%   ...   M7 Vertical 1949546 1316155 32.49%
    [INFO GRT-0101] Running extra iterations to remove overflow.
 
-Its congestion reports after 5 and 10 extra iterations:
+Its congestion reports after 5, 10 and 15 extra iterations:
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,11 @@ Its congestion reports after 5 and 10 extra iterations:
      - 10,350
      - 89%
      - 195 over, at (163.0, 240.5) um
+   * - 15
+     - 1,282
+     - 17,384
+     - 89%
+     - 199 over, at (155.6, 131.1) um
 
 .. code-block:: text
 
@@ -177,9 +182,9 @@ Nine tenths of the overflow lies in gcells that clock nets cross. The worst of
 them, near (165, 236) um, carry the root nets of the gated clocks of
 ``u_backend_table`` (one clock gate for each entry, six registers each). Root
 nets get the tree builder's double-spacing rule on ASAP7, which was not checked
-on this database. The iterations slowed from 25 s to over 4 minutes each, and the run had
-done 13 of 30 after 19 minutes, when this record was written, so no
-global-route timing was taken. The next try should build those trees without the rule (``-apply_ndr
+on this database. The overflow did not converge, the iterations slowed from 25 s to over 4
+minutes each, and the run had done 15 of 30 after 26 minutes, when this record
+was written, so no global-route timing was taken. The next try should build those trees without the rule (``-apply_ndr
 none``) or give the entries fewer, larger gates, and look at where the clock
 gates are placed. Detailed routing was not started.
 

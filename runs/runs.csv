@@ -9,4 +9,4 @@ r07,r07_clean_checkout_ci.rst,global place,53f42bb,79889,11822,56.5,-539.2,-4022
 r08,r08_siphash_placement.rst,detailed place,bb5b2c6,84011,12088,,-181.0,-69681,,,
 r09,r08_siphash_placement.rst,detailed place,57343be,83750,,,-172.3,-62041,,,
 r10,r10_first_clock_tree.rst,clock tree,bb5b2c6,,,,-284.7,-116843,7.2,,
-r11,r10_first_clock_tree.rst,global route (stopped),bb5b2c6,,,,,,,10350,
+r11,r10_first_clock_tree.rst,global route (stopped),bb5b2c6,,,,,,,17384,
