@@ -179,12 +179,12 @@ Its congestion reports after 5, 10 and 15 extra iterations:
    bbox = (168.7200, 238.2600) - (169.2900, 238.8300)
 
 Nine tenths of the overflow lies in gcells that clock nets cross. The worst of
-them, near (165, 236) um, carry the root nets of the gated clocks of
+them after 5 and 10 iterations, near (165, 236) um, carry the root nets of the gated clocks of
 ``u_backend_table`` (one clock gate for each entry, six registers each). Root
 nets get the tree builder's double-spacing rule on ASAP7, which was not checked
 on this database. The overflow did not converge, the iterations slowed from 25 s to over 4
-minutes each, and the run had done 15 of 30 after 26 minutes, when this record
-was written, so no global-route timing was taken. The next try should build those trees without the rule (``-apply_ndr
+minutes each, and the run was stopped after 15 of 30 and 26 minutes, so no
+global-route timing was taken. The next try should build those trees without the rule (``-apply_ndr
 none``) or give the entries fewer, larger gates, and look at where the clock
 gates are placed. Detailed routing was not started.
 
