@@ -25,7 +25,8 @@ directly, with three threads for the tree and four for routing:
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/trial_config.mk WORK_HOME=build/flow \
      FLOW_VARIANT=trial NUM_CORES=3 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
      do-4_1_cts
-   make ... NUM_CORES=4 do-4_cts do-5_1_grt
+   make ... NUM_CORES=4 do-4_cts
+   make ... NUM_CORES=4 run RUN_SCRIPT=flow/trial_global_route.tcl
 
 Clock tree
 ----------
@@ -115,8 +116,8 @@ from the port alone. At the AXI registers the setup edge counts in AXI periods
 and the hold edge in core periods, so the hold check lands 7.56 ns after launch.
 ``flow/trial.sdc`` adds five AXI cycles of setup and four of hold (``-end``)
 to axi_clk, and counts the scan control inputs from the mean clock arrival as
-the other ports are, which took a -396.5 ps hold miss at
-``u_core_reset.reset`` away. Both belong in the flow SDC.
+the other ports are, which moved the -396.5 ps hold miss from ``scan_en`` at
+``u_core_reset.reset`` out of the worst paths. Both belong in the flow SDC.
 
 The hook's first version reported slack by corner with ``report_worst_slack
 -corner``, which this OpenROAD does not have (``STA-0562``). It was found on the
