@@ -8,7 +8,7 @@ The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), 
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round of 34 gates, 172 ps short after placement even on SLVT cells (runs r08 and r09), and further RTL paths of 17 to 28 levels are listed in run r06. The plan's fallback, SipHash in half rounds with the result in cycle 20, is the next step for the first. The clock tree, routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every check that CI runs passes, and every known miss of the whole sign-off stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the flow through placement exist, and CI holds them to the checks listed below. Placed timing misses its target: the worst path is a SipHash round of 34 gates, 172 ps short after placement even on SLVT cells (runs r08 and r09), and further RTL paths of 17 to 28 levels are listed in run r06. The plan's fallback, SipHash in half rounds with the result in cycle 20, is the next step for the first. A first clock tree (run r10, trial variant) met hold at both corners but left 295 ps of core skew from a separate clock-gate tree, and its global route did not converge. Routing, GDS and the whole sign-off run have not been made yet, so skew, IR drop, DRC, LVS and the final-netlist checks have no figures. Every check that CI runs passes, and every known miss of the whole sign-off stands in `signoff/pending` with its figure.
 
 ## Targets
 
