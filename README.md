@@ -16,24 +16,24 @@ Figures come from the runs named beside them. The bench, coverage and mutant fig
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | bench, `test=workload` |
-| Result latency without contention | at most 22 cycles | 14 cycles | bench, `test=latency` |
-| Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | bench |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | bench |
-| CI | under 20 minutes | 14.5 minutes, every check passed | runs/ci_clean_clone.rst |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 17 of 20 | `signoff run --only mutants` |
+| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | CI run, bench `test=workload` (commit 08c5f35) |
+| Result latency without contention | at most 22 cycles | 14 cycles | CI run, bench `test=latency` (commit 08c5f35) |
+| Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | CI run (commit 08c5f35) |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass, about 10 s | CI run (commit 08c5f35) |
+| CI | under 20 minutes | 14.5 minutes, every check passed | runs/ci_clean_clone.rst (commit 08c5f35) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | CI run, `signoff run --only coverage` (commit 08c5f35) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 17 of 20 | CI run, `signoff run --only mutants` (commit 08c5f35) |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -172.3 ps, TNS -62.0 ns | r09 (RTL 57343be) |
 | Cells | about 50,000 (ceiling 100,000) | 76,321 at synthesis with four slots | runs/sizing.rst (RTL ab03b46) |
-| Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 |
-| SLVT share | at most 35% of instances | 29.9% after the SipHash stages move to SLVT | r08 (9.7% before, `make check-slvt` on r06's database) |
-| Scan chains | 16, by location, one clock each | 16 chains, 12,580 flip-flops, shift passes | `make scan-shift` on r06's database |
-| Memory BIST on a netlist | passes on all eleven macros | passes on the synthesis netlist in 30,921 cycles | `make gate-bist` (synthesis netlist, not the final one) |
-| No unknown control output after reset | four-state simulation | passes on the RTL | `make four-state` |
-| Core-domain skew | at most 80 ps | not measured (no clock tree yet) | |
+| Utilization | 53% | 56.9% on the plan's 308 x 257 um core | r06 (RTL ff9f5e1) |
+| SLVT share | at most 35% of instances | 29.2% after the SipHash stages move to SLVT | r09 (RTL 57343be); 9.7% before, by `make check-slvt` on the placement of r06 |
+| Scan chains | 16, by location, one clock each | 16 chains, 12,580 flip-flops, shift passes | `make scan-shift` on the base placement of 02:08 (RTL no later than 640bd46) |
+| Memory BIST on a netlist | passes on all eleven macros | passes on the synthesis netlist in 30,921 cycles | `make gate-bist` on the synthesis netlist of 01:36 (RTL no later than d6972be), not a final netlist |
+| No unknown control output after reset | four-state simulation | passes on the RTL | `make four-state` (RTL 57343be) |
+| Core-domain skew | at most 80 ps | 295.4 ps on a trial tree, from the separate clock-gate tree | r10 (RTL bb5b2c6, trial variant) |
 | Static IR drop | 3% at 1.2 times the virus power (2.5% at the virus power) | not measured (no routed grid yet) | |
 | Clock-tree cell IR drop | 2% at 1.2 times (1.67% at the virus power) | not measured | |
-| Hold at FF | no violation | not measured | |
+| Hold at FF | no violation | +7.2 ps after the trial tree, placement parasitics only | r10 (RTL bb5b2c6, trial variant) |
 
 ## Using the repository
 
