@@ -20,3 +20,5 @@ CI from a clean clone
 The bench figures of that run were ``bench_lookup_mpps`` 595.2 and ``bench_latency_cycles`` 14. Placed timing is not judged in CI. The mutant run left survivors that the bars allow, among them ``u_table_update.relocation_wait[1]`` and a reset condition of ``u_lookup_ingress.advance_even``, which have no dedicated test yet.
 
 An earlier attempt the same hour, with ``make -j2 ci``, failed in the flow with ``No rule to make target .../2_1_floorplan.sdc``, because the flow's make rules were started in parallel. The two halves of CI now run side by side from one recipe, and the flow's own make runs alone.
+
+A second run of ``bash .ci/run`` on a fresh clone of commit 9b24e05, after the CI output gained its closing count, exited 0 in about 17 minutes and ended with ``ci: 2 passed, 0 failed``.
