@@ -18,26 +18,31 @@ module backend_table (
 
     wire [5:0]   entry_data;
     wire [767:0] entries;
+    wire         table_clk;
 
     // Clear with zero data while the reset lasts
     assign entry_data = core_reset ? 6'd0 : write_data;
 
-    // Gate the clock of each entry
+    // One clock gate for the whole table, open while the reset lasts or for a write
+    // A gate for each entry gave 128 gated clock nets of six registers each, whose
+    // trees met in one spot and overflowed global routing.
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (core_reset | write),
+        .test_enable (test_enable),
+        .gated_clk   (table_clk)
+    );
+
+    // Each entry takes the data when the reset lasts or the write names it
     genvar entry;
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : g_entry
-            wire      entry_clk;
             reg [5:0] backend;
 
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (core_reset | (write & (write_index == entry))),
-                .test_enable (test_enable),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                backend <= entry_data;
+            always @(posedge table_clk) begin
+                if (core_reset | (write_index == entry)) begin
+                    backend <= entry_data;
+                end
             end
 
             assign entries[entry * 6 +: 6] = backend;

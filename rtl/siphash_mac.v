@@ -91,7 +91,28 @@ module siphash_mac (
     wire [255:0] round_1_out;
     wire [63:0]  round_1_fold;
 
-    assign round_1_in = valid_2 ? state_1 : {in_k1 ^ INIT_V3 ^ word_0, in_k0 ^ INIT_V2, in_k1 ^ INIT_V1, in_k0 ^ INIT_V0};
+    wire [255:0] round_1_init = {in_k1 ^ INIT_V3 ^ word_0, in_k0 ^ INIT_V2, in_k1 ^ INIT_V1, in_k0 ^ INIT_V0};
+
+    // The round-1 input select, one register for each 16 bits
+    // With one select register, its buffer tree to the 256 muxes took 167 ps of the round's
+    // cycle after placement. Each copy is kept, since synthesis merges equal registers.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 16; copy = copy + 1) begin : g_round_1_select
+            reg second_pass;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    second_pass <= 1'b0;
+                end else begin
+                    second_pass <= in_valid;
+                end
+            end
+
+            assign round_1_in[16 * copy +: 16] = second_pass ? state_1[16 * copy +: 16] : round_1_init[16 * copy +: 16];
+        end
+    endgenerate
 
     siphash_round round_1 (
         .in_v0    (round_1_in[63:0]),
