@@ -43,7 +43,7 @@ Units
      - Walk of the buckets and insert times in spare slots, reclaim offers
    * - ``backend_table``
      - core
-     - 128 x 6-bit backends in flip-flops, written over AXI
+     - 128 x 6-bit backends in flip-flops behind one clock gate, written over AXI
    * - ``siphash_mac``
      - core
      - SipHash-1-3, four stages of two rounds, one round per cycle, one message every two cycles
