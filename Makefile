@@ -13,7 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci ci-function ci-early signoff signoff-own
 
 help:
-	@echo "make ci        checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make ci        checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, adder proof"
 	@echo "make bench     every testbench run on the RTL"
 	@echo "make model     Murphi models of the update pipeline (outside CI)"
 	@echo "make signoff   the whole flow to GDS and the complete sign-off run"
@@ -27,6 +27,7 @@ ci-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff-early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory adder-proof adder-proof-bad
 
 # The flow's own make rules must not run in parallel, so only the two halves run side by side
 ci:
@@ -43,7 +44,7 @@ ci:
 # Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
@@ -51,3 +52,4 @@ signoff-own:
 	$(MAKE) --no-print-directory four-state four-state-bad
 	$(MAKE) --no-print-directory own-checks own-checks-bad
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory adder-proof adder-proof-bad

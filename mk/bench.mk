@@ -7,8 +7,11 @@ BENCH_JSON = python3 -c "import json; d = json.load(open('design.json'))
 BENCH_RTL = $(shell $(BENCH_JSON); print(' '.join(d['files']))")
 BENCH_SOURCES = $(shell $(BENCH_JSON); print(' '.join(d['bench']['files']))")
 BENCH_RUNS = $(shell $(BENCH_JSON); print(' '.join(r.replace(' ', ',') for r in d['bench']['plusargs']))")
-BENCH_MODELS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v sim/fakeregfile_64x64.v \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's models of the cells that the RTL instantiates: the clock gate and the adder's cells
+BENCH_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+BENCH_MODELS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v sim/fakeregfile_64x64.v $(BENCH_KIT_MODELS)
 
 .PHONY: bench bench-one bench-build
 
