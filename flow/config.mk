@@ -9,6 +9,7 @@ export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_RTL ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(FLOW_RTL)/*.v))
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# The hooks after the tree read it again under this name, since ORFS unsets SDC_FILE by then
 export FLOW_SDC = $(SDC_FILE)
 
 MACRO_NAMES = fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64
@@ -29,6 +30,10 @@ export TIE_SEPARATION = 5
 # merges the Kogge-Stone trees into the logic around them, and the worst
 # round path after placement grew from 31 to 35 cells and lost 56 ps.
 export SYNTH_KEEP_MODULES = prefix_adder
+# Give ABC a delay target. ORFS reads the period from the SDC only where it is
+# a number after -period, and constraints/flow.sdc sets it through a variable,
+# so without this ABC mapped for area alone.
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # Floorplan
 # Leave setup repair to placement, where wires are known
@@ -69,3 +74,32 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
+# Corners: repair at both, with the SRAMs' single view in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# Before the tree: clock wires estimated on M5, SRAM clock pins taken off the net.
+# After it: each SRAM pin on a leaf of its own, the constraints read again so that
+# port budgets follow the tree, bounded setup repair and hold repair.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_REPAIR_ITERATIONS = 300
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: signals on M2 to M7, M8 and M9 for the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# Repair stays at the tree and placement: a repair at global route costs a
+# reroute of every changed net, and the worst paths are in the RTL
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# Stop detailed routing after a bounded number of passes; what is left is for
+# the sign-off decks to count and an ECO to mend
+export DETAILED_ROUTE_END_ITERATION = 24
+
+# Final report: M8 and M9 resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layer_rc.tcl
