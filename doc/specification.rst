@@ -46,7 +46,7 @@ Units
      - 128 x 6-bit backends in flip-flops behind one clock gate, written over AXI
    * - ``siphash_mac``
      - core
-     - SipHash-1-3, four stages of two rounds, one round per cycle, one message every two cycles
+     - SipHash-1-3, four stages of two rounds, one round per cycle, one message every two cycles; 64-bit adds built from kit cells
    * - ``cookie_unit``
      - core
      - Time and key selection, cookie build for a SYN and check for an ACK
@@ -183,6 +183,8 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer in its own domain. Two plain flip-flops follow each synchronizer, and every synchronous reset and every reset status seen by another domain is taken from the second. An assertion that arrives just before a clock edge therefore reaches every user on the same edge. Every other flip-flop is a plain flip-flop that scan can replace.
 
+The clock tree is built by the flow's tree builder from the plan below, and its hooks are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net before the tree, so that the builder does not put the macros on a tree of their own, and after it each SRAM gets a buffer fed from the tree two levels above its nearest leaf, with a repeater at the pin where the pin is more than 40 um away; an SRAM that still arrives less than 20 ps before the mean of the registers moves up a level. The SRAMs are thus clocked ahead of their registers, which serves the read paths into the key compare and the slot match and leaves the macros' 50 ps input hold room. The AXI tree, about 150 sinks, comes out some 340 ps shorter than the core tree, and a chain of buffers at its root, measured as it is built, brings its mean arrival within about 10 ps of the core tree's, since the two clocks are one synchronous pair. The two clock gates (the lookup stages and the backend table) are balanced by the builder against their registers. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival, and setup and hold are repaired at both corners.
+
 The AXI slave passes each access to ``control_registers`` by a toggle handshake. The two clocks are one synchronous pair, so the handshake is timed as ordinary paths of at least one core period. The TCK crossings (the RUNBIST start toggle and the 13 result bits) use two-stage synchronizers, bounded by a maximum delay of one core period.
 
 .. list-table::
@@ -215,7 +217,7 @@ RUNBIST runs the memory BIST from the TAP. BIST first drops ``lookup_ready`` and
 Floorplan
 ---------
 
-The outline follows from 53% utilization, counted as standard cells and macros over the core area, with the width 1.2 times the height. With about 9,000 um2 of standard cells and 32,916 um2 of macros, the core needs 41,916 / 0.53 = 79,090 um2, which gives a height of sqrt(79,090 / 1.2) = 257 um and a width of 308 um. The cell area is replaced by the measured figure at RTL freeze.
+The outline follows from 53% utilization, counted as standard cells and macros over the core area, with the width 1.2 times the height. The plan sized it from about 9,000 um2 of standard cells and 32,916 um2 of macros: 41,916 / 0.53 = 79,090 um2, a height of 257 um and a width of 308 um. At RTL freeze the detailed placement of the frozen RTL on that outline measured 12,634.9 um2 of standard cells, taps and port and repair buffers included, and 32,915.9 um2 of macros (run r13, run record Placed timing at RTL freeze, and the outline). The core therefore needs 45,550.8 / 0.53 = 85,945 um2, a height of sqrt(85,945 / 1.2) = 267.6 um and a width of 321.1 um, which the rows and sites round to 321.408 x 267.84 um (5952 sites by 992 rows, 52.9%). With a margin of 1.08 um the die is 323.568 x 270.0 um, 87,363 um2. Clock-tree and hold buffers come on top of the placed figure.
 
 The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare and their hold buffers, and the eight partial matches meet in one AND at the north edge of the row's centre.
 
@@ -245,7 +247,7 @@ Timing budgets
    * - Key-store read and compare
      - 240 ps access with the 10% derate, 90 ps compare, 60 ps to the central AND, 60 ps AND and setup, 25 ps uncertainty: about 480 of 840 ps
    * - SipHash round
-     - Two 64-bit adds, the message XORs, two XORs and the stage mux, 14 to 15 levels; needs low-Vt cells within the 35% SLVT share
+     - Two 64-bit adds, the message XORs, two XORs and the stage mux; each add is a Kogge-Stone tree of eight inverting kit cells, 191 ps on SLVT without wires, and the round needs low-Vt cells within the 35% SLVT share
    * - Pass-through input
      - 840 - 420 - 25 = 395 ps from the pin to stage one, counted from the mean clock arrival
    * - Pass-through crossing
@@ -261,6 +263,11 @@ Sizing
 ------
 
 The slot count ``SLOTS`` is the sizing parameter, from four to eight. It changes the slot compare, the free-slot search and the update list, and it does not change the macros, which stay at 256 x 256. It was set once at the first synthesis to bring the cell count nearest 50,000. That synthesis gave 90,718 cells at eight slots and 76,321 at four, both above 50,000, so the released value is 4. The run record (Sizing of SLOTS at the first synthesis) gives the figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that brought the SipHash adders of kit cells (the sources in ``rtl/`` have not changed since). The last changes before the freeze, each with its reason, were one clock gate for the backend table in place of one per entry (128 gated clock nets overflowed global routing in the first clock-tree trial), sixteen copies of the SipHash round-1 select register (its buffer tree took 167 ps after placement), and the 64-bit adds as Kogge-Stone trees of inverting kit cells (ABC's mapping took about 300 ps an add after placement). Later changes to the RTL need a reason from a report, a review or a failing test, and reopen the outline above.
 
 Verification
 ------------

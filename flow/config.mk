@@ -39,16 +39,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 700
 # Leave setup repair to placement, where wires are known
 export REMOVE_ABC_BUFFERS = 1
 
-# The plan's outline: 53% of 9,000 um2 of cells and 32,916 um2 of macros, width
-# 1.2 times height, is 308 x 257 um, here 5706 sites by 951 rows inside a die
-# with a 1.08 um margin. With four slots, detailed placement measures 12,140 um2
-# of cells (scan flip-flops, taps, port and repair buffers included), which
-# fills this core to 56.9% and would need 319 x 266 um at 53%. The plan's
-# outline stays until RTL freeze, so the floorplan check admits up to 60%.
-export DIE_AREA = 0 0 310.284 258.93
-export CORE_AREA = 1.08 1.08 309.204 257.85
+# The outline at RTL freeze: 53% of the standard cells and macros at detailed
+# placement of the frozen RTL (12,634.9 um2 of cells with taps and 32,915.9 um2
+# of macros, run r13 in runs/r12_freeze_outline.rst), width 1.2 times height:
+# 85,945 um2, so 5952 sites by 992 rows (321.408 x 267.84 um, 52.9%) inside a
+# die with a 1.08 um margin, 323.568 x 270.0 um. The plan's outline was 308 x
+# 257 um, sized from 9,000 um2 of cells.
+export DIE_AREA = 0 0 323.568 270.0
+export CORE_AREA = 1.08 1.08 322.488 268.92
 export CHECK_UTILIZATION = 53
-export CHECK_UTILIZATION_TOLERANCE = 7
+export CHECK_UTILIZATION_TOLERANCE = 3
 export FOOTPRINT_TCL = $(FLOW_DIR)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 

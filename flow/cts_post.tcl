@@ -1,10 +1,22 @@
 # After the clock tree
 
-# Give each SRAM clock pin a leaf of its own: a copy of the nearest leaf buffer of
-# the register tree, driven by that buffer's own input net and placed at the pin.
-# The pin then sees a leaf's arrival wherever the nearest leaf stands. Joined
-# straight to the nearest leaf net, four key-store pins hung 52 to 78 um away
-# from their buffer and their read paths lost 100 ps against placement.
+# Clock each SRAM ahead of its registers. A new buffer A, of the leaf buffers'
+# kind, is fed from a tree net above the nearest leaf and stands beside that
+# net's load on the leaf's side; its output runs to the SRAM pin alone, through
+# a repeater R at the pin where the pin is over 40 um away. The read paths from
+# the SRAMs into the key compare and the slot match are the longest of their
+# units, while the registers that drive the SRAM inputs sit beside the macros,
+# so an earlier edge is worth more on the read side, and it gives the macros'
+# 50 ps input hold room. A starts two levels above the leaf; where an SRAM then
+# arrives less than 20 ps before the register mean, A moves one level up, three
+# at most, and the arrivals are printed.
+#
+# Joined straight to the nearest leaf net (run r10), four key-store pins hung
+# 52 to 78 um from their buffer and their read paths lost 100 ps against
+# placement. A copy of the leaf at the pin (run v2) stretched the leaf's feed net
+# by up to 84 um and clocked an SRAM 173 ps after its capturing register, and A
+# beside the leaf's driver without a repeater still left the farthest key-store
+# pins 64 and 81 ps after the mean, from the wire's resistance into the pin.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set leaves {}
@@ -13,9 +25,42 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-set sram_leaf 0
+
+# The driver instance of a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Put buffer A of SRAM k on the tree net that is LEVEL steps above its leaf
+proc feed_sram {k level} {
+  set entry [dict get $::sram_feeds $k]
+  set ups [dict get $entry ups]
+  if {$level >= [llength $ups]} {
+    return 0
+  }
+  lassign [lindex $ups $level] feed beside
+  set buffer [dict get $entry buffer]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  lassign [$beside getLocation] x y
+  $buffer setLocation $x $y
+  dict set ::sram_feeds $k level $level
+  return 1
+}
+
+set ::sram_feeds {}
+set ::sram_clock_nets {}
+set repeaters 0
+set k 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
+  incr k
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -36,23 +81,90 @@ foreach entry $::sram_clock_pins {
   if {$nearest == ""} {
     error "No leaf buffer of $root for [[$iterm getInst] getName]"
   }
-  set feed [[$nearest findITerm A] getNet]
-  set name "clkbuf_sram_[incr sram_leaf]_$root"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  # Start at the pin, and let detailed placement move it to the nearest free site
-  $buffer setLocation $pin_x $pin_y
+  # The nets above the leaf, each with the buffer that it feeds on the leaf's side
+  set ups {}
+  set below $nearest
+  while {1} {
+    set net [[$below findITerm A] getNet]
+    if {$net == "NULL"} {
+      break
+    }
+    lappend ups [list $net $below]
+    set driver [net_driver $net]
+    if {$driver == "" || [$driver findITerm A] == "NULL"} {
+      break
+    }
+    set below $driver
+  }
+  if {[llength $ups] < 2} {
+    error "The leaf [$nearest getName] has no buffer before it"
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_${k}_$root"]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_sram_${sram_leaf}_$root"]
+  set net [odb::dbNet_create $block "clknet_sram_${k}_$root"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "%s/%s on %s (%s, a copy of %s, %.1f um from the pin)" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $name [[$nearest getMaster] getName] [$nearest getName] [expr {$best / double($units)}]]
+  dict set ::sram_feeds $k [dict create buffer $buffer ups $ups level 0 pin $iterm]
+  feed_sram $k 1
+  lassign [$buffer getLocation] x y
+  set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+  if {$reach > 40.0} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "clkbuf_sram_${k}_repeat_$root"]
+    $repeater setLocation $pin_x $pin_y
+    $repeater setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block "clknet_sram_${k}_pin_$root"]
+    $pin_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    lappend ::sram_clock_nets [$pin_net getName]
+    incr repeaters
+  } else {
+    $iterm connect $net
+    lappend ::sram_clock_nets [$net getName]
+  }
+  puts [format "%s/%s on %s, two levels above %s, %.1f um from the pin%s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName] $reach [expr {$reach > 40.0 ? ", with a repeater" : ""}]]
 }
 global_connect
 detailed_placement
-puts "Gave [llength $::sram_clock_pins] SRAM clock pins leaves of their own"
+puts "Gave [llength $::sram_clock_pins] SRAM clock pins buffers of their own, $repeaters with repeaters"
+
+# The core_clk arrival at an SRAM pin at the slow corner, in ps
+source /opt/signoff/sdc.tcl
+proc sram_arrival {k} {
+  set net_name [lindex $::sram_clock_nets [expr {$k - 1}]]
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} {
+      error "SRAM clock [get_full_name $pin]: no core_clk arrival at the slow corner"
+    }
+    return [list [get_full_name $pin] [expr {1e12 * [dict get $times core_clk slow]}]]
+  }
+  error "SRAM clock net $net_name has no input pin"
+}
+
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  dict for {k entry} $::sram_feeds {
+    lassign [sram_arrival $k] pin_name arrival
+    puts [format "SRAM clock round %d: %s at %.1f ps, %+.1f ps from the register mean, level %d" \
+      $round $pin_name $arrival [expr {$arrival - $core_mean}] [dict get $entry level]]
+    if {$round < 3 && $arrival > $core_mean - 20.0} {
+      incr moved [feed_sram $k [expr {[dict get $entry level] + 1}]]
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
 
 # Bring the AXI tree to the core tree's mean arrival, since the two clocks are
 # one synchronous pair. Built alone, the AXI tree of about 150 sinks came out

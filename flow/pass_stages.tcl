@@ -12,6 +12,7 @@ foreach {stage port} {stage_one pass_in stage_two pass_out} {
   set region [$block findRegion pass_$stage]
   set fence [lindex [$region getBoundaries] 0]
   set moved 0
+  set buffers 0
   foreach inst [$region getRegionInsts] {
     if {![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
       continue
@@ -27,6 +28,19 @@ foreach {stage port} {stage_one pass_in stage_two pass_out} {
     }
     $inst setLocation $x $y
     incr moved
+    # Bring the port buffer between pin and flip-flop along. Global placement
+    # left some of them 60 to 100 um inland, and the long wires out and back
+    # cost pass_in paths up to 74 ps after placement (run v2).
+    set net [[$block findBTerm "$port\[$bit\]"] getNet]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {$buffer eq $inst || [$buffer isFixed]} {
+        continue
+      }
+      # Just outside the fence, on the core side
+      $buffer setLocation $x [expr {$stage eq "stage_one" ? [$fence yMin] - $row_height : [$fence yMax]}]
+      incr buffers
+    }
   }
-  utl::info FLW 707 "Placed $moved flip-flops of pass-through $stage beside their $port pins"
+  utl::info FLW 707 "Placed $moved flip-flops of pass-through $stage beside their $port pins, with $buffers port buffers"
 }

@@ -15,9 +15,11 @@ set block [ord::get_db_block]
 set swapped 0
 set kept 0
 foreach cell $siphash_cone {
-  set inst [$block findInst [get_full_name $cell]]
+  # The timer's names of cells in kept modules (the adders) differ from the
+  # database's, which escapes their brackets: take the instance from the timer
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst == "NULL"} {
-    continue
+    error "SipHash cone: no database instance for [get_full_name $cell]"
   }
   set master_name [[$inst getMaster] getName]
   if {[string match ICG* $master_name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem flavour]} {

@@ -10,3 +10,5 @@ r08,r08_siphash_placement.rst,detailed place,bb5b2c6,84011,12088,,-181.0,-69681,
 r09,r08_siphash_placement.rst,detailed place,57343be,83750,,,-172.3,-62041,,,
 r10,r10_first_clock_tree.rst,clock tree,bb5b2c6,,,,-284.7,-116843,7.2,,
 r11,r10_first_clock_tree.rst,global route (stopped),bb5b2c6,,,,,,,17384,
+r12,r12_freeze_outline.rst,detailed place,e05c0ac,76188,,,-133.9,-46110,,,
+r13,r12_freeze_outline.rst,detailed place,1ba345d,79876,12635,57.6,-90.5,-4641,,,
