@@ -88,6 +88,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_REPAIR_ITERATIONS = 300
+# The repairer's hold pass, bounded by its buffer share; a pass of our own at
+# the load pins follows (flow/hold_fix.tcl)
+export CTS_HOLD_BUFFER_PERCENT = 3
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: signals on M2 to M7, M8 and M9 for the grid

@@ -249,7 +249,17 @@ write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 # unbounded repair at both corners moved the worst slack from -295 to -266 ps
 # in 700 iterations and twelve minutes; what is left is in the RTL.
 repair_timing_helper -setup -skip_last_gasp -repair_tns 20 -max_iterations $::env(CTS_REPAIR_ITERATIONS)
-repair_timing_helper -hold
+# The repairer's hold pass stalls on a few hundred endpoints and ignores its
+# iteration bound (run r13: past 1,600 of 1,500 with the worst still at
+# -51.9 ps), so it is bounded by its buffer share and may stop there
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/hold_fix.tcl
+set hold_buffers [fix_hold_at_loads $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUF_CELL) 4]
+puts "Hold at loads: $hold_buffers buffers in all"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
