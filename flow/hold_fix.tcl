@@ -42,14 +42,16 @@ proc fix_hold_at_loads {margin buffer_cell passes} {
     set skipped 0
     set refused 0
     set count_before $inserted
+    # Size every chain on this pass's timing first, since each query after an
+    # insertion would update the timing again
+    set plan {}
     dict for {name entry} $ends {
       lassign $entry pin slack corner
       set need [expr {$margin - $slack}]
       # A buffer of this kind adds about 12 ps at the fast corner and 25 at the
       # slow one; what one pass leaves, the next mends on fresh timing
       set step 12.0
-      set count [expr {int(ceil($need / $step))}]
-      set count [expr {min($count, 8)}]
+      set count [expr {min(int(ceil($need / $step)), 8)}]
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup eq "INF"} {
         set setup 1e9
@@ -62,6 +64,10 @@ proc fix_hold_at_loads {margin buffer_cell passes} {
         incr skipped
         continue
       }
+      lappend plan [list $name $pin $count]
+    }
+    foreach item $plan {
+      lassign $item name pin count
       for {set n 0} {$n < $count} {incr n} {
         if {[catch {insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name hold_load_[expr {$inserted + 1}]} message]} {
           puts "Hold at loads: no buffer before $name: $message"
