@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts route gds flow-ci flow-checks place-checks \
 	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
-	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image unit-paths flow-clean
+	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image layout-image-final unit-paths flow-clean
 
 # Stages
 synth:
@@ -115,6 +115,13 @@ layout-image: $(FLOW_LEGAL_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/layout_image.tcl LAYOUT_ODB=$(FLOW_LEGAL_ODB) \
 		LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes.txt NUM_CORES=1 RUN_LOG_NAME_STEM=layout_image
 	LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes.txt LAYOUT_PNG=$(FLOW_PROJECT)/runs/glassfish_ft_placed.png \
+		klayout -zz -r $(FLOW_PROJECT)/flow/layout_image.py
+
+# Picture of the final layout, with the same colours
+layout-image-final: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/layout_image.tcl LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb \
+		LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes_final.txt NUM_CORES=1 RUN_LOG_NAME_STEM=layout_image_final
+	LAYOUT_SHAPES=$(FLOW_WORK)/layout_shapes_final.txt LAYOUT_PNG=$(FLOW_PROJECT)/runs/glassfish_ft_final.png \
 		klayout -zz -r $(FLOW_PROJECT)/flow/layout_image.py
 
 flow-clean:

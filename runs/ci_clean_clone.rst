@@ -22,3 +22,13 @@ The bench figures of that run were ``bench_lookup_mpps`` 595.2 and ``bench_laten
 An earlier attempt the same hour, with ``make -j2 ci``, failed in the flow with ``No rule to make target .../2_1_floorplan.sdc``, because the flow's make rules were started in parallel. The two halves of CI now run side by side from one recipe, and the flow's own make runs alone.
 
 A second run of ``bash .ci/run`` on a fresh clone of commit 9b24e05, after the CI output gained its closing count, exited 0 in about 17 minutes and ended with ``ci: 2 passed, 0 failed``.
+
+A third run of ``bash .ci/run`` on a fresh clone of commit dce59ca (frozen RTL,
+new outline, adder proof in CI) exited 0 in 20 min 22 s and ended with ``ci: 2
+passed, 0 failed``. The machine was shared: the whole flow of the release run
+ran beside it on eight threads throughout, so the time is longer than an idle
+machine gives. Its figures: design 14 of 14, bench 17 of 17 (147 s), coverage
+99.85% of lines and 98.58% of branches, mutants 28 of 30 (93.3%) and 17 of 20
+in control logic (85.0%), the floorplan check at 52.7% utilization on the
+global placement (12,462 um2 of cells, 32,916 um2 of macros), its bad case
+failing as it must, and the adder proof passing and its bad case failing.
