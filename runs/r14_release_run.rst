@@ -71,7 +71,8 @@ Pin access took 6 min 30 s. The overflow fell from 861 after 5 extra
 iterations to 282, 8 and 1 after 10, 15 and 20, all of it in the column of
 table-pipeline logic between the key-store pairs near x = 170 to 190 um, and
 none of it on clock nets (run r10 had 23,547 after 5, nine tenths on clock
-nets). Antenna check: 0 net and 0 pin violations. The step's own report, on
+nets); it ended at 0 on every layer, with 1,378,821 um of wire and 22.2% of
+the derated resources used. Antenna check: 0 net and 0 pin violations. The step's own report, on
 global-route parasitics:
 
 .. code-block:: text

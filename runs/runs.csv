@@ -12,5 +12,5 @@ r10,r10_first_clock_tree.rst,clock tree,bb5b2c6,,,,-284.7,-116843,7.2,,
 r11,r10_first_clock_tree.rst,global route (stopped),bb5b2c6,,,,,,,17384,
 r12,r12_freeze_outline.rst,detailed place,e05c0ac,76188,,,-133.9,-46110,,,
 r13,r12_freeze_outline.rst,detailed place,1ba345d,79876,12635,57.6,-90.5,-4641,,,
-r14,r14_release_run.rst,global route,1ba345d,79876,,,-107.5,-5788,-25.9,1,
+r14,r14_release_run.rst,clock tree (setup and hold) and global route (overflow),1ba345d,79876,,,-107.5,-5788,-25.9,0,
 r15,r15_trial_key_compare.rst,detailed place,4fb027b (trial branch),,,,-77.1,-2807,,,
