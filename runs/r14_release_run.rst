@@ -112,3 +112,16 @@ and the latest are the pass-through stage two at the south edge under the
 key-store row (745.5 ps), where few registers share long leaf wires. Either
 way the spread is far over 80 ps; the figure on extracted parasitics comes
 with the routed layout.
+
+Detailed route
+--------------
+
+The first detailed route, bounded at 24 passes, spent 8 min 17 s in pin access
+and 55 minutes on its first pass (eight threads, 34.7 GB), which ended with
+32,977 markers. The second pass reached 30% with 24,423 markers after 16
+minutes, no faster than the first, so 24 passes would not have ended within
+the session. It was stopped, ``DETAILED_ROUTE_END_ITERATION`` was set to 1
+(commit fca5396), and ``make signoff`` was started again in the clone after a
+``git pull``; make kept everything through global routing and began detailed
+routing anew with one pass. The markers that this leaves go to the sign-off
+routing and DRC checks as they are.
