@@ -100,11 +100,12 @@ export MAX_ROUTING_LAYER = M7
 # reroute of every changed net, and the worst paths are in the RTL
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-# Detailed routing stops after its first pass. On the release run r14 that
-# pass took 55 minutes on eight threads and left 32,977 markers, and the second
-# pass went no faster (24,423 markers at 30% after 16 minutes), so 24 passes
-# would not end within a working day; what is left is for the sign-off checks
-# to count and the next pass of the flow to mend.
+# Detailed routing stops after two passes (the router counts them from 0 to
+# this number). On the release run r14 the first pass took 55 minutes on eight
+# threads and left 32,977 markers, and the second went no faster (24,423
+# markers at 30% after 16 minutes), so 24 passes would not end within a working
+# day; what is left is for the sign-off checks to count and the next pass of
+# the flow to mend.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # Final report: M8 and M9 resistance for the drop analysis

@@ -123,5 +123,7 @@ minutes, no faster than the first, so 24 passes would not have ended within
 the session. It was stopped, ``DETAILED_ROUTE_END_ITERATION`` was set to 1
 (commit fca5396), and ``make signoff`` was started again in the clone after a
 ``git pull``; make kept everything through global routing and began detailed
-routing anew with one pass. The markers that this leaves go to the sign-off
+routing anew. The setting was meant to give one pass, but the router counts
+passes from 0 to the bound, so it runs two: the first repeated the earlier one
+exactly (the same marker counts at every tenth), and the second followed. The markers that this leaves go to the sign-off
 routing and DRC checks as they are.
