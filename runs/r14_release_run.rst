@@ -127,3 +127,22 @@ routing anew. The setting was meant to give one pass, but the router counts
 passes from 0 to the bound, so it runs two: the first repeated the earlier one
 exactly (the same marker counts at every tenth), and the second followed. The markers that this leaves go to the sign-off
 routing and DRC checks as they are.
+
+Where the run ended
+-------------------
+
+The session's time for landing ran out while the second pass of the bounded
+detailed route was running (10:40, 10% of the pass, 32,977 markers carried
+from the first), so the run was ended with the session: no ``5_route.odb``,
+GDS or sign-off run exists. Its clock-tree and global-route databases
+(``4_cts.odb``, ``5_1_grt.odb``) stay in the clone's build folder for as long as
+the machine keeps it; a fresh ``make signoff`` rebuilds them from the
+committed files.
+
+A gate-level BIST run on a netlist written from ``4_cts.odb`` (the final
+netlist less fill and routing) was started by ``make gate-bist
+BIST_NETLIST=...`` in Icarus beside the route. It had passed RUNBIST through
+the TAP at core cycle 921 and reached cycle 16,635 of about 31,000 after 50
+minutes with no macro reported failed, and it ended with the session before its
+verdict. At about 430 cycles a minute, the gate-level BIST on a netlist of this
+size needs about 75 minutes in Icarus.

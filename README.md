@@ -8,7 +8,7 @@ The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), 
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, Murphi models, constraints and the whole flow to GDS exist, and CI holds the first part of it to the checks listed below. The release run r14 (`make signoff` in a clean clone) has passed synthesis, placement, the clock tree and global routing (no overflow), and was in its two-pass detailed routing when this was written (a first pass had left 32,977 markers, and 24 passes would not have ended within the session), so no whole sign-off run has ended and skew, IR drop, DRC, LVS and the final-netlist checks have no figures yet. Placed timing misses its target by 48 ps (WNS -90.5 ps in run r13): the SipHash round now meets the period with adders built from kit cells, and the key-store read and compare is the worst path. After the clock tree the worst setup slack is -107.5 ps and 257 pins miss hold by up to 25.9 ps at FF (run r14). Every known miss stands in `signoff/pending` with its figure.
+The design is not signed off, and no whole sign-off run has ended yet. The RTL, testbench, reference model, Murphi models, constraints and the whole flow to GDS exist, and CI holds the first part of it to the checks listed below. The release run r14 (`make signoff` in a clean clone) passed synthesis, placement, the clock tree and global routing (no overflow), and was in the second of its two detailed-routing passes when the session's time ran out (the first pass left 32,977 markers); it was ended with the session, so there is no routed layout or GDS yet, and skew on extracted parasitics, IR drop, DRC, LVS and the final-netlist checks have no figures. Placed timing misses its target by 48 ps (WNS -90.5 ps in run r13): the SipHash round meets the period with adders built from kit cells, and the key-store read and compare is the worst path; a trial on its own branch (run r15) shows that the join of the eight channels' partial matches, not the compare, is now the longer part. After the clock tree the worst setup slack is -107.5 ps and 257 pins miss hold by up to 25.9 ps at FF (run r14). Every known miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen (specification, section RTL freeze): the sources in `rtl/` are those of commit 1ba345d. The outline was derived at the freeze from the detailed placement of the frozen RTL at 53% utilization: the core is 321.408 x 267.84 um and the die 323.568 x 270.0 um, **87,363 um2** (run r13, `runs/r12_freeze_outline.rst`).
 
