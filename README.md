@@ -27,12 +27,12 @@ Figures come from the runs named beside them. The release run (r14) is `make sig
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | CI run on commit dce59ca |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -90.5 ps, TNS -4.6 ns (key-store read and compare) | r13 (RTL 1ba345d) |
 | Core clock, after the clock tree | 0 ps at sign-off | setup WNS -107.5 ps, TNS -5.8 ns at SS; hold +10.3 ps at SS and -25.9 ps at FF (placement parasitics) | r14 (RTL 1ba345d) |
-| Global route | no overflow | converged: 861, 282, 8 and 1 after 5, 10, 15 and 20 extra iterations, none on clock nets | r14 |
+| Global route | no overflow | 0 at the end; 861, 282, 8 and 1 after 5, 10, 15 and 20 extra iterations, none on clock nets | r14 |
 | Cells | about 50,000 (ceiling 100,000) | 79,876 at synthesis with four slots | r13 (RTL 1ba345d) |
 | Utilization at placement | 53% | 52.7% at global placement on the derived outline | CI run on commit dce59ca |
 | SLVT share | at most 35% of instances | 31.31% (30,343 of 96,926 standard cells) after the clock tree and its repairs | r14, `make check-slvt` on `4_cts.odb` |
 | Scan chains | 16, by location, one clock each | 16 chains stitched; shift not yet simulated on the release netlist | r14 |
-| Memory BIST on the final netlist | passes on all eleven macros | not run yet (the synthesis netlist of an earlier RTL passed in 30,921 cycles) | |
+| Memory BIST on the final netlist | passes on all eleven macros | not run on a final netlist; on the clock-tree netlist of r14 in Icarus, RUNBIST taken at cycle 921 and no macro failed by cycle 16,635 of about 31,000 when the session ended | r14 `4_cts.odb`, `make gate-bist BIST_NETLIST=...` |
 | Core-domain skew | at most 80 ps | 262.0 ps at SS and 272.6 ps at FF over 12,551 flip-flops, placement parasitics with the platform's clock-wire resistance | r14, `make check-skew` on `4_cts.odb` |
 | Static IR drop | 3% at 1.2 times the virus power (2.5% at the virus power) | not measured (no routed grid judged yet) | |
 | Clock-tree cell IR drop | 2% at 1.2 times (1.67% at the virus power) | not measured | |
