@@ -32,3 +32,11 @@ machine gives. Its figures: design 14 of 14, bench 17 of 17 (147 s), coverage
 in control logic (85.0%), the floorplan check at 52.7% utilization on the
 global placement (12,462 um2 of cells, 32,916 um2 of macros), its bad case
 failing as it must, and the adder proof passing and its bad case failing.
+
+A fourth run on a fresh clone of commit 182fa02 (the flow settings of the
+landing; later commits change only documents and records) exited 0 in 19 min
+12 s with ``ci: 2 passed, 0 failed``, again with the release run's detailed
+route (eight threads) and a gate-level BIST simulation running beside it.
+Every item passed: early sign-off 5 of 5, the floorplan check and its bad case,
+the adder proof and its bad case, design 14 of 14, bench 17 of 17, coverage
+3 of 3, mutants 2 of 2.

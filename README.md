@@ -22,7 +22,7 @@ Figures come from the runs named beside them. The release run (r14) is `make sig
 | Result latency without contention | at most 22 cycles | 14 cycles | CI run on commit dce59ca, bench `test=latency` |
 | Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | CI run on commit dce59ca |
 | Bench runs | all pass, under 40 s together | 12 of 12 pass, about 9 s of simulation | CI run on commit dce59ca |
-| CI | under 20 minutes | 20 min 22 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit dce59ca) |
+| CI | under 20 minutes | 19 min 12 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit 182fa02) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | CI run on commit dce59ca |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | CI run on commit dce59ca |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -90.5 ps, TNS -4.6 ns (key-store read and compare) | r13 (RTL 1ba345d) |
