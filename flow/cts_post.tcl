@@ -253,6 +253,10 @@ repair_timing_helper -setup -skip_last_gasp -repair_tns 20 -max_iterations $::en
 # iteration bound (run r13: past 1,600 of 1,500 with the worst still at
 # -51.9 ps), so it is bounded by its buffer share and may stop there
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)} message]} {
+  # Only the buffer bound may stop it; any other error stops the flow
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
   puts "Hold repair stopped: $message"
 }
 detailed_placement
