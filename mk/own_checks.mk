@@ -71,33 +71,70 @@ scan-shift-bad:
 		{ echo "scan-shift-bad: chain 7 showed no mismatch"; exit 1; }
 	@echo "scan-shift-bad: the shift failed on the cut chain, as it must"
 
-.PHONY: gate-bist gate-bist-bad
+.PHONY: gate-bist gate-bist-bad gate-bist-race
 
-# Memory BIST through the TAP on the latest netlist
+# Memory BIST through the TAP on the latest netlist, in Verilator
 BIST_NETLIST ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.v) $(OWN_RESULTS)/1_2_yosys.v)
 BIST_DIR = $(OWN_DIR)/gate_bist
+BIST_CELLS = $(BIST_DIR)/asap7_cells.v
+BIST_SEEDS ?= 1 2 3
+BIST_VERILATOR = verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
+BIST_MODELS = $(BIST_CELLS) tests/gate_bist/clock_gates.v
 
-# Build and run the BIST bench: $(1) macro models, $(2) run name
-define gate_bist_run
-	test -s $(BIST_NETLIST)
-	tclsh scripts/scan_shift/sim_netlist.tcl $(BIST_NETLIST) $(BIST_DIR)/netlist_sim.v $(BIST_DIR)/flops.v
-	iverilog -g2012 -o $(BIST_DIR)/$(2).vvp -s gate_bist_tb tests/gate_bist/gate_bist_tb.v \
-		$(BIST_DIR)/flops.v $(BIST_DIR)/netlist_sim.v $(1) $(KIT_MODELS)
-	vvp -n $(BIST_DIR)/$(2).vvp 2>&1 | tee $(BIST_DIR)/$(2).log
+# Cell models from the kit's Liberty, clock gates by hand
+$(BIST_CELLS): scripts/gate_bist/cell_models.tcl
+	@mkdir -p $(BIST_DIR)
+	BIST_CELLS=$@ yosys -q -c scripts/gate_bist/cell_models.tcl
+
+# Build a bench: $(1) top module, $(2) sources, $(3) run name
+define gate_bist_build
+	@echo "gate-bist: building $(3) in $(BIST_DIR)/$(3)_obj"
+	$(BIST_VERILATOR) --top-module $(1) --Mdir $(BIST_DIR)/$(3)_obj -o $(3) $(2) > $(BIST_DIR)/$(3)_build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(BIST_DIR)/$(3)_build.log; echo "gate-bist: $(3) did not build"; exit 1; }
+	@grep '^- Verilator: Walltime' $(BIST_DIR)/$(3)_build.log
 endef
 
-gate-bist:
-	@mkdir -p $(BIST_DIR)
-	$(call gate_bist_run,$(MACRO_MODELS),bist)
-	@grep -q '^GATE-BIST PASS' $(BIST_DIR)/bist.log
+# Run a bench once per seed; every flip-flop and memory word starts random
+define gate_bist_seeds
+	rm -f $(BIST_DIR)/$(1).log
+	for seed in $(BIST_SEEDS); do \
+		echo "gate-bist: $(1), seed $$seed" | tee -a $(BIST_DIR)/$(1).log; \
+		timeout 1200 $(BIST_DIR)/$(1)_obj/$(1) +verilator+seed+$$seed +verilator+rand+reset+2 2>&1 | tee -a $(BIST_DIR)/$(1).log; \
+	done
+endef
+
+# Shift register across a tree of 0 to 16 buffers and two clock gates
+# The flip-flop models load with nonblocking assignments, and Verilator settles
+# the buffers and clock gates of the tree before it applies them. A flip-flop
+# late in the tree then never sees a value loaded on the same edge. The bench
+# fails if a change of models or simulator breaks this.
+gate-bist-race: $(BIST_CELLS)
+	$(call gate_bist_build,clock_race_tb,tests/gate_bist/clock_race_tb.v tests/gate_bist/clock_race.v $(BIST_MODELS),race)
+	$(call gate_bist_seeds,race)
+	@test $$(grep -c '^CLOCK-RACE PASS' $(BIST_DIR)/race.log) -eq $(words $(BIST_SEEDS)) || \
+		{ echo "gate-bist-race: a flip-flop took a value loaded on the same edge"; exit 1; }
+
+# The netlist is read as written, with LVT, RVT and SLVT cells on their own models
+gate-bist: gate-bist-race
+	test -s $(BIST_NETLIST)
+	@echo "gate-bist: netlist $(BIST_NETLIST)"
+	$(call gate_bist_build,gate_bist_tb,tests/gate_bist/gate_bist_tb.v $(BIST_NETLIST) $(MACRO_MODELS) $(BIST_MODELS),bist)
+	$(call gate_bist_seeds,bist)
+	@test $$(grep -c '^GATE-BIST PASS' $(BIST_DIR)/bist.log) -eq $(words $(BIST_SEEDS)) || \
+		{ echo "gate-bist: not every seed passed"; exit 1; }
 
 # Hold bit 12 of the free-bitmap read data at 1; only that macro may fail
-gate-bist-bad:
-	@mkdir -p $(BIST_DIR)
+BIST_STUCK_MACROS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v $(BIST_DIR)/fakeregfile_64x64_stuck.v
+
+gate-bist-bad: gate-bist-race
+	test -s $(BIST_NETLIST)
+	@echo "gate-bist-bad: netlist $(BIST_NETLIST)"
 	sed 's/rdata_out <= mem\[raddr_in\];/rdata_out <= mem[raddr_in] | 64'"'"'h1000;/' sim/fakeregfile_64x64.v > $(BIST_DIR)/fakeregfile_64x64_stuck.v
 	grep -q "64'h1000" $(BIST_DIR)/fakeregfile_64x64_stuck.v
-	$(call gate_bist_run,sim/fakeram7_256x256.v sim/fakeram7_2048x39.v $(BIST_DIR)/fakeregfile_64x64_stuck.v,bist_stuck)
-	@grep -q '^GATE-BIST FAIL: result 1000000000001 ' $(BIST_DIR)/bist_stuck.log || \
+	$(call gate_bist_build,gate_bist_tb,tests/gate_bist/gate_bist_tb.v $(BIST_NETLIST) $(BIST_STUCK_MACROS) $(BIST_MODELS),bist_stuck)
+	$(call gate_bist_seeds,bist_stuck)
+	@test $$(grep -c '^GATE-BIST FAIL: result 1000000000001 ' $(BIST_DIR)/bist_stuck.log) -eq $(words $(BIST_SEEDS)) || \
 		{ echo "gate-bist-bad: the run did not report the free bitmap alone as failed"; exit 1; }
 	@echo "gate-bist-bad: BIST failed on the stuck free-bitmap bit, as it must"
 
