@@ -4,6 +4,9 @@ include = ["signoff/glassfish_ft.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4.0
 
+# The AXI clock is the core clock divided by two, with aligned rising edges
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/glassfish_ft/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/glassfish_ft/base/6_final.odb"
@@ -94,8 +97,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and their chains are inserted after synthesis"
 
+# TAP reset
+# TRST resets the TAP's registers directly, as IEEE 1149.1 asks, with no
+# synchronizer. TMS is held high while TRST is released, so the controller
+# stays in Test-Logic-Reset whichever TCK edge first sees the release, and the
+# instruction and data registers only change in states that TMS low must reach.
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_tap_controller.*"]
+reason = "TRST resets the TAP asynchronously and is released with TMS high, so the TAP stays in Test-Logic-Reset on the first TCK edge after release"
+
+# BIST between the TAP and the core
+# The start request is a toggle, and the result bits are levels that hold
+# still from the moment done rises until the next start, so each bit has a
+# synchronizer of its own.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.bist_start_toggle", "u_mbist_controller.done", "u_mbist_controller.pass", "u_mbist_controller.fail"]
+reason = "RUNBIST's start toggle into the core, and the BIST result levels into TCK, which hold from done until the next start"
+
 # Reset inputs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn", "jtag_trst_n"]
 reason = "asynchronous resets, released through two-stage synchronizers in each domain"
+
+# Ports that the logic does not need
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lookup_flags[0]", "lookup_flags[3]", "lookup_flags[5]", "lookup_flags[6]", "lookup_flags[7]"]
+reason = "only RST, SYN and ACK classify a lookup, so FIN, PSH, URG, ECE and CWR ride on the link unused (a FIN is an ordinary hit)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode only sets the modes' case analysis. The clock gates take scan_en as test enable and the reset synchronizers stay out of the chains, so no cell reads it"
