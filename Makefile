@@ -48,8 +48,13 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
+# Run every own check even after one fails, and fail at the end if any did
+OWN_GROUPS = "four-state four-state-bad" "own-checks own-checks-bad" \
+	"check-floorplan check-floorplan-bad" "adder-proof adder-proof-bad"
+
 signoff-own:
-	$(MAKE) --no-print-directory four-state four-state-bad
-	$(MAKE) --no-print-directory own-checks own-checks-bad
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory adder-proof adder-proof-bad
+	status=0; \
+	for group in $(OWN_GROUPS); do \
+		$(MAKE) -k --no-print-directory $$group || { echo "signoff-own: failed in $$group"; status=1; }; \
+	done; \
+	exit $$status
