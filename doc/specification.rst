@@ -245,7 +245,7 @@ Timing budgets
    * - Path
      - Budget at SS
    * - Key-store read and compare
-     - 240 ps access with the 10% derate, 90 ps compare, 60 ps to the central AND, 60 ps AND and setup, 25 ps uncertainty: about 480 of 840 ps. Measured after placement of the frozen RTL: 865 to 882 ps, with the compare mapped to OR4 chains and the join of the channels spread across the row (runs r13 and r15); this budget is not met
+     - 240 ps access with the 10% derate, 90 ps compare, 60 ps to the central AND, 60 ps AND and setup, 25 ps uncertainty: about 480 of 840 ps. Measured after placement of the frozen RTL: 865 to 882 ps, with the compare mapped to OR4 chains and the join of the channels spread across the row (runs r13 and r15), and 1,470 ps on the routed layout, where the path crosses three times between a channel and the join over unbuffered wires (run r16); this budget is not met
    * - SipHash round
      - Two 64-bit adds, the message XORs, two XORs and the stage mux; each add is a Kogge-Stone tree of eight inverting kit cells, 191 ps on SLVT without wires, and the round needs low-Vt cells within the 35% SLVT share
    * - Pass-through input

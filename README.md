@@ -2,41 +2,48 @@
 
 Glassfish-FT is the connection table with SYN-cookie fallback of one port slice of a two-port 400GbE load-balancer SmartNIC. It takes one lookup every two cycles of its 1.19 GHz clock (595 Mpps), finds the flow in a two-bank bucketed hash table backed by a 2048-entry key store, and returns the flow's backend. New flows are inserted below an occupancy threshold, and above it SYNs get SipHash-1-3 cookies that returning ACKs must carry. The block also carries the port's 522-bit MAC-to-buffer bus through two register stages. It is one flat hardened level, `glassfish_ft`, in ASAP7 with eleven SRAM macros.
 
-![Placed layout](runs/glassfish_ft_placed.png)
+![Routed layout](runs/glassfish_ft_final.png)
 
-The picture is the placed database of run r07 (runs/r07_clean_checkout_ci.rst), on the plan's earlier outline, not a routed layout. The eight key-store slices stand in a row along the south edge in four facing pairs, the bucket banks and the free-bitmap register file stand at the west edge, and the pass-through stages (green) sit at the north and south pins.
+The picture is the routed database of run r16 (`runs/r16_first_signoff.rst`). The eight key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks and the free-bitmap register file stand at the west edge, the SipHash stages (red) sit in the north band, and the pass-through stages (green) sit at the north and south pins.
 
 ## Status
 
-The design is not signed off, and no whole sign-off run has ended yet. The RTL, testbench, reference model, Murphi models, constraints and the whole flow to GDS exist, and CI holds the first part of it to the checks listed below. The release run r14 (`make signoff` in a clean clone) passed synthesis, placement, the clock tree and global routing (no overflow), and was in the second of its two detailed-routing passes when the session's time ran out (the first pass left 32,977 markers); it was ended with the session, so there is no routed layout or GDS yet, and skew on extracted parasitics, IR drop, DRC, LVS and the final-netlist checks have no figures. Placed timing misses its target by 48 ps (WNS -90.5 ps in run r13): the SipHash round meets the period with adders built from kit cells, and the key-store read and compare is the worst path; a trial on its own branch (run r15) shows that the join of the eight channels' partial matches, not the compare, is now the longer part. After the clock tree the worst setup slack is -107.5 ps and 257 pins miss hold by up to 25.9 ps at FF (run r14). Every known miss stands in `signoff/pending` with its figure.
+The design is not signed off. The release run r16 (`make signoff` in a clean clone, resumed from its global-route database after a session's stop) built a routed GDS, ran the whole sign-off command in every mode at SS, TT and FF, and ended in `SIGNOFF FAIL`. Bench, coverage, mutants, gate-level simulation, equivalence with synthesis and with the RTL, placement, grid, antenna, power and the goals pass. Setup misses by 746.7 ps at SS: the key-store compare and the join of its partial matches cross between the row's channels and the table-update logic over long routed nets that no repair after global routing buffered, and the same nets give 1,492 slew misses. Static IR drop is 5.58% against 2.5%, port-register skew 92.4 ps against 42 ps, and the detailed route, bounded at two passes, leaves 4,760 router markers, 205 DRC markers and 272 LVS shorts. Structure and crossings failed on missing configuration entries, which are now listed and pass on the same layout. Every known miss stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen (specification, section RTL freeze): the sources in `rtl/` are those of commit 1ba345d. The outline was derived at the freeze from the detailed placement of the frozen RTL at 53% utilization: the core is 321.408 x 267.84 um and the die 323.568 x 270.0 um, **87,363 um2** (run r13, `runs/r12_freeze_outline.rst`).
 
 ## Targets
 
-Figures come from the runs named beside them. The release run (r14) is `make signoff` in a clean clone, described in `runs/r14_release_run.rst`.
+Figures come from the runs named beside them. Run r16 is the release run, `make signoff` in a clean clone (RTL 1ba345d), described in `runs/r14_release_run.rst` up to global routing and in `runs/r16_first_signoff.rst` from there; its sign-off figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | CI run on commit dce59ca, bench `test=workload` |
-| Result latency without contention | at most 22 cycles | 14 cycles | CI run on commit dce59ca, bench `test=latency` |
-| Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | CI run on commit dce59ca |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass, about 9 s of simulation | CI run on commit dce59ca |
+| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r16 sign-off run, bench `test=workload` |
+| Result latency without contention | at most 22 cycles | 14 cycles | r16 sign-off run, bench `test=latency` |
+| Pass-through delay | exactly 2 cycles | checked in every cycle of every bench run | r16 sign-off run |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass, 13.5 s of simulation | r16 sign-off run |
+| Gate-level bench | every run passes on both netlists | passes on the synthesis and the final netlist | r16 sign-off run (gatesim) |
+| Equivalence | final netlist equals synthesis and RTL | passes (76 of 41,146 RTL points rest on random runs) | r16 sign-off run (equiv, rtl) |
 | CI | under 20 minutes | 19 min 12 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit 182fa02) |
-| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | CI run on commit dce59ca |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | CI run on commit dce59ca |
-| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -90.5 ps, TNS -4.6 ns (key-store read and compare) | r13 (RTL 1ba345d) |
-| Core clock, after the clock tree | 0 ps at sign-off | setup WNS -107.5 ps, TNS -5.8 ns at SS; hold +10.3 ps at SS and -25.9 ps at FF (placement parasitics) | r14 (RTL 1ba345d) |
-| Global route | no overflow | 0 at the end; 861, 282, 8 and 1 after 5, 10, 15 and 20 extra iterations, none on clock nets | r14 |
-| Cells | about 50,000 (ceiling 100,000) | 79,876 at synthesis with four slots | r13 (RTL 1ba345d) |
-| Utilization at placement | 53% | 52.7% at global placement on the derived outline | CI run on commit dce59ca |
-| SLVT share | at most 35% of instances | 31.31% (30,343 of 96,926 standard cells) after the clock tree and its repairs | r14, `make check-slvt` on `4_cts.odb` |
-| Scan chains | 16, by location, one clock each | 16 chains stitched; shift not yet simulated on the release netlist | r14 |
-| Memory BIST on the final netlist | passes on all eleven macros | not run on a final netlist; on the clock-tree netlist of r14 in Icarus, RUNBIST taken at cycle 921 and no macro failed by cycle 16,635 of about 31,000 when the session ended | r14 `4_cts.odb`, `make gate-bist BIST_NETLIST=...` |
-| Core-domain skew | at most 80 ps | 262.0 ps at SS and 272.6 ps at FF over 12,551 flip-flops, placement parasitics with the platform's clock-wire resistance | r14, `make check-skew` on `4_cts.odb` |
-| Static IR drop | 3% at 1.2 times the virus power (2.5% at the virus power) | not measured (no routed grid judged yet) | |
-| Clock-tree cell IR drop | 2% at 1.2 times (1.67% at the virus power) | not measured | |
-| Four-state reset | no unknown control output after reset | passes on the frozen RTL; the bad case fails as it must | `make four-state four-state-bad` (RTL 1ba345d) |
+| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r16 sign-off run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 93.3% and 85.0% (28 of 30, 17 of 20), five survivors | r16 sign-off run |
+| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -90.5 ps, TNS -4.6 ns (key-store read and compare) | r13 |
+| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -746.7 ps at SS (TNS -84.2 ns), -411.2 ps at TT, -236.4 ps at FF; hold -8.6 ps at SS, -17.4 ps at FF | r16 sign-off run |
+| Slew and capacitance | Liberty limits | 1,492 pins over the slew limit at SS, 13 over capacitance | r16 sign-off run |
+| Port-register skew | 5% of the period (42 ps) from the mean | 92.4 ps at SS, 522 of 1,972 registers over | r16 sign-off run |
+| Global route | no overflow | 0 at the end; 861, 282, 8 and 1 after 5, 10, 15 and 20 extra iterations | r14 (same database as r16) |
+| Routing, DRC, LVS | clean | 4,760 router markers; 205 DRC markers in 10 rules on 179 of 891 windows; 272 shorts, no open | r16 sign-off run |
+| Cells | about 50,000 (ceiling 100,000) | 79,865 at synthesis with four slots | r16 sign-off run |
+| Utilization | 53% at placement | 52.7% at global placement; 54.2% routed | CI run on commit dce59ca; r16 |
+| Die area | from the outline at freeze | 87,363 um2 | r16 sign-off run |
+| Power of the workload | reported | 194.1 mW at TT | r16 sign-off run |
+| Static IR drop | 3% at 1.2 times the virus power (2.5% at the virus power) | 5.58% on VSS, 5.44% on VDD | r16 sign-off run |
+| SLVT share | at most 35% of instances | 31.31% (30,343 of 96,926 standard cells) | r16, `make check-slvt` on `6_final.odb` |
+| Core-domain skew | at most 80 ps | 137.9 ps at SS and 136.5 ps at FF over 12,551 flip-flops, extracted parasitics | r16, `make check-skew` on `6_final.odb` |
+| Four-state reset | no unknown control output after reset | passes; the bad case fails as it must | r16, `make four-state four-state-bad` |
+| Scan chains | 16, by location, one clock each | 16 chains of 12,695 flip-flops (15 of 836 or 837 on core_clk, one of 148 on axi_clk); the shift passes through every chain | r16, `make scan-shift` on `6_final.odb` |
+| Memory BIST on the final netlist | passes on all eleven macros within 50,000 cycles | passes from three random start states, result read at core cycle 30,921 (RUNBIST at 921) | r16, `make gate-bist` on `6_final.v` in Verilator |
+| Clock-tree cell IR drop | 2% at 1.2 times the virus power (1.67% at it) | 4.31% on VDD and 4.18% on VSS, 1,479 of 1,591 cells over | r16, `make check-clock-ir` on the sign-off run's drop files |
 
 ## Using the repository
 
