@@ -1057,6 +1057,63 @@
 
   // ---------------------------------------------------------------------
   // Register map
+
+  // Offer one read together with a run of back-to-back writes to an unmapped
+  // address. The read was accepted, so it must be answered while the writes
+  // still arrive, not only once the run ends.
+  task automatic read_among_writes(input logic [11:0] read_address, input logic [31:0] read_value, input int writes);
+    int addresses, data, responses, responses_at_read, steps;
+    bit read_taken, read_done;
+    addresses = 0;
+    data = 0;
+    responses = 0;
+    responses_at_read = -1;
+    read_taken = 0;
+    read_done = 0;
+
+    // Drive between edges and sample on the AXI edge, as the agent does
+    @(posedge axi_aclk);
+    @(negedge clk);
+    s_axi_awaddr = 12'h028;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = read_address;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    for (steps = 0; steps < 20 * writes + 400; steps++) begin
+      s_axi_awvalid = addresses < writes;
+      s_axi_wvalid = data < writes;
+      s_axi_wdata = 32'h5A00_0000 + 32'(data);
+      s_axi_arvalid = !read_taken;
+      @(posedge axi_aclk);
+      if (s_axi_awvalid && s_axi_awready === 1'b1) addresses++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) read_taken = 1;
+      if (s_axi_bvalid === 1'b1) begin
+        responses++;
+        if (s_axi_bresp != RESP_SLVERR) fail($sformatf("write %0d to an unmapped address: response %0d", responses, s_axi_bresp));
+      end
+      if (s_axi_rvalid === 1'b1 && !read_done) begin
+        read_done = 1;
+        responses_at_read = responses;
+        if (s_axi_rresp != RESP_OKAY || s_axi_rdata != read_value)
+          fail($sformatf("read of %h among writes returned %h with response %0d", read_address, s_axi_rdata, s_axi_rresp));
+      end
+      @(negedge clk);
+      if (read_done && responses >= writes) break;
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+
+    // Check that nothing was lost and the read did not wait for the run
+    $display("read answered after %0d of %0d writes", responses_at_read, writes);
+    if (responses != writes) fail($sformatf("%0d of %0d writes were answered", responses, writes));
+    if (!read_done) fail("a read offered with a run of writes was never answered");
+    else if (responses_at_read >= writes) fail($sformatf("a read waited behind all %0d writes offered with it", writes));
+  endtask
+
   task automatic test_registers();
     logic [11:0] address;
     logic [11:0] unmapped [12];
@@ -1141,6 +1198,10 @@
     axi_read_timed(REG_AGE_TICK, 7);
     if (axi_data != 32'h33) fail("a read with a late rready returned the wrong data");
     axi_write(REG_AGE_TICK, 0);
+
+    $display("Reads between back-to-back writes");
+    read_among_writes(REG_ID, BLOCK_ID, 32);
+    read_among_writes(REG_AGE_TICK, 32'h0, 32);
 
     $display("Running counters");
     set_cookie_time(3, 16'h0100);
