@@ -130,8 +130,20 @@ to 31 mV over the western two thirds of the core and 7 to 15 mV in the east,
 against 19.25 mV allowed. 109,108 of 311,295 VDD pins and 134,534 VSS pins
 are over 2.5%. The single worst point is the free-bitmap register file at the
 west edge (41.9 mV). The bumps already feed five points each under their
-pads, so the straps below M8 (M5 0.12 um at 5.4 um pitch, M6 0.288 um, M7
-0.544 um at 10.8 um) need to carry more of the 2.2 W/mm2 of the power virus.
+pads.
+
+A hand estimate places the drop in the spread of current through the upper
+mesh rather than in the rails. An M1 and M2 rail pair between via stacks
+5.4 um apart drops about 0.1 mV, and a stack from M2 to M5 about 0.4 mV. Taken
+as sheets, the straps give about 21 ohm/sq on M5 (0.12 um at 5.4 um), 7 on M6,
+8 on M7 (0.544 um at 10.8 um) and 6 on each of M8 and M9 (1.6 um at 25 um),
+so about 3 ohm/sq in each direction. Each net has one bump per 5,000 um2,
+which at 2.2 W/mm2 and 0.77 V carries about 14 mA, and a point source of 14 mA
+on a 3 ohm/sq sheet drops 10 to 15 mV over 35 um, in line with the 15 to 16 mV
+average that sign-off reports. To reach 2.5% with a margin, the mesh above M5
+must about halve its sheet resistance: M8 and M9 straps twice as dense, M6 and
+M7 twice as wide, and a stronger macro grid at the register file. Nothing here
+was run; the next flow run judges it at the floorplan with the drop analysis.
 
 Configuration after the run
 ---------------------------
@@ -148,18 +160,66 @@ for electrical were added.
 Own checks
 ----------
 
+``make signoff-own`` ran every own check and its bad-input twin on the final
+data (commit 4e65cc2, 27 minutes):
+
 .. code-block:: text
 
-   FOUR-STATE PASS                      (four-state-bad: 1800 unknown control values, as it must)
+   FOUR-STATE PASS
    CHECK-SLVT PASS: 30343 SLVT of 96926 standard cells, 31.31% (limit 35%)
    CHECK-SKEW FAIL: SS core_clk spread 137.9 ps over 12551 flip-flops (limit 80 ps, parasitics extracted, 6_final.spef)
    CHECK-SKEW FAIL: FF core_clk spread 136.5 ps over 12551 flip-flops (limit 80 ps, parasitics extracted, 6_final.spef)
+   CHECK-CLOCK-IR FAIL: 1591 clock-tree cells, worst drop VSS 4.178%, VDD 4.308% (limit 1.67%)
+   SCAN-SHIFT PASS: 16 chains, 12695 flip-flops, 3257 bits out at exactly each chain length
+   CLOCK-RACE PASS: every stage took the value of the edge before, 1984 edges, 5812 output toggles
+   GATE-BIST PASS: done and pass, no fail flag, result read at core cycle 30921, 30000 cycles after RUNBIST
+   Floorplan check: all passed
+   ADDER-PROOF PASS: prefix_adder equals a + b for all 2^128 inputs
+
+The gate-level BIST ran on ``6_final.v`` in Verilator from three random start
+states (build 5 min 5 s, about 3 s a run), and every bad-input twin failed as it
+must: four-state (1,800 unknown control values), SLVT (39.94%), skew (a flip-flop
+behind sixteen buffers, 473.8 ps), clock-tree IR (a buffer 1.9% low), scan
+shift (a cut link in chain 7), BIST (the stuck free-bitmap bit fails that
+macro alone on all three seeds), floorplan (signals allowed up to M8) and the
+adder proof (a + b + 1).
 
 On extracted parasitics the skew is about half of r14's placement estimate.
 The earliest registers are the cookie unit's SipHash state (421.1 ps at SS)
 and the latest the pass-through stage two under the key-store row (559.0 ps).
 The SRAM clock pins arrive 29 to 79 ps before the register mean of 456.5 ps.
+The clock-tree IR figure follows the grid's drop: 1,479 of the 1,591 tree
+cells lie where the grid drops more than 1.67%.
 
 In the first pass through the own checks, make stopped at the skew check's
 failure, so the clock-tree IR, scan shift, gate-level BIST and their bad twins
 did not run. ``make signoff-own`` now runs every check and fails at the end.
+
+Surviving mutants
+-----------------
+
+The sign-off run's mutant draw left five survivors. A new step of the
+registers run, which offers one read together with 32 back-to-back writes and
+requires the read to be answered before the run of writes ends, kills the one
+in the AXI slave's read and write alternation (``rtl/axi_slave.v:159``): with
+that mutant the read waited behind all 32 writes. A separate ``signoff run
+--only bench,mutants`` on commit 370f79d gave 28 of 30 and 18 of 20 in control
+logic (17 of 20 before), and coverage stayed at 99.85% and 98.58%.
+
+The other four change nothing that the interface fixes. The argument for each
+comes from reading the RTL and was not proved with a formal tool, so they stay
+listed as weaknesses of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``table_update.v:646``, the scrub bucket compare in ``scrub_touch_0`` stuck at 1
+     - Where the term matters, the same push that sets it also makes the bank's queue non-empty, which already blocks the reclaim
+   * - ``flow_hash.v:62``, ``upper_share[10]`` inverted
+     - It flips one fingerprint bit, so every alternate bucket is relabelled the same way. Only the scrubber's visiting order in bank 1 changes, and reclaim timing is free within its bound
+   * - ``table_update.v:915``, ``relocation_wait[1]`` inverted
+     - The counter runs 2, 1 instead of 0, 1 and leaves WAIT in the same cycle
+   * - ``lookup_ingress.v:70``, reset lost on ``advance_even``
+     - One extra pulse in the first reset cycle loads only registers that are loaded again before the table clear ends

@@ -26,7 +26,7 @@ Figures come from the runs named beside them. Run r16 is the release run, `make 
 | Equivalence | final netlist equals synthesis and RTL | passes (76 of 41,146 RTL points rest on random runs) | r16 sign-off run (equiv, rtl) |
 | CI | under 20 minutes | 19 min 12 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit 182fa02) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r16 sign-off run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 93.3% and 85.0% (28 of 30, 17 of 20), five survivors | r16 sign-off run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; the four survivors change nothing at the ports (reasons in the r16 record) | `signoff run --only bench,mutants` on the bench of commit 370f79d (r16's run: 17 of 20) |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -90.5 ps, TNS -4.6 ns (key-store read and compare) | r13 |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -746.7 ps at SS (TNS -84.2 ns), -411.2 ps at TT, -236.4 ps at FF; hold -8.6 ps at SS, -17.4 ps at FF | r16 sign-off run |
 | Slew and capacitance | Liberty limits | 1,492 pins over the slew limit at SS, 13 over capacitance | r16 sign-off run |
