@@ -40,3 +40,14 @@ route (eight threads) and a gate-level BIST simulation running beside it.
 Every item passed: early sign-off 5 of 5, the floorplan check and its bad case,
 the adder proof and its bad case, design 14 of 14, bench 17 of 17, coverage
 3 of 3, mutants 2 of 2.
+
+Commit 1cf72d1
+--------------
+
+The same check from a fresh clone of commit 1cf72d1 (sign-off configuration
+with the related clocks and crossing entries, the new registers step of the
+bench, the Verilator gate-level BIST, which CI does not run) passed every check
+in 21 min 29 s. Beside it ran a global route with repair on four threads
+(run r17), so the machine had more threads busy than cores. Bench 17 of 17
+items, coverage and mutants passed, and the flow through global placement with
+its checks, the early sign-off run and the floorplan and adder checks passed.

@@ -122,6 +122,48 @@ much of this repair recovers; the RTL part, a register on each channel's
 partial match or a join at the row's centre, is the change that run r15 points
 to.
 
+Repair after global routing (run r17)
+-------------------------------------
+
+To measure what repair after global routing recovers, r14's tree database was
+routed globally again in a variant of its own with the incremental repair
+switched on (``make orfs-do-5_1_grt FLOW_VARIANT=grtrepair THREADS=4
+SKIP_INCREMENTAL_REPAIR=0``, commit 6645a46, whose flow files equal r16's).
+Global routing took 35 minutes on four threads. The repair then found the long
+nets at once:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 470 slew violations.
+   [INFO RSZ-0038] Inserted 899 buffers in 470 nets.
+   [INFO RSZ-0094] Found 1276 endpoints with setup violations.
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -487.607 |   -42750.6 |   -57052.5 |   1276
+        250* |       9 |     165 |       53 |      0 |    46 |    +0.0% | -144.077 |   -24620.2 |   -42139.7 |   1276
+       1200* |      51 |     619 |      159 |      9 |   101 |    +0.0% | -144.077 |   -14909.8 |   -23288.2 |   1276
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route parasitics, SS
+     - WNS
+   * - r14, no repair after global routing
+     - -764.5 ps
+   * - r17, after repair_design
+     - -487.6 ps
+   * - r17, after 1,240 passes of repair_timing
+     - -144.1 ps, TNS as the repairer counts it from -42.8 to -14.8 ns
+
+Repair after global routing recovers about 620 ps of the worst path, and what
+is left, at ``previous_early`` and ``match_early`` in the table update, is the
+key-store join that the RTL change addresses. The cost is about 13 minutes of
+repair_design, 3 minutes of incremental global route and the repair_timing
+time. The WNS did not move after pass 248, and the passes slowed to about ten
+a minute while TNS fell, so the run was stopped after 1,240 passes (about 20
+minutes) and nothing of it was routed. The next release run should switch the
+repair on with a bound on its passes. The setting was not changed on main,
+because no routed run has tried it yet.
+
 Why IR drop fails
 -----------------
 

@@ -15,3 +15,4 @@ r13,r12_freeze_outline.rst,detailed place,1ba345d,79876,12635,57.6,-90.5,-4641,,
 r14,r14_release_run.rst,clock tree (setup and hold) and global route (overflow),1ba345d,79876,,,-107.5,-5788,-25.9,0,
 r15,r15_trial_key_compare.rst,detailed place,4fb027b (trial branch),,,,-77.1,-2807,,,
 r16,r16_first_signoff.rst,routed GDS and whole sign-off run (SIGNOFF FAIL),1ba345d,79865,13477,54.2,-746.7,-84230,-17.4,0,205
+r17,r16_first_signoff.rst,global route with repair (experiment from r14's tree database),1ba345d,,,,-144.1,,,,
