@@ -16,3 +16,4 @@ r14,r14_release_run.rst,clock tree (setup and hold) and global route (overflow),
 r15,r15_trial_key_compare.rst,detailed place,4fb027b (trial branch),,,,-77.1,-2807,,,
 r16,r16_first_signoff.rst,routed GDS and whole sign-off run (SIGNOFF FAIL),1ba345d,79865,13477,54.2,-746.7,-84230,-17.4,0,205
 r17,r16_first_signoff.rst,global route with repair (experiment from r14's tree database),1ba345d,,,,-144.1,,,,
+r18,r18_grid_trial.rst,power-grid trials on r14's placed database (drop analysis only),1ba345d,,,,,,,,

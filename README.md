@@ -8,7 +8,7 @@ The picture is the routed database of run r16 (`runs/r16_first_signoff.rst`). Th
 
 ## Status
 
-The design is not signed off. The release run r16 (`make signoff` in a clean clone, resumed from its global-route database after a session's stop) built a routed GDS, ran the whole sign-off command in every mode at SS, TT and FF, and ended in `SIGNOFF FAIL`. Bench, coverage, mutants, gate-level simulation, equivalence with synthesis and with the RTL, placement, grid, antenna, power and the goals pass. Setup misses by 746.7 ps at SS: the key-store compare and the join of its partial matches cross between the row's channels and the table-update logic over long routed nets that no repair after global routing buffered, and the same nets give 1,492 slew misses. Static IR drop is 5.58% against 2.5%, port-register skew 92.4 ps against 42 ps, and the detailed route, bounded at two passes, leaves 4,760 router markers, 205 DRC markers and 272 LVS shorts. Structure and crossings failed on missing configuration entries, which are now listed and pass on the same layout. Every known miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The release run r16 (`make signoff` in a clean clone, resumed from its global-route database after a session's stop) built a routed GDS, ran the whole sign-off command in every mode at SS, TT and FF, and ended in `SIGNOFF FAIL`. Bench, coverage, mutants, gate-level simulation, equivalence with synthesis and with the RTL, placement, grid, antenna, power and the goals pass. Setup misses by 746.7 ps at SS: the key-store compare and the join of its partial matches cross between the row's channels and the table-update logic over long routed nets that no repair after global routing buffered, and the same nets give 1,492 slew misses. Static IR drop is 5.58% against 2.5%, port-register skew 92.4 ps against 42 ps, and the detailed route, bounded at two passes, leaves 4,760 router markers, 205 DRC markers and 272 LVS shorts. Structure and crossings failed on missing configuration entries, which are now listed and pass on the same layout. Two trials point at the next run: repair after global routing took the worst global-route slack from -764.5 to -144.1 ps (run r17), and a stronger mesh from M5 to M9 cut the drop by 35 to 45% on the placed database (run r18), neither yet routed. Every known miss stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen (specification, section RTL freeze): the sources in `rtl/` are those of commit 1ba345d. The outline was derived at the freeze from the detailed placement of the frozen RTL at 53% utilization: the core is 321.408 x 267.84 um and the die 323.568 x 270.0 um, **87,363 um2** (run r13, `runs/r12_freeze_outline.rst`).
 
