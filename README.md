@@ -4,7 +4,7 @@ Glassfish-FT is the connection table with SYN-cookie fallback of one port slice 
 
 ![Routed layout](runs/glassfish_ft_final.png)
 
-The picture is the routed database of run r16 (`runs/r16_first_signoff.rst`). The eight key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks and the free-bitmap register file stand at the west edge, the SipHash stages (red) sit in the north band, and the pass-through stages (green) sit at the north and south pins.
+The picture is the routed database of run r16 (`runs/r16_first_signoff.rst`). The eight key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks and the free-bitmap register file stand at the west edge, the cookie unit with its SipHash stages (red) sits in the north band, the table pipeline (orange) and the key-store logic (blue) fill the channels beside the macros, and the pass-through stages (green) sit at the north and south pins.
 
 ## Status
 
