@@ -230,6 +230,45 @@ On extracted parasitics the skew is about half of r14's placement estimate.
 The earliest registers are the cookie unit's SipHash state (421.1 ps at SS)
 and the latest the pass-through stage two under the key-store row (559.0 ps).
 The SRAM clock pins arrive 29 to 79 ps before the register mean of 456.5 ps.
+The arrivals that the check measures, grouped by unit (SS, extracted
+parasitics, a copy of the check's script that also writes each arrival), show
+that one group makes most of the spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest
+     - Mean against the core mean
+     - Latest
+   * - Cookie unit
+     - 1,957
+     - 421.1 ps
+     - -23.5 ps
+     - 446.3 ps
+   * - Table update
+     - 3,191
+     - 435.0 ps
+     - +7.5 ps
+     - 504.0 ps
+   * - Key store
+     - 852
+     - 434.5 ps
+     - +10.8 ps
+     - 518.2 ps
+   * - Pass-through stage two
+     - 522
+     - 508.9 ps
+     - +77.8 ps
+     - 559.0 ps
+
+Every other unit's mean lies within 25 ps of the core mean. The 522 registers
+of the pass-through stage two are exactly the 522 port registers over the
+limit in sign-off's clocks check, and without them the spread would be 97 ps.
+Their leaves hang at the end of the tree below the key-store row, so the next
+tree should feed the south band from a higher level, as the hook already does
+for the SRAM clock pins.
 The clock-tree IR figure follows the grid's drop: 1,479 of the 1,591 tree
 cells lie where the grid drops more than 1.67%.
 
