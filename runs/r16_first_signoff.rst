@@ -35,7 +35,11 @@ figure exactly, and the second brought the markers down to 5,368:
 x 160 to 200 um, the column of table-update logic between the key-store pairs
 where global routing also peaked, and 25% in y 220 to 240 um, the north band
 above it. The densest 20 um tiles are (180, 220) with 681 markers and
-(160, 220) with 420. Filler insertion, the final report (extraction included)
+(160, 220) with 420. They lie below and west of the pass-through stage one
+(x 183 to 238 um, y 265 to 269 um), whose 522 outputs run to stage two at the
+south edge (x 183 to 238 um, y 1 to 6 um), and north of the key-store row where
+the table-update logic ends (y up to 206 um). Which nets make the markers
+there was not traced. Filler insertion, the final report (extraction included)
 and the GDS merge took 27 s, 10 min 6 s and 35 s. The design area is
 46,680 um2 at 54% utilization, with 21,425 repair buffers and 1,571 clock
 buffers and inverters.
