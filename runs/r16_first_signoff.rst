@@ -38,8 +38,12 @@ above it. The densest 20 um tiles are (180, 220) with 681 markers and
 (160, 220) with 420. They lie below and west of the pass-through stage one
 (x 183 to 238 um, y 265 to 269 um), whose 522 outputs run to stage two at the
 south edge (x 183 to 238 um, y 1 to 6 um), and north of the key-store row where
-the table-update logic ends (y up to 206 um). Which nets make the markers
-there was not traced. Filler insertion, the final report (extraction included)
+the table-update logic ends (y up to 206 um). The nets named in that area's
+markers were traced to their drivers: 147 of the 401 are flip-flop outputs of
+the backend table, whose 768 registers and read multiplexer (781 cells) are
+packed into x 157 to 208 um and y 209 to 241 um, the same box as the
+hot spot. Spreading the backend table, or a cell-density limit there, is the
+first thing to try for routing. Filler insertion, the final report (extraction included)
 and the GDS merge took 27 s, 10 min 6 s and 35 s. The design area is
 46,680 um2 at 54% utilization, with 21,425 repair buffers and 1,571 clock
 buffers and inverters.
