@@ -125,7 +125,7 @@ gate-bist: gate-bist-race
 		{ echo "gate-bist: not every seed passed"; exit 1; }
 
 # Hold bit 12 of the free-bitmap read data at 1; only that macro may fail
-BIST_STUCK_MACROS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v $(BIST_DIR)/fakeregfile_64x64_stuck.v
+BIST_STUCK_MACROS = $(filter-out sim/fakeregfile_64x64.v,$(MACRO_MODELS)) $(BIST_DIR)/fakeregfile_64x64_stuck.v
 
 gate-bist-bad: gate-bist-race
 	test -s $(BIST_NETLIST)
