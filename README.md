@@ -14,7 +14,7 @@ The RTL is frozen (specification, section RTL freeze): the sources in `rtl/` are
 
 ## Targets
 
-Figures come from the runs named beside them. Run r16 is the release run, `make signoff` in a clean clone (RTL 1ba345d), described in `runs/r14_release_run.rst` up to global routing and in `runs/r16_first_signoff.rst` from there; its sign-off figures are in `runs/signoff.csv`, written by `signoff run --record`.
+Figures come from the runs named beside them. Run r16 is the release run, `make signoff` in a clean clone (RTL 1ba345d): synthesis to global routing at commit fca5396, detailed routing to GDS at 36d5d36, the sign-off command at 09d3d72 and the own checks at 4e65cc2, none of which changed an earlier stage's result. It is described in `runs/r14_release_run.rst` up to global routing and in `runs/r16_first_signoff.rst` from there; its sign-off figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
