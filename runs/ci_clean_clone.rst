@@ -51,3 +51,9 @@ in 21 min 29 s. Beside it ran a global route with repair on four threads
 (run r17), so the machine had more threads busy than cores. Bench 17 of 17
 items, coverage and mutants passed, and the flow through global placement with
 its checks, the early sign-off run and the floorplan and adder checks passed.
+
+Commit 8fd396f
+--------------
+
+The check from a fresh clone of commit 8fd396f, with an empty HOME and no other
+run on the machine, passed every check in 20 min 6 s.
