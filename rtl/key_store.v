@@ -60,8 +60,8 @@ module key_store #(
     reg [10:0]         data_pointer;
     reg                data_buffer;
 
-    reg [2*SLOTS-1:0]  match_mask_0;
-    reg [2*SLOTS-1:0]  match_mask_1;
+    wire [2*SLOTS-1:0] match_mask_0;
+    wire [2*SLOTS-1:0] match_mask_1;
     reg [10:0]         match_pointer_0;
     reg [10:0]         match_pointer_1;
     reg [15:0]         match_entry_0;
@@ -78,7 +78,11 @@ module key_store #(
     wire               write_now;
     wire [10:0]        next_address;
     wire [3:0]         partial;
-    wire               full_match;
+    wire               lookup_data;
+    wire [8*SLOTS-1:0] channel_mask_0;
+    wire [8*SLOTS-1:0] channel_mask_1;
+    wire               matched_0;
+    wire               matched_1;
 
     // Every advancing even cycle hands the lookup in cycle 5 to the
     // sequencer, with or without candidates, so the result buffers alternate
@@ -279,31 +283,53 @@ module key_store #(
             assign data = read_data[78*n+77:78*n];
             assign compare_mask = (n == 3) ? {16'd0, {62{1'b1}}} : {78{1'b1}};
             assign partial[n] = (((data ^ key) & compare_mask) == 78'd0);
+
+            // Each channel collects its own partial matches per candidate
+            // slot beside its pins, so that the read and compare end in a
+            // register of the channel and the eight macros' results meet only
+            // in the next cycle. A candidate slot is compared once per lookup,
+            // so the AND of the channels' masks is the mask of full matches.
+            reg [2*SLOTS-1:0] part_0;
+            reg [2*SLOTS-1:0] part_1;
+
+            always @(posedge clk) begin
+                if (start & buffer) begin
+                    part_0 <= {2*SLOTS{1'b0}};
+                end else if (lookup_data & ~data_buffer & partial[n]) begin
+                    part_0 <= part_0 | data_slot;
+                end
+                if (start & ~buffer) begin
+                    part_1 <= {2*SLOTS{1'b0}};
+                end else if (lookup_data & data_buffer & partial[n]) begin
+                    part_1 <= part_1 | data_slot;
+                end
+            end
+
+            assign channel_mask_0[2*SLOTS*n +: 2*SLOTS] = part_0;
+            assign channel_mask_1[2*SLOTS*n +: 2*SLOTS] = part_1;
         end
     endgenerate
 
-    // Compare and collect the matches per result buffer
-    assign full_match = (data_kind == ACCESS_LOOKUP) & (&partial);
+    // Full matches per result buffer: the AND of the four channels' masks
+    assign lookup_data = (data_kind == ACCESS_LOOKUP);
+    assign match_mask_0 = channel_mask_0[2*SLOTS-1:0] & channel_mask_0[4*SLOTS-1:2*SLOTS]
+                        & channel_mask_0[6*SLOTS-1:4*SLOTS] & channel_mask_0[8*SLOTS-1:6*SLOTS];
+    assign match_mask_1 = channel_mask_1[2*SLOTS-1:0] & channel_mask_1[4*SLOTS-1:2*SLOTS]
+                        & channel_mask_1[6*SLOTS-1:4*SLOTS] & channel_mask_1[8*SLOTS-1:6*SLOTS];
+    assign matched_0 = (match_mask_0 != {2*SLOTS{1'b0}});
+    assign matched_1 = (match_mask_1 != {2*SLOTS{1'b0}});
 
+    // The entry and pointer follow channel 3's partial match alone, until the
+    // buffer holds a full match from an earlier candidate of the same lookup.
+    // A candidate that matches in channel 3 but not in full may leave its
+    // entry and pointer behind; they are read only when the mask is not zero,
+    // and then they are the first full match's, in the order of candidates.
     always @(posedge clk) begin
-        if (start & buffer) begin
-            match_mask_0 <= {2*SLOTS{1'b0}};
-        end else if (full_match & ~data_buffer) begin
-            match_mask_0 <= match_mask_0 | data_slot;
-        end
-        if (start & ~buffer) begin
-            match_mask_1 <= {2*SLOTS{1'b0}};
-        end else if (full_match & data_buffer) begin
-            match_mask_1 <= match_mask_1 | data_slot;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (full_match & ~data_buffer) begin
+        if (lookup_data & ~data_buffer & partial[3] & ~matched_0) begin
             match_pointer_0 <= data_pointer;
             match_entry_0 <= read_data[311:296];
         end
-        if (full_match & data_buffer) begin
+        if (lookup_data & data_buffer & partial[3] & ~matched_1) begin
             match_pointer_1 <= data_pointer;
             match_entry_1 <= read_data[311:296];
         end
