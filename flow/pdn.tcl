@@ -9,29 +9,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump array at 50 um pitch, centred on the die, VDD and VSS alternating
 # Each bump column and row carries a VDD strap 3.2 um before its centre and a
 # VSS strap 3.2 um after it, so that every 16 um pad covers a strap of its own net.
-# A second pair halfway between bump lines spreads the current.
+# Two more pairs between bump lines spread the current: three pairs per
+# 50 um is the densest top mesh that keeps every pad over a strap of its net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bump_pitch 50.0
-set strap_width 1.6
+set strap_width 2.0
 set strap_gap [expr {6.4 - $strap_width}]
 set bump_x [expr {([$die xMax] / double($dbu)) / 2.0 - 2.5 * $bump_pitch}]
 set bump_y [expr {([$die yMax] / double($dbu)) / 2.0 - 2.0 * $bump_pitch}]
-set strap_pitch [expr {$bump_pitch / 2.0}]
+set strap_pitch [expr {$bump_pitch / 3.0}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set m9_offset [expr {fmod($bump_x - 3.2 - $core_left, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y - 3.2 - $core_bottom, $strap_pitch)}]
 
-# Standard-cell grid
+# Standard-cell grid. The straps above M4 are those of the strongest trial of
+# runs r18 and r19 (scripts/grid_trial.tcl on a placed database, uniform
+# activity): against the first grid (M5 0.12 um at 5.4 um, M6 0.288, M7 0.544,
+# two M8/M9 pairs of 1.6 um per 50 um, SRAM straps 0.12 um) the worst drop of
+# that trial fell from 33.3 to 17.8 mV and the mean from 7.65 to 4.12 mV. M8
+# straps wider than 2.0 um are refused by the grid generator.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core_grid -layers {M1 M2}
@@ -46,6 +52,6 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid: M5 straps over the SRAMs' M4 supply pins, tied to the M6 straps above
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
   -cells {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64}
-add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.504 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}

@@ -2,12 +2,24 @@
 
 # Run through the flow's run target, for example:
 #   make orfs-run FLOW_VARIANT=irgrid RUN_SCRIPT=$PWD/scripts/grid_trial.tcl \
-#     GRID_NAME=wide GRID_PAIRS=3 GRID_M5=0.216 GRID_M5_PITCH=2.7 GRID_M6=0.576 GRID_M7=1.088
+#     GRID_NAME=wide GRID_PAIRS=3 GRID_M5=0.216 GRID_M5_PITCH=2.7 GRID_M6=0.576 GRID_M7=1.088 [GRID_M89=2.0] [GRID_MACRO_M5=0.5]
 # with 3_place.odb and 3_place.sdc copied into that variant's results folder.
 # Activity is uniform, so only the ratio between trials means anything.
+# GRID_M89 defaults to 1.6 um and GRID_MACRO_M5 to 0.12 um, the first grid's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FLOW_DIR)/final_layer_rc.tcl
+# The solver reads each layer's sheet resistance from the technology; the kit
+# gives M8 and M9 none, so give them M7's, as the kit's extraction rules
+# make them no better than M7 per square.
+set tech_layers [ord::get_db_tech]
+foreach layer_name {M8 M9} {
+  set layer [$tech_layers findLayer $layer_name]
+  if {[$layer getResistance] == 0} {
+    $layer setResistance [[$tech_layers findLayer M7] getResistance]
+  }
+  puts "grid_trial: $layer_name [$layer getResistance] ohm per square"
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,10 +32,12 @@ set stream [open [file join $::env(FLOW_DIR) pdn.tcl]]
 set grid [read $stream]
 close $stream
 set edits [list \
-  {set strap_pitch \[expr \{\$bump_pitch / 2.0\}\]} "set strap_pitch \[expr \{\$bump_pitch / $::env(GRID_PAIRS)\}\]" \
-  {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4} "-layer M5 -width $::env(GRID_M5) -spacing 0.072 -pitch $::env(GRID_M5_PITCH)" \
-  {-layer M6 -width 0.288} "-layer M6 -width $::env(GRID_M6)" \
-  {-layer M7 -width 0.544} "-layer M7 -width $::env(GRID_M7)"]
+  {set strap_pitch \[expr \{\$bump_pitch / [0-9.]+\}\]} "set strap_pitch \[expr \{\$bump_pitch / $::env(GRID_PAIRS)\}\]" \
+  {-grid core_grid -layer M5 -width [0-9.]+ -spacing 0.072 -pitch [0-9.]+} "-grid core_grid -layer M5 -width $::env(GRID_M5) -spacing 0.072 -pitch $::env(GRID_M5_PITCH)" \
+  {-grid core_grid -layer M6 -width [0-9.]+} "-grid core_grid -layer M6 -width $::env(GRID_M6)" \
+  {-grid core_grid -layer M7 -width [0-9.]+} "-grid core_grid -layer M7 -width $::env(GRID_M7)" \
+  {set strap_width [0-9.]+} "set strap_width [expr {[info exists ::env(GRID_M89)] ? $::env(GRID_M89) : 1.6}]" \
+  {-grid macro_grid -layer M5 -width [0-9.]+} "-grid macro_grid -layer M5 -width [expr {[info exists ::env(GRID_MACRO_M5)] ? $::env(GRID_MACRO_M5) : 0.12}]"]
 foreach {pattern replacement} $edits {
   if {[regsub -- $pattern $grid $replacement grid] != 1} {
     puts "grid_trial: flow/pdn.tcl has no line matching '$pattern'"
