@@ -68,7 +68,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven global placement inflates cells in tiles that its
+# congestion estimate finds over capacity. With the key-store RTL of commit
+# 45d44ab it took that estimate's total overflow from 232.7 to 136.3 and left
+# placed timing as it was (-57.4 against -55.4 ps, both on one pass-through
+# input path; run r19). The densest router markers of r16 lay on the backend
+# table's packed registers.
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
@@ -96,10 +102,15 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: signals on M2 to M7, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Repair stays at the tree and placement: a repair at global route costs a
-# reroute of every changed net, and the worst paths are in the RTL
+# The stock repair after global routing is off, and flow/grt_post.tcl runs a
+# bounded one instead: repair_design, at most GRT_REPAIR_PASSES setup passes
+# and hold to GRT_HOLD_MARGIN ps within GRT_HOLD_BUFFER_PERCENT, each followed
+# by an incremental reroute of the changed nets
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export GRT_REPAIR_PASSES = 300
+export GRT_HOLD_BUFFER_PERCENT = 1
+export GRT_HOLD_MARGIN = 20
 # Detailed routing stops after two passes (the router counts them from 0 to
 # this number). On the release run r14 the first pass took 55 minutes on eight
 # threads and left 32,977 markers, and the second went no faster (24,423

@@ -1,5 +1,44 @@
 # After global routing
 
+# Repair on global-route parasitics, bounded. The stock incremental repair
+# (SKIP_INCREMENTAL_REPAIR = 0) has no bound on its setup passes: in run r17
+# repair_design took the worst slack from -764.5 to -487.6 ps with 899
+# buffers on 470 nets whose routed wires had outgrown their placed estimate,
+# and repair_timing reached -144.1 ps after 248 passes and then stalled at
+# that figure for another thousand. Here the setup passes stop at
+# GRT_REPAIR_PASSES, hold is repaired to the flow's margin within a buffer
+# share, and each repair is followed by a legal placement and a reroute of the
+# changed nets only.
+proc reroute_changed {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_design_helper
+reroute_changed
+report_worst_slack -max -digits 1
+repair_timing_helper -setup -skip_last_gasp -repair_tns 20 -max_passes $::env(GRT_REPAIR_PASSES)
+reroute_changed
+report_worst_slack -max -digits 1
+# Hold is repaired here to a wider margin than at the tree: in run r16 the
+# routed layout missed hold by up to 17.4 ps at the fast corner on input
+# ports that the tree step had repaired to its 10 ps margin
+set tree_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)} message]} {
+  # Only the buffer bound may stop it; any other error stops the flow
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "Hold repair stopped: $message"
+}
+set ::env(HOLD_SLACK_MARGIN) $tree_hold_margin
+reroute_changed
+check_placement -verbose
+
 # Report the tree and the slack at each corner on global-route parasitics
 report_clock_skew -digits 1
 foreach corner {slow fast} {
