@@ -8,6 +8,44 @@
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# The buffers and inverters that chain a port to its flip-flop, in either
+# direction: from the port's net through cells of one input and one output,
+# over nets of at most two cell pins, so that a net that also feeds a scan
+# input or other logic ends the search
+proc pass_chain {net flop} {
+  set chain {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[llength [$net getITerms]] > 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {$cell eq $flop || [$cell isFixed] || [lsearch -exact $chain $cell] >= 0} {
+        continue
+      }
+      set signals {}
+      foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+          lappend signals $pin
+        }
+      }
+      if {[llength $signals] != 2} {
+        continue
+      }
+      lappend chain $cell
+      foreach pin $signals {
+        set other [$pin getNet]
+        if {$other ne "NULL" && $other ne $net} {
+          lappend nets $other
+        }
+      }
+    }
+  }
+  return $chain
+}
+
 foreach {stage port} {stage_one pass_in stage_two pass_out} {
   set region [$block findRegion pass_$stage]
   set fence [lindex [$region getBoundaries] 0]
@@ -28,15 +66,13 @@ foreach {stage port} {stage_one pass_in stage_two pass_out} {
     }
     $inst setLocation $x $y
     incr moved
-    # Bring the port buffer between pin and flip-flop along. Global placement
-    # left some of them 60 to 100 um inland, and the long wires out and back
-    # cost pass_in paths up to 74 ps after placement (run v2).
-    set net [[$block findBTerm "$port\[$bit\]"] getNet]
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      if {$buffer eq $inst || [$buffer isFixed]} {
-        continue
-      }
+    # Bring every buffer and inverter between pin and flip-flop along. Global
+    # placement left some port buffers 60 to 100 um inland, and the long wires
+    # out and back cost pass_in paths up to 74 ps after placement (run v2).
+    # Timing-driven global placement also buffers nets while the stages still
+    # stand at the south pins, and one such buffer, left in the south band
+    # between a north pin and its stage-one flip-flop, cost 55 ps (run r19).
+    foreach buffer [pass_chain [[$block findBTerm "$port\[$bit\]"] getNet] $inst] {
       # Just outside the fence, on the core side
       $buffer setLocation $x [expr {$stage eq "stage_one" ? [$fence yMin] - $row_height : [$fence yMax]}]
       incr buffers
