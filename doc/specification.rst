@@ -269,6 +269,8 @@ RTL freeze
 
 The RTL is frozen at the commit that brought the SipHash adders of kit cells (the sources in ``rtl/`` have not changed since). The last changes before the freeze, each with its reason, were one clock gate for the backend table in place of one per entry (128 gated clock nets overflowed global routing in the first clock-tree trial), sixteen copies of the SipHash round-1 select register (its buffer tree took 167 ps after placement), and the 64-bit adds as Kogge-Stone trees of inverting kit cells (ABC's mapping took about 300 ps an add after placement). Later changes to the RTL need a reason from a report, a review or a failing test, and reopen the outline above.
 
+One change was made after the freeze (commit 45d44ab): the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16). Port behaviour is unchanged, and it added 48 flip-flops; the global placement of the new RTL measured 52.7% utilization on the derived outline (cells 12,480 um2, run r19), within the floorplan check's 53 +- 3%, so the outline stands.
+
 Verification
 ------------
 

@@ -17,3 +17,4 @@ r15,r15_trial_key_compare.rst,detailed place,4fb027b (trial branch),,,,-77.1,-28
 r16,r16_first_signoff.rst,routed GDS and whole sign-off run (SIGNOFF FAIL),1ba345d,79865,13477,54.2,-746.7,-84230,-17.4,0,205
 r17,r16_first_signoff.rst,global route with repair (experiment from r14's tree database),1ba345d,,,,-144.1,,,,
 r18,r18_grid_trial.rst,power-grid trials on r14's placed database (drop analysis only),1ba345d,,,,,,,,
+r19,r19_key_store_join.rst,detailed place; cells at synthesis, area and utilization at global placement (variant ks2; ks -55.4 ps and ksr -57.4 ps on the stage-one fault),45d44ab,79737,12480,52.7,-28.5,-341,,,
