@@ -26,16 +26,20 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set m9_offset [expr {fmod($bump_x - 3.2 - $core_left, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y - 3.2 - $core_bottom, $strap_pitch)}]
 
-# Standard-cell grid. The straps above M4 are those of the strongest trial of
-# runs r18 and r19 (scripts/grid_trial.tcl on a placed database, uniform
-# activity): against the first grid (M5 0.12 um at 5.4 um, M6 0.288, M7 0.544,
-# two M8/M9 pairs of 1.6 um per 50 um, SRAM straps 0.12 um) the worst drop of
-# that trial fell from 33.3 to 17.8 mV and the mean from 7.65 to 4.12 mV. M8
-# straps wider than 2.0 um are refused by the grid generator.
+# Standard-cell grid. Against the first grid (M6 0.288 um, M7 0.544 um, two
+# M8/M9 pairs of 1.6 um per 50 um, register-file straps 0.12 um) M6 and M7 are
+# twice as wide and the top mesh has three pairs of 2.0 um, from the grid
+# trials of runs r18 and r19 (scripts/grid_trial.tcl on a placed database,
+# uniform activity); M8 straps wider than 2.0 um are refused by the grid
+# generator. M5 keeps its first straps and the SRAMs theirs: with M5 at
+# 0.216 um every 2.7 um and 0.504 um SRAM straps as well, global placement's
+# congestion estimate rose from a total overflow of 136 to 581 (run r20,
+# stopped), while in the trials M5's straps moved the register file's drop by
+# under 1 mV.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset -starts_with POWER
@@ -49,9 +53,17 @@ add_pdn_connect -grid core_grid -layers {M7 M8}
 # Space the V8 cuts 114 nm apart, or the GDS check of the wires fails
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid: M5 straps over the SRAMs' M4 supply pins, tied to the M6 straps above
+# Macro grids: M5 straps over the macros' M4 supply pins, tied to the M6 straps
+# above. The SRAMs keep narrow straps, since the pass-through bus crosses the
+# key-store row on M5; the free-bitmap register file at the west edge, the
+# worst pin of the grid trials, gets straps four times as wide.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeram7_256x256 fakeram7_2048x39 fakeregfile_64x64}
-add_pdn_stripe -grid macro_grid -layer M5 -width 0.504 -spacing 0.072 -pitch 2.7 -offset 0.6
+  -cells {fakeram7_256x256 fakeram7_2048x39}
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
+define_pdn_grid -name regfile_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
+  -cells {fakeregfile_64x64}
+add_pdn_stripe -grid regfile_grid -layer M5 -width 0.504 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid regfile_grid -layers {M4 M5}
+add_pdn_connect -grid regfile_grid -layers {M5 M6}
