@@ -57,3 +57,16 @@ Commit 8fd396f
 
 The check from a fresh clone of commit 8fd396f, with an empty HOME and no other
 run on the machine, passed every check in 20 min 6 s.
+
+Commit d24b605
+--------------
+
+The check from a fresh clone of commit d24b605 (the key-store RTL of 45d44ab,
+routability-driven global placement, the first stronger grid and the
+pass-through buffer chain), with an empty HOME, passed every check in 27 min
+0 s. Beside it ran the placement of release run r20 on eight threads and an ECO
+trial on four, so the machine had more threads busy than cores; the time is
+over the 20-minute aim and no run without load was made of this commit. Early
+sign-off 5 of 5, the floorplan check at 52.8% utilization (12,527 um2 of
+cells) with its bad case failing, the adder proof and its bad case, design 14
+of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed.
