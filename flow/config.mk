@@ -119,5 +119,12 @@ export GRT_HOLD_MARGIN = 20
 # the flow to mend.
 export DETAILED_ROUTE_END_ITERATION = 1
 
+# ECO on the routed database (make eco, flow/eco.tcl): slew and capacitance,
+# hold to ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, at most
+# ECO_SETUP_PASSES setup passes, on extracted parasitics at both corners
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_BUFFER_PERCENT = 1
+export ECO_SETUP_PASSES = 200
+
 # Final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layer_rc.tcl

@@ -1,0 +1,128 @@
+# ECO on the routed database: slew, capacitance, hold and a bounded setup repair
+#
+# Run by 'make eco' after 'make gds'. It reads the filled
+# database 6_1_fill.odb, extracts it with the kit's rules at both corners,
+# repairs with only new and resized cells free to move, reroutes the nets
+# whose pins changed or moved, fills again, and writes 6_1_fill.odb back (the
+# database it started from is kept as 6_1_fill_pre_eco.odb). 'make eco' then
+# runs the final report and the GDS again from it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics at each corner from the kit's rules
+proc eco_extract {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) eco_$tag.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {tag} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+      puts [format "ECO %s: %s %s slack %.1f ps at %s" $tag $corner $side \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $::env(REPORTS_DIR) eco_${tag}_electrical.rpt]
+  set stream [open [file join $::env(REPORTS_DIR) eco_${tag}_electrical.rpt]]
+  set lines [llength [split [read $stream] "\n"]]
+  close $stream
+  puts "ECO $tag: electrical report of $lines lines in eco_${tag}_electrical.rpt"
+}
+
+eco_extract before
+eco_report before
+
+# Where every cell stands now, so that moved and new cells are found after
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "ECO hold repair stopped: $message"
+}
+# flow/hold_fix.tcl is not used here: it estimates placement parasitics and
+# legalizes between passes, which replaced the extracted parasitics and left
+# 2,360 pins under the margin after one pass (trial on run r16's database)
+repair_timing_helper -setup -skip_last_gasp -repair_tns 10 -max_passes $::env(ECO_SETUP_PASSES)
+
+# Legalize with only new and resized cells free to move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose cells are new, resized or moved lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $wires wires removed"
+global_route -end_incremental
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Written before the extraction below, which would store its parasitics in it
+file copy -force [file join $::env(RESULTS_DIR) 6_1_fill.odb] [file join $::env(RESULTS_DIR) 6_1_fill_pre_eco.odb]
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+orfs_write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+
+eco_extract after
+eco_report after
