@@ -158,3 +158,12 @@ tree. The stage's 522 flip-flops, at +112.1 ps from the core mean before the
 move, came to +234.7 ps after it: the leaves are far from their grandparent
 net, whose wire grew by that distance. The change was not kept; the stage's
 lateness stays open (port-register skew in signoff/pending).
+
+A trace of the same database's tree from three stage-two leaves up to the
+clock port (placement parasitics, slow corner) shows where the time goes: the
+branch runs down the middle of the die through buffers at x 186 um, and the
+level-six buffer at (186, 75) um, inside the key-store row's channel, feeds
+ten leaf buffers spread along the south strip at y 4 um. Its input sees the
+edge at 465 ps and the leaves' inputs at 581 to 612 ps, against about 50 ps a
+level above it. A fix would give the strip a subtree of its own below the
+row rather than move the leaves up.
