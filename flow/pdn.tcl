@@ -26,22 +26,25 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set m9_offset [expr {fmod($bump_x - 3.2 - $core_left, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y - 3.2 - $core_bottom, $strap_pitch)}]
 
-# Standard-cell grid. Against the first grid (M6 0.288 um, M7 0.544 um, two
-# M8/M9 pairs of 1.6 um per 50 um, register-file straps 0.12 um) M6 and M7 are
-# twice as wide and the top mesh has three pairs of 2.0 um, from the grid
-# trials of runs r18 and r19 (scripts/grid_trial.tcl on a placed database,
-# uniform activity); M8 straps wider than 2.0 um are refused by the grid
-# generator. M5 keeps its first straps and the SRAMs theirs: with M5 at
-# 0.216 um every 2.7 um and 0.504 um SRAM straps as well, global placement's
-# congestion estimate rose from a total overflow of 136 to 581 (run r20,
-# stopped), while in the trials M5's straps moved the register file's drop by
-# under 1 mV.
+# Standard-cell grid. Against the first grid the top mesh has three M8/M9
+# pairs of 2.0 um per 50 um instead of two of 1.6 um (M8 straps wider than 2.0
+# um are refused by the grid generator), and the register file has straps of
+# its own, from the grid trials of runs r18 and r19 (scripts/grid_trial.tcl on
+# a placed database, uniform activity). M5 to M7 keep their first straps: M8
+# and M9 carry no signals, but M5 to M7 do. With M5 at 0.216 um every 2.7 um
+# and 0.504 um straps over every macro as well, global placement's congestion
+# estimate rose from a total overflow of 136 to 581 (run r20, stopped); with M6
+# and M7 twice as wide, global routing still had 4,711 of overflow after ten
+# extra iterations, against 282 with the first grid (run r21, where it was
+# replaced on the tree database): vertically above the key-store row where the
+# pass-through bus leaves stage one, and horizontally in the key-store channel
+# at x 160 to 200 um.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core_grid -layers {M1 M2}

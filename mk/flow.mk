@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(if $(FLOW_RTL),FLOW_RTL=$(FLOW_RTL))
 
-.PHONY: synth floorplan global-place place cts route gds eco flow-ci flow-checks place-checks \
+.PHONY: synth floorplan global-place place cts route gds eco regrid flow-ci flow-checks place-checks \
 	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
 	check-floorplan check-floorplan-bad bump-map bump-map-current layout-image layout-image-final unit-paths flow-clean
 
@@ -46,6 +46,11 @@ route:
 
 gds:
 	$(ORFS) finish
+
+# Replace the grid of a placed or clock-tree database by flow/pdn.tcl's, for
+# example make regrid REGRID_STAGE=4_cts; the later stages then run again
+regrid:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/regrid.tcl REGRID_STAGE=$(REGRID_STAGE) RUN_LOG_NAME_STEM=regrid_$(REGRID_STAGE)
 
 # ECO on the routed database (flow/eco.tcl), then the final report and GDS again
 eco:
