@@ -6,7 +6,12 @@ RTL of 45d44ab, the pass-through buffer chain of c5a1faa, routability-driven
 global placement, the bounded repair after global routing of aed3a86, and the
 grid of 2de0f47 (M6 0.576 um, M7 1.088 um, three M8/M9 pairs of 2.0 um per 50
 um, M5 and the SRAM straps as first built, 0.504 um straps over the register
-file). It started at 18:25.
+file). It started at 18:25. Its global routing was stopped, the grid of its
+tree database was replaced by that of commit fb6c5e4 (M6 and M7 as first
+built) with ``flow/regrid.tcl``, and the run was resumed from global routing
+at 20:22 with the clone's files otherwise unchanged. The placement and the
+tree therefore come from commit 2de0f47 and the grid from fb6c5e4; no single
+commit rebuilds this run from nothing.
 
 Run r20, stopped
 ----------------
@@ -44,3 +49,47 @@ placement parasitics) passed its checks of supplies, macros and legality, with
 Both paths start at channel 3's read data: its partial match also enables the
 32 entry and 22 pointer registers, and the scrubber compares the insert time
 read there against the age limit.
+
+Clock tree
+----------
+
+The tree step took 32 min 43 s. After its bounded setup repair and its hold
+repair (4,465 buffers at the load pins, against 2,531 in r14), with placement
+parasitics:
+
+.. code-block:: text
+
+   Corner slow max slack -37.6 at u_age_scrubber.expired[2]
+   Corner slow min slack  10.8 at u_cookie_unit.mac_k1[61] (scan input)
+   Corner fast max slack 105.5 at u_lookup_ingress.ingress_tuple[83]
+   Corner fast min slack  -7.6 at u_lookup_ingress.ingress_tuple[109]
+
+against -107.5 ps setup and -25.9 ps hold in r14. The two channel-3 SRAM
+clocks, the last that the step prints, came 10.7 and 19.2 ps before the
+register mean, and 15 buffers brought the AXI tree to 1.6 ps of the core mean.
+
+Global routing with the grid of 2de0f47
+---------------------------------------
+
+Pin access took 618 s. The router's overflow, summed over the congestion
+reports that it writes every five extra iterations, against r14 (first grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iterations
+     - r14
+     - r21, grid of 2de0f47
+   * - 5
+     - 861
+     - 7,604
+   * - 10
+     - 282
+     - 4,711
+
+Of the overflow after ten iterations, 1,787 lay in vertical edges at x 200 to
+240 um and y 240 to 280 um, where the pass-through bus leaves stage one
+southwards over the key-store row on M5 and M7, and 2,460 in horizontal edges
+at x 160 to 200 um and y 40 to 160 um, the key-store channel there. The wider
+M6 and M7 straps took about a fifth of those layers. Routing was stopped
+there (about 20:00) and the grid replaced as above.
