@@ -93,3 +93,13 @@ southwards over the key-store row on M5 and M7, and 2,460 in horizontal edges
 at x 160 to 200 um and y 40 to 160 um, the key-store channel there. The wider
 M6 and M7 straps took about a fifth of those layers. Routing was stopped
 there (about 20:00) and the grid replaced as above.
+
+The grid of fb6c5e4 in the grid trial of runs r19 and r20 (r14's placed
+database, uniform activity) gave a worst drop of 28.7 mV (27.0 mV at the
+lookup clock gate, which there drives 2,061 sinks before the tree), 22.7 mV at
+the register file, 15.3 mV at the west edge next to it and a mean of 5.34 mV, against the first
+grid's 33.3 mV worst (30.7 mV at the register file) and 7.65 mV mean. At the ratio of sign-off to this trial on r16's grid
+(41.9 to 33.3 mV) the register file would read about 29 mV, 3.7% of 0.77 V,
+and the west edge about 19 mV: this grid is not expected to meet the 2.5%
+limit, and the register file at the die's west edge, 30 um from the first
+bump column, is its worst spot.
