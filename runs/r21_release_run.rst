@@ -103,3 +103,11 @@ grid's 33.3 mV worst (30.7 mV at the register file) and 7.65 mV mean. At the rat
 and the west edge about 19 mV: this grid is not expected to meet the 2.5%
 limit, and the register file at the die's west edge, 30 um from the first
 bump column, is its worst spot.
+
+Two further trials aimed at the register file, each on top of that grid, did
+not help: M6 straps of 0.576 um every 2.7 um and M7 straps of 1.088 um every
+5.4 um over the register file alone gave 23.4 mV there, and its M5 straps at
+1.35 um instead of 2.7 um gave 21.9 mV. The solver lumps the macro's current at
+one node at its centre (5.26, 187.06 um); the other supply pins around it read
+about 15 mV. The next step is to stand the register file nearer a bump column
+rather than to add metal over it. Neither trial was put in the flow.
