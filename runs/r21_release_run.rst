@@ -111,3 +111,22 @@ not help: M6 straps of 0.576 um every 2.7 um and M7 straps of 1.088 um every
 one node at its centre (5.26, 187.06 um); the other supply pins around it read
 about 15 mV. The next step is to stand the register file nearer a bump column
 rather than to add metal over it. Neither trial was put in the flow.
+
+Global routing with the grid of fb6c5e4
+---------------------------------------
+
+Resumed at 20:22 on the tree database with the narrower M6 and M7, global
+routing still did not converge: the overflow summed over the router's reports
+was 4,124 after five extra iterations, 2,655 after ten and 2,519 after fifteen
+(r14: 861, 282 and 8). It was stopped at 21:13, during the sixteenth. After
+ten iterations 1,486 of the overflow lay in vertical edges at x 200 to 240 um
+and y 240 to 280 um, 256 more at x 160 to 200 um there, and 844 in horizontal
+edges of the key-store channel at x 160 to 200 um (r14 had 173 there and none
+in the north).
+
+The north column is where the 522 ``pass_in`` pins stand: placed as one packed
+group, they took 50 um of the 151 um that their constraint allows (x 184 to
+234 um in r16), and each stage-one flip-flop is put beside its pin. Since
+commit c5a1faa both buffers of each input chain are put there too (1,044 cells
+a stage, against 522 port buffers before), and the tree step added 4,465 hold
+buffers against 2,531. No routed layout came out of this run.
