@@ -20,3 +20,5 @@ r18,r18_grid_trial.rst,power-grid trials on r14's placed database (drop analysis
 r19,r19_key_store_join.rst,detailed place; cells at synthesis, area and utilization at global placement (variant ks2; ks -55.4 ps and ksr -57.4 ps on the stage-one fault),45d44ab,79737,12480,52.7,-28.5,-341,,,
 r20,r21_release_run.rst,global place (stopped in the clock-tree step: congestion estimate 581),45d44ab,,,,-45.6,-842,,,
 r21,r21_release_run.rst,detailed place,45d44ab,,,,-20.8,-161,,,
+r21,r21_release_run.rst,clock tree (placement parasitics),45d44ab,,,,-37.6,,-7.6,,
+r21,r21_release_run.rst,global route (stopped after 15 extra iterations; not converged),45d44ab,,,,,,,2519,
