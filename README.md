@@ -55,6 +55,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make bench` | Every testbench run on the RTL, with its wall time and figures |
 | `make model` | The Murphi models of the update pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
+| `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`): slew, capacitance, hold and at most 200 setup passes on extracted parasitics at both corners, only new and resized cells free to move, the changed nets rerouted, then the final report and GDS again. Tried on r16's database: the router's first pass there grew past 41 GB and was killed for want of memory; the last steps ran on their own. Not yet applied to a release run, and it needs the machine to itself |
 | `make adder-proof` | SAT proof that the SipHash adder of kit cells equals `a + b`; `make adder-proof-bad` must fail |
 | `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
