@@ -1,0 +1,60 @@
+Pass-through pins spread over their span, and the committed flow's placement
+===========================================================================
+
+Run r22 holds two placements of the key-store RTL (commit 45d44ab, the
+synthesis of variant ``ks``) on the grid of commit fb6c5e4, made after release
+run r21's global routing overflowed in the column of the packed ``pass_in``
+pins (``runs/r21_release_run.rst``).
+
+Pins spread (branch ``trial-pin-spread``)
+-----------------------------------------
+
+``flow/pin_place.tcl`` placed each ``pass_in`` and ``pass_out`` bit on its own M5
+track, evenly over the 151 um span of its constraint, instead of as a packed
+group (50 um). Variant ``pins``, ``make place`` on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Congestion estimate, first snapshot
+     - Congestion estimate, iteration kept
+     - Worst unit pair after placement repair
+   * - r21 (packed pins, grid of 2de0f47)
+     - 392.4
+     - 289.8
+     - key store to key store, -25.2 ps
+   * - ``pins`` (spread pins, grid of fb6c5e4)
+     - 196.4
+     - 85.0
+     - key store to key store, -125.4 ps (22 endpoints); key store to
+       scrubber, -62.4 ps
+
+The congestion estimate (total overflow of global placement's routability
+mode) fell by more than two thirds, but the channel-3 entry path lost 100 ps:
+
+.. code-block:: text
+
+   channel[3].u_slice_high.u_ram/rd_out[18]  239.8 ps   macro at (302.2, 16.2) um
+   compare cells at (240.7, 185.2) um            to 518.9 ps
+   place21794 at (129.5, 184.9) um               621.5 ps
+   _085835_ at (77.7, 139.1) um                  668.8 ps
+   rebuffer32596 at (220.9, 187.9) um            873.1 ps
+   match_entry_0[12] at (223.6, 189.5) um        917.8 ps   slack -125.4 ps
+
+The gate that joins channel 3's partial match with the early enable terms
+(lookup, result buffer, no earlier full match) stood 140 um west of the
+channel, beside the logic that drives those terms. The pin change stays on its
+branch until that gate is held beside the channel. A global-route probe of
+this placement (``global_route -allow_congestion`` with ideal clocks, no tree)
+was started beside one of r21's placement with the same grid (put in place
+with ``make regrid``); neither had ended when this record was written.
+
+The committed flow
+------------------
+
+Variant ``head``: the flow of the commit that adds this record (pins packed
+as in r21, grid of fb6c5e4). Global placement's congestion estimate was 233.8
+at its first snapshot and 125.5 at the iteration it kept, as with the first
+grid in run r19 (232.7 and 136.3). Its placed timing is given below when it
+has been measured.
