@@ -53,8 +53,13 @@ with ``make regrid``); neither had ended when this record was written.
 The committed flow
 ------------------
 
-Variant ``head``: the flow of the commit that adds this record (pins packed
-as in r21, grid of fb6c5e4). Global placement's congestion estimate was 233.8
-at its first snapshot and 125.5 at the iteration it kept, as with the first
-grid in run r19 (232.7 and 136.3). Its placed timing is given below when it
-has been measured.
+Variant ``head``: the flow of commit fb6c5e4, unchanged up to dafaa41 (pins
+packed as in r21), RTL 45d44ab. Global placement's congestion estimate was 233.8 at its
+first snapshot and 125.5 at the iteration it kept, as with the first grid in
+run r19 (232.7 and 136.3). ``flow/checks.tcl`` on its detailed placement
+measured WNS -80.6 ps and TNS -1.29 ns at SS, again on the channel-3 entry
+registers (``match_entry_0[15]``). The same RTL and nearly the same flow gave
+-20.8 ps in r21 and -28.5 ps in r19 (``ks2``): where the placer puts the gate
+that joins channel 3's partial match with the early enable terms decides
+the path, so the bound of -42 ps is not met by the committed flow with this
+RTL.
