@@ -219,7 +219,7 @@ Floorplan
 
 The outline follows from 53% utilization, counted as standard cells and macros over the core area, with the width 1.2 times the height. The plan sized it from about 9,000 um2 of standard cells and 32,916 um2 of macros: 41,916 / 0.53 = 79,090 um2, a height of 257 um and a width of 308 um. At RTL freeze the detailed placement of the frozen RTL on that outline measured 12,634.9 um2 of standard cells, taps and port and repair buffers included, and 32,915.9 um2 of macros (run r13, run record Placed timing at RTL freeze, and the outline). The core therefore needs 45,550.8 / 0.53 = 85,945 um2, a height of sqrt(85,945 / 1.2) = 267.6 um and a width of 321.1 um, which the rows and sites round to 321.408 x 267.84 um (5952 sites by 992 rows, 52.9%). With a margin of 1.08 um the die is 323.568 x 270.0 um, 87,363 um2. Clock-tree and hold buffers come on top of the placed figure.
 
-The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare, a register of its own partial match for each candidate slot and result buffer, and their hold buffers. The four channels' partial-match registers meet in one AND in the next cycle, so no wire across the row lies between a macro's read data and a register. Channel 3 also holds the matching entry's pointer, backend and insert time: it takes them on its own partial match until the buffer holds a full match, so that they are those of the first full match in candidate order, and they are read only when the joined mask is not zero.
+The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare, a register of its own partial match for each candidate slot and result buffer, and their hold buffers. The four channels' partial-match registers meet in one AND in the next cycle, so no wire across the row lies between a macro's read data and a register. Every compared candidate leaves its pointer and channel 3's backend and insert time in registers of its slot and result buffer, on an enable of registered terms only, and in the next cycle the joined mask picks those of the first full match in candidate order (the lowest slot); they are read only when the mask is not zero.
 
 The two bucket banks (168 um together) stand against the west edge with their pins facing east, and the free-bitmap register file sits beside them. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 75 um deep, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
@@ -245,7 +245,7 @@ Timing budgets
    * - Path
      - Budget at SS
    * - Key-store read and compare
-     - 240 ps access with the 10% derate, 90 ps compare, 100 ps for the enable of the channel's own partial-match registers (channel 3: also the entry and pointer registers), 25 ps setup and 25 ps uncertainty: about 480 of 840 ps; the AND of the four channels' masks starts the next cycle from registers. With one AND across the row in the same cycle (RTL 1ba345d) placement measured 865 to 882 ps (runs r13 and r15) and the routed layout 1,470 ps, where the path crossed three times between a channel and the join over unbuffered wires (run r16), which is why the join moved to the next cycle
+     - 240 ps access with the 10% derate, 90 ps compare, 100 ps for the enable of the channel's own partial-match registers, 25 ps setup and 25 ps uncertainty: about 480 of 840 ps; the AND of the four channels' masks starts the next cycle from registers. With one AND across the row in the same cycle (RTL 1ba345d) placement measured 865 to 882 ps (runs r13 and r15) and the routed layout 1,470 ps, where the path crossed three times between a channel and the join over unbuffered wires (run r16), which is why the join moved to the next cycle
    * - SipHash round
      - Two 64-bit adds, the message XORs, two XORs and the stage mux; each add is a Kogge-Stone tree of eight inverting kit cells, 191 ps on SLVT without wires, and the round needs low-Vt cells within the 35% SLVT share
    * - Pass-through input
@@ -269,7 +269,7 @@ RTL freeze
 
 The RTL is frozen at the commit that brought the SipHash adders of kit cells (the sources in ``rtl/`` have not changed since). The last changes before the freeze, each with its reason, were one clock gate for the backend table in place of one per entry (128 gated clock nets overflowed global routing in the first clock-tree trial), sixteen copies of the SipHash round-1 select register (its buffer tree took 167 ps after placement), and the 64-bit adds as Kogge-Stone trees of inverting kit cells (ABC's mapping took about 300 ps an add after placement). Later changes to the RTL need a reason from a report, a review or a failing test, and reopen the outline above.
 
-One change was made after the freeze (commit 45d44ab): the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16). Port behaviour is unchanged, and it added 48 flip-flops; the global placement of the new RTL measured 52.7% utilization on the derived outline (cells 12,480 um2, run r19), within the floorplan check's 53 +- 3%, so the outline stands.
+Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either; the global placement of the new RTL measured 52.7% utilization on the derived outline (cells 12,480 um2, run r19), within the floorplan check's 53 +- 3%, so the outline stands.
 
 Verification
 ------------

@@ -62,10 +62,10 @@ module key_store #(
 
     wire [2*SLOTS-1:0] match_mask_0;
     wire [2*SLOTS-1:0] match_mask_1;
-    reg [10:0]         match_pointer_0;
-    reg [10:0]         match_pointer_1;
-    reg [15:0]         match_entry_0;
-    reg [15:0]         match_entry_1;
+    wire [10:0]        match_pointer_0;
+    wire [10:0]        match_pointer_1;
+    wire [15:0]        match_entry_0;
+    wire [15:0]        match_entry_1;
     reg                write_pending;
     reg                pending_all;
     reg [10:0]         pending_pointer;
@@ -81,8 +81,8 @@ module key_store #(
     wire               lookup_data;
     wire [8*SLOTS-1:0] channel_mask_0;
     wire [8*SLOTS-1:0] channel_mask_1;
-    wire               matched_0;
-    wire               matched_1;
+    wire [2*SLOTS-1:0] first_match_0;
+    wire [2*SLOTS-1:0] first_match_1;
 
     // Every advancing even cycle hands the lookup in cycle 5 to the
     // sequencer, with or without candidates, so the result buffers alternate
@@ -316,24 +316,53 @@ module key_store #(
                         & channel_mask_0[6*SLOTS-1:4*SLOTS] & channel_mask_0[8*SLOTS-1:6*SLOTS];
     assign match_mask_1 = channel_mask_1[2*SLOTS-1:0] & channel_mask_1[4*SLOTS-1:2*SLOTS]
                         & channel_mask_1[6*SLOTS-1:4*SLOTS] & channel_mask_1[8*SLOTS-1:6*SLOTS];
-    assign matched_0 = (match_mask_0 != {2*SLOTS{1'b0}});
-    assign matched_1 = (match_mask_1 != {2*SLOTS{1'b0}});
 
-    // The entry and pointer follow channel 3's partial match alone, until the
-    // buffer holds a full match from an earlier candidate of the same lookup.
-    // A candidate that matches in channel 3 but not in full may leave its
-    // entry and pointer behind; they are read only when the mask is not zero,
-    // and then they are the first full match's, in the order of candidates.
-    always @(posedge clk) begin
-        if (lookup_data & ~data_buffer & partial[3] & ~matched_0) begin
-            match_pointer_0 <= data_pointer;
-            match_entry_0 <= read_data[311:296];
+    // Every compared candidate leaves its pointer, backend and insert time in
+    // a register of its slot and result buffer, on an enable of registered
+    // terms only; the joined mask picks the first full match in candidate
+    // order (the lowest slot) in the next cycle. With the entry registers
+    // enabled by channel 3's partial match (commit 45d44ab) that enable's gate
+    // was placed up to 140 um from the channel (run r22).
+    genvar e;
+    generate
+        wire [10:0] pointer_pick_0 [0:2*SLOTS];
+        wire [10:0] pointer_pick_1 [0:2*SLOTS];
+        wire [15:0] entry_pick_0 [0:2*SLOTS];
+        wire [15:0] entry_pick_1 [0:2*SLOTS];
+        assign pointer_pick_0[0] = 11'd0;
+        assign pointer_pick_1[0] = 11'd0;
+        assign entry_pick_0[0] = 16'd0;
+        assign entry_pick_1[0] = 16'd0;
+        for (e = 0; e < 2*SLOTS; e = e + 1) begin : slot_entry
+            reg [10:0] pointer_0;
+            reg [10:0] pointer_1;
+            reg [15:0] entry_0;
+            reg [15:0] entry_1;
+
+            always @(posedge clk) begin
+                if (lookup_data & ~data_buffer & data_slot[e]) begin
+                    pointer_0 <= data_pointer;
+                    entry_0 <= read_data[311:296];
+                end
+                if (lookup_data & data_buffer & data_slot[e]) begin
+                    pointer_1 <= data_pointer;
+                    entry_1 <= read_data[311:296];
+                end
+            end
+
+            assign pointer_pick_0[e+1] = pointer_pick_0[e] | (first_match_0[e] ? pointer_0 : 11'd0);
+            assign pointer_pick_1[e+1] = pointer_pick_1[e] | (first_match_1[e] ? pointer_1 : 11'd0);
+            assign entry_pick_0[e+1] = entry_pick_0[e] | (first_match_0[e] ? entry_0 : 16'd0);
+            assign entry_pick_1[e+1] = entry_pick_1[e] | (first_match_1[e] ? entry_1 : 16'd0);
         end
-        if (lookup_data & data_buffer & partial[3] & ~matched_1) begin
-            match_pointer_1 <= data_pointer;
-            match_entry_1 <= read_data[311:296];
-        end
-    end
+        assign match_pointer_0 = pointer_pick_0[2*SLOTS];
+        assign match_pointer_1 = pointer_pick_1[2*SLOTS];
+        assign match_entry_0 = entry_pick_0[2*SLOTS];
+        assign match_entry_1 = entry_pick_1[2*SLOTS];
+    endgenerate
+
+    assign first_match_0 = match_mask_0 & ~(match_mask_0 - 1'b1);
+    assign first_match_1 = match_mask_1 & ~(match_mask_1 - 1'b1);
 
     // The lookup in cycle 9 started two hand-overs ago
     assign result_mask = buffer ? match_mask_0 : match_mask_1;
