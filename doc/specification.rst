@@ -269,7 +269,7 @@ RTL freeze
 
 The RTL is frozen at the commit that brought the SipHash adders of kit cells (the sources in ``rtl/`` have not changed since). The last changes before the freeze, each with its reason, were one clock gate for the backend table in place of one per entry (128 gated clock nets overflowed global routing in the first clock-tree trial), sixteen copies of the SipHash round-1 select register (its buffer tree took 167 ps after placement), and the 64-bit adds as Kogge-Stone trees of inverting kit cells (ABC's mapping took about 300 ps an add after placement). Later changes to the RTL need a reason from a report, a review or a failing test, and reopen the outline above.
 
-Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either; the global placement of the new RTL measured 52.7% utilization on the derived outline (cells 12,480 um2, run r19), within the floorplan check's 53 +- 3%, so the outline stands.
+Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either. The global placement of the RTL with both changes measured 53.1% utilization on the derived outline (cells 12,765 um2, run r23), within the floorplan check's 53 +- 3%, so the outline stands, and its detailed placement measured WNS -8.3 ps at SS.
 
 Verification
 ------------

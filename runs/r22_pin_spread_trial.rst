@@ -1,5 +1,5 @@
-Pass-through pins spread over their span, and the committed flow's placement
-===========================================================================
+Pass-through pins spread, the committed flow's placement, and entries per slot
+==============================================================================
 
 Run r22 holds two placements of the key-store RTL (commit 45d44ab, the
 synthesis of variant ``ks``) on the grid of commit fb6c5e4, made after release
@@ -63,3 +63,24 @@ registers (``match_entry_0[15]``). The same RTL and nearly the same flow gave
 that joins channel 3's partial match with the early enable terms decides
 the path, so the bound of -42 ps is not met by the committed flow with this
 RTL.
+
+Entry per slot (run r23)
+------------------------
+
+Commit 0c4b459 keeps each compared candidate's pointer, backend and insert
+time in registers of its slot and result buffer, enabled by registered terms
+only, and picks the first full match with the joined mask in the next cycle.
+Variant ``slot``: ``make synth`` and ``make place`` on eight threads with the
+flow of fb6c5e4 (unchanged to 0c4b459). 81,549 cells after synthesis. Global
+placement's congestion estimate: 235.2 at its first snapshot, 126.6 at the
+iteration it kept. The placement repair ended at -7.2 ps. ``flow/checks.tcl``
+on the detailed placement passed its checks of supplies, macros and legality
+(32.9% SLVT cells) and measured:
+
+.. code-block:: text
+
+   Placed setup: WNS -8.3 ps, TNS -32.4 ps (4 endpoints)
+   u_key_store -> u_age_scrubber   4  -8.3 ps  channel 3 read data -> expired[3]
+
+No key-store path fails. ``make check-floorplan`` on its global placement
+passed, at 53.1% utilization (12,765 um2 of cells, 32,916 um2 of macros).

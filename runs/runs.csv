@@ -24,3 +24,4 @@ r21,r21_release_run.rst,clock tree (placement parasitics),45d44ab,,,,-37.6,,-7.6
 r21,r21_release_run.rst,global route (stopped after 15 extra iterations; not converged),45d44ab,,,,,,,2519,
 r22,r22_pin_spread_trial.rst,detailed place (variant pins: pass_in and pass_out spread; trial branch),45d44ab,,,,-125.4,,,,
 r22,r22_pin_spread_trial.rst,detailed place (variant head: the committed flow of fb6c5e4),45d44ab,,,,-80.6,-1286,,,
+r23,r22_pin_spread_trial.rst,detailed place (variant slot; area and utilization at global placement),0c4b459,81549,12765,53.1,-8.3,-32,,,

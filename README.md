@@ -8,9 +8,9 @@ The picture is the routed database of run r16 (`runs/r16_first_signoff.rst`). Th
 
 ## Status
 
-The design is not signed off. The release run r16 (`make signoff` in a clean clone, resumed from its global-route database after a session's stop) built a routed GDS, ran the whole sign-off command in every mode at SS, TT and FF, and ended in `SIGNOFF FAIL`. Bench, coverage, mutants, gate-level simulation, equivalence with synthesis and with the RTL, placement, grid, antenna, power and the goals pass. Setup misses by 746.7 ps at SS: the key-store compare and the join of its partial matches cross between the row's channels and the table-update logic over long routed nets that no repair after global routing buffered, and the same nets give 1,492 slew misses. Static IR drop is 5.58% against 2.5%, port-register skew 92.4 ps against 42 ps, and the detailed route, bounded at two passes, leaves 4,760 router markers, 205 DRC markers and 272 LVS shorts. Structure and crossings failed on missing configuration entries, which are now listed and pass on the same layout. Two trials point at the next run: repair after global routing took the worst global-route slack from -764.5 to -144.1 ps (run r17), and a stronger mesh from M5 to M9 cut the drop by 35 to 45% on the placed database (run r18), neither yet routed. Every known miss stands in `signoff/pending` with its figure and cause. Since r16 the key-store join moved to the next cycle in the RTL (placed WNS -28.5 ps, run r19), and the flow repairs after global routing within bounds, places for routability and has the stronger grid of the trials; release run r21 took all of them: its placement meets the placed-timing bound (-20.8 ps) and its tree came to -37.6 ps setup and -7.6 ps hold on placement parasitics, but its global routing did not converge (an overflow of 2,519 after fifteen extra iterations, in the column where the 522 `pass_in` pins stand packed into 50 um with their flip-flops and buffers), so it was stopped and no routed layout of the new RTL exists yet (`runs/r21_release_run.rst`). The routed and signed-off figures below are still r16's.
+The design is not signed off. The release run r16 (`make signoff` in a clean clone, resumed from its global-route database after a session's stop) built a routed GDS, ran the whole sign-off command in every mode at SS, TT and FF, and ended in `SIGNOFF FAIL`. Bench, coverage, mutants, gate-level simulation, equivalence with synthesis and with the RTL, placement, grid, antenna, power and the goals pass. Setup misses by 746.7 ps at SS: the key-store compare and the join of its partial matches cross between the row's channels and the table-update logic over long routed nets that no repair after global routing buffered, and the same nets give 1,492 slew misses. Static IR drop is 5.58% against 2.5%, port-register skew 92.4 ps against 42 ps, and the detailed route, bounded at two passes, leaves 4,760 router markers, 205 DRC markers and 272 LVS shorts. Structure and crossings failed on missing configuration entries, which are now listed and pass on the same layout. Two trials point at the next run: repair after global routing took the worst global-route slack from -764.5 to -144.1 ps (run r17), and a stronger mesh from M5 to M9 cut the drop by 35 to 45% on the placed database (run r18), neither yet routed. Every known miss stands in `signoff/pending` with its figure and cause. Since r16 the key-store join moved to the next cycle in the RTL (placed WNS -28.5 ps, run r19), and the flow repairs after global routing within bounds, places for routability and has the stronger grid of the trials; release run r21 took all of them but the per-slot entries of 0c4b459: its placement measured -20.8 ps and its tree came to -37.6 ps setup and -7.6 ps hold on placement parasitics, but its global routing did not converge (an overflow of 2,519 after fifteen extra iterations, in the column where the 522 `pass_in` pins stand packed into 50 um with their flip-flops and buffers), so it was stopped and no routed layout of the new RTL exists yet (`runs/r21_release_run.rst`). The routed and signed-off figures below are still r16's. The placement of the RTL and flow of commit 0c4b459 measures -8.3 ps (run r23).
 
-The RTL was frozen at commit 1ba345d (specification, section RTL freeze), and one change came after it, with its reason: commit 45d44ab registers each key-store channel's partial match and joins the channels in the next cycle, the worst path of r13 and r16 (run r19, `runs/r19_key_store_join.rst`); the outline stands (52.7% at global placement). The outline was derived at the freeze from the detailed placement of the frozen RTL at 53% utilization: the core is 321.408 x 267.84 um and the die 323.568 x 270.0 um, **87,363 um2** (run r13, `runs/r12_freeze_outline.rst`).
+The RTL was frozen at commit 1ba345d (specification, section RTL freeze), and two changes came after it, each with its reason: commit 45d44ab registers each key-store channel's partial match and joins the channels in the next cycle, the worst path of r13 and r16 (run r19, `runs/r19_key_store_join.rst`), and commit 0c4b459 keeps each candidate's pointer and entry per slot, since their enable from channel 3's partial match was placed up to 140 um away (runs r22 and r23). The outline stands (53.1% at global placement, run r23). The outline was derived at the freeze from the detailed placement of the frozen RTL at 53% utilization: the core is 321.408 x 267.84 um and the die 323.568 x 270.0 um, **87,363 um2** (run r13, `runs/r12_freeze_outline.rst`).
 
 ## Targets
 
@@ -27,7 +27,7 @@ Figures come from the runs named beside them. Run r16 is the release run, `make 
 | CI | under 20 minutes | 19 min 12 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit 182fa02) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r16 sign-off run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; the four survivors change nothing at the ports (reasons in the r16 record) | `signoff run --only bench,mutants` on the bench of commit 370f79d (r16's run: 17 of 20) |
-| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -20.8 ps, TNS -0.16 ns, 10 endpoints (key-store channel 3's read into its entry registers and the scrubber); -90.5 ps on the RTL of r16 | r21 placement (commit 2de0f47), `runs/r21_release_run.rst` |
+| Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -8.3 ps, TNS -32 ps, 4 endpoints (the scrubber's age compare on channel 3's read); -90.5 ps on the RTL of r16, -20.8 to -125.4 ps with the entry enabled by channel 3's partial match | r23 (RTL and flow of commit 0c4b459), `runs/r22_pin_spread_trial.rst`; r21, r22 |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -746.7 ps at SS (TNS -84.2 ns), -411.2 ps at TT, -236.4 ps at FF; hold -8.6 ps at SS, -17.4 ps at FF | r16 sign-off run |
 | Slew and capacitance | Liberty limits | 1,492 pins over the slew limit at SS, 13 over capacitance | r16 sign-off run |
 | Port-register skew | 5% of the period (42 ps) from the mean | 92.4 ps at SS, 522 of 1,972 registers over | r16 sign-off run |
