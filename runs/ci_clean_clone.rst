@@ -70,3 +70,15 @@ over the 20-minute aim and no run without load was made of this commit. Early
 sign-off 5 of 5, the floorplan check at 52.8% utilization (12,527 um2 of
 cells) with its bad case failing, the adder proof and its bad case, design 14
 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed.
+
+Commit 820d793
+--------------
+
+The check from a fresh clone of commit 820d793 (the per-slot key-store entries
+of 0c4b459 and the grid of fb6c5e4), with an empty HOME, passed every check in
+28 min 9 s, with two four-thread global-route probes running beside it. Early
+sign-off 5 of 5, the floorplan check at 53.1% utilization (12,765 um2 of
+cells) with its bad case failing, the adder proof and its bad case, design 14
+of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed. No run
+without other load was made of this flow, so the 20-minute aim is not shown
+to hold.
