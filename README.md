@@ -24,7 +24,7 @@ Figures come from the runs named beside them. Run r16 is the release run, `make 
 | Bench runs | all pass, under 40 s together | 12 of 12 pass, 13.5 s of simulation | r16 sign-off run |
 | Gate-level bench | every run passes on both netlists | passes on the synthesis and the final netlist | r16 sign-off run (gatesim) |
 | Equivalence | final netlist equals synthesis and RTL | passes (76 of 41,146 RTL points rest on random runs) | r16 sign-off run (equiv, rtl) |
-| CI | under 20 minutes | 19 min 12 s with the release flow running beside it on eight threads, every check passed | `runs/ci_clean_clone.rst` (commit 182fa02) |
+| CI | under 20 minutes | 28 min 9 s with two four-thread probes beside it, every check passed; 20 min 6 s with nothing beside it on the flow of commit 8fd396f, before routability-driven placement (about 2.7 minutes more) | `runs/ci_clean_clone.rst` (commits 820d793 and 8fd396f) |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r16 sign-off run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; the four survivors change nothing at the ports (reasons in the r16 record) | `signoff run --only bench,mutants` on the bench of commit 370f79d (r16's run: 17 of 20) |
 | Core clock, after placement | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -8.3 ps, TNS -32 ps, 4 endpoints (the scrubber's age compare on channel 3's read); -90.5 ps on the RTL of r16, -20.8 to -125.4 ps with the entry enabled by channel 3's partial match | r23 (RTL and flow of commit 0c4b459), `runs/r22_pin_spread_trial.rst`; r21, r22 |
