@@ -48,7 +48,11 @@ channel, beside the logic that drives those terms. The pin change stays on its
 branch until that gate is held beside the channel. A global-route probe of
 this placement (``global_route -allow_congestion`` with ideal clocks, no tree)
 was started beside one of r21's placement with the same grid (put in place
-with ``make regrid``); neither had ended when this record was written.
+with ``make regrid``), four threads each. Neither ended: after two hours the
+probe of the spread pins was in its 44th extra iteration of 50 and that of
+r21's packed pins in its 19th, each still overflowing (the probe printed no
+figure per iteration). Spreading the pins is therefore not shown to remove the
+overflow by itself.
 
 The committed flow
 ------------------
