@@ -7,26 +7,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REGRID_STAGE)
 load_design $stage.odb $stage.sdc
-set block [ord::get_db_block]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "regrid: no net $net_name"
-  }
-  set removed 0
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-    incr removed
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  }
-  puts "regrid: removed $removed special wires of $net_name"
-}
-source $::env(PDN_TCL)
-pdngen
+source [file join $::env(FLOW_DIR) replace_grid.tcl]
+replace_grid $::env(PDN_TCL)
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }

@@ -50,13 +50,8 @@ puts -nonewline $stream $grid
 close $stream
 
 # Replace the placed grid with the trial's
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-  foreach bterm [$net getBTerms] { foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin } }
-}
-source $trial_grid
-pdngen
+source [file join $::env(FLOW_DIR) replace_grid.tcl]
+replace_grid $trial_grid
 
 # Feed each net at its bump points only
 set points {VDD {} VSS {}}
