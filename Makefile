@@ -16,7 +16,7 @@ help:
 	@echo "make ci        checks run by CI: lock, design, bench, coverage, mutants, flow through global placement, early sign-off, floorplan check, adder proof"
 	@echo "make bench     every testbench run on the RTL"
 	@echo "make model     Murphi models of the update pipeline (outside CI)"
-	@echo "make signoff   the whole flow to GDS and the complete sign-off run"
+	@echo "make signoff   the whole flow to GDS, the ECO stage and the complete sign-off run"
 
 # Function checks on the sources, beside the flow's eight threads
 ci-function:
@@ -41,9 +41,12 @@ ci:
 	echo "ci: $$(( 2 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off from a clean checkout: flow to GDS, the command, then the project's own checks
+# Whole sign-off from a clean checkout: flow to GDS, the ECO on the routed
+# database, the command, then the project's own checks. A failed ECO leaves
+# the routed database as it was, and sign-off still reads that.
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: the ECO stage failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status

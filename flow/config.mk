@@ -65,6 +65,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The core grid's M5 straps, which flow/pin_place.tcl keeps the pass-through pins' tracks clear of
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -75,7 +80,12 @@ export PLACE_DENSITY = 0.62
 # input path; run r19). The densest router markers of r16 lay on the backend
 # table's packed registers.
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+# Density cap in percent over the backend table, where global placement put
+# 80% of its registers in run r23 (x 149 to 181 um, y 224 to 250 um)
+export BACKEND_TABLE_BOX = 130 200 195 268.9
+export BACKEND_TABLE_DENSITY = 45
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS = 300
@@ -111,13 +121,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export GRT_REPAIR_PASSES = 300
 export GRT_HOLD_BUFFER_PERCENT = 1
 export GRT_HOLD_MARGIN = 20
-# Detailed routing stops after two passes (the router counts them from 0 to
-# this number). On the release run r14 the first pass took 55 minutes on eight
-# threads and left 32,977 markers, and the second went no faster (24,423
-# markers at 30% after 16 minutes), so 24 passes would not end within a working
-# day; what is left is for the sign-off checks to count and the next pass of
-# the flow to mend.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs to the router's own end. It was bounded to two passes
+# before, which left 4,760 router markers, 205 DRC markers and 272 shorts in
+# release run r16; a route that does not converge is stopped and its cause
+# fixed in the congestion map instead.
 
 # ECO on the routed database (make eco, flow/eco.tcl): slew and capacitance,
 # hold to ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, at most

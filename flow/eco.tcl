@@ -105,8 +105,10 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $wires wires removed"
 global_route -end_incremental
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }

@@ -102,6 +102,17 @@ foreach bank $bucket_banks {
   set y [expr {$y + $bank_height}]
 }
 
-# Free bitmap on top of the banks, pins facing east
+# Free bitmap on top of the banks, pins facing east, centred under the first
+# bump column (bumps at 50 um pitch, centred on the die, as in flow/pdn.tcl).
+# At the west edge it stood 30 um from that column, and the drop analysis,
+# which lumps a macro's current at its centre, found its worst point there
+# (run r16).
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set bump_column [expr {$die_width / 2.0 - (floor($die_width / 50.0) - 1) * 25.0}]
+set bitmap [lindex $bitmaps 0]
+set bitmap_width [expr {[[$bitmap getMaster] getWidth] / double($dbu)}]
+set site 0.054
+set bitmap_x [expr {$core_left + round(($bump_column - $bitmap_width / 2.0 - $core_left) / $site) * $site}]
 set bitmap_gap [lindex $::env(MACRO_PLACE_HALO) 1]
-put [lindex $bitmaps 0] $core_left [expr {$y + 2 * $bitmap_gap}] MY
+put $bitmap [format %.3f $bitmap_x] [expr {$y + 2 * $bitmap_gap}] MY

@@ -6,43 +6,42 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bump array at 50 um pitch, centred on the die, VDD and VSS alternating
-# Each bump column and row carries a VDD strap 3.2 um before its centre and a
-# VSS strap 3.2 um after it, so that every 16 um pad covers a strap of its own net.
-# Two more pairs between bump lines spread the current: three pairs per
-# 50 um is the densest top mesh that keeps every pad over a strap of its net.
+# Bump array at 50 um pitch, centred on the die, VDD and VSS alternating.
+# M8 and M9 carry no signals, so each net takes about a third of each layer:
+# VDD and VSS straps of 2.0 um alternate 1.125 um apart, eight pairs per 50 um
+# (the deck allows 2.0 um straps at 1.0 um spacing). Every bump line lies
+# between a VDD strap and a VSS strap, so that each 16 um pad covers two or
+# three straps of its own net, and the pad joins by vias to its own net only.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bump_pitch 50.0
 set strap_width 2.0
-set strap_gap [expr {6.4 - $strap_width}]
+set strap_pitch [expr {$bump_pitch / 8.0}]
+set strap_gap [expr {$strap_pitch / 2.0 - $strap_width}]
 set bump_x [expr {([$die xMax] / double($dbu)) / 2.0 - 2.5 * $bump_pitch}]
 set bump_y [expr {([$die yMax] / double($dbu)) / 2.0 - 2.0 * $bump_pitch}]
-set strap_pitch [expr {$bump_pitch / 3.0}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set m9_offset [expr {fmod($bump_x - 3.2 - $core_left, $strap_pitch)}]
-set m8_offset [expr {fmod($bump_y - 3.2 - $core_bottom, $strap_pitch)}]
+# Centre the VDD strap a quarter pitch before each bump line; pdngen's offset
+# places a strap's centre line
+set vdd_before [expr {$strap_pitch / 4.0}]
+set m9_offset [expr {fmod($bump_x - $vdd_before - $core_left + 10 * $strap_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod($bump_y - $vdd_before - $core_bottom + 10 * $strap_pitch, $strap_pitch)}]
 
-# Standard-cell grid. Against the first grid the top mesh has three M8/M9
-# pairs of 2.0 um per 50 um instead of two of 1.6 um (M8 straps wider than 2.0
-# um are refused by the grid generator), and the register file has straps of
-# its own, from the grid trials of runs r18 and r19 (scripts/grid_trial.tcl on
-# a placed database, uniform activity). M5 to M7 keep their first straps: M8
-# and M9 carry no signals, but M5 to M7 do. With M5 at 0.216 um every 2.7 um
-# and 0.504 um straps over every macro as well, global placement's congestion
-# estimate rose from a total overflow of 136 to 581 (run r20, stopped); with M6
-# and M7 twice as wide, global routing still had 4,711 of overflow after ten
-# extra iterations, against 282 with the first grid (run r21, where it was
-# replaced on the tree database): vertically above the key-store row where the
-# pass-through bus leaves stage one, and horizontally in the key-store channel
-# at x 160 to 200 um.
+# Standard-cell grid. M5 to M7 keep their first straps, since they carry
+# signals: with M5 at 0.216 um every 2.7 um and 0.504 um straps over every
+# macro, global placement's congestion estimate rose from a total overflow of
+# 136 to 581 (run r20, stopped); with M6 and M7 twice as wide, global routing
+# still had 4,711 of overflow after ten extra iterations, against 282 with the
+# first grid (run r21). The register file has straps of its own (grid trials
+# of runs r18 and r19).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset -starts_with POWER

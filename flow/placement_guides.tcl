@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 705 "Blocked placement within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of [llength $macros] macros"
 
-# Fence each pass-through stage in a strip beside its pins, over the middle two
-# thirds of the key-store row, so that the 170 um crossing falls between the
+# Fence each pass-through stage in a strip beside its pins, over the width of
+# the key-store row like the pins, so that the crossing falls between the
 # stages and never into the input or output budget. Left to itself, global
 # placement put both stages in the south band once.
 set row_left [$core xMax]
@@ -33,11 +33,10 @@ foreach inst $macros {
     set row_right [expr {max($row_right, [[$inst getBBox] xMax])}]
   }
 }
-set third [expr {($row_right - $row_left) / 3}]
 set strip [expr {int($::env(PASS_STAGE_STRIP) * $dbu)}]
 set fences [list \
-  stage_one [list [expr {$row_left + $third / 2}] [expr {[$core yMax] - $strip}] [expr {$row_right - $third / 2}] [$core yMax]] \
-  stage_two [list [expr {$row_left + $third / 2}] [$core yMin] [expr {$row_right - $third / 2}] [expr {[$core yMin] + $strip}]]]
+  stage_one [list $row_left [expr {[$core yMax] - $strip}] $row_right [$core yMax]] \
+  stage_two [list $row_left [$core yMin] $row_right [expr {[$core yMin] + $strip}]]]
 foreach {stage box} $fences {
   set region [odb::dbRegion_create $block pass_$stage]
   $region setRegionType EXCLUSIVE

@@ -111,3 +111,8 @@ min = 595.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline from 53% utilization at RTL freeze, width 1.2 times height
+[[goal]]
+figure = "die_area_um2"
+max = 87364
