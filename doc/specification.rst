@@ -221,9 +221,13 @@ The outline follows from 53% utilization, counted as standard cells and macros o
 
 The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare, a register of its own partial match for each candidate slot and result buffer, and their hold buffers. The four channels' partial-match registers meet in one AND in the next cycle, so no wire across the row lies between a macro's read data and a register. Every compared candidate leaves its pointer and channel 3's backend and insert time in registers of its slot and result buffer, on an enable of registered terms only, and in the next cycle the joined mask picks those of the first full match in candidate order (the lowest slot); they are read only when the mask is not zero.
 
-The two bucket banks (168 um together) stand against the west edge with their pins facing east, and the free-bitmap register file sits beside them. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 75 um deep, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
+The two bucket banks (168 um together) stand against the west edge with their pins facing east. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 75 um deep, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
-The pass-through bus enters the north edge above the centre of the key-store row. Its first stage sits in the north band beside its pins, and its second stage in the south band beside the south pins. The bus crosses the key-store macros on M5 and M7, about 170 um with no room for a repeater, so that crossing takes the full cycle between the stages and is driven by strong buffers at the row's north edge.
+The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 0.436 um apart on average. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages.
+
+In release run r21 the 522 ``pass_in`` pins were placed as one group at the minimum pitch and took 50 um (x 184 to 234 um). Their stage-one registers and 1,044 input buffers stood in that column, and global routing overflowed there vertically and in the key-store channel below it horizontally. Spread over the row, the bus's demand is spread over the row like its pins.
+
+The backend table (768 registers and two 128-to-1 read selects) was packed into about 40 x 40 um under the densest router markers of run r16. Global placement therefore sees a partial blockage that caps the cell density at 45% over x 130 to 195 um, y 200 to 269 um, where it placed the table in run r23, and the blockage is removed before legalization.
 
 Pins follow the interface: lookup on the west edge, result, AXI, TAP, clocks, resets and scan on the east edge, ``pass_in`` on the north edge and ``pass_out`` on the south edge.
 
@@ -231,6 +235,24 @@ Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps under a bump array at 50 um pitch in which VDD and VSS bumps alternate. Each macro gets M5 straps over its M4 supply pins. Signals use M1 to M7 only. The IR analysis feeds each rail only at its own bumps, and the bump map is written by a script from the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - Rails of 0.018 um on every row
+   * - M5
+     - Pairs of 0.12 um, 0.072 um apart, every 5.4 um; 0.12 um every 2.7 um over the SRAMs and 0.504 um every 2.7 um over the register file
+   * - M6
+     - Pairs of 0.288 um every 5.4 um
+   * - M7
+     - Pairs of 0.544 um every 10.8 um
+   * - M8, M9
+     - VDD and VSS straps of 2.0 um alternating 1.125 um apart, eight pairs per 50 um
+
+M5 to M7 carry signals, so their straps stay narrow. Wider straps there cost routing: M5 at 0.216 um every 2.7 um raised global placement's congestion estimate from 136 to 581 (run r20), and M6 and M7 twice as wide left 4,711 of global-route overflow against 282 (run r21). M8 and M9 carry no signals, so each net takes about a third of each layer, the densest pattern the deck allows at 2.0 um (minimum spacing 1.0 um). Each bump line lies midway between a VDD and a VSS strap, so each 16 um pad covers two whole straps of its own net and joins them by vias. The bump map feeds each bump at five points on each of those straps. With three pairs per 50 um and one strap's points a bump, sign-off measured 5.58% in run r16.
 
 The specification allows 3% of static drop per rail at 1.2 times the virus power at the FF corner (0.77 V). Static drop scales with current, so the limit at the virus power itself is 3% / 1.2 = 2.5% (19 mV). Every clock-tree cell must stay within 2% at 1.2 times, which is 1.67% (12.8 mV) at the measured power, and the project's own script checks it.
 
@@ -251,7 +273,7 @@ Timing budgets
    * - Pass-through input
      - 840 - 420 - 25 = 395 ps from the pin to stage one, counted from the mean clock arrival
    * - Pass-through crossing
-     - Stage one to stage two, about 190 um, in one cycle
+     - Stage one to stage two, about 260 um straight down over the key-store row, in one cycle
    * - Pass-through output
      - 395 ps from the mean clock arrival at stage two to the south pins
    * - Lookup input
