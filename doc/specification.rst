@@ -223,11 +223,9 @@ The eight key-store macros stand in one row just north of a standard-cell band o
 
 The two bucket banks (168 um together) stand against the west edge with their pins facing east. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 75 um deep, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
-The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 0.436 um apart on average. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages.
+The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 0.436 um apart on average. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel.
 
 In release run r21 the 522 ``pass_in`` pins were placed as one group at the minimum pitch and took 50 um (x 184 to 234 um). Their stage-one registers and 1,044 input buffers stood in that column, and global routing overflowed there vertically and in the key-store channel below it horizontally. Spread over the row, the bus's demand is spread over the row like its pins.
-
-The backend table (768 registers and two 128-to-1 read selects) was packed into about 40 x 40 um under the densest router markers of run r16. Global placement therefore sees a partial blockage that caps the cell density at 45% over x 130 to 195 um, y 200 to 269 um, where it placed the table in run r23, and the blockage is removed before legalization.
 
 Pins follow the interface: lookup on the west edge, result, AXI, TAP, clocks, resets and scan on the east edge, ``pass_in`` on the north edge and ``pass_out`` on the south edge.
 
@@ -244,7 +242,7 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps 
    * - M1, M2
      - Rails of 0.018 um on every row
    * - M5
-     - Pairs of 0.12 um, 0.072 um apart, every 5.4 um; 0.12 um every 2.7 um over the SRAMs and 0.504 um every 2.7 um over the register file
+     - Pairs of 0.12 um, 0.072 um apart, every 5.4 um; 0.12 um every 2.7 um over the key-store slices, which the pass-through bus crosses, and 0.504 um every 2.7 um over the bucket banks and the register file
    * - M6
      - Pairs of 0.288 um every 5.4 um
    * - M7
@@ -256,7 +254,170 @@ M5 to M7 carry signals, so their straps stay narrow. Wider straps there cost rou
 
 The specification allows 3% of static drop per rail at 1.2 times the virus power at the FF corner (0.77 V). Static drop scales with current, so the limit at the virus power itself is 3% / 1.2 = 2.5% (19 mV). Every clock-tree cell must stay within 2% at 1.2 times, which is 1.67% (12.8 mV) at the measured power, and the project's own script checks it.
 
-SRAM power uses the specification's estimates at one access per cycle: 4 mW per bucket bank, 2.5 mW per key-store slice and 1 mW for the register file, 29 mW together. These figures are estimates, because the macros have no power view. With about 70 mW of logic the block draws about 100 mW, or 1.3 W/mm2 over the core.
+SRAM power uses the specification's estimates at one access per cycle: 4 mW per bucket bank, 2.5 mW per key-store slice and 1 mW for the register file, 29 mW together. They are estimates, because the kit's macro views carry no measured power. Sign-off adds them to the power that the kit Liberty gives each macro at the workload's activity, so the macros count 69.3 mW in run r16, of which 40.3 mW come from the kit Liberty and 29.0 mW from the estimates. The plan expected about 100 mW for the block with about 70 mW of logic, and run r16 reported 194.1 mW at the FF corner.
+
+Power-virus workload
+~~~~~~~~~~~~~~~~~~~~
+
+The power virus is the workload run of the testbench (``+test=workload``, seed 1, 840 ps clock). SYNs of new flows alternate with ACKs that return their cookies, and the threshold follows the occupancy, so inserts, cookies and reclaims run together at the full lookup rate. Sign-off's power check counts the activity of this run between its figures ``workload_start_ns`` and ``workload_end_ns`` and reports power in mode ``func`` at the FF corner.
+
+``make virus VIRUS_SIGNOFF=folder`` writes the vectors of that window, where the folder is a sign-off output folder (``build/signoff-full`` by default). The target runs the workload with a port dump bound into the testbench, which leaves the testbench's own runs unchanged, and writes three files into ``build/virus``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``virus_vectors.txt``
+     - Every input port and the expected outputs at each rising edge of ``clk`` in the window, one line per edge in hexadecimal, under a header that names the columns
+   * - ``activity.tcl``
+     - The activity file that the sign-off run's power check read, copied from its folder
+   * - ``summary.txt``
+     - Window, lookup rate, inserts, cookies, reclaims and the accesses per cycle of every macro
+
+A line of the vectors holds the inputs as the edge samples them and the outputs as they are driven just before it. The AXI clock toggles on every rising edge of ``clk``, so its column gives its level after the edge, and 1 marks an edge that is also a rising AXI edge. ``jtag_tck`` runs free and is given as its level at the falling edge of ``clk`` before the line's edge. ``scan_out`` is left out, because the RTL ties it to 0 and the flow stitches the chains. For the window of run r16 the file holds 16.5 MB, so it stays in ``build/``.
+
+The target fails unless the run passes, its window equals the sign-off run's, and every port bit of the vectors agrees with the activity file within 2.5 toggles and 2.5 cycles of high time. ``make virus-bad`` cuts the dump in the middle of a line and must see the writer fail.
+
+On the RTL of commit 0c4b459 the window of run r16 holds the events below. Its 968 input and 625 output bits agree with the activity file of run r16 within 1.01 toggles, and the macro enables equal that file's enable duty to four places, so the figures also describe r16's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Window of run r16
+   * - Window
+     - 10,243.4 to 38,834.0 ns (28,590.6 ns)
+   * - Cycles
+     - 34,036 core cycles, 17,018 AXI cycles
+   * - Lookups taken
+     - 17,017 (595.2 Mpps)
+   * - Inserts
+     - 5,729
+   * - Cookies issued
+     - 6,809
+   * - Cookies accepted
+     - 6,808
+   * - Reclaims
+     - 5,442
+   * - Hits
+     - 1,700
+   * - Relocations
+     - 617
+
+A bucket bank or key-store slice makes one access per cycle in which its chip enable is asserted. The register file has a read and a write port, so it can make two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads per cycle
+     - Writes per cycle
+     - Accesses per cycle
+   * - Bucket bank 0
+     - 0.521
+     - 0.199
+     - 0.720
+   * - Bucket bank 1
+     - 0.591
+     - 0.165
+     - 0.756
+   * - Key-store slices 0 to 6, each
+     - 0.050
+     - 0.168
+     - 0.218
+   * - Key-store slice 7
+     - 0.211
+     - 0.168
+     - 0.379
+   * - Free bitmap
+     - 0.348
+     - 0.348
+     - 0.695
+
+No macro is accessed in every cycle. The key store reads only for the hits and writes once per insert, and slice 7, which holds the insert time, also serves the scrubber's reads. The estimates therefore assume more accesses than this workload makes.
+
+.. generated by scripts/virus/power_table.py (make virus-power VIRUS_RUN=r16)
+
+Macro power in sign-off run r16, test=workload over 28,590.6 ns, mode func, corner FF (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 7 12 10 10 10 10
+
+   * - Memory
+     - Macro
+     - Count
+     - Kit Liberty, each
+     - Estimate, each
+     - Kit Liberty
+     - Estimates
+     - Counted
+   * - Bucket banks
+     - ``fakeram7_256x256``
+     - 2
+     - 3.45 to 3.49
+     - 4.0
+     - 6.94
+     - 8.0
+     - 14.94
+   * - Key store
+     - ``fakeram7_2048x39``
+     - 8
+     - 3.35 to 3.37
+     - 2.5
+     - 26.80
+     - 20.0
+     - 46.80
+   * - Free bitmap
+     - ``fakeregfile_64x64``
+     - 1
+     - 6.55
+     - 1.0
+     - 6.55
+     - 1.0
+     - 7.55
+   * - All macros
+     -
+     - 11
+     -
+     -
+     - 40.30
+     - 29.0
+     - 69.30
+
+Power by group in sign-off run r16 (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10
+
+   * - Group
+     - Power
+   * - Clock network
+     - 29.40
+   * - Sequential cells
+     - 32.00
+   * - Combinational cells
+     - 63.40
+   * - Macros, with the specification's estimates
+     - 69.30
+   * - Pads
+     - 0.00
+   * - Total
+     - 194.09
+   * - Internal, every instance
+     - 109.66
+   * - Switching, every instance
+     - 53.81
+   * - Leakage, every instance
+     - 1.62
+   * - Specification's SRAM estimates
+     - 29.00
+
+The first five groups add up to the total, and so do the three kinds of power with the estimates, which sign-off adds to the macros alone. The kit Liberty's part of the macros is almost all clock-pin energy. The kit's views charge 1.345 pJ for each rise and each fall of a clock pin whether the macro is enabled or not, which gives 3.20 mW per clock pin at 1.19 GHz, and the register file has two clock pins. That part does not follow the access rate. The kit has one view of each macro, typical at 0.7 V, and the power check reads it beside the FF cell libraries.
+
+When a later sign-off run replaces r16, ``make virus-power VIRUS_SIGNOFF=folder VIRUS_RUN=name`` prints the two power tables above for it. The script stops unless the kit Liberty's macro power and the estimates add up to sign-off's macro power and total, and ``make virus-power-bad`` must see it stop on a copy of the run's instance table with bucket bank 1 doubled.
 
 Timing budgets
 --------------
