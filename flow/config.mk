@@ -56,6 +56,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/placement_guides.tcl
 export PASS_STAGE_STRIP = 6.48
+export PASS_CROSS_BUFFER = BUFx16f_ASAP7_75t_L
 export KEY_ROW_SOUTH_BAND = 15.12
 export KEY_PAIR_CHANNEL = 16.2
 export MACRO_PLACE_HALO = 2 2
@@ -80,12 +81,7 @@ export PLACE_DENSITY = 0.62
 # input path; run r19). The densest router markers of r16 lay on the backend
 # table's packed registers.
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-# Density cap in percent over the backend table, where global placement put
-# 80% of its registers in run r23 (x 149 to 181 um, y 224 to 250 um)
-export BACKEND_TABLE_BOX = 130 200 195 268.9
-export BACKEND_TABLE_DENSITY = 45
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS = 300

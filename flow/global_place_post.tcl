@@ -1,14 +1,5 @@
 # After global placement
 
-# Lift the density cap of global_place_pre.tcl
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  set density [$blockage getMaxDensity]
-  if {$density > 0 && $density < 100} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # Place the pass-through stages at their pins
 source $::env(FLOW_DIR)/pass_stages.tcl
 

@@ -80,3 +80,46 @@ foreach {stage port} {stage_one pass_in stage_two pass_out} {
   }
   utl::info FLW 707 "Placed $moved flip-flops of pass-through $stage beside their $port pins, with $buffers port buffers"
 }
+
+# Drive each crossing with one strong buffer just south of the stage-one fence,
+# and keep repair off the crossing net. Left to repair, the 522 crossing nets
+# took 2,824 buffers at placement (run r25, stopped), which legalization could
+# only put into the key-store channels, so that every bit jogged sideways into
+# a channel. One BUFx16f drives about 260 um of M5 or M7 and the stage-two pin
+# within the slew limit at SS.
+set region [$block findRegion pass_stage_one]
+set fence [lindex [$region getBoundaries] 0]
+set drivers 0
+foreach inst [$region getRegionInsts] {
+  if {![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    utl::error FLW 716 "Pass-through flip-flop [$inst getName] drives no net"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PASS_CROSS_BUFFER)] pass_cross_$bit]
+  set driven [$output getNet]
+  set cross_net [odb::dbNet_create $block pass_cross_net_$bit]
+  foreach load [$driven getITerms] {
+    if {$load ne $output} {
+      $load disconnect
+      $load connect $cross_net
+    }
+  }
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $cross_net
+  $buffer setLocation [lindex [$inst getLocation] 0] [expr {[$fence yMin] - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $cross_net setDoNotTouch 1
+  incr drivers
+}
+utl::info FLW 718 "Drove $drivers pass-through crossings with $::env(PASS_CROSS_BUFFER)"
+

@@ -56,16 +56,17 @@ add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids: M5 straps over the macros' M4 supply pins, tied to the M6 straps
-# above. The SRAMs keep narrow straps, since the pass-through bus crosses the
-# key-store row on M5; the free-bitmap register file at the west edge, the
-# worst pin of the grid trials, gets straps four times as wide.
+# above. The key-store slices keep narrow straps, since the pass-through bus
+# crosses them on M5. The bucket banks and the register file at the west edge
+# carry no bus, and get straps four times as wide: the register file was the
+# worst pin of the grid trials, and each bank draws four times its current.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeram7_256x256 fakeram7_2048x39}
+  -cells {fakeram7_2048x39}
 add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
-define_pdn_grid -name regfile_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
-  -cells {fakeregfile_64x64}
-add_pdn_stripe -grid regfile_grid -layer M5 -width 0.504 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid regfile_grid -layers {M4 M5}
-add_pdn_connect -grid regfile_grid -layers {M5 M6}
+define_pdn_grid -name wide_macro_grid -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
+  -cells {fakeram7_256x256 fakeregfile_64x64}
+add_pdn_stripe -grid wide_macro_grid -layer M5 -width 0.504 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid wide_macro_grid -layers {M4 M5}
+add_pdn_connect -grid wide_macro_grid -layers {M5 M6}
