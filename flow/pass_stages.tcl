@@ -90,6 +90,7 @@ foreach {stage port} {stage_one pass_in stage_two pass_out} {
 set region [$block findRegion pass_stage_one]
 set fence [lindex [$region getBoundaries] 0]
 set drivers 0
+set crossings {}
 foreach inst [$region getRegionInsts] {
   if {![regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
     continue
@@ -117,9 +118,15 @@ foreach inst [$region getRegionInsts] {
   [$buffer findITerm Y] connect $cross_net
   $buffer setLocation [lindex [$inst getLocation] 0] [expr {[$fence yMin] - 2 * $row_height}]
   $buffer setPlacementStatus PLACED
+  lappend crossings $buffer $cross_net
+  incr drivers
+}
+
+# Join their supplies first, since global_connect skips dont-touch cells
+global_connect
+foreach {buffer cross_net} $crossings {
   $buffer setDoNotTouch 1
   $cross_net setDoNotTouch 1
-  incr drivers
 }
 utl::info FLW 718 "Drove $drivers pass-through crossings with $::env(PASS_CROSS_BUFFER)"
 
