@@ -17,6 +17,7 @@ help:
 	@echo "make bench     every testbench run on the RTL"
 	@echo "make model     Murphi models of the update pipeline (outside CI)"
 	@echo "make signoff   the whole flow to GDS, the ECO stage and the complete sign-off run"
+	@echo "make handoff   hand-off views of the routed database in build/handoff (HANDOFF_RUN=rNN), checked; make handoff-bad must fail"
 
 # Function checks on the sources, beside the flow's eight threads
 ci-function:

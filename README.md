@@ -80,3 +80,18 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `tests/` | Test cases of the own checks, the gate-level BIST bench |
 
 The scan chains leave out the TAP, whose flip-flops keep the asynchronous `jtag_trst_n`, and the first two stages of each reset synchronizer.
+
+## Hand-off views
+
+`make handoff HANDOFF_RUN=rNN` writes the views of the routed database of `FLOW_VARIANT` into `build/handoff` (`HANDOFF_DIR`), writes a summary of the sign-off run in `build/signoff-full` (`HANDOFF_SIGNOFF`) beside them and checks the whole folder. It fails if a view can't be written or if the sign-off run lacks a mode, a corner or a supply net. `make handoff-bad` must see the check refuse a LEF without its VDD pin and a folder without its FF model. On the database of run r16, `make handoff` took 19 to 21 minutes with two threads and at most 2.4 GB.
+
+| File | Contents |
+|---|---|
+| `glassfish_ft.gds` | The merged layout |
+| `glassfish_ft.lef` | Abstract with every signal pin, VDD and VSS on M9 and obstructions on M1 to M9 |
+| `glassfish_ft_SS.lib`, `_TT.lib`, `_FF.lib` | Timing models of the func mode, each written with only its own corner loaded and without input drivers |
+| `glassfish_ft.v`, `glassfish_ft_pg.v` | Netlist without and with supply pins |
+| `glassfish_ft_SS.spef`, `_TT.spef`, `_FF.spef` | One extraction with the kit's rules, which have a single corner, under each corner's name |
+| `glassfish_ft_func.sdc`, `_shift.sdc`, `_bist.sdc` | The mode constraints as read at SS |
+| `signoff_summary.txt`, `signoff/` | Worst setup and hold path of each mode and corner, worst drop of each net, and the reports they come from |
+| `MANIFEST.txt` | Every file with its size and checksum, the commit and the run |
