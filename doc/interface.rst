@@ -630,6 +630,8 @@ Each reset is asserted asynchronously and released synchronously inside its own 
 
 The pass-through registers are never reset, and ``pass_out`` is ``pass_in`` of two ``clk`` cycles before in every cycle, through every reset.
 
+Hold ``jtag_tms`` high while ``jtag_trst_n`` is released. TRST resets the TAP directly, without a synchronizer, and TMS high keeps the controller in Test-Logic-Reset whichever ``jtag_tck`` edge first sees the release.
+
 A reset reaches the logic through its synchronizer, so its effects start a few cycles after the reset input falls. From at most four ``clk`` cycles after ``rst_n`` falls until the core is out of reset, ``lookup_ready`` and ``result_valid`` are low and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access taken in those first cycles ends with SLVERR. An AXI access that a reset of either domain cuts off, after its address was taken and before its response, ends with SLVERR once the AXI side is out of reset, or is dropped with the AXI side itself when ``axi_aresetn`` is the reset. An access whose response was sent before the reset is complete and took effect. After any reset, the first access behaves as in normal operation.
 
 From at most four ``axi_aclk`` cycles after ``axi_aresetn`` falls until the AXI side is out of reset, every AXI ready and valid output is low. A result in flight on the result link, and a lookup, are not affected by the AXI reset.
