@@ -25,3 +25,4 @@ r21,r21_release_run.rst,global route (stopped after 15 extra iterations; not con
 r22,r22_pin_spread_trial.rst,detailed place (variant pins: pass_in and pass_out spread; trial branch),45d44ab,,,,-125.4,,,,
 r22,r22_pin_spread_trial.rst,detailed place (variant head: the committed flow of fb6c5e4),45d44ab,,,,-80.6,-1286,,,
 r23,r22_pin_spread_trial.rst,detailed place (variant slot; area and utilization at global placement),0c4b459,81549,12765,53.1,-8.3,-32,,,
+r24,r24_ir_breakdown.rst,static drop by layer from r16's sign-off solution and top-mesh trials on r23's placed database and a placement of 2332ad5 (drop analysis only),1ba345d and 0c4b459,,,,,,,,
