@@ -90,3 +90,54 @@ y 108 um, at the east edge of the channel between ``channel[1]``'s slices.
      - 198.1 / 79.3
      - -13.0 ps
      - 12 / 1 edges, 0 after 12 (no tree)
+
+Run r27: the release run of commit 2332ad5
+------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone of 2332ad5, started at 02:00.
+Its placement is r26's with the crossing buffers' supplies joined. The tree
+step built the stock tree, hung the SRAM clocks and balanced the AXI root
+with 17 buffers; the SRAM feeds left three key-store slices after the
+register mean (``channel[2].u_slice_high`` +14.7 ps, ``channel[3]`` -0.2 and
+-8.1 ps). Hold repair at the tree used 3,049 buffers in the repairer and
+4,694 at the load pins (214 pins left for want of setup margin), against
+4,465 in r21.
+
+.. code-block:: text
+
+   Corner slow max slack -51.4 at u_age_scrubber.expired[3]$_SDFFE_PP0P_/D
+   Corner fast min slack -24.8 at u_key_store.channel[2].u_slice_high.u_ram/wd_in[2]
+
+Global routing (the stock 30 extra iterations, eight threads) took 521 s of
+pin access and 549 s of routing and ended without overflow: 37 overflowing
+edges after five extra iterations, 3 after ten and none after twelve. The
+bounded repair after it (``flow/grt_post.tcl``, its first run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst setup slack at SS
+     - Cells
+   * - After global routing
+     - -281.0 ps
+     -
+   * - repair_design
+     - -147.7 ps
+     - 136 buffers on 73 nets (73 slew violations)
+   * - repair_timing, 300 setup passes (720 s)
+     - -51.0 ps
+     - 111 buffers
+   * - Hold to 20 ps within 1% of the cells
+     - -51.0 ps
+     - 1,097 buffers, stopped by the bound (10,005 endpoints under 20 ps at the start)
+
+.. code-block:: text
+
+   Corner slow max slack -51.0 at u_age_scrubber.expired[3]$_SDFFE_PP0P_/D
+   Corner slow min slack 25.5 at u_cookie_unit.mac_tuple[111]$_DFF_P_/SI
+   Corner fast max slack 127.6 at u_lookup_ingress.ingress_tuple[85]$_DFFE_PP_/D
+   Corner fast min slack 2.4 at u_table_update.history_tuple[3][170]$_DFFE_PP_/SI
+
+The step took 60 min 24 s at a peak of 5.3 GB. Detailed routing started at
+04:26 without a bound on its passes.
