@@ -183,7 +183,7 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer in its own domain. Two plain flip-flops follow each synchronizer, and every synchronous reset and every reset status seen by another domain is taken from the second. An assertion that arrives just before a clock edge therefore reaches every user on the same edge. Every other flip-flop is a plain flip-flop that scan can replace.
 
-The clock tree is built by the flow's tree builder from the plan below, and its hooks are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net before the tree, so that the builder does not put the macros on a tree of their own, and after it each SRAM gets a buffer fed from the tree two levels above its nearest leaf, with a repeater at the pin where the pin is more than 40 um away; an SRAM that still arrives less than 20 ps before the mean of the registers moves up a level. The SRAMs are thus clocked ahead of their registers, which serves the read paths into the key compare and the slot match and leaves the macros' 50 ps input hold room. The AXI tree, about 150 sinks, comes out some 340 ps shorter than the core tree, and a chain of buffers at its root, measured as it is built, brings its mean arrival within about 10 ps of the core tree's, since the two clocks are one synchronous pair. The two clock gates (the lookup stages and the backend table) are balanced by the builder against their registers. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival, and setup and hold are repaired at both corners.
+The clock tree is built by a designed trunk and the flow's tree builder below it (Clock distribution, below), and its hooks are in ``flow/cts_pre.tcl``, ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl``. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net before the tree, so that the builder does not put the macros on a tree of their own, and are hung on the tree after it, ahead of their registers. That serves the read paths into the key compare and the slot match and leaves the macros' 50 ps input hold room. The AXI tree, about 150 sinks, comes out some 340 ps shorter than the core tree, and a chain of buffers at its root, measured as it is built, brings its mean arrival within about 10 ps of the core tree's, since the two clocks are one synchronous pair. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival, and setup and hold are repaired at both corners.
 
 The AXI slave passes each access to ``control_registers`` by a toggle handshake. The two clocks are one synchronous pair, so the handshake is timed as ordinary paths of at least one core period. The TCK crossings (the RUNBIST start toggle and the 13 result bits) use two-stage synchronizers, bounded by a maximum delay of one core period.
 
@@ -206,6 +206,74 @@ The AXI slave passes each access to ``control_registers`` by a toggle handshake.
      - ``constraints/bist.sdc``
      - as ``func``
      - BIST owns every macro port
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The core clock enters at the ``clk`` pin on the east edge of the north band. A trunk of placed buffers carries it west to a centre point just above the middle of the key-store row, and from there one branch runs to a tap in each sink region. The flow's tree builder then builds a tree below each tap and below each clock gate, and nothing above them. The trunk is built by ``flow/clock_trunk.tcl``, which ``flow/cts_pre.tcl`` sources once the SRAM clock pins are off the net. It hands the builder its nets through ``CTS_ARGS`` (``-clk_nets`` with the taps, the two gated nets and the AXI and TCK clocks), so any other ``CTS_*`` setting is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - What it clocks
+   * - ``north_west``, ``north_east``
+     - 1,531 each
+     - The north band without stage one, split at the median x of its registers
+   * - ``north_edge``
+     - 522
+     - Pass-through stage one, chosen by name
+   * - ``west_upper``, ``west_lower``
+     - 1,920 each
+     - The west block between the bucket banks and the row, split at the median y
+   * - ``channel_0`` to ``channel_3``
+     - 680, 1,122, 384, 16
+     - The registers in each key-store channel
+   * - ``south``
+     - 522
+     - Pass-through stage two, chosen by name, and any other register under the row
+   * - ``gate_u_lookup_clock_gate.u_icg``
+     - 2,061
+     - The lookup pipeline behind its clock gate
+   * - ``gate_u_backend_table.u_gate.u_icg``
+     - 768
+     - The backend table behind its clock gate
+
+The register counts are those of the placement of trial ck7 (run r28, run record Clock distribution trial). Each tap buffer stands at the centroid of its registers, in the middle of its channel for a channel tap, and outside the pass-through fences. A clock gate is fed by a branch of its own and stays where placement put it, so its enable paths keep their length.
+
+The trunk is made of ``BUFx12f_ASAP7_75t_L`` with at most 60 um of wire between two buffers. Every branch runs along the north band at the height of the centre and then turns towards its tap. A branch to a point under the row goes down the nearest channel, because no buffer can stand over a macro, so the branch to the south band has four buffers and the last two of them stand in channel 1. An unbuffered crossing on upper metal was not used. This OpenROAD has no layer range for a single net (``set_routing_layers -clock`` binds every clock net), and the placement estimate models every clock wire on M5. In the platform's figures M5 has 1.5 times the resistance of M7 per um and 1.2 times its capacitance, so a 170 um crossing routed on M7 would be about 1.8 times faster than estimated, and the taps would be balanced on the wrong figure. The trunk nets get the non-default rule ``clock_trunk``, double width and spacing on M2 to M7.
+
+Balancing
+~~~~~~~~~
+
+The builder balances each tap on its own, and never a gated tree against the rest. The taps therefore come out of the builder with mean arrivals that differ by up to 130 ps at the slow corner. ``flow/cts_post.tcl`` measures the mean arrival of each tap's registers at the slow corner with placement parasitics and pads every early tap up to the latest one. The pads stand right ahead of the tap buffer or the clock gate. A ``BUFx4_ASAP7_75t_L`` pad adds about 25 ps there, and a ``BUFx3_ASAP7_75t_L`` about 15 ps, which serves for the last part of a gap. In trial ck7 this took 41 pads and left the tap means within 9.5 ps of each other at the slow corner and 14.9 ps at the fast one.
+
+The SRAM clock pins are hung on the tree before the taps are balanced, so each SRAM moves with its tap. Each SRAM gets a buffer fed two levels above its nearest leaf, with a repeater at the pin where the pin is more than 40 um away. A key-store pin hangs on the tap of its own channel, and no SRAM hangs on a gated tree or on a pass-through tap. An SRAM that arrives less than 20 ps before the mean of its tap's registers moves up a level, first inside the tap and then, after the balance, through the tap's pads. The AXI tree is then brought to the core mean by its chain of root buffers.
+
+Limits and checks
+~~~~~~~~~~~~~~~~~
+
+The spread of the core clock over all flip-flops must be at most 80 ps at SS and at FF (``make check-skew``), and every port register must lie within 42 ps of the mean arrival (sign-off's clocks check). ``make check-skew`` prints the mean, earliest and latest arrival of each region (north band, west block, each channel, south band) and of each unit against the mean, so that you can see where the spread comes from. Without a parasitics file it estimates clock wires on M5, as the tree step does. On the final layout of run r16 that estimate gave 116.2 ps, the extracted parasitics 137.9 ps and the platform's average wire 262.0 ps at SS, so expect the figure on extracted parasitics to be 20 ps or so above the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement parasitics
+     - Stock tree (trial ck3)
+     - Trunk and taps (trial ck7)
+   * - Core skew at SS / FF
+     - 120.2 / 113.3 ps
+     - 44.7 / 46.4 ps
+   * - Stage two against the mean at SS
+     - -8.8 to +89.5 ps
+     - -14.4 to +13.5 ps
+   * - Mean insertion delay at SS / FF
+     - 526.8 / 335.9 ps
+     - 470.0 / 293.3 ps
+   * - Clock buffers and inverters on ``core_clk``
+     - 1,531
+     - 1,325
 
 Test
 ----

@@ -93,9 +93,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Clock tree
-# Before the tree: clock wires estimated on M5, SRAM clock pins taken off the net.
-# After it: each SRAM pin on a leaf of its own, the constraints read again so that
-# port budgets follow the tree, bounded setup repair and hold repair.
+# Before the tree: clock wires estimated on M5, SRAM clock pins taken off the
+# net, and a trunk from the clk port to one tap per region (flow/clock_trunk.tcl),
+# whose taps, gated nets and other clocks go to the tree builder as CTS_ARGS.
+# After it: each SRAM pin on a buffer inside its tap, the taps padded to the
+# latest one, the AXI tree brought to the core mean, the constraints read
+# again, bounded setup repair and hold repair.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -23,3 +23,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+
+# Build the trunk and give the tree builder its taps
+source $::env(FLOW_DIR)/clock_trunk.tcl

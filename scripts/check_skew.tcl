@@ -50,9 +50,13 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "extracted, [file tail $spef_file]"
 } else {
+  # Estimate clock wires on M5, as the flow's tree step does, rather than at
+  # the platform's average of 51 ohm/um. On the final layout of run r16 the
+  # two estimates gave 116.2 and 262.0 ps at SS, and its extraction 137.9 ps.
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 puts "check-skew: $corner: parasitics $parasitics"
 
@@ -138,7 +142,7 @@ foreach pin $flops {
   if {$time eq ""} {
     fail "$corner: no propagated arrival of $clock_name at [get_full_name $pin]"
   }
-  lappend times [list [expr {1e12 * $time}] [get_full_name $pin]]
+  lappend times [list [expr {1e12 * $time}] [get_full_name $pin] $pin]
 }
 set times [lsort -real -index 0 $times]
 lassign [lindex $times 0] earliest earliest_pin
@@ -152,6 +156,84 @@ set spread [expr {$latest - $earliest}]
 puts [format "check-skew: %s: earliest %.1f ps at %s" $corner $earliest $earliest_pin]
 puts [format "check-skew: %s: latest %.1f ps at %s" $corner $latest $latest_pin]
 puts [format "check-skew: %s: mean %.1f ps over %d flip-flops" $corner $mean [llength $times]]
+
+# Find the key-store row and its channels
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_key_store.* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend row [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $units}}]
+  }
+}
+if {[llength $row] == 0} {
+  fail "$corner: no key-store macro, so the flip-flops can't be sorted into regions"
+}
+set row [lsort -real -index 0 $row]
+set row_left [tcl::mathfunc::min {*}[lmap box $row {lindex $box 0}]]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $row {lindex $box 1}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $row {lindex $box 3}]]
+set channels {}
+foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+  if {[lindex $right 0] - [lindex $left 2] > 4.0} {
+    lappend channels [list [lindex $left 2] [lindex $right 0]]
+  }
+}
+
+# Region of a flip-flop: the north band, the west block, a channel or the south band
+proc region_of {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+  if {$y >= $::row_top} {
+    return "north band"
+  }
+  if {$x < $::row_left} {
+    return "west block"
+  }
+  if {$y < $::row_bottom} {
+    return "south band"
+  }
+  set index 0
+  foreach channel $::channels {
+    if {$x >= [lindex $channel 0] - 1.0 && $x <= [lindex $channel 1] + 1.0} {
+      return "channel $index"
+    }
+    incr index
+  }
+  return "over the row"
+}
+
+# Unit of a flip-flop: its top-level instance, with the two pass-through stages apart
+proc unit_of {name} {
+  if {[regexp {^u_pass_through\.(stage_one|stage_two)} $name -> stage]} {
+    return "u_pass_through $stage"
+  }
+  return [lindex [split $name .] 0]
+}
+
+# Print the mean, earliest and latest arrival of each group against the mean
+proc report_groups {kind groups} {
+  foreach key [lsort [dict keys $groups]] {
+    set values [dict get $groups $key]
+    set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "check-skew: %s: %s %-32s %5d flip-flops, mean %+6.1f ps, earliest %+6.1f ps, latest %+6.1f ps" \
+      $::corner $kind $key [llength $values] [expr {$group_mean - $::mean}] \
+      [expr {[tcl::mathfunc::min {*}$values] - $::mean}] [expr {[tcl::mathfunc::max {*}$values] - $::mean}]]
+  }
+}
+
+# Break the arrivals down by region and by unit, against the mean
+set regions {}
+set unit_groups {}
+foreach entry $times {
+  lassign $entry time name pin
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  dict lappend regions [region_of $inst] $time
+  dict lappend unit_groups [unit_of [$inst getName]] $time
+}
+report_groups region $regions
+report_groups unit $unit_groups
 
 # List the macro clock pins against the flip-flop mean
 foreach pin $macros {
