@@ -106,37 +106,37 @@ The pass-through pins spread over the key-store row, the stage strips along the 
      - A stage-one register (SDFHx1) driving the 261 um crossing alone gives a far-end transition of about 650 ps on M5 at SS against the 320 ps limit. Repair then buffers every crossing net, and the buffers can stand only in the key-store channels, so each bit jogs into a channel. Run r25 confirmed it: 2,824 buffers on 601 nets at placement.
      - serious, timing and routing
      - One BUFx16f just south of the stage-one strip drives each crossing, and the buffer and its net are dont-touch (428 ps of setup slack at SS on placement parasitics with ideal clocks)
-     - Sign-off slew and setup at SS on the crossing nets, run r26
+     - Sign-off slew and setup at SS on the crossing nets, release run r27
    * - PR-2
      - All 1,044 strip registers are port registers and must arrive within 42 ps of the register mean, but every clock path to the south strip crosses 167 um of macros, where no buffer can stand. An unbuffered clock segment across the row takes about 128 ps at SS.
      - serious, timing
-     - A designed clock distribution with the south band fed from the top level across the row on upper metal, and each strip hung at the level nearest the register mean
-     - Sign-off port-register skew and ``make check-skew``; open in run r26, which uses the stock tree
+     - A designed clock distribution (specification, Clock distribution): a trunk to one tap per region, stage one and stage two on taps of their own, the south branch buffered down channel 1, every tap padded to the latest
+     - ``make check-skew`` on trial r28 (stage two -14.4 to +13.5 ps, core skew 44.7 ps at SS with placement parasitics); sign-off's port-register skew waits for a routed run with the trunk (release run r27 has the stock tree)
    * - PR-3
      - Hold on the crossing at FF has about 75 ps less the delay of the south strip's clock after the north strip's. The 42 ps limit allows 84 ps between the strips, at which every bit misses hold by about 10 ps.
      - moderate, timing
      - Keep the strips within 40 ps of each other in the clock distribution, and let hold repair buffer the south strip's inputs where needed
-     - Sign-off hold at FF on ``u_pass_through.stage_two``, run r26
+     - Sign-off hold at FF on ``u_pass_through.stage_two``, release run r27 (stock tree) and the next run with the trunk
    * - PR-4
      - The stage-one strip (y 262 to 269 um) lies 27 to 34 um beyond the last bump row (y 235 um) and is the densest current in the virus, about 6.3 uA/um2 at 1.2 times the virus power. The estimate puts its clock cells at 12 to 17 mV against 15.4 mV.
      - moderate, power
      - None yet. Local M5 and M6 straps over both strips, if the next drop analysis shows the strip as the worst clock-cell point
-     - Sign-off IR and the clock-tree IR check, run r26
+     - Sign-off IR and the clock-tree IR check, release run r27
    * - PR-5
      - With the register file under the bump column, the bucket banks (4 mW each, lumped at their centres 19 um west of the column) become the worst points of the mesh, while they keep 0.12 um M5 straps.
      - moderate, power
      - The bucket banks take the register file's 0.504 um M5 straps. No bus crosses them.
-     - Sign-off IR at the macro centres, run r26
+     - Sign-off IR at the macro centres, release run r27; grid trial r24 (register file 7.6 / 5.1 mV on VDD / VSS with uniform activity)
    * - PR-6
      - The density cap of 45% over the backend table acts only where the placer would exceed it, and the table's own cells fill about 33% of the area they were packed into. Run r25 confirmed it: the table moved 70 um east at the same size instead of spreading.
      - minor, routing
      - The cap was removed. The table's area is judged on the congestion map of global routing instead.
-     - Global-route congestion at the backend table, run r26
+     - Global-route congestion at the backend table: no overflow there in release run r27
    * - PR-7
      - The key-store clock pins sit about 17 um above the south strip, so the rule that hangs each SRAM two levels above its nearest leaf can pick a leaf of the strip, and any later change to the strip's clock would move the key-store clocks too.
      - minor, timing
-     - Leave the strip's leaves out of the SRAMs' search in the designed distribution
-     - SRAM arrivals printed by the tree step, run r26
+     - The designed distribution never hangs an SRAM on a pass-through tap or a gated tree, and hangs each key-store pin on its own channel's tap
+     - SRAM arrivals printed by the tree step: all twelve 20 to 40 ps before the mean in trial r28
    * - PR-8
      - The text gave 75 um for the north band (81 um below the strip) and left out that the pins span 227.04 um with gaps of 0.240 to 0.624 um.
      - minor, documentation
