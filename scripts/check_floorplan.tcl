@@ -143,8 +143,21 @@ puts "Bucket banks and free bitmap"
 set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [of_master $macros fakeram7_256x256]]
 set bitmaps [of_master $macros fakeregfile_64x64]
 check [expr {[llength $banks] == 2 && [llength $bitmaps] == 1}] "two bucket banks and one bitmap"
-foreach inst [concat $banks $bitmaps] {
+foreach inst $banks {
   check [expr {[[$inst getBBox] xMin] == [$core xMin] && [pin_side $inst] eq "east"}] "[$inst getName] against the west edge with pins facing east"
+}
+
+# The register file is centred under the first bump column (50 um pitch, centred on the die)
+set die_width [um [$die dx]]
+set bump_column [expr {$die_width / 2.0 - (floor($die_width / 50.0) - 1) * 25.0}]
+foreach inst $bitmaps {
+  set box [$inst getBBox]
+  set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  check [expr {[near $centre $bump_column 0.06] && [pin_side $inst] eq "east"}] \
+    [format "%s centred under the first bump column (x %.3f um, column %.3f um) with pins facing east" [$inst getName] $centre $bump_column]
+  if {[llength $banks] == 2} {
+    check [expr {[$box yMin] >= [[[lindex $banks 1] getBBox] yMax]}] "[$inst getName] above the bucket banks"
+  }
 }
 if {[llength $banks] == 2} {
   check [expr {[[[lindex $banks 0] getBBox] yMax] == [[[lindex $banks 1] getBBox] yMin]}] "bucket banks stacked"
