@@ -82,3 +82,28 @@ cells) with its bad case failing, the adder proof and its bad case, design 14
 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed. No run
 without other load was made of this flow, so the 20-minute aim is not shown
 to hold.
+
+Commits 2dffbfe and 327c7c6
+---------------------------
+
+The check ran from a fresh clone of commit 2dffbfe (pins spread over the row,
+the crossing driver, the new top mesh, the register file under a bump column)
+with an empty HOME and ``make ci THREADS=4``, beside the detailed routing of
+release run r27 on eight threads, which held up to 39 GB. It took 26 min 30 s
+and failed, for two reasons:
+
+- A memory guard that stops trial runs when less than 3.5 GB is free stopped
+  two of early sign-off's timing sessions, so ``sdc``, ``constrained`` and
+  ``exceptions`` reported errors. The same early run, started again on the
+  same placed database with ``-j 2``, passed 5 of 5 in 8 min 24 s.
+- The floorplan check still required the register file against the west edge
+  and failed on the new floorplan. Commit 327c7c6 checks it centred under the
+  first bump column. On a clone of 327c7c6, with the placed database of the
+  first clone (no file that global placement reads changed between the two
+  commits), the floorplan check passed every item, and its bad case, the adder
+  proof and the adder proof's bad case did as they must.
+
+Design 14 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed,
+and the flow's constraint, supply and macro checks on the placed database and
+the bump-map comparison passed. ``make ci`` as one command has therefore not
+passed on 327c7c6 yet, and no run without other load was made of this flow.
