@@ -140,4 +140,28 @@ bounded repair after it (``flow/grt_post.tcl``, its first run):
    Corner fast min slack 2.4 at u_table_update.history_tuple[3][170]$_DFFE_PP_/SI
 
 The step took 60 min 24 s at a peak of 5.3 GB. Detailed routing started at
-04:26 without a bound on its passes.
+04:26 without a bound on its passes. Its first pass took 67 minutes on eight
+threads and up to 39 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 5899 violations.
+       Completing 100% with 19982 violations.
+   [INFO DRT-0199]   Number of violations = 30050.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 30050 violations.
+
+r14's first pass, on a global route that still overflowed, left 32,977. The
+second pass was at 10% after seven minutes when this record was written, so
+detailed routing will take hours more, and r27's ECO, sign-off and own checks
+had not run. What stands after the last pass is for the next record.
+
+Not checked
+-----------
+
+- The own floorplan check of r27's clone still requires the register file at
+  the west edge (fixed on main in 327c7c6), so r27's own checks will report it
+  as failed.
+- No sign-off group has run on the r27 layout, so every figure of sign-off in
+  the README and in ``signoff/pending`` is still r16's.

@@ -27,3 +27,6 @@ r22,r22_pin_spread_trial.rst,detailed place (variant head: the committed flow of
 r23,r22_pin_spread_trial.rst,detailed place (variant slot; area and utilization at global placement),0c4b459,81549,12765,53.1,-8.3,-32,,,
 r24,r24_ir_breakdown.rst,static drop by layer from r16's sign-off solution and top-mesh trials on r23's placed database and a placement of 2332ad5 (drop analysis only),1ba345d and 0c4b459,,,,,,,,
 r28,r28_clock_distribution.rst,clock tree without repair on the placement of r27 (trials ck3 stock and ck7 trunk; placement parasitics; core skew 120.2/113.3 ps stock and 44.7/46.4 ps trunk at SS/FF),2332ad5 RTL and placement; hooks of the next commit,,,,-66.8,,-54.7,,
+r25,r25_spread_pins.rst,placement repair (release run; stopped: 2824 crossing buffers),48fd8a4,,,,,,,,
+r26,r25_spread_pins.rst,detailed place (release run; stopped: crossing buffers without supplies); global-route probe without tree,e56c9e9,89713,,,-13.0,-51,,0,
+r27,r25_spread_pins.rst,global route and bounded repair (release run; detailed routing running),2332ad5,,,,-51.0,,2.4,0,30050
