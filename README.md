@@ -8,7 +8,7 @@ The picture is the routed database of run r16, the last layout routed to its end
 
 ## Status
 
-The design is not signed off. The last complete sign-off, run r16, ended in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure and cause. Since then the RTL moved the key-store join and the matched entry into registers of their own (commits 45d44ab and 0c4b459), and the flow spread the pass-through pins over the key-store row, drives each crossing with one strong buffer, repairs after global routing within bounds, and has a denser top mesh with the register file under a bump column. Release run r27 (`make signoff` in a clean clone of commit 2332ad5) is the first of that RTL to route: its global routing ended without overflow after 12 extra iterations, where r21 still had 4,711 after ten, and its detailed routing was running when this was written (`runs/r25_spread_pins.rst`). Its sign-off figures are not in yet, so the routed and signed-off figures below are still r16's.
+The design is not signed off. The last complete sign-off, run r16, ended in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure and cause. Since then the RTL moved the key-store join and the matched entry into registers of their own (commits 45d44ab and 0c4b459), and the flow spread the pass-through pins over the key-store row, drives each crossing with one strong buffer, repairs after global routing within bounds, and has a denser top mesh with the register file under a bump column. Release run r27 (`make signoff` in a clean clone of commit 2332ad5) is the first of that RTL to route: its global routing ended without overflow after 12 extra iterations, where r21 still had 4,711 after ten, and the bounded repair after it left -51.0 ps of setup and +2.4 ps of hold. Its detailed routing, now without a bound on its passes, left 30,050 violations after its first pass (67 minutes) and was still running when this was written (`runs/r25_spread_pins.rst`). Its ECO, sign-off and own checks have not run, so the routed and signed-off figures below are still r16's. The flow on main since commit af06c11 also builds a designed clock distribution, a trunk to one tap per region with every tap padded to the latest, which on r27's placement gave a core skew of 44.7 ps at SS against 120.2 ps for the stock tree that r27 uses (placement parasitics, `runs/r28_clock_distribution.rst`). The static drop of r16 is taken apart layer by layer in `runs/r24_ir_breakdown.rst`.
 
 ## Targets
 
@@ -29,7 +29,7 @@ Run r16 is `make signoff` in a clean clone of RTL 1ba345d (`runs/r14_release_run
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -746.7 ps at SS, -236.4 ps at FF; hold -17.4 ps at FF | r16 sign-off |
 | Slew and capacitance | Liberty limits | 1,492 pins over slew at SS, 13 over capacitance | r16 sign-off |
 | Port-register skew | 42 ps from the mean | 92.4 ps at SS | r16 sign-off |
-| Core-domain skew | at most 80 ps | 137.9 ps at SS, 136.5 ps at FF | r16, `make check-skew` |
+| Core-domain skew | at most 80 ps | 137.9 ps at SS, 136.5 ps at FF (routed); 44.7 / 46.4 ps with the designed distribution on placement parasitics | r16, `make check-skew`; trial r28 |
 | Routing, DRC, LVS | clean | 4,760 router markers, 205 DRC markers, 272 shorts (detailed routing bounded at two passes) | r16 sign-off |
 | Cells | about 50,000 (ceiling 100,000) | 79,865 at synthesis | r16 sign-off |
 | Die area | at most 87,364 um2 | 87,363 um2 | r16 sign-off |
