@@ -89,5 +89,5 @@ on the detailed placement passed its checks of supplies, macros and legality
 No key-store path fails. ``make check-floorplan`` on its global placement
 passed, at 53.1% utilization (12,765 um2 of cells, 32,916 um2 of macros).
 
-``runs/glassfish_ft_placed.png`` is this placement (``make layout-image``
-on variant ``slot``).
+``runs/glassfish_ft_placed.png`` showed this placement (``make layout-image``
+on variant ``slot``) until run r27's replaced it.

@@ -157,6 +157,11 @@ second pass was at 10% after seven minutes when this record was written, so
 detailed routing will take hours more, and r27's ECO, sign-off and own checks
 had not run. What stands after the last pass is for the next record.
 
+``runs/glassfish_ft_placed.png`` is r27's detailed placement (``make
+layout-image`` on a copy of its ``3_place.odb``). The stage-one and stage-two
+registers (green) stand in their strips along the north and south edges over
+the row's width, and the SipHash stages (red) fill the north-west of the band.
+
 Not checked
 -----------
 
