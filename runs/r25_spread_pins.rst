@@ -151,11 +151,14 @@ threads and up to 39 GB:
    [INFO DRT-0199]   Number of violations = 30050.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 30050 violations.
+       Completing 20% with 22179 violations.
+       Completing 30% with 21716 violations.
 
 r14's first pass, on a global route that still overflowed, left 32,977. The
-second pass was at 10% after seven minutes when this record was written, so
-detailed routing will take hours more, and r27's ECO, sign-off and own checks
-had not run. What stands after the last pass is for the next record.
+second pass was at 30% after 20 minutes when the run was stopped with the
+session, so detailed routing needs hours more, and r27's ECO, sign-off and own
+checks have not run. The global-route database ``5_1_grt.odb`` is kept, so the
+run can go on from detailed routing.
 
 ``runs/glassfish_ft_placed.png`` is r27's detailed placement (``make
 layout-image`` on a copy of its ``3_place.odb``). The stage-one and stage-two

@@ -8,7 +8,7 @@ The picture is the routed database of run r16, the last layout routed to its end
 
 ## Status
 
-The design is not signed off. The last complete sign-off, run r16, ended in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure and cause. Since then the RTL moved the key-store join and the matched entry into registers of their own (commits 45d44ab and 0c4b459), and the flow spread the pass-through pins over the key-store row, drives each crossing with one strong buffer, repairs after global routing within bounds, and has a denser top mesh with the register file under a bump column. Release run r27 (`make signoff` in a clean clone of commit 2332ad5) is the first of that RTL to route: its global routing ended without overflow after 12 extra iterations, where r21 still had 4,711 after ten, and the bounded repair after it left -51.0 ps of setup and +2.4 ps of hold. Its detailed routing, now without a bound on its passes, left 30,050 violations after its first pass (67 minutes) and was still running when this was written (`runs/r25_spread_pins.rst`). Its ECO, sign-off and own checks have not run, so the routed and signed-off figures below are still r16's. The flow on main since commit af06c11 also builds a designed clock distribution, a trunk to one tap per region with every tap padded to the latest, which on r27's placement gave a core skew of 44.7 ps at SS against 120.2 ps for the stock tree that r27 uses (placement parasitics, `runs/r28_clock_distribution.rst`). The static drop of r16 is taken apart layer by layer in `runs/r24_ir_breakdown.rst`.
+The design is not signed off. The last complete sign-off, run r16, ended in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure and cause. Since then the RTL moved the key-store join and the matched entry into registers of their own (commits 45d44ab and 0c4b459), and the flow spread the pass-through pins over the key-store row, drives each crossing with one strong buffer, repairs after global routing within bounds, and has a denser top mesh with the register file under a bump column. Release run r27 (`make signoff` in a clean clone of commit 2332ad5) is the first of that RTL to route: its global routing ended without overflow after 12 extra iterations, where r21 still had 4,711 after ten, and the bounded repair after it left -51.0 ps of setup and +2.4 ps of hold. Its detailed routing, now without a bound on its passes, left 30,050 violations after its first pass (67 minutes) and was in its second pass, at 21,716, when the run was stopped with the session (`runs/r25_spread_pins.rst`). Its ECO, sign-off and own checks have not run, so the routed and signed-off figures below are still r16's. The flow on main since commit af06c11 also builds a designed clock distribution, a trunk to one tap per region with every tap padded to the latest, which on r27's placement gave a core skew of 44.7 ps at SS against 120.2 ps for the stock tree that r27 uses (placement parasitics, `runs/r28_clock_distribution.rst`). The static drop of r16 is taken apart layer by layer in `runs/r24_ir_breakdown.rst`.
 
 ## Targets
 
