@@ -104,7 +104,6 @@ foreach inst [$region getRegionInsts] {
   if {$output eq ""} {
     utl::error FLW 716 "Pass-through flip-flop [$inst getName] drives no net"
   }
-  set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PASS_CROSS_BUFFER)] pass_cross_$bit]
   set driven [$output getNet]
   set cross_net [odb::dbNet_create $block pass_cross_net_$bit]

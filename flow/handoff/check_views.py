@@ -2,11 +2,12 @@
 """Hand-off view check"""
 
 import argparse
-import hashlib
 import re
 import statistics
 import sys
 from pathlib import Path
+
+from manifest import sha256
 
 METALS = [f"M{index}" for index in range(1, 10)]
 GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
@@ -22,14 +23,6 @@ class Check:
 
     def note(self, message):
         print(f"handoff-check: {message}")
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 22), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def read_manifest(check, out_dir):
