@@ -51,12 +51,30 @@ remove_fillers
 global_route -start_incremental
 
 repair_design_helper
+
+# The pass-through crossing buffers (pass_cross_*) and their nets are
+# dont-touch, so that repair leaves the 260 um crossing alone. A hold miss on
+# a crossing can only take a delay cell in front of the buffer, whose input is
+# the stage-one register's only load, and the repairer skips dont-touch loads
+# and stops (RSZ-3009 on stage_one[422] in release run r27). The buffers are
+# free during hold repair alone; the crossing nets stay dont-touch throughout.
+set crossing_buffers {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match "pass_cross_*" [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend crossing_buffers $inst
+  }
+}
+puts "ECO: [llength $crossing_buffers] crossing buffers free for hold repair"
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   if {![string match "*RSZ-0060*" $message]} {
     error $message
   }
   puts "ECO hold repair stopped: $message"
+}
+foreach inst $crossing_buffers {
+  $inst setDoNotTouch 1
 }
 # flow/hold_fix.tcl is not used here: it estimates placement parasitics and
 # legalizes between passes, which replaced the extracted parasitics and left
