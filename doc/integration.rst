@@ -1,7 +1,7 @@
 Glassfish-FT integration
 ========================
 
-Glassfish-FT is one flat hard block, ``glassfish_ft``, of 323.568 x 270.0 um in ASAP7. You place it as one macro with its pins on all four edges, feed it from the chip's bumps directly above it, and time it against three clocks: the core clock ``clk``, the AXI clock ``axi_aclk`` and the test clock ``jtag_tck``. The block is not signed off yet. Its open misses are listed at the end (`Open items`_), and the figures below that name run r16 come from the latest sign-off and will be replaced by the release run's.
+Glassfish-FT is one flat hard block, ``glassfish_ft``, of 323.568 x 270.0 um in ASAP7. You place it as one macro with its pins on all four edges, feed it from the chip's bumps directly above it, and time it against three clocks: the core clock ``clk``, the AXI clock ``axi_aclk`` and the test clock ``jtag_tck``. The block is not signed off yet. Its open misses are listed at the end (`Open items`_). The figures below that name run r27 come from the latest sign-off, release run r27 (commit 2332ad5), and will be replaced by the release run's.
 
 Outline and pins
 ----------------
@@ -144,7 +144,7 @@ Each port is timed on the rising edge of its clock, and each budget counts from 
 
 ``jtag_tdo`` changes on the falling edge of TCK and is captured on the next rising edge.
 
-Because the budgets count from the register mean, the top's registers on each link must see the edge when the registers inside do. Balance the block as one sink of ``clk`` whose latency is its register mean at each corner, and give ``axi_aclk`` the same latency. ``make check-skew`` prints the mean at SS and FF on the final database. The table gives the latest figures, which the release run will replace.
+Because the budgets count from the register mean, the top's registers on each link must see the edge when the registers inside do. Balance the block as one sink of ``clk`` whose latency is its register mean at each corner, and give ``axi_aclk`` the same latency. ``make check-skew`` prints the mean at SS and FF on the final database. The table gives the figures of release run r27 (stock tree, extracted parasitics), which the release run will replace.
 
 .. list-table::
    :header-rows: 1
@@ -156,31 +156,31 @@ Because the budgets count from the register mean, the top's registers on each li
      - Source
    * - ``core_clk``
      - SS
-     - 456.5 ps
-     - 421.1 ps (cookie unit), 559.0 ps (pass-through stage two)
-     - Run r16, extracted parasitics
-   * - ``core_clk``
-     - FF
-     - not recorded
-     - 136.5 ps apart
-     - Run r16, extracted parasitics
+     - 499.3 ps over 12,977 flip-flops; 466.6 ps over the 1,964 port registers
+     - 470.9 ps (cookie unit), 628.2 ps (key store, channel 3)
+     - Run r27, ``make check-skew`` and sign-off's clocks group
    * - ``core_clk``
      - TT
-     - not measured
-     - 
-     - 
+     - 361.8 ps over the port registers
+     -
+     - Run r27, sign-off's clocks group
+   * - ``core_clk``
+     - FF
+     - 325.4 ps over 12,977 flip-flops; 304.1 ps over the port registers
+     - 299.9 ps (cookie unit), 437.5 ps (key store, channel 3)
+     - Run r27, ``make check-skew`` and sign-off's clocks group
    * - ``axi_clk``
-     - SS
-     - within 2.7 ps of the core mean
-     - 
-     - Run r14's tree with placement parasitics, routed in run r16
+     - SS, TT, FF
+     - 494.6, 367.0 and 291.1 ps over its 98 port registers
+     - within 1.5 ps of that mean
+     - Run r27, sign-off's clocks group
    * - ``tck``
      - any
-     - not balanced
-     - 
-     - 
+     - not balanced (173.3 ps at SS)
+     -
+     - Run r27
 
-The SRAM clock pins arrive 29 to 79 ps ahead of the register mean on purpose (run r16, SS). The latest registers are the 522 of the pass-through stage two, 52 to 103 ps after the mean (run r16), and they drive ``pass_out``. Until the tree feeds them earlier, ``pass_out`` leaves that much later than its budget assumes.
+The SRAM clock pins arrive 9 to 52 ps ahead of the register mean at SS, except the two slices of key-store channel 3, 32 to 39 ps after it (run r27). The latest port registers are the pass-through stage two, up to 108.2 ps after the port-register mean at SS (run r27), and they drive ``pass_out``. Until the tree feeds them earlier, ``pass_out`` leaves that much later than its budget assumes.
 
 Resets
 ------
@@ -230,7 +230,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 4'b1111
      - 1 bit, also selected by any other code
 
-Update-IR with RUNBIST starts the memory BIST once. The block drops ``lookup_ready``, lets the lookups and updates in flight finish, and tests all eleven macros at once at core rate. The key store sets the length at about 28,700 core cycles (24 us), and the table clear follows, so the table is empty afterwards. Read the result under RUNBIST or in ``BIST_STATUS`` over AXI. In run r16 the gate-level BIST of the final netlist read the result 30,000 core cycles after RUNBIST and found it done and passing.
+Update-IR with RUNBIST starts the memory BIST once. The block drops ``lookup_ready``, lets the lookups and updates in flight finish, and tests all eleven macros at once at core rate. The key store sets the length at about 28,700 core cycles (24 us), and the table clear follows, so the table is empty afterwards. Read the result under RUNBIST or in ``BIST_STATUS`` over AXI. In run r27 the gate-level BIST of the final netlist read the result 30,000 core cycles after RUNBIST (core cycle 30,921) and found it done and passing, with no fail flag on any of the eleven macros.
 
 Every flip-flop on ``core_clk`` and ``axi_clk`` is a scan flip-flop, in sixteen chains stitched by location. The TAP and the first two stages of each reset synchronizer stay out of the chains, and the clock gates take ``scan_en`` as their test enable. ``scan_mode`` is read by no cell and only selects the mode's constraints. The scan flip-flops shift through their inverting outputs, so a bit is inverted at each stage. The flow writes each chain's order from ``scan_in`` to ``scan_out`` at placement, in ``scan_chains.txt`` among the flow's results.
 
@@ -308,9 +308,9 @@ The block is fed from 6 x 5 bumps at 50 um pitch, centred on the die, with ``VDD
 
 ``scripts/bump_map.tcl`` writes the same map for the drop analysis (``signoff/bumps.toml``) and feeds each bump at five points on each strap under its pad.
 
-Sign-off measured 194.1 mW at FF over the workload window, the power virus (run r16). At 0.77 V, the FF supply at which drop is judged, that is 252 mA per rail. Divided evenly over the fifteen bumps of each net, a bump carries 16.8 mA at the virus power and 20.2 mA at 1.2 times it. Sign-off reports no current per bump, so these are means, and bumps over the densest logic carry more.
+Sign-off measured 189.1 mW at FF over the workload window, the power virus (run r27). At 0.77 V, the FF supply at which drop is judged, that is 246 mA per rail. Divided evenly over the fifteen bumps of each net, a bump carries 16.4 mA at the virus power and 19.6 mA at 1.2 times it. Sign-off reports no current per bump, so these are means, and bumps over the densest logic carry more.
 
-The specification gives the block 3% of static drop per rail at 1.2 times the virus power at FF, which is 2.5% (19.25 mV) at the virus power itself. The block's analysis feeds each rail only at its bumps, so this share counts from the bump to the cells. The drop of the package, the bumps and the chip's distribution ahead of them adds to it, and the chip's budget must hold the sum. Run r16 measured 5.58% in the block alone (`Open items`_).
+The specification gives the block 3% of static drop per rail at 1.2 times the virus power at FF, which is 2.5% (19.25 mV) at the virus power itself. The block's analysis feeds each rail only at its bumps, so this share counts from the bump to the cells. The drop of the package, the bumps and the chip's distribution ahead of them adds to it, and the chip's budget must hold the sum. Run r27 measured 1.72% (13.2 mV) on VDD and 1.55% on VSS in the block alone, so the block uses 69% of its share at the virus power; run r16, on the earlier grid, measured 5.58%.
 
 Keep-outs
 ---------
@@ -358,41 +358,35 @@ The handoff constraints leave out ``set_driving_cell``, because the timing model
 Open items
 ----------
 
-These are the open items of the latest sign-off, run r16, as listed in ``signoff/pending``. A routed run of the current RTL and flow has not ended yet.
+These are the open items of the latest sign-off, release run r27 (commit 2332ad5), as listed in ``signoff/pending``, and the two checks that failed off that list. DRC, LVS and the static drop pass in r27.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r16
+     - State in run r27
      - What it means at the top
    * - Setup
-     - -746.7 ps at SS, -411.2 ps at TT and -236.4 ps at FF, in the key-store compare and its join
-     - The block does not run at 840 ps. The current RTL and flow measure -8.3 ps after placement (run r23)
+     - -67.0 ps at SS (502 endpoints), +30.3 ps at TT and +75.6 ps at FF; the ECO stage did not run to its end
+     - The block does not run at 840 ps at SS
    * - Hold
-     - -8.6 ps at SS to -17.4 ps at FF, 86 endpoints, worst at ``scan_in[14]`` into the pass-through stage one and ``lookup_tag`` into the ingress registers
-     - These inputs need up to 17.4 ps more hold than the 0 ps minimum delay, because their registers are clocked after the mean
-   * - Slew and capacitance
-     - 1,492 pins over 320 ps at SS, 13 over 46.08 fF
-     - The same long unbuffered nets as the setup miss
+     - +11.6 ps at SS, -5.8 ps at TT and -22.2 ps at FF (62 endpoints), on the pass-through crossings from stage one to stage two
+     - Inside the block: the pass-through bus can lose a bit at the fast corner
+   * - Slew
+     - 249 pins over 320 ps at SS on 16 pass-through crossings; no capacitance miss
+     - Those bits of the pass-through bus have slow edges at stage two
    * - Port-register skew
-     - 92.4 ps at SS against 42 ps, 522 of 1,972 port registers over, all of them in the pass-through stage two
-     - ``pass_out`` leaves up to 103 ps later than its budget assumes
+     - 108.2 ps at SS against 42 ps, 290 of 1,964 port registers over, in the pass-through stage two
+     - ``pass_out`` leaves up to 108 ps later than its budget assumes
    * - Core clock skew
-     - 137.9 ps at SS and 136.5 ps at FF against 80 ps
+     - 157.3 ps at SS and 137.6 ps at FF against 80 ps
      - The register means given under Clocks hide a wide spread
-   * - Static IR drop
-     - 5.58% on VSS and 5.44% on VDD against 2.5%
-     - The block takes more than its share of the chip's drop budget
    * - Clock-tree IR drop
-     - 4.31% on VDD and 4.18% on VSS at the worst tree cell, 1,479 of 1,591 cells over 1.67%
-     - Insertion delay shifts with the supply more than planned
+     - 1.715% on VDD at the worst tree cell against 1.67%
+     - Insertion delay shifts with the supply slightly more than planned
    * - Routing
-     - 4,760 router markers, detailed routing stopped after two passes
-     - The layout is not complete
-   * - DRC
-     - 205 markers in 10 rules on 179 of 891 windows
-     - The GDS is not clean
-   * - LVS
-     - 272 shorts, ``VDD`` to ``VSS`` among them, no open
-     - The GDS does not match the netlist
+     - 1 router marker (M4 spacing at bucket bank 0's pin edge), no open or short
+     - One spacing error in the layout
+   * - Equivalence
+     - The free-bitmap register file's two clock pins hang on the lookup clock gate's tree, not on the free-running clock
+     - The netlist of r27 is not the RTL's; do not use r27's views for a chip. Fixed in the flow on main, not yet routed

@@ -4,40 +4,47 @@ Glassfish-FT is the connection table with SYN-cookie fallback of one port slice 
 
 ![Routed layout](runs/glassfish_ft_final.png)
 
-The picture is the routed database of run r16, the last layout routed to its end (`runs/r16_first_signoff.rst`). The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks and the free-bitmap register file stand at the west edge, and the pass-through stages sit at the north and south pins.
+The picture is the routed database of release run r27 (`runs/r27_release_run.rst`). The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks stand at the west edge with the free-bitmap register file above them under the first bump column, and the pass-through stages sit in strips along the north and south pins over the row's width.
 
 ## Status
 
-The design is not signed off. The last complete sign-off, run r16, ended in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure and cause. Since then the RTL moved the key-store join and the matched entry into registers of their own (commits 45d44ab and 0c4b459), and the flow spread the pass-through pins over the key-store row, drives each crossing with one strong buffer, repairs after global routing within bounds, and has a denser top mesh with the register file under a bump column. Release run r27 (`make signoff` in a clean clone of commit 2332ad5) is the first of that RTL to route: its global routing ended without overflow after 12 extra iterations, where r21 still had 4,711 after ten, and the bounded repair after it left -51.0 ps of setup and +2.4 ps of hold. Its detailed routing, now without a bound on its passes, left 30,050 violations after its first pass (67 minutes) and was in its second pass, at 21,716, when the run was stopped with the session (`runs/r25_spread_pins.rst`). Its ECO, sign-off and own checks have not run, so the routed and signed-off figures below are still r16's. The flow on main since commit af06c11 also builds a designed clock distribution, a trunk to one tap per region with every tap padded to the latest, which on r27's placement gave a core skew of 44.7 ps at SS against 120.2 ps for the stock tree that r27 uses (placement parasitics, `runs/r28_clock_distribution.rst`). The static drop of r16 is taken apart layer by layer in `runs/r24_ir_breakdown.rst`.
+The design is not signed off. Release run r27 (`make signoff THREADS=8` in a clean clone of commit 2332ad5) is the first run of the frozen RTL to route to its end, and its sign-off ended in `SIGNOFF FAIL`. Detailed routing came down to one router marker, and the DRC and LVS groups pass; the static drop is 1.72% against 2.5%; setup misses by 67.0 ps at SS and hold by 22.2 ps at FF. Its ECO stage stopped at its first hold buffer, so sign-off read the routed database unrepaired. Two faults of r27's flow are fixed on main but not yet routed:
+
+- The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. The gate-level bench passes on that netlist, so it does not reach a register-file access in a cycle where that gate is shut, if one exists (not analysed). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
+- The ECO's hold repair could not put a delay cell in front of a dont-touch crossing buffer (commit 8d70bf2 frees them for hold repair).
+
+Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) was started and had not reached detailed routing when this was written. No release has been made. Every miss of r27 stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-Run r16 is `make signoff` in a clean clone of RTL 1ba345d (`runs/r14_release_run.rst` and `runs/r16_first_signoff.rst`, figures in `runs/signoff.csv`). Run r27 is `make signoff` in a clean clone of 2332ad5.
+Run r27 is `make signoff` in a clean clone of commit 2332ad5 (RTL 0c4b459; `runs/r25_spread_pins.rst` to global routing, `runs/r27_release_run.rst` from detailed routing; sign-off figures in `runs/signoff.csv`). Run r16 is the earlier release run of RTL 1ba345d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r16 sign-off, bench `test=workload` |
-| Result latency without contention | at most 22 cycles | 14 cycles | r16 sign-off, bench `test=latency` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass, 13.5 s of simulation | r16 sign-off |
-| Gate-level bench, equivalence | every run passes; final netlist equals synthesis and RTL | pass | r16 sign-off |
-| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r16 sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; the four survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | `signoff run --only mutants` on 0c4b459 |
-| CI | under 20 minutes | 28 min 9 s with two four-thread probes beside it; not measured without load on the current flow | `runs/ci_clean_clone.rst` (820d793) |
+| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r27 sign-off, bench `test=workload` |
+| Result latency without contention | at most 22 cycles | 14 cycles | r27 sign-off, bench `test=latency` |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 11.5 s of simulation | r27 sign-off |
+| Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r27 sign-off |
+| Equivalence of the final netlist | equal to synthesis and RTL | fail: the register file's two clock pins on the lookup clock gate's tree; 88 registers undecided against the RTL | r27 sign-off |
+| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r27 sign-off |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the four survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r27 sign-off |
+| CI | under 20 minutes | 1,753 s (29 min 13 s), over the bar | CI's run of commit 950343f |
 | Core clock, placed | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -13.0 ps, TNS -51.0 ps | r26 (same placement as r27), `flow/checks.tcl` |
-| Global route | no overflow | 0 after 12 extra iterations (37 and 3 edges after 5 and 10) | r27 |
-| Core clock, global route | | setup -51.0 ps at SS, hold +2.4 ps at FF after the bounded repair | r27 |
-| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -746.7 ps at SS, -236.4 ps at FF; hold -17.4 ps at FF | r16 sign-off |
-| Slew and capacitance | Liberty limits | 1,492 pins over slew at SS, 13 over capacitance | r16 sign-off |
-| Port-register skew | 42 ps from the mean | 92.4 ps at SS | r16 sign-off |
-| Core-domain skew | at most 80 ps | 137.9 ps at SS, 136.5 ps at FF (routed); 44.7 / 46.4 ps with the designed distribution on placement parasitics | r16, `make check-skew`; trial r28 |
-| Routing, DRC, LVS | clean | 4,760 router markers, 205 DRC markers, 272 shorts (detailed routing bounded at two passes) | r16 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 79,865 at synthesis | r16 sign-off |
-| Die area | at most 87,364 um2 | 87,363 um2 | r16 sign-off |
-| Power of the workload | reported | 194.1 mW at FF (macros 69.3 mW, of which 29.0 mW are the specification's estimates) | r16 sign-off |
-| Static IR drop | 2.5% at the virus power | 5.58% on VSS, 5.44% on VDD | r16 sign-off |
-| Clock-tree cell IR drop | 1.67% at the virus power | 4.31% on VDD | r16, `make check-clock-ir` |
-| SLVT share | at most 35% of instances | 31.31% routed; 33.7% placed | r16, `make check-slvt`; r26 |
-| Four-state reset, scan shift, memory BIST on the final netlist | pass | pass (BIST result read at core cycle 30,921) | r16 own checks |
+| Global route | no overflow | 0 after 12 extra iterations | r27 |
+| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -67.0 ps at SS (502 endpoints), +30.3 ps at TT, +75.6 ps at FF; hold +11.6 ps at SS, -5.8 ps at TT, -22.2 ps at FF (62 endpoints) | r27 sign-off, no ECO |
+| Slew and capacitance | Liberty limits | 249 pins over slew at SS on 16 pass-through crossings (worst 826.8 ps); no capacitance miss | r27 sign-off, no ECO |
+| Port-register skew | 42 ps from the mean | 108.2 ps at SS (stage two of the pass-through, stock tree) | r27 sign-off |
+| Core-domain skew | at most 80 ps | 157.3 ps at SS, 137.6 ps at FF (stock tree, routed); tap means within 9.5 ps at SS with the designed distribution (tree step) | r27, `make check-skew`; r29 |
+| Clock slew | 60 ps at TT | 48.3 ps | r27 sign-off |
+| Routing | no marker, open or short | 1 marker (M4 spacing at bucket bank 0's pin edge); no open or short | r27 sign-off |
+| DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r27 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 81,538 at synthesis, 100,610 placed | r27 sign-off |
+| Die area | at most 87,364 um2 | 87,363 um2 | r27 sign-off |
+| Power of the workload | reported | 189.1 mW at FF (macros 69.2 mW, clock 30.8 mW, leakage 1.6 mW) | r27 sign-off |
+| Static IR drop | 2.5% at the virus power | 1.72% on VDD (13.2 mV), 1.55% on VSS | r27 sign-off |
+| Clock-tree cell IR drop | 1.67% at the virus power | 1.715% on VDD, 1.549% on VSS | r27, `make check-clock-ir` |
+| SLVT share | at most 35% of instances | 30.93% | r27, `make check-slvt` |
+| Four-state reset, scan shift, memory BIST on the final netlist | pass | pass: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 | r27 own checks |
 
 ## Using the repository
 
@@ -50,7 +57,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make model` | The Murphi models of the update pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
-| `make eco` | ECO on the routed database (`flow/eco.tcl`), a stage of `make signoff`: slew, capacitance, hold and at most 200 setup passes on extracted parasitics at both corners, only new and resized cells free to move, the changed nets rerouted, then the final report and GDS again. On r16's database, with thousands of router markers, its router grew past 41 GB and was killed; r27 is its first run in a release |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`), a stage of `make signoff`: slew, capacitance, hold and at most 200 setup passes on extracted parasitics at both corners, only new and resized cells free to move, the changed nets rerouted, then the final report and GDS again. In release run r27 it stopped at its first hold buffer (RSZ-3009, a dont-touch crossing buffer), and commit 8d70bf2 frees the crossing buffers during hold repair (run r30) |
 | `make adder-proof` | SAT proof that the SipHash adder of kit cells equals `a + b`; `make adder-proof-bad` must fail |
 | `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
 | `make signoff` | The whole flow to GDS, the ECO stage, the complete sign-off run with `--record`, and every own check with its bad case (hours) |
