@@ -526,3 +526,5 @@ Verification
 ------------
 
 The testbench in ``tb/`` is written from the interface page and checks every result against the reference model in ``model/``. Its runs are listed in ``design.json``. The workload run is the power virus and prints ``FIGURE lookup_mpps``, and the latency run prints ``FIGURE latency_cycles``. The Murphi models of the update pipeline are run by ``make model``, and their findings are in the model-check page (Model checking of the update pipeline).
+
+Known weakness of the bench: the final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench still passed on it; only the equivalence and RTL checks of sign-off found it. So no run of the bench reaches a register-file access in a cycle where the lookup gate is shut, or none exists. Which of the two holds was not analysed.
