@@ -297,5 +297,16 @@ Run r31: release run of commit 8d70bf2
 --------------------------------------
 
 ``make signoff THREADS=8`` in a clean clone of commit 8d70bf2 (the designed
-clock distribution and the ECO fix) was started at 10:23 and was in its tree
-step at 11:25 when this was written. Its figures will be recorded here.
+clock distribution and the ECO fix) was started at 10:23. Synthesis to the end
+of the tree step took 77 minutes, beside r27's sign-off and the ECO trial,
+and the tree step ended as trial r29's had (3,042 hold buffers in the
+repairer, then the load-pin passes):
+
+.. code-block:: text
+
+   Corner slow max slack -35.2 at u_age_scrubber.expired[3]$_SDFFE_PP0P_/D
+   Corner fast max slack 131.1 at u_lookup_ingress.ingress_tuple[62]$_DFFE_PP_/D
+   Corner fast min slack -15.4 at u_lookup_ingress.ingress_ack[31]$_DFFE_PP_/D
+
+Global routing started at 11:40 and was running when this was written; the
+run goes on from ``4_cts.odb`` in its clone.
