@@ -227,8 +227,50 @@ SRAM clock pins arrive 9 to 52 ps before the mean except channel 3's two
 slices (+31.7 and +38.7 ps). The clock-tree drop misses by 0.05 points: its
 worst cell stands at the block's worst drop point (1.72% on VDD).
 
-The bad cases (``own-checks-bad`` and the others) were still running when
-this was written.
+Every bad case failed as it must: four-state with the AXI reset skipped
+(1,800 unknown control values), SLVT with a stricter share, scan shift with a
+broken chain, and the gate-level BIST with a stuck bit in the register file's
+model, which failed that macro alone (fail flags ``10000000000``, result read
+at core cycle 30,921). The adder proof and its bad case passed. The floorplan
+check of this clone (2332ad5) failed on one item, ``u_free_list.u_bitmap.u_ram
+against the west edge with pins facing east``, since that check still wanted
+the register file at the west edge; the check of main (327c7c6 and later) run
+on a copy of r27's ``3_3_place_gp.odb`` passed every item (``make
+check-floorplan FLOW_VARIANT=r27``). ``make signoff`` therefore ended with
+exit status 1, as it must with failing checks.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=r27`` in a clean clone of commit 8d70bf2, with
+``HANDOFF_RESULTS`` and ``HANDOFF_SIGNOFF`` pointing at r27's clone, wrote and
+checked every view in 19 min 39 s (two threads):
+
+.. code-block:: text
+
+   manifest: wrote .../build/handoff/MANIFEST.txt with 34 files, commit 8d70bf2fe3df clean
+   handoff-check: LEF has 1612 PINs, VDD 51 and VSS 51 shapes on M9, obstructions on 9 of M1 to M9
+   handoff-check: Liberty: 639 clock-to-output arcs at every corner, median at the smallest load SS 624.1 ps, TT 480.3 ps, FF 402.4 ps
+   handoff-check: Liberty: result_valid after clk: SS 633.9 ps, TT 480.3 ps, FF 393.5 ps
+   handoff-check: SPEF SS: 101772 nets
+   HANDOFF-CHECK PASS: 14 views in .../build/handoff
+
+The sign-off summary written beside the views:
+
+.. code-block:: text
+
+   mode   corner check     slack  group      startpoint                                    endpoint
+   func   SS     setup   -0.0670  core_clk   u_lookup_stages.e_tuple[295]$_DFFE_PP_        u_table_update.match_early[0]$_DFF_P_
+   func   TT     hold    -0.0058  core_clk   u_pass_through.stage_one[422]$_DFF_P_         u_pass_through.stage_two[422]$_DFF_P_
+   func   FF     hold    -0.0222  core_clk   u_pass_through.stage_one[422]$_DFF_P_         u_pass_through.stage_two[422]$_DFF_P_
+   shift  SS     setup    0.5333  path delay jtag_trst_n                                   u_tap_controller.instruction[0]$_DFFE_PN1P_
+
+   net    nodes  drop mV  drop %  instance                                 pin  layer      x um      y um
+   VDD   319604     13.2    1.72  clkbuf_leaf_122_lookup_clk               VDD  M1      30.6180  182.2500
+   VSS   319604     11.9    1.55  clkbuf_4_15__f_lookup_clk                VSS  M1     122.4720  220.3200
+
+These views are of a netlist that differs from the RTL (above) and are not a
+release.
 
 Run r29: the designed clock distribution in the flow
 -----------------------------------------------------
@@ -290,8 +332,11 @@ These are the repairer's estimates, with the new nets on wire-load models
 -27.1 ps; it works on 10% of the violating endpoints, and the bound was not
 changed for r31.
 
-Its detailed routing of the touched nets was still running when this was
-written.
+Its detailed routing of the touched nets is a whole pass over the die: after
+10 min 59 s of pin access its first pass reached 10% in 7 min 31 s with no
+violation and 30.1 GB on six threads, so the ECO stage would take over an
+hour. The run was stopped there at 11:51 to leave the cores to release run
+r31, and no extracted figure after the ECO exists.
 
 Run r31: release run of commit 8d70bf2
 --------------------------------------
