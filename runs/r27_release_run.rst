@@ -293,8 +293,13 @@ four threads, 3.9 GB) built the trunk and the taps:
 Hold repair in the tree step still took 6,600 buffers (3,042 in the repairer,
 stopped by its 3% bound, then 3,293, 251 and 14 at the load pins, 180 pins
 left for want of setup margin), against 7,743 with the stock tree in r27; so
-most hold buffers are not due to skew between regions. Where they stand was
-not analysed in this run.
+most hold buffers are not due to skew between regions. A script run on r29's
+``4_cts.odb`` afterwards followed each buffer named ``hold*`` down its chain
+to the first other cell: 2,871 of the 6,600 end at a scan input (SI), 1,000
+at a flip-flop's D, 522 at the key store's SRAM write data, and most of the
+rest at logic inputs; by unit, 1,095 are in the cookie unit and 1,035 in the
+pass-through stages. So scan hops between neighbouring flip-flops, with no
+logic between them, take the largest share.
 
 Global routing ran twice, and the memory guard that protects a release run
 stopped it both times (at 08:14, while r27's detailed routing held 37 GB, and
