@@ -358,5 +358,8 @@ repairer, then the load-pin passes):
    Corner fast max slack 131.1 at u_lookup_ingress.ingress_tuple[62]$_DFFE_PP_/D
    Corner fast min slack -15.4 at u_lookup_ingress.ingress_ack[31]$_DFFE_PP_/D
 
-Global routing started at 11:40 and was running when this was written; the
-run goes on from ``4_cts.odb`` in its clone.
+Global routing started at 11:40 and ended without overflow after ten extra
+iterations (31 overflowing edges after five, one after ten), with the same
+usage as r29's first attempt (4,247,386) and 5 min 53 s of routing. The
+repair after it was running when this was written; the run goes on from its
+clone.
