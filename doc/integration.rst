@@ -385,7 +385,7 @@ These are the open items of the latest sign-off, release run r27 (commit 2332ad5
      - 1.715% on VDD at the worst tree cell against 1.67%
      - Insertion delay shifts with the supply slightly more than planned
    * - Routing
-     - 1 router marker (M4 spacing at bucket bank 0's pin edge), no open or short
+     - 1 router marker (M4 spacing where the two bucket banks meet), no open or short
      - One spacing error in the layout
    * - Equivalence
      - The free-bitmap register file's two clock pins hang on the lookup clock gate's tree, not on the free-running clock

@@ -51,8 +51,9 @@ The router stops after pass 63, and one marker stayed from pass 4 on:
        srcs: inst:u_bucket_store.u_bank_0.u_ram net:bank_data_1\[0\]
        bbox = (34.3060, 85.1040) - (34.3300, 85.1520) on Layer M4
 
-It lies on the west edge of bucket bank 0, where the macro's pins stand on M4,
-between a pin of bank 0 and the read data of bank 1 passing it. The first
+It lies at y 85.1 um, where bucket bank 1 stands on bucket bank 0 (bank 1's
+origin is at y 85.104 um), between bank 0's edge and a wire of bank 1's read
+data ``bank_data_1[0]``. The first
 pass's markers were mostly on M2 (8,100 end-of-line keep-out, 5,522 recheck,
 3,095 shorts) and M3. Antenna checks found no net and no pin violation. The
 routed design has 995,548 um of wire and 1,061,125 vias, 47,111 um2 of cells

@@ -36,7 +36,7 @@ Run r27 is `make signoff` in a clean clone of commit 2332ad5 (RTL 0c4b459; `runs
 | Port-register skew | 42 ps from the mean | 108.2 ps at SS (stage two of the pass-through, stock tree) | r27 sign-off |
 | Core-domain skew | at most 80 ps | 157.3 ps at SS, 137.6 ps at FF (stock tree, routed); tap means within 9.5 ps at SS with the designed distribution (tree step) | r27, `make check-skew`; r29 |
 | Clock slew | 60 ps at TT | 48.3 ps | r27 sign-off |
-| Routing | no marker, open or short | 1 marker (M4 spacing at bucket bank 0's pin edge); no open or short | r27 sign-off |
+| Routing | no marker, open or short | 1 marker (M4 spacing where the two bucket banks meet); no open or short | r27 sign-off |
 | DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r27 sign-off |
 | Cells | about 50,000 (ceiling 100,000) | 81,538 at synthesis, 100,610 placed | r27 sign-off |
 | Die area | at most 87,364 um2 | 87,363 um2 | r27 sign-off |
