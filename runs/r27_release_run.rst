@@ -362,5 +362,10 @@ repairer, then the load-pin passes):
 Global routing started at 11:40 and ended without overflow after ten extra
 iterations (31 overflowing edges after five, one after ten), with the same
 usage as r29's first attempt (4,247,386) and 5 min 53 s of routing. The
-repair after it was running when this was written; the run goes on from its
-clone.
+bounded repair after it (``flow/grt_post.tcl``) started from -151.1 ps at SS
+(r27: -281.0 ps), buffered 50 slew misses (93 buffers), and its 300 setup
+passes ended at -16.7 ps (r27: -51.0 ps; the repairer's figure, worst
+``u_cookie_unit.mac_engine.state_2[19]``). Its hold repair found 9,780
+endpoints under the 20 ps margin and had added 273 buffers, with the worst
+hold slack already at +6.5 ps, when this was written at 12:05; the run goes on
+from its clone.

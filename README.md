@@ -13,7 +13,7 @@ The design is not signed off. Release run r27 (`make signoff THREADS=8` in a cle
 - The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. The gate-level bench passes on that netlist, so it does not reach a register-file access in a cycle where that gate is shut, if one exists (not analysed). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
 - The ECO's hold repair could not put a delay cell in front of a dont-touch crossing buffer (commit 8d70bf2 frees them for hold repair).
 
-Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) finished its tree step with -35.2 ps of setup at SS and -15.4 ps of hold at FF, as trial r29 did, and was in global routing when this was written; it goes on from its tree database. No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
+Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) finished its tree step with -35.2 ps of setup at SS and -15.4 ps of hold at FF, as trial r29 did, routed globally without overflow after ten extra iterations, and reached -16.7 ps of setup after the bounded repair (r27: -51.0 ps); it was in that repair's hold step when this was written and goes on from its clone. No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
