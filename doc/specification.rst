@@ -289,7 +289,7 @@ The outline follows from 53% utilization, counted as standard cells and macros o
 
 The eight key-store macros stand in one row just north of a standard-cell band of about 15 um along the south edge, in four facing pairs. Each pair shares a pin channel of about 16 um, and the backs of neighbouring pairs abut, so the row is 8 x 20.33 + 4 x 16 = 227 um wide and reaches from 15 um to 182 um. The row is mirrored so that the read-data pins are at its north end, nearest the decision logic. Each channel holds its two macros' 78 key bits, their compare, a register of its own partial match for each candidate slot and result buffer, and their hold buffers. The four channels' partial-match registers meet in one AND in the next cycle, so no wire across the row lies between a macro's read data and a register. Every compared candidate leaves its pointer and channel 3's backend and insert time in registers of its slot and result buffer, on an enable of registered terms only, and in the next cycle the joined mask picks those of the first full match in candidate order (the lowest slot); they are read only when the mask is not zero.
 
-The two bucket banks (168 um together) stand against the west edge with their pins facing east. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 81 um deep below the stage-one strip, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
+The two bucket banks stand against the west edge with their pins facing east, one above the other and 1.1 um apart (169.1 um together). Each bank's lowest read-data pin lies 0.048 um above its lower edge, so with the banks flush its wire broke M4 spacing to the lower bank, the one router marker of run r27. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 81 um deep below the stage-one strip, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
 The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 227.04 um apart, so neighbouring pins are 0.436 um apart on average and 0.240 to 0.624 um apart where a strap moves a pin. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel.
 

@@ -62,6 +62,9 @@ export KEY_PAIR_CHANNEL = 16.2
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# A bank's rd_out[0] pin lies 0.048 um above its lower edge, so a bank set flush on
+# the other leaves that pin's wire inside M4 spacing of the lower bank (run r27)
+export BUCKET_BANK_GAP = 1.08
 
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

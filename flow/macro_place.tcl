@@ -92,14 +92,14 @@ foreach {west east} $key_slices pair {0 1 2 3} {
   put $east [format %.3f [expr {$x + $key_width + $channel}]] $row_bottom MX
 }
 
-# Bucket banks stacked against the west edge, pins facing east
+# Bucket banks stacked against the west edge, pins facing east, a small gap apart
 set bank_master [[lindex $bucket_banks 0] getMaster]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set y $core_bottom
 foreach bank $bucket_banks {
   set y [on_track $y MY]
   put $bank $core_left $y MY
-  set y [expr {$y + $bank_height}]
+  set y [expr {$y + $bank_height + $::env(BUCKET_BANK_GAP)}]
 }
 
 # Free bitmap on top of the banks, pins facing east, centred under the first

@@ -160,7 +160,9 @@ foreach inst $bitmaps {
   }
 }
 if {[llength $banks] == 2} {
-  check [expr {[[[lindex $banks 0] getBBox] yMax] == [[[lindex $banks 1] getBBox] yMin]}] "bucket banks stacked"
+  set bank_gap [um [expr {[[[lindex $banks 1] getBBox] yMin] - [[[lindex $banks 0] getBBox] yMax]}]]
+  check [expr {$bank_gap >= $::env(BUCKET_BANK_GAP) - 0.001 && $bank_gap < $::env(BUCKET_BANK_GAP) + 0.048}] \
+    [format "bucket banks stacked %.3f um apart (at least %s um)" $bank_gap $::env(BUCKET_BANK_GAP)]
 }
 
 # Keep-outs: no row and no cell within the halo of a macro
