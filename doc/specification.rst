@@ -527,4 +527,4 @@ Verification
 
 The testbench in ``tb/`` is written from the interface page and checks every result against the reference model in ``model/``. Its runs are listed in ``design.json``. The workload run is the power virus and prints ``FIGURE lookup_mpps``, and the latency run prints ``FIGURE latency_cycles``. The Murphi models of the update pipeline are run by ``make model``, and their findings are in the model-check page (Model checking of the update pipeline).
 
-Known weakness of the bench: the final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench still passed on it; only the equivalence and RTL checks of sign-off found it. So no run of the bench reaches a register-file access in a cycle where the lookup gate is shut, or none exists. Which of the two holds was not analysed.
+The final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench passed on it; only the equivalence and RTL checks of sign-off found it. Register-file accesses in cycles where that gate is shut do occur: a refill or release started before a hold reads or writes during it. On an RTL copy with only the register file moved to the lookup clock (``tests/cases/regfile_gated_clock.sh``), every listed run still passed, because the free list's forwarding of a word that is being modified covered each lost read and a later write on the same word repaired each lost one. The ``full_buckets`` run therefore ends with hold churn: twelve groups of six flows that share an index and a fingerprint hold the pipeline on every lookup while single flows are inserted and reset, and then the emptied table is filled to 2,048 flows and every one is looked up. The true RTL passes it, and the copy fails with only 192 of 2,048 flows inserted. ``make bench-regfile-clock-bad`` builds the copy and must see ``+test=hold_churn`` (the churn alone) and ``full_buckets`` fail that way. The table clear's 32 writes are argued from the RTL to fall only in open cycles, and that was not proved. The churn was not run on r27's netlist.

@@ -192,8 +192,10 @@ nearest leaf to the register file, which now stands under the first bump
 column, was one of the gated tree's. The equivalence and RTL checks see the
 two pins differ; the RTL check also leaves 88 registers of the backend table's
 read data undecided. The gate-level bench passed all 24 runs on this netlist,
-so none of its runs reaches a register-file access in a cycle where the
-lookup gate is shut, if such a cycle exists; that was not analysed. The tree
+although register-file accesses in cycles where the lookup gate is shut do
+occur: the free list's forwarding covered every lost one in the bench's runs.
+The ``full_buckets`` run has since gained traffic that a register file on the
+lookup clock fails (specification, section Verification). The tree
 step on main since af06c11 hangs SRAM clocks only on free-running taps (the
 register file on tap ``north_west`` in run r29).
 

@@ -1271,6 +1271,7 @@ module glassfish_ft_tb;
       "reset_tap_all": selected = 10;
       "registers": selected = 11;
       "random": selected = 12;
+      "hold_churn": selected = 13;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1291,5 +1292,6 @@ module glassfish_ft_tb;
   initial begin wait (selected == 10); test_reset_tap_all(); finish_run(); end
   initial begin wait (selected == 11); test_registers(); finish_run(); end
   initial begin wait (selected == 12); test_random(); finish_run(); end
+  initial begin wait (selected == 13); test_hold_churn(); finish_run(); end
 
 endmodule

@@ -662,6 +662,14 @@
     for (int k = 0; k < 256; k++) if (k != 100) void'(send(SEND_ACK, pair_out[k], 0, ACTION_HIT));
     drain(40000);
     check_counters(1);
+
+    // Sign-off allows the bench twelve runs, so this run also carries the
+    // hold-churn traffic, from a fresh table
+    $display("Free-list churn while the lookup pipeline holds");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    hold_churn();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1321,4 +1329,155 @@
     $display("actions: miss %0d, hit %0d, insert %0d, cookie %0d, accepted %0d, rejected %0d, delete %0d, relocations %0d",
              action_count[0], action_count[1], action_count[2], action_count[3], action_count[4], action_count[5],
              action_count[6], count_relocations);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Free-list churn while the lookup pipeline holds
+  // Flows of one twin group share the index and the whole fingerprint, so a
+  // lookup of any of them finds a candidate in each and holds the pipeline
+  // for two cycles per extra candidate. Inserts and deletes of single flows
+  // go between those lookups, so pointers are taken and returned during the
+  // holds. The table is then emptied and filled to capacity, which needs
+  // every one of the 2048 pointers exactly once.
+  localparam int TWIN_GROUPS = 12;
+  localparam int TWINS = 6;
+  localparam int TWIN_FIELD = 232;
+  localparam int TWIN_BITS = 31;
+  localparam int CHURN_ROUNDS = 600;
+  localparam int CHURN_LIVE = 96;
+
+  logic [295:0] twin_delta [3];
+
+  // Find three tuple changes whose CRC terms cancel in bits 27:0, made of
+  // the 31 tuple bits from TWIN_FIELD up. The CRC is affine, so Gaussian
+  // elimination over those bits leaves at least three.
+  function automatic bit find_twin_deltas();
+    logic [31:0]          zero_crc, crc;
+    logic [27:0]          value;
+    logic [TWIN_BITS-1:0] sum;
+    logic [27:0]          row_value [TWIN_BITS];
+    logic [TWIN_BITS-1:0] row_sum [TWIN_BITS];
+    int                   row_pivot [TWIN_BITS];
+    int                   rows, found;
+    rows = 0;
+    found = 0;
+    zero_crc = tuple_crc('0);
+    for (int b = 0; b < TWIN_BITS && found < 3; b++) begin
+      crc = tuple_crc(296'(1) << (TWIN_FIELD + b));
+      value = crc[27:0] ^ zero_crc[27:0];
+      sum = TWIN_BITS'(1) << b;
+      for (int r = 0; r < rows; r++) begin
+        if (value[row_pivot[r]]) begin
+          value ^= row_value[r];
+          sum ^= row_sum[r];
+        end
+      end
+      if (value == 0) begin
+        twin_delta[found] = '0;
+        for (int k = 0; k < TWIN_BITS; k++) if (sum[k]) twin_delta[found][TWIN_FIELD + k] = 1'b1;
+        found++;
+      end else begin
+        row_value[rows] = value;
+        row_sum[rows] = sum;
+        for (int k = 0; k < 28; k++) if (value[k]) row_pivot[rows] = k;
+        rows++;
+      end
+    end
+    return found == 3;
+  endfunction
+
+  function automatic logic [295:0] twin_of(logic [295:0] base, int member);
+    logic [295:0] tuple;
+    tuple = base;
+    for (int k = 0; k < 3; k++) if (member[k]) tuple ^= twin_delta[k];
+    return tuple;
+  endfunction
+
+  // Runs on a configured, empty table with the scrubber off
+  task automatic hold_churn();
+    logic [295:0] twins [TWIN_GROUPS][TWINS];
+    logic [295:0] live [$];
+    logic [295:0] single;
+    logic [7:0]   mix;
+    hash_t        first_hash, hash;
+    logic [15:0]  fill_tags [CAPACITY];
+    int           group, filled, found;
+
+    // Build the twin groups, each on its own bucket pair
+    if (!find_twin_deltas()) fail("no three tuple changes keep the index and the fingerprint");
+    mix = 8'(random32());
+    for (int g = 0; g < TWIN_GROUPS; g++) begin
+      pair_index[g] = 8'(g * 21);
+      pair_mix[g] = mix;
+    end
+    make_pairs(TWIN_GROUPS);
+    for (int g = 0; g < TWIN_GROUPS; g++) begin
+      first_hash = flow_hash(pair_out[g]);
+      for (int k = 0; k < TWINS; k++) begin
+        twins[g][k] = twin_of(pair_out[g], k);
+        hash = flow_hash(twins[g][k]);
+        if (hash.index != first_hash.index || hash.fingerprint != first_hash.fingerprint)
+          fail($sformatf("twin %0d of group %0d has another index or fingerprint", k, g));
+      end
+    end
+
+    $display("Insert %0d groups of %0d flows with one index and fingerprint", TWIN_GROUPS, TWINS);
+    for (int g = 0; g < TWIN_GROUPS; g++)
+      for (int k = 0; k < TWINS; k++) void'(send(SEND_SYN, twins[g][k], 0, ACTION_INSERT));
+    drain();
+
+    // Each round looks up two twins, inserts one single flow and, once
+    // CHURN_LIVE are in, deletes the oldest
+    $display("Inserts and deletes between lookups that hold the pipeline");
+    for (int round = 0; round < CHURN_ROUNDS; round++) begin
+      group = round % TWIN_GROUPS;
+      void'(send(SEND_ACK, twins[group][random_below(TWINS)], 0, ACTION_HIT));
+      single = fresh();
+      live.push_back(single);
+      void'(send(SEND_SYN, single));
+      void'(send(SEND_ACK, twins[(group + 5) % TWIN_GROUPS][random_below(TWINS)], 0, ACTION_HIT));
+      if (live.size() > CHURN_LIVE) void'(send(SEND_RST, live.pop_front()));
+    end
+    drain();
+
+    $display("Delete every flow");
+    for (int g = 0; g < TWIN_GROUPS; g++)
+      for (int k = 0; k < TWINS; k++) void'(send(SEND_RST, twins[g][k], 0, ACTION_DELETE));
+    foreach (live[k]) void'(send(SEND_RST, live[k]));
+    drain();
+    expect_occupancy();
+
+    // Every pair (i, i ^ mix) takes 2 x SLOTS flows, as in the capacity fill
+    // of the full-bucket run
+    $display("Fill the table to capacity");
+    for (int k = 0; k < CAPACITY; k++) begin
+      pair_index[k] = 8'(k / (2 * SLOTS));
+      pair_mix[k] = mix;
+    end
+    make_pairs(CAPACITY);
+    for (int k = 0; k < CAPACITY; k++) fill_tags[k] = send(SEND_SYN, pair_out[k], 0, ACTION_INSERT);
+    drain(15000);
+    filled = 0;
+    for (int k = 0; k < CAPACITY; k++) if (result_seen[fill_tags[k]] && result_by_tag[fill_tags[k]].action == ACTION_INSERT) filled++;
+    $display("%0d of %0d flows inserted", filled, CAPACITY);
+    if (filled != CAPACITY) begin
+      fail($sformatf("only %0d of %0d flows were inserted into the emptied table", filled, CAPACITY));
+      return;
+    end
+    expect_register(REG_OCCUPANCY, CAPACITY);
+
+    $display("Every flow of the fill hits");
+    for (int k = 0; k < CAPACITY; k++) fill_tags[k] = send(SEND_ACK, pair_out[k], 0, ACTION_HIT);
+    drain(15000);
+    found = 0;
+    for (int k = 0; k < CAPACITY; k++) if (result_seen[fill_tags[k]] && result_by_tag[fill_tags[k]].action == ACTION_HIT) found++;
+    if (found != CAPACITY) fail($sformatf("%0d of %0d flows of the fill did not hit", CAPACITY - found, CAPACITY));
+    check_counters(1);
+  endtask
+
+  task automatic test_hold_churn();
+    watchdog_cycles = 40000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    hold_churn();
   endtask

@@ -10,7 +10,7 @@ The picture is the routed database of release run r27 (`runs/r27_release_run.rst
 
 The design is not signed off. Release run r27 (`make signoff THREADS=8` in a clean clone of commit 2332ad5) is the first run of the frozen RTL to route to its end, and its sign-off ended in `SIGNOFF FAIL`. Detailed routing came down to one router marker, and the DRC and LVS groups pass; the static drop is 1.72% against 2.5%; setup misses by 67.0 ps at SS and hold by 22.2 ps at FF. Its ECO stage stopped at its first hold buffer, so sign-off read the routed database unrepaired. Two faults of r27's flow are fixed on main but not yet routed:
 
-- The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. The gate-level bench passes on that netlist, so it does not reach a register-file access in a cycle where that gate is shut, if one exists (not analysed). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
+- The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. Register-file accesses in cycles where that gate is shut do occur, but in the bench's runs the free list's forwarding covered every lost one, so the gate-level bench passed on that netlist. The `full_buckets` run now ends with traffic that holds the pipeline on every lookup while slots churn, and fails on an RTL copy with the register file on the lookup clock (`make bench-regfile-clock-bad`; not run on r27's netlist). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
 - The ECO's hold repair could not put a delay cell in front of a dont-touch crossing buffer (commit 8d70bf2 frees them for hold repair).
 
 Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) finished its tree step with -35.2 ps of setup at SS and -15.4 ps of hold at FF, as trial r29 did, routed globally without overflow after ten extra iterations, and reached -16.7 ps of setup after the bounded repair (r27: -51.0 ps); it was in that repair's hold step when this was written and goes on from its clone. No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
@@ -28,7 +28,7 @@ Run r27 is `make signoff` in a clean clone of commit 2332ad5 (RTL 0c4b459; `runs
 | Equivalence of the final netlist | equal to synthesis and RTL | fail: the register file's two clock pins on the lookup clock gate's tree; 88 registers undecided against the RTL | r27 sign-off |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r27 sign-off |
 | Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the four survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r27 sign-off |
-| CI | under 20 minutes | 1,753 s (29 min 13 s), over the bar | CI's run of commit 950343f |
+| CI | under 20 minutes | 1,451 s (24 min 11 s), over the bar | CI's run of commit a6c4d45 |
 | Core clock, placed | 840 ps at SS, 5% OCV; WNS no worse than -42 ps | WNS -13.0 ps, TNS -51.0 ps | r26 (same placement as r27), `flow/checks.tcl` |
 | Global route | no overflow | 0 after 12 extra iterations | r27 |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -67.0 ps at SS (502 endpoints), +30.3 ps at TT, +75.6 ps at FF; hold +11.6 ps at SS, -5.8 ps at TT, -22.2 ps at FF (62 endpoints) | r27 sign-off, no ECO |
