@@ -55,6 +55,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make ci` | The test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input case, and the adder proof with its bad case |
 | `make bench` | Every testbench run on the RTL, with its wall time and figures |
 | `make model` | The Murphi models of the update pipeline (outside CI) |
+| `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`), a stage of `make signoff`: slew, capacitance, hold and at most 200 setup passes on extracted parasitics at both corners, only new and resized cells free to move, the changed nets rerouted, then the final report and GDS again. In release run r27 it stopped at its first hold buffer (RSZ-3009, a dont-touch crossing buffer), and commit 8d70bf2 frees the crossing buffers during hold repair (run r30) |
