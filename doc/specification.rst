@@ -242,7 +242,7 @@ The core clock enters at the ``clk`` pin on the east edge of the north band. A t
 
 The register counts are those of the placement of trial ck7 (run r28, run record Clock distribution trial). Each tap buffer stands at the centroid of its registers, in the middle of its channel for a channel tap, and outside the pass-through fences. A clock gate is fed by a branch of its own and stays where placement put it, so its enable paths keep their length.
 
-The trunk is made of ``BUFx12f_ASAP7_75t_L`` with at most 60 um of wire between two buffers. Every branch runs along the north band at the height of the centre and then turns towards its tap. A branch to a point under the row goes down the nearest channel, because no buffer can stand over a macro, so the branch to the south band has four buffers and the last two of them stand in channel 1. An unbuffered crossing on upper metal was not used. This OpenROAD has no layer range for a single net (``set_routing_layers -clock`` binds every clock net), and the placement estimate models every clock wire on M5. In the platform's figures M5 has 1.5 times the resistance of M7 per um and 1.2 times its capacitance, so a 170 um crossing routed on M7 would be about 1.8 times faster than estimated, and the taps would be balanced on the wrong figure. The trunk nets get the non-default rule ``clock_trunk``, double width and spacing on M2 to M7.
+The trunk is made of ``BUFx12f_ASAP7_75t_L`` with at most 60 um of wire between two buffers. Every branch runs along the north band at the height of the centre and then turns towards its tap. A branch to a point under the row goes down the nearest channel, because no buffer can stand over a macro, so the branch to the south band has four buffers and the last two of them stand in channel 1. An unbuffered crossing on upper metal was not used. This OpenROAD has no layer range for a single net (``set_routing_layers -clock`` binds every clock net), and the placement estimate models every clock wire on M5. In the platform's figures M5 has 1.5 times the resistance of M7 per um and 1.2 times its capacitance, so a 170 um crossing routed on M7 would be about 1.8 times faster than estimated, and the taps would be balanced on the wrong figure. The trunk nets get the non-default rule ``clock_trunk``, double spacing on M2 to M7 at the default width. Every layer from M2 up is rect-only in the kit, and with double width as well the trunk's wires left 161 of the 165 router markers after five passes of release run r31.
 
 Balancing
 ~~~~~~~~~

@@ -272,11 +272,14 @@ dict for {region path} $paths {
 puts [format "Clock trunk: %d buffers, %d of them from the port to the centre, %d branches" \
   $clock_trunk::buffers [expr {$root_stages + 1}] [dict size $paths]]
 
-# Route the trunk at double width and spacing. Its branches to the south band
-# run through the key-store channels, and on the routed layout of run r16 the
+# Route the trunk at double spacing. Its branches to the south band run
+# through the key-store channels, and on the routed layout of run r16 the
 # channel and south-band registers came about 20 ps later against the mean
-# than the placement estimate of the same layout had them.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# than the placement estimate of the same layout had them. Double width is
+# not used: every layer from M2 up is rect-only, and in release run r31 the
+# wide trunk wires left 161 of 165 router markers after five passes (rect-only
+# and spacing, along the key-store row's north edge).
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [$clock_trunk::block getNets] {
   if {[string match clknet_trunk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
