@@ -386,7 +386,7 @@ These are the open items of the latest sign-off, release run r27 (commit 2332ad5
      - Insertion delay shifts with the supply slightly more than planned
    * - Routing
      - 1 router marker (M4 spacing where the two bucket banks meet), no open or short
-     - One spacing error in the layout
+     - One spacing error in the layout. The flow on main stands the banks 1.1 um apart, not yet routed
    * - Equivalence
      - The free-bitmap register file's two clock pins hang on the lookup clock gate's tree, not on the free-running clock
      - The netlist of r27 is not the RTL's; do not use r27's views for a chip. Fixed in the flow on main, not yet routed

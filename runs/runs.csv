@@ -32,4 +32,5 @@ r26,r25_spread_pins.rst,detailed place (release run; stopped: crossing buffers w
 r27,r27_release_run.rst,sign-off after detailed routing (release run; ECO stopped at RSZ-3009; SIGNOFF FAIL; one router marker; DRC and LVS pass; drop 1.72%),2332ad5,100610,13902,54.7,-67.0,-8413,-22.2,0,1
 r29,r27_release_run.rst,tree step of the designed clock distribution (trial; tap means within 9.5 ps at SS; 6600 hold buffers; global route stopped twice by the memory guard),950343f,97900,,,-35.2,,-15.4,0,
 r30,r27_release_run.rst,ECO of 8d70bf2 on a copy of r27 routed database (trial; slack figures are the repairer estimates before rerouting; stopped at 10% of the rerouting pass),8d70bf2 on r27,,,,-27.1,,5.0,,
-r31,r27_release_run.rst,release run of 8d70bf2 (global route without overflow after 10 extra iterations; setup -16.7 ps after the bounded repair; in its hold repair when recorded),8d70bf2,97993,,,-16.7,,,0,
+r31,r31_release_run.rst,release run of 8d70bf2 (global route without overflow after 10 extra iterations; setup -16.7 ps and hold +10.1 ps after the bounded repair; stopped in detailed-routing pass 9 with 120 markers on the clock trunk's double-width wires),8d70bf2,97993,,,-16.7,-310.4,10.1,0,120
+r32,r31_release_run.rst,release run of c7b3f75 (bucket-bank gap; clock trunk at double spacing only); started,c7b3f75,,,,,,,,

@@ -1,0 +1,126 @@
+Release run r31: designed clock trunk to detailed routing
+=========================================================
+
+Run r31 is ``make signoff THREADS=8`` in a clean clone of commit 8d70bf2,
+the first release run with the designed clock distribution (a trunk from
+``clk`` to one tap per region, section Clock distribution of the
+specification) and the ECO that frees the crossing buffers for hold repair.
+It was started at 10:23. Its global-route step was stopped with the first
+session before it wrote its database, and the same command in the same clone
+began that step again at 12:48 from the kept tree database. It was stopped
+in its tenth detailed-routing pass, because the passes after the fourth were
+slow to converge and could not have left time for the ECO and sign-off
+(below). No ECO and no sign-off ran.
+
+Tree and global route
+---------------------
+
+The tree step matched trial r29: tap means within 9.5 ps at SS, -35.2 ps of
+setup and -15.4 ps of hold. ``make check-skew`` on the tree database (placement
+parasitics, clock wires on M5) measured 44.7 ps at SS and 46.4 ps at FF over
+12,977 flip-flops against 80 ps, with every region's mean within 7.5 ps of the
+whole mean. The free-bitmap register file's ``wclk`` and ``rclk`` trace back
+through ``clkbuf_sram_3_clk`` and ``clkbuf_sram_4_clk`` to tap
+``north_west`` and the trunk to ``clk``, with no clock gate on the way (read on
+the global-route database), so the equivalence fault of r27 is gone.
+
+Global routing reached zero overflow after ten extra iterations. The bounded
+repair after it (``flow/grt_post.tcl``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before repair
+     - setup -151.1 ps at SS
+   * - ``repair_design``
+     - 50 slew nets, 93 buffers
+   * - Setup repair
+     - -16.7 ps at SS (``u_cookie_unit.mac_engine.state_2[19]``), TNS -310.4 ps
+   * - Hold repair to 20 ps
+     - 1,081 buffers, stopped at the buffer bound (RSZ-0060); worst hold +15.2 ps at SS and +10.1 ps at FF
+
+r27 had -51.0 ps of setup and 1,097 hold buffers at the same point. The step
+took 46 min 44 s at a peak of 5.0 GB.
+
+Detailed route
+--------------
+
+Pin access took 8 min 14 s. The passes, on eight threads at a peak of 40.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Time
+     - r27
+   * - 0
+     - 32,061
+     - 61 min 9 s
+     - 30,050
+   * - 1
+     - 4,713
+     - 73 min 42 s
+     - 4,243
+   * - 2
+     - 3,526
+     - 33 min 42 s
+     - 3,243
+   * - 3
+     - 432
+     - 19 min 24 s
+     - 102
+   * - 4
+     - 216
+     - 5 min 40 s
+     - 1
+   * - 5 to 8
+     - 165, 143, 124, 120
+     - about 3 min each
+     - 1
+
+The report after pass 5 holds 165 markers. 161 of them are on the clock
+trunk's nets (``clknet_trunk_*``) or the pad buffers' nets below the taps, 147
+are rect-only faults and 17 spacing faults, mostly on M4 and M5, and 101 lie
+between y 178 and 192 um, along the key-store row's north edge where the
+branches turn towards the channels:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:clknet_trunk_west_upper_0 net:clknet_trunk_gate_u_backend_table.u_gate.u_icg_0
+       bbox = (207.7210, 185.8080) ... on Layer M4
+
+The remaining marker is r27's, at (34.306, 85.104) um between bucket bank 0
+and the wire of bank 1's ``bank_data_1[0]``.
+
+Cause and fixes
+---------------
+
+The trunk nets carry the non-default rule ``clock_trunk``, which doubled both
+width and spacing on M2 to M7. Every routing layer of the kit is rect-only, and
+a double-width wire that turns or meets a via leaves a shape that is not a
+rectangle. r27, with the stock tree and no such rule, had one marker after
+pass 4. At about 3 minutes a pass and 64 passes, the run would have reached
+the end of detailed routing after about 3 more hours with markers left, so it
+was stopped. Two changes on main follow from it:
+
+- The trunk rule keeps double spacing and drops the double width (commit
+  c7b3f75).
+- Bucket bank 1 stands 1.1 um above bank 0, since bank 1's lowest read-data
+  pin lies 0.048 um above its edge and no wire to it can keep M4 spacing to a
+  bank set flush below it (commit 34632b9). The floorplan check asks for the
+  gap and refuses the flush banks of r31's placement.
+
+Release run r32 (``make signoff THREADS=8`` in a clean clone of c7b3f75)
+was started with both.
+
+Not run
+-------
+
+Detailed routing did not finish, so r31 has no routed database, no ECO, no
+sign-off and no own check on a routed layout. The trunk rule's change was
+checked only for its effect on the rule itself (default width on every layer);
+its effect on the trunk's delay and on the router is for r32 to show.

@@ -13,7 +13,7 @@ The design is not signed off. Release run r27 (`make signoff THREADS=8` in a cle
 - The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. Register-file accesses in cycles where that gate is shut do occur, but in the bench's runs the free list's forwarding covered every lost one, so the gate-level bench passed on that netlist. The `full_buckets` run now ends with traffic that holds the pipeline on every lookup while slots churn, and fails on an RTL copy with the register file on the lookup clock (`make bench-regfile-clock-bad`; not run on r27's netlist). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
 - The ECO's hold repair could not put a delay cell in front of a dont-touch crossing buffer (commit 8d70bf2 frees them for hold repair).
 
-Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) finished its tree step with -35.2 ps of setup at SS and -15.4 ps of hold at FF, as trial r29 did, routed globally without overflow after ten extra iterations, and reached -16.7 ps of setup after the bounded repair (r27: -51.0 ps); it was in that repair's hold step when this was written and goes on from its clone. No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
+Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) reached -16.7 ps of setup and +10.1 ps of hold after global routing without overflow, and its register file hangs on a free-running tap. Its detailed routing was stopped in pass 9 with 120 markers, almost all rect-only and spacing faults of the clock trunk's double-width wires (`runs/r31_release_run.rst`). Main now routes the trunk at double spacing only (c7b3f75) and stands bucket bank 1 1.1 um above bank 0, the cause of r27's one marker (34632b9). Release run r32 (`make signoff THREADS=8` in a clean clone of c7b3f75) was started with both. No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -34,9 +34,9 @@ Run r27 is `make signoff` in a clean clone of commit 2332ad5 (RTL 0c4b459; `runs
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -67.0 ps at SS (502 endpoints), +30.3 ps at TT, +75.6 ps at FF; hold +11.6 ps at SS, -5.8 ps at TT, -22.2 ps at FF (62 endpoints) | r27 sign-off, no ECO |
 | Slew and capacitance | Liberty limits | 249 pins over slew at SS on 16 pass-through crossings (worst 826.8 ps); no capacitance miss | r27 sign-off, no ECO |
 | Port-register skew | 42 ps from the mean | 108.2 ps at SS (stage two of the pass-through, stock tree) | r27 sign-off |
-| Core-domain skew | at most 80 ps | 157.3 ps at SS, 137.6 ps at FF (stock tree, routed); tap means within 9.5 ps at SS with the designed distribution (tree step) | r27, `make check-skew`; r29 |
+| Core-domain skew | at most 80 ps | 157.3 ps at SS, 137.6 ps at FF (stock tree, routed); 44.7 ps at SS and 46.4 ps at FF with the designed distribution after the tree step (placement parasitics) | r27, `make check-skew`; r31 tree database |
 | Clock slew | 60 ps at TT | 48.3 ps | r27 sign-off |
-| Routing | no marker, open or short | 1 marker (M4 spacing where the two bucket banks meet); no open or short | r27 sign-off |
+| Routing | no marker, open or short | 1 marker (M4 spacing where the two bucket banks meet; the banks stand apart on main since 34632b9); no open or short | r27 sign-off |
 | DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r27 sign-off |
 | Cells | about 50,000; sign-off plans 100,000 and allows 1.5 times that at synthesis | 81,538 at synthesis (75,301 without buffers and ties); 100,610 placed, with the tree, hold and repair buffers | r27 sign-off |
 | Die area | at most 87,364 um2 | 87,363 um2 | r27 sign-off |
