@@ -198,6 +198,33 @@ proc free_output {bterm} {
   }
 }
 
+# Give a scan branch its own buffer where the flip-flop's output also drives a
+# dont-touch cell (a pass-through crossing buffer). Repair stops (RSZ-3006)
+# when such a net needs a buffer in front of its loads: in release run r32,
+# chain 12 ended on stage_one[245], whose net ran 120 um to the scan_out port.
+set ::branch_buffers 0
+proc scan_branch {inst net} {
+  set guarded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      set guarded 1
+    }
+  }
+  if {!$guarded} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set name "scan_branch_[incr ::branch_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $branch
+}
+
 # Stitch each chain from scan_in to scan_out; SDFH has only QN, so every stage inverts
 set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file "# chain clock scan_in scan_out length, then the flip-flops from scan_in to scan_out (every stage inverts)"
@@ -210,7 +237,7 @@ foreach chain $chains {
   set previous [port_buffer $scan_in]
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set previous [scan_branch $inst [[$inst findITerm QN] getNet]]
   }
   free_output $scan_out
   $scan_out connect [output_buffer $scan_out $previous]
@@ -223,4 +250,5 @@ foreach chain $chains {
 }
 close $file
 utl::info FLW 734 "Stitched $index chains, [dict size $first_stages] synchronizer stages kept in pairs, list in $::env(SCAN_CHAIN_FILE)"
+utl::info FLW 735 "Buffered $::branch_buffers scan branches off dont-touch loads"
 
