@@ -278,7 +278,7 @@ The spread of the core clock over all flip-flops must be at most 80 ps at SS and
 Test
 ----
 
-Every flip-flop on ``core_clk`` and ``axi_clk`` becomes a scan flip-flop, in sixteen chains stitched by location: fifteen on ``core_clk`` and one on ``axi_clk``. No chain mixes clocks, so no lockup latch is needed. The TAP and the first two stages of each reset synchronizer keep their asynchronous resets and stay out of the chains. Clock gates are ICG cells whose test enable is ``scan_en``.
+Every flip-flop on ``core_clk`` and ``axi_clk`` becomes a scan flip-flop, in sixteen chains stitched by location: fifteen on ``core_clk`` and one on ``axi_clk``. No chain mixes clocks, so no lockup latch is needed. The TAP and the first two stages of each reset synchronizer keep their asynchronous resets and stay out of the chains. Clock gates are ICG cells whose test enable is ``scan_en``. The scan output of each pass-through stage-one flip-flop leaves through a buffer of its own, because its functional output drives a dont-touch crossing buffer that repair cannot put a buffer in front of.
 
 RUNBIST runs the memory BIST from the TAP. BIST first drops ``lookup_ready`` and waits until every taken lookup has its result and every update is written. All eleven macros are then tested at once at core rate. The key store sets the length: 2048 words and 14 operations a word (4 of checkerboard and 10 of March C-) take about 28,700 cycles, or 24 us.
 

@@ -1,5 +1,5 @@
-Release run r31: designed clock trunk to detailed routing
-=========================================================
+Release runs r31 and r32: designed clock trunk to detailed routing
+==================================================================
 
 Run r31 is ``make signoff THREADS=8`` in a clean clone of commit 8d70bf2,
 the first release run with the designed clock distribution (a trunk from
@@ -115,7 +115,25 @@ was stopped. Two changes on main follow from it:
   gap and refuses the flush banks of r31's placement.
 
 Release run r32 (``make signoff THREADS=8`` in a clean clone of c7b3f75)
-was started with both.
+was started with both and stopped in the placement repair of ORFS's resize
+step after 37 minutes:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'pass_cross_245/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _011124_
+
+With the banks apart, the stitcher ended scan chain 12 on
+``stage_one[245]``, so that flip-flop's output net ran from the north strip
+to the ``scan_out[12]`` buffer at the east edge (about 120 um) and also drove
+the dont-touch crossing buffer, and repair stops on such a net instead of
+skipping it. In r31 no chain ended on a stage-one flip-flop. Commit 75ae34c
+gives every scan branch of a flip-flop that drives a dont-touch cell a buffer
+of its own (522 branches). On r32's inputs through I/O placement, global
+placement and the resize step with it passed, and so did the floorplan and
+scan-chain check (every one of 13,121 scan flip-flops on one chain, chain
+file equal to the netlist). Release run r33 (``make signoff THREADS=8`` in a
+clean clone of 75ae34c) was started at 18:21.
 
 Not run
 -------
