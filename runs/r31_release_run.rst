@@ -135,6 +135,15 @@ scan-chain check (every one of 13,121 scan flip-flops on one chain, chain
 file equal to the netlist). Release run r33 (``make signoff THREADS=8`` in a
 clean clone of 75ae34c) was started at 18:21.
 
+r33's tree step took 42 min 39 s. The tap means spread over 14.8 ps at SS
+and 11.3 ps at FF. Its repair ended at -17.7 ps of setup at SS (TNS -67.3 ps;
+r31: -35.2 ps) and -4.5 ps of hold at FF (r31: -15.4 ps), with 3,097 buffers
+from the repairer (stopped at its bound, RSZ-0060) and 3,899 from the load-side
+pass, of which 53 pins were left for want of setup margin. ``make check-skew``
+on its tree database measured 46.1 ps at SS and 36.1 ps at FF (placement
+parasitics). Global routing began at 19:33 and had not ended when this was
+recorded.
+
 Not run
 -------
 
