@@ -141,8 +141,12 @@ r31: -35.2 ps) and -4.5 ps of hold at FF (r31: -15.4 ps), with 3,097 buffers
 from the repairer (stopped at its bound, RSZ-0060) and 3,899 from the load-side
 pass, of which 53 pins were left for want of setup margin. ``make check-skew``
 on its tree database measured 46.1 ps at SS and 36.1 ps at FF (placement
-parasitics). Global routing began at 19:33 and had not ended when this was
-recorded.
+parasitics). Global routing began at 19:33 and reached zero overflow after
+19 extra iterations (142 overflowing edges after 5, 23 after 10 and 3 after
+15, all in the key-store channels at x 160 to 200 um), against 10 in r31, so
+the channels carry more than the bar's "about ten" allows for. Setup read
+-202.7 ps at SS before the bounded repair (r31: -151.1 ps), which was running
+when this was recorded.
 
 Not run
 -------
