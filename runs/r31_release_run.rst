@@ -145,8 +145,14 @@ parasitics). Global routing began at 19:33 and reached zero overflow after
 19 extra iterations (142 overflowing edges after 5, 23 after 10 and 3 after
 15, all in the key-store channels at x 160 to 200 um), against 10 in r31, so
 the channels carry more than the bar's "about ten" allows for. Setup read
--202.7 ps at SS before the bounded repair (r31: -151.1 ps), which was running
-when this was recorded.
+-202.7 ps at SS before the bounded repair (r31: -151.1 ps). ``repair_design``
+buffered 126 slew nets with 240 buffers (r31: 50 nets, 93 buffers), after
+which setup read -380.0 ps, and the setup passes ended at -172.7 ps with 497
+endpoints failing (r31: -16.7 ps). The worst endpoint is
+``u_table_update.match_early[3]``, the key-store join that was r27's worst
+path too. The paths and the channel congestion had not been read when this
+was recorded, and r33 was in its hold repair. A release run should not go on
+to detailed routing from this state.
 
 Not run
 -------

@@ -34,4 +34,4 @@ r29,r27_release_run.rst,tree step of the designed clock distribution (trial; tap
 r30,r27_release_run.rst,ECO of 8d70bf2 on a copy of r27 routed database (trial; slack figures are the repairer estimates before rerouting; stopped at 10% of the rerouting pass),8d70bf2 on r27,,,,-27.1,,5.0,,
 r31,r31_release_run.rst,release run of 8d70bf2 (global route without overflow after 10 extra iterations; setup -16.7 ps and hold +10.1 ps after the bounded repair; stopped in detailed-routing pass 9 with 120 markers on the clock trunk's double-width wires),8d70bf2,97993,,,-16.7,-310.4,10.1,0,120
 r32,r31_release_run.rst,release run of c7b3f75 (bucket-bank gap; clock trunk at double spacing only); stopped in placement repair (RSZ-3006: scan chain 12 ended on stage_one[245] and its long net has a dont-touch crossing buffer as load),c7b3f75,,,,,,,,
-r33,r31_release_run.rst,release run of 75ae34c (r32 with each stage-one scan branch buffered); tree step done (tap means within 14.8 ps at SS; skew 46.1 ps SS and 36.1 ps FF on placement parasitics; about 7000 hold buffers); global route without overflow after 19 extra iterations (142 edges after 5; 23 after 10; 3 after 15; in the key-store channels at x 160 to 200 um) and -202.7 ps before its repair; in that repair when recorded,75ae34c,,,,-17.7,-67.3,-4.5,0,
+r33,r31_release_run.rst,release run of 75ae34c (r32 with each stage-one scan branch buffered); tree step done (tap means within 14.8 ps at SS; skew 46.1 ps SS and 36.1 ps FF on placement parasitics; about 7000 hold buffers); global route without overflow after 19 extra iterations (142 edges after 5; 23 after 10; 3 after 15; in the key-store channels at x 160 to 200 um) and -202.7 ps before its repair; -172.7 ps after the bounded setup repair (worst u_table_update.match_early[3]); in hold repair when recorded,75ae34c,,,,-17.7,-67.3,-4.5,0,
