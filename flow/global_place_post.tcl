@@ -3,6 +3,9 @@
 # Place the pass-through stages at their pins
 source $::env(FLOW_DIR)/pass_stages.tcl
 
+# Put the crossings' inverters beside stage two
+source $::env(FLOW_DIR)/pass_cross_loads.tcl
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
