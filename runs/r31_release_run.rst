@@ -154,6 +154,35 @@ path too. The paths and the channel congestion had not been read when this
 was recorded, and r33 was in its hold repair. A release run should not go on
 to detailed routing from this state.
 
+Cause of r33's setup loss
+-------------------------
+
+r33's hold buffering at the tree step was close to r31's (3,042 repairer and
+3,558 load-side buffers in r31, 3,097 and 3,899 in r33), so the hold buffers
+do not explain the difference. Its placement repair does: the resize step's
+``repair_design`` found 629 slew violations and added 1,555 buffers in r33,
+against 78 and 222 in r31 (read from both runs' resize logs). Tracing every
+``wire*`` buffer of the resize databases back to its first driver that is not
+such a buffer gave 1,192 buffers behind unnamed logic cells in r33 and 10 in
+r31. Those cells are the inverters between each crossing net and its stage-two
+flip-flop (the scan flip-flop has only QN). Both of an inverter's nets have two
+pins, so global placement may put it anywhere on the crossing's line: in r31
+all 522 stood below y = 27 um, in r33 only 28 did and 494 stood in the north
+half, each INVx1 then driving up to 250 um to its stage-two pin. Counting the
+placed instances between x 160 and 200 um and y 80 and 180 um (the channel of
+key-store pair 1) gave 5,168 cells in r31 and 5,452 in r33, 229 of them
+``wire*`` buffers (none in r31); that is where r33's global route needed its
+extra iterations.
+
+Commit c928930 (``flow/pass_cross_loads.tcl``, run after the pass-through
+stages are placed) puts every cell between a crossing net and its stage-two
+flip-flop one row north of the stage-two strip at the flip-flop's x. Trial
+r34 applied it to r33's global-placement database and ran the resize and
+detailed-placement steps (``FLOW_VARIANT=xinv``, eight threads): 143 slew nets
+and 371 buffers (684 ``wire*`` buffers in all, r31 718), -0.8 ps of setup
+after placement repair (r33 -0.8 ps, r31 -15.2 ps). Release run r35 (``make
+signoff THREADS=8`` in a clean clone of c928930) was started at 21:31.
+
 Not run
 -------
 
