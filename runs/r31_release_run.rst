@@ -183,6 +183,66 @@ and 371 buffers (684 ``wire*`` buffers in all, r31 718), -0.8 ps of setup
 after placement repair (r33 -0.8 ps, r31 -15.2 ps). Release run r35 (``make
 signoff THREADS=8`` in a clean clone of c928930) was started at 21:31.
 
+Release run r35
+---------------
+
+r35's placement matched trial r34 (143 slew nets, 371 buffers, -0.8 ps after
+placement repair; 529 cells of the 522 crossings moved beside stage two). The
+trial went on at four threads through the tree and global routing with
+``FLOW_VARIANT=xinv`` and gave the same figures as r35 at eight threads at
+every step below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - r35
+     - r33
+     - r31
+   * - Tree step: tap means spread (SS / FF)
+     - 15.8 / 12.8 ps
+     - 14.8 / 11.3 ps
+     - 9.5 ps at SS
+   * - Tree step: hold buffers (repairer / load side)
+     - 3,062 / 4,053
+     - 3,097 / 3,899
+     - 3,042 / 3,558
+   * - Tree step: setup at SS, hold at FF
+     - -17.6 ps (TNS -66.9 ps), -9.6 ps
+     - -17.7 ps, -4.5 ps
+     - -35.2 ps, -15.4 ps
+   * - ``make check-skew`` on the tree database (SS / FF)
+     - 45.0 / 34.4 ps
+     - 46.1 / 36.1 ps
+     - 44.7 / 46.4 ps
+   * - Global route: extra iterations to zero overflow
+     - 12 (39 edges after 5, 4 after 10)
+     - 19
+     - 10
+   * - Setup before repair at global route
+     - -256.1 ps
+     - -202.7 ps
+     - -151.1 ps
+   * - ``repair_design`` at global route
+     - 75 nets, 135 buffers, then -103.4 ps
+     - 126 nets, 240 buffers, then -380.0 ps
+     - 50 nets, 93 buffers, then -151.1 ps
+   * - After the bounded setup repair
+     - -23.1 ps (TNS -738.8 ps, 762 endpoints at its start)
+     - -172.7 ps
+     - -16.7 ps
+   * - Hold repair at global route
+     - 1,094 buffers (RSZ-0060); +16.8 ps SS, +7.6 ps FF
+     - not reached
+     - 1,081 buffers; +15.2 ps SS, +10.1 ps FF
+
+``make check-skew`` ran on the trial's tree database (identical to r35's at
+every reported figure). r35's worst setup endpoint after global routing is
+``u_cookie_unit.mac_engine.state_2[58]``, in the SipHash engine, as in r31.
+The overflow after five iterations lay between x 160 and 200 um and y 80 and
+180 um, the channel of key-store pair 1, as in r31 and r33. The global-route
+step took 52 min 29 s at a peak of 5.2 GB. Detailed routing began at 23:40.
+
 Not run
 -------
 
