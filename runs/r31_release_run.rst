@@ -1,5 +1,5 @@
-Release runs r31 and r32: designed clock trunk to detailed routing
-==================================================================
+Release runs r31 to r35: designed clock trunk to detailed routing
+=================================================================
 
 Run r31 is ``make signoff THREADS=8`` in a clean clone of commit 8d70bf2,
 the first release run with the designed clock distribution (a trunk from
