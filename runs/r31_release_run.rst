@@ -243,6 +243,11 @@ The overflow after five iterations lay between x 160 and 200 um and y 80 and
 180 um, the channel of key-store pair 1, as in r31 and r33. The global-route
 step took 52 min 29 s at a peak of 5.2 GB. Detailed routing began at 23:40.
 
+Pin access took about 8 minutes. Detailed-routing pass 0 left 30,311
+markers after 63 min (r31: 32,061 after 61 min) and pass 1 left 4,368 after
+75 min (r31: 4,713 after 74 min), at a peak of 41.9 GB on eight threads. Pass
+2 stood at 3,157 markers at 80% after 33 min when this was written.
+
 Not run
 -------
 
