@@ -245,8 +245,17 @@ step took 52 min 29 s at a peak of 5.2 GB. Detailed routing began at 23:40.
 
 Pin access took about 8 minutes. Detailed-routing pass 0 left 30,311
 markers after 63 min (r31: 32,061 after 61 min) and pass 1 left 4,368 after
-75 min (r31: 4,713 after 74 min), at a peak of 41.9 GB on eight threads. Pass
-2 stood at 3,157 markers at 80% after 33 min when this was written.
+75 min (r31: 4,713 after 74 min), on eight threads. Pass
+2 left 3,191 after 42 min (r31: 3,526 after 34 min), pass 3 left 77 after
+18 min (r31: 432), and the passes after it 4, 3, 3 and then 0. Detailed
+routing ended without a marker at 03:22; the step took 3 h 48 min in all at a
+peak of 42.9 GB.
+
+The stage's guard (FLW-0737 to FLW-0739) was seen to stop the flow on a bad
+input: on trial r34's global-placement database with a second load added to
+the net between crossing 416's inverter and its stage-two flip-flop,
+``flow/pass_cross_loads.tcl`` stopped with FLW-0738 (``Crossing
+pass_cross_net_416 branches after _071115_``).
 
 Not run
 -------
