@@ -257,6 +257,43 @@ the net between crossing 416's inverter and its stage-two flip-flop,
 ``flow/pass_cross_loads.tcl`` stopped with FLW-0738 (``Crossing
 pass_cross_net_416 branches after _071115_``).
 
+Fill and the final report took under 15 minutes, and the ECO stage began at
+03:38. Its extraction of the routed database (kit rules, both corners) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+   * - Setup at SS
+     - -78.2 ps at ``u_table_update.match_early[1]`` (the key-store join)
+   * - Hold at SS
+     - +3.3 ps
+   * - Hold at FF
+     - -10.7 ps at ``u_key_store.channel[1].write_data[16]`` (scan input)
+   * - Slew and capacitance
+     - 260 pins over the 320 ps slew limit, nearly all at the crossing
+       inverters' inputs (worst 959.4 ps)
+
+The join lost about 55 ps between global routing (where the worst path was
+in the SipHash engine at -23.1 ps) and the extracted routed layout. The ECO
+then buffered 21 slew nets (13 buffers), added 34 hold buffers with the
+crossing buffers free, and its setup passes (VT swaps on 449 cells) ended at
+an estimated -10.6 ps with 52 endpoints before rerouting. The 1,132 touched
+nets were being routed again when this was recorded.
+
+The crossing nets are dont-touch, so the ECO's repair skips them. Reading
+the wires of the 522 crossing nets in the routed database: the 195 whose
+inverter is listed over the limit carry on average 121.1 um of M3, 88.4 um of
+M5 and 44.3 um of M7; the 327 others 39.9 um of M3, 128.8 um of M5 and 85.0
+um of M7. The router took the resistive M3 for the long descent through the
+north band, where M5 is shared with the stage logic, and the buffer
+(BUFx16f) then no longer meets the slew limit at the far end. The global
+router has no per-net layer range in this OpenROAD. A fix is still to be
+made: for example the crossing buffers set at the key-store row's north edge,
+so that the dont-touch part of each crossing lies over the macros (whose
+abstracts block M1 to M4) and the band part is repairable.
+
 Not run
 -------
 
