@@ -245,8 +245,8 @@ step took 52 min 29 s at a peak of 5.2 GB. Detailed routing began at 23:40.
 
 Pin access took about 8 minutes. Detailed-routing pass 0 left 30,311
 markers after 63 min (r31: 32,061 after 61 min) and pass 1 left 4,368 after
-75 min (r31: 4,713 after 74 min), on eight threads. Pass
-2 left 3,191 after 42 min (r31: 3,526 after 34 min), pass 3 left 77 after
+75 min (r31: 4,713 after 74 min), on eight threads. Pass 2 left 3,191
+after 42 min (r31: 3,526 after 34 min), pass 3 left 77 after
 18 min (r31: 432), and the passes after it 4, 3, 3 and then 0. Detailed
 routing ended without a marker at 03:22; the step took 3 h 48 min in all at a
 peak of 42.9 GB.
@@ -272,8 +272,8 @@ Fill and the final report took under 15 minutes, and the ECO stage began at
    * - Hold at FF
      - -10.7 ps at ``u_key_store.channel[1].write_data[16]`` (scan input)
    * - Slew and capacitance
-     - 260 pins over the 320 ps slew limit, nearly all at the crossing
-       inverters' inputs (worst 959.4 ps)
+     - 260 pins over the 320 ps slew limit (worst 959.4 ps), 195 of them
+       the crossing inverters' inputs; no capacitance miss
 
 The join lost about 55 ps between global routing (where the worst path was
 in the SipHash engine at -23.1 ps) and the extracted routed layout. The ECO
@@ -286,10 +286,12 @@ The crossing nets are dont-touch, so the ECO's repair skips them. Reading
 the wires of the 522 crossing nets in the routed database: the 195 whose
 inverter is listed over the limit carry on average 121.1 um of M3, 88.4 um of
 M5 and 44.3 um of M7; the 327 others 39.9 um of M3, 128.8 um of M5 and 85.0
-um of M7. The router took the resistive M3 for the long descent through the
-north band, where M5 is shared with the stage logic, and the buffer
-(BUFx16f) then no longer meets the slew limit at the far end. The global
-router has no per-net layer range in this OpenROAD. A fix is still to be
+um of M7. The router took the resistive M3 for much of the descent through
+the north band (why M5 was not taken there was not read), and the buffer
+(BUFx16f) then no longer meets the slew limit at the far end. The other 65
+pins over the limit are on nets that the ECO's repair may buffer; they were
+not read one by one. The global router's commands in this OpenROAD (read
+with ``help``) set layer ranges for signal and clock nets only, not per net. A fix is still to be
 made: for example the crossing buffers set at the key-store row's north edge,
 so that the dont-touch part of each crossing lies over the macros (whose
 abstracts block M1 to M4) and the band part is repairable.
@@ -301,3 +303,7 @@ Detailed routing did not finish, so r31 has no routed database, no ECO, no
 sign-off and no own check on a routed layout. The trunk rule's change was
 checked only for its effect on the rule itself (default width on every layer);
 its effect on the trunk's delay and on the router is for r32 to show.
+
+r35 was stopped with the session during its ECO's rerouting, so it has no
+repaired database, no sign-off and no own check. Its layout picture was not
+made; the README's picture is still r27's.

@@ -37,4 +37,4 @@ r32,r31_release_run.rst,release run of c7b3f75 (bucket-bank gap; clock trunk at 
 r33,r31_release_run.rst,release run of 75ae34c (r32 with each stage-one scan branch buffered); tree step done (tap means within 14.8 ps at SS; skew 46.1 ps SS and 36.1 ps FF on placement parasitics; about 7000 hold buffers); global route without overflow after 19 extra iterations (142 edges after 5; 23 after 10; 3 after 15; in the key-store channels at x 160 to 200 um) and -202.7 ps before its repair; -172.7 ps after the bounded setup repair (worst u_table_update.match_early[3]); in hold repair when recorded,75ae34c,,,,-17.7,-67.3,-4.5,0,
 r34,r31_release_run.rst,placement repair and detailed placement of c928930 on r33 global-placement database (trial; crossing inverters beside stage two; 143 slew nets and 371 buffers against r33's 629 and 1555),c928930 on r33,,,,-0.8,,,,
 r35,r31_release_run.rst,release run of c928930 (crossing inverters beside stage two); tree step (tap means within 15.8 ps at SS; skew 45.0 ps SS and 34.4 ps FF on placement parasitics; 7115 hold buffers); global route without overflow after 12 extra iterations; -23.1 ps after the bounded setup repair; hold +7.6 ps at FF after 1094 hold buffers; detailed routing ended with 0 markers after 3 h 48 min,c928930,,,,-23.1,-738.8,7.6,0,0
-r35e,r31_release_run.rst,ECO stage of release run r35 (extracted routed layout before the ECO: setup -78.2 ps at SS at u_table_update.match_early[1]; hold -10.7 ps at FF; 260 slew pins over 320 ps at the crossing inverters whose crossings run on M3 in the north band; ECO estimate -10.6 ps before rerouting; rerouting when recorded),c928930,,,,-78.2,,-10.7,,
+r35e,r31_release_run.rst,ECO stage of release run r35 (extracted routed layout before the ECO: setup -78.2 ps at SS at u_table_update.match_early[1]; hold -10.7 ps at FF; 260 slew pins over 320 ps; 195 of them at crossing inverters whose crossings run on M3 in the north band; ECO estimate -10.6 ps before rerouting; rerouting when recorded),c928930,,,,-78.2,,-10.7,,

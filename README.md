@@ -13,7 +13,7 @@ The design is not signed off. Release run r27 (`make signoff THREADS=8` in a cle
 - The stock-tree flow of 2332ad5 hung the free-bitmap register file's two clock pins on the lookup clock gate's tree instead of the free-running clock, so the equivalence and RTL checks fail on those two pins. Register-file accesses in cycles where that gate is shut do occur, but in the bench's runs the free list's forwarding covered every lost one, so the gate-level bench passed on that netlist. The `full_buckets` run now ends with traffic that holds the pipeline on every lookup while slots churn, and fails on an RTL copy with the register file on the lookup clock (`make bench-regfile-clock-bad`; not run on r27's netlist). The designed clock distribution on main (commit af06c11) hangs SRAM clocks only on free-running taps.
 - The ECO's hold repair could not put a delay cell in front of a dont-touch crossing buffer (commit 8d70bf2 frees them for hold repair).
 
-Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) reached -16.7 ps of setup and +10.1 ps of hold after global routing without overflow, and its register file hangs on a free-running tap. Its detailed routing was stopped in pass 9 with 120 markers, almost all rect-only and spacing faults of the clock trunk's double-width wires (`runs/r31_release_run.rst`). Main now routes the trunk at double spacing only (c7b3f75) and stands bucket bank 1 1.1 um above bank 0, the cause of r27's one marker (34632b9). Release run r32 (clean clone of c7b3f75) stopped in placement repair on a scan branch that shared its net with a dont-touch crossing buffer, which 75ae34c buffers apart, and release run r33 (`make signoff THREADS=8` in a clean clone of 75ae34c) ended its global-route repair at -172.7 ps: global placement had left 494 of the 522 crossing inverters in the north half, where each drove the long wire, and placement repair's 1,555 buffers crowded the key-store channels. Main places those inverters beside stage two (c928930). Release run r35 (`make signoff THREADS=8` in a clean clone of c928930) reached zero overflow after 12 extra iterations and -23.1 ps of setup at global route, and its detailed routing ended without a marker. On its extracted routed layout setup read -78.2 ps at the key-store join, hold -10.7 ps at FF, and 260 crossing inverters' inputs exceeded the slew limit, because the router took M3 down through the north band for those crossings; its ECO and sign-off had not finished when this was written (`runs/r31_release_run.rst`). No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
+Release run r31 (`make signoff THREADS=8` in a clean clone of 8d70bf2, with the designed clock distribution) reached -16.7 ps of setup and +10.1 ps of hold after global routing without overflow, and its register file hangs on a free-running tap. Its detailed routing was stopped in pass 9 with 120 markers, almost all rect-only and spacing faults of the clock trunk's double-width wires (`runs/r31_release_run.rst`). Main now routes the trunk at double spacing only (c7b3f75) and stands bucket bank 1 1.1 um above bank 0, the cause of r27's one marker (34632b9). Release run r32 (clean clone of c7b3f75) stopped in placement repair on a scan branch that shared its net with a dont-touch crossing buffer, which 75ae34c buffers apart, and release run r33 (`make signoff THREADS=8` in a clean clone of 75ae34c) ended its global-route repair at -172.7 ps: global placement had left 494 of the 522 crossing inverters in the north half, where each drove the long wire, and placement repair's 1,555 buffers crowded the key-store channels. Main places those inverters beside stage two (c928930). Release run r35 (`make signoff THREADS=8` in a clean clone of c928930) reached zero overflow after 12 extra iterations and -23.1 ps of setup at global route, and its detailed routing ended without a marker. On its extracted routed layout setup read -78.2 ps at the key-store join, hold -10.7 ps at FF, and 260 pins exceeded the slew limit, 195 of them crossing inverters' inputs, because the router took M3 down through the north band for those crossings; its ECO and sign-off had not finished when this was written (`runs/r31_release_run.rst`). No release has been made: r27 ran to its end, but its netlist differs from the RTL at the register file's clocks, so it is not offered as release 1.0. Every miss of r27 stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
