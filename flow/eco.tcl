@@ -2,10 +2,12 @@
 #
 # Run by 'make eco' after 'make gds'. It reads the filled
 # database 6_1_fill.odb, extracts it with the kit's rules at both corners,
-# repairs with only new and resized cells free to move, reroutes the nets
-# whose pins changed or moved, fills again, and writes 6_1_fill.odb back (the
-# database it started from is kept as 6_1_fill_pre_eco.odb). 'make eco' then
-# runs the final report and the GDS again from it.
+# repairs with only new and resized cells free to move, removes the wires of
+# the nets whose pins changed or moved, routes them again globally and
+# writes 7_1_eco_repaired.odb. flow/eco_route.tcl then routes them in detail,
+# fills again and writes 6_1_fill.odb back (the database the ECO started from
+# is kept as 6_1_fill_pre_eco.odb). 'make eco' then runs the final report and
+# the GDS again from it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -123,26 +125,11 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $wires wires removed"
 global_route -end_incremental
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Written before the extraction below, which would store its parasitics in it
-file copy -force [file join $::env(RESULTS_DIR) 6_1_fill.odb] [file join $::env(RESULTS_DIR) 6_1_fill_pre_eco.odb]
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-orfs_write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-
-eco_extract after
-eco_report after
+# The detailed routing of the touched nets runs in a process of its own
+# (flow/eco_route.tcl), without this session's timing data and parasitics.
+# In one process the router's first pass over the die grew past the
+# machine's 48 GB and was killed in release run r35 (31 GB at 10% of the
+# pass, against 18 GB in the same pass of the flow's own routing stage).
+# The global routes of every net are kept in the database.
+orfs_write_db [file join $::env(RESULTS_DIR) 7_1_eco_repaired.odb]
+orfs_write_sdc [file join $::env(RESULTS_DIR) 7_1_eco_repaired.sdc]

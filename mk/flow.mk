@@ -52,9 +52,12 @@ gds:
 regrid:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/regrid.tcl REGRID_STAGE=$(REGRID_STAGE) RUN_LOG_NAME_STEM=regrid_$(REGRID_STAGE)
 
-# ECO on the routed database (flow/eco.tcl), then the final report and GDS again
+# ECO on the routed database: repair and global reroute (flow/eco.tcl), the
+# detailed routing in a process of its own (flow/eco_route.tcl), then the
+# final report and GDS again
 eco:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
 	$(ORFS) do-6_report do-gds
 
 $(FLOW_PLACED_ODB):
