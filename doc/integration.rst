@@ -1,7 +1,7 @@
 Glassfish-FT integration
 ========================
 
-Glassfish-FT is one flat hard block, ``glassfish_ft``, of 323.568 x 270.0 um in ASAP7. You place it as one macro with its pins on all four edges, feed it from the chip's bumps directly above it, and time it against three clocks: the core clock ``clk``, the AXI clock ``axi_aclk`` and the test clock ``jtag_tck``. The block is not signed off yet. Its open misses are listed at the end (`Open items`_). The figures below that name run r27 come from the latest sign-off, release run r27 (commit 2332ad5), and will be replaced by the release run's.
+Glassfish-FT is one flat hard block, ``glassfish_ft``, of 323.568 x 270.0 um in ASAP7. You place it as one macro with its pins on all four edges, feed it from the chip's bumps directly above it, and time it against three clocks: the core clock ``clk``, the AXI clock ``axi_aclk`` and the test clock ``jtag_tck``. Release 1.0 of the block is not signed off. Its open misses are listed at the end (`Open items`_). The figures below that name run r35 come from its release run r35 (``make signoff`` in a clean clone of commit c928930, resumed with commit 856d435's ECO stage; run record Release run r35: ECO stage and sign-off).
 
 Outline and pins
 ----------------
@@ -144,7 +144,7 @@ Each port is timed on the rising edge of its clock, and each budget counts from 
 
 ``jtag_tdo`` changes on the falling edge of TCK and is captured on the next rising edge.
 
-Because the budgets count from the register mean, the top's registers on each link must see the edge when the registers inside do. Balance the block as one sink of ``clk`` whose latency is its register mean at each corner, and give ``axi_aclk`` the same latency. ``make check-skew`` prints the mean at SS and FF on the final database. The table gives the figures of release run r27 (stock tree, extracted parasitics), which the release run will replace.
+Because the budgets count from the register mean, the top's registers on each link must see the edge when the registers inside do. Balance the block as one sink of ``clk`` whose latency is its register mean at each corner, and give ``axi_aclk`` the same latency. ``make check-skew`` prints the mean at SS and FF on the final database. The table gives the figures of release run r35 (designed clock distribution, extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -156,31 +156,31 @@ Because the budgets count from the register mean, the top's registers on each li
      - Source
    * - ``core_clk``
      - SS
-     - 499.3 ps over 12,977 flip-flops; 466.6 ps over the 1,964 port registers
-     - 470.9 ps (cookie unit), 628.2 ps (key store, channel 3)
-     - Run r27, ``make check-skew`` and sign-off's clocks group
+     - 465.0 ps over 12,977 flip-flops; 431.4 ps over the 1,964 port registers
+     - 428.4 ps (pass-through stage one), 495.8 ps (table update)
+     - Run r35, ``make check-skew`` and sign-off's clocks group
    * - ``core_clk``
      - TT
-     - 361.8 ps over the port registers
+     - 330.6 ps over the port registers
      -
-     - Run r27, sign-off's clocks group
+     - Run r35, sign-off's clocks group
    * - ``core_clk``
      - FF
-     - 325.4 ps over 12,977 flip-flops; 304.1 ps over the port registers
-     - 299.9 ps (cookie unit), 437.5 ps (key store, channel 3)
-     - Run r27, ``make check-skew`` and sign-off's clocks group
+     - 292.9 ps over 12,977 flip-flops; 273.1 ps over the port registers
+     - 259.5 ps (pass-through stage one), 318.4 ps (cookie unit)
+     - Run r35, ``make check-skew`` and sign-off's clocks group
    * - ``axi_clk``
      - SS, TT, FF
-     - 494.6, 367.0 and 291.1 ps over its 98 port registers
-     - within 1.5 ps of that mean
-     - Run r27, sign-off's clocks group
+     - 433.4, 323.3 and 258.0 ps over its 98 port registers
+     - within 3.7 ps of that mean
+     - Run r35, sign-off's clocks group
    * - ``tck``
      - any
-     - not balanced (173.3 ps at SS)
+     - not balanced (170.8 ps at SS over its 22 port registers)
      -
-     - Run r27
+     - Run r35
 
-The SRAM clock pins arrive 9 to 52 ps ahead of the register mean at SS, except the two slices of key-store channel 3, 32 to 39 ps after it (run r27). The latest port registers are the pass-through stage two, up to 108.2 ps after the port-register mean at SS (run r27), and they drive ``pass_out``. Until the tree feeds them earlier, ``pass_out`` leaves that much later than its budget assumes.
+The SRAM clock pins arrive 24.7 to 46.2 ps ahead of the register mean at SS (run r35), as the distribution intends. The port registers lie within 31.9 ps of their mean at SS; the earliest are the pass-through stage one, which captures ``pass_in`` (run r35).
 
 Resets
 ------
@@ -230,7 +230,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 4'b1111
      - 1 bit, also selected by any other code
 
-Update-IR with RUNBIST starts the memory BIST once. The block drops ``lookup_ready``, lets the lookups and updates in flight finish, and tests all eleven macros at once at core rate. The key store sets the length at about 28,700 core cycles (24 us), and the table clear follows, so the table is empty afterwards. Read the result under RUNBIST or in ``BIST_STATUS`` over AXI. In run r27 the gate-level BIST of the final netlist read the result 30,000 core cycles after RUNBIST (core cycle 30,921) and found it done and passing, with no fail flag on any of the eleven macros.
+Update-IR with RUNBIST starts the memory BIST once. The block drops ``lookup_ready``, lets the lookups and updates in flight finish, and tests all eleven macros at once at core rate. The key store sets the length at about 28,700 core cycles (24 us), and the table clear follows, so the table is empty afterwards. Read the result under RUNBIST or in ``BIST_STATUS`` over AXI. In run r35 the gate-level BIST of the final netlist read the result 30,000 core cycles after RUNBIST (core cycle 30,921) and found it done and passing, with no fail flag on any of the eleven macros, from each of three random start states.
 
 Every flip-flop on ``core_clk`` and ``axi_clk`` is a scan flip-flop, in sixteen chains stitched by location. The TAP and the first two stages of each reset synchronizer stay out of the chains, and the clock gates take ``scan_en`` as their test enable. ``scan_mode`` is read by no cell and only selects the mode's constraints. The scan flip-flops shift through their inverting outputs, so a bit is inverted at each stage. The flow writes each chain's order from ``scan_in`` to ``scan_out`` at placement, in ``scan_chains.txt`` among the flow's results.
 
@@ -239,7 +239,7 @@ Every flip-flop on ``core_clk`` and ``axi_clk`` is a scan flip-flop, in sixteen 
 
    * - Chains
      - Shift clock
-     - Length, run r23
+     - Length, run r35
      - Length, run r16
    * - 0 to 14
      - ``clk``
@@ -250,7 +250,7 @@ Every flip-flop on ``core_clk`` and ``axi_clk`` is a scan flip-flop, in sixteen 
      - 148
      - 148
 
-The lengths follow the placement. Run r23 is the placement of the current RTL, and the release run's chain file gives the final lengths. Each mode holds ``scan_en`` constant, so no mode times its change. Change ``scan_en`` at least 8.4 ns before the next capturing edge, because the flow built its paths for ten core periods.
+The lengths follow the placement; those of run r35 are the release's, from its chain file. Each mode holds ``scan_en`` constant, so no mode times its change. Change ``scan_en`` at least 8.4 ns before the next capturing edge, because the flow built its paths for ten core periods.
 
 Supplies
 --------
@@ -308,9 +308,9 @@ The block is fed from 6 x 5 bumps at 50 um pitch, centred on the die, with ``VDD
 
 ``scripts/bump_map.tcl`` writes the same map for the drop analysis (``signoff/bumps.toml``) and feeds each bump at five points on each strap under its pad.
 
-Sign-off measured 189.1 mW at FF over the workload window, the power virus (run r27). At 0.77 V, the FF supply at which drop is judged, that is 246 mA per rail. Divided evenly over the fifteen bumps of each net, a bump carries 16.4 mA at the virus power and 19.6 mA at 1.2 times it. Sign-off reports no current per bump, so these are means, and bumps over the densest logic carry more.
+Sign-off measured 184.7 mW at FF over the workload window, the power virus (run r35). At 0.77 V, the FF supply at which drop is judged, that is 240 mA per rail. Divided evenly over the fifteen bumps of each net, a bump carries 16.0 mA at the virus power and 19.2 mA at 1.2 times it. Sign-off reports no current per bump, so these are means, and bumps over the densest logic carry more.
 
-The specification gives the block 3% of static drop per rail at 1.2 times the virus power at FF, which is 2.5% (19.25 mV) at the virus power itself. The block's analysis feeds each rail only at its bumps, so this share counts from the bump to the cells. The drop of the package, the bumps and the chip's distribution ahead of them adds to it, and the chip's budget must hold the sum. Run r27 measured 1.72% (13.2 mV) on VDD and 1.55% on VSS in the block alone, so the block uses 69% of its share at the virus power; run r16, on the earlier grid, measured 5.58%.
+The specification gives the block 3% of static drop per rail at 1.2 times the virus power at FF, which is 2.5% (19.25 mV) at the virus power itself. The block's analysis feeds each rail only at its bumps, so this share counts from the bump to the cells. The drop of the package, the bumps and the chip's distribution ahead of them adds to it, and the chip's budget must hold the sum. Run r35 measured 1.65% (12.7 mV) on VDD and 1.55% on VSS in the block alone, so the block uses 66% of its share at the virus power; run r16, on the earlier grid, measured 5.58%.
 
 Keep-outs
 ---------
@@ -358,35 +358,26 @@ The handoff constraints leave out ``set_driving_cell``, because the timing model
 Open items
 ----------
 
-These are the open items of the latest sign-off, release run r27 (commit 2332ad5), as listed in ``signoff/pending``, and the two checks that failed off that list. DRC, LVS and the static drop pass in r27.
+These are the open items of release 1.0's sign-off, release run r35, as listed in ``signoff/pending``. Function, equivalence with the RTL, DRC, LVS, the static drop, port-register skew and core skew pass in r35. The ECO stage, which should have repaired the setup, hold and slew misses, did not route, so the figures are those of the routed layout before repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r27
+     - State in run r35
      - What it means at the top
    * - Setup
-     - -67.0 ps at SS (502 endpoints), +30.3 ps at TT and +75.6 ps at FF; the ECO stage did not run to its end
-     - The block does not run at 840 ps at SS
+     - -78.2 ps at SS (195 endpoints, in the key-store join), +81.3 ps at TT and +124.3 ps at FF
+     - The block does not run at 840 ps at SS. The worst paths are inside the block; the output ports meet their budgets (output setup +112.6 ps at SS)
    * - Hold
-     - +11.6 ps at SS, -5.8 ps at TT and -22.2 ps at FF (62 endpoints), on the pass-through crossings from stage one to stage two
-     - Inside the block: the pass-through bus can lose a bit at the fast corner
+     - +3.3 ps at SS, -5.0 ps at TT (2 endpoints) and -10.7 ps at FF (5 endpoints), on scan-shift paths from the pass-through stage two into key-store write-data registers
+     - Scan shift can lose a bit on those paths at the fast corner; functional paths meet hold
    * - Slew
-     - 249 pins over 320 ps at SS on 16 pass-through crossings; no capacitance miss
+     - 237 pins over 320 ps at SS, 195 of them the far ends of pass-through crossings; no capacitance miss
      - Those bits of the pass-through bus have slow edges at stage two
-   * - Port-register skew
-     - 108.2 ps at SS against 42 ps, 290 of 1,964 port registers over, in the pass-through stage two
-     - ``pass_out`` leaves up to 108 ps later than its budget assumes
-   * - Core clock skew
-     - 157.3 ps at SS and 137.6 ps at FF against 80 ps
-     - The register means given under Clocks hide a wide spread
-   * - Clock-tree IR drop
-     - 1.715% on VDD at the worst tree cell against 1.67%
-     - Insertion delay shifts with the supply slightly more than planned
+   * - Clock slew
+     - 66.4 ps at TT against 60 ps at 29 stage-two clock pins
+     - Those registers see slower clock edges than the specification allows
    * - Routing
-     - 1 router marker (M4 spacing where the two bucket banks meet), no open or short
-     - One spacing error in the layout. The flow on main stands the banks 1.1 um apart, not yet routed
-   * - Equivalence
-     - The free-bitmap register file's two clock pins hang on the lookup clock gate's tree, not on the free-running clock
-     - The netlist of r27 is not the RTL's; do not use r27's views for a chip. Fixed in the flow on main, not yet routed
+     - 1 router marker (M3 corner spacing), no open or short
+     - One spacing error in the layout

@@ -280,7 +280,8 @@ in the SipHash engine at -23.1 ps) and the extracted routed layout. The ECO
 then buffered 21 slew nets (13 buffers), added 34 hold buffers with the
 crossing buffers free, and its setup passes (VT swaps on 449 cells) ended at
 an estimated -10.6 ps with 52 endpoints before rerouting. The 1,132 touched
-nets were being routed again when this was recorded.
+nets were being routed again when this was recorded (the run record Release
+run r35: ECO stage and sign-off has what followed).
 
 The crossing nets are dont-touch, so the ECO's repair skips them. Reading
 the wires of the 522 crossing nets in the routed database: the 195 whose
@@ -304,6 +305,7 @@ sign-off and no own check on a routed layout. The trunk rule's change was
 checked only for its effect on the rule itself (default width on every layer);
 its effect on the trunk's delay and on the router is for r32 to show.
 
-r35 was stopped with the session during its ECO's rerouting, so it has no
-repaired database, no sign-off and no own check. Its layout picture was not
-made; the README's picture is still r27's.
+r35's ECO stage was killed for memory during its rerouting, and the run was
+interrupted soon after. The run was resumed in its clone; its ECO stage, sign-off,
+own checks, hand-off views and layout picture are in the run record Release
+run r35: ECO stage and sign-off.

@@ -38,3 +38,4 @@ r33,r31_release_run.rst,release run of 75ae34c (r32 with each stage-one scan bra
 r34,r31_release_run.rst,placement repair and detailed placement of c928930 on r33 global-placement database (trial; crossing inverters beside stage two; 143 slew nets and 371 buffers against r33's 629 and 1555),c928930 on r33,,,,-0.8,,,,
 r35,r31_release_run.rst,release run of c928930 (crossing inverters beside stage two); tree step (tap means within 15.8 ps at SS; skew 45.0 ps SS and 34.4 ps FF on placement parasitics; 7115 hold buffers); global route without overflow after 12 extra iterations; -23.1 ps after the bounded setup repair; hold +7.6 ps at FF after 1094 hold buffers; detailed routing ended with 0 markers after 3 h 48 min,c928930,,,,-23.1,-738.8,7.6,0,0
 r35e,r31_release_run.rst,ECO stage of release run r35 (extracted routed layout before the ECO: setup -78.2 ps at SS at u_table_update.match_early[1]; hold -10.7 ps at FF; 260 slew pins over 320 ps; 195 of them at crossing inverters whose crossings run on M3 in the north band; ECO estimate -10.6 ps before rerouting; rerouting when recorded),c928930,,,,-78.2,,-10.7,,
+r35s,r35_signoff.rst,sign-off of release run r35 (release 1.0; ECO stage of 856d435 stopped in its detailed routing at 1.4 million markers; routed layout signed off unrepaired: SIGNOFF FAIL; open routing slack clocks electrical; own checks pass),c928930,100352,13850.8,54.7,-78.2,-3796,-10.7,0,1
