@@ -119,6 +119,8 @@ export MAX_ROUTING_LAYER = M7
 # and hold to GRT_HOLD_MARGIN ps within GRT_HOLD_BUFFER_PERCENT, each followed
 # by an incremental reroute of the changed nets
 export SKIP_INCREMENTAL_REPAIR = 1
+# The pass-through crossings are routed globally as clock nets (M4 to M7)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export GRT_REPAIR_PASSES = 300
 export GRT_HOLD_BUFFER_PERCENT = 1

@@ -9,6 +9,21 @@
 # GRT_REPAIR_PASSES, hold is repaired to the flow's margin within a buffer
 # share, and each repair is followed by a legal placement and a reroute of the
 # changed nets only.
+
+# The crossing nets were marked as clock nets for the global route alone
+# (flow/grt_pre.tcl); they are signal nets again from here on
+set restored 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match "pass_cross_net_*" [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK"} {
+      utl::error FLW 744 "crossing net [$net getName] was not routed as a clock net"
+    }
+    $net setSigType SIGNAL
+    incr restored
+  }
+}
+utl::info FLW 745 "$restored crossing nets are signal nets again"
+
 proc reroute_changed {} {
   global_route -start_incremental
   detailed_placement

@@ -39,3 +39,5 @@ r34,r31_release_run.rst,placement repair and detailed placement of c928930 on r3
 r35,r31_release_run.rst,release run of c928930 (crossing inverters beside stage two); tree step (tap means within 15.8 ps at SS; skew 45.0 ps SS and 34.4 ps FF on placement parasitics; 7115 hold buffers); global route without overflow after 12 extra iterations; -23.1 ps after the bounded setup repair; hold +7.6 ps at FF after 1094 hold buffers; detailed routing ended with 0 markers after 3 h 48 min,c928930,,,,-23.1,-738.8,7.6,0,0
 r35e,r31_release_run.rst,ECO stage of release run r35 (extracted routed layout before the ECO: setup -78.2 ps at SS at u_table_update.match_early[1]; hold -10.7 ps at FF; 260 slew pins over 320 ps; 195 of them at crossing inverters whose crossings run on M3 in the north band; ECO estimate -10.6 ps before rerouting; rerouting when recorded),c928930,,,,-78.2,,-10.7,,
 r35s,r35_signoff.rst,sign-off of release run r35 (release 1.0; ECO stage of 856d435 stopped in its detailed routing at 1.4 million markers; routed layout signed off unrepaired: SIGNOFF FAIL; open routing slack clocks electrical; own checks pass),c928930,100352,13850.8,54.7,-78.2,-3796,-10.7,0,1
+r36,r36_crossing_layers.rst,global-route stage of the flow with the crossing nets routed globally as clock nets (M4 to M7) on r35's tree database (trial; crossing guides on M3 2.1 M against 38.0 M dbu; 28 crossing loads over 320 ps on global-route parasitics against 200; 12 extra iterations; -23.1 ps after the bounded setup repair; hold +9.5 ps at FF),c928930 + grt_pre,,,,-23.1,,9.5,0,
+r37,r36_crossing_layers.rst,tree step with a 30 um leaf-cluster diameter on r35's placement (trial; not taken; stage-two clock-pin slew 35.3 ps against 47.2 ps on placement parasitics at TT; worst clock-pin slew of the block 54.7 ps against 49.6 ps),c928930 + diameter,,,,,,,,

@@ -10,6 +10,8 @@ The picture is the routed database of release run r35 (`runs/r35_signoff.rst`). 
 
 This is release 1.0 (`doc/release_notes.rst`). **It is not signed off.** Its release run r35 is `make signoff THREADS=8` in a clean clone of commit c928930, resumed after an interruption with the ECO stage of commit 856d435 (no earlier stage reads that change). Sign-off ended in `SIGNOFF FAIL`, and `signoff run --release` on the same build also ended in `SIGNOFF FAIL` (25 passed; failed: routing, slack, clocks, electrical; `runs/r35_signoff.rst`). Function, equivalence with the RTL, DRC, LVS, static drop, port-register skew, power and every own check pass. Four items stay open in `signoff/pending`: setup misses by 78.2 ps at SS and hold by 10.7 ps at FF; 237 pins exceed the slew limit, 195 of them at the far end of pass-through crossings that the router laid on M3; the clock slew at 29 stage-two clock pins is 66.4 ps against 60 ps at TT; and sign-off finds one routing marker. The ECO stage that should repair the first two did not route: its detailed routing of the touched nets reached 1.4 million markers and 44 GB in its first pass and was stopped, so sign-off read the routed database unrepaired.
 
+Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`); that change has been run to global routing only (trial r36).
+
 ## Targets
 
 Every figure below is from release run r35 (commit c928930 with the ECO stage of 856d435), from its sign-off (`runs/signoff.csv`, `runs/r35_signoff.rst`) or its own checks, unless the row names another run.
