@@ -8,7 +8,7 @@
 # against 40 um on the others (run record Release runs r31 to r35). Marked as
 # clock nets for the global route alone, they keep to M4 to M7 outside the
 # gcells of their pins. flow/grt_post.tcl marks them as signal nets again
-# before anything else, so the detailed router and sign-off see plain signal
+# at its start, before its repair, so the detailed router and sign-off see plain signal
 # nets that follow these guides.
 set block [ord::get_db_block]
 set crossings 0

@@ -16,31 +16,31 @@ Since the release, main routes the pass-through crossings globally as clock nets
 
 Every figure below is from release run r35 (commit c928930 with the ECO stage of 856d435), from its sign-off (`runs/signoff.csv`, `runs/r35_signoff.rst`) or its own checks, unless the row names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r35 sign-off, bench `test=workload` |
-| Result latency without contention | at most 22 cycles | 14 cycles | r35 sign-off, bench `test=latency` |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.6 s of simulation | r35 sign-off |
-| Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r35 sign-off |
-| Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 42,424 RTL compare points rest on 20,000 random cycles) | r35 sign-off |
-| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r35 sign-off |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r35 sign-off |
-| CI | under 20 minutes | 1,687 s (28 min 7 s), over the bar | CI's run of the previous landing (commit 220a174) |
-| Global route | no overflow | 0 after 12 extra iterations | r35 |
-| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -78.2 ps at SS (195 endpoints), +81.3 ps at TT, +124.3 ps at FF; hold +3.3 ps at SS, -5.0 ps at TT, -10.7 ps at FF (5 endpoints) | r35 sign-off, no ECO |
-| Slew and capacitance | Liberty limits | 237 pins over slew at SS (worst 959.4 ps), 195 of them at pass-through crossings; no capacitance miss | r35 sign-off, no ECO |
-| Port-register skew | 42 ps from the mean | 31.9 ps at SS | r35 sign-off |
-| Core-domain skew | at most 80 ps | 67.4 ps at SS, 58.8 ps at FF | r35, `make check-skew` |
-| Clock slew | 60 ps at TT | 66.4 ps, 29 of 13,212 clock pins over | r35 sign-off |
-| Routing | no marker, open or short | 1 marker (M3 corner spacing); no open or short | r35 sign-off |
-| DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r35 sign-off |
-| Cells | about 50,000; sign-off plans 100,000 and allows 1.5 times that at synthesis | 81,538 at synthesis (75,301 without buffers and ties); 100,352 placed, with the tree, hold and repair buffers | r35 sign-off |
-| Die area | at most 87,364 um2 | 87,363 um2 | r35 sign-off |
-| Power of the workload | reported | 184.7 mW at FF (macros 69.3 mW, clock 26.1 mW, leakage 1.6 mW) | r35 sign-off |
-| Static IR drop | 2.5% at the virus power | 1.65% on VDD (12.7 mV), 1.55% on VSS | r35 sign-off |
-| Clock-tree cell IR drop | 1.67% at the virus power | 1.613% on VDD, 1.554% on VSS | r35, `make check-clock-ir` |
-| SLVT share | at most 35% of instances | 30.83% | r35, `make check-slvt` |
-| Four-state reset, scan shift, memory BIST on the final netlist | pass | pass: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 | r35 own checks |
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r35 sign-off, bench `test=workload` | met |
+| Result latency without contention | at most 22 cycles | 14 cycles | r35 sign-off, bench `test=latency` | met |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.6 s of simulation | r35 sign-off | met |
+| Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r35 sign-off | met |
+| Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 42,424 RTL compare points rest on 20,000 random cycles) | r35 sign-off | met |
+| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r35 sign-off | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r35 sign-off | met |
+| CI | under 20 minutes | 1,480 s (24 min 40 s), over the bar | `bash .ci/run` on a clean clone of commit 99586cd with an empty HOME | open: over the bar |
+| Global route | no overflow | 0 after 12 extra iterations | r35 | met |
+| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -78.2 ps at SS (195 endpoints), +81.3 ps at TT, +124.3 ps at FF; hold +3.3 ps at SS, -5.0 ps at TT, -10.7 ps at FF (5 endpoints) | r35 sign-off, no ECO | open (`signoff/pending` slack) |
+| Slew and capacitance | Liberty limits | 237 pins over slew at SS (worst 959.4 ps), 195 of them at pass-through crossings; no capacitance miss | r35 sign-off, no ECO | open (`signoff/pending` electrical) |
+| Port-register skew | 42 ps from the mean | 31.9 ps at SS | r35 sign-off | met |
+| Core-domain skew | at most 80 ps | 67.4 ps at SS, 58.8 ps at FF | r35, `make check-skew` | met |
+| Clock slew | 60 ps at TT | 66.4 ps, 29 of 13,212 clock pins over | r35 sign-off | open (`signoff/pending` clocks) |
+| Routing | no marker, open or short | 1 marker (M3 corner spacing); no open or short | r35 sign-off | open (`signoff/pending` routing) |
+| DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r35 sign-off | met |
+| Cells | about 50,000; sign-off plans 100,000 and allows 1.5 times that at synthesis | 81,538 at synthesis (75,301 without buffers and ties); 100,352 placed, with the tree, hold and repair buffers | r35 sign-off | met |
+| Die area | at most 87,364 um2 | 87,363 um2 | r35 sign-off | met |
+| Power of the workload | reported | 184.7 mW at FF (macros 69.3 mW, clock 26.1 mW, leakage 1.6 mW) | r35 sign-off | reported |
+| Static IR drop | 2.5% at the virus power | 1.65% on VDD (12.7 mV), 1.55% on VSS | r35 sign-off | met |
+| Clock-tree cell IR drop | 1.67% at the virus power | 1.613% on VDD, 1.554% on VSS | r35, `make check-clock-ir` | met |
+| SLVT share | at most 35% of instances | 30.83% | r35, `make check-slvt` | met |
+| Four-state reset, scan shift, memory BIST on the final netlist | pass | pass: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 | r35 own checks | met |
 
 ## Using the repository
 
