@@ -23,11 +23,17 @@ help:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 
-# Constraints, taps, floorplan and scan targets on the placed database
-ci-early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff-early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-bad
+# Constraints, taps, floorplan and scan targets on a placed database of its
+# own (FLOW_VARIANT=ci, placed without the timing- and routability-driven
+# passes; see mk/flow.mk), so that CI never leaves a quick placement where
+# make signoff would take it up
+CI_FLOW = FLOW_VARIANT=ci FLOW_QUICK_PLACE=1
+
+ci-early:
+	$(MAKE) --no-print-directory $(CI_FLOW) flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/results/asap7/glassfish_ft/ci/3_3_place_gp.odb --out build/signoff-early
+	$(MAKE) --no-print-directory $(CI_FLOW) check-floorplan
+	$(MAKE) --no-print-directory $(CI_FLOW) check-floorplan-bad
 	$(MAKE) --no-print-directory adder-proof adder-proof-bad
 
 # The flow's own make rules must not run in parallel, so only the two halves run side by side

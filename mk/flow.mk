@@ -14,11 +14,16 @@ FLOW_LEGAL_ODB = $(FLOW_RESULTS)/3_place.odb
 # Keep DFFHQx4 out, since it has no scan twin; the platform sets the rest of the list
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# FLOW_QUICK_PLACE=1 (CI only, in its own FLOW_VARIANT=ci) places without the
+# timing- and routability-driven passes: CI's early checks read the
+# constraints, taps, scan ports and floorplan, which these passes don't change,
+# and they took 13.7 of CI's 24.7 minutes
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	$(if $(FLOW_RTL),FLOW_RTL=$(FLOW_RTL))
+	$(if $(FLOW_RTL),FLOW_RTL=$(FLOW_RTL)) \
+	$(if $(FLOW_QUICK_PLACE),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan global-place place cts route gds eco regrid flow-ci flow-checks place-checks \
 	check-sdc-flow check-sdc-func check-sdc-shift check-sdc-bist \
