@@ -130,11 +130,16 @@ export GRT_HOLD_MARGIN = 20
 # release run r16; a route that does not converge is stopped and its cause
 # fixed in the congestion map instead.
 
-# ECO on the routed database (make eco, flow/eco.tcl): slew and capacitance,
-# hold to ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, at most
-# ECO_SETUP_PASSES setup passes, on extracted parasitics at both corners
+# ECO on the routed database (make eco, flow/eco.tcl): clock nets split where
+# a register clock pin is over ECO_CLOCK_SLEW ps at the slow corner (60 ps is
+# about 56.6 ps at TT, whose limit is 60), slew and capacitance, hold to
+# ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, setup at every endpoint to
+# ECO_SETUP_MARGIN ps in at most ECO_SETUP_PASSES passes, on extracted
+# parasitics at both corners
+export ECO_CLOCK_SLEW = 60
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_BUFFER_PERCENT = 1
+export ECO_SETUP_MARGIN = 5
 export ECO_SETUP_PASSES = 200
 
 # Final report: M8 and M9 resistance for the drop analysis

@@ -52,6 +52,118 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock nets whose register clock pins are slower than ECO_CLOCK_SLEW ps at
+# the slow corner are split in two: the leaf buffer keeps the half of its
+# registers on one side of the median along the net's long axis, and a copy of
+# it, fed from the same parent net, takes the other half. Both stand at the
+# centre of their halves. The registers stay at the same tree level, so no
+# branch gets a buffer more. In release run r35, leaves of 40 to 44 stage-two
+# registers over 94 um of the south band reached 66.4 ps at TT against 60.
+proc eco_split_clock_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        # Register clock pins, and the tree builder's dummy loads (clkload*)
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([[$iterm getMTerm] getName] ne "CLK"
+            && ![string match "clkload*" [[$iterm getInst] getName]])} {
+          set registers 0
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || !$registers || [llength $sinks] < 8} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "ECO clock split: clock net [$net getName] not found in the timing graph"
+    }
+    set worst 0
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit_ps} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      continue
+    }
+    # Halves along the longer side of the sinks' box
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set ordered {}
+    foreach iterm $sinks {
+      set xy [$iterm getAvgXY]
+      lappend ordered [list [lindex $xy [expr {$axis + 1}]] [lindex $xy 1] [lindex $xy 2] $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lrange $ordered 0 [expr {$half - 1}]]
+    set second [lrange $ordered $half end]
+    set name "eco_clock_split_$split"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach entry $second {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {inst group} [list $buffer $first $copy $second] {
+      set x 0
+      set y 0
+      foreach entry $group {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+      }
+      set master [$inst getMaster]
+      set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "ECO clock split: %s (%d register clock pins, %.1f ps at the slow corner) and %s take %d and %d" \
+      [$buffer getName] [llength $sinks] $worst $name [llength $first] [llength $second]]
+    incr split
+  }
+  global_connect
+  puts "ECO: $split clock nets split"
+}
+eco_split_clock_nets $::env(ECO_CLOCK_SLEW)
+
+# The split nets and the nets of the cells that repair adds have no
+# extracted parasitics, so the repairer counts them as wires of no length
+# (EST-0027). A placement estimate of every net followed by the extracted
+# parasitics again stopped the setup repair with GRT-0703 (trial r39).
+
 repair_design_helper
 
 # The pass-through crossing buffers (pass_cross_*) and their nets are
@@ -81,7 +193,10 @@ foreach inst $crossing_buffers {
 # flow/hold_fix.tcl is not used here: it estimates placement parasitics and
 # legalizes between passes, which replaced the extracted parasitics and left
 # 2,360 pins under the margin after one pass (trial on run r16's database)
-repair_timing_helper -setup -skip_last_gasp -repair_tns 10 -max_passes $::env(ECO_SETUP_PASSES)
+# Every violating endpoint, to ECO_SETUP_MARGIN ps: cells that the repair
+# adds get no extracted parasitics in this session
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
 
 # Legalize with only new and resized cells free to move
 set locked {}

@@ -41,3 +41,5 @@ r35e,r31_release_run.rst,ECO stage of release run r35 (extracted routed layout b
 r35s,r35_signoff.rst,sign-off of release run r35 (release 1.0; ECO stage of 856d435 stopped in its detailed routing at 1.4 million markers; routed layout signed off unrepaired: SIGNOFF FAIL; open routing slack clocks electrical; own checks pass),c928930,100352,13850.8,54.7,-78.2,-3796,-10.7,0,1
 r36,r36_crossing_layers.rst,global-route stage of the flow with the crossing nets routed globally as clock nets (M4 to M7) on r35's tree database (trial; crossing guides on M3 2.1 M against 38.0 M dbu; 28 crossing loads over 320 ps on global-route parasitics against 200; 12 extra iterations; -23.1 ps after the bounded setup repair; hold +9.5 ps at FF),c928930 + grt_pre,,,,-23.1,,9.5,0,
 r37,r36_crossing_layers.rst,tree step with a 30 um leaf-cluster diameter on r35's placement (trial; not taken; stage-two clock-pin slew 35.3 ps against 47.2 ps on placement parasitics at TT; worst clock-pin slew of the block 54.7 ps against 49.6 ps),c928930 + diameter,,,,,,,,
+r38,r38_release_run.rst,global route of release run r38 (crossings routed globally as clock nets; 12 extra iterations; -23.1 ps after the bounded setup repair; hold repair stopped at its 1% bound after 1093 buffers; detailed routing in progress),99586cd,,,,-23.1,,,0,
+r39,r39_eco_trial.rst,ECO repair step on r35's routed layout (trial; 5 clock leaves split; 78 hold buffers; setup repaired at all 292 endpoints to +2.8 ps in the repairer's view with split and new nets taken as wires of no length; routing only the changed nets ran out of memory in three ways; not routed),c928930 + ECO,,,,2.8,,,,

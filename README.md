@@ -10,7 +10,7 @@ The picture is the routed database of release run r35 (`runs/r35_signoff.rst`). 
 
 This is release 1.0 (`doc/release_notes.rst`). **It is not signed off.** Its release run r35 is `make signoff THREADS=8` in a clean clone of commit c928930, resumed after an interruption with the ECO stage of commit 856d435 (no earlier stage reads that change). Sign-off ended in `SIGNOFF FAIL`, and `signoff run --release` on the same build also ended in `SIGNOFF FAIL` (25 passed; failed: routing, slack, clocks, electrical; `runs/r35_signoff.rst`). Function, equivalence with the RTL, DRC, LVS, static drop, port-register skew, power and every own check pass. Four items stay open in `signoff/pending`: setup misses by 78.2 ps at SS and hold by 10.7 ps at FF; 237 pins exceed the slew limit, 195 of them at the far end of pass-through crossings that the router laid on M3; the clock slew at 29 stage-two clock pins is 66.4 ps against 60 ps at TT; and sign-off finds one routing marker. The ECO stage that should repair the first two did not route: its detailed routing of the touched nets reached 1.4 million markers and 44 GB in its first pass and was stopped, so sign-off read the routed database unrepaired.
 
-Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`); that change has been run to global routing only (trial r36).
+Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`); release run r38 of that commit has reached detailed routing (`runs/r38_release_run.rst`). The ECO stage now splits the stage-two clock leaves that break the clock slew limit, repairs setup at every endpoint, and routes the whole design again from its global routes, since routing only the changed nets ran out of memory (trial r39, `runs/r39_eco_trial.rst`); it has not been run to its end.
 
 ## Targets
 
@@ -54,7 +54,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
-| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` repairs slew, capacitance, hold and at most 200 setup passes on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl` routes them in detail in a process of its own; then the final report and GDS again. It has not yet routed on this design: in release run r35 its detailed routing reached 1.4 million markers and 44 GB in its first pass and was stopped (`runs/r35_signoff.rst`) |
+| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. The ECO has not yet been run to its end on this design |
 | `make adder-proof` | SAT proof that the SipHash adder of kit cells equals `a + b`; `make adder-proof-bad` must fail |
 | `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
 | `make signoff` | The whole flow to GDS, the ECO stage, the complete sign-off run with `--record`, and every own check with its bad case (hours) |
