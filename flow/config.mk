@@ -135,11 +135,15 @@ export GRT_HOLD_MARGIN = 20
 # about 56.6 ps at TT, whose limit is 60), slew and capacitance, hold to
 # ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, setup at every endpoint to
 # ECO_SETUP_MARGIN ps in at most ECO_SETUP_PASSES passes, on extracted
-# parasitics at both corners
+# parasitics at both corners. The margins of 10 ps cover the change of every
+# wire in the ECO's full reroute, since routing from the global routes again
+# lays each net anew (signoff help closing, asap7: slack stayed within 7 ps
+# after such a reroute), and the repairer counts its new nets as wires of no
+# length
 export ECO_CLOCK_SLEW = 60
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER_PERCENT = 1
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 200
 
 # Final report: M8 and M9 resistance for the drop analysis
