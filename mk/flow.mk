@@ -59,10 +59,32 @@ regrid:
 
 # ECO on the routed database: repair and global reroute (flow/eco.tcl), the
 # detailed routing in a process of its own (flow/eco_route.tcl), then the
-# final report and GDS again
+# final report and GDS again. eco_route.tcl writes its result back as
+# 6_1_fill.odb, so each step notes the checksum of what it started from or
+# wrote: a 6_1_fill.odb that is the ECO's own result is not repaired again,
+# and a repaired database made from the same 6_1_fill.odb, ECO script and
+# configuration is routed without repeating the repair (the routing takes
+# hours, and a run may stop in it)
+ECO_INPUT_SUM = cat $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/config.mk | md5sum | cut -d' ' -f1
+
 eco:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
+	@set -e; results=$(FLOW_RESULTS); \
+	filled=$$(md5sum < $$results/6_1_fill.odb | cut -d' ' -f1); \
+	if [ -f $$results/7_eco.done ] && [ "$$(cat $$results/7_eco.done)" = "$$filled" ]; then \
+	  echo "eco: 6_1_fill.odb is the ECO's own result (7_eco.done), so the ECO does not run again"; \
+	else \
+	  input=$$($(ECO_INPUT_SUM)); \
+	  if [ -f $$results/7_1_eco_repaired.odb ] && [ -f $$results/7_1_eco_repaired.input ] && \
+	     [ "$$(cat $$results/7_1_eco_repaired.input)" = "$$input" ]; then \
+	    echo "eco: 7_1_eco_repaired.odb was made from this 6_1_fill.odb, eco.tcl and config.mk, so the repair does not run again"; \
+	  else \
+	    rm -f $$results/7_1_eco_repaired.input; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco; \
+	    echo $$input > $$results/7_1_eco_repaired.input; \
+	  fi; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route; \
+	  md5sum < $$results/6_1_fill.odb | cut -d' ' -f1 > $$results/7_eco.done; \
+	fi
 	$(ORFS) do-6_report do-gds
 
 $(FLOW_PLACED_ODB):

@@ -54,7 +54,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
-| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. The ECO has not yet been run to its end on this design |
+| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. Checksums of its inputs and result (`7_1_eco_repaired.input`, `7_eco.done`) let a stopped ECO resume at its routing and keep a finished one from running again on its own result. The ECO has not yet been run to its end on this design |
 | `make adder-proof` | SAT proof that the SipHash adder of kit cells equals `a + b`; `make adder-proof-bad` must fail |
 | `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
 | `make signoff` | The whole flow to GDS, the ECO stage, the complete sign-off run with `--record`, and every own check with its bad case (hours) |
