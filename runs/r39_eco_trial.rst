@@ -19,7 +19,9 @@ What changed in the ECO
   halves (specification, Limits and checks).
 - Setup repair runs at every violating endpoint (the flow's
   ``TNS_END_PERCENT`` of 100, where r35's ECO repaired 10%) to a margin of
-  ``ECO_SETUP_MARGIN`` (5 ps), with the repairer's last pass.
+  ``ECO_SETUP_MARGIN``, with the repairer's last pass. This trial ran with
+  5 ps for setup and hold; the flow now sets 10 ps for both, since the
+  full reroute below lays every net anew.
 - ``flow/eco_route.tcl`` routes the whole design again from its global
   routes (see below).
 
@@ -118,7 +120,8 @@ length (3,589 um).
 A stress case on the same block, run through both ECO scripts with
 ``ECO_CLOCK_SLEW`` at 5 ps so that all 16 leaves split and hold repair added
 101 buffers (5.3% of the area), routed from 137 markers to 7 in four passes
-and kept 7 for the next passes; its end was not reached within the trial.
+and kept 7 for the next six passes, when the machine's memory guard stopped
+it together with the other trial processes; its end was not reached.
 
 Not run
 -------
@@ -126,6 +129,6 @@ Not run
 The full reroute of r35's repaired database (about 3.7 hours and 42 GB, by
 r35's own detailed routing) and a sign-off of its result were not run: the
 machine's memory holds one detailed routing at a time, and release run r38's
-routing had the machine. The repair step's figures above are from the run
-before the parasitics change; the repair step was not run again on r35's
-layout after it.
+routing had the machine. A run of the repair step with the margins of 10 ps
+that the flow now sets was stopped by the memory guard beside r38's routing,
+so the figures above are for margins of 5 ps.
