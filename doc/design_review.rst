@@ -142,3 +142,48 @@ The pass-through pins spread over the key-store row, the stage strips along the 
      - minor, documentation
      - Corrected in the specification (Floorplan)
      - This review
+
+Review of the ECO clock split and full reroute
+----------------------------------------------
+
+The ECO stage's clock-leaf split, its setup repair at every endpoint and its full reroute (specification, Limits and checks; run record ECO trial r39) were read against the requirements, the locked limits and trial r39 alone, without other run records. The review gave findings ER-1 to ER-6. Findings ER-1 to ER-3 are certain from the scripts and are fixed; ER-4 to ER-6 are risks that only a routed ECO can settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The split moves the leaf buffer to the centre of its half, off the site grid, and the ECO then locked every cell whose master had not changed, that buffer too, so the legalizer never placed it. The placement check in the routing step would have found it after about 3.7 hours of routing.
+     - serious, layout
+     - Only cells whose location and master are both unchanged are locked, and the repair step checks the placement before it writes its database
+     - ``check_placement`` in ``flow/eco.tcl``; the small-block run of both ECO scripts
+   * - ER-2
+     - Any clock net whose inputs are register clock pins qualified, so a clock gate driving its registers could be split, with every input of the copy joined to one of the gate's input nets.
+     - serious, functional
+     - Only nets driven by a buffer with one input are split
+     - ``flow/eco.tcl``; none of r35's five split leaves is behind a gate
+   * - ER-3
+     - Setup repair ran after hold repair and nothing repaired hold again, although its 289 threshold-voltage swaps and 41 upsizes on r35 take hold margin.
+     - moderate, timing
+     - A second bounded hold repair follows the setup repair
+     - ``flow/eco.tcl``; sign-off hold at FF on the ECO's result
+   * - ER-4
+     - Every split register's clock comes earlier. In trial r39 the worst hold at FF moved from -10.7 to -26.4 ps at the scan input launched from a split south leaf, about 25 ps at SS if the shift scales with insertion delay. The split leaves' registers arrive 408.4 to 437.2 ps at SS on r35 against a port-register mean of 431.4 ps, so a shift of more than 19 ps at the earliest of them (north_edge leaf 11) breaks the 42 ps port-register limit.
+     - serious, timing
+     - Both halves now take a BUFx12 in place of the leaf's BUFx24, so the driver's delay stays and only the halved wire makes the registers earlier
+     - Sign-off's clocks group and ``make check-skew`` on the ECO's result; not yet run
+   * - ER-5
+     - The repairer counts the split nets and the cells it adds as wires of no length, and the split leaves keep their whole extracted wire, so its view of hold and setup after the split is wrong in both directions. Trial r39's hold repair took 78 buffers in that view and 28 with placement estimates of the new nets.
+     - moderate, timing
+     - None in the flow yet. A second repair on a fresh extraction would need a second full reroute (about 3.7 hours)
+     - The ECO's own report after routing and sign-off slack
+   * - ER-6
+     - The full reroute lays every net anew. The margins of 10 ps rest on a figure of 7 ps from another block, and leaves just under the clock slew limit before the ECO may pass it after the reroute.
+     - moderate, timing
+     - None yet. Sign-off's clock slew and slack on the ECO's result decide whether the margins and the 60 ps threshold hold
+     - Sign-off on the ECO's result; not yet run

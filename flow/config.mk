@@ -132,7 +132,8 @@ export GRT_HOLD_MARGIN = 20
 
 # ECO on the routed database (make eco, flow/eco.tcl): clock nets split where
 # a register clock pin is over ECO_CLOCK_SLEW ps at the slow corner (60 ps is
-# about 56.6 ps at TT, whose limit is 60), slew and capacitance, hold to
+# about 56.6 ps at TT, whose limit is 60), each half on an
+# ECO_CLOCK_SPLIT_BUFFER (the leaves are BUFx24), slew and capacitance, hold to
 # ECO_HOLD_MARGIN ps within ECO_HOLD_BUFFER_PERCENT, setup at every endpoint to
 # ECO_SETUP_MARGIN ps in at most ECO_SETUP_PASSES passes, on extracted
 # parasitics at both corners. The margins of 10 ps cover the change of every
@@ -141,6 +142,7 @@ export GRT_HOLD_MARGIN = 20
 # after such a reroute), and the repairer counts its new nets as wires of no
 # length
 export ECO_CLOCK_SLEW = 60
+export ECO_CLOCK_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER_PERCENT = 1
 export ECO_SETUP_MARGIN = 10

@@ -85,6 +85,17 @@ proc eco_split_clock_nets {limit_ps} {
     if {$driver eq "" || !$registers || [llength $sinks] < 8} {
       continue
     }
+
+    # Only leaves driven by a buffer, never a clock gate
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     set sta_net [get_nets -quiet [$net getName]]
     if {[llength $sta_net] != 1} {
       error "ECO clock split: clock net [$net getName] not found in the timing graph"
@@ -100,13 +111,8 @@ proc eco_split_clock_nets {limit_ps} {
       continue
     }
     set buffer [$driver getInst]
-    set input ""
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "" || $input eq "NULL"} {
+    set input [[lindex $inputs 0] getNet]
+    if {$input eq "NULL"} {
       continue
     }
     # Halves along the longer side of the sinks' box
@@ -121,8 +127,16 @@ proc eco_split_clock_nets {limit_ps} {
     set half [expr {[llength $ordered] / 2}]
     set first [lrange $ordered 0 [expr {$half - 1}]]
     set second [lrange $ordered $half end]
+    # Each half gets a buffer of half the leaf's strength, so that the
+    # driver's delay stays and only the shorter wire makes the registers earlier
+    set half_master [[ord::get_db] findMaster $::env(ECO_CLOCK_SPLIT_BUFFER)]
+    if {$half_master eq "NULL"} {
+      error "ECO clock split: no cell $::env(ECO_CLOCK_SPLIT_BUFFER)"
+    }
     set name "eco_clock_split_$split"
-    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set leaf_master [[$buffer getMaster] getName]
+    $buffer swapMaster $half_master
+    set copy [odb::dbInst_create $block $half_master $name]
     set copy_net [odb::dbNet_create $block "${name}_net"]
     $copy_net setSigType CLOCK
     foreach iterm [$copy getITerms] {
@@ -150,8 +164,8 @@ proc eco_split_clock_nets {limit_ps} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
     }
-    puts [format "ECO clock split: %s (%d register clock pins, %.1f ps at the slow corner) and %s take %d and %d" \
-      [$buffer getName] [llength $sinks] $worst $name [llength $first] [llength $second]]
+    puts [format "ECO clock split: %s (%s, %d register clock pins, %.1f ps at the slow corner) and %s, both %s, take %d and %d" \
+      [$buffer getName] $leaf_master [llength $sinks] $worst $name [$half_master getName] [llength $first] [llength $second]]
     incr split
   }
   global_connect
@@ -198,11 +212,26 @@ foreach inst $crossing_buffers {
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
 
-# Legalize with only new and resized cells free to move
+# Hold again, since the setup repair's swaps and sizes take hold margin
+foreach inst $crossing_buffers {
+  $inst setDoNotTouch 0
+}
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "ECO hold repair after setup stopped: $message"
+}
+foreach inst $crossing_buffers {
+  $inst setDoNotTouch 1
+}
+
+# Legalize with only new, moved and resized cells free to move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -212,6 +241,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # Nets whose cells are new, resized or moved lose their wires and are routed again
 set touched {}

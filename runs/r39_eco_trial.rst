@@ -123,6 +123,22 @@ A stress case on the same block, run through both ECO scripts with
 and kept 7 for the next six passes, when the machine's memory guard stopped
 it together with the other trial processes; its end was not reached.
 
+Changes after the trial
+-----------------------
+
+A review of the change (design review, Review of the ECO clock split and
+full reroute) found that the trial's script locked the moved leaf buffers
+where the split put them, off the site grid (ER-1), would have split a net
+driven by a clock gate (ER-2), did not repair hold after the setup repair
+(ER-3), and that the split makes the moved registers' clocks earlier by
+enough to threaten the 42 ps port-register limit (ER-4). The ECO now locks
+only cells whose location and master are both unchanged and checks the
+placement before writing, splits only nets driven by a one-input buffer,
+repairs hold again after setup, and drives each half with a BUFx12 in place
+of the leaf's BUFx24. Both ECO scripts of this version ran on the small
+block (16 splits with a 5 ps threshold, second hold pass, placement check);
+they have not run on r35's layout.
+
 Not run
 -------
 
