@@ -275,7 +275,7 @@ The spread of the core clock over all flip-flops must be at most 80 ps at SS and
      - 1,531
      - 1,325
 
-The clock slew at a register's clock pin must be at most 60 ps at TT (sign-off's clocks check). The two strip taps, ``north_edge`` and ``south``, each clock one row of 522 registers, and the builder's leaves there take 40 to 45 registers along 60 to 97 um of the strip. On the routed layout of release run r35 two south leaves reached 66.4 and 63.9 ps at TT. The ECO stage (``flow/eco.tcl``) therefore splits every clock net whose register clock pins are over 60 ps at the slow corner on extracted parasitics, which is about 56.6 ps at TT on r35's layout: a second buffer, fed from the same parent net, takes the half of the registers beyond the median along the net's longer side, each half is driven by a ``BUFx12_ASAP7_75t_L`` in place of the leaf's ``BUFx24_ASAP7_75t_L``, and each buffer stands at the centre of its half. No register changes tree level, and with half the strength on half the load the driver's delay stays, so only the shorter wire makes the registers earlier. Only leaves driven by a buffer are split, never a clock gate. On r35's layout this split five leaves, three of the south tap and two of ``north_edge`` (trial r39, run record ECO trial r39). Their new nets have no extracted parasitics until the layout is routed again, and the ECO's repair counts them, and the nets of the cells it adds, as wires of no length.
+The clock slew at a register's clock pin must be at most 60 ps at TT (sign-off's clocks check). The two strip taps, ``north_edge`` and ``south``, each clock one row of 522 registers, and the builder's leaves there take 40 to 45 registers along 60 to 97 um of the strip. On the routed layout of release run r35 two south leaves reached 66.4 and 63.9 ps at TT. The ECO stage (``flow/eco.tcl``) therefore splits every clock net whose register clock pins are over 60 ps at the slow corner on extracted parasitics, which is about 56.6 ps at TT on r35's layout: a second buffer, fed from the same parent net, takes the half of the registers beyond the median along the net's longer side, each half is driven by a ``BUFx12_ASAP7_75t_L`` in place of the leaf's ``BUFx24_ASAP7_75t_L`` (a leaf buffer no larger than that keeps its size), and each buffer stands at the centre of its half. No register changes tree level, and with half the strength on half the load the driver's delay stays, so only the shorter wire makes the registers earlier. Only leaves driven by a buffer are split, never a clock gate. On r35's layout this split five leaves, three of the south tap and two of ``north_edge`` (trial r39, run record ECO trial r39). Their new nets have no extracted parasitics until the layout is routed again, and the ECO's repair counts them, and the nets of the cells it adds, as wires of no length.
 
 Test
 ----

@@ -133,9 +133,17 @@ proc eco_split_clock_nets {limit_ps} {
     if {$half_master eq "NULL"} {
       error "ECO clock split: no cell $::env(ECO_CLOCK_SPLIT_BUFFER)"
     }
-    set name "eco_clock_split_$split"
+    set index $split
+    while {[$block findInst "eco_clock_split_$index"] ne "NULL" || [$block findNet "eco_clock_split_${index}_net"] ne "NULL"} {
+      incr index
+    }
+    set name "eco_clock_split_$index"
     set leaf_master [[$buffer getMaster] getName]
-    $buffer swapMaster $half_master
+    if {[$half_master getWidth] < [[$buffer getMaster] getWidth]} {
+      $buffer swapMaster $half_master
+    } else {
+      set half_master [$buffer getMaster]
+    }
     set copy [odb::dbInst_create $block $half_master $name]
     set copy_net [odb::dbNet_create $block "${name}_net"]
     $copy_net setSigType CLOCK
