@@ -98,3 +98,25 @@ set stream [open $report]
 set lines [llength [split [read $stream] "\n"]]
 close $stream
 puts "ECO after: electrical report of $lines lines in eco_after_electrical.rpt"
+
+# Register clock pins against the split threshold, and the router's markers
+set clock_worst 0
+set clock_over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_worst} {
+    set clock_worst $slew
+  }
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    incr clock_over
+  }
+}
+puts [format "ECO after: clock pins %.1f ps at worst, %d over %s ps at the slow corner" $clock_worst $clock_over $::env(ECO_CLOCK_SLEW)]
+set markers 0
+set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+if {$changed > 0} {
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+puts "ECO after: $markers router markers in eco_route_drc.rpt"
