@@ -49,12 +49,16 @@ Detailed route
 Detailed routing started at 12:11. It was held (SIGSTOP, 1.5 GB resident)
 from 12:12 to 13:35 while trial r39 tried to route an ECO database, since
 the machine's memory holds one detailed routing at a time, and then went on
-(run record ECO trial r39). Its figures are not in yet.
+(run record ECO trial r39). Its first pass took 1 h 6 min and ended with
+29,979 markers (r35: 30,311), at 37.1 GB (peak 39.2 GB). The rest of its
+figures are not in yet.
 
 What follows
 ------------
 
-The clone will be brought to the commit that holds the new ECO stage before
-its ECO stage starts; no stage before the ECO reads that change. The ECO's
+The clone was brought from 99586cd to the commits that hold the new ECO
+stage and CI's quick placement while its detailed routing ran; no stage
+before the ECO reads those changes, and the ORFS make that runs the
+routing had read its configuration before. The ECO's
 full detailed routing (about 3.7 hours) and sign-off (about 1.7 hours) then
 follow.
