@@ -50,8 +50,21 @@ Detailed routing started at 12:11. It was held (SIGSTOP, 1.5 GB resident)
 from 12:12 to 13:35 while trial r39 tried to route an ECO database, since
 the machine's memory holds one detailed routing at a time, and then went on
 (run record ECO trial r39). Its first pass took 1 h 6 min and ended with
-29,979 markers (r35: 30,311), at 37.1 GB (peak 39.2 GB). The rest of its
-figures are not in yet.
+29,979 markers (r35: 30,311), at 37.1 GB (peak 39.2 GB).
+
+At 14:50 the routing was held again to time CI without other processes on
+the cores. Held, it kept 40 GB resident, CI's bench and synthesis then ran
+short of memory, and at 14:59, in its second pass, the kernel's OOM killer
+stopped the routing (``Command terminated by signal 9`` after 2 h 47 min),
+not CI. The run's processes had inherited an OOM score adjustment of 800
+from the shell that started them, the value meant for trial processes, and
+it cannot be lowered on this machine, so they had no protection. Detailed
+routing was started again from the kept global-route database at 15:20.
+
+The clone's update had changed one comment in ``flow/grt_pre.tcl``, which
+the global-route stage names as an input, so make started that stage
+again. It was stopped, and the global-route database was kept and given a
+new date (``touch``) instead, since no line that runs had changed.
 
 What follows
 ------------
