@@ -64,7 +64,7 @@ Timing-driven global placement had buffered that net while the stage stood at
 the south pins, and ``flow/pass_stages.tcl`` moved the flip-flop and the port
 buffer north but not the buffer between them. It now moves every one-input,
 one-output cell between a pin and its flip-flop (1,044 cells a stage in
-``ks2``, against 522 port buffers before). ``ks2`` meets the issue's bound of
+``ks2``, against 522 port buffers before). ``ks2`` meets the placed-timing bound of
 -42 ps (5% of 840 ps).
 
 Routability mode
