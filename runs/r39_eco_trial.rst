@@ -3,8 +3,8 @@ Trial r39: the ECO stage on release run r35's routed layout
 
 Release run r35's ECO stage never routed: its detailed routing reached
 1,418,340 markers and 44 GB at 20% of its first pass and was stopped (run
-record Release run r35: ECO stage and sign-off). Trial r39 ran the ECO of
-this commit on a copy of r35's filled database (``6_1_fill.odb``, commit
+record Release run r35: ECO stage and sign-off). Trial r39 ran the new ECO
+(its version of commit 3ee9f9b) on a copy of r35's filled database (``6_1_fill.odb``, commit
 c928930's flow) to find out why, and to add the repair that r35's figures
 call for: the stage-two clock leaves over the clock slew limit, and setup at
 every violating endpoint rather than the worst tenth.
