@@ -175,7 +175,7 @@ The ECO stage's clock-leaf split, its setup repair at every endpoint and its ful
    * - ER-4
      - Every split register's clock comes earlier. In trial r39 the worst hold at FF moved from -10.7 to -26.4 ps at the scan input launched from a split south leaf, about 25 ps at SS if the shift scales with insertion delay. The split leaves' registers arrive 408.4 to 437.2 ps at SS on r35 against a port-register mean of 431.4 ps, so a shift of more than 19 ps at the earliest of them (north_edge leaf 11) breaks the 42 ps port-register limit.
      - serious, timing
-     - Both halves now take a BUFx12 in place of the leaf's BUFx24, so the driver's delay stays and only the halved wire makes the registers earlier
+     - Both halves now take a BUFx12 in place of the leaf's BUFx24, so the driver's delay stays and only the halved wire makes the registers earlier. Read from the kit's LVT Liberty at SS with a 40 ps input slew, a BUFx24 rises in 43.7 ps into 43 fF (about 40 clock pins and 94 um of wire, estimated), a BUFx12 in 42.4 ps into half of that, and a BUFx24 in 37.6 ps
      - Sign-off's clocks group and ``make check-skew`` on the ECO's result; not yet run
    * - ER-5
      - The repairer counts the split nets and the cells it adds as wires of no length, and the split leaves keep their whole extracted wire, so its view of hold and setup after the split is wrong in both directions. Trial r39's hold repair took 78 buffers in that view and 28 with placement estimates of the new nets.
