@@ -136,8 +136,54 @@ only cells whose location and master are both unchanged and checks the
 placement before writing, splits only nets driven by a one-input buffer,
 repairs hold again after setup, and drives each half with a BUFx12 in place
 of the leaf's BUFx24. Both ECO scripts of this version ran on the small
-block (16 splits with a 5 ps threshold, second hold pass, placement check);
-they have not run on r35's layout.
+block (16 splits with a 5 ps threshold, second hold pass, placement check,
+full reroute from 73 markers to 0 in three passes).
+
+The repair step of this version, with the flow's margins of 10 ps, then ran
+on r35's layout at three threads (30 minutes, beside release run r38's
+routing):
+
+.. code-block:: text
+
+   ECO clock split: clkbuf_leaf_6_clk_tap_south (BUFx24_ASAP7_75t_L, 40 register clock pins, 70.3 ps at the slow corner) and eco_clock_split_1, both BUFx12_ASAP7_75t_L, take 20 and 20
+   ECO: 5 clock nets split
+   [INFO RSZ-0046] Found 424 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -26.052 | -233.710 | u_key_store.channel[1].write_data[16]$_DFFE_PP_/SI
+       final |       0 |     428 |            0 |    +0.1% |  10.008 |   0.000 | u_table_update.history_tuple[3][258]$_DFFE_PP_/SI
+   [INFO RSZ-0094] Found 373 endpoints with setup violations.
+       final |       0 |     423 |        0 |      0 |    15 |    +0.0% |    8.368 |    -4783.2 |        0.0 |      8 | u_lookup_ingress.ingress_tuple\[244\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 423 instances: 68 up, 0 up match, 0 down, 355 VT
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   Total Placement Failures:          0
+   ECO: 1885 nets touched, 1438 wires removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair step on r35's layout
+     - First run (margins 5 ps, BUFx24 halves)
+     - After the review (margins 10 ps, BUFx12 halves)
+   * - Worst hold at the start of hold repair
+     - -26.357 ps
+     - -26.052 ps
+   * - Hold buffers
+     - 78
+     - 428, then 1 after the setup repair
+   * - Setup, repairer's view, after repair
+     - +2.8 ps, 17 endpoints under the margin
+     - +8.4 ps, 8 endpoints under the margin
+   * - Cells resized by setup repair
+     - 330 (41 up, 289 VT)
+     - 423 (68 up, 355 VT)
+   * - Nets touched
+     - 995
+     - 1,885
+
+The half-strength buffers moved the worst hold at the start by 0.3 ps, so
+the step from -10.7 ps before the split to -26 ps is not the halves' drive.
+Its cause was not found in this trial. Legalization moved 864 cells by at
+most 7.8 um, and the placement check passed. The repaired database was not
+routed.
 
 Not run
 -------
@@ -145,6 +191,6 @@ Not run
 The full reroute of r35's repaired database (about 3.7 hours and 42 GB, by
 r35's own detailed routing) and a sign-off of its result were not run: the
 machine's memory holds one detailed routing at a time, and release run r38's
-routing had the machine. A run of the repair step with the margins of 10 ps
-that the flow now sets was stopped by the memory guard beside r38's routing,
-so the figures above are for margins of 5 ps.
+routing had the machine. A first run of the repair step with margins of
+10 ps was stopped by the memory guard beside r38's routing; the second is
+the one above.

@@ -43,3 +43,4 @@ r36,r36_crossing_layers.rst,global-route stage of the flow with the crossing net
 r37,r36_crossing_layers.rst,tree step with a 30 um leaf-cluster diameter on r35's placement (trial; not taken; stage-two clock-pin slew 35.3 ps against 47.2 ps on placement parasitics at TT; worst clock-pin slew of the block 54.7 ps against 49.6 ps),c928930 + diameter,,,,,,,,
 r38,r38_release_run.rst,global route of release run r38 (crossings routed globally as clock nets; 12 extra iterations; -23.1 ps after the bounded setup repair; hold repair stopped at its 1% bound after 1093 buffers; detailed routing in progress),99586cd,,,,-23.1,,,0,
 r39,r39_eco_trial.rst,ECO repair step on r35's routed layout (trial; 5 clock leaves split; 78 hold buffers; setup repaired at all 292 endpoints to +2.8 ps in the repairer's view with split and new nets taken as wires of no length; routing only the changed nets ran out of memory in three ways; not routed),c928930 + ECO,,,,2.8,,,,
+r39b,r39_eco_trial.rst,ECO repair step after its review on r35's routed layout (trial; margins 10 ps; 5 leaves split onto BUFx12 halves; 428 + 1 hold buffers; setup at all 373 endpoints to +8.4 ps in the repairer's view; 1885 nets touched; placement check passed; not routed),c928930 + ECO,,,,8.4,,,,
