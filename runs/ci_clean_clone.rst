@@ -107,3 +107,29 @@ Design 14 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed,
 and the flow's constraint, supply and macro checks on the placed database and
 the bump-map comparison passed. ``make ci`` as one command has therefore not
 passed on 327c7c6 yet, and no run without other load was made of this flow.
+
+Commit 01f2b89, unloaded
+------------------------
+
+The check ran from a fresh clone of commit 01f2b89 (CI's quick placement of
+af90183 and the ECO stage of c8cf219) with an empty HOME and ``CI=true``, on a
+machine that had just started, with no other run on its cores or in its
+memory: ``/usr/bin/time -v bash .ci/run`` from 19:37:51 to 19:48:40.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL glassfish_ft (not signed off): 5 passed; ...
+   Floorplan check: all passed
+   function checks exit 0, flow and early checks exit 0
+   ci: 2 passed, 0 failed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 10:49.07
+   Maximum resident set size (kbytes): 2448680
+   Exit status: 0
+
+The whole check, with its package installation, took 10 min 49 s (user time
+2,752 s, 442% of one core, at most 2.4 GB in one process), within the
+20-minute aim. Synthesis took 2 min 16 s and the quick global placement
+2 min 2 s of the flow's logged steps. Early sign-off passed 5 of 5 (lock,
+placement, exceptions, constrained, sdc), and the function group's five
+(lock, design, bench, coverage, mutants) passed with the bench's 595.2 Mpps
+and 14-cycle latency.

@@ -25,7 +25,7 @@ Every figure below is from release run r35 (commit c928930 with the ECO stage of
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 42,424 RTL compare points rest on 20,000 random cycles) | r35 sign-off | met |
 | Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r35 sign-off | met |
 | Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r35 sign-off | met |
-| CI | under 20 minutes | 17 min 17 s with two flow runs and a routing probe beside it (load 10 to 20 on 15 cores); 23 min 56 s with no other process on the cores but a held routing run keeping 40 GB of the 48 GB, where synthesis took 10 min 11 s with 225 s of system time against 3 min 30 s; a run on an unloaded machine has not been timed | `bash .ci/run` with an empty HOME on a clean clone carrying af90183's quick CI placement, then on a clean clone of 98eeefd (before it: 24 min 40 s on 99586cd) | open: not timed unloaded |
+| CI | under 20 minutes | 10 min 49 s on a machine that had just started, with no other run beside it (earlier: 17 min 17 s with two flow runs and a routing probe beside it; 23 min 56 s beside a held routing run that kept 40 GB of the 48 GB) | `bash .ci/run` with an empty HOME on a clean clone of 01f2b89 (`runs/ci_clean_clone.rst`) | met |
 | Global route | no overflow | 0 after 12 extra iterations | r35 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -78.2 ps at SS (195 endpoints), +81.3 ps at TT, +124.3 ps at FF; hold +3.3 ps at SS, -5.0 ps at TT, -10.7 ps at FF (5 endpoints) | r35 sign-off, no ECO | open (`signoff/pending` slack) |
 | Slew and capacitance | Liberty limits | 237 pins over slew at SS (worst 959.4 ps), 195 of them at pass-through crossings; no capacitance miss | r35 sign-off, no ECO | open (`signoff/pending` electrical) |
