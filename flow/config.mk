@@ -119,11 +119,9 @@ export MAX_ROUTING_LAYER = M7
 # and hold to GRT_HOLD_MARGIN ps within GRT_HOLD_BUFFER_PERCENT, each followed
 # by an incremental reroute of the changed nets
 export SKIP_INCREMENTAL_REPAIR = 1
-# The pass-through crossings are routed globally as clock nets, and the clock
-# nets on GRT_CLOCK_LAYERS in place of the platform's M4 to M7
+# The pass-through crossings are routed globally as clock nets (M4 to M7)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-export GRT_CLOCK_LAYERS = M6-M7
 export GRT_REPAIR_PASSES = 300
 export GRT_HOLD_BUFFER_PERCENT = 1
 export GRT_HOLD_MARGIN = 20

@@ -23,8 +23,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 745 "$restored crossing nets are signal nets again"
-# and the clock layers are the platform's again (flow/grt_pre.tcl)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 proc reroute_changed {} {
   global_route -start_incremental
