@@ -75,3 +75,11 @@ before the ECO reads those changes, and the ORFS make that runs the
 routing had read its configuration before. The ECO's
 full detailed routing (about 3.7 hours) and sign-off (about 1.7 hours) then
 follow.
+
+End of the run
+--------------
+
+The machine that held the run's clone was replaced while its detailed
+routing was in its fifth pass (3 markers at 19:14, read from its log), and
+the run's databases went with it. No later figure of r38 exists; release run
+r40 started again from an empty build (run record Release run r40).

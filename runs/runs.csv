@@ -17,7 +17,7 @@ r15,r15_trial_key_compare.rst,detailed place,4fb027b (trial branch),,,,-77.1,-28
 r16,r16_first_signoff.rst,routed GDS and whole sign-off run (SIGNOFF FAIL),1ba345d,79865,13477,54.2,-746.7,-84230,-17.4,0,205
 r17,r16_first_signoff.rst,global route with repair (experiment from r14's tree database),1ba345d,,,,-144.1,,,,
 r18,r18_grid_trial.rst,power-grid trials on r14's placed database (drop analysis only),1ba345d,,,,,,,,
-r19,r19_key_store_join.rst,detailed place; cells at synthesis, area and utilization at global placement (variant ks2; ks -55.4 ps and ksr -57.4 ps on the stage-one fault),45d44ab,79737,12480,52.7,-28.5,-341,,,
+r19,r19_key_store_join.rst,"detailed place; cells at synthesis, area and utilization at global placement (variant ks2; ks -55.4 ps and ksr -57.4 ps on the stage-one fault)",45d44ab,79737,12480,52.7,-28.5,-341,,,
 r20,r21_release_run.rst,global place (stopped in the clock-tree step: congestion estimate 581),45d44ab,,,,-45.6,-842,,,
 r21,r21_release_run.rst,detailed place,45d44ab,,,,-20.8,-161,,,
 r21,r21_release_run.rst,clock tree (placement parasitics),45d44ab,,,,-37.6,,-7.6,,
@@ -44,3 +44,5 @@ r37,r36_crossing_layers.rst,tree step with a 30 um leaf-cluster diameter on r35'
 r38,r38_release_run.rst,global route of release run r38 (crossings routed globally as clock nets; 12 extra iterations; -23.1 ps after the bounded setup repair; hold repair stopped at its 1% bound after 1093 buffers; detailed routing in progress),99586cd,,,,-23.1,,,0,
 r39,r39_eco_trial.rst,ECO repair step on r35's routed layout (trial; 5 clock leaves split; 78 hold buffers; setup repaired at all 292 endpoints to +2.8 ps in the repairer's view with split and new nets taken as wires of no length; routing only the changed nets ran out of memory in three ways; not routed),c928930 + ECO,,,,2.8,,,,
 r39b,r39_eco_trial.rst,ECO repair step after its review on r35's routed layout (trial; margins 10 ps; 5 leaves split onto BUFx12 halves; 428 + 1 hold buffers; setup at all 373 endpoints to +8.4 ps in the repairer's view; 1885 nets touched; placement check passed; not routed),c928930 + ECO,,,,8.4,,,,
+r40,r40_release_run.rst,global route of release run r40 with the clock nets and crossings on M6 and M7 (commit 1729792; overflow not removed after 30 extra iterations; GRT-0273 took the trunk's non-default rule off; stopped after 55 minutes; reverted by d1fc3b7),1729792,,,,,,,not removed,
+r40g,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database (six threads; 12 extra iterations; -23.1 ps after the bounded setup repair; hold +9.5 ps at FF on the estimate; 28 crossing loads over 320 ps on the estimate; adopted by r40 for its detailed routing),d1fc3b7,,,,-23.1,,9.5,0,

@@ -1,0 +1,135 @@
+Release run r40: commit 1729792, global route of d1fc3b7, in progress
+=====================================================================
+
+Release run r40 is ``make signoff THREADS=8`` in a clean clone of commit
+1729792, started at 19:51:32 with an empty ``build/`` and an empty HOME on a
+machine that had just started (no database of an earlier run was on it).
+Commit 1729792 routed the clock nets and the pass-through crossings globally
+on M6 and M7 only. That global route did not converge, and the run went on
+from the global route of the flow without that change (commit d1fc3b7),
+made in parallel on a copy of the run's own tree database (below). This record
+holds what the run has reached; it is not finished.
+
+A clone of 01f2b89 had been started at 19:48:59 and was stopped in synthesis
+at about 19:51 to take commit 1729792; no stage of it is used.
+
+Synthesis to the tree
+---------------------
+
+The flow's own stage table (elapsed seconds, peak MB):
+
+.. code-block:: text
+
+   3_3_place_gp                     690           2214 05ee5bfb9dedb76f8de9
+   3_4_place_resized                175           1355 b3fa54be8978197e4bd8
+   3_5_place_dp                     126           1430 019fc1fdc7e880225396
+   4_1_cts                         2830           3864 73e0e77b70c0f03e68b3
+
+Placement repair ended at ``worst slack max -0.8`` and the tree step with
+``Tap balance: 42 pad buffers on 12 taps, tap means spread over 15.8 ps at
+the slow corner and 12.8 ps at the fast one``: the figures of release runs
+r35 and r38, as they must be, since no stage before global routing changed
+(run record Release run r38). The tree step's hold repair stopped at
+``RSZ-0060`` after 3,062 buffers, and the hold fix at the load pins then
+added 3,722 buffers (2,940 pins under the 10 ps margin, worst -27.4 ps, 83
+left for want of setup margin). Synthesis to the end of the tree step took
+69 minutes.
+
+Global route on M6 and M7 (commit 1729792), stopped
+---------------------------------------------------
+
+Commit 1729792 set ``set_routing_layers -clock M6-M7`` in the global route's
+first hook (``GRT_CLOCK_LAYERS``), so that the 522 crossing nets, which are
+clock nets for the global route alone, would run vertically on M7 (12.5
+ohm/um in the platform's RC table) rather than M5 (19.3 ohm/um), where trial
+r36 had put about two thirds of their vertical length. This OpenROAD has one
+layer range for all clock nets, so the tree's nets took M6 and M7 too.
+
+.. code-block:: text
+
+   [INFO FLW-0743] 522 crossing nets routed globally on the clock layers
+   [INFO FLW-0746] clock nets and crossings routed globally on M6-M7
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 30/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_trunk_north_edge_0
+
+The router ran its extra iterations at 1.5 to 2.5 minutes each (read from the iteration count at 21:22, 21:33, 21:38 and 21:45) and had not
+removed its overflow after the 30th; it then began to take the tree trunk's
+non-default rule off to make room. With the platform's clock layers (M4 to
+M7) the same router finishes in 413 s after 12 extra iterations. The step
+was stopped at 21:56, after 55 minutes. The lines above were read from its
+log while it ran; the log itself was not kept when the step was stopped, so
+the overflow by layer at the end was not read. Commit d1fc3b7 reverts the
+change.
+
+The cause is not traced gcell by gcell. The likely one: every leaf net of
+the tree, 13,212 register clock pins, must climb from M1 to M6 in the gcell
+of each pin and run on M6 and M7, whose resources the grid already reduces by
+32% (the router's own table: M6 1,419,776 of 2,092,381, M7 1,431,392 of
+2,120,895), and the register strips of the pass-through stages put 522 clock
+pins and 522 crossings into 6.48 um of height each.
+
+Global route of d1fc3b7 (the platform's clock layers)
+-----------------------------------------------------
+
+The flow's global-route stage of commit 72dbf39, whose flow files equal
+d1fc3b7's, ran on six threads in a trial clone from a copy of r40's
+``4_cts.odb`` and ``4_cts.sdc``, started at 21:01:53 beside r40's own global
+route:
+
+.. code-block:: text
+
+   [INFO FLW-0743] 522 crossing nets routed globally on the clock layers
+   Took 546 seconds: pin_access
+   Total          9262870       1751546           18.91%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1180153 um
+   [INFO FLW-0745] 522 crossing nets are signal nets again
+   worst slack max -190.0
+   worst slack max -72.2
+   worst slack max -23.1
+   [INFO RSZ-0046] Found 10416 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1093 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   5_1_grt                         2654           5166 ea99d7534db7e93a878b
+
+No overflow after 12 extra iterations, and every figure above equal to those
+of trial r36 and release run r38, whose global routes started from r35's
+tree database, which r40's tree step reproduced in its figures. A probe on the
+result (global-route parasitics, slow corner, ``5_1_grt.sdc``; script outside
+the repository):
+
+.. code-block:: text
+
+   CROSS loads 522 mean 254.7 worst 442.6 at _071498_/A over320 28
+   CROSS guides: M1 1190160 M2 1242030 M3 2061120 M4 5020488 M5 94906692 M6 3079140 M7 38443080
+   CLKPIN worst slow slew 79.7 at u_pass_through.stage_one[29]$_DFF_P_/CLK; over 60 ps: 125
+   worst slack max -23.1
+   worst slack min 9.5
+
+The crossings thus keep r36's 28 loads over the 320 ps slew limit on this
+estimate. The clock-pin figure is the slow corner on global-route
+parasitics; sign-off's clock slew limit is 60 ps at TT, and the ECO splits
+leaves at 60 ps at the slow corner on extracted parasitics.
+
+Commit d1fc3b7 was then pulled into r40's clone, so that its flow files are
+those of d1fc3b7. The trial's ``5_1_grt.odb`` and ``5_1_grt.sdc``, its log
+and its congestion reports were copied into r40's build and given a new
+date; make's question mode (``-q``) on the global-route database then
+answered up to date, and ``make signoff THREADS=8`` was started again at
+22:12 and went on with detailed routing. From the global route on, r40 is
+therefore the flow of d1fc3b7, with its global route made on six threads.
+
+Before that restart, a ``make -n signoff`` in the clone, meant only to print
+what make would run, ran the recipe lines that call make and ``signoff``
+themselves, as make does for such lines under ``-n``; sign-off found no
+final database and reported errors, and wrote nothing but its own output
+folder, which was removed before the restart.
+
+What follows
+------------
+
+Detailed routing (about 3.7 hours by r35's), fill and the final report, the
+ECO stage with its full reroute (about 3.7 hours), sign-off (about 1.7
+hours) and the own checks: more than one working session. Each stage is kept
+on disk, so ``make signoff THREADS=8`` in the same clone goes on from the
+last finished one.
