@@ -111,6 +111,50 @@ estimate. The clock-pin figure is the slow corner on global-route
 parasitics; sign-off's clock slew limit is 60 ps at TT, and the ECO splits
 leaves at 60 ps at the slow corner on extracted parasitics.
 
+Where the 28 crossings lie
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes on this global-route database (its guides and its instances, read
+with ``read_db`` alone; scripts outside the repository) show where the 28
+crossing loads over the limit come from. 24 of them stand at x 158 to 197
+um (bits 146 to 234), under key-store channel 1 (x 172.2 to 188.4 um between
+``channel[1]``'s two slices) and the slices on each side of it; two (bits 83
+and 85) stand at x 131 to 132 um, at the east edge of channel 0, and two
+(bits 16 and 33) at the west end. The guide lengths by layer of every
+fourth bit there (in um, the long side of each guide box summed):
+
+.. code-block:: text
+
+   148 pass_cross_net_148 drv 159.1 262.2 M2=1 M3=1 M4=1 M5=23 M6=3 M7=234
+   164 pass_cross_net_164 drv 166.1 262.2 M2=1 M3=1 M4=1 M5=55 M6=12 M7=201
+   176 pass_cross_net_176 drv 171.2 262.2 M2=1 M3=1 M4=42 M5=221 M6=2 M7=37
+   180 pass_cross_net_180 drv 173.0 261.9 M2=1 M3=1 M4=43 M5=212 M6=3 M7=45
+   196 pass_cross_net_196 drv 180.0 261.6 M2=1 M3=1 M4=40 M5=256 M6=1 M7=0
+   208 pass_cross_net_208 drv 185.1 261.6 M2=1 M3=1 M4=27 M5=256 M6=26 M7=0
+   228 pass_cross_net_228 drv 193.8 261.9 M2=1 M3=1 M4=11 M5=255 M6=10 M7=0
+   232 pass_cross_net_232 drv 195.6 262.2 M2=1 M3=1 M4=1 M5=2 M6=19 M7=254
+
+A crossing with its 255 um on M7 stays within the limit; one with 200 um or
+more on M5 and 20 to 40 um of M4 jogs does not. At y = 100 um, the middle
+of the row, 183 signal nets other than the crossings hold M7 guides between
+x 170 and 198 um, and one crossing does. They are the nets of channel 1's
+cells, which fill the channel far beyond its own logic. The cells standing
+in each channel (x between the slices' facing edges, y over the row):
+
+.. code-block:: text
+
+   ch0 cells 3415 area 533 um2: synthesis gates 1980, place* 505, u_table_update 319, u_key_store 177, hold* 146, u_lookup_stages 120, ...
+   ch1 cells 6831 area 1015 um2: synthesis gates 4320, place* 985, u_table_update 961, hold* 214, u_key_store 85, u_lookup_stages 78, ...
+   ch2 cells 2221 area 353 um2: synthesis gates 1282, place* 311, u_key_store 249, hold* 124, u_table_update 118, ...
+   ch3 cells 143 area 24 um2: place* 36, synthesis gates 35, hold* 25, u_key_store 12, ...
+
+Of channel 1's 961 ``u_table_update`` cells, 781 are registers of
+``history_tuple`` (of 1,480) and 180 of ``f_tuple`` (of 296): the table
+update's tuple history, which the placer drew into the channel. Channel 3,
+with only its own logic, holds 24 um2 of cells. The remaining electrical
+miss of the crossings thus comes from logic other than the channel's own in
+key-store channel 1, which no stage of the flow keeps out of the channels.
+
 Commit d1fc3b7 was then pulled into r40's clone, so that its flow files are
 those of d1fc3b7. The trial's ``5_1_grt.odb`` and ``5_1_grt.sdc``, its log
 and its congestion reports were copied into r40's build and given a new
