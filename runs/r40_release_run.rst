@@ -169,6 +169,61 @@ themselves, as make does for such lines under ``-n``; sign-off found no
 final database and reported errors, and wrote nothing but its own output
 folder, which was removed before the restart.
 
+Detailed route
+--------------
+
+Detailed routing started at about 22:12 on eight threads. Pin access took
+9 min 16 s. The first pass:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 19920 violations.
+   [INFO DRT-0267] cpu time = 06:52:09, elapsed time = 00:54:23, memory = 37761.21 (MB), peak = 39470.34 (MB)
+
+19,920 markers after the first pass, against 29,979 in r38 and 30,311 in
+r35, whose global routes had the same overflow, wire length and slack;
+why this pass ended with a third fewer was not read.
+
+Trial r41: the channels kept free of other logic
+------------------------------------------------
+
+To test whether the channel logic is the cause, a trial clone placed r40's
+floorplan again (from ``2_1_floorplan.odb``, six threads) with a hard
+placement blockage over the middle of each key-store pin channel, added to
+``flow/placement_guides.tcl`` by a local change that was not committed: only
+a strip of 3.0 um beside each slice's pin edge, inside the 1.08 um halo,
+stayed open for the channel's own logic.
+
+.. code-block:: text
+
+   [INFO FLW-0748] Channel between u_key_store.channel\[1\].u_slice_low.u_ram and u_key_store.channel\[1\].u_slice_high.u_ram: cells kept out of x 176.318 to 184.358
+   3_3_place_gp                     613           2215 30d12c2e98911fceca20
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -116.590 |    -2818.5 |   -14426.2 |    352 | u_table_update.occupancy\[9\]$_SDFFE_PP0P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -88.4
+   Tap balance: 45 pad buffers on 11 taps, tap means spread over 11.7 ps at the slow corner and 19.2 ps at the fast one
+
+The channels emptied as meant (cells in each channel after detailed
+placement, against r40's global-route database above):
+
+.. code-block:: text
+
+   ch0 cells 711 area 112 um2: synthesis gates 369, place* 171, u_key_store 93, u_table_update 46, ...
+   ch1 cells 1193 area 185 um2: synthesis gates 619, place* 301, u_key_store 131, u_table_update 93, ...
+   ch2 cells 646 area 103 um2: synthesis gates 363, place* 146, u_key_store 88, ...
+   ch3 cells 44 area 12 um2: wire* 33, place* 7, load_slew* 4
+
+but placement repair ended at -88.4 ps against r40's -0.8 ps, on the age
+scrubber's ``expired`` and the table update's ``occupancy`` registers,
+whose logic the placer had kept in the channels beside the key-store read
+data. The trial was stopped in its tree step at 23:23, when r40's detailed
+routing held 37.8 GB and less than 4 GB of the machine's memory was free, so
+its global route, which would show the crossings, was not reached. A hard
+keep-out over the whole middle of every channel is therefore not the fix; a
+partial one, or one that keeps out only the table update's tuple history,
+was not tried.
+
 What follows
 ------------
 

@@ -46,3 +46,4 @@ r39,r39_eco_trial.rst,ECO repair step on r35's routed layout (trial; 5 clock lea
 r39b,r39_eco_trial.rst,ECO repair step after its review on r35's routed layout (trial; margins 10 ps; 5 leaves split onto BUFx12 halves; 428 + 1 hold buffers; setup at all 373 endpoints to +8.4 ps in the repairer's view; 1885 nets touched; placement check passed; not routed),c928930 + ECO,,,,8.4,,,,
 r40,r40_release_run.rst,global route of release run r40 with the clock nets and crossings on M6 and M7 (commit 1729792; overflow not removed after 30 extra iterations; GRT-0273 took the trunk's non-default rule off; stopped after 55 minutes; reverted by d1fc3b7),1729792,,,,,,,not removed,
 r40g,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database (six threads; 12 extra iterations; -23.1 ps after the bounded setup repair; hold +9.5 ps at FF on the estimate; 28 crossing loads over 320 ps on the estimate; adopted by r40 for its detailed routing),d1fc3b7,,,,-23.1,,9.5,0,
+r41,r40_release_run.rst,placement of r40's floorplan with the middle of each key-store channel blocked to cells (trial; channel 1 from 6831 cells to 1193; placement repair ended at -88.4 ps against -0.8; stopped in its tree step for memory beside r40's detailed routing; not taken),d1fc3b7 + channel blockage,,,,-88.4,,,,
