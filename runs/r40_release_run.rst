@@ -185,6 +185,40 @@ Detailed routing started at about 22:12 on eight threads. Pin access took
 r35, whose global routes had the same overflow, wire length and slack;
 why this pass ended with a third fewer was not read.
 
+The passes after it, each line the tool's own at the end of the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers at its end
+     - Elapsed
+     - r35
+   * - 1
+     - 3,670
+     - 1 h 1 min 32 s (peak 41.9 GB)
+     - 4,368 after 75 min
+   * - 2
+     - 2,743
+     - 29 min 19 s
+     - 3,191 after 42 min
+   * - 3
+     - 94
+     - 14 min 52 s
+     - 77 after 18 min
+   * - 4
+     - 12
+     - 1 min 59 s
+     - 4
+   * - 5 and 6
+     - a few each, about 4.5 minutes a pass on about one thread
+     - 4 min 27 s, 4 min 41 s
+     - 3, 3, then 0
+
+At 01:21, in its eighth pass, the router was at one marker; the end of
+detailed routing, fill, the final report and the ECO stage had not been
+reached when this record was written.
+
 Trial r41: the channels kept free of other logic
 ------------------------------------------------
 
