@@ -215,9 +215,80 @@ The passes after it, each line the tool's own at the end of the pass:
      - 4 min 27 s, 4 min 41 s
      - 3, 3, then 0
 
-At 01:21, in its eighth pass, the router was at one marker; the end of
-detailed routing, fill, the final report and the ECO stage had not been
-reached when this record was written.
+Detailed routing then ended without a marker:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1012132 um.
+   Total number of vias = 1059936.
+   [INFO DRT-0267] cpu time = 20:59:34, elapsed time = 02:58:52, memory = 36386.96 (MB), peak = 41868.33 (MB)
+   5_2_route                      11470          41868 eb297d4dd227b4e994f6
+   6_report                         544           5992                  N/A
+
+The step took 3 h 11 min in all (r35: 3 h 48 min), and fill and the final
+report 10 min.
+
+The routed layout before the ECO
+--------------------------------
+
+The ECO stage began at about 01:36 and extracts the routed layout with the
+kit's rules first:
+
+.. code-block:: text
+
+   ECO before: slow max slack -58.1 ps at u_table_update.match_early[2]$_DFF_P_/D
+   ECO before: slow min slack 3.2 ps at u_key_store.channel[3].write_data[38]$_DFFE_PP_/SI
+   ECO before: fast max slack 91.6 ps at u_lookup_ingress.ingress_tuple[24]$_DFFE_PP_/D
+   ECO before: fast min slack -5.6 ps at u_key_store.channel[1].write_data[77]$_DFFE_PP_/SI
+   ECO before: electrical report of 268 lines in eco_before_electrical.rpt
+
+Setup at the slow corner is -58.1 ps on the key-store join (r35 before its
+ECO: -78.2 ps, the same join) and hold at the fast corner -5.6 ps (r35:
+-10.7 ps, also a key-store write-data scan input). The electrical report
+lists 262 pins over the slew limit at the slow corner: 194 crossing loads,
+64 pins on other nets, and 4 register pins whose nets the script did not
+resolve (their escaped names). r35's sign-off had 195 crossing
+loads over the limit, so routing the crossings globally as clock nets, which
+took the global-route estimate from 200 to 28, did not change the routed
+count.
+
+Why the crossings break the limit after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed wire of every crossing by layer (``report_wire_length
+-detailed_route``) against its load's slew in the ECO's report (a script
+outside the repository):
+
+.. code-block:: text
+
+   crossings 522 over 194
+   M7>200: 122 nets, 30 over
+   M5>200: 338 nets, 143 over
+   mixed: 62 nets, 21 over
+   over by x band [(75, 6), (100, 26), (125, 22), (150, 13), (175, 26), (200, 7), (225, 29), (250, 14), (275, 20), (300, 31)]
+
+The misses are spread over the whole row, and a crossing on M7 misses as
+well as one on M5. The extracted nets (``eco_before.spef``, capacitance in
+fF, resistance in ohm; ``cg`` to ground, ``cc`` coupling):
+
+.. code-block:: text
+
+   bit 125  M7 253 um  total 67.0  cg 16.4  cc 50.7  r 3350  load slew 459.5 ps
+   bit 300  M5 253 um  total 56.5  cg 11.8  cc 44.6  r 5080  load slew 530.0 ps
+   bit 232  M7 253 um  total 55.8  cg 21.8  cc 34.0  r 3536  load slew 357.7 ps
+   bit 140  M7 253 um  total 48.0  cg 19.3  cc 28.7  r 3346  under the limit
+   bit 196  M5 253 um  total 38.8  cg 21.3  cc 17.5  r 5697  under the limit
+   bit 400  M5 253 um  total 25.4  cg 25.3  cc  0.1  r 4960  under the limit
+
+The coupling capacitance decides it: the 253 um runs of the crossings lie
+beside other long parallel wires (which ones was not read), and the coupling
+alone is up to three times the wire's capacitance to ground. A crossing with little coupling meets the limit even on M5 with
+5 kohm. The global-route estimate has no coupling, which is why it read 28
+misses where the routed layout has 194. The fix that follows from this is a
+wider spacing for the crossing nets (the double spacing that the clock trunk
+already routes with), not a layer: the layer changes above address the
+resistance, which is not the cause.
 
 Trial r41: the channels kept free of other logic
 ------------------------------------------------
