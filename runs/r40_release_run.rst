@@ -290,6 +290,42 @@ wider spacing for the crossing nets (the double spacing that the clock trunk
 already routes with), not a layer: the layer changes above address the
 resistance, which is not the cause.
 
+The ECO's repair step
+~~~~~~~~~~~~~~~~~~~~~
+
+The repair step of ``flow/eco.tcl`` then ran on this extraction (about 16
+minutes):
+
+.. code-block:: text
+
+   ECO clock split: clkbuf_leaf_1_clk_tap_south (BUFx24_ASAP7_75t_L, 43 register clock pins, 61.4 ps at the slow corner) and eco_clock_split_0, both BUFx12_ASAP7_75t_L, take 21 and 22
+   ECO clock split: clkbuf_leaf_6_clk_tap_south (BUFx24_ASAP7_75t_L, 40 register clock pins, 77.5 ps at the slow corner) and eco_clock_split_1, both BUFx12_ASAP7_75t_L, take 20 and 20
+   ECO clock split: clkbuf_leaf_7_clk_tap_south (BUFx24_ASAP7_75t_L, 44 register clock pins, 71.5 ps at the slow corner) and eco_clock_split_2, both BUFx12_ASAP7_75t_L, take 22 and 22
+   ECO clock split: clkbuf_leaf_7_clk_tap_north_edge (BUFx24_ASAP7_75t_L, 44 register clock pins, 60.7 ps at the slow corner) and eco_clock_split_3, both BUFx12_ASAP7_75t_L, take 22 and 22
+   ECO clock split: clkbuf_leaf_11_clk_tap_north_edge (BUFx24_ASAP7_75t_L, 42 register clock pins, 60.1 ps at the slow corner) and eco_clock_split_4, both BUFx12_ASAP7_75t_L, take 21 and 21
+   [INFO RSZ-0046] Found 492 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 497 hold buffers.
+   [INFO RSZ-0094] Found 408 endpoints with setup violations.
+       final |       0 |     269 |        0 |      0 |     8 |    +0.0% |    9.976 |    -4763.0 |        0.0 |      1 | u_lookup_ingress.ingress_tuple\[294\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 269 instances: 62 up, 0 up match, 0 down, 207 VT
+   [INFO RSZ-0033] No hold violations found.
+   max displacement           12.0 u
+   ECO: 1722 nets touched, 1208 wires removed
+   ECO route: 1735 nets changed by the ECO, 100377 other nets routed again from their global routes
+
+The same five leaves as in trial r39 on r35's layout were split, hold took
+497 buffers and setup ended at +10.0 ps in the repairer's view, which takes
+new and split nets as wires of no length; the second hold pass found
+nothing, and legalization moved a cell at most 12.0 um. The repaired
+database ``7_1_eco_repaired.odb`` and its input checksum were written, and
+the full reroute began at 01:52.
+
+The run was stopped there, at the start of the ECO's detailed routing, to
+give the machine to the global-route trial below; ``make eco`` resumes at
+that routing. Stopping make let the sign-off recipe go on to ``signoff
+run``, since it records the ECO's failure and continues; that run was
+stopped within seconds and its output folder removed.
+
 Trial r41: the channels kept free of other logic
 ------------------------------------------------
 
@@ -332,8 +368,9 @@ was not tried.
 What follows
 ------------
 
-Detailed routing (about 3.7 hours by r35's), fill and the final report, the
-ECO stage with its full reroute (about 3.7 hours), sign-off (about 1.7
-hours) and the own checks: more than one working session. Each stage is kept
-on disk, so ``make signoff THREADS=8`` in the same clone goes on from the
-last finished one.
+The ECO stage's repair step and its full reroute (about 3.5 hours by this
+run's own detailed routing), sign-off (about 1.7 hours) and the own checks
+remain. Each stage is kept on disk, and ``make eco`` resumes at the routing
+when ``7_1_eco_repaired.odb`` was made from the same ``6_1_fill.odb``, ECO
+script and configuration, so ``make signoff THREADS=8`` in the same clone goes
+on from the last finished step.
