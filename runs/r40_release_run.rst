@@ -281,9 +281,19 @@ fF, resistance in ohm; ``cg`` to ground, ``cc`` coupling):
    bit 196  M5 253 um  total 38.8  cg 21.3  cc 17.5  r 5697  under the limit
    bit 400  M5 253 um  total 25.4  cg 25.3  cc  0.1  r 4960  under the limit
 
-The coupling capacitance decides it: the 253 um runs of the crossings lie
-beside other long parallel wires (which ones was not read), and the coupling
-alone is up to three times the wire's capacitance to ground. A crossing with little coupling meets the limit even on M5 with
+The coupling capacitance decides it, up to three times the wire's
+capacitance to ground, and it is coupling between neighbouring crossings.
+The largest coupling partners of four of them in the same file (fF):
+
+.. code-block:: text
+
+   pass_cross_net_125 50.7 [('pass_cross_net_122', 28.8), ('pass_cross_net_125', 21.9), ...]
+   pass_cross_net_300 44.6 [('pass_cross_net_296', 19.5), ('pass_cross_net_302', 19.2), ('pass_cross_net_284', 5.6), ...]
+   pass_cross_net_232 34.0 [('pass_cross_net_236', 28.4), ('pass_cross_net_250', 4.8), ...]
+   pass_cross_net_140 28.6 [('pass_cross_net_137', 24.6), ('pass_cross_net_140', 2.6), ('net28649', 1.4), ...]
+
+The detailed router laid crossings of nearby bits on neighbouring tracks for
+most of their length, although their pins are 0.436 um apart on average. A crossing with little coupling meets the limit even on M5 with
 5 kohm. The global-route estimate has no coupling, which is why it read 28
 misses where the routed layout has 194. The fix that follows from this is a
 wider spacing for the crossing nets (the double spacing that the clock trunk
