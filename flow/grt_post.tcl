@@ -64,3 +64,34 @@ foreach corner {slow fast} {
 }
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 1 -format end -digits 1
+
+# The crossing nets route in detail at double spacing, as the clock trunk
+# does. On the routed layout of release run r40, 194 crossing loads broke the
+# 320 ps slew limit at SS, on M7 as on M5: the detailed router had laid
+# crossings of nearby bits on neighbouring tracks, and their 253 um runs
+# carried up to 50.7 fF of coupling capacitance to each other, up to three
+# times their capacitance to ground, while a crossing with little coupling met
+# the limit even on M5 at 5 kohm (run record Release run r40). The rule is
+# given here, after every global route of this stage: given before the global
+# route (trial r42), the router took the crossings at two tracks each, other
+# nets detoured, usage rose from 18.9% to 22.0%, and 1,055 endpoints missed
+# setup at the start of the setup repair against 640. Within the crossings'
+# global routes over the key-store row, where they run, the detailed router
+# has room for the spacing. Double width is not used: every layer from M2 up
+# is rect-only (flow/clock_trunk.tcl). flow/eco_route.tcl gives the same rule
+# to a database routed without it.
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule pass_cross] eq "NULL"} {
+  create_ndr -name pass_cross -spacing {M2:M7 *2}
+}
+set spaced 0
+foreach net [$block getNets] {
+  if {[string match "pass_cross_net_*" [$net getName]]} {
+    assign_ndr -ndr pass_cross -net [$net getName]
+    incr spaced
+  }
+}
+if {$spaced == 0} {
+  utl::error FLW 750 "no pass_cross_net_* net to route at double spacing"
+}
+utl::info FLW 749 "$spaced crossing nets at double spacing for detailed routing (rule pass_cross)"
