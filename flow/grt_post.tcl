@@ -72,12 +72,14 @@ report_checks -path_delay max -group_path_count 1 -format end -digits 1
 # carried up to 50.7 fF of coupling capacitance to each other, up to three
 # times their capacitance to ground, while a crossing with little coupling met
 # the limit even on M5 at 5 kohm (run record Release run r40). The rule is
-# given here, after every global route of this stage: given before the global
-# route (trial r42), the router took the crossings at two tracks each, other
-# nets detoured, usage rose from 18.9% to 22.0%, and 1,055 endpoints missed
-# setup at the start of the setup repair against 640. Within the crossings'
-# global routes over the key-store row, where they run, the detailed router
-# has room for the spacing. Double width is not used: every layer from M2 up
+# given here, after every global route of this stage. Given before the global
+# route (trial r42), the router took the crossings at two tracks each: usage
+# rose from 18.9% to 22.0%, 1,055 endpoints missed setup at the start of the
+# setup repair against 640 (-23.7 ps at its end against -23.1), hold at FF
+# fell from +9.5 to +2.3 ps, and the crossings moved from M7 to M5 (guides
+# 22.2 M dbu on M7 and 112.4 M on M5, against 38.4 M and 94.9 M). Within the
+# crossings' own global routes over the key-store row the detailed router has
+# room for the spacing; whether it routes them clean has not been run. Double width is not used: every layer from M2 up
 # is rect-only (flow/clock_trunk.tcl). flow/eco_route.tcl gives the same rule
 # to a database routed without it.
 set block [ord::get_db_block]

@@ -133,3 +133,11 @@ The whole check, with its package installation, took 10 min 49 s (user time
 placement, exceptions, constrained, sdc), and the function group's five
 (lock, design, bench, coverage, mutants) passed with the bench's 595.2 Mpps
 and 14-cycle latency.
+
+Commit cf6a51d
+--------------
+
+The check from a fresh clone of commit cf6a51d (the crossings' double
+spacing, which CI's stages do not reach) with an empty HOME passed, ``ci: 2
+passed, 0 failed``, in 785 s (13 min 5 s), beside a six-thread global-route
+trial (trial r42), from 02:09 to 02:22.

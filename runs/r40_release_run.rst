@@ -331,8 +331,8 @@ database ``7_1_eco_repaired.odb`` and its input checksum were written, and
 the full reroute began at 01:52.
 
 The run was stopped there, at the start of the ECO's detailed routing, to
-give the machine to the global-route trial below; ``make eco`` resumes at
-that routing. Stopping make let the sign-off recipe go on to ``signoff
+give the machine to the global-route trial r42 below; ``make eco`` resumes
+at that routing. Stopping make let the sign-off recipe go on to ``signoff
 run``, since it records the ECO's failure and continues; that run was
 stopped within seconds and its output folder removed.
 
@@ -374,6 +374,60 @@ its global route, which would show the crossings, was not reached. A hard
 keep-out over the whole middle of every channel is therefore not the fix; a
 partial one, or one that keeps out only the table update's tuple history,
 was not tried.
+
+Trial r42: the crossings at double spacing in the global route
+--------------------------------------------------------------
+
+The flow's global-route stage of d1fc3b7 with a local change (not committed)
+that gave the 522 crossing nets the non-default rule ``pass_cross``, double
+spacing on M2 to M7 (``create_ndr -spacing {M2:M7 *2}``, as the clock trunk
+has), before the global route, on a copy of r40's tree database (six
+threads, 01:41 to 02:33, beside the ECO's repair step and a CI check):
+
+.. code-block:: text
+
+   [INFO FLW-0749] crossing nets at double spacing
+   [INFO GRT-0102] Start extra iteration 11/30
+   Total          9262870       2037139           21.99%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1209850 um
+   worst slack max -411.1
+   [INFO RSZ-0038] Inserted 374 buffers in 192 nets.
+   worst slack max -152.6
+   [INFO RSZ-0099] Repairing 211 out of 1055 (20.00%) violating endpoints...
+   worst slack max -23.7
+   [INFO RSZ-0032] Inserted 1096 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   Corner slow max slack -23.7 at u_cookie_unit.mac_engine.state_2[58]$_DFF_P_/D
+   Corner fast min slack 2.3 at u_flow_hash.lower_share_q[14]$_DFF_P_/SI
+   5_1_grt                         3094           5207 c58e2ef3e60f677e7fa5
+
+and, from the probe on its result:
+
+.. code-block:: text
+
+   CROSS loads 522 mean 282.7 worst 626.0 at _071327_/A over320 68
+   CROSS guides: M1 1190160 M2 1190160 M3 1190160 M4 10177686 M5 112412916 M6 2339658 M7 22233420
+
+No overflow after 11 extra iterations (d1fc3b7: 12), but usage 22.0%
+against 18.9%, 2.5% more wire, 374 slew buffers against 136, 1,055 setup
+endpoints at the start of the setup repair against 640, the same slack at
+its end (-23.7 against -23.1 ps) and less hold slack at FF (+2.3 against
++9.5 ps). The router moved the crossings from M7 to M5 (guides 22.2 M dbu
+against 38.4 M on M7), and the estimate, which has no coupling, reads 68
+crossing loads over the limit against 28. The flow therefore gives the
+rule after the global route instead (commit cf6a51d, at the end of
+``flow/grt_post.tcl``), so that the global route and its repair stay as in
+d1fc3b7 and the detailed router spaces the crossings within their global
+routes; ``flow/eco_route.tcl`` gives the rule to a database routed without
+it, such as r40's, before the ECO's full reroute. Neither has been routed.
+The new guard (FLW-0750, no crossing net to space) stopped on r40's
+floorplan database, which has no crossing nets, and passed on its tree
+database:
+
+.. code-block:: text
+
+   [ERROR FLW-0750] no pass_cross_net_* net to route at double spacing
+   [INFO FLW-0749] 522 crossing nets at double spacing for detailed routing (rule pass_cross)
 
 What follows
 ------------
