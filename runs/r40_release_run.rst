@@ -429,6 +429,32 @@ database:
    [ERROR FLW-0750] no pass_cross_net_* net to route at double spacing
    [INFO FLW-0749] 522 crossing nets at double spacing for detailed routing (rule pass_cross)
 
+The ECO's full reroute with the crossings spaced
+-----------------------------------------------
+
+At 02:37 the clone was brought to commit df39702 and ``make signoff
+THREADS=8`` started again. No stage before the ECO's routing reads the
+change, make found every flow stage up to date, and the ECO's checksum
+matched, so the repair did not run again:
+
+.. code-block:: text
+
+   eco: 7_1_eco_repaired.odb was made from this 6_1_fill.odb, eco.tcl and config.mk, so the repair does not run again
+   ECO route: 1735 nets changed by the ECO, 100377 other nets routed again from their global routes
+   ECO route: 522 crossing nets given the double-spacing rule pass_cross here
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:32, memory = 18890.97 (MB).
+       Completing 20% with 7481 violations.
+       elapsed time = 00:20:09, memory = 30369.14 (MB).
+       Completing 30% with 8555 violations.
+       elapsed time = 00:26:42, memory = 30231.04 (MB).
+
+r40's own first pass had 6,200 markers at 30% after 13 min 26 s, so this
+pass runs at about half the pace with a third more markers so far. It was
+still in its first pass when this record was written; ``make signoff
+THREADS=8`` in the same clone starts this reroute again from the repaired
+database.
+
 What follows
 ------------
 
