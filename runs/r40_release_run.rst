@@ -430,7 +430,7 @@ database:
    [INFO FLW-0749] 522 crossing nets at double spacing for detailed routing (rule pass_cross)
 
 The ECO's full reroute with the crossings spaced
------------------------------------------------
+------------------------------------------------
 
 At 02:37 the clone was brought to commit df39702 and ``make signoff
 THREADS=8`` started again. No stage before the ECO's routing reads the
