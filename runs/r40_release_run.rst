@@ -455,6 +455,13 @@ still in its first pass when this record was written; ``make signoff
 THREADS=8`` in the same clone starts this reroute again from the repaired
 database.
 
+Picture of the routed layout
+----------------------------
+
+``make layout-image-final`` in the clone drew ``runs/glassfish_ft_final.png``
+from r40's ``6_final.odb``, the routed database before the ECO stage, on
+2026-12-28 while the ECO's reroute ran beside it on one thread.
+
 What follows
 ------------
 

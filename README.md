@@ -4,7 +4,7 @@ Glassfish-FT is the connection table with SYN-cookie fallback of one port slice 
 
 ![Routed layout](runs/glassfish_ft_final.png)
 
-The picture is the routed database of release run r35 (`runs/r35_signoff.rst`). The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks stand at the west edge with the free-bitmap register file above them under the first bump column, and the pass-through stages sit in strips along the north and south pins over the row's width.
+The picture is the routed database of release run r40 before its ECO stage (`runs/r40_release_run.rst`), drawn by `make layout-image-final`. The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks stand at the west edge with the free-bitmap register file above them under the first bump column, and the pass-through stages sit in strips along the north and south pins over the row's width.
 
 ## Status
 
