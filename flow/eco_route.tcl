@@ -50,10 +50,11 @@ puts "ECO route: $changed nets changed by the ECO, $destroyed other nets routed 
 
 # The crossing nets route at double spacing (flow/grt_post.tcl). A database
 # routed before that rule gets it here, so that the full reroute lays the
-# crossings apart within their global routes.
+# crossings apart within their global routes. The rule spaces M5 to M7 only,
+# as in flow/grt_post.tcl, which gives the reason.
 if {$changed > 0} {
   if {[$block findNonDefaultRule pass_cross] eq "NULL"} {
-    create_ndr -name pass_cross -spacing {M2:M7 *2}
+    create_ndr -name pass_cross -spacing {M5:M7 *2}
   }
   set spaced 0
   foreach net [$block getNets] {

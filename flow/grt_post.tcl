@@ -82,9 +82,16 @@ report_checks -path_delay max -group_path_count 1 -format end -digits 1
 # room for the spacing; whether it routes them clean has not been run. Double width is not used: every layer from M2 up
 # is rect-only (flow/clock_trunk.tcl). flow/eco_route.tcl gives the same rule
 # to a database routed without it.
+# The rule spaces M5 to M7 only, the layers of the crossings' long runs over
+# the row. On M2 to M4 the crossings reach their driver and load pins among the
+# strips' cells, and there they keep the default spacing: with the rule on M2
+# to M7, the ECO's full reroute of r40 ran its first pass at about 2.6 times
+# the pace of r40's own detailed routing (60% after 77 min against 29 min,
+# 15,948 markers against 11,546) and was stopped. Whether the lower layers
+# caused that is decided by the next reroute's pace.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule pass_cross] eq "NULL"} {
-  create_ndr -name pass_cross -spacing {M2:M7 *2}
+  create_ndr -name pass_cross -spacing {M5:M7 *2}
 }
 set spaced 0
 foreach net [$block getNets] {
