@@ -48,26 +48,6 @@ if {$changed > 0} {
 }
 puts "ECO route: $changed nets changed by the ECO, $destroyed other nets routed again from their global routes"
 
-# The crossing nets route at double spacing (flow/grt_post.tcl). A database
-# routed before that rule gets it here, so that the full reroute lays the
-# crossings apart within their global routes. The rule spaces M5 to M7 only,
-# as in flow/grt_post.tcl, which gives the reason.
-if {$changed > 0} {
-  if {[$block findNonDefaultRule pass_cross] eq "NULL"} {
-    create_ndr -name pass_cross -spacing {M5:M7 *2}
-  }
-  set spaced 0
-  foreach net [$block getNets] {
-    if {[string match "pass_cross_net_*" [$net getName]]} {
-      if {[$net getNonDefaultRule] eq "NULL"} {
-        assign_ndr -ndr pass_cross -net [$net getName]
-        incr spaced
-      }
-    }
-  }
-  puts "ECO route: $spaced crossing nets given the double-spacing rule pass_cross here"
-}
-
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

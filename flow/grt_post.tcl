@@ -65,42 +65,22 @@ foreach corner {slow fast} {
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 1 -format end -digits 1
 
-# The crossing nets route in detail at double spacing, as the clock trunk
-# does. On the routed layout of release run r40, 194 crossing loads broke the
-# 320 ps slew limit at SS, on M7 as on M5: the detailed router had laid
-# crossings of nearby bits on neighbouring tracks, and their 253 um runs
-# carried up to 50.7 fF of coupling capacitance to each other, up to three
-# times their capacitance to ground, while a crossing with little coupling met
-# the limit even on M5 at 5 kohm (run record Release run r40). The rule is
-# given here, after every global route of this stage. Given before the global
-# route (trial r42), the router took the crossings at two tracks each: usage
-# rose from 18.9% to 22.0%, 1,055 endpoints missed setup at the start of the
-# setup repair against 640 (-23.7 ps at its end against -23.1), hold at FF
-# fell from +9.5 to +2.3 ps, and the crossings moved from M7 to M5 (guides
-# 22.2 M dbu on M7 and 112.4 M on M5, against 38.4 M and 94.9 M). Within the
-# crossings' own global routes over the key-store row the detailed router has
-# room for the spacing; whether it routes them clean has not been run. Double width is not used: every layer from M2 up
-# is rect-only (flow/clock_trunk.tcl). flow/eco_route.tcl gives the same rule
-# to a database routed without it.
-# The rule spaces M5 to M7 only, the layers of the crossings' long runs over
-# the row. On M2 to M4 the crossings reach their driver and load pins among the
-# strips' cells, and there they keep the default spacing: with the rule on M2
-# to M7, the ECO's full reroute of r40 ran its first pass at about 2.6 times
-# the pace of r40's own detailed routing (60% after 77 min against 29 min,
-# 15,948 markers against 11,546) and was stopped. Whether the lower layers
-# caused that is decided by the next reroute's pace.
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule pass_cross] eq "NULL"} {
-  create_ndr -name pass_cross -spacing {M5:M7 *2}
-}
-set spaced 0
-foreach net [$block getNets] {
-  if {[string match "pass_cross_net_*" [$net getName]]} {
-    assign_ndr -ndr pass_cross -net [$net getName]
-    incr spaced
-  }
-}
-if {$spaced == 0} {
-  utl::error FLW 750 "no pass_cross_net_* net to route at double spacing"
-}
-utl::info FLW 749 "$spaced crossing nets at double spacing for detailed routing (rule pass_cross)"
+# The crossing nets keep the default spacing in detailed routing. On the
+# routed layout of release run r40, 194 crossing loads broke the 320 ps slew
+# limit at SS, on M7 as on M5: the detailed router had laid crossings of
+# nearby bits on neighbouring tracks, and their 253 um runs carried up to
+# 50.7 fF of coupling capacitance to each other, up to three times their
+# capacitance to ground (run record Release run r40). Double spacing for the
+# crossing nets (a non-default rule, as the clock trunk has) was tried three
+# ways and dropped:
+# - given before the global route (trial r42), the global router took the
+#   crossings at two tracks each: usage rose from 18.9% to 22.0%, hold at FF
+#   fell from +9.5 to +2.3 ps, and the crossings moved from M7 to M5;
+# - given after the global route on M2 to M7, the detailed router's first
+#   pass on r40's ECO database ran at about 2.6 times the pace of r40's own
+#   routing (60% after 77 min against 29 min, 15,948 markers against 11,546),
+#   about eight hours for the whole routing;
+# - on M5 to M7 only, that pass was slower still (not at 20% after 21 min,
+#   against 20 min 32 s on M2 to M7 and 9 min 57 s without the rule).
+# A routing of eight hours does not fit the flow, so the crossings' slew stays
+# open in signoff/pending.

@@ -455,6 +455,34 @@ still in its first pass when this record was written; ``make signoff
 THREADS=8`` in the same clone starts this reroute again from the repaired
 database.
 
+The reroute at double spacing on M2 to M7, stopped
+--------------------------------------------------
+
+On 2026-12-28 at 03:36 ``make signoff THREADS=8`` started the same reroute
+again in the clone (the repair's checksum matched again). Pin access took 7 min 8 s,
+and the first pass ran as before, at each step the same count of markers as
+in the first attempt:
+
+.. code-block:: text
+
+   r40's own routing          this reroute (M2 to M7 spaced)
+    10%       0   4:37          10%       0   5:42
+    20%   5,918   9:57          20%   7,481  20:32
+    30%   6,200  13:26          30%   8,555  27:16
+    40%   6,200  19:26          40%   8,555  42:09
+    50%  11,260  23:14          50%  14,832  1:00:10
+    60%  11,546  29:01          60%  15,948  1:17:12
+
+At 2.6 times the pace of r40's own routing, the whole reroute would take about
+eight hours (r40's own detailed routing took 2 h 59 min), more than a session
+holds, and it was stopped at 05:14. Commit d3f6f64 gives the rule on M5 to M7
+only, the layers of the crossings' 253 um runs over the row: on M2 to M4 the
+crossing nets only reach their driver and load pins among the strips' cells,
+where double spacing costs the most tracks and adds little coupling. The
+clone was brought to that commit and ``make signoff THREADS=8`` started again
+at 05:18. The global route is not made again in this run: its hook's rule is
+given by the ECO's reroute instead, as for a database routed without it.
+
 Picture of the routed layout
 ----------------------------
 
