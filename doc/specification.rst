@@ -293,7 +293,7 @@ The eight key-store macros stand in one row just north of a standard-cell band o
 
 The two bucket banks stand against the west edge with their pins facing east, one above the other and 1.1 um apart (169.1 um together). Each bank's lowest read-data pin lies 0.048 um above its lower edge, so with the banks flush its wire broke M4 spacing to the lower bank, the one router marker of run r27. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 81 um deep below the stage-one strip, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
-The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 227.04 um apart, so neighbouring pins are 0.436 um apart on average and 0.240 to 0.624 um apart where a strap moves a pin. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel. Since the scan flip-flop has only QN, an inverter stands between each crossing and its stage-two flip-flop; it is placed one row north of the stage-two strip at the bit's x, so that the crossing buffer, not the inverter, drives the long wire. Left to global placement, 494 of the 522 inverters stood in the north half in run r33 and drove up to 250 um each. The global route takes the crossing nets as clock nets (``flow/grt_pre.tcl``), so that they keep to M4 to M7 outside the gcells of their pins, and the flow makes them signal nets again before its repair. As signal nets the global router laid them partly on M3 through the north band, and 195 crossings missed the slew limit at their inverter in run r35; with the change, 28 crossing loads were over the limit on global-route parasitics in trial r36, against 200 in r35. The global router's clock layer range binds every clock net, so the crossings cannot be held to M7 alone: with M6 and M7 as the clock layers for the whole global route, so that their vertical run would be on M7 (12.5 ohm/um against M5's 19.3 in the platform's RC table), the global route had not removed its overflow after 30 extra iterations in release run r40, against 12 with M4 to M7, and the flow keeps M4 to M7. On r40's routed layout 194 crossing loads were still over the limit, against 28 on the global-route estimate: the extracted crossings carry up to 50.7 fF of coupling capacitance along their 253 um, up to three times their capacitance to ground, and the estimate has none. A crossing with little coupling meets the limit even on M5, so the crossings' spacing, not their layer, decides the slew.
+The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 227.04 um apart, so neighbouring pins are 0.436 um apart on average and 0.240 to 0.624 um apart where a strap moves a pin. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel. Since the scan flip-flop has only QN, an inverter stands between each crossing and its stage-two flip-flop; it is placed one row north of the stage-two strip at the bit's x, so that the crossing buffer, not the inverter, drives the long wire. Left to global placement, 494 of the 522 inverters stood in the north half in run r33 and drove up to 250 um each. The global route takes the crossing nets as clock nets (``flow/grt_pre.tcl``), so that they keep to M4 to M7 outside the gcells of their pins, and the flow makes them signal nets again before its repair. As signal nets the global router laid them partly on M3 through the north band, and 195 crossings missed the slew limit at their inverter in run r35; with the change, 28 crossing loads were over the limit on global-route parasitics in trial r36, against 200 in r35. The global router's clock layer range binds every clock net, so the crossings cannot be held to M7 alone: with M6 and M7 as the clock layers for the whole global route, so that their vertical run would be on M7 (12.5 ohm/um against M5's 19.3 in the platform's RC table), the global route had not removed its overflow after 30 extra iterations in release run r40, against 12 with M4 to M7, and the flow keeps M4 to M7. On r40's routed layout 194 crossing loads were still over the limit, against 28 on the global-route estimate: the extracted crossings carry up to 50.7 fF of coupling capacitance along their 253 um, up to three times their capacitance to ground, and the estimate has none. A crossing with little coupling meets the limit even on M5, so the crossings' spacing, not their layer, decides the slew. Double spacing for the crossing nets (a non-default rule) was tried and dropped: given before the global route it moved the crossings from M7 to M5 (trial r42), and given to the detailed router it made the first pass on r40's ECO database 2.6 times slower on M2 to M7 and slower still on M5 to M7, about eight hours for the whole routing, while the same database without the rule routed at r40's own pace. The crossings' slew therefore stays open (run record Release run r40).
 
 In release run r21 the 522 ``pass_in`` pins were placed as one group at the minimum pitch and took 50 um (x 184 to 234 um). Their stage-one registers and 1,044 input buffers stood in that column, and global routing overflowed there vertically and in the key-store channel below it horizontally. Spread over the row, the bus's demand is spread over the row like its pins.
 

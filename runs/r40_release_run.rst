@@ -480,8 +480,27 @@ only, the layers of the crossings' 253 um runs over the row: on M2 to M4 the
 crossing nets only reach their driver and load pins among the strips' cells,
 where double spacing costs the most tracks and adds little coupling. The
 clone was brought to that commit and ``make signoff THREADS=8`` started again
-at 05:18. The global route is not made again in this run: its hook's rule is
+at 05:16. The global route is not made again in this run: its hook's rule is
 given by the ECO's reroute instead, as for a database routed without it.
+
+That pass was slower still: 10% after 7 min 29 s with no marker, and not at
+20% after about 21 minutes (05:46), against 9 min 57 s without the rule and
+20 min 32 s with it on M2 to M7. It was stopped. Commit d4aac75 takes the rule
+out of the flow and out of the ECO's reroute, and the clone, brought to that
+commit, started ``make signoff THREADS=8`` again at 05:47 (below).
+
+The ECO's reroute without the rule
+----------------------------------
+
+Without the rule the same database routes at r40's own pace, so the rule, and
+not the ECO's changes, made the first pass slow:
+
+.. code-block:: text
+
+   r40's own routing          the ECO's reroute, no rule
+    10%       0   4:37          10%       0   4:55
+    20%   5,918   9:57          20%   6,185  10:59
+    30%   6,200  13:26          30%   6,453  14:32
 
 Picture of the routed layout
 ----------------------------

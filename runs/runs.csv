@@ -49,3 +49,5 @@ r40g,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database (
 r41,r40_release_run.rst,placement of r40's floorplan with the middle of each key-store channel blocked to cells (trial; channel 1 from 6831 cells to 1193; placement repair ended at -88.4 ps against -0.8; stopped in its tree step for memory beside r40's detailed routing; not taken),d1fc3b7 + channel blockage,,,,-88.4,,,,
 r40r,r40_release_run.rst,detailed route of release run r40 (global route of d1fc3b7; 0 markers after 3 h 11 min on eight threads at a peak of 41.9 GB; 1012132 um; ECO extraction before repair: setup -58.1 ps at SS on the key-store join; hold -5.6 ps at FF; 262 pins over the slew limit at SS; 194 of them crossing loads whose coupling capacitance decides the miss),d1fc3b7,,,,-58.1,,-5.6,,0
 r42,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database with the crossing nets at double spacing before the global route (trial; 11 extra iterations; usage 22.0% against 18.9%; -23.7 ps after the bounded setup repair; hold +2.3 ps at FF; crossings moved from M7 to M5; not taken: the rule is given after the global route in cf6a51d),d1fc3b7 + NDR,,,,-23.7,,2.3,0,
+r40e1,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M2 to M7 (first pass at 60% after 77 min with 15948 markers against 29 min and 11546 in r40's own routing; stopped; rule dropped),cf6a51d,,,,,,,,
+r40e2,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M5 to M7 (first pass not at 20% after 21 min; stopped; rule dropped in d4aac75),d3f6f64,,,,,,,,
