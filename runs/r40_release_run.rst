@@ -502,6 +502,70 @@ not the ECO's changes, made the first pass slow:
     20%   5,918   9:57          20%   6,185  10:59
     30%   6,200  13:26          30%   6,453  14:32
 
+Where the crossings run side by side
+------------------------------------
+
+``scripts/cross_adjacency.py`` reads r40's routed ``6_final.def`` and the
+ECO's slew report before repair (``eco_before_electrical.rpt``) and measures,
+for every vertical M5 and M7 wire of a crossing net, the length that has
+another wire on the next track, by region of the die:
+
+.. code-block:: text
+
+   python3 scripts/cross_adjacency.py 6_final.def eco_before_electrical.rpt
+   key-store row y 16.208 to 182.808 um, 8 slices
+   all 522 crossings
+   layer region   crossing um  beside a crossing um  beside another net um
+   M5    channel         28600                 23412                   2337
+   M5    macro           30598                  7740                   2374
+   M5    north           30989                  8073                   1192
+   M5    south            3109                  1149                     26
+   M7    channel          7799                  4809                    821
+   M7    macro           19180                 10013                   1045
+   M7    north           10227                  3874                    134
+   M7    south             977                   320                      0
+   the 194 crossings whose load is over the slew limit
+   M5    channel         17032                 22650                   1385
+   M5    macro            7718                  7282                    575
+   M5    north           12807                  6667                    455
+   M5    south            1267                  1062                      1
+   M7    channel          2836                  3500                    308
+   M7    macro            4337                  5226                    262
+   M7    north            2447                  2500                     32
+   M7    south             257                   229                      0
+   total crossing wire 48700 um, beside a crossing 49115 um (both sides counted), 191 crossings beside another, 181 of them for more than 100 um
+
+Both sides of a wire are counted, so a length beside crossings of up to twice
+the wire length is possible. The crossings over the four key-store channels
+are 28% of all crossing wire, as the pins over the channels are 28% of the
+bus, but they run beside another crossing for most of their length, and they
+hold 41% of the wire of the crossings that miss the limit. Over a macro the
+crossings run beside another for a quarter to a half of their length. A fix
+of the spacing must therefore reach the channels and the north band, not only
+the row's macros; this was found after the reroute above had started, and
+nothing in the flow acts on it yet.
+
+Blocked tracks in place of a spacing rule, on a small block
+------------------------------------------------------------
+
+A routing blockage 0.024 um wide on every other M5 track keeps any two M5
+wires two tracks apart with no non-default rule. The mechanics were tried on
+the project's adder (``rtl/prefix_adder.v``, 1,203 nets) through the flow to
+detailed routing, twice on two threads: once plain and once with the
+blockages over the core less 1 um, given in the global route's first hook
+(``odb::dbObstruction_create`` on each even M5 track of the track grid), with
+signals held to M2 to M5 and M2 to M4 reduced (adjustments 0.7, 0.7 and 0.5)
+so that M5 carries wire. Plain, the router took 31 s and ended with 0 markers
+after two passes; with the blockages, 35 s and 0 markers after three passes
+(60, 2, 0). Inside the blocked window the plain layout had 109 vertical M5
+wires (323.0 um), 55 of them on the tracks that the other run blocks, and
+43.8 um of wire beside a wire on the next track; with the blockages, 82 wires
+(300.7 um), none on a blocked track and none beside another, and the router
+used the tracks next to a blockage. The wire length was 2,725 against
+2,720 um. How much such blockages would cost the global route over the
+channels and the north band, where the block's own logic routes on M5, has not
+been tried.
+
 Picture of the routed layout
 ----------------------------
 
