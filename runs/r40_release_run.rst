@@ -576,9 +576,11 @@ from r40's ``6_final.odb``, the routed database before the ECO stage, on
 What follows
 ------------
 
-The ECO stage's repair step and its full reroute (about 3.5 hours by this
-run's own detailed routing), sign-off (about 1.7 hours) and the own checks
-remain. Each stage is kept on disk, and ``make eco`` resumes at the routing
-when ``7_1_eco_repaired.odb`` was made from the same ``6_1_fill.odb``, ECO
-script and configuration, so ``make signoff THREADS=8`` in the same clone goes
-on from the last finished step.
+The ECO's reroute without the spacing rule (about 3.3 hours by r40's own
+detailed routing), the final report and GDS, sign-off (about 1.7 hours) and
+the own checks remain. Each stage is kept on disk: ``make eco`` resumes at the
+routing when ``7_1_eco_repaired.odb`` was made from the same ``6_1_fill.odb``,
+ECO script and configuration, and skips the whole ECO once ``6_1_fill.odb`` is
+its own result, so ``make signoff THREADS=8`` in the same clone goes on from
+the last finished step. The crossings' slew is expected to fail again in this
+run, since nothing spaces them.
