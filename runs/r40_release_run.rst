@@ -564,7 +564,15 @@ wires (323.0 um), 55 of them on the tracks that the other run blocks, and
 used the tracks next to a blockage. The wire length was 2,725 against
 2,720 um. How much such blockages would cost the global route over the
 channels and the north band, where the block's own logic routes on M5, has not
-been tried.
+been judged: a global route of r40's tree database with every other M5 and
+M7 track blocked over x 95.048 to 322.488 um and y 9.91 to 260.09 um (4,146
+blockages, from above the crossing loads to below the crossing buffers; a
+local change to ``flow/grt_pre.tcl``, not committed; six threads beside the
+ECO's reroute) cut the global router's M5 resources from 2,309,769 to
+1,393,138 and M7's from 2,120,895 to 1,386,009, and had not removed its
+overflow after 13 extra iterations (r40: none left after 12) when the
+machine's memory guard stopped it at 06:53, with the reroute's router at
+40 GB beside it.
 
 Picture of the routed layout
 ----------------------------
