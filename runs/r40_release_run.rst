@@ -574,6 +574,41 @@ overflow after 13 extra iterations (r40: none left after 12) when the
 machine's memory guard stopped it at 06:53, with the reroute's router at
 40 GB beside it.
 
+The ECO's reroute ends
+----------------------
+
+The reroute without the rule ended with no marker after 3 h 6 min on eight
+threads (peak 41.7 GB), pass by pass as r40's own routing:
+
+.. code-block:: text
+
+   the ECO's reroute    30,282   4,131   3,058   95   7   7   0
+   r40's own routing    29,979   4,258   3,068  112  12   3   3   0
+
+``flow/eco_route.tcl`` then filled, wrote ``6_1_fill.odb``, extracted the
+result with the kit's rules and printed:
+
+.. code-block:: text
+
+   ECO after: slow max slack -117.6 ps at u_table_update.previous_early$_DFF_P_/D
+   ECO after: slow min slack 12.1 ps at u_backend_table.g_entry[124].backend[1]$_DFFE_PP_/SI
+   ECO after: fast max slack 96.2 ps at u_lookup_ingress.ingress_tuple[93]$_DFFE_PP_/D
+   ECO after: fast min slack -6.9 ps at u_pass_through.stage_two[377]$_DFF_P_/SI
+   ECO after: electrical report of 241 lines in eco_after_electrical.rpt
+   ECO after: clock pins 59.4 ps at worst, 0 over 60 ps at the slow corner
+   ECO after: 0 router markers in eco_route_drc.rpt
+
+Against the extraction before the repair: setup at SS went from -58.1 to
+-117.6 ps, on another endpoint of the table update, although the repairer
+had reached +10.0 ps in its own view, which takes new nets as wires of no
+length; hold at FF went from -5.6 to -6.9 ps; the register clock pins meet
+the 60 ps split threshold at SS after the five leaf splits (r35 sign-off:
+66.4 ps at TT); and 228 pins are over the slew limit at SS (262 before), 193
+of them crossing loads (194 before) and 35 others (68 before). Why the
+repaired setup paths lost 128 ps on their routed wires has not been read
+path by path yet. ``make signoff`` went on to the final report, the GDS and
+sign-off.
+
 Picture of the routed layout
 ----------------------------
 

@@ -51,3 +51,4 @@ r40r,r40_release_run.rst,detailed route of release run r40 (global route of d1fc
 r42,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database with the crossing nets at double spacing before the global route (trial; 11 extra iterations; usage 22.0% against 18.9%; -23.7 ps after the bounded setup repair; hold +2.3 ps at FF; crossings moved from M7 to M5; not taken: the rule is given after the global route in cf6a51d),d1fc3b7 + NDR,,,,-23.7,,2.3,0,
 r40e1,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M2 to M7 (first pass at 60% after 77 min with 15948 markers against 29 min and 11546 in r40's own routing; stopped; rule dropped),cf6a51d,,,,,,,,
 r40e2,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M5 to M7 (first pass not at 20% after 21 min; stopped; rule dropped in d4aac75),d3f6f64,,,,,,,,
+r40x,r40_release_run.rst,ECO full reroute of r40 without the spacing rule (d4aac75; 0 markers after 3 h 6 min on eight threads at 41.7 GB; extracted: setup -117.6 ps at SS on u_table_update.previous_early; hold -6.9 ps at FF; register clock pins 59.4 ps at SS; 228 pins over the slew limit at SS; 193 of them crossing loads),d4aac75,,,,-117.6,,-6.9,,0

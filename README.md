@@ -10,7 +10,7 @@ The picture is the routed database of release run r40 before its ECO stage (`run
 
 This is release 1.0 (`doc/release_notes.rst`). **It is not signed off.** Its release run r35 is `make signoff THREADS=8` in a clean clone of commit c928930, resumed after an interruption with the ECO stage of commit 856d435 (no earlier stage reads that change). Sign-off ended in `SIGNOFF FAIL`, and `signoff run --release` on the same build also ended in `SIGNOFF FAIL` (25 passed; failed: routing, slack, clocks, electrical; `runs/r35_signoff.rst`). Function, equivalence with the RTL, DRC, LVS, static drop, port-register skew, power and every own check pass. Four items stay open in `signoff/pending`: setup misses by 78.2 ps at SS and hold by 10.7 ps at FF; 237 pins exceed the slew limit, 195 of them at the far end of pass-through crossings that the router laid on M3; the clock slew at 29 stage-two clock pins is 66.4 ps against 60 ps at TT; and sign-off finds one routing marker. The ECO stage that should repair the first two did not route: its detailed routing of the touched nets reached 1.4 million markers and 44 GB in its first pass and was stopped, so sign-off read the routed database unrepaired.
 
-Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`). Release run r38 of that commit reached the fifth pass of its detailed routing and was lost with its machine (`runs/r38_release_run.rst`). Release run r40 started again from an empty build: its global route with every clock net on M6 and M7 did not remove its overflow in 30 extra iterations and was reverted, and it went on from the global route of the platform's clock layers, made in parallel on its own tree database, and its detailed routing ended with no marker. Extracted before the ECO's repair, it has setup -58.1 ps at SS and hold -5.6 ps at FF, and 194 crossing loads over the slew limit, decided by the coupling between neighbouring crossings and not by their layer. Double spacing for the crossing nets was tried and dropped: in the ECO's full reroute it slowed the detailed router's first pass 2.6 times (about eight hours for the routing), so the crossings' slew stays open (commit d4aac75). Its ECO's repair step split five clock leaves, added 497 hold buffers and repaired setup to +10.0 ps in the repairer's view; its full reroute without the rule runs at r40's own pace and has not ended (`runs/r40_release_run.rst`). The ECO stage now splits the strip clock leaves that break the clock slew limit, repairs setup at every endpoint and hold after it, and routes the whole design again from its global routes, since routing only the changed nets ran out of memory (trial r39, `runs/r39_eco_trial.rst`). A review of that change found four faults, now fixed, and two risks that only a routed ECO can settle (`doc/design_review.rst`, ER-1 to ER-6). The new ECO has not been run to its end.
+Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`). Release run r38 of that commit reached the fifth pass of its detailed routing and was lost with its machine (`runs/r38_release_run.rst`). Release run r40 started again from an empty build: its global route with every clock net on M6 and M7 did not remove its overflow in 30 extra iterations and was reverted, and it went on from the global route of the platform's clock layers, made in parallel on its own tree database, and its detailed routing ended with no marker. Extracted before the ECO's repair, it has setup -58.1 ps at SS and hold -5.6 ps at FF, and 194 crossing loads over the slew limit, decided by the coupling between neighbouring crossings and not by their layer. Double spacing for the crossing nets was tried and dropped: in the ECO's full reroute it slowed the detailed router's first pass 2.6 times (about eight hours for the routing), so the crossings' slew stays open (commit d4aac75). Its ECO's repair step split five clock leaves, added 497 hold buffers and repaired setup to +10.0 ps in the repairer's view; its full reroute without the rule ended with no router marker, and the ECO stage's own extraction reads setup -117.6 ps at SS and hold -6.9 ps at FF (worse than before the repair, not yet traced), register clock pins at 59.4 ps at SS, none over 60 ps, and 228 pins over the slew limit, 193 of them crossing loads; sign-off on that layout has not run (`runs/r40_release_run.rst`). The ECO stage now splits the strip clock leaves that break the clock slew limit, repairs setup at every endpoint and hold after it, and routes the whole design again from its global routes, since routing only the changed nets ran out of memory (trial r39, `runs/r39_eco_trial.rst`). A review of that change found four faults, now fixed, and two risks that only a routed ECO can settle (`doc/design_review.rst`, ER-1 to ER-6).
 
 ## Targets
 
