@@ -604,9 +604,16 @@ had reached +10.0 ps in its own view, which takes new nets as wires of no
 length; hold at FF went from -5.6 to -6.9 ps; the register clock pins meet
 the 60 ps split threshold at SS after the five leaf splits (r35 sign-off:
 66.4 ps at TT); and 228 pins are over the slew limit at SS (262 before), 193
-of them crossing loads (194 before) and 35 others (68 before). Why the
-repaired setup paths lost 128 ps on their routed wires has not been read
-path by path yet. ``make signoff`` went on to the final report, the GDS and
+of them crossing loads (194 before) and 35 others (68 before). The worst path, read
+from the routed database with the ECO's own extraction at SS (a probe,
+``report_checks -fields {slew cap fanout}``), runs from
+``u_lookup_stages.e_tuple[64]`` through ``wire37448``, an ``HB1xp67`` hold
+buffer that a repair step had used as a wire buffer and that drives 26.9 fF
+at 432.8 ps of slew (186.2 ps of delay), plus 25.2 ps of wire to its next
+load. r40's routed netlist before the ECO already holds ten ``HB1xp67``
+cells named ``wire*`` or ``load_slew*`` (numbers 37447 to 37457), although
+the flow's dont-use list bars ``*xp*`` cells; which repair step placed them
+has not been traced, and the other failing paths have not been read. ``make signoff`` went on to the final report, the GDS and
 sign-off.
 
 Picture of the routed layout
