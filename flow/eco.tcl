@@ -11,6 +11,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's dont-use list binds the ECO's repair as it binds each stock
+# stage, which sets it itself. Without it, release run r40's ECO took 497
+# HB4xp67 hold buffers, ten HB1xp67 as wire and slew buffers (one of them on
+# the worst setup path after the reroute, at 432.8 ps of slew) and 30 x1p5
+# gates, none of which the database before it held.
+if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  error "ECO: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

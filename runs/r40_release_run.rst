@@ -612,8 +612,15 @@ buffer that a repair step had used as a wire buffer and that drives 26.9 fF
 at 432.8 ps of slew (186.2 ps of delay), plus 25.2 ps of wire to its next
 load. r40's routed netlist before the ECO already holds ten ``HB1xp67``
 cells named ``wire*`` or ``load_slew*`` (numbers 37447 to 37457), although
-the flow's dont-use list bars ``*xp*`` cells; which repair step placed them
-has not been traced, and the other failing paths have not been read. ``make signoff`` went on to the final report, the GDS and
+the flow's dont-use list bars ``*xp*`` cells. None of r40's databases up to
+the filled one before the ECO holds an ``HB`` cell or an ``x1p`` cell (counted
+in ``3_4_place_resized``, ``3_place``, ``4_1_cts``, ``4_cts``, ``5_1_grt``,
+``5_2_route`` and ``6_1_fill_pre_eco``); the netlist after the ECO holds 497
+``HB4xp67`` (the ECO's hold buffers), ten ``HB1xp67`` and 30 ``NAND2x1p5`` or
+``NOR2x1p5``. Each stock stage sets the dont-use list itself, and
+``flow/eco.tcl`` did not, so the ECO's repair chose from every cell. It now
+sets it; the repair has to run again for that, and the other failing paths
+have not been read. ``make signoff`` went on to the final report, the GDS and
 sign-off.
 
 Picture of the routed layout
