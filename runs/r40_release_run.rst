@@ -619,8 +619,10 @@ in ``3_4_place_resized``, ``3_place``, ``4_1_cts``, ``4_cts``, ``5_1_grt``,
 ``HB4xp67`` (the ECO's hold buffers), ten ``HB1xp67`` and 30 ``NAND2x1p5`` or
 ``NOR2x1p5``. Each stock stage sets the dont-use list itself, and
 ``flow/eco.tcl`` did not, so the ECO's repair chose from every cell. It now
-sets it; the repair has to run again for that, and the other failing paths
-have not been read. ``make signoff`` went on to the final report, the GDS and
+sets it, and stops if the list is empty: run on r40's filled database with
+``DONT_USE_CELLS=`` it stopped with ``Error: eco.tcl, 21 ECO: DONT_USE_CELLS
+is not set``. The repair has to run again for that, and the other failing
+paths have not been read. ``make signoff`` went on to the final report, the GDS and
 sign-off.
 
 Picture of the routed layout
