@@ -625,6 +625,31 @@ is not set``. The repair has to run again for that, and the other failing
 paths have not been read. ``make signoff`` went on to the final report, the GDS and
 sign-off.
 
+Trial r44: the ECO's repair with the dont-use list
+--------------------------------------------------
+
+``flow/eco.tcl`` of commit 274c176 ran alone (``make ... run
+RUN_SCRIPT=flow/eco.tcl``, four threads, 09:33 to 09:53) in a second
+clone, on a copy of r40's filled database before its ECO
+(``6_1_fill_pre_eco.odb``). Its repair steps against those of r40's ECO:
+
+.. code-block:: text
+
+                                     r40's ECO     trial r44
+   clock leaves split                5             5 (the same five)
+   slew and capacitance buffers      12 in 15 nets 12 in 15 nets
+   hold buffers                      497           540
+   setup endpoints repaired          408           408
+   cells resized                     269           254
+   worst setup, repairer's view      +9.976 ps     +9.976 ps
+   hold pass's worst, its own view   +10.006 ps    +10.006 ps
+   nets touched                      1722          1703
+
+Its repaired database holds no cell of the dont-use list (no ``*xp*`` or
+``*x1p*`` master); its hold buffers are ``BUFx2`` cells. Like r40's, it has
+not been routed: routing it takes the ECO's full reroute again, about three
+hours.
+
 Picture of the routed layout
 ----------------------------
 

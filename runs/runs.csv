@@ -52,3 +52,4 @@ r42,r40_release_run.rst,global route of d1fc3b7's flow on r40's tree database wi
 r40e1,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M2 to M7 (first pass at 60% after 77 min with 15948 markers against 29 min and 11546 in r40's own routing; stopped; rule dropped),cf6a51d,,,,,,,,
 r40e2,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M5 to M7 (first pass not at 20% after 21 min; stopped; rule dropped in d4aac75),d3f6f64,,,,,,,,
 r40x,r40_release_run.rst,ECO full reroute of r40 without the spacing rule (d4aac75; 0 markers after 3 h 6 min on eight threads at 41.7 GB; extracted: setup -117.6 ps at SS on u_table_update.previous_early; hold -6.9 ps at FF; register clock pins 59.4 ps at SS; 228 pins over the slew limit at SS; 193 of them crossing loads),d4aac75,,,,-117.6,,-6.9,,0
+r44,r40_release_run.rst,ECO repair of 274c176 (dont-use list set) alone on r40's filled database before its ECO (trial; the same five leaf splits; 12 slew buffers; 540 BUFx2 hold buffers against 497 HB4xp67; 408 setup endpoints to +9.976 ps in the repairer's view; 254 resized; no dont-use cell; not routed),274c176,,,,,,,,
