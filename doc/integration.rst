@@ -205,7 +205,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``jtag_trst_n``
      - ``jtag_tck``
      - 2 ``jtag_tck`` cycles and 16 ``clk`` cycles
-     - The TAP and the BIST result. BIST stops and the table clear runs
+     - The TAP and the BIST result. If BIST is running or draining, it stops and the table clear runs; otherwise the table and lookups are not affected
 
 Hold ``jtag_tms`` high while ``jtag_trst_n`` is released. TRST resets the TAP directly with no synchronizer, and TMS high keeps the controller in Test-Logic-Reset whichever TCK edge first sees the release. The pass-through registers are never reset.
 

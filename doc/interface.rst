@@ -390,7 +390,7 @@ Relocation
 
 A relocation tries to free a slot in the bucket pair of a lookup that found both buckets full. It picks one victim, the entry in the highest slot of bank 0's bucket ``i``, reads the victim's other bucket (bank 1 at ``i ^ g`` of the victim's fingerprint), and if that bucket has a free slot it moves the victim there. The move writes the new slot before it clears the old one, so a lookup of the victim finds it throughout. If the other bucket is full, nothing moves. At most one relocation is pending at a time, and a full pair met while one is pending starts none.
 
-A relocation ends a few cycles after the lookup that started it has decided. Its effect on later lookups is therefore timed, and a reference model may treat any lookup within 32 cycles after that lookup's result as seeing the table either before or after the relocation.
+A relocation ends a few cycles after the lookup that started it has decided. Its effect on later lookups is therefore timed, and a reference model may treat any lookup within 32 cycles after that lookup's result is taken as seeing the table either before or after the relocation.
 
 Aging
 ~~~~~
@@ -402,7 +402,7 @@ Each entry holds the 10-bit value of the age counter when it was inserted or las
 - ``AGE_LIMIT`` of 0 stops the scrubber and renewals. ``AGE_LIMIT`` above 511 is treated as 511.
 - A walk of all 512 buckets takes at most 16 core cycles per valid entry plus 4 per bucket when lookups run at full rate. Keep ``AGE_TICK`` times (1024 - ``AGE_LIMIT``) above that walk time, or an unrenewed entry can wrap back to a young age.
 
-When a reclaim happens is timed, not ordered. A reference model can treat an entry older than ``AGE_LIMIT`` as either present or absent, and one whose age is below ``AGE_LIMIT`` as present.
+An entry is reclaimed within two walks after its age reaches ``AGE_LIMIT``, unless a hit renews it or an RST deletes it first. When a reclaim happens is timed, not ordered. A reference model can treat an entry older than ``AGE_LIMIT`` as either present or absent, and one whose age is below ``AGE_LIMIT`` as present.
 
 Cookies
 ~~~~~~~
@@ -437,7 +437,7 @@ An ACK's cookie is ``lookup_ack - 1`` (modulo 2^32). It is valid when its time f
 Registers
 ---------
 
-The registers sit on the AXI4-Lite port, one 32-bit register every four bytes. A write must have ``s_axi_wstrb`` equal to 4'b1111. Any other strobe, an unaligned or unmapped address, and a write to a read-only register ends with SLVERR and changes nothing. Reads of an unmapped address return 0 with SLVERR. Unused bits read 0.
+The registers sit on the AXI4-Lite port, one 32-bit register every four bytes. A write must have ``s_axi_wstrb`` equal to 4'b1111. Any other strobe, an unaligned or unmapped address, and a write to a read-only register ends with SLVERR and changes nothing. Reads of an unaligned or unmapped address return 0 with SLVERR. Unused bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -461,17 +461,17 @@ The registers sit on the AXI4-Lite port, one 32-bit register every four bytes. A
      - ``STATUS``
      - RO
      - 
-     - bit 0 clear running, bit 1 BIST running, bit 2 enabled and ready for lookups
+     - bit 0 clear running, bit 1 BIST running, bit 2 ``ENABLE`` is 1 and no clear, BIST or BIST drain is running (back-pressure on the links does not clear it)
    * - 0x00C
      - ``THRESHOLD``
      - RW
      - 0
-     - 11:0, occupancy limit for SYN inserts (0 to 2048)
+     - 11:0, occupancy limit for SYN inserts (0 to 2048; larger values act as 2048)
    * - 0x010
      - ``AGE_LIMIT``
      - RW
      - 0
-     - 9:0, age in age ticks at which the scrubber reclaims
+     - 9:0, age in age ticks at which the scrubber reclaims; reads back the value written, and a value above 511 acts as 511
    * - 0x014
      - ``AGE_TICK``
      - RW
@@ -568,12 +568,12 @@ The counters wrap at 2^32 and are cleared only by the core reset. The registers 
 Configuration while traffic runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register write takes effect in the core within 8 core cycles of its write response. A lookup taken more than 16 core cycles after the write response of ``SECRET*``, ``THRESHOLD``, ``BACKEND*``, ``AGE_LIMIT`` or ``COOKIE_TIME`` uses the new value. For a lookup in flight during such a write, the old or the new value may be used, and the order is free. Set the secret and the backend table before you set ``ENABLE``.
+A register write takes effect in the core within 8 core cycles from the cycle in which ``s_axi_bvalid`` rises for that write. A lookup taken more than 16 core cycles after that cycle for a write of ``SECRET*``, ``THRESHOLD``, ``BACKEND*``, ``AGE_LIMIT`` or ``COOKIE_TIME`` uses the new value. For a lookup in flight during such a write, the old or the new value may be used, and the order is free. An inserted entry always holds the backend that its result reports; a cookie issued in that window may carry the other value. Set the secret and the backend table before you set ``ENABLE``.
 
 Memory BIST
 -----------
 
-BIST runs checkerboard and March C- on all eleven macros at once, at core rate. You start it with the TAP instruction RUNBIST. The block then drops ``lookup_ready``, waits until every taken lookup has its result offered and every table update has finished, and tests the macros. When it ends, the table clear runs, and lookups are taken again when the clear is done and ``ENABLE`` is 1. The table is empty after BIST, and the occupancy is 0.
+BIST runs checkerboard and March C- on all eleven macros at once, at core rate. You start it with the TAP instruction RUNBIST. The block then drops ``lookup_ready``, waits until every taken lookup has been decided and every table update has finished, and tests the macros. Results already in the result queue are offered afterwards. When it ends, the table clear runs, and lookups are taken again when the clear is done and ``ENABLE`` is 1. The table is empty after BIST, and the occupancy is 0.
 
 The result has one fail flag per macro, in this order from the lowest bit: bucket bank 0, bucket bank 1, key-store slices 0 to 7 (slice ``n`` holds key-store bits ``39n + 38`` to ``39n``), and the free bitmap. Done rises when the test ends and pass is done with no fail flag set. The result stays until the next RUNBIST start or a TAP or core reset.
 
@@ -626,13 +626,13 @@ Each reset is asserted asynchronously and released synchronously inside its own 
      - The AXI slave only. The core keeps its registers and tables, and lookups go on.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` cycles and 16 ``clk`` cycles
-     - The TAP, its instruction and the BIST result held in the TAP. BIST stops, and the table clear runs.
+     - The TAP, its instruction and the BIST result held in the TAP. If BIST is running or draining, it stops and the table clear runs; otherwise the table and lookups are not affected.
 
 The pass-through registers are never reset, and ``pass_out`` is ``pass_in`` of two ``clk`` cycles before in every cycle, through every reset.
 
 Hold ``jtag_tms`` high while ``jtag_trst_n`` is released. TRST resets the TAP directly, without a synchronizer, and TMS high keeps the controller in Test-Logic-Reset whichever ``jtag_tck`` edge first sees the release.
 
-A reset reaches the logic through its synchronizer, so its effects start a few cycles after the reset input falls. From at most four ``clk`` cycles after ``rst_n`` falls until the core is out of reset, ``lookup_ready`` and ``result_valid`` are low and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access taken in those first cycles ends with SLVERR. An AXI access that a reset of either domain cuts off, after its address was taken and before its response, ends with SLVERR once the AXI side is out of reset, or is dropped with the AXI side itself when ``axi_aresetn`` is the reset. An access whose response was sent before the reset is complete and took effect. After any reset, the first access behaves as in normal operation.
+A reset reaches the logic through its synchronizer, so its effects start a few cycles after the reset input falls. From at most four ``clk`` cycles after ``rst_n`` falls until the core is out of reset, ``lookup_ready`` and ``result_valid`` are low and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access with its address or its write data taken in those first cycles ends with SLVERR. An AXI access that a reset of either domain cuts off, after its address or its write data was taken and before its response, ends with SLVERR once the AXI side is out of reset, or is dropped with the AXI side itself when ``axi_aresetn`` is the reset. An access whose response was sent before the reset is complete and took effect. After any reset, the first access behaves as in normal operation.
 
 From at most four ``axi_aclk`` cycles after ``axi_aresetn`` falls until the AXI side is out of reset, every AXI ready and valid output is low. A result in flight on the result link, and a lookup, are not affected by the AXI reset.
 
