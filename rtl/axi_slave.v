@@ -65,6 +65,13 @@ module axi_slave (
     assign accept_data = s_axi_wvalid & s_axi_wready;
     assign accept_read = s_axi_arvalid & s_axi_arready;
 
+    // Accesses cut off by a core reset
+    // Mark an access of which the core reset finds any part held here, and
+    // answer it with SLVERR once it is complete. Sent on, it would reach a
+    // core that is out of reset again and be performed.
+    reg write_cut;
+    reg read_cut;
+
     // Dispatch one access at a time
     reg  outstanding;
     reg  outstanding_write;
@@ -78,12 +85,18 @@ module axi_slave (
     wire write_ready;
     wire start_write;
     wire start_read;
+    wire write_refused;
+    wire send_write;
+    wire send_read;
     wire completed;
 
     assign idle = ~outstanding & ~bvalid & ~rvalid;
     assign write_ready = address_held & data_held;
     assign start_write = idle & write_ready & ~(read_held & last_write);
     assign start_read = idle & read_held & ~start_write;
+    assign write_refused = ~strobe_full | write_cut;
+    assign send_write = start_write & ~write_refused;
+    assign send_read = start_read & ~read_cut;
     assign completed = outstanding & (response_toggle == request_toggle);
 
     always @(posedge clk) begin
@@ -111,6 +124,24 @@ module axi_slave (
     end
 
     always @(posedge clk) begin
+        if (axi_reset) begin
+            write_cut <= 1'b0;
+            read_cut <= 1'b0;
+        end else begin
+            if (start_write) begin
+                write_cut <= 1'b0;
+            end else if (core_held & (address_held | data_held)) begin
+                write_cut <= 1'b1;
+            end
+            if (start_read) begin
+                read_cut <= 1'b0;
+            end else if (core_held & read_held) begin
+                read_cut <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
         if (accept_address) begin
             write_address <= s_axi_awaddr;
         end
@@ -132,7 +163,7 @@ module axi_slave (
             request_toggle <= 1'b0;
         end else if (axi_reset) begin
             request_toggle <= response_toggle;
-        end else if ((start_write & strobe_full) | start_read) begin
+        end else if (send_write | send_read) begin
             request_toggle <= ~request_toggle;
         end
     end
@@ -156,7 +187,7 @@ module axi_slave (
             outstanding <= 1'b0;
             outstanding_write <= 1'b0;
             last_write <= 1'b0;
-        end else if ((start_write & strobe_full) | start_read) begin
+        end else if (send_write | send_read) begin
             outstanding <= 1'b1;
             outstanding_write <= start_write;
             last_write <= start_write;
@@ -168,12 +199,13 @@ module axi_slave (
     end
 
     // Write response
-    // A write with a partial strobe is answered here and never reaches the core.
+    // A write with a partial strobe or cut off is answered here and never
+    // reaches the core.
     always @(posedge clk) begin
         if (axi_reset) begin
             bvalid <= 1'b0;
             bresp <= RESP_OKAY;
-        end else if (start_write & ~strobe_full) begin
+        end else if (start_write & write_refused) begin
             bvalid <= 1'b1;
             bresp <= RESP_SLVERR;
         end else if (completed & outstanding_write) begin
@@ -189,6 +221,10 @@ module axi_slave (
         if (axi_reset) begin
             rvalid <= 1'b0;
             rresp <= RESP_OKAY;
+            rdata <= 32'd0;
+        end else if (start_read & read_cut) begin
+            rvalid <= 1'b1;
+            rresp <= RESP_SLVERR;
             rdata <= 32'd0;
         end else if (completed & ~outstanding_write) begin
             rvalid <= 1'b1;

@@ -842,6 +842,148 @@
     join
   endtask
 
+  // Offer one half of a THRESHOLD write, let rst_n fall 100 ps after clock
+  // edge fall_edge (counted from the AXI edge where this starts), and offer
+  // the other half 23 cycles after the fall. An address or data taken before
+  // the release belongs to a write that the reset cut off, so the write ends
+  // with SLVERR and changes nothing. Taken after the release, it is a new
+  // write.
+  task automatic reset_between_halves(input bit address_first, input int offer_edge, input int fall_edge,
+                                      input logic [31:0] data);
+    int first_edge, edge_count;
+    bit address_taken, data_taken, answered, first_after;
+    logic [1:0] response;
+    first_edge = -1;
+    address_taken = 0;
+    data_taken = 0;
+    answered = 0;
+    response = 2'b11;
+    @(posedge axi_aclk);
+    fork
+      begin
+        repeat (fall_edge) @(posedge clk);
+        #0.1;
+        rst_n = 0;
+        #(period_ns * 16.0);
+        rst_n = 1;
+      end
+      begin
+        @(negedge clk);
+        s_axi_awaddr = REG_THRESHOLD;
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+        s_axi_bready = 1;
+        for (int step = 0; step < 200 && !answered; step++) begin
+          edge_count = 2 * (step + 1);
+          s_axi_awvalid = !address_taken && edge_count >= (address_first ? offer_edge : fall_edge + 24);
+          s_axi_wvalid = !data_taken && edge_count >= (address_first ? fall_edge + 24 : offer_edge);
+          @(posedge axi_aclk);
+          if (s_axi_awvalid && s_axi_awready === 1'b1) address_taken = 1;
+          if (s_axi_wvalid && s_axi_wready === 1'b1) data_taken = 1;
+          if (first_edge < 0 && (address_first ? address_taken : data_taken)) first_edge = edge_count;
+          if (s_axi_bvalid === 1'b1) begin
+            answered = 1;
+            response = s_axi_bresp;
+          end
+          @(negedge clk);
+        end
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_bready = 0;
+      end
+    join
+    if (!answered) begin
+      fail($sformatf("a write with its %s taken before a core reset was never answered", address_first ? "address" : "data"));
+      return;
+    end
+    first_after = first_edge > fall_edge + 16;
+    if (!first_after && response != RESP_SLVERR)
+      fail($sformatf("write of %h to THRESHOLD with its %0s taken at edge %0d, rst_n low from edge %0d, ended with response %0d",
+                     data, address_first ? "address" : "data", first_edge, fall_edge, response));
+    if (first_after && response != RESP_OKAY)
+      fail($sformatf("write of %h to THRESHOLD taken whole after a core reset ended with response %0d", data, response));
+    expect_register(REG_THRESHOLD, first_after ? data : 0);
+  endtask
+
+  // Cycle in which the reset thread of reset_behind_write drops rst_n
+  longint behind_fall_cycle = -1;
+
+  // A write answered before a core reset, with its response held back by
+  // bready until seven cycles after the release, and a read offered once the
+  // write is answered. rst_n falls fall_after cycles after the read's address
+  // is taken. A read answered after the reset acted was cut off.
+  task automatic reset_behind_write(input int fall_after);
+    bit address_taken, data_taken, write_answered, read_taken, read_answered;
+    longint read_cycle, answer_cycle;
+    logic [1:0] response;
+    logic [31:0] data;
+    address_taken = 0;
+    data_taken = 0;
+    write_answered = 0;
+    read_taken = 0;
+    read_answered = 0;
+    behind_fall_cycle = -1;
+    read_cycle = -1;
+    @(posedge axi_aclk);
+    @(negedge clk);
+    s_axi_awaddr = REG_THRESHOLD;
+    s_axi_wdata = 32'h77;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = REG_ID;
+    s_axi_rready = 1;
+    for (int step = 0; step < 400 && !read_answered; step++) begin
+      s_axi_awvalid = !address_taken;
+      s_axi_wvalid = !data_taken;
+      s_axi_arvalid = write_answered && !read_taken;
+      s_axi_bready = write_answered && behind_fall_cycle >= 0 && cycle >= behind_fall_cycle + 23;
+      @(posedge axi_aclk);
+      if (s_axi_awvalid && s_axi_awready === 1'b1) address_taken = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data_taken = 1;
+      if (s_axi_bvalid === 1'b1 && !write_answered) begin
+        write_answered = 1;
+        if (s_axi_bresp != RESP_OKAY) fail($sformatf("write of THRESHOLD before a core reset ended with response %0d", s_axi_bresp));
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_taken = 1;
+        read_cycle = cycle;
+        fork
+          begin
+            repeat (fall_after) @(posedge clk);
+            @(posedge clk);
+            #0.1;
+            rst_n = 0;
+            behind_fall_cycle = cycle;
+            #(period_ns * 16.0);
+            rst_n = 1;
+          end
+        join_none
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        read_answered = 1;
+        answer_cycle = cycle;
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+      end
+      @(negedge clk);
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    while (behind_fall_cycle < 0 || !rst_n) @(posedge clk);
+    if (!read_answered) begin
+      fail("a read taken before a core reset was never answered");
+    end else if (behind_fall_cycle < 0 || answer_cycle <= behind_fall_cycle) begin
+      if (response != RESP_OKAY || data != BLOCK_ID)
+        fail($sformatf("read of ID answered before a core reset returned %h with response %0d", data, response));
+    end else if (answer_cycle > behind_fall_cycle + 4 && response != RESP_SLVERR) begin
+      fail($sformatf("read of ID taken in cycle %0d, rst_n low from cycle %0d, ended in cycle %0d with response %0d and data %h",
+                     read_cycle, behind_fall_cycle, answer_cycle, response, data));
+    end
+    expect_register(REG_THRESHOLD, 0);
+  endtask
+
   task automatic test_reset_core();
     watchdog_cycles = 120000;
     power_on();
@@ -895,6 +1037,15 @@
       reset_during_access(RESET_CORE, 0, offset, REG_ID, 0);
       expect_register(REG_ID, BLOCK_ID);
     end
+
+    $display("Core reset between the address and the data of a write");
+    for (int fall_edge = 0; fall_edge < 9; fall_edge++) begin
+      reset_between_halves(1, 6, fall_edge, 32'h120 + fall_edge);
+      reset_between_halves(0, 6, fall_edge, 32'h140 + fall_edge);
+    end
+
+    $display("Core reset under a read that waits behind a write");
+    for (int fall_after = 0; fall_after < 4; fall_after++) reset_behind_write(fall_after);
 
     $display("Traffic after the resets");
     configure(16, 0, 0, 0);
