@@ -185,7 +185,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
 
 The clock tree is built by a designed trunk and the flow's tree builder below it (Clock distribution, below), and its hooks are in ``flow/cts_pre.tcl``, ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl``. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net before the tree, so that the builder does not put the macros on a tree of their own, and are hung on the tree after it, ahead of their registers. That serves the read paths into the key compare and the slot match and leaves the macros' 50 ps input hold room. The AXI tree, about 150 sinks, comes out some 340 ps shorter than the core tree, and a chain of buffers at its root, measured as it is built, brings its mean arrival within about 10 ps of the core tree's, since the two clocks are one synchronous pair. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival, and setup and hold are repaired at both corners.
 
-The AXI slave passes each access to ``control_registers`` by a toggle handshake. The two clocks are one synchronous pair, so the handshake is timed as ordinary paths of at least one core period. The TCK crossings (the RUNBIST start toggle and the 13 result bits) use two-stage synchronizers, bounded by a maximum delay of one core period.
+The AXI slave passes each access to ``control_registers`` by a toggle handshake. The two clocks are one synchronous pair, so the handshake is timed as ordinary paths of at least one core period. The TCK crossings (the RUNBIST start toggle and the 13 result bits) use two-stage synchronizers, bounded by a maximum delay of one core period. The result bits cross independently, so the TAP takes a result with done set only from a sample that has done high on the TCK edges on both sides of it, when no bit can have been changing.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,7 @@ Control path
 
 ``axi_slave`` (AXI domain) and ``control_registers`` exchange each access by a toggle handshake. The AXI side flips ``request_toggle`` with ``request_write``, ``request_address[11:0]`` and ``request_data[31:0]`` stable, and the core side flips ``response_toggle`` with ``response_data[31:0]`` and ``response_error`` stable. Both clocks are one synchronous pair, so the handshake signals are timed as ordinary paths. A side in reset loads the other side's toggle. ``axi_slave`` also gets ``core_in_reset`` (from the core reset synchronizer's last flop, timed as a synchronous path) to hold its ready outputs low and to end a cut-off access with SLVERR. An access already sent gets SLVERR from the core in reset. An access of which the core reset finds any part held in ``axi_slave`` (a write address, write data or a read address) is answered there with SLVERR once complete and never reaches the core.
 
-``tap_controller`` (TCK domain) sends ``bist_start_toggle`` to the core through a two-stage synchronizer, and samples ``bist_result[12:0]`` from the core through two-stage synchronizers on each bit, which is safe because the result is static while BIST is not running.
+``tap_controller`` (TCK domain) sends ``bist_start_toggle`` to the core through a two-stage synchronizer, and samples ``bist_result[12:0]`` from the core through two-stage synchronizers on each bit. The bits cross independently, so an edge near a rise or fall of done can take a mix of two results. No bit changes while done is high, so Capture-DR sets done and pass only from a sample with done high on the TCK edges before and after it, and otherwise captures them as 0.
 
 ``mbist_controller`` (core domain) owns every macro port while ``bist_active`` is high. Its ports toward the core: ``start`` (one-cycle pulse, from the synchronized TAP toggle), ``drain_request`` (high from a start until BIST ends: the core stops taking lookups and finishes every update), ``drained`` (in: nothing is in flight), ``bist_active``, ``finished`` (one-cycle pulse when BIST ends or is stopped: the core then runs the table clear), ``bist_running`` and ``bist_result[12:0]``.
 

@@ -113,6 +113,29 @@ module tap_controller (
         end
     endgenerate
 
+    // Result for Capture-DR
+    // Capture done and pass set only from a sample with done high on the edges
+    // before and after it. The bits cross independently, so an edge near a
+    // rise or fall of done can take a mix, but none of them changes while
+    // done is high.
+    reg  [12:0] result_previous;
+    reg         done_earlier;
+    wire        done_steady;
+    wire [12:0] result_taken;
+
+    always @(posedge jtag_tck or negedge jtag_trst_n) begin
+        if (!jtag_trst_n) begin
+            result_previous <= 13'd0;
+            done_earlier <= 1'b0;
+        end else begin
+            result_previous <= result_synced;
+            done_earlier <= result_previous[0];
+        end
+    end
+
+    assign done_steady = done_earlier & result_previous[0] & result_synced[0];
+    assign result_taken = {result_previous[12:2], result_previous[1:0] & {2{done_steady}}};
+
     // Data registers share one shift register, whose length follows the instruction
     wire select_idcode;
     wire select_runbist;
@@ -128,7 +151,7 @@ module tap_controller (
             if (select_idcode) begin
                 data_shift <= ID_CODE;
             end else if (select_runbist) begin
-                data_shift <= {19'd0, result_synced};
+                data_shift <= {19'd0, result_taken};
             end else begin
                 data_shift <= 32'd0;
             end

@@ -109,13 +109,18 @@ to = ["u_tap_controller.*"]
 reason = "TRST resets the TAP asynchronously and is released with TMS high, so the TAP stays in Test-Logic-Reset on the first TCK edge after release"
 
 # BIST between the TAP and the core
-# The start request is a toggle, and the result bits are levels that hold
-# still from the moment done rises until the next start, so each bit has a
-# synchronizer of its own.
+# The start request is a toggle. The result bits each have a synchronizer of
+# their own and hold still while done is high. Done rises on the clk edge that
+# sets pass, no earlier than the last fail flag, and falls on the edge on which
+# a start, a TAP reset or a core reset clears them all. The bits reach their
+# first stages up to the 0.84 ns bound apart, so a TCK edge near either change
+# can take a mix. The TAP captures done and pass set only from a sample with
+# done high on the TCK edges 20 ns before and after it, so no bit of that
+# sample was changing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap_controller.bist_start_toggle", "u_mbist_controller.done", "u_mbist_controller.pass", "u_mbist_controller.fail"]
-reason = "RUNBIST's start toggle into the core, and the BIST result levels into TCK, which hold from done until the next start"
+reason = "RUNBIST's start toggle into the core, and the BIST result levels into TCK, which hold still while done is high; Capture-DR sets done and pass only from a sample with done high on the TCK edges before and after it, 20 ns apart against the 0.84 ns bound, so a captured result with done set is whole"
 
 # Reset inputs
 [[crossing]]

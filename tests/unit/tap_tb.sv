@@ -162,9 +162,46 @@ module tap_tb;
         end
     endtask
 
+    // Change the result with the early bits 400 ps before a TCK edge and the
+    // rest 400 ps after it, the edge being the given one of a DR scan that
+    // starts at the same time, and check what the scan captures. Each bit
+    // has a synchronizer of its own, so that edge takes a mix of the two.
+    // As in the core, done is low between two results. The old result stands
+    // for settle edges before the change.
+    task automatic skewed_change(input [12:0] old_result, input [12:0] new_result, input [12:0] early, input integer settle,
+                                 input integer position);
+        begin
+            bist_result = 13'd0;
+            repeat (4) @(posedge jtag_tck);
+            bist_result = old_result;
+            repeat (settle) @(posedge jtag_tck);
+            fork
+                shift_dr(13, 40'd0);
+                begin
+                    repeat (position) @(posedge jtag_tck);
+                    @(negedge jtag_tck);
+                    #9600;
+                    bist_result = (old_result & ~early) | (new_result & early);
+                    #800;
+                    bist_result = new_result;
+                end
+            join
+            check(dr_out[12:0] == old_result || dr_out[12:0] == new_result || dr_out[0] == 1'b0,
+                  "capture mixes two BIST results with done set");
+            if (dr_out[12:0] != old_result && dr_out[12:0] != new_result && dr_out[0] == 1'b1) begin
+                $display("    %04h for %0d edges, then %04h at edge %0d: captured %04h", old_result, settle, new_result, position,
+                         dr_out[12:0]);
+            end
+            repeat (8) @(posedge jtag_tck);
+            shift_dr(13, 40'd0);
+            check(dr_out[12:0] == new_result, "settled BIST result not captured");
+        end
+    endtask
+
     integer index;
     integer starts_before;
     integer code;
+    integer settle_edges;
 
     initial begin
         $display("tap_tb: TAP and BIST start crossing");
@@ -269,6 +306,18 @@ module tap_tb;
         rst_n = 1'b1;
         repeat (40) @(posedge clk);
         check(starts == starts_before, "start seen across a core reset");
+
+        // Done and the rest of the result reach their synchronizers apart
+        $display("  BIST result changing at a TCK edge");
+        for (index = 0; index < 5; index = index + 1) begin
+            skewed_change(13'h0000, 13'h0003, 13'h0001, 8, index);
+            skewed_change(13'h0000, 13'h0021, 13'h0001, 8, index);
+            for (settle_edges = 1; settle_edges < 5; settle_edges = settle_edges + 1) begin
+                skewed_change(13'h0003, 13'h0000, 13'h1FFE, settle_edges, index);
+                skewed_change(13'h0021, 13'h0000, 13'h1FFE, settle_edges, index);
+            end
+        end
+        bist_result = 13'h0000;
 
         repeat (10) @(posedge clk);
         $display("tap_tb: %0d checks, %0d errors", checks, errors);
