@@ -254,7 +254,7 @@ The SRAM clock pins are hung on the tree before the taps are balanced, so each S
 Limits and checks
 ~~~~~~~~~~~~~~~~~
 
-The spread of the core clock over all flip-flops must be at most 80 ps at SS and at FF (``make check-skew``), and every port register must lie within 42 ps of the mean arrival (sign-off's clocks check). ``make check-skew`` prints the mean, earliest and latest arrival of each region (north band, west block, each channel, south band) and of each unit against the mean, so that you can see where the spread comes from. Without a parasitics file it estimates clock wires on M5, as the tree step does. On the final layout of run r16 that estimate gave 116.2 ps, the extracted parasitics 137.9 ps and the platform's average wire 262.0 ps at SS, so expect the figure on extracted parasitics to be 20 ps or so above the placement estimate.
+The spread of the core clock over every sink, the flip-flops and the eleven SRAM clock pins alike, must be at most 80 ps at SS and at FF (``make check-skew``), and every port register must lie within 42 ps of the mean arrival (sign-off's clocks check). ``make check-skew`` prints the mean, earliest and latest arrival of each region (north band, west block, each channel, south band) and of each unit against the flip-flop mean, and each SRAM clock pin against that mean, so that you can see where the spread comes from. Without a parasitics file it estimates clock wires on M5, as the tree step does. On the final layout of run r16 that estimate gave 116.2 ps, the extracted parasitics 137.9 ps and the platform's average wire 262.0 ps at SS, so expect the figure on extracted parasitics to be 20 ps or so above the placement estimate.
 
 .. list-table::
    :header-rows: 1

@@ -184,18 +184,20 @@ check-skew:
 	@grep -q '^CHECK-SKEW PASS: SS ' $(OWN_DIR)/check_skew_SS.log
 	@grep -q '^CHECK-SKEW PASS: FF ' $(OWN_DIR)/check_skew_FF.log
 
-# Delay one flip-flop's clock by sixteen buffers; the check must refuse the copy
+# Delay one flip-flop's clock, then one SRAM's, by sixteen buffers; the check must refuse each copy
 check-skew-bad:
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(SKEW_ODB)" || { echo "check-skew-bad: no database after clock tree synthesis in $(OWN_RESULTS)"; exit 1; }
-	SKEW_SOURCE_ODB=$(SKEW_ODB) SKEW_BAD_ODB=$(OWN_DIR)/skew_late_flop.odb $(OWN_OPENROAD) tests/cases/skew_late_flop.tcl \
-		| tee $(OWN_DIR)/skew_late_flop.log
-	SKEW_CORNER=SS SKEW_ODB=$(OWN_DIR)/skew_late_flop.odb SKEW_SDC=$(SKEW_SDC) SKEW_SPEF= \
-		$(OWN_OPENROAD) scripts/check_skew.tcl > $(OWN_DIR)/check_skew_bad.log 2>&1; \
-		status=$$?; cat $(OWN_DIR)/check_skew_bad.log; \
-		if [ $$status -eq 0 ]; then echo "check-skew-bad: the check accepted the late flip-flop"; exit 1; fi
-	@flop=$$(sed -n 's/^skew_late_flop: sixteen buffers before //p' $(OWN_DIR)/skew_late_flop.log); \
-		test -n "$$flop" && grep '^check-skew: SS: latest ' $(OWN_DIR)/check_skew_bad.log | grep -qF " at $$flop" && \
-		grep -q '^CHECK-SKEW FAIL: SS core_clk spread' $(OWN_DIR)/check_skew_bad.log || \
-		{ echo "check-skew-bad: the check stopped for another reason"; exit 1; }
-	@echo "check-skew-bad: the check refused the late flip-flop, as it must"
+	@for case in flop macro; do \
+		SKEW_SOURCE_ODB=$(SKEW_ODB) SKEW_BAD_ODB=$(OWN_DIR)/skew_late_$$case.odb $(OWN_OPENROAD) tests/cases/skew_late_$$case.tcl \
+			| tee $(OWN_DIR)/skew_late_$$case.log; \
+		SKEW_CORNER=SS SKEW_ODB=$(OWN_DIR)/skew_late_$$case.odb SKEW_SDC=$(SKEW_SDC) SKEW_SPEF= \
+			$(OWN_OPENROAD) scripts/check_skew.tcl > $(OWN_DIR)/check_skew_bad_$$case.log 2>&1; \
+		status=$$?; cat $(OWN_DIR)/check_skew_bad_$$case.log; \
+		if [ $$status -eq 0 ]; then echo "check-skew-bad: the check accepted the late $$case"; exit 1; fi; \
+		sink=$$(sed -n "s/^skew_late_$$case: sixteen buffers before //p" $(OWN_DIR)/skew_late_$$case.log); \
+		test -n "$$sink" && grep '^check-skew: SS: latest sink ' $(OWN_DIR)/check_skew_bad_$$case.log | grep -qF " at $$sink" && \
+		grep -q '^CHECK-SKEW FAIL: SS core_clk spread' $(OWN_DIR)/check_skew_bad_$$case.log || \
+			{ echo "check-skew-bad: the check stopped for another reason on the late $$case"; exit 1; }; \
+		echo "check-skew-bad: the check refused the late $$case, as it must"; \
+	done

@@ -134,6 +134,9 @@ puts "check-skew: $corner: $clock_name reaches [llength $flops] flip-flops and [
 if {[llength $flops] == 0} {
   fail "$corner: no flip-flop on $clock_name"
 }
+if {[llength $macros] != 11} {
+  fail "$corner: $clock_name reaches [llength $macros] macro clock pins, not the eleven SRAMs"
+}
 
 # Measure the spread
 set times {}
@@ -153,8 +156,8 @@ foreach entry $times {
 }
 set mean [expr {$total / [llength $times]}]
 set spread [expr {$latest - $earliest}]
-puts [format "check-skew: %s: earliest %.1f ps at %s" $corner $earliest $earliest_pin]
-puts [format "check-skew: %s: latest %.1f ps at %s" $corner $latest $latest_pin]
+puts [format "check-skew: %s: earliest flip-flop %.1f ps at %s" $corner $earliest $earliest_pin]
+puts [format "check-skew: %s: latest flip-flop %.1f ps at %s" $corner $latest $latest_pin]
 puts [format "check-skew: %s: mean %.1f ps over %d flip-flops" $corner $mean [llength $times]]
 
 # Find the key-store row and its channels
@@ -236,6 +239,7 @@ report_groups region $regions
 report_groups unit $unit_groups
 
 # List the macro clock pins against the flip-flop mean
+set sinks $times
 foreach pin $macros {
   set time [arrival $pin]
   if {$time eq ""} {
@@ -243,10 +247,19 @@ foreach pin $macros {
   }
   set time [expr {1e12 * $time}]
   puts [format "check-skew: %s: macro pin %s at %.1f ps, %+.1f ps from the flip-flop mean" $corner [get_full_name $pin] $time [expr {$time - $mean}]]
+  lappend sinks [list $time [get_full_name $pin] $pin]
 }
+puts [format "check-skew: %s: flip-flops alone spread %.1f ps" $corner $spread]
 
-# Report the figure
-set summary [format "%s %s spread %.1f ps over %d flip-flops (limit %.0f ps, parasitics %s)" $corner $clock_name $spread [llength $times] $limit_ps $parasitics]
+# Judge the spread over every sink, flip-flops and macro clock pins
+set sinks [lsort -real -index 0 $sinks]
+lassign [lindex $sinks 0] earliest earliest_pin
+lassign [lindex $sinks end] latest latest_pin
+set spread [expr {$latest - $earliest}]
+puts [format "check-skew: %s: earliest sink %.1f ps at %s" $corner $earliest $earliest_pin]
+puts [format "check-skew: %s: latest sink %.1f ps at %s" $corner $latest $latest_pin]
+set summary [format "%s %s spread %.1f ps over %d sinks, %d flip-flops and %d macro clock pins (limit %.0f ps, parasitics %s)" \
+  $corner $clock_name $spread [llength $sinks] [llength $times] [llength $macros] $limit_ps $parasitics]
 if {$spread > $limit_ps} {
   fail $summary
 }
