@@ -230,6 +230,7 @@ module glassfish_ft_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_RANDOM = 2;
   localparam int GEN_JUNK = 3;
+  localparam int GEN_COOKIES = 4;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -518,6 +519,13 @@ module glassfish_ft_tb;
             expected_action[next_tag] = -1;
             offering = 1;
           end
+        end
+        GEN_COOKIES: begin
+          offered = cookie_request();
+          next_tag++;
+          offered.tag = next_tag;
+          expected_action[next_tag] = -1;
+          offering = 1;
         end
         GEN_JUNK: begin
           order.kind = random_below(7);
@@ -1109,6 +1117,46 @@ module glassfish_ft_tb;
   endfunction
 
   // ---------------------------------------------------------------------
+  // Cookie traffic at a fixed threshold
+  // SYNs of new flows, one in eight with FIN, alternate with ACKs. Nine ACKs
+  // in ten return the cookie of the oldest SYN that got one, one in four of
+  // them with PSH, and the rest belong to new flows and carry a random
+  // acknowledgment number.
+
+  open_flow_t cookie_flows [$];
+  bit         cookie_ack_turn = 0;
+
+  function automatic lookup_t cookie_request();
+    open_flow_t flow;
+    order_t order;
+    lookup_t request;
+    cookie_ack_turn = !cookie_ack_turn;
+    order.kind = SEND_SYN;
+    order.tuple = random_tuple();
+    order.tuple[7:0] = 8'd6;
+    order.extra = 0;
+    order.tag = 0;
+    if (!cookie_ack_turn) begin
+      request = build_lookup(order);
+      if (random_below(8) == 0) request.flags = FLAG_SYN | FLAG_FIN;
+      return request;
+    end
+    if (random_below(10) < 9 && cookie_flows.size() > 0) begin
+      flow = cookie_flows.pop_front();
+      order.kind = SEND_ACK_COOKIE;
+      order.tuple = flow.tuple;
+      order.extra = flow.cookie;
+      request = build_lookup(order);
+      if (random_below(4) == 0) request.flags = FLAG_ACK | FLAG_PSH;
+      return request;
+    end
+    order.kind = SEND_ACK;
+    request = build_lookup(order);
+    request.flags = FLAG_ACK;
+    return request;
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Random traffic over a pool of flows
 
   localparam int POOL_MAX = 256;
@@ -1176,6 +1224,11 @@ module glassfish_ft_tb;
       flow.tuple = request.tuple;
       flow.cookie = result.cookie;
       open_flows.push_back(flow);
+    end
+    if (result.action == ACTION_COOKIE && generator == GEN_COOKIES) begin
+      flow.tuple = request.tuple;
+      flow.cookie = result.cookie;
+      cookie_flows.push_back(flow);
     end
     if (result.action == ACTION_COOKIE && generator == GEN_RANDOM) begin
       k = pool_index(request.tuple);
@@ -1272,6 +1325,7 @@ module glassfish_ft_tb;
       "registers": selected = 11;
       "random": selected = 12;
       "hold_churn": selected = 13;
+      "fixed_threshold": selected = 14;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1293,5 +1347,6 @@ module glassfish_ft_tb;
   initial begin wait (selected == 11); test_registers(); finish_run(); end
   initial begin wait (selected == 12); test_random(); finish_run(); end
   initial begin wait (selected == 13); test_hold_churn(); finish_run(); end
+  initial begin wait (selected == 14); test_fixed_threshold(); finish_run(); end
 
 endmodule

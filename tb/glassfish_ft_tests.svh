@@ -275,7 +275,7 @@
     logic [295:0] racing [RACING];
     logic [295:0] late [6];
     longint start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 75000;
     power_on();
     configure(2048, 8, 32, 0);
     keep = fresh();
@@ -365,6 +365,56 @@
     axi_read(REG_RECLAIMS);
     $display("%0d of %0d entries were reclaimed before their hit", axi_data, RACING);
     if (axi_data == 0 || axi_data == RACING) fail("the hits did not meet the scrubber's reclaims");
+    walk_under_hits();
+  endtask
+
+  // The interface page (Aging) bounds a walk at 16 cycles per valid entry
+  // and 4 per bucket while lookups run at full rate. Hits that all renew
+  // their entries must still leave the scrubber its share.
+  localparam int STALE = 1000;
+  localparam int HOT = 40;
+  localparam int HOT_HITS = 12000;
+
+  task automatic walk_under_hits();
+    logic [295:0] hot [HOT];
+    logic [7:0]   mix;
+    longint       changed, deadline, walk;
+    int           flows, queued;
+    $display("A walk while renewing hits run at full rate");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    flows = STALE + HOT;
+    mix = 8'(random32());
+    for (int k = 0; k < flows; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(flows);
+    for (int k = 0; k < flows; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, flows);
+    for (int k = 0; k < HOT; k++) hot[k] = pair_out[k * (flows / HOT)];
+
+    // Every hit renews at an age limit of 1, and the age step makes every
+    // entry that is not hit again expired
+    axi_write(REG_AGE_LIMIT, 1);
+    wait_cycles(20);
+    for (int k = 0; k < HOT_HITS; k++) void'(send(SEND_ACK, hot[k % HOT]));
+    wait_cycles(200);
+    axi_write(REG_AGE_TIME, 1);
+    changed = axi_response_cycle + 8;
+    walk = 16 * flows + 4 * 2 * BUCKETS;
+    deadline = changed + walk + 16 * SLOTS + 4;
+    while (cycle < deadline) @(posedge clk);
+    queued = order_queue.size();
+    axi_read(REG_RECLAIMS);
+    $display("%0d reclaims %0d cycles after the age step, %0d hits still queued", axi_data, cycle - changed, queued);
+    if (queued == 0) fail("the hits ended before the walk bound");
+    if (axi_data < STALE || axi_data > flows)
+      fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired, expected %0d to %0d",
+                     axi_data, walk, STALE, STALE, flows));
+    drain(4 * HOT_HITS);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1480,4 +1530,89 @@
     power_on();
     configure(2048, 0, 0, 0);
     hold_churn();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Cookie traffic at a fixed threshold, for any SLOTS
+  // Above the threshold every SYN gets a cookie and most ACKs return one,
+  // so about one entry is added every 4.4 cycles. Entries live 2,000
+  // cycles, and the scrubber must reclaim them as fast as they come, so the
+  // table never fills and the lookup rate stays at one every two cycles.
+  localparam int FIXED_THRESHOLD = 256;
+  localparam int FIXED_AGE_TICK = 40;
+  localparam int FIXED_AGE_LIMIT = 50;
+  localparam int FIXED_WINDOW = 46000;
+  localparam int FIXED_SAMPLE = 1000;
+  localparam int FIXED_REPORT = 4000;
+
+  task automatic test_fixed_threshold();
+    logic [7:0]  mix;
+    logic [31:0] occupancy, inserts, reclaims;
+    longint      window_start, report_start, report_taken;
+    int          high_occupancy, report_high;
+    real         mpps;
+    watchdog_cycles = 70000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    $display("slots %0d, configured after %0d cycles", SLOTS, cycle);
+
+    $display("Insert one flow into every bank-0 bucket");
+    mix = 8'(random32());
+    for (int k = 0; k < BUCKETS; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(BUCKETS);
+    for (int k = 0; k < BUCKETS; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, BUCKETS);
+
+    set_threshold(FIXED_THRESHOLD);
+    axi_write(REG_AGE_TICK, FIXED_AGE_TICK);
+    axi_write(REG_AGE_LIMIT, FIXED_AGE_LIMIT);
+    axi_write(REG_AGE_TIME, 0);
+    wait_cycles(20);
+
+    $display("Cookie traffic for %0d cycles", FIXED_WINDOW);
+    @(posedge clk);
+    window_start = cycle;
+    measure_from = cycle;
+    measure_to = cycle + FIXED_WINDOW;
+    report_start = cycle;
+    report_taken = 0;
+    report_high = 0;
+    high_occupancy = 0;
+    generator = GEN_COOKIES;
+    while (cycle < measure_to) begin
+      wait_cycles(FIXED_SAMPLE - 20);
+      axi_read(REG_OCCUPANCY);
+      occupancy = axi_data;
+      if (occupancy > high_occupancy) high_occupancy = occupancy;
+      if (occupancy > report_high) report_high = occupancy;
+      if (cycle - report_start >= FIXED_REPORT) begin
+        $display("cycles %0d to %0d: %0.1f Mpps, occupancy up to %0d", report_start - window_start,
+                 cycle - window_start, (measure_taken - report_taken) * 1000.0 / ((cycle - report_start) * period_ns),
+                 report_high);
+        report_start = cycle;
+        report_taken = measure_taken;
+        report_high = 0;
+      end
+    end
+    generator = GEN_QUEUE;
+    mpps = measure_taken * 1000.0 / (FIXED_WINDOW * period_ns);
+    $display("lookups taken in the window: %0d in %0d cycles", measure_taken, FIXED_WINDOW);
+    $display("FIGURE fixed_threshold_mpps %0.2f", mpps);
+    $display("FIGURE fixed_threshold_occupancy %0d", high_occupancy);
+    drain();
+
+    axi_read(REG_INSERTS);
+    inserts = axi_data;
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    $display("inserts %0d, reclaims %0d, cookies issued %0d, cookies accepted %0d, cookies rejected %0d",
+             inserts, reclaims, count_cookies_issued, count_cookies_accepted, count_cookies_rejected);
+    if (mpps < 595.0) fail($sformatf("%0.2f Mpps at a fixed threshold with %0d slots, below the specification's 595", mpps, SLOTS));
+    if (high_occupancy >= CAPACITY) fail($sformatf("the table filled to %0d entries: the reclaims fell behind the inserts", high_occupancy));
+    if (count_cookies_issued == 0 || count_cookies_accepted == 0 || count_cookies_rejected == 0 || reclaims == 0)
+      fail("the traffic did not run cookies, accepted and rejected ACKs and reclaims together");
   endtask
