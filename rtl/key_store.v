@@ -120,11 +120,31 @@ module key_store #(
     assign pending_next = start ? candidate_mask : (pending & ~first);
     assign sequencer_busy = (pending != 0);
 
+    // Scrubber share
+    // Renewing hits at full rate fill every cycle of the port, lookup reads
+    // in one phase and their writes in the other. A time read refused for
+    // SCRUB_WAIT cycles in a row therefore holds the pipeline for a pair of
+    // cycles, which leaves both cycles of the pair to the scrubber.
+    localparam SCRUB_WAIT = 8;
+
+    reg [3:0] scrub_refused;
+    wire      scrub_due;
+
+    assign scrub_due = (scrub_refused == SCRUB_WAIT) & ~read_scrub;
+
+    always @(posedge clk) begin
+        if (core_reset | ~scrub_request | read_scrub) begin
+            scrub_refused <= 4'd0;
+        end else if (scrub_refused != SCRUB_WAIT) begin
+            scrub_refused <= scrub_refused + 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
             key_hold <= 1'b0;
         end else begin
-            key_hold <= ((pending_next & (pending_next - 1'b1)) != 0);
+            key_hold <= ((pending_next & (pending_next - 1'b1)) != 0) | scrub_due;
         end
     end
 
