@@ -31,6 +31,8 @@ module age_scrubber #(
     input  wire [10:0]         renew_pointer,
 
     output wire                offer_valid,
+    output wire                offer_bank,
+    output wire [7:0]          offer_bucket,
     output wire [2:0]          offer_slot,
     output wire [10:0]         offer_pointer,
     output wire [255:0]        offer_word,
@@ -43,18 +45,22 @@ module age_scrubber #(
     localparam STATE_READ  = 3'd1;
     localparam STATE_WAIT  = 3'd2;
     localparam STATE_TIMES = 3'd3;
-    localparam STATE_OFFER = 3'd4;
+    localparam STATE_HAND  = 3'd4;
 
-    reg [2:0]        state;
-    reg [1:0]        wait_count;
-    reg [8:0]        position;
-    reg [255:0]      word;
+    // The walk reads a bucket and the insert times of its entries while the
+    // offer stage reclaims the expired entries of an earlier bucket, so the
+    // reads and time reads of the walk overlap the reclaims.
+
+    reg [2:0]         state;
+    reg [1:0]         wait_count;
+    reg [8:0]         position;
+    reg [255:0]       word;
     reg [6*SLOTS-1:0] flags;
-    reg [SLOTS-1:0]  unread;
-    reg [SLOTS-1:0]  expired;
-    reg [SLOTS-1:0]  renewed;
-    reg [SLOTS-1:0]  key_access;
-    reg [SLOTS-1:0]  key_data;
+    reg [SLOTS-1:0]   unread;
+    reg [SLOTS-1:0]   expired;
+    reg [SLOTS-1:0]   renewed;
+    reg [SLOTS-1:0]   key_access;
+    reg [SLOTS-1:0]   key_data;
 
     wire [255:0]       patched_word;
     wire [6*SLOTS-1:0] patched_flags;
@@ -76,7 +82,28 @@ module age_scrubber #(
     wire [2:0]         ready_index;
     wire [9:0]         age;
     wire [SLOTS-1:0]   fresh_unread;
+    wire               times_done;
+    wire               handover;
     wire               bucket_done;
+
+    // Offer stage
+    reg [255:0]       held_word;
+    reg [6*SLOTS-1:0] held_flags;
+    reg [SLOTS-1:0]   held_expired;
+    reg [SLOTS-1:0]   held_renewed;
+    reg               held_bank;
+    reg [7:0]         held_bucket;
+
+    wire [255:0]       held_patched_word;
+    wire [6*SLOTS-1:0] held_patched_flags;
+    wire [48:0]        held_broadcast;
+    wire [SLOTS-1:0]   held_valid;
+    wire [SLOTS-1:0]   held_changed;
+    wire [SLOTS-1:0]   held_renew_hit;
+    wire [SLOTS-1:0]   held_ready;
+    wire [SLOTS-1:0]   held_first;
+    wire [10:0]        held_pointer;
+    wire [2:0]         held_index;
 
     assign bank_select = position[0];
     assign bank_bucket = position[8:1];
@@ -93,13 +120,21 @@ module age_scrubber #(
     assign read_word = read_bank ? read_data_1 : read_data_0;
     assign queued = read_bank ? queued_1 : queued_0;
     assign broadcast = read_bank ? broadcast_1 : broadcast_0;
+    assign held_broadcast = held_bank ? broadcast_1 : broadcast_0;
 
-    // Keep the bucket up to date
+    // Keep both buckets up to date
     slot_patch #(.SLOTS(SLOTS)) u_held (
         .bucket(bank_bucket), .word_in(word), .flags_in(flags),
         .entry_valid(broadcast[48]), .entry_bucket(broadcast[47:40]), .entry_slot(broadcast[39:37]),
         .entry_value(broadcast[36:5]), .entry_kind(broadcast[4:3]), .entry_history(broadcast[2:0]),
         .word_out(patched_word), .flags_out(patched_flags)
+    );
+
+    slot_patch #(.SLOTS(SLOTS)) u_offered (
+        .bucket(held_bucket), .word_in(held_word), .flags_in(held_flags),
+        .entry_valid(held_broadcast[48]), .entry_bucket(held_broadcast[47:40]), .entry_slot(held_broadcast[39:37]),
+        .entry_value(held_broadcast[36:5]), .entry_kind(held_broadcast[4:3]), .entry_history(held_broadcast[2:0]),
+        .word_out(held_patched_word), .flags_out(held_patched_flags)
     );
 
     // Apply the waiting write and the broadcast to a fresh read
@@ -122,9 +157,13 @@ module age_scrubber #(
         wire [10:0] read_pick [0:SLOTS];
         wire [10:0] ready_pick [0:SLOTS];
         wire [2:0]  index_pick [0:SLOTS];
+        wire [10:0] held_pick [0:SLOTS];
+        wire [2:0]  held_index_pick [0:SLOTS];
         assign read_pick[0] = 11'd0;
         assign ready_pick[0] = 11'd0;
         assign index_pick[0] = 3'd0;
+        assign held_pick[0] = 11'd0;
+        assign held_index_pick[0] = 3'd0;
         for (s = 0; s < SLOTS; s = s + 1) begin : slot
             assign valid[s] = word[32*s+31];
             assign changed[s] = flags[6*s];
@@ -132,10 +171,18 @@ module age_scrubber #(
             assign read_pick[s+1] = read_pick[s] | (next_read[s] ? word[32*s+10:32*s] : 11'd0);
             assign ready_pick[s+1] = ready_pick[s] | (first_ready[s] ? word[32*s+10:32*s] : 11'd0);
             assign index_pick[s+1] = index_pick[s] | (first_ready[s] ? s : 3'd0);
+
+            assign held_valid[s] = held_word[32*s+31];
+            assign held_changed[s] = held_flags[6*s];
+            assign held_renew_hit[s] = renew_valid & (held_word[32*s+10:32*s] == renew_pointer);
+            assign held_pick[s+1] = held_pick[s] | (held_first[s] ? held_word[32*s+10:32*s] : 11'd0);
+            assign held_index_pick[s+1] = held_index_pick[s] | (held_first[s] ? s : 3'd0);
         end
         assign read_pointer = read_pick[SLOTS];
         assign ready_pointer = ready_pick[SLOTS];
         assign ready_index = index_pick[SLOTS];
+        assign held_pointer = held_pick[SLOTS];
+        assign held_index = held_index_pick[SLOTS];
     endgenerate
 
     // Insert times are read one slot per granted cycle, two in flight at most
@@ -144,41 +191,53 @@ module age_scrubber #(
     assign key_pointer = read_pointer;
     assign age = age_time - key_time;
 
-    // Offer expired entries that nothing has changed or renewed since the read
+    // Expired entries that nothing has changed or renewed since the read
+    assign ready = expired & valid & ~changed & ~renewed & ~renew_hit;
+    assign first_ready = ready & ~(ready - 1'b1);
+    assign held_ready = held_expired & held_valid & ~held_changed & ~held_renewed & ~held_renew_hit;
+    assign held_first = held_ready & ~(held_ready - 1'b1);
+
+    // Offer expired entries of the held bucket
     // The offer is picked in the odd cycle before the even cycle of the
     // decision. In that cycle only its own slot is checked again, against the
-    // flags and a renewal decided in the odd cycle.
+    // flags and a renewal decided in the odd cycle. A bucket handed over in
+    // the odd cycle is picked from at once, so its first offer follows the
+    // last one of the bucket before without a gap.
     reg        offer_ready;
     reg [2:0]        offer_index;
     reg [SLOTS-1:0]  offer_select;
     reg [10:0]       offer_entry;
 
-    assign ready = expired & valid & ~changed & ~renewed & ~renew_hit;
-    assign first_ready = ready & ~(ready - 1'b1);
-
     always @(posedge clk) begin
         if (core_reset) begin
             offer_ready <= 1'b0;
         end else begin
-            offer_ready <= odd & (ready != 0);
+            offer_ready <= odd & (handover ? (ready != 0) : (held_ready != 0));
         end
-        offer_index <= ready_index;
-        offer_select <= first_ready;
-        offer_entry <= ready_pointer;
+        offer_index <= handover ? ready_index : held_index;
+        offer_select <= handover ? first_ready : held_first;
+        offer_entry <= handover ? ready_pointer : held_pointer;
     end
 
-    assign offer_valid = (state == STATE_OFFER) & enable & offer_ready
-                         & ((offer_select & expired & ~changed & ~renewed) != 0)
+    assign offer_valid = enable & offer_ready
+                         & ((offer_select & held_expired & ~held_changed & ~held_renewed) != 0)
                          & ~(renew_valid & (renew_pointer == offer_entry));
+    assign offer_bank = held_bank;
+    assign offer_bucket = held_bucket;
     assign offer_slot = offer_index;
     assign offer_pointer = offer_entry;
-    assign offer_word = word;
+    assign offer_word = held_word;
+
+    // A bucket with an expired entry waits until the offer stage is empty
+    assign times_done = (unread == 0) & (key_access == 0) & (key_data == 0);
+    assign handover = (state == STATE_HAND) & (ready != 0) & (held_ready == 0) & ~offer_ready;
 
     // An empty bucket is left right after its read, so an idle walk reads
     // one bucket every four cycles.
     assign fresh_unread = slot_valid(fresh_word) & ~changed_bits(fresh_flags);
-    assign bucket_done = ((state == STATE_OFFER) & (ready == 0))
-                       | ((state == STATE_WAIT) & (wait_count == 2'd1) & (fresh_unread == 0));
+    assign bucket_done = ((state == STATE_WAIT) & (wait_count == 2'd1) & (fresh_unread == 0))
+                       | ((state == STATE_TIMES) & times_done & (ready == 0))
+                       | ((state == STATE_HAND) & ((ready == 0) | handover));
     assign bank_request = (state == STATE_READ) & enable;
     assign idle = (state == STATE_IDLE);
 
@@ -203,12 +262,12 @@ module age_scrubber #(
                     end
                 end
                 STATE_TIMES: begin
-                    if ((unread == 0) & (key_access == 0) & (key_data == 0)) begin
-                        state <= STATE_OFFER;
+                    if (times_done) begin
+                        state <= (ready == 0) ? STATE_READ : STATE_HAND;
                     end
                 end
                 default: begin
-                    if (ready == 0) begin
+                    if (bucket_done) begin
                         state <= STATE_READ;
                     end
                 end
@@ -259,10 +318,33 @@ module age_scrubber #(
             end
             if (key_valid & (age >= age_limit)) begin
                 expired <= expired | key_data;
-            end else if (offer_taken) begin
-                expired <= expired & ~offer_select;
             end
             renewed <= renewed | (renew_hit & valid);
+        end
+    end
+
+    // Offer stage: take the bucket over, then clear each entry as it is taken
+    always @(posedge clk) begin
+        if (handover) begin
+            held_word <= patched_word;
+            held_flags <= patched_flags;
+            held_renewed <= renewed | (renew_hit & valid);
+            held_bank <= read_bank;
+            held_bucket <= bank_bucket;
+        end else begin
+            held_word <= held_patched_word;
+            held_flags <= held_patched_flags;
+            held_renewed <= held_renewed | (held_renew_hit & held_valid);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset | ~enable) begin
+            held_expired <= {SLOTS{1'b0}};
+        end else if (handover) begin
+            held_expired <= expired;
+        end else if (offer_taken) begin
+            held_expired <= held_expired & ~offer_select;
         end
     end
 

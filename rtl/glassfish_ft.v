@@ -486,6 +486,8 @@ module glassfish_ft #(
     wire [7:0]           scrub_bank_bucket;
     wire                 scrub_bank_grant;
     wire                 scrub_offer_valid;
+    wire                 scrub_offer_bank;
+    wire [7:0]           scrub_offer_bucket;
     wire [2:0]           scrub_offer_slot;
     wire [10:0]          scrub_offer_pointer;
     wire [255:0]         scrub_offer_word;
@@ -636,6 +638,8 @@ module glassfish_ft #(
         .renew_valid   (renew_valid),
         .renew_pointer (renew_pointer),
         .offer_valid   (scrub_offer_valid),
+        .offer_bank    (scrub_offer_bank),
+        .offer_bucket  (scrub_offer_bucket),
         .offer_slot    (scrub_offer_slot),
         .offer_pointer (scrub_offer_pointer),
         .offer_word    (scrub_offer_word),
@@ -707,6 +711,8 @@ module glassfish_ft #(
         .scrub_bank_bucket     (scrub_bank_bucket),
         .scrub_bank_grant      (scrub_bank_grant),
         .scrub_offer_valid     (scrub_offer_valid),
+        .scrub_offer_bank      (scrub_offer_bank),
+        .scrub_offer_bucket    (scrub_offer_bucket),
         .scrub_offer_slot      (scrub_offer_slot),
         .scrub_offer_pointer   (scrub_offer_pointer),
         .scrub_offer_word      (scrub_offer_word),

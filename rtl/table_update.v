@@ -74,6 +74,8 @@ module table_update #(
     input  wire [7:0]          scrub_bank_bucket,
     output wire                scrub_bank_grant,
     input  wire                scrub_offer_valid,
+    input  wire                scrub_offer_bank,
+    input  wire [7:0]          scrub_offer_bucket,
     input  wire [2:0]          scrub_offer_slot,
     input  wire [10:0]         scrub_offer_pointer,
     input  wire [255:0]        scrub_offer_word,
@@ -625,6 +627,7 @@ module table_update #(
     wire relocation_move;
     wire reclaim_blocked;
     wire reclaim_go;
+    wire scrub_read;
 
     // A background decision must not change a bucket whose view is being
     // taken into stage F or waits there, or one that the broadcast of this
@@ -641,20 +644,22 @@ module table_update #(
     assign relocation_touch_1 = (e_valid & (relocation_bucket_1 == e_alt_index))
                               | (f_valid & (relocation_bucket_1 == f_alt_index))
                               | (broadcast_1[48] & (broadcast_1[47:40] == relocation_bucket_1));
-    assign scrub_touch_0 = (e_valid & (scrub_bank_bucket == e_index))
-                         | (f_valid & (scrub_bank_bucket == f_index))
-                         | (broadcast_0[48] & (broadcast_0[47:40] == scrub_bank_bucket));
-    assign scrub_touch_1 = (e_valid & (scrub_bank_bucket == e_alt_index))
-                         | (f_valid & (scrub_bank_bucket == f_alt_index))
-                         | (broadcast_1[48] & (broadcast_1[47:40] == scrub_bank_bucket));
-    assign scrub_touch = scrub_bank_select ? scrub_touch_1 : scrub_touch_0;
+    assign scrub_touch_0 = (e_valid & (scrub_offer_bucket == e_index))
+                         | (f_valid & (scrub_offer_bucket == f_index))
+                         | (broadcast_0[48] & (broadcast_0[47:40] == scrub_offer_bucket));
+    assign scrub_touch_1 = (e_valid & (scrub_offer_bucket == e_alt_index))
+                         | (f_valid & (scrub_offer_bucket == f_alt_index))
+                         | (broadcast_1[48] & (broadcast_1[47:40] == scrub_offer_bucket));
+    assign scrub_touch = scrub_offer_bank ? scrub_touch_1 : scrub_touch_0;
 
     assign background = ~odd & ~clear_active;
     assign relocation_ready = (relocation_state == RELOCATION_READY);
     assign relocation_blocked = relocation_touch_0 | relocation_touch_1 | ~queue_empty[0] | ~queue_empty[1];
     assign relocation_go = background & relocation_ready & ~relocation_blocked;
     assign relocation_move = relocation_go & ~relocation_flags_0[6*(SLOTS-1)] & (target_free != 0);
-    assign reclaim_blocked = scrub_touch | ~queue_empty[scrub_bank_select];
+    // The walk's bucket read goes ahead of a reclaim on its bank, because the
+    // offers of the bucket before hide the read's latency.
+    assign reclaim_blocked = scrub_touch | ~queue_empty[scrub_offer_bank] | (scrub_read & (scrub_bank_select == scrub_offer_bank));
     assign reclaim_go = background & ~relocation_ready & scrub_offer_valid & ~reclaim_blocked;
     assign scrub_offer_taken = reclaim_go;
 
@@ -664,14 +669,13 @@ module table_update #(
 
     wire [1:0] write_head;
     wire       relocation_read;
-    wire       scrub_read;
 
     // A background decision is written in the odd cycle right after it, so
     // its queue is empty again before the next lookup decides.
     wire [1:0] background_push;
 
-    assign background_push[0] = relocation_move | (reclaim_go & ~scrub_bank_select);
-    assign background_push[1] = relocation_move | (reclaim_go & scrub_bank_select);
+    assign background_push[0] = relocation_move | (reclaim_go & ~scrub_offer_bank);
+    assign background_push[1] = relocation_move | (reclaim_go & scrub_offer_bank);
     assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~odd}};
     // Reads are granted from registered state alone. A waiting write, or a
     // background decision that may write now, keeps the read off its bank.
@@ -683,9 +687,9 @@ module table_update #(
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
     assign update_address_0 = ~write_head[0] ? scrub_bank_bucket
-                                             : (queue_empty[0] ? (relocation_ready ? relocation_bucket_0 : scrub_bank_bucket) : queue_bucket[0]);
+                                             : (queue_empty[0] ? (relocation_ready ? relocation_bucket_0 : scrub_offer_bucket) : queue_bucket[0]);
     assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
-                                             : (queue_empty[1] ? (relocation_ready ? relocation_bucket_1 : scrub_bank_bucket) : queue_bucket[1]);
+                                             : (queue_empty[1] ? (relocation_ready ? relocation_bucket_1 : scrub_offer_bucket) : queue_bucket[1]);
     assign write_data_0 = queue_word[0];
     assign write_data_1 = queue_word[1];
 
@@ -766,9 +770,9 @@ module table_update #(
             push_word[0] = vacate_word;
             push_word[1] = move_word;
         end else begin
-            push[scrub_bank_select] = reclaim_go;
-            push_bucket[0] = scrub_bank_bucket;
-            push_bucket[1] = scrub_bank_bucket;
+            push[scrub_offer_bank] = reclaim_go;
+            push_bucket[0] = scrub_offer_bucket;
+            push_bucket[1] = scrub_offer_bucket;
             push_slot[0] = scrub_offer_slot;
             push_slot[1] = scrub_offer_slot;
             push_frees[0] = 1'b1;
