@@ -176,9 +176,12 @@ module table_update #(
     reg                 f_full_0;
     reg                 f_full_1;
     reg                 f_might_insert;
+    reg                 f_cookie_insert;
 
     wire load_f;
     wire decide;
+    wire e_insert_class;
+    wire e_cookie_insert;
     wire do_insert;
     reg  threshold_room;
 
@@ -396,7 +399,8 @@ module table_update #(
             f_free_1 <= empty_1 & ~(empty_1 - 1'b1);
             f_full_0 <= (empty_0 == {SLOTS{1'b0}});
             f_full_1 <= (empty_1 == {SLOTS{1'b0}});
-            f_might_insert <= ~hit_now & (e_class != CLASS_RST);
+            f_might_insert <= ~hit_now & e_insert_class;
+            f_cookie_insert <= e_cookie_insert;
         end
     end
 
@@ -1019,8 +1023,11 @@ module table_update #(
     // which only a reclaim can change in an even cycle. A lookup decision
     // changes it in an odd cycle, and the next decision comes two cycles
     // later.
+    reg [11:0] threshold_used;
+
     always @(posedge clk) begin
-        threshold_room <= reclaim_go ? (occupancy <= threshold) : (occupancy < threshold);
+        threshold_used <= threshold;
+        threshold_room <= reclaim_go ? (occupancy <= threshold_used) : (occupancy < threshold_used);
     end
 
     // Both neighbours are formed beside the decision, which only selects
@@ -1044,23 +1051,44 @@ module table_update #(
     // Hold of the decision
     // ------------------------------------------------------------------
 
+    // The decision two cycles on sees the occupancy of now less at most two,
+    // one delete and one reclaim, and the threshold of now through
+    // threshold_used.
+    reg         threshold_near;
+    wire [12:0] threshold_margin;
+
+    assign threshold_margin = {1'b0, threshold} + 13'd2;
+
+    always @(posedge clk) begin
+        threshold_near <= ({1'b0, occupancy} < threshold_margin);
+    end
+
     // The hold of the next odd cycle is formed one cycle ahead from the next
     // states of the free list and the history, and registered, because it
     // gates the whole lookup pipeline. A reclaim now can bring
     // the occupancy below 2048 before its pointer returns, so it counts too.
     // The write queue needs no term, because every waiting write is made in
     // the odd cycle after it.
+    // Only a lookup that can insert is held: a miss other than an RST with a
+    // free slot in its buckets, below the threshold or with a valid cookie.
+    // The bucket and cookie terms come with the lookup and the threshold
+    // term from a flag registered a cycle earlier, so a SYN that gets a
+    // cookie or an ACK that is rejected never waits for a pointer.
     wire next_valid;
     wire next_might_insert;
+    wire next_cookie_insert;
 
+    assign e_insert_class = (e_class != CLASS_RST) & ((empty_0 != {SLOTS{1'b0}}) | (empty_1 != {SLOTS{1'b0}}));
+    assign e_cookie_insert = (e_class == CLASS_ACK) & cookie_ok;
     assign next_valid = load_f ? e_valid : (f_valid & ~decide);
-    assign next_might_insert = load_f ? (~hit_now & (e_class != CLASS_RST)) : f_might_insert;
+    assign next_might_insert = load_f ? (~hit_now & e_insert_class) : f_might_insert;
+    assign next_cookie_insert = load_f ? e_cookie_insert : f_cookie_insert;
 
     always @(posedge clk) begin
         if (core_reset) begin
             decision_hold <= 1'b0;
         end else begin
-            decision_hold <= next_valid & next_might_insert
+            decision_hold <= next_valid & (threshold_near | next_cookie_insert) & next_might_insert
                              & ((~free_available_next & (below_full | reclaim_go)) | (history_valid_next == {HISTORY{1'b1}}));
         end
     end
