@@ -4,7 +4,7 @@ SLOTS ?= 8
 SLOTS_DIR = build/tb_slots$(SLOTS)
 SLOTS_RTL = $(patsubst rtl/%,$(SLOTS_DIR)/rtl/%,$(BENCH_RTL))
 SLOTS_SOURCES = $(patsubst model/%,$(SLOTS_DIR)/model/%,$(BENCH_SOURCES))
-SLOTS_TEST := fixed_threshold
+SLOTS_TEST ?= fixed_threshold
 
 .PHONY: bench-slots
 
@@ -33,7 +33,8 @@ $(SLOTS_DIR)/obj/bench: $(SLOTS_DIR)/.stamp tb/glassfish_ft_tests.svh $(BENCH_MO
 		|| { grep -m 20 '%Error' $(SLOTS_DIR)/build.log; exit 1; }
 
 # One run of the cookie traffic at a fixed threshold, for example
-# make bench-slots SLOTS=6
+# make bench-slots SLOTS=6. SLOTS_TEST=full_table goes on with the table
+# held full by entries that live 10,000 cycles.
 bench-slots: $(SLOTS_DIR)/obj/bench
 	@echo "bench-slots: running +test=$(SLOTS_TEST) with SLOTS = $(SLOTS)"
 	@log=$(SLOTS_DIR)/$(SLOTS_TEST).log; \

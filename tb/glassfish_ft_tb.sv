@@ -1326,6 +1326,7 @@ module glassfish_ft_tb;
       "random": selected = 12;
       "hold_churn": selected = 13;
       "fixed_threshold": selected = 14;
+      "full_table": selected = 15;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1347,6 +1348,7 @@ module glassfish_ft_tb;
   initial begin wait (selected == 11); test_registers(); finish_run(); end
   initial begin wait (selected == 12); test_random(); finish_run(); end
   initial begin wait (selected == 13); test_hold_churn(); finish_run(); end
-  initial begin wait (selected == 14); test_fixed_threshold(); finish_run(); end
+  initial begin wait (selected == 14); test_fixed_threshold(0); finish_run(); end
+  initial begin wait (selected == 15); test_fixed_threshold(1); finish_run(); end
 
 endmodule

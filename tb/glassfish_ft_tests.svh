@@ -1544,14 +1544,17 @@
   localparam int FIXED_WINDOW = 46000;
   localparam int FIXED_SAMPLE = 1000;
   localparam int FIXED_REPORT = 4000;
+  localparam int FIXED_FULL = 8000;
+  localparam int FIXED_FULL_TICK = 50;
+  localparam int FIXED_FULL_LIMIT = 200;
 
-  task automatic test_fixed_threshold();
+  task automatic test_fixed_threshold(input bit fill);
     logic [7:0]  mix;
     logic [31:0] occupancy, inserts, reclaims;
-    longint      window_start, report_start, report_taken;
-    int          high_occupancy, report_high;
-    real         mpps;
-    watchdog_cycles = 70000;
+    longint      window_start, report_start, report_taken, full_start, full_taken;
+    int          high_occupancy, report_high, low_occupancy;
+    real         mpps, full_mpps;
+    watchdog_cycles = 90000;
     power_on();
     configure(2048, 0, 0, 0);
     $display("slots %0d, configured after %0d cycles", SLOTS, cycle);
@@ -1598,12 +1601,10 @@
         report_high = 0;
       end
     end
-    generator = GEN_QUEUE;
     mpps = measure_taken * 1000.0 / (FIXED_WINDOW * period_ns);
     $display("lookups taken in the window: %0d in %0d cycles", measure_taken, FIXED_WINDOW);
     $display("FIGURE fixed_threshold_mpps %0.2f", mpps);
     $display("FIGURE fixed_threshold_occupancy %0d", high_occupancy);
-    drain();
 
     axi_read(REG_INSERTS);
     inserts = axi_data;
@@ -1615,4 +1616,48 @@
     if (high_occupancy >= CAPACITY) fail($sformatf("the table filled to %0d entries: the reclaims fell behind the inserts", high_occupancy));
     if (count_cookies_issued == 0 || count_cookies_accepted == 0 || count_cookies_rejected == 0 || reclaims == 0)
       fail("the traffic did not run cookies, accepted and rejected ACKs and reclaims together");
+    if (!fill) begin
+      generator = GEN_QUEUE;
+      drain();
+      return;
+    end
+
+    // Entries that live 10,000 cycles fill the table, and then each reclaim
+    // frees one slot for the next insert. Only the ACK that takes it may wait
+    // for its pointer. The walk bound at 2,048 entries, 34,816 cycles, stays
+    // below 50 x (1024 - 200).
+    $display("The same traffic with the table full");
+    axi_write(REG_AGE_TICK, FIXED_FULL_TICK);
+    axi_write(REG_AGE_LIMIT, FIXED_FULL_LIMIT);
+    for (int polls = 0; polls < 60; polls++) begin
+      wait_cycles(500);
+      axi_read(REG_OCCUPANCY);
+      if (axi_data == CAPACITY) break;
+    end
+    if (axi_data != CAPACITY) fail($sformatf("the table did not fill: OCCUPANCY reads %0d", axi_data));
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    for (int polls = 0; polls < 40 && axi_data == reclaims; polls++) begin
+      wait_cycles(500);
+      axi_read(REG_RECLAIMS);
+    end
+    reclaims = axi_data;
+    full_start = cycle;
+    full_taken = taken_count;
+    low_occupancy = CAPACITY;
+    while (cycle < full_start + FIXED_FULL) begin
+      wait_cycles(200);
+      axi_read(REG_OCCUPANCY);
+      if (axi_data < low_occupancy) low_occupancy = axi_data;
+    end
+    axi_read(REG_RECLAIMS);
+    full_mpps = (taken_count - full_taken) * 1000.0 / ((cycle - full_start) * period_ns);
+    $display("%0d reclaims in %0d cycles, occupancy %0d to 2048: %0.2f Mpps", axi_data - reclaims, cycle - full_start,
+             low_occupancy, full_mpps);
+    $display("FIGURE fixed_threshold_full_mpps %0.2f", full_mpps);
+    if (axi_data == reclaims) fail("no reclaim with the table full");
+    if (low_occupancy < CAPACITY - 64) fail($sformatf("the table did not stay full: OCCUPANCY fell to %0d", low_occupancy));
+    if (full_mpps < 595.0) fail($sformatf("%0.2f Mpps with the table full and %0d slots, below the specification's 595", full_mpps, SLOTS));
+    generator = GEN_QUEUE;
+    drain();
   endtask
