@@ -7,6 +7,8 @@ The rules of the decision stage (Table update pipeline) are checked by two Murph
 
 ``update_pipeline.m`` is cycle-exact. Lookups read both banks in even cycles, compare keys three cycles later in an odd cycle, and decide six cycles after the read. In odd cycles each bank makes one table update (writes first, the oldest entry of the bank first), and the decision stage takes relocation moves and reclaims. The key-store port serves lookup reads, then writes in decision order, then scrubber time reads. Each cycle is one rule, and its inputs are chosen freely: a lookup (flow and class) in an even cycle, a scrubber read of any bucket in an odd cycle, and the aging of one entry.
 
+In both models the scrubber can read one more bucket while it still offers from the last (``READ_AHEAD``), as the block's walk does beside its offer stage. That bucket keeps the number of its own read and is taken up, time reads and offers, when the last slot of the bucket before is done.
+
 Running the models
 ------------------
 
@@ -62,7 +64,7 @@ Properties
 Results
 -------
 
-These are the figures of the last ``make model`` run, at two threads. The whole target, with translation and compilation, took 4 minutes.
+These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead. The whole target, with translation and compilation, took 5 minutes on a machine shared with a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +75,14 @@ These are the figures of the last ``make model`` run, at two threads. The whole 
      - Time
      - Result
    * - ``update_messages``
-     - 212,260
-     - 871,253
-     - 11 s
+     - 1,328,994
+     - 5,203,019
+     - 64 s
      - no error
    * - ``update_pipeline``
-     - 539,225
-     - 2,538,244
-     - 86 s
+     - 1,038,490
+     - 5,134,226
+     - 144 s
      - no error
    * - ``update_messages_move``
      - 662,637
@@ -104,7 +106,7 @@ Only the last flow sends the class that renews on a hit (ACK). The other flows s
 
 The runs at the second size leave out the scrubber, and there only the last flow (the one that can be moved) sends RST. A reclaim against a relocation is therefore not checked, and neither is a move into a bucket that a delete has just emptied. A delete of the moved entry against its move is checked.
 
-A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
+A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited eight cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
 
 Counterexamples
 ---------------
@@ -138,7 +140,7 @@ Bench test: fill both buckets of flow X's pair so that a SYN of X starts a move 
 Checks seen to fail
 -------------------
 
-Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Three other changes were tried on the pipeline model.
+Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Five other changes were tried, the first three on the pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +153,10 @@ Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DRO
      - no error at either size
    * - A decided move is made an error (on ``update_pipeline_move``)
      - "move decided" after 30,791 states, so moves are reached at the second size
+   * - A bucket read ahead takes the current ``read_seq`` when it is taken up, instead of its own read's number
+     - "reclaim view differs from the decided table" after 48,816 states (``update_pipeline``), "reclaim of an entry that is not expired" after 122,133 states (``update_messages``)
+   * - A bucket read ahead does not keep list entries newer than its read
+     - no error in either model, because the bucket before it was read earlier and keeps the same entries
 
 The second result means that the pointer test of rule 1 never decided an outcome in the models. Whenever a newer entry freed a candidate's pointer, a newer entry also named the candidate's slot. The models keep it as written.
 

@@ -15,6 +15,8 @@ const
   POOL_WAIT: true;
   DROP_WITHOUT_ROOM: true;
   FREE_AFTER_OLDER: true;
+  -- The scrubber reads the next bucket while it still offers from the last.
+  READ_AHEAD: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -114,6 +116,15 @@ var
     seq: seq_t;
     word: word_t;
     slot: slot_t;
+  end;
+
+  -- bucket read ahead of the scrubber's offers, waiting for its turn
+  ahead: record
+    state: unit_state;
+    bank: bank_t;
+    bucket: bucket_t;
+    seq: seq_t;
+    word: word_t;
   end;
 
   -- sequential reference, applied in decision order
@@ -358,6 +369,11 @@ begin
       return true;
     endif;
   endif;
+  if ahead.state != IDLE then
+    if ahead.seq < e.write_seq then
+      return true;
+    endif;
+  endif;
   if e.kind = RENEW then
     return false;
   endif;
@@ -399,6 +415,9 @@ begin
   if scrubber.state != IDLE & scrubber.seq < low then
     low := scrubber.seq;
   endif;
+  if ahead.state != IDLE & ahead.seq < low then
+    low := ahead.seq;
+  endif;
   if (relocation.state != IDLE | move_start) & relocation.seq0 < low then
     low := relocation.seq0;
   endif;
@@ -416,6 +435,9 @@ begin
   if scrubber.state != IDLE then
     scrubber.seq := scrubber.seq - low;
   endif;
+  if ahead.state != IDLE then
+    ahead.seq := ahead.seq - low;
+  endif;
   if relocation.state != IDLE | move_start then
     relocation.seq0 := relocation.seq0 - low;
   endif;
@@ -432,19 +454,35 @@ begin
   read_seq := read_seq + 1;
 end;
 
+-- Go on with the bucket read ahead, if any, once the last slot is done
+procedure take_ahead();
+begin
+  if ahead.state != IDLE then
+    scrubber.bank := ahead.bank;
+    scrubber.bucket := ahead.bucket;
+    scrubber.seq := ahead.seq;
+    scrubber.word := ahead.word;
+    scrubber.slot := 0;
+    scrubber.state := TIMING;
+    undefine ahead;
+    ahead.state := IDLE;
+  else
+    undefine scrubber;
+    scrubber.state := IDLE;
+  endif;
+end;
+
 procedure next_scrub_slot();
 begin
   if scrubber.slot = SLOTS - 1 then
-    undefine scrubber;
-    scrubber.state := IDLE;
+    take_ahead();
   else
     scrubber.slot := scrubber.slot + 1;
     scrubber.state := TIMING;
   endif;
   while scrubber.state = TIMING & !scrubber.word[scrubber.slot].valid do
     if scrubber.slot = SLOTS - 1 then
-      undefine scrubber;
-      scrubber.state := IDLE;
+      take_ahead();
     else
       scrubber.slot := scrubber.slot + 1;
     endif;
@@ -796,6 +834,21 @@ ruleset bank: bank_t; k: bucket_t do
   endrule;
 endruleset;
 
+ruleset bank: bank_t; k: bucket_t do
+  rule "scrubber reads ahead"
+    READ_AHEAD & SCRUBBER & scrubber.state != IDLE & ahead.state = IDLE & (bank = 1 | k = 0)
+  ==>
+  begin
+    ahead.bank := bank;
+    ahead.bucket := k;
+    ahead.seq := read_seq;
+    ahead.word := memory[bank][k];
+    ahead.state := TIMING;
+    next_read();
+    settle();
+  endrule;
+endruleset;
+
 rule "scrubber asks for a time"
   scrubber.state = TIMING & to_key_store.count < CHANNEL
 ==>
@@ -933,6 +986,8 @@ begin
   relocation.state := IDLE;
   undefine scrubber;
   scrubber.state := IDLE;
+  undefine ahead;
+  ahead.state := IDLE;
 end;
 
 -- Properties
@@ -1041,7 +1096,7 @@ end;
 function drained(): boolean;
 begin
   return list_count = 0 & to_key_store.count = 0 & to_writer.count = 0 & to_free_list.count = 0
-    & to_scrubber.count = 0 & relocation.state = IDLE & scrubber.state = IDLE & !move_start
+    & to_scrubber.count = 0 & relocation.state = IDLE & scrubber.state = IDLE & ahead.state = IDLE & !move_start
     & !move_offer & !move_done & !reclaim_offer & !reclaim_done;
 end;
 

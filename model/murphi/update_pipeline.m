@@ -19,6 +19,8 @@ const
   POOL_WAIT: true;
   LIST_CREDITS: true;
   FREE_AFTER_OLDER: true;
+  -- The scrubber reads the next bucket while it still offers from the last.
+  READ_AHEAD: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -119,6 +121,15 @@ var
     seq: seq_t;
     word: word_t;
     slot: slot_t;
+  end;
+
+  -- bucket read ahead of the scrubber's offers, waiting for its turn
+  ahead: record
+    state: unit_state;
+    bank: bank_t;
+    bucket: bucket_t;
+    seq: seq_t;
+    word: word_t;
   end;
 
   -- sequential reference, applied in decision order
@@ -588,7 +599,16 @@ end;
 
 procedure next_scrub_slot();
 begin
-  if scrubber.slot = SLOTS - 1 then
+  if scrubber.slot = SLOTS - 1 & ahead.state != IDLE then
+    scrubber.bank := ahead.bank;
+    scrubber.bucket := ahead.bucket;
+    scrubber.seq := ahead.seq;
+    scrubber.word := ahead.word;
+    scrubber.slot := 0;
+    scrubber.state := TIMING;
+    undefine ahead;
+    ahead.state := IDLE;
+  elsif scrubber.slot = SLOTS - 1 then
     undefine scrubber;
     scrubber.state := IDLE;
   else
@@ -641,6 +661,11 @@ begin
   endif;
   if scrubber.state != IDLE then
     if scrubber.seq < e.write_seq then
+      return true;
+    endif;
+  endif;
+  if ahead.state != IDLE then
+    if ahead.seq < e.write_seq then
       return true;
     endif;
   endif;
@@ -702,6 +727,9 @@ begin
   if scrubber.state != IDLE & scrubber.seq < low then
     low := scrubber.seq;
   endif;
+  if ahead.state != IDLE & ahead.seq < low then
+    low := ahead.seq;
+  endif;
   if relocation.state != IDLE & relocation.seq0 < low then
     low := relocation.seq0;
   endif;
@@ -724,6 +752,9 @@ begin
   endfor;
   if scrubber.state != IDLE then
     scrubber.seq := scrubber.seq - low;
+  endif;
+  if ahead.state != IDLE then
+    ahead.seq := ahead.seq - low;
   endif;
   if relocation.state != IDLE then
     relocation.seq0 := relocation.seq0 - low;
@@ -940,6 +971,17 @@ begin
       bank_busy[b] := true;
       any_read := true;
     endif;
+  elsif phase = 1 & scrub > 0 & READ_AHEAD & ahead.state = IDLE then
+    b := (scrub - 1) / BUCKETS1;
+    if !bank_busy[b] then
+      ahead.bank := b;
+      ahead.bucket := (scrub - 1) % BUCKETS1;
+      ahead.seq := now;
+      ahead.word := memory[b][ahead.bucket];
+      ahead.state := TIMING;
+      bank_busy[b] := true;
+      any_read := true;
+    endif;
   endif;
   skip_empty();
 
@@ -985,7 +1027,8 @@ ruleset input: 0..FLOWS*3; scrub: 0..2*BUCKETS1; aging: 0..POINTERS do
     (input = 0 | (input - 1) / 3 = FLOWS - 1 | (input - 1) % 3 = 0 | (input - 1) % 3 = 2 & OTHER_FLOWS_DELETE)
     & (scrub = 0 | (scrub - 1) / BUCKETS1 = 1 | (scrub - 1) % BUCKETS1 = 0)
     & (phase = 0 | input = 0) & (phase = 1 | scrub = 0) & (phase = 1 | aging = 0)
-    & (scrub = 0 | SCRUBBER & scrubber.state = IDLE) & (aging = 0 | scrubber.state = TIMING)
+    & (scrub = 0 | SCRUBBER & (scrubber.state = IDLE | READ_AHEAD & ahead.state = IDLE))
+    & (aging = 0 | scrubber.state = TIMING)
   ==>
   begin
     cycle(input, scrub, aging);
@@ -1024,6 +1067,8 @@ begin
   relocation.state := IDLE;
   undefine scrubber;
   scrubber.state := IDLE;
+  undefine ahead;
+  ahead.state := IDLE;
 end;
 
 -- Properties
@@ -1156,7 +1201,7 @@ end;
 function drained(): boolean;
 begin
   return list_count = 0 & key_count = 0 & lookups_in_flight() = 0
-    & relocation.state = IDLE & scrubber.state = IDLE;
+    & relocation.state = IDLE & scrubber.state = IDLE & ahead.state = IDLE;
 end;
 
 invariant "ownership" ownership_holds();
