@@ -123,7 +123,9 @@ Pipeline
 
 A result leaves 13 cycles after its request when nothing contends. The latency run of the bench, which counts from the cycle of the lookup transfer to the cycle of the result transfer, measures 14, against the specification's limit of 22. Insert and renew writes to the key store are made on the same edge as the bucket write, in cycle 12. A lookup with a second fingerprint candidate holds the pipeline for a pair of cycles per further candidate, so that every lookup keeps its phase. Each further candidate from a false fingerprint match costs one key-store cycle. With 20-bit fingerprints and 2 x ``SLOTS`` = 8 slots read, a lookup meets a false match with a probability of about 8 in 2^20, so the lookup rate is not affected in practice.
 
-The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk.
+The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore holds the pipeline for a pair of cycles and takes both cycles of the pair.
+
+Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits.
 
 Memories
 --------
@@ -524,9 +526,35 @@ The RTL is frozen at the commit that brought the SipHash adders of kit cells (th
 
 Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either. The global placement of the RTL with both changes measured 53.1% utilization on the derived outline (cells 12,765 um2, run r23), within the floorplan check's 53 +- 3%, so the outline stands, and its detailed placement measured WNS -8.3 ps at SS.
 
+Three further changes came from bench runs that failed. The aging run's walk under hits that renew their entries at full rate reclaimed nothing, because those hits took every key-store cycle, so a scrubber read that has waited eight cycles now holds the pipeline for a pair of cycles. In that run the lookups taken fall by about 7% while the walk lasts. Cookie traffic at a fixed threshold with eight slots filled the table at 572.5 Mpps, because the scrubber reclaimed about one entry every five cycles against one insert every 4.4 and the decision hold then stopped the pipeline also for lookups that could not insert. The scrubber now reclaims from an offer stage of its own while its walk goes on, and the decision holds only for a lookup that can insert. Together they add about 190 flip-flops at four slots, counted from the RTL. They have not been synthesized or placed.
+
 Verification
 ------------
 
 The testbench in ``tb/`` is written from the interface page and checks every result against the reference model in ``model/``. Its runs are listed in ``design.json``. The workload run is the power virus and prints ``FIGURE lookup_mpps``, and the latency run prints ``FIGURE latency_cycles``. The Murphi models of the update pipeline are run by ``make model``, and their findings are in the model-check page (Model checking of the update pipeline).
+
+The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it on a copy of the RTL and the reference model with another slot count and runs ``+test=fixed_threshold``: cookie traffic at ``THRESHOLD`` 256 with entries that live 2,000 cycles, which must keep 595 Mpps over 46,000 cycles and the occupancy below 2048. ``SLOTS_TEST=full_table`` goes on with entries that live 10,000 cycles, so that the table stays full, and checks the lookup rate there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SLOTS 4
+     - SLOTS 6
+     - SLOTS 8
+   * - ``fixed_threshold``, lookup rate
+     - 595.24 Mpps
+     - 595.24 Mpps
+     - 595.24 Mpps
+   * - ``fixed_threshold``, highest occupancy
+     - 1,108
+     - 1,241
+     - 1,403
+   * - ``full_table``, lookup rate with the table full
+     - fails, the table stops at 1,739 entries
+     - 545.81 Mpps, fails
+     - 543.59 Mpps, fails
+
+With the table full each reclaim frees one slot, and the ACK with a valid cookie that takes it waits for the reclaimed pointer, which returns only after the clear's bucket write. That miss is open. At four slots the bucket pairs fill before the table, and the run also exhausts the reference model's record pool.
 
 The final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench passed on it; only the equivalence and RTL checks of sign-off found it. Register-file accesses in cycles where that gate is shut do occur: a refill or release started before a hold reads or writes during it. On an RTL copy with only the register file moved to the lookup clock (``tests/cases/regfile_gated_clock.sh``), every listed run still passed, because the free list's forwarding of a word that is being modified covered each lost read and a later write on the same word repaired each lost one. The ``full_buckets`` run therefore ends with hold churn: twelve groups of six flows that share an index and a fingerprint hold the pipeline on every lookup while single flows are inserted and reset, and then the emptied table is filled to 2,048 flows and every one is looked up. The true RTL passes it, and the copy fails with only 192 of 2,048 flows inserted. ``make bench-regfile-clock-bad`` builds the copy and must see ``+test=hold_churn`` (the churn alone) and ``full_buckets`` fail that way. The table clear's 32 writes are argued from the RTL to fall only in open cycles, and that was not proved. The churn was not run on r27's netlist.

@@ -17,7 +17,7 @@ Hash and cookie path
 Table path
 ----------
 
-``lookup_ingress`` takes lookups on the even phase and holds the request in cycle 0. ``backend_table`` is read at ``out_backend_index`` in cycle 3 and gives ``BACKEND[b]`` in cycle 4. ``bucket_store`` reads both banks in even cycles and serves ``table_update`` in odd cycles. ``slot_match`` compares fingerprints in cycle 5. ``key_store`` reads and compares in cycle 7. The decision stage in ``table_update`` decides in cycle 10, and ``result_egress`` offers the result by cycle 12.
+``lookup_ingress`` takes lookups on the even phase and holds the request in cycle 0. ``backend_table`` is read at ``out_backend_index`` in cycle 3 and gives ``BACKEND[b]`` in cycle 4. ``bucket_store`` reads both banks in even cycles and serves ``table_update`` in odd cycles. ``age_scrubber`` walks the buckets and reads insert times in spare slots of the banks and the key store, and passes a bucket with expired entries to its offer stage, which offers them to ``table_update`` one at a time with their bank and bucket (``offer_bank``, ``offer_bucket``) while the walk goes on. ``slot_match`` compares fingerprints in cycle 5. ``key_store`` reads and compares in cycle 7. The decision stage in ``table_update`` decides in cycle 10, and ``result_egress`` offers the result by cycle 12.
 
 Control path
 ------------

@@ -54,14 +54,14 @@ A renewal appends a renew entry and makes one key-store write. A delete appends 
 Reclaims and relocations
 ------------------------
 
-The scrubber reads a bucket in a spare bank slot, reads the insert time of each valid slot in a spare key-store cycle, and offers each expired entry to the decision stage as a reclaim with the sequence number of its bucket read. The decision stage takes it in an odd cycle and drops it when a newer entry names the slot or renews the pointer. Otherwise it appends a clear that frees the pointer.
+The scrubber reads a bucket in a spare bank slot, reads the insert time of each valid slot in a spare key-store cycle, and offers each expired entry to the decision stage as a reclaim with the sequence number of its bucket read. The decision stage takes it in an odd cycle and drops it when a newer entry names the slot or renews the pointer. Otherwise it appends a clear that frees the pointer. A bucket with expired entries is kept for its offers while the scrubber reads the next buckets and their insert times, so the walk's reads overlap the reclaims.
 
 A relocation is started by a lookup that found its flow absent and both buckets full. ``table_update`` takes the victim from that lookup's view (the highest slot of bank 0), reads the victim's other bucket in bank 1, and offers the move to the decision stage with the sequence numbers of both reads. The decision stage drops it when a newer entry names either slot, and otherwise appends a set of the new slot and then a clear of the old one. The two bucket writes are made in that order.
 
 Bank and key-store slots
 ------------------------
 
-Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads.
+Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads. Hits that renew their entries at full rate fill every cycle of the port, so a scrubber read that has waited eight cycles holds the lookups for a pair of cycles, and both cycles of the pair go to the scrubber.
 
 How the RTL implements the rules
 --------------------------------
@@ -76,11 +76,11 @@ The four rules that the models added are met as follows.
    * - Rule
      - In the RTL
    * - An insert with room and no free pointer waits for the pointer
-     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns.
+     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision.
    * - Lookups hold credits for the list
      - There is no list to fill. A lookup decision needs the waiting write of one bank, which is always free in an odd cycle, and one of five history slots, of which at most four belong to earlier lookups.
    * - A reclaim or move without room is dropped
-     - A background decision waits while its bank's waiting write is taken or its bucket belongs to the lookup being decided. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
+     - A background decision waits while its bank's waiting write is taken, its bucket belongs to the lookup being decided, or the scrubber's walk reads its bank in that cycle. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
    * - A freeing clear waits for older entries with the same pointer
      - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer is always written after both.
 
