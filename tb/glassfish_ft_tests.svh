@@ -565,6 +565,7 @@
     logic [295:0] moved, mover, outsider, removed;
     logic [7:0] index, mix;
     logic [31:0] cookie;
+    logic [31:0] cookies [4];
     int first, second, third;
     watchdog_cycles = 60000;
     power_on();
@@ -678,6 +679,34 @@
     for (int k = 0; k < 4; k++) begin
       void'(send(SEND_RST, pair_out[2 * k], 0, ACTION_DELETE));
       void'(send(SEND_SYN, fill[(200 + k) * 2 * SLOTS], 0, ACTION_INSERT));
+    end
+    drain();
+    expect_register(REG_OCCUPANCY, 2048);
+
+    // Above the threshold only an ACK with a valid cookie inserts, and at
+    // capacity it needs the pointer that the RST just before it frees
+    $display("Deletes and cookie inserts back to back at capacity");
+    for (int k = 0; k < 4; k++) begin
+      pair_index[k] = 8'(210 + k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(4);
+    set_threshold(0);
+    for (int k = 0; k < 4; k++) begin
+      expect_lookup(SEND_SYN, pair_out[k], 0, ACTION_COOKIE);
+      cookies[k] = last_result.cookie;
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, fill[(210 + k) * 2 * SLOTS], 0, ACTION_DELETE));
+      void'(send(SEND_ACK_COOKIE, pair_out[k], cookies[k], ACTION_ACCEPTED));
+      void'(send(SEND_ACK, pair_out[k], 0, ACTION_HIT));
+    end
+    drain();
+    expect_register(REG_OCCUPANCY, 2048);
+    set_threshold(2048);
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, pair_out[k], 0, ACTION_DELETE));
+      void'(send(SEND_SYN, fill[(210 + k) * 2 * SLOTS], 0, ACTION_INSERT));
     end
     drain();
     expect_register(REG_OCCUPANCY, 2048);
