@@ -275,7 +275,7 @@
     logic [295:0] racing [RACING];
     logic [295:0] late [6];
     longint start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 75000;
     power_on();
     configure(2048, 8, 32, 0);
     keep = fresh();
@@ -365,6 +365,56 @@
     axi_read(REG_RECLAIMS);
     $display("%0d of %0d entries were reclaimed before their hit", axi_data, RACING);
     if (axi_data == 0 || axi_data == RACING) fail("the hits did not meet the scrubber's reclaims");
+    walk_under_hits();
+  endtask
+
+  // The interface page (Aging) bounds a walk at 16 cycles per valid entry
+  // and 4 per bucket while lookups run at full rate. Hits that all renew
+  // their entries must still leave the scrubber its share.
+  localparam int STALE = 1000;
+  localparam int HOT = 40;
+  localparam int HOT_HITS = 12000;
+
+  task automatic walk_under_hits();
+    logic [295:0] hot [HOT];
+    logic [7:0]   mix;
+    longint       changed, deadline, walk;
+    int           flows, queued;
+    $display("A walk while renewing hits run at full rate");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    flows = STALE + HOT;
+    mix = 8'(random32());
+    for (int k = 0; k < flows; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(flows);
+    for (int k = 0; k < flows; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, flows);
+    for (int k = 0; k < HOT; k++) hot[k] = pair_out[k * (flows / HOT)];
+
+    // Every hit renews at an age limit of 1, and the age step makes every
+    // entry that is not hit again expired
+    axi_write(REG_AGE_LIMIT, 1);
+    wait_cycles(20);
+    for (int k = 0; k < HOT_HITS; k++) void'(send(SEND_ACK, hot[k % HOT]));
+    wait_cycles(200);
+    axi_write(REG_AGE_TIME, 1);
+    changed = axi_response_cycle + 8;
+    walk = 16 * flows + 4 * 2 * BUCKETS;
+    deadline = changed + walk + 16 * SLOTS + 4;
+    while (cycle < deadline) @(posedge clk);
+    queued = order_queue.size();
+    axi_read(REG_RECLAIMS);
+    $display("%0d reclaims %0d cycles after the age step, %0d hits still queued", axi_data, cycle - changed, queued);
+    if (queued == 0) fail("the hits ended before the walk bound");
+    if (axi_data < STALE || axi_data > flows)
+      fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired, expected %0d to %0d",
+                     axi_data, walk, STALE, STALE, flows));
+    drain(4 * HOT_HITS);
   endtask
 
   // ---------------------------------------------------------------------
@@ -515,6 +565,7 @@
     logic [295:0] moved, mover, outsider, removed;
     logic [7:0] index, mix;
     logic [31:0] cookie;
+    logic [31:0] cookies [4];
     int first, second, third;
     watchdog_cycles = 60000;
     power_on();
@@ -628,6 +679,34 @@
     for (int k = 0; k < 4; k++) begin
       void'(send(SEND_RST, pair_out[2 * k], 0, ACTION_DELETE));
       void'(send(SEND_SYN, fill[(200 + k) * 2 * SLOTS], 0, ACTION_INSERT));
+    end
+    drain();
+    expect_register(REG_OCCUPANCY, 2048);
+
+    // Above the threshold only an ACK with a valid cookie inserts, and at
+    // capacity it needs the pointer that the RST just before it frees
+    $display("Deletes and cookie inserts back to back at capacity");
+    for (int k = 0; k < 4; k++) begin
+      pair_index[k] = 8'(210 + k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(4);
+    set_threshold(0);
+    for (int k = 0; k < 4; k++) begin
+      expect_lookup(SEND_SYN, pair_out[k], 0, ACTION_COOKIE);
+      cookies[k] = last_result.cookie;
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, fill[(210 + k) * 2 * SLOTS], 0, ACTION_DELETE));
+      void'(send(SEND_ACK_COOKIE, pair_out[k], cookies[k], ACTION_ACCEPTED));
+      void'(send(SEND_ACK, pair_out[k], 0, ACTION_HIT));
+    end
+    drain();
+    expect_register(REG_OCCUPANCY, 2048);
+    set_threshold(2048);
+    for (int k = 0; k < 4; k++) begin
+      void'(send(SEND_RST, pair_out[k], 0, ACTION_DELETE));
+      void'(send(SEND_SYN, fill[(210 + k) * 2 * SLOTS], 0, ACTION_INSERT));
     end
     drain();
     expect_register(REG_OCCUPANCY, 2048);
@@ -1631,4 +1710,134 @@
     power_on();
     configure(2048, 0, 0, 0);
     hold_churn();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Cookie traffic at a fixed threshold, for any SLOTS
+  // Above the threshold every SYN gets a cookie and most ACKs return one,
+  // so about one entry is added every 4.4 cycles. Entries live 2,000
+  // cycles, and the scrubber must reclaim them as fast as they come, so the
+  // table never fills and the lookup rate stays at one every two cycles.
+  localparam int FIXED_THRESHOLD = 256;
+  localparam int FIXED_AGE_TICK = 40;
+  localparam int FIXED_AGE_LIMIT = 50;
+  localparam int FIXED_WINDOW = 46000;
+  localparam int FIXED_SAMPLE = 1000;
+  localparam int FIXED_REPORT = 4000;
+  localparam int FIXED_FULL = 8000;
+  localparam int FIXED_FULL_TICK = 50;
+  localparam int FIXED_FULL_LIMIT = 200;
+
+  task automatic test_fixed_threshold(input bit fill);
+    logic [7:0]  mix;
+    logic [31:0] occupancy, inserts, reclaims;
+    longint      window_start, report_start, report_taken, full_start, full_taken;
+    int          high_occupancy, report_high, low_occupancy;
+    real         mpps, full_mpps;
+    watchdog_cycles = 90000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    $display("slots %0d, configured after %0d cycles", SLOTS, cycle);
+
+    $display("Insert one flow into every bank-0 bucket");
+    mix = 8'(random32());
+    for (int k = 0; k < BUCKETS; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(BUCKETS);
+    for (int k = 0; k < BUCKETS; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, BUCKETS);
+
+    set_threshold(FIXED_THRESHOLD);
+    axi_write(REG_AGE_TICK, FIXED_AGE_TICK);
+    axi_write(REG_AGE_LIMIT, FIXED_AGE_LIMIT);
+    axi_write(REG_AGE_TIME, 0);
+    wait_cycles(20);
+
+    $display("Cookie traffic for %0d cycles", FIXED_WINDOW);
+    @(posedge clk);
+    window_start = cycle;
+    measure_from = cycle;
+    measure_to = cycle + FIXED_WINDOW;
+    report_start = cycle;
+    report_taken = 0;
+    report_high = 0;
+    high_occupancy = 0;
+    generator = GEN_COOKIES;
+    while (cycle < measure_to) begin
+      wait_cycles(FIXED_SAMPLE - 20);
+      axi_read(REG_OCCUPANCY);
+      occupancy = axi_data;
+      if (occupancy > high_occupancy) high_occupancy = occupancy;
+      if (occupancy > report_high) report_high = occupancy;
+      if (cycle - report_start >= FIXED_REPORT) begin
+        $display("cycles %0d to %0d: %0.1f Mpps, occupancy up to %0d", report_start - window_start,
+                 cycle - window_start, (measure_taken - report_taken) * 1000.0 / ((cycle - report_start) * period_ns),
+                 report_high);
+        report_start = cycle;
+        report_taken = measure_taken;
+        report_high = 0;
+      end
+    end
+    mpps = measure_taken * 1000.0 / (FIXED_WINDOW * period_ns);
+    $display("lookups taken in the window: %0d in %0d cycles", measure_taken, FIXED_WINDOW);
+    $display("FIGURE fixed_threshold_mpps %0.2f", mpps);
+    $display("FIGURE fixed_threshold_occupancy %0d", high_occupancy);
+
+    axi_read(REG_INSERTS);
+    inserts = axi_data;
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    $display("inserts %0d, reclaims %0d, cookies issued %0d, cookies accepted %0d, cookies rejected %0d",
+             inserts, reclaims, count_cookies_issued, count_cookies_accepted, count_cookies_rejected);
+    if (mpps < 595.0) fail($sformatf("%0.2f Mpps at a fixed threshold with %0d slots, below the specification's 595", mpps, SLOTS));
+    if (high_occupancy >= CAPACITY) fail($sformatf("the table filled to %0d entries: the reclaims fell behind the inserts", high_occupancy));
+    if (count_cookies_issued == 0 || count_cookies_accepted == 0 || count_cookies_rejected == 0 || reclaims == 0)
+      fail("the traffic did not run cookies, accepted and rejected ACKs and reclaims together");
+    if (!fill) begin
+      generator = GEN_QUEUE;
+      drain();
+      return;
+    end
+
+    // Entries that live 10,000 cycles fill the table, and then each reclaim
+    // frees one slot for the next insert. Only the ACK that takes it may wait
+    // for its pointer. The walk bound at 2,048 entries, 34,816 cycles, stays
+    // below 50 x (1024 - 200).
+    $display("The same traffic with the table full");
+    axi_write(REG_AGE_TICK, FIXED_FULL_TICK);
+    axi_write(REG_AGE_LIMIT, FIXED_FULL_LIMIT);
+    for (int polls = 0; polls < 60; polls++) begin
+      wait_cycles(500);
+      axi_read(REG_OCCUPANCY);
+      if (axi_data == CAPACITY) break;
+    end
+    if (axi_data != CAPACITY) fail($sformatf("the table did not fill: OCCUPANCY reads %0d", axi_data));
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    for (int polls = 0; polls < 40 && axi_data == reclaims; polls++) begin
+      wait_cycles(500);
+      axi_read(REG_RECLAIMS);
+    end
+    reclaims = axi_data;
+    full_start = cycle;
+    full_taken = taken_count;
+    low_occupancy = CAPACITY;
+    while (cycle < full_start + FIXED_FULL) begin
+      wait_cycles(200);
+      axi_read(REG_OCCUPANCY);
+      if (axi_data < low_occupancy) low_occupancy = axi_data;
+    end
+    axi_read(REG_RECLAIMS);
+    full_mpps = (taken_count - full_taken) * 1000.0 / ((cycle - full_start) * period_ns);
+    $display("%0d reclaims in %0d cycles, occupancy %0d to 2048: %0.2f Mpps", axi_data - reclaims, cycle - full_start,
+             low_occupancy, full_mpps);
+    $display("FIGURE fixed_threshold_full_mpps %0.2f", full_mpps);
+    if (axi_data == reclaims) fail("no reclaim with the table full");
+    if (low_occupancy < CAPACITY - 64) fail($sformatf("the table did not stay full: OCCUPANCY fell to %0d", low_occupancy));
+    if (full_mpps < 595.0) fail($sformatf("%0.2f Mpps with the table full and %0d slots, below the specification's 595", full_mpps, SLOTS));
+    generator = GEN_QUEUE;
+    drain();
   endtask
