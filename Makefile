@@ -21,7 +21,13 @@ help:
 
 # Function checks on the sources, beside the flow's eight threads
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6 || status=1; \
+	$(MAKE) --no-print-directory $(CI_UNIT_TESTS) || status=1; \
+	exit $$status
+
+# Unit tests and bench runs that the sign-off bench can't hold
+CI_UNIT_TESTS = unit-control bench-slots
 
 # Constraints, taps, floorplan and scan targets on a placed database of its
 # own (FLOW_VARIANT=ci, placed without the timing- and routability-driven

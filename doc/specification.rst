@@ -251,7 +251,7 @@ Balancing
 
 The builder balances each tap on its own, and never a gated tree against the rest. The taps therefore come out of the builder with mean arrivals that differ by up to 130 ps at the slow corner. ``flow/cts_post.tcl`` measures the mean arrival of each tap's registers at the slow corner with placement parasitics and pads every early tap up to the latest one. The pads stand right ahead of the tap buffer or the clock gate. A ``BUFx4_ASAP7_75t_L`` pad adds about 25 ps there, and a ``BUFx3_ASAP7_75t_L`` about 15 ps, which serves for the last part of a gap. In trial ck7 this took 41 pads and left the tap means within 9.5 ps of each other at the slow corner and 14.9 ps at the fast one.
 
-The SRAM clock pins are hung on the tree before the taps are balanced, so each SRAM moves with its tap. Each SRAM gets a buffer fed two levels above its nearest leaf, with a repeater at the pin where the pin is more than 40 um away. A key-store pin hangs on the tap of its own channel, and no SRAM hangs on a gated tree or on a pass-through tap. An SRAM that arrives less than 20 ps before the mean of its tap's registers moves up a level, first inside the tap and then, after the balance, through the tap's pads. The AXI tree is then brought to the core mean by its chain of root buffers.
+The SRAM clock pins are hung on the tree before the taps are balanced, so each SRAM moves with its tap. Each SRAM gets a buffer fed two levels above its nearest leaf, with a repeater at the pin where the pin is more than 40 um away. A key-store pin hangs on the tap of its own channel, and no SRAM hangs on a gated tree or on a pass-through tap. An SRAM that arrives less than 20 ps before the mean of its tap's registers moves up a level, first inside the tap and then, after the balance, through the tap's pads. An SRAM that then arrives more than 25 ps before the flip-flop mean at SS gets a ``BUFx2_ASAP7_75t_L`` ahead of its buffer, about 22 ps, until it is within 25 ps, because the skew limit holds over every sink of the core clock. The AXI tree is then brought to the core mean by its chain of root buffers.
 
 Limits and checks
 ~~~~~~~~~~~~~~~~~

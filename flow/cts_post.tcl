@@ -409,6 +409,50 @@ dict for {k entry} $::sram_feeds {
 }
 detailed_placement
 
+# Delay an SRAM that arrives more than 25 ps before the flip-flop mean by one
+# BUFx2 ahead of its buffer A a round, since the core clock's 80 ps skew limit
+# holds over every sink. A BUFx2 there adds about 22 ps at SS; at the SRAM pin
+# itself it added 79 ps. With a limit of 30 ps (run r46) the domain spread
+# over 57.7 ps at SS on placement parasitics, against 65.7 ps without pads
+# (run r45), and bucket bank 1, left 32 ps early, was the earliest sink.
+proc sram_pin_arrival {k} {
+  set iterm [dict get $::sram_feeds $k pin]
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow]} {
+    error "SRAM clock [get_full_name $pin]: no core_clk arrival at the slow corner"
+  }
+  return [list $pin [expr {1e12 * [dict get $times core_clk slow]}]]
+}
+
+set sram_pads 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set flop_mean [mean_clock_arrival core_clk slow]
+  set padded 0
+  dict for {k entry} $::sram_feeds {
+    lassign [sram_pin_arrival $k] pin arrival
+    set early [expr {$flop_mean - $arrival}]
+    puts [format "SRAM clock pad round %d: %s at %.1f ps, %.1f ps before the flip-flop mean" \
+      $round [get_full_name $pin] $arrival $early]
+    if {$early <= 25.0} {
+      continue
+    }
+    set buffer [dict get $entry buffer]
+    lassign [$buffer getLocation] x y
+    incr sram_pads
+    insert_buffer -load_pins [get_pins [string map {\\ {}} [$buffer getName]]/A] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name clkbuf_sram_pad_${sram_pads}_$k
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+}
+puts "SRAM clock pads: $sram_pads"
+
 # Bring the AXI tree to the core tree's mean arrival, since the two clocks are
 # one synchronous pair. Built alone, the AXI tree of about 150 sinks came out
 # 340 ps shorter than the core tree, and every AXI-to-core path needed hold
