@@ -53,3 +53,5 @@ r40e1,r40_release_run.rst,ECO full reroute of r40's repaired database with the c
 r40e2,r40_release_run.rst,ECO full reroute of r40's repaired database with the crossing nets at double spacing on M5 to M7 (first pass not at 20% after 21 min; stopped; rule dropped in d4aac75),d3f6f64,,,,,,,,
 r40x,r40_release_run.rst,ECO full reroute of r40 without the spacing rule (d4aac75; 0 markers after 3 h 6 min on eight threads at 41.7 GB; extracted: setup -117.6 ps at SS on u_table_update.previous_early; hold -6.9 ps at FF; register clock pins 59.4 ps at SS; 228 pins over the slew limit at SS; 193 of them crossing loads),d4aac75,,,,-117.6,,-6.9,,0
 r44,r40_release_run.rst,ECO repair of 274c176 (dont-use list set) alone on r40's filled database before its ECO (trial; the same five leaf splits; 12 slew buffers; 540 BUFx2 hold buffers against 497 HB4xp67; 408 setup endpoints to +9.976 ps in the repairer's view; 254 resized; no dont-use cell; not routed),274c176,,,,,,,,
+r45,r45_sram_clock_pads.rst,cts (3835287; core skew over every sink 65.7 ps at SS and 42.2 ps at FF on placement parasitics; flip-flops alone 45.2 ps; TNS -66.9 ps after the tree's setup repair),3835287,,,,,-66.9,,,
+r46,r45_sram_clock_pads.rst,cts (trial; a BUFx2 ahead of the clock buffer of each SRAM over 30 ps before the flip-flop mean; six pads; core skew 57.7 ps at SS and 34.4 ps at FF on placement parasitics; 4372 hold buffers at the loads against 4053),3835287 + cts_post,,,,,-66.8,,,
