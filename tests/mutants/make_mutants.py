@@ -9,15 +9,17 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = "tests/mutants/make_mutants.py"
 
-# Each mutant is a list of exact text replacements in one RTL file. The first
-# four are the survivors of sign-off's mutants group. scrub_stage and
-# ready_reset change a port and feed the -bad targets.
+# Each mutant is a list of exact text replacements in one RTL file.
+# upper_share, relocation_wait and advance_even_reset survive sign-off's
+# mutants group; scrub_compare survived it before the scrubber's offer stage
+# and is still proved. scrub_stage and ready_reset change a port and feed the
+# -bad targets.
 MUTANTS = {
     "scrub_compare": {
         "file": "rtl/table_update.v",
-        "change": "'broadcast_0[47:40] == scrub_bank_bucket' stuck at 1 in scrub_touch_0",
+        "change": "'broadcast_0[47:40] == scrub_offer_bucket' stuck at 1 in scrub_touch_0",
         "edits": [
-            ("| (broadcast_0[48] & (broadcast_0[47:40] == scrub_bank_bucket));",
+            ("| (broadcast_0[48] & (broadcast_0[47:40] == scrub_offer_bucket));",
              "| (broadcast_0[48] & 1'b1);"),
         ],
     },
@@ -59,9 +61,9 @@ MUTANTS = {
     },
     "scrub_stage": {
         "file": "rtl/table_update.v",
-        "change": "'scrub_bank_bucket == e_index' stuck at 0 in scrub_touch_0",
+        "change": "'scrub_offer_bucket == e_index' stuck at 0 in scrub_touch_0",
         "edits": [
-            ("assign scrub_touch_0 = (e_valid & (scrub_bank_bucket == e_index))",
+            ("assign scrub_touch_0 = (e_valid & (scrub_offer_bucket == e_index))",
              "assign scrub_touch_0 = (e_valid & 1'b0)"),
         ],
     },
