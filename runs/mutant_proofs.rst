@@ -129,6 +129,17 @@ While the harness was written, a flush of 10 cycles failed on ``u_table_update.f
 final check of the runs is not vacuous. One bounded run of depth 17 with the second reset left free ran for
 more than 25 minutes without an answer, which is why each run now has a fixed reset pattern.
 
+On the RTL of commit 90aa778
+----------------------------
+
+The scrubber's offer stage renamed the bucket that ``scrub_touch_0`` compares (``scrub_offer_bucket``), so the
+patches of ``scrub_compare`` and ``scrub_stage`` were written again. Sign-off's mutants group on that RTL, run
+with ``-j 4`` beside a flow run, caught 29 of 30 mutants and 18 of 20 in control logic in 656 s, with one more
+proved equivalent by its own prover. Its survivors are ``upper_share`` (18), ``relocation_wait`` (106) and
+``advance_even_reset`` (107). The compare of ``scrub_compare`` is no longer drawn. ``make mutant-proofs`` on
+commit 403b68e settled all four of its mutants in 442 s, and ``make mutant-proofs-bad`` failed on both of its
+mutants, as it must.
+
 What is not covered
 -------------------
 
