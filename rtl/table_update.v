@@ -52,6 +52,7 @@ module table_update #(
     input  wire                free_available_next,
     input  wire [10:0]         free_head,
     output wire                free_pop,
+    input  wire                free_reclaim_room,
     output reg  [1:0]          release_valid,
     output reg  [10:0]         release_pointer_0,
     output reg  [10:0]         release_pointer_1,
@@ -779,8 +780,8 @@ module table_update #(
             push_bucket[1] = scrub_offer_bucket;
             push_slot[0] = scrub_offer_slot;
             push_slot[1] = scrub_offer_slot;
-            push_frees[0] = 1'b1;
-            push_frees[1] = 1'b1;
+            push_frees[0] = ~free_reclaim_room;
+            push_frees[1] = ~free_reclaim_room;
             push_freed[0] = scrub_offer_pointer;
             push_freed[1] = scrub_offer_pointer;
             push_word[0] = reclaim_word;
@@ -1065,8 +1066,11 @@ module table_update #(
 
     // The hold of the next odd cycle is formed one cycle ahead from the next
     // states of the free list and the history, and registered, because it
-    // gates the whole lookup pipeline. A reclaim now can bring
-    // the occupancy below 2048 before its pointer returns, so it counts too.
+    // gates the whole lookup pipeline. A reclaim now brings the occupancy
+    // below 2048 and hands its pointer to the free list, so it holds only
+    // when the free list has no place for the pointer, which then returns
+    // after the clear's bucket write. The reclaim selects between the two
+    // terms to keep it one gate from the hold.
     // The write queue needs no term, because every waiting write is made in
     // the odd cycle after it.
     // Only a lookup that can insert is held: a miss other than an RST with a
@@ -1089,7 +1093,8 @@ module table_update #(
             decision_hold <= 1'b0;
         end else begin
             decision_hold <= next_valid & (threshold_near | next_cookie_insert) & next_might_insert
-                             & ((~free_available_next & (below_full | reclaim_go)) | (history_valid_next == {HISTORY{1'b1}}));
+                             & ((~free_available_next & (reclaim_go ? ~free_reclaim_room : below_full))
+                                | (history_valid_next == {HISTORY{1'b1}}));
         end
     end
 
