@@ -17,6 +17,9 @@ const
   FREE_AFTER_OLDER: true;
   -- The scrubber reads the next bucket while it still offers from the last.
   READ_AHEAD: true;
+  -- A reclaim hands its pointer to the free list when it is decided.
+  RECLAIM_HANDOVER: true;
+  WRITE_AFTER_CLEAR: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -53,6 +56,7 @@ type
     word: word_t;
     pointer: pointer_t;
     key_done: boolean;
+    handed: boolean;
     written: boolean;
     write_seq: seq_t;
   end;
@@ -263,6 +267,41 @@ begin
   return false;
 end;
 
+-- An unwritten clear that freed the pointer of a later, unwritten insert
+function clear_before_insert(p: pointer_t): boolean;
+var clear_seen: boolean;
+begin
+  clear_seen := false;
+  for i: list_index do
+    if i < list_count then
+      if !list[i].written & list[i].pointer = p then
+        if list[i].kind = CLEAR_FREE then
+          clear_seen := true;
+        elsif list[i].kind = SET_INSERT & clear_seen then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function bank_holds(p: pointer_t): boolean;
+begin
+  for b: bank_t do
+    for k: bucket_t do
+      for s: slot_t do
+        if memory[b][k][s].valid then
+          if memory[b][k][s].pointer = p then
+            return true;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function key_write_pending(p: pointer_t): boolean;
 begin
   for i: channel_index do
@@ -353,6 +392,7 @@ begin
   e.value := value;
   e.word := w;
   e.word[s] := value;
+  e.handed := false;
   e.written := false;
   return e;
 end;
@@ -617,6 +657,10 @@ begin
     assert aged[p] "reclaim of an entry that is not expired";
     e := new_entry(CLEAR_FREE, scrubber.bank, scrubber.bucket, s, clear_value(), v);
     e.pointer := p;
+    if RECLAIM_HANDOVER then
+      e.handed := true;
+      send(to_free_list, note(POINTER_RETURN, p));
+    endif;
     append(e);
     undefine reference_backend[owner[p]];
     undefine reference[scrubber.bank][scrubber.bucket][s];
@@ -679,8 +723,10 @@ endrule;
 
 -- Key store: one message at a time, in arrival order
 
+-- An insert that took a reclaimed pointer writes its key only after the reclaim's clear.
 rule "key store"
   to_key_store.count > 0
+  & !(WRITE_AFTER_CLEAR & to_key_store.queue[0].kind = KEY_INSERT & clear_before_insert(to_key_store.queue[0].pointer))
 ==>
 var m: message;
 begin
@@ -688,6 +734,9 @@ begin
   pop(to_key_store);
   switch m.kind
     case KEY_INSERT:
+      if bank_holds(m.pointer) then
+        error "key written for a pointer that a bank slot still holds";
+      endif;
       key[m.pointer].flow := m.flow;
       key[m.pointer].backend := m.backend;
       key[m.pointer].old := false;
@@ -777,9 +826,10 @@ ruleset bank: bank_t do
     list[index].write_seq := read_seq;
     undefine list[index].word;
     undefine list[index].key_done;
-    if list[index].kind = CLEAR_FREE then
+    if list[index].kind = CLEAR_FREE & !list[index].handed then
       send(to_free_list, note(POINTER_RETURN, list[index].pointer));
     endif;
+    undefine list[index].handed;
     settle();
   endrule;
 endruleset;
@@ -1017,7 +1067,9 @@ begin
     for i: list_index do
       if i < list_count then
         if list[i].kind = CLEAR_FREE & !list[i].written & list[i].pointer = p then
-          count := count + 1;
+          if !list[i].handed then
+            count := count + 1;
+          endif;
         endif;
       endif;
     endfor;
@@ -1062,13 +1114,27 @@ begin
   return true;
 end;
 
+-- A reclaimed pointer can be free while the reclaim's clear of its slot is unwritten
+function clear_names(b: bank_t; k: bucket_t; s: slot_t; p: pointer_t): boolean;
+begin
+  for i: list_index do
+    if i < list_count then
+      if list[i].kind = CLEAR_FREE & list[i].bank = b & list[i].bucket = k & list[i].slot = s
+          & !list[i].written & list[i].pointer = p then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function memory_holds_no_free_pointer(): boolean;
 begin
   for b: bank_t do
     for k: bucket_t do
       for s: slot_t do
         if memory[b][k][s].valid then
-          if free[memory[b][k][s].pointer] then
+          if free[memory[b][k][s].pointer] & !clear_names(b, k, s, memory[b][k][s].pointer) then
             return false;
           endif;
         endif;

@@ -21,6 +21,9 @@ const
   FREE_AFTER_OLDER: true;
   -- The scrubber reads the next bucket while it still offers from the last.
   READ_AHEAD: true;
+  -- A reclaim hands its pointer to the free list when it is decided.
+  RECLAIM_HANDOVER: true;
+  WRITE_AFTER_CLEAR: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -59,6 +62,7 @@ type
     flow: flow_t;
     backend: backend_t;
     key_done: boolean;
+    handed: boolean;
     written: boolean;
     write_seq: seq_t;
   end;
@@ -255,6 +259,41 @@ begin
   return false;
 end;
 
+-- An unwritten clear that freed the pointer of a later, unwritten insert
+function clear_before_insert(p: pointer_t): boolean;
+var clear_seen: boolean;
+begin
+  clear_seen := false;
+  for i: list_index do
+    if i < list_count then
+      if !list[i].written & list[i].pointer = p then
+        if list[i].kind = CLEAR_FREE then
+          clear_seen := true;
+        elsif list[i].kind = SET_INSERT & clear_seen then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function bank_holds(p: pointer_t): boolean;
+begin
+  for b: bank_t do
+    for k: bucket_t do
+      for s: slot_t do
+        if memory[b][k][s].valid then
+          if memory[b][k][s].pointer = p then
+            return true;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function key_write_pending(p: pointer_t): boolean;
 begin
   for i: key_index do
@@ -360,6 +399,7 @@ begin
   e.value := value;
   e.word := w;
   e.word[s] := value;
+  e.handed := false;
   e.written := false;
   return e;
 end;
@@ -633,6 +673,11 @@ begin
     assert aged[p] "reclaim of an entry that is not expired";
     e := new_entry(CLEAR_FREE, scrubber.bank, scrubber.bucket, s, clear_value(), v);
     e.pointer := p;
+    if RECLAIM_HANDOVER then
+      e.handed := true;
+      free[p] := true;
+      key[p].old := false;
+    endif;
     append(e);
     assert owner[p] = reference[scrubber.bank][scrubber.bucket][s] "reference slot differs at reclaim";
     undefine reference_backend[owner[p]];
@@ -820,7 +865,8 @@ begin
           list[index].write_seq := now;
           undefine list[index].word;
           undefine list[index].key_done;
-          if e.kind = CLEAR_FREE then
+          undefine list[index].handed;
+          if e.kind = CLEAR_FREE & !e.handed then
             free[e.pointer] := true;
             key[e.pointer].old := false;
           endif;
@@ -848,9 +894,16 @@ begin
       endfor;
     endfor;
   endif;
+  -- An insert that took a reclaimed pointer writes its key only after the reclaim's clear.
+  if !port_busy & key_count > 0 & WRITE_AFTER_CLEAR & !key_queue[0].renew & clear_before_insert(key_queue[0].pointer) then
+    port_busy := true;
+  endif;
   if !port_busy & key_count > 0 then
     port_busy := true;
     w := key_queue[0];
+    if !w.renew & bank_holds(w.pointer) then
+      error "key written for a pointer that a bank slot still holds";
+    endif;
     if w.renew then
       if !isundefined(key[w.pointer].flow) then
         key[w.pointer].old := false;
@@ -1098,7 +1151,9 @@ begin
   for i: list_index do
     if i < list_count then
       if list[i].kind = CLEAR_FREE & !list[i].written then
-        count[list[i].pointer] := count[list[i].pointer] + 1;
+        if !list[i].handed then
+          count[list[i].pointer] := count[list[i].pointer] + 1;
+        endif;
       endif;
     endif;
   endfor;
@@ -1155,13 +1210,26 @@ begin
   return true;
 end;
 
+-- A reclaimed pointer is free while the reclaim's clear of its slot is unwritten
+function clear_names(b: bank_t; k: bucket_t; s: slot_t; p: pointer_t): boolean;
+begin
+  for i: list_index do
+    if i < list_count then
+      if names_slot(list[i], b, k, s) & list[i].kind = CLEAR_FREE & !list[i].written & list[i].pointer = p then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function memory_holds_no_free_pointer(): boolean;
 begin
   for b: bank_t do
     for k: bucket_t do
       for s: slot_t do
         if memory[b][k][s].valid then
-          if free[memory[b][k][s].pointer] then
+          if free[memory[b][k][s].pointer] & !clear_names(b, k, s, memory[b][k][s].pointer) then
             return false;
           endif;
         endif;
