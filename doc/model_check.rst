@@ -9,6 +9,8 @@ The rules of the decision stage (Table update pipeline) are checked by two Murph
 
 In both models the scrubber can read one more bucket while it still offers from the last (``READ_AHEAD``), as the block's walk does beside its offer stage. That bucket keeps the number of its own read and is taken up, time reads and offers, when the last slot of the bucket before is done.
 
+In both models a reclaim hands its pointer to the free list when it is decided (``RECLAIM_HANDOVER``), as the block's free list takes it into its queue. The pipeline model frees the pointer at the decision, and the message model sends it to the free list then. An insert that takes the pointer makes its key-store write only after the reclaim's clear is written (``WRITE_AFTER_CLEAR``). A delete's pointer still returns after its clear's bucket write.
+
 Running the models
 ------------------
 
@@ -49,7 +51,7 @@ Properties
    * - Property
      - How it is checked
    * - Ownership
-     - Every pointer is free, held by exactly one valid slot of the decided table (the banks with every unwritten entry applied), or held by an unwritten clear that frees it. No valid slot in a bank holds a free pointer.
+     - Every pointer is free, held by exactly one valid slot of the decided table (the banks with every unwritten entry applied), or held by an unwritten delete clear that frees it (in the message model also by a return message on its way to the free list). A reclaim's clear holds no pointer, because the reclaim handed it over. No valid slot in a bank holds a free pointer, except the slot that an unwritten clear of that pointer names. An insert's key-store write finds no valid slot in a bank that holds its pointer.
    * - Data
      - In the pipeline model, a hit returns the backend written at the flow's insert. In both models the key store holds the flow and backend of every owned pointer whose key write is done.
    * - Order
@@ -64,7 +66,7 @@ Properties
 Results
 -------
 
-These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead. The whole target, with translation and compilation, took 5 minutes on a machine shared with a flow run.
+These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead and the reclaim hand-over. The whole target, with translation and compilation, took 6 minutes 23 seconds with no other run on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +77,19 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - Time
      - Result
    * - ``update_messages``
-     - 1,328,994
-     - 5,203,019
-     - 64 s
+     - 1,821,243
+     - 7,268,527
+     - 104 s
      - no error
    * - ``update_pipeline``
-     - 1,038,490
-     - 5,134,226
-     - 144 s
+     - 1,033,868
+     - 5,090,728
+     - 153 s
      - no error
    * - ``update_messages_move``
      - 662,637
      - 3,323,659
-     - 75 s
+     - 60 s
      - no error
    * - ``update_pipeline_move``
      - 64,804
@@ -95,7 +97,7 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - 8 s
      - no error
 
-The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out.
+The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` in the message model it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out.
 
 What the models leave out
 -------------------------
@@ -108,16 +110,18 @@ The runs at the second size leave out the scrubber, and there only the last flow
 
 A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited eight cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
 
+The models hand every reclaimed pointer over. The block's free list refuses it when its queue has no place, and that pointer then returns after the clear's bucket write as a delete's does. A refused reclaim is not modeled.
+
 Counterexamples
 ---------------
 
 The rules of Table update pipeline failed in four ways. Each corrected rule below is modeled and switched by a constant of the same name in the model source, so that you can set it to ``false`` and see the trace again.
 
-**Insert with no free pointer** (``POOL_WAIT``). Lookups are taken in cycles 0 (SYN of B), 4 (ACK of B), 8 (SYN of A) and 12 (SYN of B), and the table is full after A's insert. The scrubber reads the bucket in cycle 11, B ages, and the reclaim of B is decided in an odd cycle before cycle 15. Its clear waits in bank 0 behind A's insert, which waits for its key-store write. The SYN of B decides in cycle 18. It finds B absent, and room, because the occupancy dropped at the reclaim's decision, but the free list has no pointer, since the pointer returns only after the clear's bucket write.
+**Insert with no free pointer** (``POOL_WAIT``). In the message model, SYNs insert B and A, and an RST of A is decided. The key store writes B's key, and B's bucket write is made. The delete's clear waits in bank 0 behind A's insert, which waits for its key-store write. A SYN of A then finds A absent and room, because the occupancy dropped at the delete's decision, but the free list has no pointer, since a delete's pointer returns only after the clear's bucket write. The pipeline model with ``POOL_WAIT`` set to ``false`` finds no error at the first size, because a reclaim's pointer is free at its decision and in its cycle timing a delete's clear is written before a later lookup needs the pointer.
 
 Corrected rule: an insert that finds no free pointer holds the decision stage until a pointer returns. The wait ends because the clear that holds the pointer is written in a later odd cycle whatever the decision stage does. The occupancy, and so the outcome, are unchanged.
 
-Bench test: fill the table with ``THRESHOLD`` at 2048 and a short ``AGE_LIMIT``, then send SYNs of new flows every two cycles while the scrubber reclaims, and check that every SYN that finds room reports insert and that ``OCCUPANCY`` and ``INSERTS`` agree with the reference model.
+Bench test: fill the table with ``THRESHOLD`` at 2048 and a short ``AGE_LIMIT``, then send SYNs of new flows every two cycles while the scrubber reclaims, and check that every SYN that finds room reports insert and that ``OCCUPANCY`` and ``INSERTS`` agree with the reference model. The ``full_buckets`` run of the bench sends an ACK with a valid cookie right after an RST with the table at 2048.
 
 **Full list held by the waiting lookup** (``LIST_CREDITS``). With a list of three entries, a SYN, an RST, a SYN and a SYN of one flow are taken in cycles 0, 2, 6 and 8. The first three decide an insert, a delete and an insert, and their writes come after the fourth lookup's read. When the fourth lookup reaches the decision stage in cycle 14 the list is full, so the stage stalls, and no entry can leave because each one is newer than the fourth lookup's read. The pipeline stops for good. A longer list needs more traffic in the window to reach this, but the rules give no size that rules it out, because reclaims and moves add entries in odd cycles besides the lookups ahead.
 
@@ -137,10 +141,17 @@ Corrected rule: the bucket write of a clear that frees a pointer waits until eve
 
 Bench test: fill both buckets of flow X's pair so that a SYN of X starts a move of victim V, then send an RST of V two cycles later and a SYN of a new flow in V's old bucket two cycles after that, and check delete, insert and later hits of the new flow and a miss for V.
 
+Hand-over of a reclaimed pointer
+--------------------------------
+
+A reclaim hands its pointer to the free list at its decision (``RECLAIM_HANDOVER``), so the insert decided next can take it while the reclaim's clear is still unwritten. Without this, every reclaim at a full table holds the next insert until the clear is written. The insert's key-store write then waits until the reclaim's clear is written (``WRITE_AFTER_CLEAR``), so no bank slot holds the pointer when its key changes. Both models check that at every insert's key-store write.
+
+With ``WRITE_AFTER_CLEAR`` set to ``false``, both models stop with "key written for a pointer that a bank slot still holds". With that check also removed, neither model finds an error (``update_messages`` 2,034,555 states, ``update_pipeline`` 1,033,956 states), because the list keeps the clear newer than every read that still sees the old slot. The wait therefore decides no outcome in the list form. It is kept for the block, which keeps no list, and the block meets it because the clear is written in the odd cycle after the reclaim. The runs at the second size have no scrubber, so they do not reach the hand-over, and with ``WRITE_AFTER_CLEAR`` set to ``false`` they find no error.
+
 Checks seen to fail
 -------------------
 
-Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Five other changes were tried, the first three on the pipeline model.
+Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Nine other changes were tried, the first three on the pipeline model, the sixth to eighth on copies of both models at the first size and the last on the pipeline model at the second size.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +168,16 @@ Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DRO
      - "reclaim view differs from the decided table" after 48,816 states (``update_pipeline``), "reclaim of an entry that is not expired" after 122,133 states (``update_messages``)
    * - A bucket read ahead does not keep list entries newer than its read
      - no error in either model, because the bucket before it was read earlier and keeps the same entries
+   * - ``WRITE_AFTER_CLEAR`` set to ``false``
+     - "key written for a pointer that a bank slot still holds" after 30,848 states (``update_messages``) and 150,996 states (``update_pipeline``)
+   * - The clear of a reclaim returns its pointer again at its bucket write
+     - "ownership" after 9,758 states (``update_messages``) and 94,974 states (``update_pipeline``)
+   * - A dropped reclaim hands its pointer over too
+     - "ownership" after 13,401 states (``update_messages``) and 29,248 states (``update_pipeline``)
+   * - Rule 2 without the test that no newer entry freed the pointer of a moved slot (on ``update_pipeline_move``)
+     - no error after 64,804 states
 
-The second result means that the pointer test of rule 1 never decided an outcome in the models. Whenever a newer entry freed a candidate's pointer, a newer entry also named the candidate's slot. The models keep it as written.
+The second result means that the pointer test of rule 1 never decided an outcome in the models. Whenever a newer entry freed a candidate's pointer, a newer entry also named the candidate's slot. The models keep it as written. The pointer test of rule 2 likewise decided no outcome at the second size, where moves happen but no reclaim and only one flow deletes.
 
 Decisions
 ---------
@@ -189,7 +208,7 @@ Table update pipeline leaves the following open. The models follow the choices b
    * - Free pointer taken by an insert
      - The lowest free pointer.
    * - When a freed pointer can be taken again
-     - From the cycle after the bucket write of its clear.
+     - A delete's pointer from the cycle after the bucket write of its clear. A reclaim's pointer from its decision in the pipeline model, and from any step after its decision in the message model.
 
 What the models do not cover in the RTL
 ---------------------------------------

@@ -37,7 +37,7 @@ Units
      - The decision stage and update list, inserts, renewals, deletes, reclaims, relocations, the table clear
    * - ``free_list``
      - core
-     - Free bitmap in words 0 to 31 of the register file, summary register, prefetched free pointers
+     - Free bitmap in words 0 to 31 of the register file, summary register, prefetched free pointers, reclaimed pointers taken at their decision
    * - ``age_scrubber``
      - core
      - Walk of the buckets and insert times in spare slots, reclaim offers
@@ -125,7 +125,7 @@ A result leaves 13 cycles after its request when nothing contends. The latency r
 
 The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore holds the pipeline for a pair of cycles and takes both cycles of the pair.
 
-Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits.
+Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after a reclaim takes that pointer without a hold. Only a delete's pointer, which returns after its clear's bucket write, is waited for.
 
 Memories
 --------
@@ -528,6 +528,8 @@ Two changes were made after the freeze. In commit 45d44ab the key-store channels
 
 Three further changes came from bench runs that failed. The aging run's walk under hits that renew their entries at full rate reclaimed nothing, because those hits took every key-store cycle, so a scrubber read that has waited eight cycles now holds the pipeline for a pair of cycles. In that run the lookups taken fall by about 7% while the walk lasts. Cookie traffic at a fixed threshold with eight slots filled the table at 572.5 Mpps, because the scrubber reclaimed about one entry every five cycles against one insert every 4.4 and the decision hold then stopped the pipeline also for lookups that could not insert. The scrubber now reclaims from an offer stage of its own while its walk goes on, and the decision holds only for a lookup that can insert. Together they add about 190 flip-flops at four slots, counted from the RTL. They have not been synthesized or placed.
 
+The same cookie traffic with the table held at 2,048 entries then ran at 543.59 Mpps with eight slots and 545.81 Mpps with six, because each reclaim freed room at its decision while its pointer reached the free list's queue only four cycles later, after the clear's bucket write. An ACK with a valid cookie decided one or three cycles after the reclaim was held until then. The free list now takes a reclaimed pointer into its queue on the edge of the reclaim's decision, and the insert that takes it writes after the reclaim's clear (update-pipeline page, How the RTL implements the rules). This adds no flip-flop. ``table_update`` and ``free_list`` were synthesized alone with Yosys and timed with OpenSTA at SS without wires and with their inputs at time zero. The longest register path into the decision hold measured 763.8 ps before the change and 740.9 ps after, and into the free list's queue count 495.6 ps and 615.5 ps. The reclaim decision leaves ``table_update`` at 469.6 ps and reaches the queue count 126.9 ps later. Nothing else of the block was synthesized or placed.
+
 Verification
 ------------
 
@@ -552,9 +554,9 @@ The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it o
      - 1,403
    * - ``full_table``, lookup rate with the table full
      - fails, the table stops at 1,739 entries
-     - 545.81 Mpps, fails
-     - 543.59 Mpps, fails
+     - 595.24 Mpps
+     - 595.24 Mpps
 
-With the table full each reclaim frees one slot, and the ACK with a valid cookie that takes it waits for the reclaimed pointer, which returns only after the clear's bucket write. That miss is open. At four slots the bucket pairs fill before the table, and the run also exhausts the reference model's record pool.
+With the table full each reclaim frees one slot, and the ACK with a valid cookie that takes it finds the reclaimed pointer in the free list's queue. At eight slots the run saw 1,323 reclaims in its 8,068 cycles with the table full, and the occupancy stayed between 2,043 and 2,048. At four slots the bucket pairs fill before the table, and the run also exhausts the reference model's record pool, so that column stays a listed miss.
 
 The final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench passed on it; only the equivalence and RTL checks of sign-off found it. Register-file accesses in cycles where that gate is shut do occur: a refill or release started before a hold reads or writes during it. On an RTL copy with only the register file moved to the lookup clock (``tests/cases/regfile_gated_clock.sh``), every listed run still passed, because the free list's forwarding of a word that is being modified covered each lost read and a later write on the same word repaired each lost one. The ``full_buckets`` run therefore ends with hold churn: twelve groups of six flows that share an index and a fingerprint hold the pipeline on every lookup while single flows are inserted and reset, and then the emptied table is filled to 2,048 flows and every one is looked up. The true RTL passes it, and the copy fails with only 192 of 2,048 flows inserted. ``make bench-regfile-clock-bad`` builds the copy and must see ``+test=hold_churn`` (the churn alone) and ``full_buckets`` fail that way. The table clear's 32 writes are argued from the RTL to fall only in open cycles, and that was not proved. The churn was not run on r27's netlist.

@@ -1,7 +1,7 @@
 Table update pipeline
 =====================
 
-Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears.
+Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears, and the checks of the hand-over of a reclaimed pointer.
 
 Sequence numbers
 ----------------
@@ -47,14 +47,16 @@ A lookup's hit is found from its key-store compares and from the list.
 2. Otherwise, a slot of the view that a list entry set by insert, and whose fingerprint matches, is a hit when the entry's tuple equals the lookup's tuple. A slot set by relocation is a hit when it holds a pointer that the lookup's own key-store compare matched and that no newer entry freed.
 3. Otherwise the flow is absent, and the free slots and the full-bucket test come from the view.
 
-The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. The occupancy drops at the decision of a delete or reclaim, but the pointer returns only after the clear's bucket write, so an insert can find room and no free pointer. It then holds the decision stage until a pointer returns, which always happens because the clear is written in a later odd cycle whatever the decision stage does. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
+The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. The occupancy drops at the decision of a delete or reclaim. A reclaim hands its pointer to the free list at once, but a delete's pointer returns only after the clear's bucket write, so an insert can find room and no free pointer. It then holds the decision stage until a pointer returns, which always happens because the clear is written in a later odd cycle whatever the decision stage does. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
+
+An insert that takes a reclaimed pointer makes its key-store write only after the reclaim's clear has been written, and so its bucket write comes after the clear too. No bank slot then holds the pointer when its key changes. Until the clear is written, the clear is on the list and newer than every read that still sees the old slot, so rule 1 ignores a key match there and rule 2 ignores a moved slot with that pointer.
 
 A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write. That bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot and free the pointer while the move's clear of the old slot is still unwritten, and the pointer would sit in two valid slots.
 
 Reclaims and relocations
 ------------------------
 
-The scrubber reads a bucket in a spare bank slot, reads the insert time of each valid slot in a spare key-store cycle, and offers each expired entry to the decision stage as a reclaim with the sequence number of its bucket read. The decision stage takes it in an odd cycle and drops it when a newer entry names the slot or renews the pointer. Otherwise it appends a clear that frees the pointer. A bucket with expired entries is kept for its offers while the scrubber reads the next buckets and their insert times, so the walk's reads overlap the reclaims.
+The scrubber reads a bucket in a spare bank slot, reads the insert time of each valid slot in a spare key-store cycle, and offers each expired entry to the decision stage as a reclaim with the sequence number of its bucket read. The decision stage takes it in an odd cycle and drops it when a newer entry names the slot or renews the pointer. Otherwise it appends a clear that frees the pointer and hands the pointer to the free list. A bucket with expired entries is kept for its offers while the scrubber reads the next buckets and their insert times, so the walk's reads overlap the reclaims.
 
 A relocation is started by a lookup that found its flow absent and both buckets full. ``table_update`` takes the victim from that lookup's view (the highest slot of bank 0), reads the victim's other bucket in bank 1, and offers the move to the decision stage with the sequence numbers of both reads. The decision stage drops it when a newer entry names either slot, and otherwise appends a set of the new slot and then a clear of the old one. The two bucket writes are made in that order.
 
@@ -68,7 +70,7 @@ How the RTL implements the rules
 
 ``table_update`` gives the same order with a different structure from the list above. It keeps no list with sequence numbers. Each decided slot change is broadcast for one cycle to every bucket word still in flight (the words of the lookups between their bucket read and their decision, the scrubber's bucket and the relocation's two buckets), and each of those words applies it at once. A word read while a change still waits for its bank write is patched from that waiting write when it is captured. Each bank has at most one waiting write, and it is made in the next odd cycle. The tuples of recent inserts stay in five history slots for the full-key check of the lookups behind them.
 
-The four rules that the models added are met as follows.
+The five rules that the models added are met as follows.
 
 .. list-table::
    :header-rows: 1
@@ -76,12 +78,16 @@ The four rules that the models added are met as follows.
    * - Rule
      - In the RTL
    * - An insert with room and no free pointer waits for the pointer
-     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision.
+     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision. A reclaim puts its pointer into the free list's queue on the edge of its decision, so the lookup decided in the next cycle can take it. Only when the queue has no place for it (three or more pointers with the refills in flight, or a returned pointer waiting) does the pointer return after the clear's bucket write, and the reclaim then holds the next decision as a delete does.
+   * - An insert that takes a reclaimed pointer writes after the reclaim's clear
+     - A reclaim is decided only when its bank has no waiting write, so its clear is written in the odd cycle right after it. An insert decided after the reclaim makes its key-store and bucket writes two cycles after its own decision at the earliest.
    * - Lookups hold credits for the list
      - There is no list to fill. A lookup decision needs the waiting write of one bank, which is always free in an odd cycle, and one of five history slots, of which at most four belong to earlier lookups.
    * - A reclaim or move without room is dropped
      - A background decision waits while its bank's waiting write is taken, its bucket belongs to the lookup being decided, or the scrubber's walk reads its bank in that cycle. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
    * - A freeing clear waits for older entries with the same pointer
      - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer is always written after both.
+
+A slot set by relocation counts as a hit in the RTL whenever it holds the pointer that the lookup's key compare matched. The RTL does not test, as rule 2 does, that no newer clear freed that pointer. It relies on the free, a new insert that takes the pointer and that insert's move not all falling between the lookup's key-store read and its stage E, which takes hold cycles with the lookup in stage D. That has not been shown.
 
 The Murphi models check the list form of this page, not this broadcast form. The argument that the two give the same outcomes is written here and has not been model-checked.
