@@ -526,9 +526,7 @@ The RTL is frozen at the commit that brought the SipHash adders of kit cells (th
 
 Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either. The global placement of the RTL with both changes measured 53.1% utilization on the derived outline (cells 12,765 um2, run r23), within the floorplan check's 53 +- 3%, so the outline stands, and its detailed placement measured WNS -8.3 ps at SS.
 
-Three further changes came from bench runs that failed. The aging run's walk under hits that renew their entries at full rate reclaimed nothing, because those hits took every key-store cycle, so a scrubber read that has waited eight cycles now holds the pipeline for a pair of cycles. In that run the lookups taken fall by about 7% while the walk lasts. Cookie traffic at a fixed threshold with eight slots filled the table at 572.5 Mpps, because the scrubber reclaimed about one entry every five cycles against one insert every 4.4 and the decision hold then stopped the pipeline also for lookups that could not insert. The scrubber now reclaims from an offer stage of its own while its walk goes on, and the decision holds only for a lookup that can insert. Together they add about 190 flip-flops at four slots, counted from the RTL. They have not been synthesized or placed.
-
-The same cookie traffic with the table held at 2,048 entries then ran at 543.59 Mpps with eight slots and 545.81 Mpps with six, because each reclaim freed room at its decision while its pointer reached the free list's queue only four cycles later, after the clear's bucket write. An ACK with a valid cookie decided one or three cycles after the reclaim was held until then. The free list now takes a reclaimed pointer into its queue on the edge of the reclaim's decision, and the insert that takes it writes after the reclaim's clear (update-pipeline page, How the RTL implements the rules). This adds no flip-flop. ``table_update`` and ``free_list`` were synthesized alone with Yosys and timed with OpenSTA at SS without wires and with their inputs at time zero. The longest register path into the decision hold measured 763.8 ps before the change and 740.9 ps after, and into the free list's queue count 495.6 ps and 615.5 ps. The reclaim decision leaves ``table_update`` at 469.6 ps and reaches the queue count 126.9 ps later. Nothing else of the block was synthesized or placed.
+Four further changes were made to the update pipeline: the scrubber's share of the key-store port and its offer stage, the decision hold only for a lookup that can insert (section Pipeline), and the hand-over of a reclaimed pointer to the free list at the reclaim's decision (update-pipeline page, How the RTL implements the rules). Port behaviour is unchanged, except that ``lookup_ready`` also falls for the scrubber's share (interface page, Lookup rate). Synthesis of release run r47, whose RTL has all but the hand-over, gave 83,141 cells and 43,463 um2, against 81,549 cells and 43,285 um2 for commit 3835287 (run r45). The hand-over adds no flip-flop. ``table_update`` and ``free_list`` synthesized alone and timed at SS without wires, with their inputs at time zero, give 740.9 ps into the decision hold (763.8 ps without the hand-over) and 615.5 ps into the free list's queue count (495.6 ps).
 
 Verification
 ------------
@@ -557,6 +555,6 @@ The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it o
      - 595.24 Mpps
      - 595.24 Mpps
 
-With the table full each reclaim frees one slot, and the ACK with a valid cookie that takes it finds the reclaimed pointer in the free list's queue. At eight slots the run saw 1,323 reclaims in its 8,068 cycles with the table full, and the occupancy stayed between 2,043 and 2,048. At four slots the bucket pairs fill before the table, and the run also exhausts the reference model's record pool, so that column stays a listed miss.
+With the table full each reclaim frees one slot, and the ACK with a valid cookie that takes it finds the reclaimed pointer in the free list's queue. At eight slots the run saw 1,323 reclaims in its 8,068 cycles with the table full, and the occupancy stayed between 2,043 and 2,048. At four slots the bucket pairs fill before the table, at 1,739 entries, and the run also exhausts the reference model's record pool, so the run can't hold the table full there. That column is a listed miss (``signoff/pending``).
 
 The final netlist of release run r27 clocks the free-bitmap register file through the lookup clock gate instead of the free-running clock (a fault of that run's tree step), and all 24 gate-level runs of the bench passed on it; only the equivalence and RTL checks of sign-off found it. Register-file accesses in cycles where that gate is shut do occur: a refill or release started before a hold reads or writes during it. On an RTL copy with only the register file moved to the lookup clock (``tests/cases/regfile_gated_clock.sh``), every listed run still passed, because the free list's forwarding of a word that is being modified covered each lost read and a later write on the same word repaired each lost one. The ``full_buckets`` run therefore ends with hold churn: twelve groups of six flows that share an index and a fingerprint hold the pipeline on every lookup while single flows are inserted and reset, and then the emptied table is filled to 2,048 flows and every one is looked up. The true RTL passes it, and the copy fails with only 192 of 2,048 flows inserted. ``make bench-regfile-clock-bad`` builds the copy and must see ``+test=hold_churn`` (the churn alone) and ``full_buckets`` fail that way. The table clear's 32 writes are argued from the RTL to fall only in open cycles, and that was not proved. The churn was not run on r27's netlist.
