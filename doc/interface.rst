@@ -603,7 +603,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 
      - 1-bit bypass
 
-Capture-IR loads 4'b0001. Update-IR with RUNBIST starts BIST once, when the start reaches the core. Capture-DR under RUNBIST samples the result that the core last reported.
+Capture-IR loads 4'b0001. Update-IR with RUNBIST starts BIST once, when the start reaches the core. Capture-DR under RUNBIST samples the result through synchronizers. A capture at least six jtag_tck cycles after the result changes shows the new result, and an earlier one shows the result before the change or has done and pass clear.
 
 Clocks and resets
 -----------------
