@@ -55,3 +55,5 @@ r40x,r40_release_run.rst,ECO full reroute of r40 without the spacing rule (d4aac
 r44,r40_release_run.rst,ECO repair of 274c176 (dont-use list set) alone on r40's filled database before its ECO (trial; the same five leaf splits; 12 slew buffers; 540 BUFx2 hold buffers against 497 HB4xp67; 408 setup endpoints to +9.976 ps in the repairer's view; 254 resized; no dont-use cell; not routed),274c176,,,,,,,,
 r45,r45_sram_clock_pads.rst,cts (3835287; core skew over every sink 65.7 ps at SS and 42.2 ps at FF on placement parasitics; flip-flops alone 45.2 ps; TNS -66.9 ps after the tree's setup repair),3835287,,,,,-66.9,,,
 r46,r45_sram_clock_pads.rst,cts (trial; a BUFx2 ahead of the clock buffer of each SRAM over 30 ps before the flip-flop mean; six pads; core skew 57.7 ps at SS and 34.4 ps at FF on placement parasitics; 4372 hold buffers at the loads against 4053),3835287 + cts_post,,,,,-66.8,,,
+r47,r47_release_run.rst,release run of 6a6f992 (scrubber share and offer stage; narrower decision hold; ten SRAM clock pads); global route without overflow; -21.1 ps after the bounded setup repair; detailed routing ended with 0 markers after 1 h 24 min; extracted before the ECO: setup -46.1 ps at SS on the key-store join; hold -5.3 ps at SS and -4.8 ps at FF; 236 pins over the slew limit at SS; core skew over every sink 72.0 ps at SS and 56.6 ps at FF; ECO reroute stopped in its second pass,6a6f992,83141,10547,,-46.1,,-5.3,0,0
+r48,mutant_proofs.rst,signoff run --only lock design bench coverage mutants on 90aa778 (all pass; bench 17 of 17; coverage 99.855% of lines and 98.643% of branches; mutants 29 of 30 and 18 of 20),90aa778,,,,,,,,
