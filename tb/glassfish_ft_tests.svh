@@ -366,6 +366,7 @@
     $display("%0d of %0d entries were reclaimed before their hit", axi_data, RACING);
     if (axi_data == 0 || axi_data == RACING) fail("the hits did not meet the scrubber's reclaims");
     walk_under_hits();
+    rate_under_hits_all();
   endtask
 
   // The interface page (Aging) bounds a walk at 16 cycles per valid entry
@@ -415,6 +416,88 @@
       fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired, expected %0d to %0d",
                      axi_data, walk, STALE, STALE, flows));
     drain(4 * HOT_HITS);
+  endtask
+
+  // Hits at full rate, whether or not they renew, are taken one every two
+  // cycles while the scrubber walks. The rate is counted over two walks,
+  // from RATE_SETTLE cycles after the stream starts.
+  localparam int RATE_SETTLE = 1400;
+
+  function automatic bit shares_fingerprint(logic [295:0] flow [$], int k);
+    for (int j = k - BUCKETS; j >= 0; j -= BUCKETS)
+      if (flow_hash(flow[j]).fingerprint == flow_hash(flow[k]).fingerprint) return 1;
+    return 0;
+  endfunction
+
+  task automatic rate_under_hits(input int flows, input int age_tick, input int age_limit);
+    logic [295:0] flow [$];
+    logic [7:0]   mix;
+    longint       window, start;
+    int           streamed, expected;
+    longint       inserts_before;
+    real          mpps;
+    $display("Hits at full rate on %0d flows, AGE_TICK %0d, AGE_LIMIT %0d", flows, age_tick, age_limit);
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, age_tick, 0);
+
+    // Spread the flows evenly over the buckets
+    mix = 8'(random32());
+    for (int k = 0; k < flows; k++) begin
+      pair_index[k] = 8'(k);
+      pair_mix[k] = mix;
+    end
+    make_pairs(flows);
+    for (int k = 0; k < flows; k++) flow.push_back(pair_out[k]);
+
+    // Draw again a flow whose fingerprint another flow of its bucket pair
+    // has, so every lookup has one key-store candidate and no pair hold
+    for (int k = BUCKETS; k < flows; k++) begin
+      while (shares_fingerprint(flow, k)) begin
+        make_pair(8'(k), mix);
+        flow[k] = pair_tuple;
+      end
+    end
+    for (int k = 0; k < flows; k++) void'(send(SEND_SYN, flow[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, flows);
+    inserts_before = action_count[ACTION_INSERT];
+
+    // Queue enough ACKs to keep lookup_valid high past the window
+    window = 2 * (16 * flows + 4 * 2 * BUCKETS);
+    streamed = (RATE_SETTLE + window) / 2 + 200;
+    watchdog_cycles = cycle + RATE_SETTLE + window + 40000;
+    axi_write(REG_AGE_LIMIT, age_limit);
+    for (int k = 0; k < streamed; k++) void'(send(SEND_ACK, flow[k % flows], 0, (age_tick == 0) ? ACTION_HIT : -1));
+    start = cycle;
+    measure_from = start + RATE_SETTLE;
+    measure_to = measure_from + window;
+    measure_taken = 0;
+    while (cycle < measure_to) @(posedge clk);
+    if (order_queue.size() == 0) fail("the ACK stream ran out before the end of the window");
+
+    // One lookup every two cycles
+    expected = window / 2;
+    mpps = measure_taken * 1000.0 / (window * period_ns);
+    $display("%0d of %0d lookups taken in %0d cycles (%0.1f Mpps)", measure_taken, expected, window, mpps);
+    if (measure_taken < expected)
+      fail($sformatf("%0d lookups taken in %0d cycles of hits at AGE_TICK %0d and AGE_LIMIT %0d, expected %0d",
+                     measure_taken, window, age_tick, age_limit, expected));
+    order_queue.delete();
+    drain();
+    axi_read(REG_RECLAIMS);
+    $display("%0d reclaims, %0d inserts among the ACKs", axi_data, action_count[ACTION_INSERT] - inserts_before);
+  endtask
+
+  task automatic rate_under_hits_all();
+    rate_under_hits(STALE + HOT, 0, 1);
+    rate_under_hits(RACING, 100, 20);
+    rate_under_hits(STALE + HOT, 0, 1000);
+  endtask
+
+  task automatic test_hit_rate();
+    power_on();
+    rate_under_hits_all();
   endtask
 
   // ---------------------------------------------------------------------
