@@ -38,6 +38,7 @@ package glassfish_model_pkg;
     longint       offer_cycle;
     longint       take_cycle;
     longint       result_cycle;
+    bit           back_to_back;
   } lookup_t;
 
   typedef struct packed {
@@ -352,6 +353,11 @@ package glassfish_model_pkg;
   bit     model_lost = 0;
   string  model_lost_reason = "";
 
+  // Lookups taken back to back that inserted or renewed, up to WRITE_RUN
+  localparam int WRITE_RUN = 4;
+  int     writes_in_row = 0;
+  bit     renewal_possible = 0;
+
   // Tri-state values are a set of possible bits: 1 = can be 0, 2 = can be 1
   localparam int NO = 1;
   localparam int YES = 2;
@@ -435,6 +441,7 @@ package glassfish_model_pkg;
     count_unsure_drops = 0;
     count_unsure_relocations = 0;
     count_syn_inserts = 0;
+    writes_in_row = 0;
   endfunction
 
   // Register writes
@@ -739,16 +746,25 @@ package glassfish_model_pkg;
   endfunction
 
   // Renewal on a hit
-  function automatic void renew(int id, longint decide_low, longint decide_high);
+  // A renewal can be dropped when the four lookups before it were taken back
+  // to back and each inserted or renewed. The entry then holds either its old
+  // time or the time of the hit.
+  function automatic void renew(int id, longint decide_low, longint decide_high, bit droppable);
     longint now_low, now_high, age_low, age_high;
     if (age_limit == 0) return;
     now_low = counter_low(age_time, decide_low);
     now_high = counter_high(age_time, decide_high);
     age_low = now_low - entries[id].time_high;
     age_high = now_high - entries[id].time_low;
+    renewal_possible = age_high >= age_limit / 2;
+    if (droppable) begin
+      if (renewal_possible) begin
+        if (now_low < entries[id].time_low) entries[id].time_low = now_low;
+        if (now_high > entries[id].time_high) entries[id].time_high = now_high;
+      end
     // Without a renewal the age was below half the limit, which bounds the
     // time from below
-    if (age_low >= age_limit / 2) begin
+    end else if (age_low >= age_limit / 2) begin
       entries[id].time_low = now_low;
       entries[id].time_high = now_high;
     end else begin
@@ -961,9 +977,26 @@ package glassfish_model_pkg;
     return 0;
   endfunction
 
+  // Check one result and keep the run of lookups that wrote the key store
+  function automatic string check_lookup(lookup_t request, result_t result);
+    string problem;
+    bit    droppable;
+    if (!request.back_to_back) writes_in_row = 0;
+    droppable = writes_in_row >= WRITE_RUN;
+    renewal_possible = 0;
+    problem = judge_lookup(request, result, droppable);
+    if (result.action == ACTION_INSERT || result.action == ACTION_ACCEPTED
+        || (result.action == ACTION_HIT && renewal_possible)) begin
+      if (writes_in_row < WRITE_RUN) writes_in_row++;
+    end else begin
+      writes_in_row = 0;
+    end
+    return problem;
+  endfunction
+
   // Check one result against the model and apply its table change. Returns an
   // empty string when the result is allowed.
-  function automatic string check_lookup(lookup_t request, result_t result);
+  function automatic string judge_lookup(lookup_t request, result_t result, bit droppable);
     hash_t hash;
     int id;
     int packet;
@@ -1022,7 +1055,7 @@ package glassfish_model_pkg;
         drop_record(id, 0);
         count_deletes++;
       end else begin
-        renew(id, request.take_cycle, request.result_cycle);
+        renew(id, request.take_cycle, request.result_cycle, droppable);
         count_hits++;
       end
       return "";

@@ -269,6 +269,7 @@ module glassfish_ft_tb;
   logic [15:0] next_tag = 0;
   longint   taken_count = 0;
   longint   last_take_cycle = -1;
+  bit       lookup_gap = 1;
   bit       ready_last = 0;
   bit       clear_expected = 0;
   longint   clear_gap = 64;
@@ -435,6 +436,7 @@ module glassfish_ft_tb;
           core_reset_cycle = cycle;
           in_flight.delete();
           result_held = 0;
+          lookup_gap = 1;
           enable_from = -1;
           enable_until = -1;
           history_at_reset = history_count;
@@ -447,6 +449,8 @@ module glassfish_ft_tb;
         if (lookup_ready === 1'b1 && ready_last) fail("lookup_ready high in two cycles in a row");
         if (offering && lookup_ready === 1'b1) begin
           offered.take_cycle = cycle;
+          offered.back_to_back = !lookup_gap;
+          lookup_gap = 0;
           if (!enable_allows(cycle)) fail("lookup taken while ENABLE is 0");
           flight.request = offered;
           flight.clear_before = clear_expected && (cycle - last_take_cycle > clear_gap);
@@ -457,6 +461,8 @@ module glassfish_ft_tb;
           last_take_cycle = cycle;
           if (cycle >= measure_from && cycle < measure_to) measure_taken++;
           offering = 0;
+        end else if (lookup_ready === 1'b1) begin
+          lookup_gap = 1;
         end
       end
       ready_last = core_low_edges < 5 && lookup_ready === 1'b1;

@@ -273,6 +273,8 @@
   task automatic test_aging();
     logic [295:0] keep, keep_half, idle, longer, longest, still;
     logic [295:0] racing [RACING];
+    logic [15:0]  fin_tags [RACING];
+    int           fin_misses;
     logic [295:0] late [6];
     longint start;
     watchdog_cycles = 75000;
@@ -347,8 +349,10 @@
     expect_lookup(SEND_FIN, longest, 0, ACTION_HIT);
 
     // Many entries age together and are hit while the scrubber reclaims
-    // them, so renewals meet reclaims of the same entries. A hit renews, an
-    // ACK that misses inserts again, and either way the next round hits.
+    // them, so renewals meet reclaims of the same entries. An ACK that misses
+    // inserts again. The ACKs come back to back and all write the key store,
+    // so a hit can lose its renewal and its entry can be reclaimed before
+    // the FIN, which the model allows only for such a hit.
     $display("Renewals racing the scrubber");
     hold_core_reset();
     wait_cycles(4);
@@ -360,11 +364,13 @@
     while (cycle < start + 8 * 256 + 2000) @(posedge clk);
     for (int k = 0; k < RACING; k++) void'(send(SEND_ACK, racing[k], 0, -1));
     drain();
-    for (int k = 0; k < RACING; k++) void'(send(SEND_FIN, racing[k], 0, ACTION_HIT));
+    for (int k = 0; k < RACING; k++) fin_tags[k] = send(SEND_FIN, racing[k]);
     drain();
+    fin_misses = 0;
+    for (int k = 0; k < RACING; k++) if (result_by_tag[fin_tags[k]].action != ACTION_HIT) fin_misses++;
     axi_read(REG_RECLAIMS);
-    $display("%0d of %0d entries were reclaimed before their hit", axi_data, RACING);
-    if (axi_data == 0 || axi_data == RACING) fail("the hits did not meet the scrubber's reclaims");
+    $display("%0d of %0d entries were reclaimed before their hit, %0d after it", axi_data - fin_misses, RACING, fin_misses);
+    if (axi_data - fin_misses == 0 || axi_data - fin_misses >= RACING) fail("the hits did not meet the scrubber's reclaims");
     walk_under_hits();
     rate_under_hits_all();
   endtask
