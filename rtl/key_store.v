@@ -109,7 +109,7 @@ module key_store #(
     assign write_now = ~read_lookup & write_pending;
     assign read_scrub = ~read_lookup & ~write_now & scrub_request;
     assign scrub_grant = read_scrub;
-    assign next_address = read_lookup ? first_pointer : (write_now ? pending_pointer : scrub_pointer);
+    assign next_address = read_lookup ? first_pointer : (write_pending ? pending_pointer : scrub_pointer);
 
     // Only the read loaded in cycle 6 reaches its compare by cycle 8, so a
     // lookup with more candidates holds the pipeline for pairs of cycles. The
@@ -123,20 +123,38 @@ module key_store #(
     // Scrubber share
     // Renewing hits at full rate fill every cycle of the port, lookup reads
     // in one phase and their writes in the other. A time read refused for
-    // SCRUB_WAIT cycles in a row therefore holds the pipeline for a pair of
-    // cycles, which leaves both cycles of the pair to the scrubber.
+    // SCRUB_WAIT cycles in a row therefore takes the cycle of the next
+    // renewal that comes right after WRITE_RUN writing decisions, and that
+    // renewal is dropped. An insert never gives its cycle away. A read still
+    // refused at SCRUB_HOLD holds the pipeline for a pair of cycles, which
+    // leaves both cycles of the pair to the scrubber. The hold waits two
+    // cycles longer than the drop so that it does not depend on the decision
+    // made in the same cycle.
     localparam SCRUB_WAIT = 8;
+    localparam SCRUB_HOLD = 10;
+    localparam WRITE_RUN = 4;
 
-    reg [3:0] scrub_refused;
-    wire      scrub_due;
+    reg  [3:0] scrub_refused;
+    reg  [1:0] capture_gap;
+    reg  [2:0] writes_in_row;
+    reg        pending_droppable;
+    reg        renewal_yields;
+    wire [3:0] refused_next;
+    wire [2:0] run_before;
+    wire       waiting_next;
+    wire       droppable_next;
+    wire       yield_next;
+    wire       scrub_due;
 
-    assign scrub_due = (scrub_refused == SCRUB_WAIT) & ~read_scrub;
+    assign refused_next = (~scrub_request | read_scrub) ? 4'd0
+                        : ((scrub_refused == SCRUB_HOLD) ? scrub_refused : scrub_refused + 1'b1);
+    assign scrub_due = (scrub_refused == SCRUB_HOLD) & ~read_scrub & ~renewal_yields;
 
     always @(posedge clk) begin
-        if (core_reset | ~scrub_request | read_scrub) begin
+        if (core_reset) begin
             scrub_refused <= 4'd0;
-        end else if (scrub_refused != SCRUB_WAIT) begin
-            scrub_refused <= scrub_refused + 1'b1;
+        end else begin
+            scrub_refused <= refused_next;
         end
     end
 
@@ -162,16 +180,43 @@ module key_store #(
         end
     end
 
+    // Count writing decisions two cycles apart
+    assign run_before = (capture_gap == 2'd1) ? writes_in_row : 3'd0;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            capture_gap <= 2'd2;
+            writes_in_row <= 3'd0;
+        end else if (write_capture) begin
+            capture_gap <= 2'd0;
+            if (~write_commit) begin
+                writes_in_row <= 3'd0;
+            end else if (run_before != WRITE_RUN) begin
+                writes_in_row <= run_before + 1'b1;
+            end else begin
+                writes_in_row <= run_before;
+            end
+        end else if (capture_gap != 2'd2) begin
+            capture_gap <= capture_gap + 1'b1;
+        end
+    end
+
     // Write decided in cycle 10, made at the end of cycle 12 with its bucket write
+    // The choice between making the write and giving its cycle away is
+    // registered, so the address select stays a single register.
+    assign waiting_next = write_capture ? write_commit : (read_lookup & (write_pending | renewal_yields));
+    assign droppable_next = write_capture ? (~write_all & (run_before == WRITE_RUN)) : pending_droppable;
+    assign yield_next = waiting_next & droppable_next & (refused_next >= SCRUB_WAIT);
 
     always @(posedge clk) begin
         if (core_reset) begin
             write_pending <= 1'b0;
-        end else if (write_capture) begin
-            write_pending <= write_commit;
-        end else if (write_now) begin
-            write_pending <= 1'b0;
+            renewal_yields <= 1'b0;
+        end else begin
+            write_pending <= waiting_next & ~yield_next;
+            renewal_yields <= yield_next;
         end
+        pending_droppable <= droppable_next;
     end
 
     always @(posedge clk) begin
