@@ -55,7 +55,7 @@ Properties
    * - Data
      - In the pipeline model, a hit returns the backend written at the flow's insert. In both models the key store holds the flow and backend of every owned pointer whose key write is done.
    * - Order
-     - The decided table equals the reference slot for slot, and the view that each reclaim and move decides on equals the decided table. In the pipeline model each lookup's outcome (present or absent) and view are checked the same way. A reclaim removes only an entry that aged and was not renewed since.
+     - The decided table equals the reference slot for slot, and the view that each reclaim and move decides on equals the decided table. In the pipeline model each lookup's outcome (present or absent) and view are checked the same way. A reclaim removes only an entry that aged and was not renewed since, where a dropped renewal leaves the entry as old as its stored time.
    * - No duplicates
      - No flow is present twice in the reference, and an insert goes only into a slot that the reference holds free.
    * - Deadlock
@@ -66,7 +66,7 @@ Properties
 Results
 -------
 
-These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead and the reclaim hand-over. The whole target, with translation and compilation, took 6 minutes 23 seconds with no other run on the machine.
+These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead, the reclaim hand-over and renewals that can be dropped. The whole target, with translation and compilation, took 6 minutes 50 seconds while other runs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -78,26 +78,28 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - Result
    * - ``update_messages``
      - 1,821,243
-     - 7,268,527
-     - 104 s
+     - 7,465,957
+     - 99 s
      - no error
    * - ``update_pipeline``
-     - 1,033,868
-     - 5,090,728
-     - 153 s
+     - 1,045,952
+     - 5,282,882
+     - 178 s
      - no error
    * - ``update_messages_move``
      - 662,637
      - 3,323,659
-     - 60 s
+     - 59 s
      - no error
    * - ``update_pipeline_move``
      - 64,804
      - 202,659
-     - 8 s
+     - 12 s
      - no error
 
-The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` in the message model it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out.
+A dropped renewal adds no state to ``update_messages``, because a renewal that is written and followed at once by the entry's aging reaches the same states. It adds 12,084 states to ``update_pipeline``. The runs at the second size have no scrubber, so nothing is dropped there.
+
+The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` in the message model it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out. With the drop rule of the message model left without its reference update (the entry counted as renewed), it stops in 4 s on a reclaim of an entry that is not expired: the entry ages, an ACK renews it, the scrubber reads the bucket, the renewal gives its turn to the time read, and the old time leads to a reclaim.
 
 What the models leave out
 -------------------------
@@ -108,7 +110,7 @@ Only the last flow sends the class that renews on a hit (ACK). The other flows s
 
 The runs at the second size leave out the scrubber, and there only the last flow (the one that can be moved) sends RST. A reclaim against a relocation is therefore not checked, and neither is a move into a bucket that a delete has just emptied. A delete of the moved entry against its move is checked.
 
-A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited eight cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
+A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited ten cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
 
 The models hand every reclaimed pointer over. The block's free list refuses it when its queue has no place, and that pointer then returns after the clear's bucket write as a delete's does. A refused reclaim is not modeled.
 
@@ -196,7 +198,7 @@ Table update pipeline leaves the following open. The models follow the choices b
    * - Word written by an entry
      - Each entry carries the whole bucket word, which is the view it was decided on with its own slot applied. Because of this, the oldest unwritten entry of a bank is always written first, and an insert that waits for its key-store write holds back the younger writes of its bank (the bank may serve a read meanwhile).
    * - Order of key-store writes
-     - Insert and renew writes are made in decision order, and a scrubber time read waits for every write requested before it.
+     - Insert and renew writes are made in decision order, and a scrubber time read waits for every write requested before it. A renew write at the head can instead give its turn to a waiting time read and is then not written (``DROP_RENEWAL``). The block drops only a renewal that follows four writing decisions two cycles apart and a time read that has waited eight cycles, so the models allow more drops than the block makes.
    * - A relocation on the list
      - A relocation counts as a waiting update from its start until its decision, with the read number of its starting lookup and, once made, its own read number. Entries newer than either stay on the list.
    * - New slot of a move

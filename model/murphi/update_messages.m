@@ -20,6 +20,9 @@ const
   -- A reclaim hands its pointer to the free list when it is decided.
   RECLAIM_HANDOVER: true;
   WRITE_AFTER_CLEAR: true;
+  -- A renewal can give its key-store turn to a time read behind it and is
+  -- then not written.
+  DROP_RENEWAL: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -757,6 +760,22 @@ begin
     else
       error "key store got an unexpected message";
   endswitch;
+  settle();
+endrule;
+
+-- The stored time stands after a dropped renewal, so the entry is expired
+-- again if its time is old
+rule "key store drops a renewal"
+  DROP_RENEWAL & to_key_store.count > 1 & to_key_store.queue[0].kind = KEY_RENEW
+  & exists i: channel_index do i > 0 & i < to_key_store.count & to_key_store.queue[i].kind = TIME_READ endexists
+==>
+var p: pointer_t;
+begin
+  p := to_key_store.queue[0].pointer;
+  pop(to_key_store);
+  if !isundefined(owner[p]) & !isundefined(key[p].flow) & !key_write_pending(p) then
+    aged[p] := key[p].old;
+  endif;
   settle();
 endrule;
 

@@ -24,6 +24,9 @@ const
   -- A reclaim hands its pointer to the free list when it is decided.
   RECLAIM_HANDOVER: true;
   WRITE_AFTER_CLEAR: true;
+  -- A renewal can give its key-store cycle to a waiting time read and is
+  -- then not written.
+  DROP_RENEWAL: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -823,12 +826,13 @@ end;
 
 -- One clock cycle
 
-procedure cycle(input: 0..FLOWS*3; scrub: 0..2*BUCKETS1; aging: 0..POINTERS);
+procedure cycle(input: 0..FLOWS*3; scrub: 0..2*BUCKETS1; aging: 0..POINTERS; drop: boolean);
 var
   now: seq_t;
   any_read: boolean;
   bank_busy: array [bank_t] of boolean;
   port_busy: boolean;
+  dropped: boolean;
   frozen: boolean;
   found: boolean;
   index: list_index;
@@ -898,7 +902,26 @@ begin
   if !port_busy & key_count > 0 & WRITE_AFTER_CLEAR & !key_queue[0].renew & clear_before_insert(key_queue[0].pointer) then
     port_busy := true;
   endif;
-  if !port_busy & key_count > 0 then
+  -- A dropped renewal leaves the stored time, so the entry is expired again if
+  -- its time is old
+  dropped := !port_busy & drop & key_count > 0 & scrubber.state = TIMING;
+  if dropped then
+    w := key_queue[0];
+    if !w.renew then
+      error "an insert's key write given to the scrubber";
+    endif;
+    for i: key_index do
+      if i + 1 < key_count then
+        key_queue[i] := key_queue[i + 1];
+      endif;
+    endfor;
+    undefine key_queue[key_count - 1];
+    key_count := key_count - 1;
+    if !isundefined(owner[w.pointer]) & !isundefined(key[w.pointer].flow) & !key_write_pending(w.pointer) then
+      aged[w.pointer] := key[w.pointer].old;
+    endif;
+  endif;
+  if !port_busy & !dropped & key_count > 0 then
     port_busy := true;
     w := key_queue[0];
     if !w.renew & bank_holds(w.pointer) then
@@ -1074,17 +1097,19 @@ begin
   phase := 1 - phase;
 end;
 
--- Inputs: lookup (flow and class) in even cycles, scrubber read in odd cycles, aging of one pointer
-ruleset input: 0..FLOWS*3; scrub: 0..2*BUCKETS1; aging: 0..POINTERS do
+-- Inputs: lookup (flow and class) in even cycles, scrubber read in odd cycles, aging of one pointer,
+-- a renewal that gives its key-store cycle to the scrubber
+ruleset input: 0..FLOWS*3; scrub: 0..2*BUCKETS1; aging: 0..POINTERS; drop: boolean do
   rule "cycle"
     (input = 0 | (input - 1) / 3 = FLOWS - 1 | (input - 1) % 3 = 0 | (input - 1) % 3 = 2 & OTHER_FLOWS_DELETE)
     & (scrub = 0 | (scrub - 1) / BUCKETS1 = 1 | (scrub - 1) % BUCKETS1 = 0)
     & (phase = 0 | input = 0) & (phase = 1 | scrub = 0) & (phase = 1 | aging = 0)
     & (scrub = 0 | SCRUBBER & (scrubber.state = IDLE | READ_AHEAD & ahead.state = IDLE))
     & (aging = 0 | scrubber.state = TIMING)
+    & (!drop | DROP_RENEWAL & key_count > 0 & scrubber.state = TIMING & key_queue[0].renew)
   ==>
   begin
-    cycle(input, scrub, aging);
+    cycle(input, scrub, aging, drop);
   endrule;
 endruleset;
 
