@@ -191,7 +191,7 @@ Lookup rate
 
 ``lookup_ready`` is high in at most one cycle of every two. The block keeps a free-running phase bit that starts after reset, and ``lookup_ready`` can only be high on its even phase. When ``lookup_valid`` is held high and nothing stalls, one lookup is taken every two cycles (595 Mpps at 840 ps).
 
-``lookup_ready`` is low while any of these holds: a reset of the core is in progress or has not been released, the table clear is running, the enable bit ``CONTROL.ENABLE`` is 0, memory BIST is running or draining, the result queue and pipeline hold as many requests as the result queue can store, the update list has no room for one more lookup's decision, or the pipeline is held for a pair of cycles (see the update-pipeline page). The pipeline is held for each further key-store candidate of a lookup, for an insert that waits for a free pointer, and for a scrubber read that has waited eight cycles for the key store. Hits that renew their entries at full rate can therefore lose up to one lookup in five while the scrubber walks. A result is therefore never dropped, however long ``result_ready`` stays low.
+``lookup_ready`` is low while any of these holds: a reset of the core is in progress or has not been released, the table clear is running, the enable bit ``CONTROL.ENABLE`` is 0, memory BIST is running or draining, the result queue and pipeline hold as many requests as the result queue can store, the update list has no room for one more lookup's decision, or the pipeline is held for a pair of cycles (see the update-pipeline page). The pipeline is held for each further key-store candidate of a lookup, for an insert that waits for a free pointer, and for a scrubber read that has waited ten cycles for the key store while no renewal could give up its cycle to it (see `Aging`_). That last hold comes only while lookups with further candidates or inserts fill the key store, so hits at full rate with one key-store candidate each are taken one every two cycles whether or not they renew. A result is therefore never dropped, however long ``result_ready`` stays low.
 
 Tuple layout
 ~~~~~~~~~~~~
@@ -339,7 +339,7 @@ A flow is present when one of its two buckets holds a valid slot whose key match
      - any other
      - 
      - hit
-     - insert time renewed when the entry's age is at least half of ``AGE_LIMIT``
+     - insert time renewed when the entry's age is at least half of ``AGE_LIMIT``, unless the renewal is dropped (see `Aging`_)
    * - absent
      - SYN
      - occupancy below ``THRESHOLD`` and room
@@ -397,12 +397,18 @@ Aging
 
 Each entry holds the 10-bit value of the age counter when it was inserted or last renewed. The age counter counts up by one every ``AGE_TICK`` core cycles and wraps at 1024. The age of an entry is the age counter minus its time, modulo 1024.
 
-- A hit renews the entry's time to the current age counter when its age is at least ``AGE_LIMIT / 2`` (rounded down).
+- A hit renews the entry's time to the current age counter when its age is at least ``AGE_LIMIT / 2`` (rounded down), unless the renewal is dropped as described below.
 - The scrubber walks the buckets in the background and reclaims every entry whose age is at least ``AGE_LIMIT``. A reclaim removes the entry as a delete does, without a result.
 - ``AGE_LIMIT`` of 0 stops the scrubber and renewals. ``AGE_LIMIT`` above 511 is treated as 511.
 - A walk of all 512 buckets takes at most 16 core cycles per valid entry plus 4 per bucket when lookups run at full rate. Keep ``AGE_TICK`` times (1024 - ``AGE_LIMIT``) above that walk time, or an unrenewed entry can wrap back to a young age.
 
 An entry is reclaimed within two walks after its age reaches ``AGE_LIMIT``, unless a hit renews it or an RST deletes it first. When a reclaim happens is timed, not ordered. A reference model can treat an entry older than ``AGE_LIMIT`` as either present or absent, and one whose age is below ``AGE_LIMIT`` as present.
+
+Hits that renew at full rate leave the key store no free cycle, because their reads and their renewal writes alternate. The scrubber then takes the cycle of a renewal, and that renewal is dropped. The entry keeps its stored time, and its age is counted from that time as before, so no entry whose age is below ``AGE_LIMIT`` is reclaimed. A renewal can be dropped only when the hit was taken right after four lookups that each inserted or renewed an entry, with no cycle between them in which ``lookup_ready`` was high and ``lookup_valid`` low. Drops are at least nine cycles apart, which is at most one renewal in five at full rate, and a walk causes at most one drop per valid entry. An insert's write is never dropped.
+
+Note that a dropped renewal can cost a flow its entry. If a flow's hits are ``AGE_LIMIT / 2`` ticks or more apart, one dropped renewal lets its age reach ``AGE_LIMIT`` before the next hit, and the scrubber can reclaim it in between. The next packet of the flow then finds it absent. To keep flows alive under renewing traffic at full rate, choose ``AGE_LIMIT`` so that a live flow is hit several times in every ``AGE_LIMIT / 2`` ticks.
+
+A reference model can take the time of an entry after a hit that follows four such lookups as either its old time or the time of the hit, and after any other hit as renewed by the rule above.
 
 Cookies
 ~~~~~~~
@@ -653,7 +659,7 @@ Ordering rules
    * - A relocation and a lookup
      - The entry is found during and after the move. The lookup that started the relocation is answered before the move.
    * - A renewal and a reclaim of one pointer
-     - Whichever is decided first wins. A renewal decided first cancels a reclaim of the same entry that the scrubber had not yet decided. A reclaim decided first removes the entry, and the later lookup finds the flow absent.
+     - Whichever is decided first wins. A renewal decided first cancels a reclaim of the same entry that the scrubber had not yet decided. A dropped renewal (see `Aging`_) cancels only a reclaim whose bucket the scrubber had read before the renewal was decided. A reclaim decided first removes the entry, and the later lookup finds the flow absent.
    * - An RST and an insert of one flow
      - Handled in request order. RST then SYN: delete, then insert (or cookie). SYN then RST: insert, then delete.
    * - An AXI write to the secret, threshold or backend table while traffic runs

@@ -123,7 +123,7 @@ Pipeline
 
 A result leaves 13 cycles after its request when nothing contends. The latency run of the bench, which counts from the cycle of the lookup transfer to the cycle of the result transfer, measures 14, against the specification's limit of 22. Insert and renew writes to the key store are made on the same edge as the bucket write, in cycle 12. A lookup with a second fingerprint candidate holds the pipeline for a pair of cycles per further candidate, so that every lookup keeps its phase. Each further candidate from a false fingerprint match costs one key-store cycle. With 20-bit fingerprints and 2 x ``SLOTS`` = 8 slots read, a lookup meets a false match with a probability of about 8 in 2^20, so the lookup rate is not affected in practice.
 
-The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore holds the pipeline for a pair of cycles and takes both cycles of the pair.
+The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore takes the cycle of the next renewal that follows four writing decisions two cycles apart, and that renewal is not written (interface page, Aging). The lookups keep their rate, and the entry keeps its stored time. When no such renewal comes, because lookups with further candidates or inserts fill the port, a read that has waited ten cycles holds the pipeline for a pair of cycles and takes both cycles of the pair.
 
 Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after a reclaim takes that pointer without a hold. Only a delete's pointer, which returns after its clear's bucket write, is waited for.
 

@@ -51,7 +51,7 @@ The decision then applies `Decision rules` of the interface, updates the occupan
 
 An insert that takes a reclaimed pointer makes its key-store write only after the reclaim's clear has been written, and so its bucket write comes after the clear too. No bank slot then holds the pointer when its key changes. Until the clear is written, the clear is on the list and newer than every read that still sees the old slot, so rule 1 ignores a key match there and rule 2 ignores a moved slot with that pointer.
 
-A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write. That bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot and free the pointer while the move's clear of the old slot is still unwritten, and the pointer would sit in two valid slots.
+A renewal appends a renew entry and makes one key-store write, unless a waiting scrubber read takes that write's cycle (see `Bank and key-store slots`_). A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write. That bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot and free the pointer while the move's clear of the old slot is still unwritten, and the pointer would sit in two valid slots.
 
 Reclaims and relocations
 ------------------------
@@ -63,7 +63,7 @@ A relocation is started by a lookup that found its flow absent and both buckets 
 Bank and key-store slots
 ------------------------
 
-Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads. Hits that renew their entries at full rate fill every cycle of the port, so a scrubber read that has waited eight cycles holds the lookups for a pair of cycles, and both cycles of the pair go to the scrubber.
+Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads. Hits that renew their entries at full rate fill every cycle of the port. A scrubber read that has waited eight cycles then takes the cycle of the next renewal that follows four writing decisions two cycles apart, and that renewal's key-store write is dropped. Its renew entry and the renewal notice to the scrubber stay, so a reclaim from a bucket read before the renewal is still dropped, but the entry keeps its stored time for later walks. An insert's write never gives way. If no such renewal comes, a read that has waited ten cycles holds the lookups for a pair of cycles, and both cycles of the pair go to the scrubber.
 
 How the RTL implements the rules
 --------------------------------
