@@ -27,7 +27,7 @@ ci-function:
 	exit $$status
 
 # Unit tests and bench runs that the sign-off bench can't hold
-CI_UNIT_TESTS = unit-control bench-slots
+CI_UNIT_TESTS = unit-control bench-slots bench-slots-churn
 
 # Constraints, taps, floorplan and scan targets on a placed database of its
 # own (FLOW_VARIANT=ci, placed without the timing- and routability-driven

@@ -6,7 +6,7 @@ SLOTS_RTL = $(patsubst rtl/%,$(SLOTS_DIR)/rtl/%,$(BENCH_RTL))
 SLOTS_SOURCES = $(patsubst model/%,$(SLOTS_DIR)/model/%,$(BENCH_SOURCES))
 SLOTS_TEST ?= fixed_threshold
 
-.PHONY: bench-slots
+.PHONY: bench-slots bench-slots-churn
 
 # Copy the RTL and the reference model with the slot count changed. The
 # copy is refused unless each file changed in exactly one line.
@@ -32,16 +32,26 @@ $(SLOTS_DIR)/obj/bench: $(SLOTS_DIR)/.stamp tb/glassfish_ft_tests.svh $(BENCH_MO
 		$(BENCH_MODELS) $(SLOTS_RTL) $(SLOTS_SOURCES) > $(SLOTS_DIR)/build.log 2>&1 \
 		|| { grep -m 20 '%Error' $(SLOTS_DIR)/build.log; exit 1; }
 
+# Run one test on the copy; it passes only on its BENCH PASS line
+define slots_run
+	@echo "bench-slots: running +test=$(1) with SLOTS = $(SLOTS)"
+	@log=$(SLOTS_DIR)/$(1).log; \
+	start=$$(date +%s.%N); \
+	$(SLOTS_DIR)/obj/bench +test=$(1) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	printf 'bench-slots: the run took %.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E '^(slots|cycles |lookups|FIGURE|inserts|ERROR|BENCH|back_to_back|with_hits)' $$log | head -40; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
+		echo "bench-slots: +test=$(1) failed with SLOTS = $(SLOTS), see $$log"; exit 1; fi
+	@echo "bench-slots: +test=$(1) passed with SLOTS = $(SLOTS)"
+endef
+
 # One run of the cookie traffic at a fixed threshold, for example
 # make bench-slots SLOTS=6. SLOTS_TEST=full_table goes on with the table
 # held full by entries that live 10,000 cycles.
 bench-slots: $(SLOTS_DIR)/obj/bench
-	@echo "bench-slots: running +test=$(SLOTS_TEST) with SLOTS = $(SLOTS)"
-	@log=$(SLOTS_DIR)/$(SLOTS_TEST).log; \
-	start=$$(date +%s.%N); \
-	$(SLOTS_DIR)/obj/bench +test=$(SLOTS_TEST) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	printf 'bench-slots: the run took %.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
-	grep -E '^(slots|cycles |lookups|FIGURE|inserts|ERROR|BENCH)' $$log | head -40; \
-	if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
-		echo "bench-slots: +test=$(SLOTS_TEST) failed with SLOTS = $(SLOTS), see $$log"; exit 1; fi
-	@echo "bench-slots: +test=$(SLOTS_TEST) passed with SLOTS = $(SLOTS)"
+	$(call slots_run,$(SLOTS_TEST))
+
+# Deletes and inserts at capacity at full rate, which the sign-off bench
+# runs at four slots inside full_buckets
+bench-slots-churn: $(SLOTS_DIR)/obj/bench
+	$(call slots_run,delete_churn)

@@ -1327,6 +1327,7 @@ module glassfish_ft_tb;
       "hold_churn": selected = 13;
       "fixed_threshold": selected = 14;
       "full_table": selected = 15;
+      "delete_churn": selected = 16;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1350,5 +1351,6 @@ module glassfish_ft_tb;
   initial begin wait (selected == 13); test_hold_churn(); finish_run(); end
   initial begin wait (selected == 14); test_fixed_threshold(0); finish_run(); end
   initial begin wait (selected == 15); test_fixed_threshold(1); finish_run(); end
+  initial begin wait (selected == 16); test_delete_churn(); finish_run(); end
 
 endmodule

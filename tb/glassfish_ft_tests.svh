@@ -567,7 +567,7 @@
     logic [31:0] cookie;
     logic [31:0] cookies [4];
     int first, second, third;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     power_on();
     configure(2048, 0, 0, 0);
     index = 8'(random32());
@@ -743,7 +743,13 @@
     check_counters(1);
 
     // Sign-off allows the bench twelve runs, so this run also carries the
-    // hold-churn traffic, from a fresh table
+    // delete churn and the hold-churn traffic, each from a fresh table
+    $display("Deletes and inserts at capacity at full rate");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    delete_churn();
+
     $display("Free-list churn while the lookup pipeline holds");
     hold_core_reset();
     wait_cycles(4);
@@ -1710,6 +1716,126 @@
     power_on();
     configure(2048, 0, 0, 0);
     hold_churn();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Deletes and inserts at capacity at full rate
+  // With the table at 2,048 entries each SYN takes the slot and the pointer
+  // that the RST two or four cycles before it freed, one insert every four
+  // cycles, and lookups must still be taken every two cycles.
+  localparam int CHURN_DELETES = 800;
+
+  // Send the queued lookups and check that they are taken every two cycles
+  task automatic churn_rate(input string form, input int count);
+    longint first_take, start_count;
+    int     waited;
+    real    mpps;
+    start_count = taken_count;
+    first_take = -1;
+    waited = 0;
+    while (taken_count < start_count + count && waited < 8 * count) begin
+      @(posedge clk);
+      waited++;
+      if (first_take < 0 && taken_count > start_count) first_take = last_take_cycle;
+    end
+    drain();
+    if (taken_count != start_count + count) begin
+      fail($sformatf("%0d of %0d lookups of the churn (%s) were taken", taken_count - start_count, count, form));
+      return;
+    end
+    mpps = (count - 1) * 1000.0 / ((last_take_cycle - first_take) * period_ns);
+    $display("%s: %0d lookups after the first taken in %0d cycles, %0.1f Mpps", form, count - 1,
+             last_take_cycle - first_take, mpps);
+    $display("FIGURE delete_churn_%s_mpps %0.2f", form, mpps);
+    if (mpps < 595.0) fail($sformatf("%0.1f Mpps in the delete churn (%s) with %0d slots, below the specification's 595",
+                                     mpps, form, SLOTS));
+  endtask
+
+  // Flows of the churn and their fingerprints, 2 x SLOTS for each bucket pair
+  logic [295:0] churn_flows [CAPACITY];
+  logic [19:0]  churn_prints [CAPACITY];
+
+  // Draw a flow of bucket pair (index, index ^ mix) whose fingerprint none of
+  // the given members of the pair has. A shared fingerprint would give its
+  // lookups a second key-store candidate, which holds the pipeline for a
+  // pair of cycles by itself.
+  task automatic draw_distinct(input logic [295:0] first_draw, input logic [7:0] index, input logic [7:0] mix,
+                               input int first, input int count, output logic [295:0] tuple);
+    logic [19:0] print;
+    bit          shared;
+    tuple = first_draw;
+    forever begin
+      print = flow_hash(tuple).fingerprint;
+      shared = 0;
+      for (int k = first; k < first + count; k++) if (churn_prints[k] == print) shared = 1;
+      if (!shared) return;
+      make_pair(index, mix);
+      tuple = pair_tuple;
+    end
+  endtask
+
+  // Runs on a configured, empty table with aging off
+  task automatic delete_churn();
+    logic [7:0]   mix;
+    logic [295:0] tuple;
+    int           pair, victim, other;
+
+    // Fill every bucket pair (i, i ^ mix) with 2 x SLOTS flows
+    $display("Fill the table with %0d flows, %0d in each bucket pair", CAPACITY, 2 * SLOTS);
+    mix = 8'(random32());
+    for (int k = 0; k < CAPACITY; k++) begin
+      pair_index[k] = 8'(k / (2 * SLOTS));
+      pair_mix[k] = mix;
+    end
+    make_pairs(CAPACITY);
+    for (int k = 0; k < CAPACITY; k++) begin
+      pair = k / (2 * SLOTS);
+      draw_distinct(pair_out[k], 8'(pair), mix, pair * 2 * SLOTS, k % (2 * SLOTS), tuple);
+      churn_flows[k] = tuple;
+      churn_prints[k] = flow_hash(tuple).fingerprint;
+      void'(send(SEND_SYN, tuple, 0, ACTION_INSERT));
+    end
+    drain(15000);
+    expect_register(REG_OCCUPANCY, CAPACITY);
+
+    // Delete a flow and insert a new one into its bucket pair, first back to
+    // back and then with a hit of another pair after each
+    for (int form = 0; form < 2; form++) begin
+      if (form == 0) $display("%0d deletes, each followed by an insert into the same bucket pair", CHURN_DELETES);
+      else $display("%0d deletes and inserts into the same bucket pair, with a hit after each", CHURN_DELETES);
+      for (int round = 0; round < CHURN_DELETES; round++) begin
+        victim = (round * 2 * SLOTS + round / (CAPACITY / (2 * SLOTS)) + form) % CAPACITY;
+        pair_index[round] = 8'(victim / (2 * SLOTS));
+        pair_mix[round] = mix;
+      end
+      make_pairs(CHURN_DELETES);
+      for (int round = 0; round < CHURN_DELETES; round++) begin
+        victim = (round * 2 * SLOTS + round / (CAPACITY / (2 * SLOTS)) + form) % CAPACITY;
+        other = (victim + CAPACITY / 2) % CAPACITY;
+        pair = victim / (2 * SLOTS);
+        draw_distinct(pair_out[round], 8'(pair), mix, pair * 2 * SLOTS, 2 * SLOTS, tuple);
+        void'(send(SEND_RST, churn_flows[victim], 0, ACTION_DELETE));
+        if (form == 1) void'(send(SEND_ACK, churn_flows[other], 0, ACTION_HIT));
+        churn_flows[victim] = tuple;
+        churn_prints[victim] = flow_hash(tuple).fingerprint;
+        void'(send(SEND_SYN, tuple, 0, ACTION_INSERT));
+        if (form == 1) void'(send(SEND_ACK, churn_flows[other], 0, ACTION_HIT));
+      end
+      churn_rate(form == 0 ? "back_to_back" : "with_hits", (form + 1) * 2 * CHURN_DELETES);
+      expect_register(REG_OCCUPANCY, CAPACITY);
+    end
+
+    $display("Every flow hits");
+    for (int k = 0; k < CAPACITY; k++) void'(send(SEND_ACK, churn_flows[k], 0, ACTION_HIT));
+    drain(15000);
+    check_counters(1);
+  endtask
+
+  task automatic test_delete_churn();
+    watchdog_cycles = 40000;
+    power_on();
+    configure(2048, 0, 0, 0);
+    delete_churn();
   endtask
 
   // ---------------------------------------------------------------------
