@@ -15,9 +15,9 @@ module free_list (
     input  wire [10:0]  release_pointer_0,
     input  wire [10:0]  release_pointer_1,
 
-    input  wire         reclaim_valid,
-    input  wire [10:0]  reclaim_pointer,
-    output wire         reclaim_room,
+    input  wire         handover_valid,
+    input  wire [10:0]  handover_pointer,
+    output wire         handover_room,
 
     output wire         idle,
 
@@ -73,7 +73,7 @@ module free_list (
     wire [63:0] changed;
     wire        refilled;
     wire [2:0]  returned_next;
-    wire        reclaimed;
+    wire        handed;
 
     wire [7:0]  group_free;
     wire [7:0]  group_first;
@@ -180,19 +180,22 @@ module free_list (
 
     assign refilled = picked;
 
-    // Reclaimed pointers enter the queue at their decision
-    // A reclaim's clear is written in the odd cycle after its decision, so
-    // the pointer is in no bucket slot by the time an insert decided after
-    // the reclaim writes it. The queue takes it while no returned pointer
-    // waits and it holds at most two pointers with the refills in flight,
-    // so it shares the place of a returned pointer and a refill can still
-    // land beside it.
-    assign reclaim_room = ~clearing & (returned_count == 3'd0) & (queue_count + refills < DEPTH - 1);
-    assign reclaimed = reclaim_valid & reclaim_room;
+    // Deleted and reclaimed pointers enter the queue at their decision
+    // An insert that pops such a pointer writes its key and its bucket slot
+    // at the end of the second cycle after its own decision at the earliest,
+    // so four cycles after a delete's decision and three after a reclaim's.
+    // The freeing clear must be written before that. A delete's clear is
+    // written two cycles after its decision and a reclaim's one cycle after
+    // it, so neither may wait longer in its bank's write queue. The queue
+    // takes the pointer while no returned pointer waits and it holds at most
+    // two pointers with the refills in flight, so it shares the place of a
+    // returned pointer and a refill can still land beside it.
+    assign handover_room = ~clearing & (returned_count == 3'd0) & (queue_count + refills < DEPTH - 1);
+    assign handed = handover_valid & handover_room;
 
     // Queue of prefetched pointers, a ring so that a pop moves no entry
-    // The pop and the reclaim come late in the cycle and never together, so
-    // they only select among counts formed beside them.
+    // The pop and the hand-over come late in the cycle and never together,
+    // so they only select among counts formed beside them.
     reg  [1:0] queue_head;
     reg  [1:0] queue_tail;
     wire [2:0] queue_count_base;
@@ -207,20 +210,21 @@ module free_list (
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
         end else begin
-            queue_count <= reclaimed ? queue_count_base + 3'd1 : (pop ? queue_count_base - 3'd1 : queue_count_base);
+            queue_count <= handed ? queue_count_base + 3'd1 : (pop ? queue_count_base - 3'd1 : queue_count_base);
             queue_head <= queue_head + (pop ? 2'd1 : 2'd0);
-            queue_tail <= reclaimed ? queue_tail_base + 2'd1 : queue_tail_base;
+            queue_tail <= handed ? queue_tail_base + 2'd1 : queue_tail_base;
         end
     end
 
     // Write the offered pointer whenever there is room. It only counts once
-    // the reclaim is decided, which keeps the decision off the data enables.
+    // the delete or reclaim is decided, which keeps the decision off the data
+    // enables.
     always @(posedge clk) begin
         if (refilled) begin
             queue[queue_tail] <= picked_pointer;
         end
-        if (to_queue | reclaim_room) begin
-            queue[queue_tail + (refilled ? 2'd1 : 2'd0)] <= to_queue ? returned_head : reclaim_pointer;
+        if (to_queue | handover_room) begin
+            queue[queue_tail + (refilled ? 2'd1 : 2'd0)] <= to_queue ? returned_head : handover_pointer;
         end
     end
 

@@ -473,7 +473,9 @@ module glassfish_ft #(
     wire                 free_available_next;
     wire [10:0]          free_head;
     wire                 free_pop;
-    wire                 free_reclaim_room;
+    wire                 free_handover;
+    wire [10:0]          free_handover_pointer;
+    wire                 free_handover_room;
     wire [1:0]           release_valid;
     wire [10:0]          release_pointer_0;
     wire [10:0]          release_pointer_1;
@@ -603,9 +605,9 @@ module glassfish_ft #(
         .release_valid     (release_valid),
         .release_pointer_0 (release_pointer_0),
         .release_pointer_1 (release_pointer_1),
-        .reclaim_valid     (scrub_offer_taken),
-        .reclaim_pointer   (scrub_offer_pointer),
-        .reclaim_room      (free_reclaim_room),
+        .handover_valid    (free_handover),
+        .handover_pointer  (free_handover_pointer),
+        .handover_room     (free_handover_room),
         .idle              (free_idle),
         .bist_active       (bist_active),
         .bist_enable       (bist_bitmap_enable),
@@ -695,7 +697,9 @@ module glassfish_ft #(
         .free_available_next   (free_available_next),
         .free_head             (free_head),
         .free_pop              (free_pop),
-        .free_reclaim_room     (free_reclaim_room),
+        .free_handover         (free_handover),
+        .free_handover_pointer (free_handover_pointer),
+        .free_handover_room    (free_handover_room),
         .release_valid         (release_valid),
         .release_pointer_0     (release_pointer_0),
         .release_pointer_1     (release_pointer_1),

@@ -52,7 +52,9 @@ module table_update #(
     input  wire                free_available_next,
     input  wire [10:0]         free_head,
     output wire                free_pop,
-    input  wire                free_reclaim_room,
+    output wire                free_handover,
+    output wire [10:0]         free_handover_pointer,
+    input  wire                free_handover_room,
     output reg  [1:0]          release_valid,
     output reg  [10:0]         release_pointer_0,
     output reg  [10:0]         release_pointer_1,
@@ -523,6 +525,14 @@ module table_update #(
     assign write_time = age_time;
     assign free_pop = decide & do_insert;
 
+    // Hand a freed pointer to the free list at its decision, a delete's in an
+    // odd cycle and a reclaim's in an even one
+    // The insert that pops it can write its key two cycles after its own
+    // decision, so the freeing clear must be made in the first odd cycle
+    // after its push, as every waiting write is, and never later.
+    assign free_handover = (decide & do_delete) | reclaim_go;
+    assign free_handover_pointer = odd ? hit_pointer : scrub_offer_pointer;
+
     // ------------------------------------------------------------------
     // Write queues, one per bank
     // ------------------------------------------------------------------
@@ -744,8 +754,8 @@ module table_update #(
                 push_bucket[1] = f_alt_index;
                 push_slot[0] = delete_index;
                 push_slot[1] = delete_index;
-                push_frees[0] = 1'b1;
-                push_frees[1] = 1'b1;
+                push_frees[0] = ~free_handover_room;
+                push_frees[1] = ~free_handover_room;
                 push_word[0] = delete_word;
                 push_word[1] = delete_word;
             end else begin
@@ -780,8 +790,8 @@ module table_update #(
             push_bucket[1] = scrub_offer_bucket;
             push_slot[0] = scrub_offer_slot;
             push_slot[1] = scrub_offer_slot;
-            push_frees[0] = ~free_reclaim_room;
-            push_frees[1] = ~free_reclaim_room;
+            push_frees[0] = ~free_handover_room;
+            push_frees[1] = ~free_handover_room;
             push_freed[0] = scrub_offer_pointer;
             push_freed[1] = scrub_offer_pointer;
             push_word[0] = reclaim_word;
@@ -848,7 +858,8 @@ module table_update #(
         end
     end
 
-    // Return a freed pointer once its bucket write is made
+    // Return a freed pointer that the free list had no place for once its
+    // bucket write is made
     always @(posedge clk) begin
         if (core_reset | clear_active) begin
             release_valid <= 2'b00;
@@ -1066,11 +1077,14 @@ module table_update #(
 
     // The hold of the next odd cycle is formed one cycle ahead from the next
     // states of the free list and the history, and registered, because it
-    // gates the whole lookup pipeline. A reclaim now brings the occupancy
-    // below 2048 and hands its pointer to the free list, so it holds only
-    // when the free list has no place for the pointer, which then returns
-    // after the clear's bucket write. The reclaim selects between the two
-    // terms to keep it one gate from the hold.
+    // gates the whole lookup pipeline. A delete or reclaim brings the
+    // occupancy below 2048 and hands its pointer to the free list at its
+    // decision. A delete's pointer is in the free list's count by the time
+    // the hold is formed, and a reclaim now holds only when the free list
+    // has no place for its pointer. A pointer without a place returns after
+    // the clear's bucket write, and the insert then waits for it. The
+    // reclaim selects between the two terms to keep it one gate from the
+    // hold.
     // The write queue needs no term, because every waiting write is made in
     // the odd cycle after it.
     // Only a lookup that can insert is held: a miss other than an RST with a
@@ -1093,7 +1107,7 @@ module table_update #(
             decision_hold <= 1'b0;
         end else begin
             decision_hold <= next_valid & (threshold_near | next_cookie_insert) & next_might_insert
-                             & ((~free_available_next & (reclaim_go ? ~free_reclaim_room : below_full))
+                             & ((~free_available_next & (reclaim_go ? ~free_handover_room : below_full))
                                 | (history_valid_next == {HISTORY{1'b1}}));
         end
     end
