@@ -17,8 +17,9 @@ const
   FREE_AFTER_OLDER: true;
   -- The scrubber reads the next bucket while it still offers from the last.
   READ_AHEAD: true;
-  -- A reclaim hands its pointer to the free list when it is decided.
+  -- A reclaim or a delete hands its pointer to the free list when it is decided.
   RECLAIM_HANDOVER: true;
+  DELETE_HANDOVER: true;
   WRITE_AFTER_CLEAR: true;
 
 type
@@ -267,7 +268,8 @@ begin
   return false;
 end;
 
--- An unwritten clear that freed the pointer of a later, unwritten insert
+-- An unwritten clear that freed the pointer of the oldest insert still waiting for its key
+-- A delete can free the pointer of an insert that is not yet written, so one pointer can have two unwritten inserts.
 function clear_before_insert(p: pointer_t): boolean;
 var clear_seen: boolean;
 begin
@@ -277,8 +279,10 @@ begin
       if !list[i].written & list[i].pointer = p then
         if list[i].kind = CLEAR_FREE then
           clear_seen := true;
-        elsif list[i].kind = SET_INSERT & clear_seen then
-          return true;
+        elsif list[i].kind = SET_INSERT then
+          if !list[i].key_done then
+            return clear_seen;
+          endif;
         endif;
       endif;
     endif;
@@ -561,6 +565,10 @@ ruleset f: flow_t; class: class_t do
         k := bucket_of(f, b);
         e := new_entry(CLEAR_FREE, b, k, s, clear_value(), decided(b, k));
         e.pointer := p;
+        if DELETE_HANDOVER then
+          e.handed := true;
+          send(to_free_list, note(POINTER_RETURN, p));
+        endif;
         append(e);
         undefine reference[b][k][s];
         undefine reference_backend[f];
@@ -723,7 +731,7 @@ endrule;
 
 -- Key store: one message at a time, in arrival order
 
--- An insert that took a reclaimed pointer writes its key only after the reclaim's clear.
+-- An insert that took a handed-over pointer writes its key only after the freeing clear.
 rule "key store"
   to_key_store.count > 0
   & !(WRITE_AFTER_CLEAR & to_key_store.queue[0].kind = KEY_INSERT & clear_before_insert(to_key_store.queue[0].pointer))
@@ -776,13 +784,12 @@ begin
   endif;
   found := false;
   for i: list_index do
-    if i < list_count then
+    if !found & i < list_count then
       if list[i].kind = SET_INSERT & !list[i].written & list[i].pointer = m.pointer then
-        if list[i].key_done then
-          error "second key done for one insert";
+        if !list[i].key_done then
+          list[i].key_done := true;
+          found := true;
         endif;
-        list[i].key_done := true;
-        found := true;
       endif;
     endif;
   endfor;
@@ -1114,12 +1121,12 @@ begin
   return true;
 end;
 
--- A reclaimed pointer can be free while the reclaim's clear of its slot is unwritten
+-- A handed-over pointer can be free while a clear of its slot is unwritten: its own clear, or the clear of a move that came before a delete
 function clear_names(b: bank_t; k: bucket_t; s: slot_t; p: pointer_t): boolean;
 begin
   for i: list_index do
     if i < list_count then
-      if list[i].kind = CLEAR_FREE & list[i].bank = b & list[i].bucket = k & list[i].slot = s
+      if (list[i].kind = CLEAR_FREE | list[i].kind = CLEAR_MOVE) & list[i].bank = b & list[i].bucket = k & list[i].slot = s
           & !list[i].written & list[i].pointer = p then
         return true;
       endif;

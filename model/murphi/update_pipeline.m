@@ -21,8 +21,9 @@ const
   FREE_AFTER_OLDER: true;
   -- The scrubber reads the next bucket while it still offers from the last.
   READ_AHEAD: true;
-  -- A reclaim hands its pointer to the free list when it is decided.
+  -- A reclaim or a delete hands its pointer to the free list when it is decided.
   RECLAIM_HANDOVER: true;
+  DELETE_HANDOVER: true;
   WRITE_AFTER_CLEAR: true;
 
 type
@@ -259,7 +260,8 @@ begin
   return false;
 end;
 
--- An unwritten clear that freed the pointer of a later, unwritten insert
+-- An unwritten clear that freed the pointer of the oldest insert still waiting for its key
+-- A delete can free the pointer of an insert that is not yet written, so one pointer can have two unwritten inserts.
 function clear_before_insert(p: pointer_t): boolean;
 var clear_seen: boolean;
 begin
@@ -269,8 +271,10 @@ begin
       if !list[i].written & list[i].pointer = p then
         if list[i].kind = CLEAR_FREE then
           clear_seen := true;
-        elsif list[i].kind = SET_INSERT & clear_seen then
-          return true;
+        elsif list[i].kind = SET_INSERT then
+          if !list[i].key_done then
+            return clear_seen;
+          endif;
         endif;
       endif;
     endif;
@@ -510,6 +514,11 @@ begin
       k := bucket_of(l.flow, hit_bank);
       e := new_entry(CLEAR_FREE, hit_bank, k, hit_slot, clear_value(), v[hit_bank]);
       e.pointer := pointer;
+      if DELETE_HANDOVER then
+        e.handed := true;
+        free[pointer] := true;
+        key[pointer].old := false;
+      endif;
       append(e);
       undefine reference[hit_bank][k][hit_slot];
       undefine reference_backend[l.flow];
@@ -894,7 +903,7 @@ begin
       endfor;
     endfor;
   endif;
-  -- An insert that took a reclaimed pointer writes its key only after the reclaim's clear.
+  -- An insert that took a handed-over pointer writes its key only after the freeing clear.
   if !port_busy & key_count > 0 & WRITE_AFTER_CLEAR & !key_queue[0].renew & clear_before_insert(key_queue[0].pointer) then
     port_busy := true;
   endif;
@@ -912,10 +921,14 @@ begin
       key[w.pointer].flow := w.flow;
       key[w.pointer].backend := w.backend;
       key[w.pointer].old := false;
+      found := false;
       for i: list_index do
-        if i < list_count then
+        if !found & i < list_count then
           if list[i].kind = SET_INSERT & list[i].pointer = w.pointer & !list[i].written then
-            list[i].key_done := true;
+            if !list[i].key_done then
+              list[i].key_done := true;
+              found := true;
+            endif;
           endif;
         endif;
       endfor;
@@ -1210,12 +1223,12 @@ begin
   return true;
 end;
 
--- A reclaimed pointer is free while the reclaim's clear of its slot is unwritten
+-- A handed-over pointer is free while a clear of its slot is unwritten: its own clear, or the clear of a move that came before a delete
 function clear_names(b: bank_t; k: bucket_t; s: slot_t; p: pointer_t): boolean;
 begin
   for i: list_index do
     if i < list_count then
-      if names_slot(list[i], b, k, s) & list[i].kind = CLEAR_FREE & !list[i].written & list[i].pointer = p then
+      if names_slot(list[i], b, k, s) & (list[i].kind = CLEAR_FREE | list[i].kind = CLEAR_MOVE) & !list[i].written & list[i].pointer = p then
         return true;
       endif;
     endif;
