@@ -1767,7 +1767,7 @@
     forever begin
       print = flow_hash(tuple).fingerprint;
       shared = 0;
-      for (int k = first; k < first + count; k++) if (churn_prints[k] == print) shared = 1;
+      for (int k = first; k < first + count && k < CAPACITY; k++) if (churn_prints[k] == print) shared = 1;
       if (!shared) return;
       make_pair(index, mix);
       tuple = pair_tuple;
