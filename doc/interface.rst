@@ -191,7 +191,7 @@ Lookup rate
 
 ``lookup_ready`` is high in at most one cycle of every two. The block keeps a free-running phase bit that starts after reset, and ``lookup_ready`` can only be high on its even phase. When ``lookup_valid`` is held high and nothing stalls, one lookup is taken every two cycles (595 Mpps at 840 ps).
 
-``lookup_ready`` is low while any of these holds: a reset of the core is in progress or has not been released, the table clear is running, the enable bit ``CONTROL.ENABLE`` is 0, memory BIST is running or draining, the result queue and pipeline hold as many requests as the result queue can store, the update list has no room for one more lookup's decision, or the pipeline is held for a pair of cycles (see the update-pipeline page). The pipeline is held for each further key-store candidate of a lookup, for an insert that waits for a free pointer, and for a scrubber read that has waited eight cycles for the key store. Hits that renew their entries at full rate can therefore lose up to one lookup in five while the scrubber walks. A result is therefore never dropped, however long ``result_ready`` stays low.
+``lookup_ready`` is low while any of these holds: a reset of the core is in progress or has not been released, the table clear is running, the enable bit ``CONTROL.ENABLE`` is 0, memory BIST is running or draining, the result queue and pipeline hold as many requests as the result queue can store, the update list has no room for one more lookup's decision, or the pipeline is held for a pair of cycles (see the update-pipeline page). The pipeline is held for each further key-store candidate of a lookup, for an insert that waits for a free pointer, and for a scrubber read that has waited eight cycles for the key store. Hits that renew their entries at full rate can therefore lose up to one lookup in five while the scrubber walks. A deleted or reclaimed pointer is handed to the free list at its decision, so an insert that takes its place does not wait, even with the table at 2,048 entries. An insert waits for a free pointer only when inserts come faster than one every four cycles and the free list's refill from its bitmap falls behind, or when the free list had no place for a freed pointer and its queue runs empty before that pointer returns after the clear's bucket write. A result is therefore never dropped, however long ``result_ready`` stays low.
 
 Tuple layout
 ~~~~~~~~~~~~

@@ -9,7 +9,7 @@ The rules of the decision stage (Table update pipeline) are checked by two Murph
 
 In both models the scrubber can read one more bucket while it still offers from the last (``READ_AHEAD``), as the block's walk does beside its offer stage. That bucket keeps the number of its own read and is taken up, time reads and offers, when the last slot of the bucket before is done.
 
-In both models a reclaim hands its pointer to the free list when it is decided (``RECLAIM_HANDOVER``), as the block's free list takes it into its queue. The pipeline model frees the pointer at the decision, and the message model sends it to the free list then. An insert that takes the pointer makes its key-store write only after the reclaim's clear is written (``WRITE_AFTER_CLEAR``). A delete's pointer still returns after its clear's bucket write.
+In both models a reclaim or a delete hands its pointer to the free list when it is decided (``RECLAIM_HANDOVER``, ``DELETE_HANDOVER``), as the block's free list takes it into its queue. The pipeline model frees the pointer at the decision, and the message model sends it to the free list then. An insert that takes the pointer makes its key-store write only after the freeing clear is written (``WRITE_AFTER_CLEAR``).
 
 Running the models
 ------------------
@@ -51,7 +51,7 @@ Properties
    * - Property
      - How it is checked
    * - Ownership
-     - Every pointer is free, held by exactly one valid slot of the decided table (the banks with every unwritten entry applied), or held by an unwritten delete clear that frees it (in the message model also by a return message on its way to the free list). A reclaim's clear holds no pointer, because the reclaim handed it over. No valid slot in a bank holds a free pointer, except the slot that an unwritten clear of that pointer names. An insert's key-store write finds no valid slot in a bank that holds its pointer.
+     - Every pointer is free, held by exactly one valid slot of the decided table (the banks with every unwritten entry applied), or held by an unwritten freeing clear that did not hand it over (in the message model also by a return message on its way to the free list). A clear that handed its pointer over holds none. No valid slot in a bank holds a free pointer, except a slot that an unwritten clear of that pointer names, its freeing clear or the clear of a move that came before a delete. An insert's key-store write finds no valid slot in a bank that holds its pointer.
    * - Data
      - In the pipeline model, a hit returns the backend written at the flow's insert. In both models the key store holds the flow and backend of every owned pointer whose key write is done.
    * - Order
@@ -66,7 +66,7 @@ Properties
 Results
 -------
 
-These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead and the reclaim hand-over. The whole target, with translation and compilation, took 6 minutes 23 seconds with no other run on the machine.
+These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead and both hand-overs. The whole target, with translation and compilation, took 5 minutes 12 seconds on a machine shared with other runs.
 
 .. list-table::
    :header-rows: 1
@@ -77,24 +77,24 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - Time
      - Result
    * - ``update_messages``
-     - 1,821,243
-     - 7,268,527
-     - 104 s
+     - 1,718,901
+     - 7,033,512
+     - 94 s
      - no error
    * - ``update_pipeline``
-     - 1,033,868
-     - 5,090,728
-     - 153 s
+     - 532,397
+     - 2,645,704
+     - 74 s
      - no error
    * - ``update_messages_move``
-     - 662,637
-     - 3,323,659
-     - 60 s
+     - 914,401
+     - 4,521,791
+     - 81 s
      - no error
    * - ``update_pipeline_move``
      - 64,804
      - 202,659
-     - 8 s
+     - 9 s
      - no error
 
 The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` in the message model it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out.
@@ -110,18 +110,18 @@ The runs at the second size leave out the scrubber, and there only the last flow
 
 A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited eight cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
 
-The models hand every reclaimed pointer over. The block's free list refuses it when its queue has no place, and that pointer then returns after the clear's bucket write as a delete's does. A refused reclaim is not modeled.
+The models hand every deleted and reclaimed pointer over. The block's free list refuses one when its queue has no place, and that pointer then returns after the clear's bucket write. A refused hand-over is not modeled. The pipeline model therefore never waits for a free pointer, and the message model waits only while a handed-over pointer is on its way to the free list.
 
 Counterexamples
 ---------------
 
 The rules of Table update pipeline failed in four ways. Each corrected rule below is modeled and switched by a constant of the same name in the model source, so that you can set it to ``false`` and see the trace again.
 
-**Insert with no free pointer** (``POOL_WAIT``). In the message model, SYNs insert B and A, and an RST of A is decided. The key store writes B's key, and B's bucket write is made. The delete's clear waits in bank 0 behind A's insert, which waits for its key-store write. A SYN of A then finds A absent and room, because the occupancy dropped at the delete's decision, but the free list has no pointer, since a delete's pointer returns only after the clear's bucket write. The pipeline model with ``POOL_WAIT`` set to ``false`` finds no error at the first size, because a reclaim's pointer is free at its decision and in its cycle timing a delete's clear is written before a later lookup needs the pointer.
+**Insert with no free pointer** (``POOL_WAIT``). In the message model, SYNs insert B and A, and an RST of A is decided, which sends A's pointer to the free list. The key store writes B's key, and B's bucket write is made. A SYN of A then finds A absent and room, because the occupancy dropped at the delete's decision, but the free list has not yet taken the pointer. With ``DELETE_HANDOVER`` also set to ``false``, the trace is the one that first led to the rule: the delete's clear waits in bank 0 behind A's insert, which waits for its key-store write, and the pointer returns only after the clear's bucket write. The pipeline model with ``POOL_WAIT`` set to ``false`` finds no error at the first size, because a deleted or reclaimed pointer is free at its decision.
 
-Corrected rule: an insert that finds no free pointer holds the decision stage until a pointer returns. The wait ends because the clear that holds the pointer is written in a later odd cycle whatever the decision stage does. The occupancy, and so the outcome, are unchanged.
+Corrected rule: an insert that finds no free pointer holds the decision stage until a pointer returns. The wait ends because a handed-over pointer reaches the free list whatever the decision stage does, and a pointer that was not handed over returns with its clear, which is written in a later odd cycle. The occupancy, and so the outcome, are unchanged.
 
-Bench test: fill the table with ``THRESHOLD`` at 2048 and a short ``AGE_LIMIT``, then send SYNs of new flows every two cycles while the scrubber reclaims, and check that every SYN that finds room reports insert and that ``OCCUPANCY`` and ``INSERTS`` agree with the reference model. The ``full_buckets`` run of the bench sends an ACK with a valid cookie right after an RST with the table at 2048.
+Bench test: fill the table with ``THRESHOLD`` at 2048 and a short ``AGE_LIMIT``, then send SYNs of new flows every two cycles while the scrubber reclaims, and check that every SYN that finds room reports insert and that ``OCCUPANCY`` and ``INSERTS`` agree with the reference model. The ``full_buckets`` run of the bench sends an ACK with a valid cookie right after an RST with the table at 2048, and its delete churn sends, at full rate, 800 SYNs that each take the slot and the pointer of the RST decided two cycles before.
 
 **Full list held by the waiting lookup** (``LIST_CREDITS``). With a list of three entries, a SYN, an RST, a SYN and a SYN of one flow are taken in cycles 0, 2, 6 and 8. The first three decide an insert, a delete and an insert, and their writes come after the fourth lookup's read. When the fourth lookup reaches the decision stage in cycle 14 the list is full, so the stage stalls, and no entry can leave because each one is newer than the fourth lookup's read. The pipeline stops for good. A longer list needs more traffic in the window to reach this, but the rules give no size that rules it out, because reclaims and moves add entries in odd cycles besides the lookups ahead.
 
@@ -141,17 +141,21 @@ Corrected rule: the bucket write of a clear that frees a pointer waits until eve
 
 Bench test: fill both buckets of flow X's pair so that a SYN of X starts a move of victim V, then send an RST of V two cycles later and a SYN of a new flow in V's old bucket two cycles after that, and check delete, insert and later hits of the new flow and a miss for V.
 
-Hand-over of a reclaimed pointer
---------------------------------
+Hand-over of a freed pointer
+----------------------------
 
-A reclaim hands its pointer to the free list at its decision (``RECLAIM_HANDOVER``), so the insert decided next can take it while the reclaim's clear is still unwritten. Without this, every reclaim at a full table holds the next insert until the clear is written. The insert's key-store write then waits until the reclaim's clear is written (``WRITE_AFTER_CLEAR``), so no bank slot holds the pointer when its key changes. Both models check that at every insert's key-store write.
+A reclaim or a delete hands its pointer to the free list at its decision (``RECLAIM_HANDOVER``, ``DELETE_HANDOVER``), so the insert decided next can take it while the freeing clear is still unwritten. Without this, every reclaim or delete at a full table holds the next insert until the clear is written. The insert's key-store write then waits until the freeing clear is written (``WRITE_AFTER_CLEAR``), so no bank slot holds the pointer when its key changes. Both models check that at every insert's key-store write.
 
-With ``WRITE_AFTER_CLEAR`` set to ``false``, both models stop with "key written for a pointer that a bank slot still holds". With that check also removed, neither model finds an error (``update_messages`` 2,034,555 states, ``update_pipeline`` 1,033,956 states), because the list keeps the clear newer than every read that still sees the old slot. The wait therefore decides no outcome in the list form. It is kept for the block, which keeps no list, and the block meets it because the clear is written in the odd cycle after the reclaim. The runs at the second size have no scrubber, so they do not reach the hand-over, and with ``WRITE_AFTER_CLEAR`` set to ``false`` they find no error.
+A delete can free the pointer of an insert whose bucket write is not yet made, so the list can hold two inserts of one pointer with the delete's clear between them. A key-store write is then marked on the older insert that still waits for it, and ``WRITE_AFTER_CLEAR`` holds back only an insert that has an unwritten freeing clear of its pointer ahead of it on the list. When the wait held back every insert of the pointer, the message model deadlocked after 242 states: the first insert's key write waited for the clear, and the clear waited for the first insert (``FREE_AFTER_OLDER``). A delete right after a move of its entry frees the pointer while the move's clear of the old slot may still be unwritten, so the property that no bank slot holds a free pointer also allows a slot that an unwritten move clear names. Without that, ``update_messages_move`` failed the property after 37,473 states.
+
+With ``WRITE_AFTER_CLEAR`` set to ``false``, the message model stops with "key written for a pointer that a bank slot still holds" at both sizes, and the pipeline model stops with it at the first size, where reclaims reach it. The pipeline model at the second size, and at the first size with only the delete's hand-over, finds no error, because in its cycle timing a delete's clear is written before the key-store write of an insert that takes the pointer. With that check also removed, no model finds an error (``update_messages`` 1,778,883 states, ``update_pipeline`` 532,441 states, ``update_messages_move`` 1,022,765 states), because the list keeps the clear newer than every read that still sees the old slot. The wait therefore decides no outcome in the list form. It is kept for the block, which keeps no list and meets it by its own timing (update-pipeline page, How the RTL implements the rules).
+
+The pipeline model at the second size reaches the same 64,804 states with ``DELETE_HANDOVER`` on or off, so it does not check the delete's hand-over. The message model at that size does.
 
 Checks seen to fail
 -------------------
 
-Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Nine other changes were tried, the first three on the pipeline model, the sixth to eighth on copies of both models at the first size and the last on the pipeline model at the second size.
+Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DROP_WITHOUT_ROOM`` or ``FREE_AFTER_OLDER`` back to ``false`` gives the four traces above. Eleven other changes were tried, the first three on the pipeline model, the sixth to eighth and the last on copies of both models at the first size, the ninth on the pipeline model at the second size and the tenth on all four runs. The first nine rows, except the figures of the sixth, come from the models before a delete handed its pointer over.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +173,17 @@ Each check was made to fail once. Setting ``POOL_WAIT``, ``LIST_CREDITS``, ``DRO
    * - A bucket read ahead does not keep list entries newer than its read
      - no error in either model, because the bucket before it was read earlier and keeps the same entries
    * - ``WRITE_AFTER_CLEAR`` set to ``false``
-     - "key written for a pointer that a bank slot still holds" after 30,848 states (``update_messages``) and 150,996 states (``update_pipeline``)
+     - "key written for a pointer that a bank slot still holds" after 1,062 states (``update_messages``) and 142,156 states (``update_pipeline``)
    * - The clear of a reclaim returns its pointer again at its bucket write
      - "ownership" after 9,758 states (``update_messages``) and 94,974 states (``update_pipeline``)
    * - A dropped reclaim hands its pointer over too
      - "ownership" after 13,401 states (``update_messages``) and 29,248 states (``update_pipeline``)
    * - Rule 2 without the test that no newer entry freed the pointer of a moved slot (on ``update_pipeline_move``)
      - no error after 64,804 states
+   * - ``WRITE_AFTER_CLEAR`` set to ``false`` with only the delete's hand-over (``RECLAIM_HANDOVER`` set to ``false``)
+     - "key written for a pointer that a bank slot still holds" after 1,062 states (``update_messages``) and 840 states (``update_messages_move``), no error in ``update_pipeline`` (1,035,116 states) and ``update_pipeline_move`` (64,804 states)
+   * - The clear of a delete returns its pointer again at its bucket write (``RECLAIM_HANDOVER`` set to ``false``)
+     - "ownership" after 168 states (``update_messages``) and 85,455 states (``update_pipeline``)
 
 The second result means that the pointer test of rule 1 never decided an outcome in the models. Whenever a newer entry freed a candidate's pointer, a newer entry also named the candidate's slot. The models keep it as written. The pointer test of rule 2 likewise decided no outcome at the second size, where moves happen but no reclaim and only one flow deletes.
 
@@ -208,7 +216,9 @@ Table update pipeline leaves the following open. The models follow the choices b
    * - Free pointer taken by an insert
      - The lowest free pointer.
    * - When a freed pointer can be taken again
-     - A delete's pointer from the cycle after the bucket write of its clear. A reclaim's pointer from its decision in the pipeline model, and from any step after its decision in the message model.
+     - From the decision of its delete or reclaim in the pipeline model, and from any step after that decision in the message model. With ``DELETE_HANDOVER`` set to ``false``, a delete's pointer from the cycle after the bucket write of its clear.
+   * - Key-store write of a pointer with two unwritten inserts
+     - It belongs to the oldest insert of the pointer whose key write is not yet done, since key-store writes are made in decision order.
 
 What the models do not cover in the RTL
 ---------------------------------------

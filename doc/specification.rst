@@ -37,7 +37,7 @@ Units
      - The decision stage and update list, inserts, renewals, deletes, reclaims, relocations, the table clear
    * - ``free_list``
      - core
-     - Free bitmap in words 0 to 31 of the register file, summary register, prefetched free pointers, reclaimed pointers taken at their decision
+     - Free bitmap in words 0 to 31 of the register file, summary register, prefetched free pointers, deleted and reclaimed pointers taken at their decision
    * - ``age_scrubber``
      - core
      - Walk of the buckets and insert times in spare slots, reclaim offers
@@ -125,7 +125,7 @@ A result leaves 13 cycles after its request when nothing contends. The latency r
 
 The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore holds the pipeline for a pair of cycles and takes both cycles of the pair.
 
-Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after a reclaim takes that pointer without a hold. Only a delete's pointer, which returns after its clear's bucket write, is waited for.
+Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A delete or reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after it takes that pointer without a hold. An insert waits for a pointer only when the queue had no place for a freed pointer, which then returns after the clear's bucket write, or when inserts come faster than one every four cycles and the free list's refill from its bitmap falls behind.
 
 Memories
 --------
@@ -533,7 +533,7 @@ Verification
 
 The testbench in ``tb/`` is written from the interface page and checks every result against the reference model in ``model/``. Its runs are listed in ``design.json``. The workload run is the power virus and prints ``FIGURE lookup_mpps``, and the latency run prints ``FIGURE latency_cycles``. The Murphi models of the update pipeline are run by ``make model``, and their findings are in the model-check page (Model checking of the update pipeline).
 
-The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it on a copy of the RTL and the reference model with another slot count and runs ``+test=fixed_threshold``: cookie traffic at ``THRESHOLD`` 256 with entries that live 2,000 cycles, which must keep 595 Mpps over 46,000 cycles and the occupancy below 2048. ``SLOTS_TEST=full_table`` goes on with entries that live 10,000 cycles, so that the table stays full, and checks the lookup rate there.
+The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it on a copy of the RTL and the reference model with another slot count and runs ``+test=fixed_threshold``: cookie traffic at ``THRESHOLD`` 256 with entries that live 2,000 cycles, which must keep 595 Mpps over 46,000 cycles and the occupancy below 2048. ``SLOTS_TEST=full_table`` goes on with entries that live 10,000 cycles, so that the table stays full, and checks the lookup rate there. ``make bench-slots-churn`` runs ``+test=delete_churn`` on the same copy: with the table at 2,048 entries and aging off, 800 RSTs of present flows, each followed by a SYN of a new flow that takes the freed slot, and then 800 such pairs with a hit after each RST and each SYN, all at one lookup every two cycles. Both forms must keep 595 Mpps. The flows of a bucket pair are drawn with distinct fingerprints, so that no lookup has a second key-store candidate. The sign-off bench runs the same churn at four slots inside ``full_buckets``, and CI runs ``bench-slots`` and ``bench-slots-churn`` at eight slots.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +552,10 @@ The bench can't override parameters, so ``make bench-slots SLOTS=n`` builds it o
      - 1,403
    * - ``full_table``, lookup rate with the table full
      - fails, the table stops at 1,739 entries
+     - 595.24 Mpps
+     - 595.24 Mpps
+   * - ``delete_churn``, lookup rate of each form
+     - 595.24 Mpps
      - 595.24 Mpps
      - 595.24 Mpps
 

@@ -1,7 +1,7 @@
 Table update pipeline
 =====================
 
-Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears, and the checks of the hand-over of a reclaimed pointer.
+Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears, and the checks of the hand-over of a deleted or reclaimed pointer.
 
 Sequence numbers
 ----------------
@@ -47,11 +47,11 @@ A lookup's hit is found from its key-store compares and from the list.
 2. Otherwise, a slot of the view that a list entry set by insert, and whose fingerprint matches, is a hit when the entry's tuple equals the lookup's tuple. A slot set by relocation is a hit when it holds a pointer that the lookup's own key-store compare matched and that no newer entry freed.
 3. Otherwise the flow is absent, and the free slots and the full-bucket test come from the view.
 
-The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. The occupancy drops at the decision of a delete or reclaim. A reclaim hands its pointer to the free list at once, but a delete's pointer returns only after the clear's bucket write, so an insert can find room and no free pointer. It then holds the decision stage until a pointer returns, which always happens because the clear is written in a later odd cycle whatever the decision stage does. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
+The decision then applies `Decision rules` of the interface, updates the occupancy at once, pops a free pointer for an insert, and appends the entries. The occupancy drops at the decision of a delete or reclaim, and the freed pointer is handed to the free list at once. A pointer that the free list has no place for returns only after the clear's bucket write, so an insert can find room and no free pointer. It then holds the decision stage until a pointer returns, which always happens because the clear is written in a later odd cycle whatever the decision stage does. An insert's key-store write (tuple, backend, insert time) is made before its bucket write, so a lookup that sees the slot in a bank always reads the new key.
 
-An insert that takes a reclaimed pointer makes its key-store write only after the reclaim's clear has been written, and so its bucket write comes after the clear too. No bank slot then holds the pointer when its key changes. Until the clear is written, the clear is on the list and newer than every read that still sees the old slot, so rule 1 ignores a key match there and rule 2 ignores a moved slot with that pointer.
+An insert that takes a handed-over pointer makes its key-store write only after the freeing clear has been written, and so its bucket write comes after the clear too. No bank slot then holds the pointer when its key changes. Until the clear is written, the clear is on the list and newer than every read that still sees the old slot, so rule 1 ignores a key match there and rule 2 ignores a moved slot with that pointer. A delete can free the pointer of an insert that is not yet written, so one pointer can have two inserts on the list, and each key-store write belongs to the older of them that still waits for it.
 
-A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer, and the pointer returns to the free list only after the bucket write. That bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot and free the pointer while the move's clear of the old slot is still unwritten, and the pointer would sit in two valid slots.
+A renewal appends a renew entry and makes one key-store write. A delete appends a clear that frees the pointer and hands the pointer over. The clear's bucket write waits until every older list entry that names the same pointer has been written. Otherwise an RST right after a relocation could clear the new slot while the move's clear of the old slot is still unwritten, and an insert that took the pointer could write its key while the old slot still holds it.
 
 Reclaims and relocations
 ------------------------
@@ -78,15 +78,15 @@ The five rules that the models added are met as follows.
    * - Rule
      - In the RTL
    * - An insert with room and no free pointer waits for the pointer
-     - The decision holds, as a pair of cycles so that lookups keep their phase, until the pointer of the clear returns. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision. A reclaim puts its pointer into the free list's queue on the edge of its decision, so the lookup decided in the next cycle can take it. Only when the queue has no place for it (three or more pointers with the refills in flight, or a returned pointer waiting) does the pointer return after the clear's bucket write, and the reclaim then holds the next decision as a delete does.
-   * - An insert that takes a reclaimed pointer writes after the reclaim's clear
-     - A reclaim is decided only when its bank has no waiting write, so its clear is written in the odd cycle right after it. An insert decided after the reclaim makes its key-store and bucket writes two cycles after its own decision at the earliest.
+     - The decision holds, as a pair of cycles so that lookups keep their phase, until a pointer reaches the free list's queue. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision. A delete or reclaim puts its pointer into the free list's queue on the edge of its decision, so the next lookup decision can take it. Only when the queue has no place for it (three or more pointers with the refills in flight, or a returned pointer waiting) does the pointer return after the clear's bucket write, and an insert that needs it then waits. Inserts faster than one every four cycles can also wait for the free list's refill from its bitmap.
+   * - An insert that takes a handed-over pointer writes after the freeing clear
+     - A delete's clear is written in the odd cycle two cycles after the delete, and a reclaim's in the odd cycle right after the reclaim, because a reclaim is decided only when its bank has no waiting write. An insert decided after either makes its key-store and bucket writes two cycles after its own decision at the earliest, which is four cycles after a delete and three after a reclaim. A freeing clear must therefore be made in the first odd cycle after it enters its bank's write queue and never later, because one more pair of cycles would put it on the same edge as that key-store write.
    * - Lookups hold credits for the list
      - There is no list to fill. A lookup decision needs the waiting write of one bank, which is always free in an odd cycle, and one of five history slots, of which at most four belong to earlier lookups.
    * - A reclaim or move without room is dropped
      - A background decision waits while its bank's waiting write is taken, its bucket belongs to the lookup being decided, or the scrubber's walk reads its bank in that cycle. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
    * - A freeing clear waits for older entries with the same pointer
-     - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer is always written after both.
+     - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer, and the key-store write of an insert that takes the pointer after a delete, always come after both.
 
 A slot set by relocation counts as a hit in the RTL whenever it holds the pointer that the lookup's key compare matched. The RTL does not test, as rule 2 does, that no newer clear freed that pointer. It relies on the free, a new insert that takes the pointer and that insert's move not all falling between the lookup's key-store read and its stage E, which takes hold cycles with the lookup in stage D. That has not been shown.
 
