@@ -1721,8 +1721,8 @@
   // ---------------------------------------------------------------------
   // Deletes and inserts at capacity at full rate
   // With the table at 2,048 entries each SYN takes the slot and the pointer
-  // that the RST two or four cycles before it freed, one insert every four
-  // cycles, and lookups must still be taken every two cycles.
+  // that the RST two or four cycles before it freed, at most one insert
+  // every four cycles, and lookups must still be taken every two cycles.
   localparam int CHURN_DELETES = 800;
 
   // Send the queued lookups and check that they are taken every two cycles
