@@ -1334,6 +1334,7 @@ module glassfish_ft_tb;
       "fixed_threshold": selected = 14;
       "full_table": selected = 15;
       "hit_rate": selected = 16;
+      "delete_churn": selected = 17;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1358,5 +1359,6 @@ module glassfish_ft_tb;
   initial begin wait (selected == 14); test_fixed_threshold(0); finish_run(); end
   initial begin wait (selected == 15); test_fixed_threshold(1); finish_run(); end
   initial begin wait (selected == 16); test_hit_rate(); finish_run(); end
+  initial begin wait (selected == 17); test_delete_churn(); finish_run(); end
 
 endmodule
