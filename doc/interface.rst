@@ -401,6 +401,7 @@ Each entry holds the 10-bit value of the age counter when it was inserted or las
 - The scrubber walks the buckets in the background and reclaims every entry whose age is at least ``AGE_LIMIT``. A reclaim removes the entry as a delete does, without a result.
 - ``AGE_LIMIT`` of 0 stops the scrubber and renewals. ``AGE_LIMIT`` above 511 is treated as 511.
 - A walk of all 512 buckets takes at most 16 core cycles per valid entry plus 4 per bucket when lookups run at full rate. Keep ``AGE_TICK`` times (1024 - ``AGE_LIMIT``) above that walk time, or an unrenewed entry can wrap back to a young age.
+- The walk reads buckets and writes its reclaims in the update slots of the two banks, one per bank in every pair of cycles, and each lookup that deletes or inserts an entry takes a slot of its bank. A delete and an insert into the same slot by the next lookup take one slot between them, so an RST and a SYN of one flow in turn leave the walk every second slot of their bank, and the bound above holds for that traffic. Lookups that write one bank in every pair at other buckets or slots, such as an RST of one flow beside a SYN of a new flow in another bucket of that bank, leave the walk no slot of that bank. The walk then stops at the next bucket of that bank until the traffic changes, and the bound does not hold.
 
 An entry is reclaimed within two walks after its age reaches ``AGE_LIMIT``, unless a hit renews it or an RST deletes it first. When a reclaim happens is timed, not ordered. A reference model can treat an entry older than ``AGE_LIMIT`` as either present or absent, and one whose age is below ``AGE_LIMIT`` as present.
 

@@ -11,6 +11,8 @@ In both models the scrubber can read one more bucket while it still offers from 
 
 In both models a reclaim or a delete hands its pointer to the free list when it is decided (``RECLAIM_HANDOVER``, ``DELETE_HANDOVER``), as the block's free list takes it into its queue. The pipeline model frees the pointer at the decision, and the message model sends it to the free list then. An insert that takes the pointer makes its key-store write only after the freeing clear is written (``WRITE_AFTER_CLEAR``).
 
+In the pipeline model a delete's clear that is the oldest unwritten entry of its bank gives that bank's update slot to a scrubber read of the bank, once (``LEND_SLOT``). When it is written later, the next unwritten entry of its bank is written with it if that entry is an insert into the same bucket and slot whose key-store write is done, and the bank then takes the insert's word (``MERGE_WRITE``). Both entries get the write's sequence number, and the clear's pointer returns at that write. In the message model, where writes already wait any length of time, the bucket writer may make the same merged write of a delete's clear and the next entry of its bank (``MERGE_WRITE``).
+
 Running the models
 ------------------
 
@@ -66,7 +68,7 @@ Properties
 Results
 -------
 
-These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead, both hand-overs and renewals that can be dropped. The whole target, with translation and compilation, took 5 minutes 28 seconds while other runs shared the machine.
+These are the figures of the last ``make model`` run, at two threads, with the scrubber reading ahead, both hand-overs, renewals that can be dropped, and lent slots with merged writes. The whole target, with translation and compilation, took 6 minutes 31 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -77,19 +79,19 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - Time
      - Result
    * - ``update_messages``
-     - 1,718,901
-     - 7,243,402
-     - 97 s
+     - 1,956,506
+     - 9,686,141
+     - 130 s
      - no error
    * - ``update_pipeline``
-     - 538,459
-     - 2,743,290
-     - 91 s
+     - 585,103
+     - 2,992,208
+     - 97 s
      - no error
    * - ``update_messages_move``
      - 914,401
-     - 4,521,791
-     - 79 s
+     - 5,636,597
+     - 97 s
      - no error
    * - ``update_pipeline_move``
      - 64,804
@@ -97,7 +99,9 @@ These are the figures of the last ``make model`` run, at two threads, with the s
      - 11 s
      - no error
 
-A dropped renewal adds no state to ``update_messages``, because a renewal that is written and followed at once by the entry's aging reaches the same states. It adds 6,062 states to ``update_pipeline``, which has 532,397 without it. The runs at the second size have no scrubber, so nothing is dropped there.
+With ``LEND_SLOT`` and ``MERGE_WRITE`` set to ``false`` the pipeline model has 548,518 states, and with ``MERGE_WRITE`` set to ``false`` the message model has the same 1,956,506 states (section Lent slots and merged writes). The pipeline model at the second size has no scrubber to lend a slot to.
+
+A dropped renewal adds no state to ``update_messages``, because a renewal that is written and followed at once by the entry's aging reaches the same states. In the pipeline model before lent slots it added 6,062 states, to 538,459. The runs at the second size have no scrubber, so nothing is dropped there.
 
 The target was also seen to fail. With ``POOL_WAIT`` set to ``false`` in the message model it stops with the error trace of the first counterexample below, and with a limit of 3 s it reports a time-out. With the drop rule of the message model left without its reference update (the entry counted as renewed), it stops in 4 s on a reclaim of an entry that is not expired: the entry ages, an ACK renews it, the scrubber reads the bucket, the renewal gives its turn to the time read, and the old time leads to a reclaim.
 
@@ -113,6 +117,8 @@ The runs at the second size leave out the scrubber, and there only the last flow
 A lookup compares all of its candidates in its one key-store cycle. The extra key-store cycle that each further candidate costs in the block is not modeled, nor the pair of cycles that the block holds the pipeline for when a scrubber time read has waited ten cycles, and neither are cookies, the threshold (set to the table size), the result queue, the table clear and BIST. The models hold a lookup for a free pointer exactly when it inserts. The block forms its hold a cycle ahead from the lookup's buckets, its cookie and a threshold test with a margin of two entries, and only the bucket part of that is checked here. The message model decides a lookup in one step, so the window between read and decision is checked only by the pipeline model.
 
 The models hand every deleted and reclaimed pointer over. The block's free list refuses one when its queue has no place, and that pointer then returns after the clear's bucket write. A refused hand-over is not modeled. The pipeline model therefore never waits for a free pointer, and the message model waits only while a handed-over pointer is on its way to the free list.
+
+The pipeline model lends a clear's slot whenever the scrubber reads its bank, whatever the next decision can write. The block lends only when the next decision can write that bank at the clear's slot alone, and it also lends to a reclaim of another bucket, which the models do not do: with one bank 0 bucket, and no scrubber at the second size, no reclaim of another bucket in the same bank can arise. The free-pointer condition on a lend, the register that holds a reclaim's word while the clear keeps the queue, and the merged entry's fields in the block's one-place queue are checked only by the bench (the ``aging`` run, which includes ``walk_under_writes`` and ``writes_racing_walk``).
 
 Counterexamples
 ---------------
@@ -153,6 +159,31 @@ A delete can free the pointer of an insert whose bucket write is not yet made, s
 With ``WRITE_AFTER_CLEAR`` set to ``false``, the message model stops with "key written for a pointer that a bank slot still holds" at both sizes, and the pipeline model stops with it at the first size, where reclaims reach it. The pipeline model at the second size, and at the first size with only the delete's hand-over, finds no error, because in its cycle timing a delete's clear is written before the key-store write of an insert that takes the pointer. With that check also removed, no model finds an error (``update_messages`` 1,778,883 states, ``update_pipeline`` 532,441 states, ``update_messages_move`` 1,022,765 states), because the list keeps the clear newer than every read that still sees the old slot. The wait therefore decides no outcome in the list form. It is kept for the block, which keeps no list and meets it by its own timing (update-pipeline page, How the RTL implements the rules).
 
 The pipeline model at the second size reaches the same 64,804 states with ``DELETE_HANDOVER`` on or off, so it does not check the delete's hand-over. The message model at that size does.
+
+Lent slots and merged writes
+----------------------------
+
+A delete's clear can give its bank slot to the scrubber and be written later, together with an insert into the same slot (``LEND_SLOT``, ``MERGE_WRITE``). The clear stays on the list until that write, so every view still applies it, and the merged write stores the insert's word, which was decided on a view that held the clear. Because both entries name the same slot, a read that missed the write is patched right by the insert's entry alone.
+
+Four broken copies were run at the first size. Each one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - The merged write stores the clear's word instead of the insert's (pipeline model)
+     - "ownership" after 433,934 states
+   * - The merged write drops the clear's pointer release (pipeline model)
+     - "ownership" after 311,070 states
+   * - A lent clear merges with the next entry of its bucket in any slot, and its own slot's patch is replaced by that entry's (pipeline model)
+     - "reclaim view differs from the decided table" after 591,589 states
+   * - The merged write stores the clear's word (message model)
+     - "ownership" after 87 states
+   * - The merged write drops the clear's pointer release (message model)
+     - "ownership" after 2,291 states
+
+In the message model the merged write adds no state, because two writes with no read between them already give the same state. Its state count is the same as without ``MERGE_WRITE``.
 
 Checks seen to fail
 -------------------
@@ -204,7 +235,7 @@ Table update pipeline leaves the following open. The models follow the choices b
    * - ``write_seq`` of a renew entry
      - The ``read_seq`` at its decision. A scrubber read with a lower number did not see the renewal.
    * - Word written by an entry
-     - Each entry carries the whole bucket word, which is the view it was decided on with its own slot applied. Because of this, the oldest unwritten entry of a bank is always written first, and an insert that waits for its key-store write holds back the younger writes of its bank (the bank may serve a read meanwhile).
+     - Each entry carries the whole bucket word, which is the view it was decided on with its own slot applied. Because of this, the oldest unwritten entry of a bank is always written first, and an insert that waits for its key-store write holds back the younger writes of its bank (the bank may serve a read meanwhile). A delete's clear that lent its slot is the exception: it may be written together with the next entry of its bank, with that entry's word.
    * - Order of key-store writes
      - Insert and renew writes are made in decision order, and a scrubber time read waits for every write requested before it. A renew write at the head can instead give its turn to a waiting time read and is then not written (``DROP_RENEWAL``). The block drops only a renewal that follows four writing decisions two cycles apart and a time read that has waited eight cycles, so the models allow more drops than the block makes.
    * - A relocation on the list

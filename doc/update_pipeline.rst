@@ -1,7 +1,7 @@
 Table update pipeline
 =====================
 
-Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears, and the checks of the hand-over of a deleted or reclaimed pointer.
+Every change to the table is decided at one point, the decision stage, in one order. Lookups, scrubber reclaims and relocation moves all pass through it. Reads of the bucket banks and the key store happen earlier and in any order, so each decision corrects what its reads saw with the changes that were decided after them. This page gives the rules that the decision stage and ``table_update`` follow. The Murphi models in ``model/murphi`` check them, and the model-check page (Model checking of the table update pipeline) gives the counterexamples that led to the rules on list credits, dropped reclaims and moves, the wait for a free pointer and the order of freeing clears, and the checks of the hand-over of a deleted or reclaimed pointer and of lent slots with merged writes.
 
 Sequence numbers
 ----------------
@@ -63,12 +63,14 @@ A relocation is started by a lookup that found its flow absent and both buckets 
 Bank and key-store slots
 ------------------------
 
-Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads. Hits that renew their entries at full rate fill every cycle of the port. A scrubber read that has waited eight cycles then takes the cycle of the next renewal that follows four writing decisions two cycles apart, and that renewal's key-store write is dropped. Its renew entry and the renewal notice to the scrubber stay, so a reclaim from a bucket read before the renewal is still dropped, but the entry keeps its stored time for later walks. An insert's write never gives way. If no such renewal comes, a read that has waited ten cycles holds the lookups for a pair of cycles, and both cycles of the pair go to the scrubber.
+Each bank makes one table update, a read or a write, in every odd cycle. Writes go before reads, and within writes the oldest list entry goes first. A delete's clear is the exception. It can give its bank's slot once to a scrubber read or to a reclaim of another bucket, and it is then written in a later slot, together with the next entry of its bank when that entry sets the same slot. The merged write stores the later entry's word, which already holds the clear, and a clear whose pointer the free list had no place for returns it at that write. The clear stays on the list until it is written, so every view still applies it. The key-store port serves, in this order, lookup reads, insert and renew writes, and scrubber reads. Hits that renew their entries at full rate fill every cycle of the port. A scrubber read that has waited eight cycles then takes the cycle of the next renewal that follows four writing decisions two cycles apart, and that renewal's key-store write is dropped. Its renew entry and the renewal notice to the scrubber stay, so a reclaim from a bucket read before the renewal is still dropped, but the entry keeps its stored time for later walks. An insert's write never gives way. If no such renewal comes, a read that has waited ten cycles holds the lookups for a pair of cycles, and both cycles of the pair go to the scrubber.
 
 How the RTL implements the rules
 --------------------------------
 
-``table_update`` gives the same order with a different structure from the list above. It keeps no list with sequence numbers. Each decided slot change is broadcast for one cycle to every bucket word still in flight (the words of the lookups between their bucket read and their decision, the scrubber's bucket and the relocation's two buckets), and each of those words applies it at once. A word read while a change still waits for its bank write is patched from that waiting write when it is captured. Each bank has at most one waiting write, and it is made in the next odd cycle. The tuples of recent inserts stay in five history slots for the full-key check of the lookups behind them.
+``table_update`` gives the same order with a different structure from the list above. It keeps no list with sequence numbers. Each decided slot change is broadcast for one cycle to every bucket word still in flight (the words of the lookups between their bucket read and their decision, the scrubber's bucket and the relocation's two buckets), and each of those words applies it at once. A word read while a change still waits for its bank write is patched from that waiting write when it is captured. Each bank has at most one waiting write, and it is made in the next odd cycle unless it lends its slot (below). The tuples of recent inserts stay in five history slots for the full-key check of the lookups behind them.
+
+A lookup decision writes one bank in the odd cycle after the next, so a lookup that deletes or inserts in every pair of cycles takes every update slot of that bank. A delete's clear therefore lends its slot to the scrubber when the lookup decided next can write that bank only at the clear's slot, which is known at the delete's decision from that lookup's class and view. An RST can clear only a valid slot whose fingerprint matches or that was moved, and any other class inserts only into the lowest empty slot, bank 0 first. The lent slot goes to the walk's read or to a reclaim, which is written from a register of its own while the clear keeps the queue. The clear is written in the next pair's slot and cannot lend again. If the next decision inserts into the clear's slot, its entry takes the clear's place: the queue keeps the clear's word, bucket, slot and pointer release and takes the insert's value and history slot, and the bank write is the clear's word with the insert's value in that slot. That is the insert's own word, because the insert's view took the clear's broadcast, and no background decision changes the bucket of a lookup in stage E or F. One patch entry per bank is enough, because both entries name the same slot and the insert's value replaces the clear's. A clear that frees its pointer at its bucket write lends only while the free list holds at least three pointers, so the pointer that returns a pair later is missed by no insert. A lookup that deletes and inserts in one bucket and slot in turn, as an RST and a SYN of one flow do, leaves the walk every second pair of that bank. Traffic that writes one bank at other buckets or slots in every pair leaves it none.
 
 The five rules that the models added are met as follows.
 
@@ -80,11 +82,11 @@ The five rules that the models added are met as follows.
    * - An insert with room and no free pointer waits for the pointer
      - The decision holds, as a pair of cycles so that lookups keep their phase, until a pointer reaches the free list's queue. The hold is formed a cycle ahead and only for a lookup that can insert: a miss other than an RST with a free slot in its buckets, and either a valid cookie or an occupancy below the threshold. The threshold test of the hold allows for two entries fewer, because a delete and a reclaim can come before the decision. A delete or reclaim puts its pointer into the free list's queue on the edge of its decision, so the next lookup decision can take it. Only when the queue has no place for it (three or more pointers with the refills in flight, or a returned pointer waiting) does the pointer return after the clear's bucket write, and an insert that needs it then waits. Inserts faster than one every four cycles can also wait for the free list's refill from its bitmap.
    * - An insert that takes a handed-over pointer writes after the freeing clear
-     - A delete's clear is written in the odd cycle two cycles after the delete, and a reclaim's in the odd cycle right after the reclaim, because a reclaim is decided only when its bank has no waiting write. An insert decided after either makes its key-store and bucket writes two cycles after its own decision at the earliest, which is four cycles after a delete and three after a reclaim. A freeing clear must therefore be made in the first odd cycle after it enters its bank's write queue and never later, because one more pair of cycles would put it on the same edge as that key-store write.
+     - A delete's clear is written in the odd cycle two cycles after the delete, or two cycles later when it lends its slot, and a reclaim's in the odd cycle right after the reclaim, because a reclaim is decided only when its bank has no waiting write or the waiting write lends its slot. An insert decided after either makes its key-store and bucket writes two cycles after its own decision at the earliest, which is four cycles after a delete and three after a reclaim. A lent clear is therefore made at the latest on the edge of that key-store write, and until then it stays on the list and patches every bank read, so no lookup sees the old slot with the new key. When the insert takes the clear's own slot, both go into one bank write.
    * - Lookups hold credits for the list
-     - There is no list to fill. A lookup decision needs the waiting write of one bank, which is always free in an odd cycle, and one of five history slots, of which at most four belong to earlier lookups.
+     - There is no list to fill. A lookup decision needs the waiting write of one bank, which in an odd cycle is free or holds a clear that lent its slot, into which the decision can only merge, and one of five history slots, of which at most four belong to earlier lookups.
    * - A reclaim or move without room is dropped
-     - A background decision waits while its bank's waiting write is taken, its bucket belongs to the lookup being decided, or the scrubber's walk reads its bank in that cycle. It never holds a lookup, so the deadlock of the list form cannot arise. A move whose victim slot changed, or whose other bucket is full, is dropped.
+     - A background decision waits while its bank holds a waiting write that does not lend its slot, its bucket belongs to the lookup being decided, or the scrubber's walk reads its bank in that cycle. It never holds a lookup, so the deadlock of the list form cannot arise. A reclaim of the lending clear's own bucket also waits, because that clear is broadcast in the cycle of the reclaim's decision. A move whose victim slot changed, or whose other bucket is full, is dropped.
    * - A freeing clear waits for older entries with the same pointer
      - A move writes its set and its clear on the same odd edge, so a later clear of the same pointer, and the key-store write of an insert that takes the pointer after a delete, always come after both.
 

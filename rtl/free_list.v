@@ -18,6 +18,7 @@ module free_list (
     input  wire         handover_valid,
     input  wire [10:0]  handover_pointer,
     output wire         handover_room,
+    output wire         spare,
 
     output wire         idle,
 
@@ -229,6 +230,7 @@ module free_list (
     end
 
     assign available_next = (queue_count != 3'd0) & ~(pop & (queue_count == 3'd1)) | refilled | to_queue;
+    assign spare = (queue_count >= 3'd3);
     assign head = queue[queue_head];
 
     // Returned pointers, two per cycle at most

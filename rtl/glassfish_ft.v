@@ -476,6 +476,7 @@ module glassfish_ft #(
     wire                 free_handover;
     wire [10:0]          free_handover_pointer;
     wire                 free_handover_room;
+    wire                 free_spare;
     wire [1:0]           release_valid;
     wire [10:0]          release_pointer_0;
     wire [10:0]          release_pointer_1;
@@ -608,6 +609,7 @@ module glassfish_ft #(
         .handover_valid    (free_handover),
         .handover_pointer  (free_handover_pointer),
         .handover_room     (free_handover_room),
+        .spare             (free_spare),
         .idle              (free_idle),
         .bist_active       (bist_active),
         .bist_enable       (bist_bitmap_enable),
@@ -700,6 +702,7 @@ module glassfish_ft #(
         .free_handover         (free_handover),
         .free_handover_pointer (free_handover_pointer),
         .free_handover_room    (free_handover_room),
+        .free_spare            (free_spare),
         .release_valid         (release_valid),
         .release_pointer_0     (release_pointer_0),
         .release_pointer_1     (release_pointer_1),

@@ -55,6 +55,7 @@ module table_update #(
     output wire                free_handover,
     output wire [10:0]         free_handover_pointer,
     input  wire                free_handover_room,
+    input  wire                free_spare,
     output reg  [1:0]          release_valid,
     output reg  [10:0]         release_pointer_0,
     output reg  [10:0]         release_pointer_1,
@@ -528,10 +529,22 @@ module table_update #(
     // Hand a freed pointer to the free list at its decision, a delete's in an
     // odd cycle and a reclaim's in an even one
     // The insert that pops it can write its key two cycles after its own
-    // decision, so the freeing clear must be made in the first odd cycle
-    // after its push, as every waiting write is, and never later.
+    // decision. A freeing clear is made in the first even slot after its
+    // push, or one pair later when it lends its slot, which is at the latest
+    // on the key write's edge. The waiting clear patches every bank read
+    // until then, so no lookup pairs the old slot with the new key.
     assign free_handover = (decide & do_delete) | reclaim_go;
     assign free_handover_pointer = odd ? hit_pointer : scrub_offer_pointer;
+
+    // Lookup pushes apart from the background ones, which keeps the reclaim
+    // grant off the merge and the lend
+    wire [1:0] lookup_clear;
+    wire [1:0] lookup_push;
+
+    assign lookup_clear[0] = decide & do_delete & ~delete_bank;
+    assign lookup_clear[1] = decide & do_delete & delete_bank;
+    assign lookup_push[0] = lookup_clear[0] | (decide & do_insert & ~insert_bank);
+    assign lookup_push[1] = lookup_clear[1] | (decide & do_insert & insert_bank);
 
     // ------------------------------------------------------------------
     // Write queues, one per bank
@@ -546,6 +559,10 @@ module table_update #(
     reg [1:0]   queue_frees;
     reg [10:0]  queue_freed [0:1];
     reg [255:0] queue_word [0:1];
+    reg [1:0]   queue_deferred;
+    reg [1:0]   queue_merged;
+    reg [31:0]  merged_value [0:1];
+    reg [2:0]   merged_history [0:1];
     reg [1:0]   writing;
     wire [1:0]  popping;
 
@@ -561,17 +578,35 @@ module table_update #(
 
     wire [1:0] queue_empty;
     wire [1:0] queue_blocked;
+    wire [1:0] merge;
 
     // One write waits per bank at most. A lookup decision is written two
     // cycles later and a background decision one cycle later, and both bank
     // writes of a pair of decisions fall on the same odd edge as the next
-    // push, so a second place is never needed.
+    // push, so a second place is never needed. A clear that lent its slot to
+    // the scrubber waits one pair more, and the next decision can then write
+    // its bank only at the same slot, so its push takes over the place. A
+    // push in the odd cycle of the lent clear's own write is a new entry.
     assign popping = writing & {2{odd}};
     assign queue_empty = ~queue_valid;
     assign queue_blocked = queue_valid & ~popping;
+    assign merge[0] = queue_deferred[0] & queue_blocked[0] & lookup_push[0];
+    assign merge[1] = queue_deferred[1] & queue_blocked[1] & lookup_push[1];
 
-    assign queued_0 = {queue_valid[0], queue_bucket[0], queue_slot[0], queue_value[0], queue_kind[0], queue_history[0]};
-    assign queued_1 = {queue_valid[1], queue_bucket[1], queue_slot[1], queue_value[1], queue_kind[1], queue_history[1]};
+    // A merged entry is the insert's value in the clear's word and slot
+    wire [31:0] entry_value [0:1];
+    wire [1:0]  entry_kind [0:1];
+    wire [2:0]  entry_history [0:1];
+
+    assign entry_value[0] = queue_merged[0] ? merged_value[0] : queue_value[0];
+    assign entry_value[1] = queue_merged[1] ? merged_value[1] : queue_value[1];
+    assign entry_kind[0] = queue_merged[0] ? KIND_INSERT : queue_kind[0];
+    assign entry_kind[1] = queue_merged[1] ? KIND_INSERT : queue_kind[1];
+    assign entry_history[0] = queue_merged[0] ? merged_history[0] : queue_history[0];
+    assign entry_history[1] = queue_merged[1] ? merged_history[1] : queue_history[1];
+
+    assign queued_0 = {queue_valid[0], queue_bucket[0], queue_slot[0], entry_value[0], entry_kind[0], entry_history[0]};
+    assign queued_1 = {queue_valid[1], queue_bucket[1], queue_slot[1], entry_value[1], entry_kind[1], entry_history[1]};
 
     // ------------------------------------------------------------------
     // Relocation
@@ -642,7 +677,11 @@ module table_update #(
     wire relocation_move;
     wire reclaim_blocked;
     wire reclaim_go;
+    wire reclaim_wanted;
     wire scrub_read;
+    wire scrub_read_wanted;
+    wire [1:0] lend;
+    wire [1:0] bank_open;
 
     // A background decision must not change a bucket whose view is being
     // taken into stage F or waits there, or one that the broadcast of this
@@ -674,15 +713,83 @@ module table_update #(
     assign relocation_move = relocation_go & ~relocation_flags_0[6*(SLOTS-1)] & (target_free != 0);
     // The walk's bucket read goes ahead of a reclaim on its bank, because the
     // offers of the bucket before hide the read's latency.
-    assign reclaim_blocked = scrub_touch | ~queue_empty[scrub_offer_bank] | (scrub_read & (scrub_bank_select == scrub_offer_bank));
-    assign reclaim_go = background & ~relocation_ready & scrub_offer_valid & ~reclaim_blocked;
+    assign scrub_read_wanted = ~odd & scrub_bank_request & ~relocation_ready
+                               & ~(scrub_bank_select & (relocation_state == RELOCATION_READ));
+    assign reclaim_wanted = background & ~relocation_ready & scrub_offer_valid & ~scrub_touch;
+    assign reclaim_blocked = ~bank_open[scrub_offer_bank] | (scrub_read & (scrub_bank_select == scrub_offer_bank));
+    assign reclaim_go = reclaim_wanted & ~reclaim_blocked;
     assign scrub_offer_taken = reclaim_go;
+
+    // ------------------------------------------------------------------
+    // Slots lent by waiting clears
+    // ------------------------------------------------------------------
+
+    // Note at a delete's decision whether the lookup in stage E, which
+    // decides next, can write the delete's bank only at the delete's slot.
+    // Its view then changes only by the delete's broadcast. An RST clears
+    // only a valid slot that matches its fingerprint or was moved, and any
+    // other class inserts only into the lowest empty slot, bank 0 first.
+    wire [SLOTS-1:0] cleared_0;
+    wire [SLOTS-1:0] cleared_1;
+    wire [SLOTS-1:0] after_empty_0;
+    wire [SLOTS-1:0] after_empty_1;
+    wire [SLOTS-1:0] after_lowest_0;
+    wire [SLOTS-1:0] after_lowest_1;
+    wire [SLOTS-1:0] after_delete_0;
+    wire [SLOTS-1:0] after_delete_1;
+    wire [1:0]       same_only;
+    reg  [1:0]       lendable;
+    wire [1:0]       lend_wanted;
+
+    assign cleared_0 = (e_index == f_index) ? location[SLOTS-1:0] : {SLOTS{1'b0}};
+    assign cleared_1 = (e_alt_index == f_alt_index) ? location[2*SLOTS-1:SLOTS] : {SLOTS{1'b0}};
+    assign after_empty_0 = empty_0 | cleared_0;
+    assign after_empty_1 = empty_1 | cleared_1;
+    assign after_lowest_0 = after_empty_0 & ~(after_empty_0 - 1'b1);
+    assign after_lowest_1 = after_empty_1 & ~(after_empty_1 - 1'b1);
+    assign after_delete_0 = slot_valid[SLOTS-1:0] & ~cleared_0
+                          & (slot_fingerprint_match[SLOTS-1:0] | slot_moved[SLOTS-1:0]);
+    assign after_delete_1 = slot_valid[2*SLOTS-1:SLOTS] & ~cleared_1
+                          & (slot_fingerprint_match[2*SLOTS-1:SLOTS] | slot_moved[2*SLOTS-1:SLOTS]);
+    assign same_only[0] = (e_class == CLASS_RST) ? (after_delete_0 == {SLOTS{1'b0}})
+                        : ((after_empty_0 == {SLOTS{1'b0}}) | ((cleared_0 != {SLOTS{1'b0}}) & (after_lowest_0 == cleared_0)));
+    assign same_only[1] = (e_class == CLASS_RST) ? (after_delete_1 == {SLOTS{1'b0}})
+                        : ((after_empty_0 != {SLOTS{1'b0}}) | (after_empty_1 == {SLOTS{1'b0}})
+                           | ((cleared_1 != {SLOTS{1'b0}}) & (after_lowest_1 == cleared_1)));
+
+    // A delete's clear can lend its slot once, in the even cycle after its
+    // decision, and the test is registered at the decision, so lendable is
+    // high in even cycles only. The clear's pointer then returns a pair
+    // later, so a clear that frees one lends only while the free list holds
+    // a pointer for each of the next three decisions. No pointer leaves the
+    // free list at a delete's decision.
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            lendable <= 2'b00;
+        end else begin
+            lendable[0] <= lookup_clear[0] & (~push_frees[0] | free_spare) & (~e_valid | same_only[0]);
+            lendable[1] <= lookup_clear[1] & (~push_frees[1] | free_spare) & (~e_valid | same_only[1]);
+        end
+    end
+
+    // The relocation and bucket tests of the scrubber's requests are left to
+    // the grants, to keep them off the bank address, and a slot lent to a
+    // request that they stop goes unused. They stop a reclaim of the lending
+    // write's own bucket, because that write is broadcast in this cycle.
+    assign lend_wanted[0] = (scrub_bank_request & ~scrub_bank_select) | (scrub_offer_valid & ~scrub_offer_bank);
+    assign lend_wanted[1] = (scrub_bank_request & scrub_bank_select) | (scrub_offer_valid & scrub_offer_bank);
+
+    // A read or a reclaim that wants a bank whose write can lend has the
+    // bank, so the grants need not wait for the lend itself.
+    assign lend = lendable & lend_wanted;
+    assign bank_open = queue_empty | lendable;
 
     // ------------------------------------------------------------------
     // Bank update slots, granted in even cycles
     // ------------------------------------------------------------------
 
     wire [1:0] write_head;
+    wire [1:0] waiting;
     wire       relocation_read;
 
     // A background decision is written in the odd cycle right after it, so
@@ -691,30 +798,53 @@ module table_update #(
 
     assign background_push[0] = relocation_move | (reclaim_go & ~scrub_offer_bank);
     assign background_push[1] = relocation_move | (reclaim_go & scrub_offer_bank);
-    assign write_head = ({~queue_empty[1], ~queue_empty[0]} | background_push) & {2{~odd}};
-    // Reads are granted from registered state alone. A waiting write, or a
-    // background decision that may write now, keeps the read off its bank.
+    assign waiting = queue_valid & ~lend;
+    assign write_head = (waiting | background_push) & {2{~odd}};
+    // A waiting write, or a background decision that may write now, keeps a
+    // read off its bank unless the write lent its slot.
     assign relocation_read = ~odd & (relocation_state == RELOCATION_READ) & queue_empty[1] & ~scrub_offer_valid;
-    assign scrub_read = ~odd & scrub_bank_request & queue_empty[scrub_bank_select] & ~relocation_ready
-                        & ~(scrub_bank_select & (relocation_state == RELOCATION_READ));
+    assign scrub_read = scrub_read_wanted & bank_open[scrub_bank_select];
     assign scrub_bank_grant = scrub_read;
 
     assign update_enable = write_head | {relocation_read, 1'b0} | {scrub_read & scrub_bank_select, scrub_read & ~scrub_bank_select};
     assign update_write = write_head;
-    assign update_address_0 = ~write_head[0] ? scrub_bank_bucket
-                                             : (queue_empty[0] ? (relocation_ready ? relocation_bucket_0 : scrub_offer_bucket) : queue_bucket[0]);
-    assign update_address_1 = ~write_head[1] ? (relocation_read ? relocation_bucket_1 : scrub_bank_bucket)
-                                             : (queue_empty[1] ? (relocation_ready ? relocation_bucket_1 : scrub_offer_bucket) : queue_bucket[1]);
-    assign write_data_0 = queue_word[0];
-    assign write_data_1 = queue_word[1];
+    // Pick each address from the user that can have the bank, without the
+    // late grant terms. A read on a bank stops a reclaim there, and the
+    // relocation reads only without an offer.
+    assign update_address_0 = waiting[0] ? queue_bucket[0]
+                            : relocation_ready ? relocation_bucket_0
+                            : (scrub_read_wanted & ~scrub_bank_select) ? scrub_bank_bucket
+                            : scrub_offer_bucket;
+    assign update_address_1 = waiting[1] ? queue_bucket[1]
+                            : relocation_ready ? relocation_bucket_1
+                            : (scrub_read_wanted & scrub_bank_select) ? scrub_bank_bucket
+                            : ((relocation_state == RELOCATION_READ) & ~scrub_offer_valid) ? relocation_bucket_1
+                            : scrub_offer_bucket;
+
+    // A reclaim in a lent slot is written from a place of its own, because
+    // the clear that lent the slot still holds the queue.
+    reg [255:0] aside_word;
+    reg         aside_frees;
+    reg [10:0]  aside_freed;
+    reg [1:0]   aside_writing;
 
     always @(posedge clk) begin
         if (core_reset | clear_active) begin
             writing <= 2'b00;
+            aside_writing <= 2'b00;
         end else begin
-            writing <= write_head;
+            writing <= write_head & ~lend;
+            aside_writing <= background_push & lend;
         end
     end
+
+    wire [255:0] merged_word_0;
+    wire [255:0] merged_word_1;
+
+    assign merged_word_0 = assign_slot(queue_word[0], {{(SLOTS-1){1'b0}}, 1'b1} << queue_slot[0], merged_value[0]);
+    assign merged_word_1 = assign_slot(queue_word[1], {{(SLOTS-1){1'b0}}, 1'b1} << queue_slot[1], merged_value[1]);
+    assign write_data_0 = aside_writing[0] ? aside_word : (queue_merged[0] ? merged_word_0 : queue_word[0]);
+    assign write_data_1 = aside_writing[1] ? aside_word : (queue_merged[1] ? merged_word_1 : queue_word[1]);
 
     // ------------------------------------------------------------------
     // Entries of this cycle's decision
@@ -736,6 +866,14 @@ module table_update #(
     assign vacate_word = assign_slot(relocation_word_0, {1'b1, {(SLOTS-1){1'b0}}}, 32'd0);
     assign reclaim_slot = {{(SLOTS-1){1'b0}}, 1'b1} << scrub_offer_slot;
     assign reclaim_word = assign_slot(scrub_offer_word, reclaim_slot, 32'd0);
+
+    always @(posedge clk) begin
+        if (~odd) begin
+            aside_word <= reclaim_word;
+            aside_frees <= ~free_handover_room;
+            aside_freed <= scrub_offer_pointer;
+        end
+    end
 
     always @(*) begin
         for (k = 0; k < 2; k = k + 1) begin
@@ -858,17 +996,41 @@ module table_update #(
         end
     end
 
+    // Merge the next decision's insert into a clear that lent its slot
+    // The insert names the clear's bucket and slot, and its word is the
+    // clear's word with its own value in that slot, because the insert's
+    // view took the clear's broadcast and nothing else. Only the value and
+    // the history slot are kept, and the clear's pointer release stays.
+    always @(posedge clk) begin
+        if (odd) begin
+            for (b = 0; b < 2; b = b + 1) begin
+                merged_value[b] <= push_value[b];
+                merged_history[b] <= push_history[b];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset | clear_active) begin
+            queue_deferred <= 2'b00;
+            queue_merged <= 2'b00;
+        end else begin
+            queue_deferred <= lend | (queue_deferred & queue_blocked & ~merge);
+            queue_merged <= merge | (queue_merged & queue_blocked);
+        end
+    end
+
     // Return a freed pointer that the free list had no place for once its
     // bucket write is made
     always @(posedge clk) begin
         if (core_reset | clear_active) begin
             release_valid <= 2'b00;
         end else begin
-            release_valid[0] <= popping[0] & queue_frees[0];
-            release_valid[1] <= popping[1] & queue_frees[1];
+            release_valid[0] <= (popping[0] & queue_frees[0]) | (aside_writing[0] & aside_frees);
+            release_valid[1] <= (popping[1] & queue_frees[1]) | (aside_writing[1] & aside_frees);
         end
-        release_pointer_0 <= queue_freed[0];
-        release_pointer_1 <= queue_freed[1];
+        release_pointer_0 <= aside_writing[0] ? aside_freed : queue_freed[0];
+        release_pointer_1 <= aside_writing[1] ? aside_freed : queue_freed[1];
     end
 
     // ------------------------------------------------------------------
@@ -890,8 +1052,8 @@ module table_update #(
             wire [3:0] readers_next;
             wire       written_next;
 
-            assign landing = (popping[0] & (queue_kind[0] == KIND_INSERT) & (queue_history[0] == s))
-                           | (popping[1] & (queue_kind[1] == KIND_INSERT) & (queue_history[1] == s));
+            assign landing = (popping[0] & (entry_kind[0] == KIND_INSERT) & (entry_history[0] == s))
+                           | (popping[1] & (entry_kind[1] == KIND_INSERT) & (entry_history[1] == s));
             assign taken = decide & do_insert & history_next[s];
             assign readers = history_readers[s];
             assign readers_next = taken ? 4'd0
@@ -1085,8 +1247,9 @@ module table_update #(
     // the clear's bucket write, and the insert then waits for it. The
     // reclaim selects between the two terms to keep it one gate from the
     // hold.
-    // The write queue needs no term, because every waiting write is made in
-    // the odd cycle after it.
+    // The write queue needs no term. A waiting write is made in the odd
+    // cycle after it, or it lent its slot and the next decision can write its
+    // bank only at the same slot.
     // Only a lookup that can insert is held: a miss other than an RST with a
     // free slot in its buckets, below the threshold or with a valid cookie.
     // The bucket and cookie terms come with the lookup and the threshold
@@ -1147,6 +1310,6 @@ module table_update #(
     // same cycle and no lookup may be taken before the clear.
     assign clear_running = clear_request | clear_pending | clear_active | clear_started | free_clear_busy;
     assign idle = ~f_valid & ~result_write & (queue_valid == 2'b00)
-                  & (relocation_state == RELOCATION_IDLE) & (writing == 2'b00);
+                  & (relocation_state == RELOCATION_IDLE) & (writing == 2'b00) & (aside_writing == 2'b00);
 
 endmodule

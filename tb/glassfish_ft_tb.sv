@@ -1335,6 +1335,9 @@ module glassfish_ft_tb;
       "full_table": selected = 15;
       "hit_rate": selected = 16;
       "delete_churn": selected = 17;
+      "walk_under_writes": selected = 18;
+      "walk_under_spread_writes": selected = 19;
+      "writes_racing_walk": selected = 20;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1360,5 +1363,8 @@ module glassfish_ft_tb;
   initial begin wait (selected == 15); test_fixed_threshold(1); finish_run(); end
   initial begin wait (selected == 16); test_hit_rate(); finish_run(); end
   initial begin wait (selected == 17); test_delete_churn(); finish_run(); end
+  initial begin wait (selected == 18); test_walk_under_writes(0); finish_run(); end
+  initial begin wait (selected == 19); test_walk_under_writes(1); finish_run(); end
+  initial begin wait (selected == 20); watchdog_cycles = 60000; power_on(); writes_racing_walk(); finish_run(); end
 
 endmodule

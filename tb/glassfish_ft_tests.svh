@@ -277,7 +277,7 @@
     int           fin_misses;
     logic [295:0] late [6];
     longint start;
-    watchdog_cycles = 75000;
+    watchdog_cycles = 115000;
     power_on();
     configure(2048, 8, 32, 0);
     keep = fresh();
@@ -373,6 +373,12 @@
     if (axi_data - fin_misses == 0 || axi_data - fin_misses >= RACING) fail("the hits did not meet the scrubber's reclaims");
     walk_under_hits();
     rate_under_hits_all();
+
+    // Give the walks under bank writes their own allowance, because the rate
+    // runs above set the watchdog from their own length
+    watchdog_cycles = cycle + 80000;
+    walk_under_writes(0);
+    writes_racing_walk();
   endtask
 
   // The interface page (Aging) bounds a walk at 16 cycles per valid entry
@@ -504,6 +510,200 @@
   task automatic test_hit_rate();
     power_on();
     rate_under_hits_all();
+  endtask
+
+  // The same bound holds while every lookup writes bank 0. An RST and a SYN
+  // of one flow write one bucket in turn. With spread set, the SYN brings a
+  // new flow into another bucket, and the run only reports what it finds.
+  localparam int WRITTEN_STALE = 600;
+  localparam int WRITTEN_HOT = 32;
+  localparam int WRITTEN_ROUNDS = 3400;
+
+  task automatic walk_under_writes(input bit spread);
+    logic [295:0] hot [$];
+    logic [295:0] victim;
+    logic [295:0] arrivals [$];
+    int           fill [BUCKETS];
+    hash_t        hash;
+    int           flows, bucket, victim_bucket, window, reached, expected_takes;
+    longint       changed, deadline, walk, poll;
+    string        traffic;
+    traffic = spread ? "spread_writes" : "bank_writes";
+    $display("A walk while every lookup writes bank 0 (%s)", traffic);
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 0, 0, 0);
+    flows = WRITTEN_STALE + WRITTEN_HOT;
+    for (int b = 0; b < BUCKETS; b++) fill[b] = 0;
+
+    // Fill the low slots of every bank-0 bucket, then add the flows that
+    // the traffic will write, each in a bucket with room. Each flow draws a
+    // fingerprint hash of its own, because flows of one bucket that share it
+    // often share the whole fingerprint, and a second candidate holds the
+    // lookups for a pair of cycles.
+    for (int k = 0; k < WRITTEN_STALE; k++) begin
+      pair_index[k] = 8'(k % BUCKETS);
+      pair_mix[k] = 8'(random32());
+      fill[k % BUCKETS]++;
+    end
+    for (int k = WRITTEN_STALE; k < flows; k++) begin
+      do bucket = random_below(BUCKETS); while (fill[bucket] >= SLOTS);
+      pair_index[k] = 8'(bucket);
+      pair_mix[k] = 8'(random32());
+      fill[bucket]++;
+    end
+    make_pairs(flows);
+    for (int k = 0; k < flows; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    for (int k = WRITTEN_STALE; k < flows; k++) hot.push_back(pair_out[k]);
+    drain();
+    expect_register(REG_OCCUPANCY, flows);
+
+    // Pick each new flow's bucket ahead, away from the bucket of the RST
+    // beside it
+    if (spread) begin
+      for (int k = 0; k < WRITTEN_ROUNDS; k++) begin
+        hash = flow_hash(hot[k % WRITTEN_HOT]);
+        victim_bucket = (k < WRITTEN_HOT) ? hash.index : pair_index[k - WRITTEN_HOT];
+        fill[victim_bucket]--;
+        do bucket = random_below(BUCKETS); while (bucket == victim_bucket || fill[bucket] >= SLOTS);
+        pair_index[k] = 8'(bucket);
+        pair_mix[k] = 8'(random32());
+        fill[bucket]++;
+      end
+      make_pairs(WRITTEN_ROUNDS);
+      for (int k = 0; k < WRITTEN_ROUNDS; k++) arrivals.push_back(pair_out[k]);
+    end
+
+    // Every entry expires at the age step except those written again after it
+    axi_write(REG_AGE_LIMIT, 1);
+    wait_cycles(20);
+    for (int k = 0; k < WRITTEN_ROUNDS; k++) begin
+      victim = hot.pop_front();
+      void'(send(SEND_RST, victim));
+      if (spread) begin
+        hot.push_back(arrivals[k]);
+        void'(send(SEND_SYN, arrivals[k]));
+      end else begin
+        hot.push_back(victim);
+        void'(send(SEND_SYN, victim));
+      end
+    end
+    wait_cycles(200);
+    axi_write(REG_AGE_TIME, 1);
+    changed = axi_response_cycle + 8;
+    walk = 16 * flows + 4 * 2 * BUCKETS;
+    deadline = changed + walk + 16 * SLOTS + 4;
+    window = int'(deadline - changed);
+    measure_from = changed;
+    measure_to = deadline;
+    measure_taken = 0;
+
+    // Note when the stale entries are all gone
+    reached = -1;
+    for (poll = changed + 500; poll < deadline; poll += 500) begin
+      while (cycle < poll) @(posedge clk);
+      axi_read(REG_RECLAIMS);
+      if (reached < 0 && axi_data >= WRITTEN_STALE) reached = int'(cycle - changed);
+    end
+    while (cycle < deadline) @(posedge clk);
+    axi_read(REG_RECLAIMS);
+    if (reached < 0 && axi_data >= WRITTEN_STALE) reached = int'(cycle - changed);
+    expected_takes = window / 2;
+    $display("%0d reclaims %0d cycles after the age step, %0d of %0d lookups taken, %0d still queued", axi_data,
+             cycle - changed, measure_taken, expected_takes, order_queue.size());
+    if (reached >= 0) $display("the %0d stale entries were reclaimed within %0d cycles", WRITTEN_STALE, reached);
+    $display("FIGURE %s_reclaims %0d", traffic, axi_data);
+    if (order_queue.size() == 0) fail("the lookups ended before the walk bound");
+    if (measure_taken < expected_takes)
+      fail($sformatf("%0d lookups taken in the %0d cycles after the age step, one every two cycles is %0d", measure_taken,
+                     window, expected_takes));
+    if (!spread && (axi_data < WRITTEN_STALE || axi_data > flows))
+      fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired under bank-0 writes, expected %0d to %0d",
+                     axi_data, walk, WRITTEN_STALE, WRITTEN_STALE, flows));
+    drain(4 * WRITTEN_ROUNDS + 1000);
+    measure_from = -1;
+    measure_to = -1;
+  endtask
+
+  // Deletes, inserts and hits of few buckets at full rate while short-lived
+  // entries expire, so that the walk's reads and reclaims take the slots of
+  // deletes beside lookups of the same buckets. Every result is checked.
+  localparam int RACE_BUCKETS = 6;
+  localparam int RACE_FLOWS = 40;
+  localparam int RACE_ROUNDS = 9000;
+
+  task automatic writes_racing_walk();
+    logic [295:0] flows [RACE_FLOWS];
+    logic [31:0]  reclaims;
+    logic [7:0]   mix;
+    int           first, second;
+    $display("Deletes and inserts of few buckets racing the walk");
+    hold_core_reset();
+    wait_cycles(4);
+    configure(2048, 2, 16, 0);
+    for (int k = 0; k < RACE_FLOWS; k++) begin
+      pair_index[k] = 8'(17 * (k % RACE_BUCKETS));
+      pair_mix[k] = 8'(random32());
+    end
+    make_pairs(RACE_FLOWS);
+    for (int k = 0; k < RACE_FLOWS; k++) flows[k] = pair_out[k];
+
+    // Send lookups in pairs: an RST and a SYN of one flow, an RST of one flow
+    // beside a SYN or an ACK of another, or an ACK beside a SYN
+    for (int k = 0; k < RACE_ROUNDS; k++) begin
+      first = random_below(RACE_FLOWS);
+      second = random_below(RACE_FLOWS);
+      case (random_below(4))
+        0: begin
+          void'(send(SEND_RST, flows[first]));
+          void'(send(SEND_SYN, flows[first]));
+        end
+        1: begin
+          void'(send(SEND_RST, flows[first]));
+          void'(send(SEND_SYN, flows[second]));
+        end
+        2: begin
+          void'(send(SEND_RST, flows[first]));
+          void'(send(SEND_ACK, flows[second]));
+        end
+        default: begin
+          void'(send(SEND_ACK, flows[first]));
+          void'(send(SEND_SYN, flows[second]));
+        end
+      endcase
+    end
+    drain(4 * RACE_ROUNDS + 1000);
+    axi_read(REG_RECLAIMS);
+    reclaims = axi_data;
+    $display("%0d reclaims, %0d deletes, %0d inserts", reclaims, count_deletes, count_inserts);
+    if (reclaims == 0) fail("the walk reclaimed nothing while the buckets were written");
+    check_counters(0);
+
+    // Delete every flow, stop the scrubber and fill each bucket pair to
+    // capacity, which fails if a write left a stray slot behind. The scrubber
+    // runs until the deletes are done, because an entry that may have aged
+    // is only settled by its RST.
+    $display("Every slot of the raced buckets is free again");
+    for (int k = 0; k < RACE_FLOWS; k++) void'(send(SEND_RST, flows[k]));
+    drain();
+    expect_register(REG_OCCUPANCY, 0);
+    axi_write(REG_AGE_LIMIT, 0);
+    wait_cycles(20);
+    mix = 8'(random32());
+    for (int k = 0; k < 2 * SLOTS * RACE_BUCKETS; k++) begin
+      pair_index[k] = 8'(17 * (k / (2 * SLOTS)));
+      pair_mix[k] = mix;
+    end
+    make_pairs(2 * SLOTS * RACE_BUCKETS);
+    for (int k = 0; k < 2 * SLOTS * RACE_BUCKETS; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
+    drain();
+    expect_register(REG_OCCUPANCY, 2 * SLOTS * RACE_BUCKETS);
+  endtask
+
+  task automatic test_walk_under_writes(input bit spread);
+    watchdog_cycles = 40000;
+    power_on();
+    walk_under_writes(spread);
   endtask
 
   // ---------------------------------------------------------------------

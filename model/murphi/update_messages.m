@@ -24,6 +24,9 @@ const
   -- A renewal can give its key-store turn to a time read behind it and is
   -- then not written.
   DROP_RENEWAL: true;
+  -- A lookup's clear may be written together with the next entry of its
+  -- bank that sets the same slot, as when it lent its slot to the scrubber.
+  MERGE_WRITE: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -61,6 +64,7 @@ type
     pointer: pointer_t;
     key_done: boolean;
     handed: boolean;
+    lent: boolean;
     written: boolean;
     write_seq: seq_t;
   end;
@@ -269,6 +273,26 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- The next unwritten entry of the bank after a lookup's clear, if it sets the clear's slot and can be written
+function merge_partner(index: list_index; var partner: list_index): boolean;
+var seen: boolean;
+begin
+  seen := false;
+  for i: list_index do
+    if !seen & i > index & i < list_count then
+      if list[i].kind != RENEW & list[i].bank = list[index].bank & !list[i].written then
+        seen := true;
+        partner := i;
+      endif;
+    endif;
+  endfor;
+  if !seen then
+    return false;
+  endif;
+  return list[partner].kind = SET_INSERT & list[partner].key_done
+         & list[partner].bucket = list[index].bucket & list[partner].slot = list[index].slot;
 end;
 
 -- An unwritten clear that freed the pointer of the oldest insert still waiting for its key
@@ -572,6 +596,7 @@ ruleset f: flow_t; class: class_t do
           e.handed := true;
           send(to_free_list, note(POINTER_RETURN, p));
         endif;
+        e.lent := false;
         append(e);
         undefine reference[b][k][s];
         undefine reference_backend[f];
@@ -820,15 +845,17 @@ endrule;
 
 -- Bucket writer: the oldest unwritten entry of a bank
 
-ruleset bank: bank_t do
+ruleset bank: bank_t; merged: boolean do
   rule "bucket write"
-    exists i: list_index do
+    (!merged | MERGE_WRITE)
+    & exists i: list_index do
       i < list_count & list[i].kind != RENEW & list[i].bank = bank & !list[i].written
     endexists
   ==>
   var
     found: boolean;
     index: list_index;
+    partner: list_index;
   begin
     found := false;
     for i: list_index do
@@ -847,11 +874,28 @@ ruleset bank: bank_t do
     if FREE_AFTER_OLDER & list[index].kind = CLEAR_FREE & older_unwritten(index) then
       return;
     endif;
-    memory[bank][list[index].bucket] := list[index].word;
+    -- a lookup's clear may go with the next entry that sets its slot
+    if merged then
+      if isundefined(list[index].lent) then
+        return;
+      endif;
+      if !merge_partner(index, partner) then
+        return;
+      endif;
+      memory[bank][list[index].bucket] := list[partner].word;
+      list[partner].written := true;
+      list[partner].write_seq := read_seq;
+      undefine list[partner].word;
+      undefine list[partner].key_done;
+      undefine list[partner].handed;
+    else
+      memory[bank][list[index].bucket] := list[index].word;
+    endif;
     list[index].written := true;
     list[index].write_seq := read_seq;
     undefine list[index].word;
     undefine list[index].key_done;
+    undefine list[index].lent;
     if list[index].kind = CLEAR_FREE & !list[index].handed then
       send(to_free_list, note(POINTER_RETURN, list[index].pointer));
     endif;

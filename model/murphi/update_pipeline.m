@@ -28,6 +28,11 @@ const
   -- A renewal can give its key-store cycle to a waiting time read and is
   -- then not written.
   DROP_RENEWAL: true;
+  -- A lookup's clear lends its bank slot once to a scrubber read, and it is
+  -- then written together with the next entry of its bank that sets the
+  -- same slot.
+  LEND_SLOT: true;
+  MERGE_WRITE: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -67,6 +72,7 @@ type
     backend: backend_t;
     key_done: boolean;
     handed: boolean;
+    lent: boolean;
     written: boolean;
     write_seq: seq_t;
   end;
@@ -261,6 +267,26 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- The next unwritten entry of the bank after a lent clear, if it sets the clear's slot and can be written
+function merge_partner(index: list_index; var partner: list_index): boolean;
+var seen: boolean;
+begin
+  seen := false;
+  for i: list_index do
+    if !seen & i > index & i < list_count then
+      if list[i].kind != RENEW & list[i].bank = list[index].bank & !list[i].written then
+        seen := true;
+        partner := i;
+      endif;
+    endif;
+  endfor;
+  if !seen then
+    return false;
+  endif;
+  return list[partner].kind = SET_INSERT & list[partner].key_done
+         & list[partner].bucket = list[index].bucket & list[partner].slot = list[index].slot;
 end;
 
 -- An unwritten clear that freed the pointer of the oldest insert still waiting for its key
@@ -522,6 +548,7 @@ begin
         free[pointer] := true;
         key[pointer].old := false;
       endif;
+      e.lent := false;
       append(e);
       undefine reference[hit_bank][k][hit_slot];
       undefine reference_backend[l.flow];
@@ -844,7 +871,9 @@ var
   dropped: boolean;
   frozen: boolean;
   found: boolean;
+  lend_now: boolean;
   index: list_index;
+  partner: list_index;
   e: entry_t;
   l: lookup_t;
   w: key_write;
@@ -870,15 +899,38 @@ begin
           endif;
         endif;
       endfor;
+      -- a lookup's clear lends the slot to a scrubber read of its bank, once
+      lend_now := false;
       if found then
+        e := list[index];
+        if LEND_SLOT & !isundefined(e.lent) & scrub > 0 then
+          if !e.lent & (scrub - 1) / BUCKETS1 = bank & (scrubber.state = IDLE | READ_AHEAD & ahead.state = IDLE) then
+            list[index].lent := true;
+            lend_now := true;
+          endif;
+        endif;
+      endif;
+      if found & !lend_now then
         e := list[index];
         if (e.kind != SET_INSERT | e.key_done) & (e.kind != CLEAR_FREE | !FREE_AFTER_OLDER | !older_unwritten(index)) then
           memory[bank][e.bucket] := e.word;
+          -- a clear that lent its slot goes with the next entry that sets the slot
+          if MERGE_WRITE & !isundefined(e.lent) then
+            if e.lent & merge_partner(index, partner) then
+              memory[bank][e.bucket] := list[partner].word;
+              list[partner].written := true;
+              list[partner].write_seq := now;
+              undefine list[partner].word;
+              undefine list[partner].key_done;
+              undefine list[partner].handed;
+            endif;
+          endif;
           list[index].written := true;
           list[index].write_seq := now;
           undefine list[index].word;
           undefine list[index].key_done;
           undefine list[index].handed;
+          undefine list[index].lent;
           if e.kind = CLEAR_FREE & !e.handed then
             free[e.pointer] := true;
             key[e.pointer].old := false;

@@ -51,7 +51,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make ci` | The test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (in a build variant of its own, `ci`, placed without the timing- and routability-driven passes, 153 s against 824 s), `signoff run --early` on that placed database, the floorplan and scan check with its bad-input case, and the adder proof with its bad case |
 | `make bench` | Every testbench run on the RTL, with its wall time and figures |
 | `make model` | The Murphi models of the update pipeline (outside CI) |
-| `make bench-slots SLOTS=8` | The bench on an RTL and model copy with another slot count, running `+test=fixed_threshold` (cookie traffic at a fixed threshold, at least 595 Mpps and the table below 2048); `SLOTS_TEST=full_table` adds a phase with the table held full, which must also keep 595 Mpps and fails at `SLOTS=4`, where the bucket pairs fill before the table (outside CI) |
+| `make bench-slots SLOTS=8` | The bench on an RTL and model copy with another slot count, running `+test=fixed_threshold` (cookie traffic at a fixed threshold, at least 595 Mpps and the table below 2048); `SLOTS_TEST=full_table` adds a phase with the table held full, which must also keep 595 Mpps and fails at `SLOTS=4`, where the bucket pairs fill before the table, and `SLOTS_TEST=walk_under_writes` runs the aging run's walk under bank-0 writes alone (outside CI) |
 | `make bench-slots-churn SLOTS=8` | `+test=delete_churn` on the same copy: RSTs and SYNs that take the freed slots, at full rate with the table at 2,048 entries, which must keep 595 Mpps; CI runs it and `make bench-slots` at `SLOTS=8` |
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
