@@ -526,7 +526,7 @@ The RTL is frozen at the commit that brought the SipHash adders of kit cells (th
 
 Two changes were made after the freeze. In commit 45d44ab the key-store channels register their own partial matches and are joined in the next cycle (section Floorplan), because the join across the row was the worst path after placement (-90.5 ps, run r13) and after routing (-746.7 ps, run r16); it added 48 flip-flops. In the next RTL change the matching entry's pointer, backend and insert time are kept per candidate slot and picked by the joined mask, because their enable from channel 3's partial match was placed as far as 140 um from the channel (-80.6 to -125.4 ps after placement, run r22); it adds 432 flip-flops. Port behaviour is unchanged by either. The global placement of the RTL with both changes measured 53.1% utilization on the derived outline (cells 12,765 um2, run r23), within the floorplan check's 53 +- 3%, so the outline stands, and its detailed placement measured WNS -8.3 ps at SS.
 
-Four further changes were made to the update pipeline: the scrubber's share of the key-store port and its offer stage, the decision hold only for a lookup that can insert (section Pipeline), and the hand-over of a reclaimed pointer to the free list at the reclaim's decision (update-pipeline page, How the RTL implements the rules). Port behaviour is unchanged, except that ``lookup_ready`` also falls for the scrubber's share (interface page, Lookup rate). Synthesis of release run r47, whose RTL has all but the hand-over, gave 83,141 cells and 43,463 um2, against 81,549 cells and 43,285 um2 for commit 3835287 (run r45). The hand-over adds no flip-flop. ``table_update`` and ``free_list`` synthesized alone and timed at SS without wires, with their inputs at time zero, give 740.9 ps into the decision hold (763.8 ps without the hand-over) and 615.5 ps into the free list's queue count (495.6 ps).
+Six further changes were made to the update pipeline: the scrubber's share of the key-store port and its offer stage, the decision hold only for a lookup that can insert (section Pipeline), the hand-over of a reclaimed pointer to the free list at the reclaim's decision and of a deleted pointer at the delete's decision, a renewal that gives way to a scrubber time read refused for eight cycles, and a delete's clear that lends its bank slot to the scrubber and is written later, with the next insert into the same slot (update-pipeline page, How the RTL implements the rules). Port behaviour is unchanged, except that ``lookup_ready`` also falls for the scrubber's share (interface page, Lookup rate) and that a renewal which gives way is dropped, so that its entry keeps its stored time (interface page, Aging). Synthesis gave 83,141 cells and 43,463 um2 in release run r47 (the first two changes), 83,160 cells and 43,476.7 um2 in trial r50 (all but the lent slot) and 84,776 cells and 43,688.3 um2 in release run r51 (all six), against 81,549 cells and 43,285 um2 for commit 3835287 (run r45). ``table_update`` and ``free_list`` synthesized alone and timed at SS without wires, with their inputs at time zero, gave 740.9 ps into the decision hold (763.8 ps without the reclaim hand-over) and 615.5 ps into the free list's queue count (495.6 ps); these figures were not taken again after the last three changes.
 
 Verification
 ------------
