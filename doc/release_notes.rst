@@ -118,3 +118,33 @@ Further weaknesses, not on the pending list:
   with scan off, and 76 of its 42,424 RTL compare points rest on 20,000
   random cycles rather than a proof.
 - DRC ran on 179 of the die's 891 windows, as sign-off draws them.
+
+Faults of release 1.0 found after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These faults of the release's RTL were found later by tests at the ports
+and by reading its clock-domain crossings. Main mends each of them, with a
+bench run or unit test that fails on the release's RTL; main is not a
+release and has not been signed off (README, Status).
+
+- A core reset that falls between the address and the data of an AXI write
+  lets the write end OKAY and land after the reset, and a read held behind
+  an outstanding write ends OKAY too. The interface requires SLVERR and no
+  register change.
+- Hits that renew their entries at full rate take every cycle of the
+  key-store port, so the scrubber reads nothing while they last and expired
+  entries are not reclaimed within the walk bound.
+- With ``SLOTS`` of 8 the power-virus traffic at a fixed threshold fills
+  the table, because reclaims fall behind inserts, and the lookup rate
+  falls below 595 Mpps. RST and SYN churn at a full table took 298.1 Mpps
+  at four slots (bench run ``delete_churn`` on the RTL before its mend),
+  and expired entries were not reclaimed within a walk while one bank's
+  update slots were taken by writes.
+- Capture-DR under RUNBIST can load done set, pass clear and no fail flag
+  when a TCK edge falls between the arrivals of done and pass.
+
+The core skew of the release, 67.4 ps at SS and 58.8 ps at FF, is the
+spread of the flip-flop clock pins alone. The eleven SRAM clock pins, which
+arrive 24.7 to 46.2 ps before the flip-flop mean in r35, were left out, so
+the spread of the whole core domain in r35 is at least 69.0 ps and was not
+measured; ``make check-skew`` now judges every sink of ``core_clk``.

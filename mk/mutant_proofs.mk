@@ -61,14 +61,30 @@ define sby_run
 	grep 'summary: engine\|summary: Elapsed clock\|failed assertion\|DONE' $(4) | sed 's/^SBY *[0-9:]* //'
 endef
 
-# 1: prove the scrub compare redundant with the waiting write of its bank
-mutant-scrub-compare: $(MUTANT_SOURCES)/done
+# 1: the bench's aging run on the RTL and on the mutant. Since the lent bank
+# slot, the compare is no longer redundant with the waiting write of its bank:
+# its k-induction (module_proof.sby, task scrub_compare) fails in its base case,
+# and the aging run's walk under bank-0 writes reclaims nothing on the mutant.
+MUTANT_BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j 1 \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" -o bench $(BENCH_MODELS) $(BENCH_SOURCES)
+
+mutant-scrub-compare: $(MUTANT_SOURCES)/done $(BENCH_DIR)/obj/bench
 	@mkdir -p $(MUTANT_WORK)/scrub_compare
-	@echo "scrub_compare: miter of table_update and its mutant"
-	@$(call module_miter,scrub_compare,table_update,,,1)
-	@{ $(call sby_run,-d $(MUTANT_WORK)/scrub_compare/proof,tests/mutants/module_proof.sby,scrub_compare,$(MUTANT_WORK)/scrub_compare/proof.log); } | tee $(MUTANT_WORK)/scrub_compare.log
-	@grep -q 'DONE (PASS, rc=0)' $(MUTANT_WORK)/scrub_compare/proof.log && \
-		echo "scrub_compare: settled by proof, k-induction of the table_update miter" > $(MUTANT_WORK)/scrub_compare.result
+	@echo "scrub_compare: the bench's aging run on the RTL and on the mutant"
+	@$(MUTANT_BENCH_BUILD) $(patsubst rtl/table_update.v,$(MUTANT_SOURCES)/scrub_compare/table_update.v,$(BENCH_RTL)) \
+		--Mdir $(MUTANT_WORK)/scrub_compare/mutant > $(MUTANT_WORK)/scrub_compare/build_mutant.log 2>&1 \
+		|| { tail -20 $(MUTANT_WORK)/scrub_compare/build_mutant.log; exit 1; }
+	@$(BENCH_DIR)/obj/bench +test=aging +period_ns=$(BENCH_PERIOD) > $(MUTANT_WORK)/scrub_compare/rtl.log 2>&1; \
+	$(MUTANT_WORK)/scrub_compare/mutant/bench +test=aging +period_ns=$(BENCH_PERIOD) > $(MUTANT_WORK)/scrub_compare/mutant.log 2>&1; \
+	for side in rtl mutant; do \
+		echo "$$side: $$(grep -m 1 '^ERROR' $(MUTANT_WORK)/scrub_compare/$$side.log | cut -c1-160) $$(grep -v '^- ' $(MUTANT_WORK)/scrub_compare/$$side.log | tail -1)"; \
+	done | tee $(MUTANT_WORK)/scrub_compare.log
+	@grep -v '^- ' $(MUTANT_WORK)/scrub_compare/rtl.log | tail -1 | grep -q '^BENCH PASS$$' && \
+		! grep -v '^- ' $(MUTANT_WORK)/scrub_compare/mutant.log | tail -1 | grep -q '^BENCH PASS$$' && \
+		grep -q '^BENCH FAIL' $(MUTANT_WORK)/scrub_compare/mutant.log && \
+		echo "scrub_compare: settled by test, the bench's aging run passes on the RTL and fails on the mutant" \
+		> $(MUTANT_WORK)/scrub_compare.result
 
 # 2: test the flow hash against the hashes of the interface
 MUTANT_HASH_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module flow_hash_tb -j 1 \

@@ -140,11 +140,50 @@ proved equivalent by its own prover. Its survivors are ``upper_share`` (18), ``r
 commit 403b68e settled all four of its mutants in 442 s, and ``make mutant-proofs-bad`` failed on both of its
 mutants, as it must.
 
+On the RTL of commit cb8a63b (run r52)
+--------------------------------------
+
+Run r52 is ``signoff run signoff/glassfish_ft.toml --only lock,design,bench,coverage,mutants --out
+build/signoff-fn -j 4`` on commit cb8a63b, beside release run r51. Its mutants group caught 29 of 30 mutants and
+19 of 20 in control logic in 668 s, with one more proved equivalent by its own prover. Its survivors are
+``upper_share`` (18) and ``relocation_wait`` (108); ``scrub_compare`` and ``advance_even_reset`` are not drawn.
+The patches of ``scrub_compare``, ``relocation_wait`` and ``scrub_stage`` were written again for the new line
+numbers.
+
+``make mutant-proofs`` on that RTL settles three of its four mutants and fails, in 904 s:
+
+.. code-block:: text
+
+   scrub_compare: settled by test, the bench's aging run passes on the RTL and fails on the mutant
+   upper_share: settled by test, flow_hash_tb passes on the RTL and fails on the mutant
+   relocation_wait: settled by proof, k-induction of the table_update miter
+   advance_even_reset: OPEN, see build/mutant_proofs/advance_even_reset.log
+   mutant-proofs: 3 of 4 settled in 904 s
+
+- ``scrub_compare``: the compare is no longer redundant. A delete's clear that lends its bank slot leaves no
+  waiting write while a later push of its bank broadcasts, so the stuck compare withdraws the scrubber's offer.
+  The k-induction of depth 2 failed in its induction step, and at depth 5 its base case fails at step 2. The
+  bench's ``aging`` run kills it: "ERROR cycle 179287 (150601000): RECLAIMS reads 0 one walk (12160 cycles)
+  after 600 entries expired under bank-0 writes, expected 600 to 632". ``make mutant-proofs`` now builds the
+  bench on the mutant and settles it by that run.
+- ``advance_even_reset``: the delete's pointer hand-over writes the free list's queue entry at its tail from
+  the table update's stage data whenever the queue has room, in reset too, so the harness now counts the
+  free list's queue entries, the update queue's bank word and the merged insert's value and history among the
+  stale registers (99 of its 334 registers). With that, the twelve runs that raise the reset again pass, and the flush run
+  fails at step 14: ``u_free_list.queue[0]`` still differs 12 cycles out of reset, because the table clear
+  that follows a reset stops the hand-over before the entry is written again. The entry lies outside the
+  queue's count and is written before it is counted, so the difference is argued to reach no port, but the
+  harness compares every register after the flush and that argument is not checked by a tool. This proof is
+  open; the mutant is not a survivor of run r52.
+
+``make mutant-proofs-bad`` on the same RTL failed on both of its mutants, as it must, in 1 min 11 s.
+
 What is not covered
 -------------------
 
-- Sign-off still lists the four as survivors. It replaces a mutant only after its own proof, and it runs only
-  benches of the top, so the unit testbench of the flow hash does not count there.
+- Sign-off still lists ``upper_share`` and ``relocation_wait`` as survivors (run r52). It replaces a mutant only
+  after its own proof, and it runs only benches of the top, so the unit testbench of the flow hash does not
+  count there.
 - The proofs of the table update miters and of part 2 start from zeros, as sign-off's do. The bounded runs of
   part 3 start from arbitrary register values.
 - Don't-care values of the processes and of out-of-range selects are 0 in both copies of the reset proof.

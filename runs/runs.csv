@@ -58,3 +58,4 @@ r46,r45_sram_clock_pads.rst,cts (trial; a BUFx2 ahead of the clock buffer of eac
 r47,r47_release_run.rst,release run of 6a6f992 (scrubber share and offer stage; narrower decision hold; ten SRAM clock pads); global route without overflow; -21.1 ps after the bounded setup repair; detailed routing ended with 0 markers after 1 h 24 min; extracted before the ECO: setup -46.1 ps at SS on the key-store join; hold -5.3 ps at SS and -4.8 ps at FF; 236 pins over the slew limit at SS; core skew over every sink 72.0 ps at SS and 56.6 ps at FF; ECO reroute stopped in its second pass,6a6f992,83141,10547,,-46.1,,-5.3,0,0
 r48,mutant_proofs.rst,signoff run --only lock design bench coverage mutants on 90aa778 (all pass; bench 17 of 17; coverage 99.855% of lines and 98.643% of branches; mutants 29 of 30 and 18 of 20),90aa778,,,,,,,,
 r50,r50_trial_cts.rst,cts (trial of eba9f91: renewal that gives way and delete hand-over; without the lent bank slot; 83160 cells and 43476.7 um2; eight SRAM clock pads; after the tree's repair -26.2 ps setup at SS and -17.6 ps hold at FF on placement parasitics; 3099 hold buffers at the bound),eba9f91,83160,,,-26.2,,-17.6,,
+r52,mutant_proofs.rst,signoff run --only lock design bench coverage mutants on cb8a63b (all pass; bench 17 of 17; coverage 99.862% of lines and 98.624% of branches; mutants 29 of 30 and 19 of 20; survivors upper_share and relocation_wait; make mutant-proofs 3 of 4 settled and fails on advance_even_reset; make mutant-proofs-bad fails on both as it must),cb8a63b,,,,,,,,

@@ -10,10 +10,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = "tests/mutants/make_mutants.py"
 
 # Each mutant is a list of exact text replacements in one RTL file.
-# upper_share, relocation_wait and advance_even_reset survive sign-off's
-# mutants group; scrub_compare survived it before the scrubber's offer stage
-# and is still proved. scrub_stage and ready_reset change a port and feed the
-# -bad targets.
+# upper_share and relocation_wait survive sign-off's mutants group;
+# scrub_compare and advance_even_reset survived earlier draws of it and are
+# still settled by make mutant-proofs (scrub_compare by the bench's aging
+# run). scrub_stage and ready_reset change a port and feed the -bad targets.
 MUTANTS = {
     "scrub_compare": {
         "file": "rtl/table_update.v",

@@ -20,7 +20,9 @@ STALE = [
     r"u_key_store\.channel\[\d\]\.(part_[01]|key)$",
     r"u_table_update\.f_(?!valid$).*",
     r"u_table_update\.(location|match_early|previous_early|broadcast_here)$",
-    r"u_table_update\.queue_(bucket|slot|value|kind|history|frees|freed)(\[\d\])?$",
+    r"u_table_update\.queue_(bucket|slot|value|kind|history|frees|freed|word)(\[\d\])?$",
+    r"u_table_update\.merged_(value|history)(\[\d\])?$",
+    r"u_free_list\.queue(\[\d\])?$",
     r"u_table_update\.(write_data|release_pointer)_[01]$",
 ]
 
