@@ -8,29 +8,31 @@ The picture is the routed database of release run r40 before its ECO stage (`run
 
 ## Status
 
-This is release 1.0 (`doc/release_notes.rst`). **It is not signed off.** Its release run r35 is `make signoff THREADS=8` in a clean clone of commit c928930, resumed after an interruption with the ECO stage of commit 856d435 (no earlier stage reads that change). Sign-off ended in `SIGNOFF FAIL`, and `signoff run --release` on the same build also ended in `SIGNOFF FAIL` (25 passed; failed: routing, slack, clocks, electrical; `runs/r35_signoff.rst`). Function, equivalence with the RTL, DRC, LVS, static drop, port-register skew, power and every own check pass. Four items stay open in `signoff/pending`: setup misses by 78.2 ps at SS and hold by 10.7 ps at FF; 237 pins exceed the slew limit, 195 of them at the far end of pass-through crossings that the router laid on M3; the clock slew at 29 stage-two clock pins is 66.4 ps against 60 ps at TT; and sign-off finds one routing marker. The ECO stage that should repair the first two did not route: its detailed routing of the touched nets reached 1.4 million markers and 44 GB in its first pass and was stopped, so sign-off read the routed database unrepaired.
+**Glassfish-FT is not signed off.** The last complete sign-off, of release 1.0 (`doc/release_notes.rst`), is release run r35: `make signoff THREADS=8` on commit c928930 with the ECO stage of 856d435, which ended in `SIGNOFF FAIL` with setup, hold, slew, clock slew and one routing marker open (`runs/r35_signoff.rst`).
 
-Since the release, main routes the pass-through crossings globally as clock nets, on M4 to M7 (`runs/r36_crossing_layers.rst`). Release run r38 of that commit reached the fifth pass of its detailed routing and was lost with its machine (`runs/r38_release_run.rst`). Release run r40 started again from an empty build: its global route with every clock net on M6 and M7 did not remove its overflow in 30 extra iterations and was reverted, and it went on from the global route of the platform's clock layers, made in parallel on its own tree database, and its detailed routing ended with no marker. Extracted before the ECO's repair, it has setup -58.1 ps at SS and hold -5.6 ps at FF, and 194 crossing loads over the slew limit, decided by the coupling between neighbouring crossings and not by their layer. Double spacing for the crossing nets was tried and dropped: in the ECO's full reroute it slowed the detailed router's first pass 2.6 times (about eight hours for the routing), so the crossings' slew stays open (commit d4aac75). Its ECO's repair step split five clock leaves, added 497 hold buffers and repaired setup to +10.0 ps in the repairer's view; its full reroute without the rule ended with no router marker, and the ECO stage's own extraction reads setup -117.6 ps at SS and hold -6.9 ps at FF (worse than before the repair, not yet traced), register clock pins at 59.4 ps at SS, none over 60 ps, and 228 pins over the slew limit, 193 of them crossing loads; sign-off on that layout has not run (`runs/r40_release_run.rst`). The ECO stage now splits the strip clock leaves that break the clock slew limit, repairs setup at every endpoint and hold after it, and routes the whole design again from its global routes, since routing only the changed nets ran out of memory (trial r39, `runs/r39_eco_trial.rst`). A review of that change found four faults, now fixed, and two risks that only a routed ECO can settle (`doc/design_review.rst`, ER-1 to ER-6).
+Main has changed the RTL since. It mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset now ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound under bank writes; and the BIST result is captured in TCK only from a steady done. `make check-skew` now judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it (commit messages and the specification's RTL freeze section).
+
+No layout of main's RTL has been signed off. Release run r47 laid out an earlier state of these changes (commit 6a6f992) and routed it with no router marker; extracted before its ECO it has setup -46.1 ps at SS, hold -5.3 ps at SS and -4.8 ps at FF, 236 pins over the slew limit, and a core-clock spread over every sink of 72.0 ps at SS and 56.6 ps at FF; its ECO reroute was stopped, and sign-off did not run on it (`runs/r47_release_run.rst`). Release run r51 lays out main's RTL at commit cb8a63b and is not yet recorded. The routed figures in the table below are therefore of release 1.0's RTL, and the function figures of main.
 
 ## Targets
 
-Every figure below is from release run r35 (commit c928930 with the ECO stage of 856d435), from its sign-off (`runs/signoff.csv`, `runs/r35_signoff.rst`) or its own checks, unless the row names another run.
+Every figure below is from release run r35 (commit c928930 with the ECO stage of 856d435, release 1.0's RTL), from its sign-off (`runs/signoff.csv`, `runs/r35_signoff.rst`) or its own checks, unless the row names another run. Run r52 is sign-off's function groups (`signoff run --only lock,design,bench,coverage,mutants`) on main's RTL at commit cb8a63b.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.2 Mpps | r35 sign-off, bench `test=workload` | met |
-| Result latency without contention | at most 22 cycles | 14 cycles | r35 sign-off, bench `test=latency` | met |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.6 s of simulation | r35 sign-off | met |
+| Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r52, bench `test=workload`, `full_buckets`, `hit_rate` | met |
+| Result latency without contention | at most 22 cycles | 14 cycles | r52, bench `test=latency` | met |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 15.8 s of simulation | r52 | met |
 | Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r35 sign-off | met |
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 42,424 RTL compare points rest on 20,000 random cycles) | r35 sign-off | met |
-| Coverage | 90% of lines and branches | 99.85% of lines, 98.58% of branches | r35 sign-off | met |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 93.3% and 90.0%; the survivors proved or killed by `make mutant-proofs` (`runs/mutant_proofs.rst`) | r35 sign-off | met |
+| Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r52 | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`) | r52 | met |
 | CI | under 20 minutes | 10 min 49 s on a machine that had just started, with no other run beside it (earlier: 17 min 17 s with two flow runs and a routing probe beside it; 23 min 56 s beside a held routing run that kept 40 GB of the 48 GB) | `bash .ci/run` with an empty HOME on a clean clone of 01f2b89 (`runs/ci_clean_clone.rst`) | met |
 | Global route | no overflow | 0 after 12 extra iterations | r35 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -78.2 ps at SS (195 endpoints), +81.3 ps at TT, +124.3 ps at FF; hold +3.3 ps at SS, -5.0 ps at TT, -10.7 ps at FF (5 endpoints) | r35 sign-off, no ECO | open (`signoff/pending` slack) |
 | Slew and capacitance | Liberty limits | 237 pins over slew at SS (worst 959.4 ps), 195 of them at pass-through crossings; no capacitance miss | r35 sign-off, no ECO | open (`signoff/pending` electrical) |
 | Port-register skew | 42 ps from the mean | 31.9 ps at SS | r35 sign-off | met |
-| Core-domain skew | at most 80 ps | 67.4 ps at SS, 58.8 ps at FF | r35, `make check-skew` | met |
+| Core-domain skew | at most 80 ps over every sink | 72.0 ps at SS, 56.6 ps at FF, flip-flops and SRAM clock pins (r35: 67.4 ps at SS over the flip-flops alone; its SRAM pins were not counted) | r47 routed and extracted, `make check-skew` | met on r47; not measured on main's RTL |
 | Clock slew | 60 ps at TT | 66.4 ps, 29 of 13,212 clock pins over | r35 sign-off | open (`signoff/pending` clocks) |
 | Routing | no marker, open or short | 1 marker (M3 corner spacing); no open or short | r35 sign-off | open (`signoff/pending` routing) |
 | DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r35 sign-off | met |
@@ -56,7 +58,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
-| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. Checksums of its inputs and result (`7_1_eco_repaired.input`, `7_eco.done`) let a stopped ECO resume at its routing and keep a finished one from running again on its own result. The ECO has not yet been run to its end on this design |
+| `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. Checksums of its inputs and result (`7_1_eco_repaired.input`, `7_eco.done`) let a stopped ECO resume at its routing and keep a finished one from running again on its own result. The ECO ran to its end once, in release run r40, whose own extraction after it read setup -117.6 ps at SS, worse than before its repair and not traced (`runs/r40_release_run.rst`); r47's was stopped in its reroute |
 | `make adder-proof` | SAT proof that the SipHash adder of kit cells equals `a + b`; `make adder-proof-bad` must fail |
 | `make own-checks`, `make four-state` | The project's own checks (SLVT share, skew, clock-tree IR, scan shift, gate-level BIST, four-state reset), each with a `-bad` target that must fail |
 | `make signoff` | The whole flow to GDS, the ECO stage, the complete sign-off run with `--record`, and every own check with its bad case (hours) |
