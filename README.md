@@ -4,42 +4,42 @@ Glassfish-FT is the connection table with SYN-cookie fallback of one port slice 
 
 ![Routed layout](runs/glassfish_ft_final.png)
 
-The picture is the routed database of release run r40 before its ECO stage (`runs/r40_release_run.rst`), drawn by `make layout-image-final`. The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks stand at the west edge with the free-bitmap register file above them under the first bump column, and the pass-through stages sit in strips along the north and south pins over the row's width.
+The picture is the routed database of release run r51 (`runs/r51_release_run.rst`), drawn by `make layout-image-final`. The key-store slices stand in a row in four facing pairs above a narrow south band, the bucket banks stand at the west edge with the free-bitmap register file above them under the first bump column, and the pass-through stages sit in strips along the north and south pins over the row's width.
 
 ## Status
 
-**Glassfish-FT is not signed off.** The last complete sign-off, of release 1.0 (`doc/release_notes.rst`), is release run r35: `make signoff THREADS=8` on commit c928930 with the ECO stage of 856d435, which ended in `SIGNOFF FAIL` with setup, hold, slew, clock slew and one routing marker open (`runs/r35_signoff.rst`).
+**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them gives the result in the table below. Four items stay open in `signoff/pending`: setup misses by 58.2 ps at SS on the key-store join, hold by 4.7 ps at TT and 10.3 ps at FF on one scan path; 243 pins exceed the slew limit at SS; and the clock slew at 18 stage-two clock pins is 66.0 ps against 60 ps at TT. Every other sign-off check passes on r51.
 
-Main has changed the RTL since. It mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset now ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound under bank writes; and the BIST result is captured in TCK only from a steady done. `make check-skew` now judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it (commit messages and the specification's RTL freeze section).
+The run was stopped at the start of its ECO stage so that sign-off could run within the working day; the ECO (`make eco`, which repairs hold, slew, setup and the long clock leaves on extracted parasitics and routes the whole design again) has not run on r51. `make signoff` in r51's build would take it up from there.
 
-No layout of main's RTL has been signed off. Release run r47 laid out an earlier state of these changes (commit 6a6f992) and routed it with no router marker; extracted before its ECO it has setup -46.1 ps at SS, hold -5.3 ps at SS and -4.8 ps at FF, 236 pins over the slew limit, and a core-clock spread over every sink of 72.0 ps at SS and 56.6 ps at FF; its ECO reroute was stopped, and sign-off did not run on it (`runs/r47_release_run.rst`). Release run r51 lays out main's RTL at commit cb8a63b and is not yet recorded. The routed figures in the table below are therefore of release 1.0's RTL, and the function figures of main.
+Main's RTL mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound under one bank's writes; and the BIST result is captured in TCK only from a steady done. `make check-skew` judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it. The last complete sign-off of release 1.0, release run r35, is in `runs/r35_signoff.rst`.
 
 ## Targets
 
-Every figure below is from release run r35 (commit c928930 with the ECO stage of 856d435, release 1.0's RTL), from its sign-off (`runs/signoff.csv`, `runs/r35_signoff.rst`) or its own checks, unless the row names another run. Run r52 is sign-off's function groups (`signoff run --only lock,design,bench,coverage,mutants`) on main's RTL at commit cb8a63b.
+Every figure below is from release run r51 (commit cb8a63b, routed, before its ECO stage), from its sign-off (`runs/signoff.csv`, `runs/r51_release_run.rst`) or its own checks, unless the row names another run. Run r52 is sign-off's function groups (`signoff run --only lock,design,bench,coverage,mutants`) on the same RTL on main, where the lock is compared.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r52, bench `test=workload`, `full_buckets`, `hit_rate` | met |
-| Result latency without contention | at most 22 cycles | 14 cycles | r52, bench `test=latency` | met |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 15.8 s of simulation | r52 | met |
-| Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r35 sign-off | met |
-| Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 42,424 RTL compare points rest on 20,000 random cycles) | r35 sign-off | met |
-| Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r52 | met |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`) | r52 | met |
-| CI | under 20 minutes | 10 min 49 s on a machine that had just started, with no other run beside it (earlier: 17 min 17 s with two flow runs and a routing probe beside it; 23 min 56 s beside a held routing run that kept 40 GB of the 48 GB) | `bash .ci/run` with an empty HOME on a clean clone of 01f2b89 (`runs/ci_clean_clone.rst`) | met |
-| Global route | no overflow | 0 after 12 extra iterations | r35 | met |
-| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -78.2 ps at SS (195 endpoints), +81.3 ps at TT, +124.3 ps at FF; hold +3.3 ps at SS, -5.0 ps at TT, -10.7 ps at FF (5 endpoints) | r35 sign-off, no ECO | open (`signoff/pending` slack) |
-| Slew and capacitance | Liberty limits | 237 pins over slew at SS (worst 959.4 ps), 195 of them at pass-through crossings; no capacitance miss | r35 sign-off, no ECO | open (`signoff/pending` electrical) |
-| Port-register skew | 42 ps from the mean | 31.9 ps at SS | r35 sign-off | met |
-| Core-domain skew | at most 80 ps over every sink | 72.0 ps at SS, 56.6 ps at FF, flip-flops and SRAM clock pins (r35: 67.4 ps at SS over the flip-flops alone; its SRAM pins were not counted) | r47 routed and extracted, `make check-skew` | met on r47; not measured on main's RTL |
-| Clock slew | 60 ps at TT | 66.4 ps, 29 of 13,212 clock pins over | r35 sign-off | open (`signoff/pending` clocks) |
-| Routing | no marker, open or short | 1 marker (M3 corner spacing); no open or short | r35 sign-off | open (`signoff/pending` routing) |
-| DRC, LVS | clean | pass (DRC on sign-off's 179 of 891 windows) | r35 sign-off | met |
-| Cells | about 50,000; sign-off plans 100,000 and allows 1.5 times that at synthesis | 81,538 at synthesis (75,301 without buffers and ties); 100,352 placed, with the tree, hold and repair buffers | r35 sign-off | met |
-| Die area | at most 87,364 um2 | 87,363 um2 | r35 sign-off | met |
-| Power of the workload | reported | 184.7 mW at FF (macros 69.3 mW, clock 26.1 mW, leakage 1.6 mW) | r35 sign-off | reported |
-| Static IR drop | 2.5% at the virus power | 1.65% on VDD (12.7 mV), 1.55% on VSS | r35 sign-off | met |
+| Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r51 sign-off, bench `test=workload`, `full_buckets`, `hit_rate` | met |
+| Result latency without contention | at most 22 cycles | 14 cycles | r51 sign-off, bench `test=latency` | met |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.9 s of simulation | r51 sign-off | met |
+| Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r51 sign-off | met |
+| Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 43,767 RTL compare points rest on 20,000 random cycles) | r51 sign-off | met |
+| Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`) | r51 sign-off, r52 | met |
+| CI | under 20 minutes | 597 s beside release run r51's global routing (earlier: 10 min 49 s on a machine that had just started, with no other run beside it, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME on a clean clone of cbd3440 | met |
+| Global route | no overflow | 0 after extra iterations | r51 | met |
+| Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
+| Slew and capacitance | Liberty limits | 243 pins over slew at SS (worst 686.2 ps); no capacitance miss | r51 sign-off, no ECO | open (`signoff/pending` electrical) |
+| Port-register skew | 42 ps from the mean | 21.9 ps at FF, 19.9 ps at SS | r51 sign-off | met |
+| Core-domain skew | at most 80 ps over every sink | 64.7 ps at SS, 49.2 ps at FF, over 13,366 flip-flops and 11 SRAM clock pins (flip-flops alone 53.5 ps at SS) | r51, `scripts/check_skew.tcl` on the routed layout with its extraction | met |
+| Clock slew | 60 ps at TT | 66.0 ps, 18 of 13,617 clock pins over | r51 sign-off, no ECO | open (`signoff/pending` clocks) |
+| Routing | no marker, open or short | none | r51 sign-off | met |
+| DRC, LVS | clean | pass | r51 sign-off | met |
+| Cells | about 50,000; sign-off plans 100,000 and allows 1.5 times that at synthesis | 84,765 at synthesis (78,231 without buffers and ties); 102,926 placed, with the tree, hold and repair buffers | r51 sign-off | met |
+| Die area | at most 87,364 um2 | 87,363 um2 | r51 sign-off | met |
+| Power of the workload | reported | 186.9 mW at FF (macros 69.2 mW, clock 26.8 mW, leakage 1.6 mW) | r51 sign-off | reported |
+| Static IR drop | 2.5% at the virus power | 1.819% on VDD (14.0 mV), 1.514% on VSS | r51 sign-off | met |
 | Clock-tree cell IR drop | 1.67% at the virus power | 1.613% on VDD, 1.554% on VSS | r35, `make check-clock-ir` | met |
 | SLVT share | at most 35% of instances | 30.83% | r35, `make check-slvt` | met |
 | Four-state reset, scan shift, memory BIST on the final netlist | pass | pass: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 | r35 own checks | met |
