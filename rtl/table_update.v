@@ -527,7 +527,9 @@ module table_update #(
     assign free_pop = decide & do_insert;
 
     // Hand a freed pointer to the free list at its decision, a delete's in an
-    // odd cycle and a reclaim's in an even one
+    // odd cycle and a reclaim's in an even one (reclaim_go is assigned with
+    // the background pushes below)
+    wire reclaim_go;
     // The insert that pops it can write its key two cycles after its own
     // decision. A freeing clear is made in the first even slot after its
     // push, or one pair later when it lends its slot, which is at the latest
@@ -676,7 +678,6 @@ module table_update #(
     wire relocation_go;
     wire relocation_move;
     wire reclaim_blocked;
-    wire reclaim_go;
     wire reclaim_wanted;
     wire scrub_read;
     wire scrub_read_wanted;
