@@ -8,7 +8,7 @@ The picture is the routed database of release run r51 (`runs/r51_release_run.rst
 
 ## Status
 
-**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them gives the result in the table below. Four items stay open in `signoff/pending`: setup misses by 58.2 ps at SS on the key-store join, hold by 4.7 ps at TT and 10.3 ps at FF on one scan path; 243 pins exceed the slew limit at SS; and the clock slew at 18 stage-two clock pins is 66.0 ps against 60 ps at TT. Every other sign-off check passes on r51.
+**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them (run r53) passes routing and leaves slack, clocks and electrical open, each under its row. Four items stay open in `signoff/pending`: setup misses by 58.2 ps at SS on the key-store join, hold by 4.7 ps at TT and 10.3 ps at FF on one scan path; 243 pins exceed the slew limit at SS; and the clock slew at 18 stage-two clock pins is 66.0 ps against 60 ps at TT. Every other sign-off check passes on r51. Of the own checks (`make signoff-own` in r51's build), the clock-tree cell drop misses its limit at one leaf buffer (1.768% against 1.67% on VDD), and the four-state reset check could not build r51's RTL; both are in the table below.
 
 The run was stopped at the start of its ECO stage so that sign-off could run within the working day; the ECO (`make eco`, which repairs hold, slew, setup and the long clock leaves on extracted parasitics and routes the whole design again) has not run on r51. `make signoff` in r51's build would take it up from there.
 
@@ -40,9 +40,9 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Die area | at most 87,364 um2 | 87,363 um2 | r51 sign-off | met |
 | Power of the workload | reported | 186.9 mW at FF (macros 69.2 mW, clock 26.8 mW, leakage 1.6 mW) | r51 sign-off | reported |
 | Static IR drop | 2.5% at the virus power | 1.819% on VDD (14.0 mV), 1.514% on VSS | r51 sign-off | met |
-| Clock-tree cell IR drop | 1.67% at the virus power | 1.613% on VDD, 1.554% on VSS | r35, `make check-clock-ir` | met |
-| SLVT share | at most 35% of instances | 30.83% | r35, `make check-slvt` | met |
-| Four-state reset, scan shift, memory BIST on the final netlist | pass | pass: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 | r35 own checks | met |
+| Clock-tree cell IR drop | 1.67% at the virus power | 1.768% on VDD at `clkbuf_leaf_57_lookup_clk` (1 of 1,503 clock-tree cells over), 1.505% on VSS | r51, `make check-clock-ir` in `make signoff-own` | not met |
+| SLVT share | at most 35% of instances | 30.31% | r51, `make check-slvt` | met |
+| Four-state reset, scan shift, memory BIST on the final netlist | pass | scan shift: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 (r51 own checks). Four-state reset: could not build on r51's RTL (a wire used before its declaration, which Icarus refuses); passes on main after commit 051c35e, whose RTL is proved equal to r51's | r51 own checks; main | met on main |
 
 ## Using the repository
 
