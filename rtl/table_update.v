@@ -416,6 +416,7 @@ module table_update #(
     wire [2*SLOTS-1:0] location;
     wire [10:0]        hit_pointer;
     wire [5:0]         hit_backend;
+    wire               reclaim_go;
     wire               renew;
     wire               below_full;
     wire               below_threshold;
@@ -527,9 +528,7 @@ module table_update #(
     assign free_pop = decide & do_insert;
 
     // Hand a freed pointer to the free list at its decision, a delete's in an
-    // odd cycle and a reclaim's in an even one (reclaim_go is assigned with
-    // the background pushes below)
-    wire reclaim_go;
+    // odd cycle and a reclaim's in an even one
     // The insert that pops it can write its key two cycles after its own
     // decision. A freeing clear is made in the first even slot after its
     // push, or one pair later when it lends its slot, which is at the latest

@@ -8,7 +8,7 @@ The picture is the routed database of release run r51 (`runs/r51_release_run.rst
 
 ## Status
 
-**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them (run r53) passes routing and leaves slack, clocks and electrical open, each under its row. Four items stay open in `signoff/pending`: setup misses by 58.2 ps at SS on the key-store join, hold by 4.7 ps at TT and 10.3 ps at FF on one scan path; 243 pins exceed the slew limit at SS; and the clock slew at 18 stage-two clock pins is 66.0 ps against 60 ps at TT. Every other sign-off check passes on r51. Of the own checks (`make signoff-own` in r51's build), the clock-tree cell drop misses its limit at one leaf buffer (1.768% against 1.67% on VDD), and the four-state reset check could not build r51's RTL; both are in the table below.
+**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them (run r53) passes routing and leaves slack, clocks and electrical open, each under its row. Setup, hold, slew and clock slew stay open in `signoff/pending`, with their figures in the table below. Every other sign-off check passes on r51. Of the own checks (`make signoff-own` in r51's build), the clock-tree cell drop misses its limit at one leaf buffer and the four-state reset check could not build r51's RTL (table below); the drop miss, the bench miss at four slots with a full table and the open mutant proof are rows of `signoff/pending` too.
 
 The run was stopped at the start of its ECO stage so that sign-off could run within the working day; the ECO (`make eco`, which repairs hold, slew, setup and the long clock leaves on extracted parasitics and routes the whole design again) has not run on r51. `make signoff` in r51's build would take it up from there.
 
@@ -26,7 +26,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r51 sign-off | met |
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 43,767 RTL compare points rest on 20,000 random cycles) | r51 sign-off | met |
 | Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off | met |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`) | r51 sign-off, r52 | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`; `signoff/pending` mutant-proofs-advance-even-reset) | r51 sign-off, r52 | met; one own proof open |
 | CI | under 20 minutes | 597 s beside release run r51's global routing (earlier: 10 min 49 s on a machine that had just started, with no other run beside it, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME on a clean clone of cbd3440 | met |
 | Global route | no overflow | 0 after extra iterations | r51 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
@@ -40,7 +40,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Die area | at most 87,364 um2 | 87,363 um2 | r51 sign-off | met |
 | Power of the workload | reported | 186.9 mW at FF (macros 69.2 mW, clock 26.8 mW, leakage 1.6 mW) | r51 sign-off | reported |
 | Static IR drop | 2.5% at the virus power | 1.819% on VDD (14.0 mV), 1.514% on VSS | r51 sign-off | met |
-| Clock-tree cell IR drop | 1.67% at the virus power | 1.768% on VDD at `clkbuf_leaf_57_lookup_clk` (1 of 1,503 clock-tree cells over), 1.505% on VSS | r51, `make check-clock-ir` in `make signoff-own` | not met |
+| Clock-tree cell IR drop | 1.67% at the virus power | 1.768% on VDD at `clkbuf_leaf_57_lookup_clk` (1 of 1,503 clock-tree cells over), 1.505% on VSS | r51, `make check-clock-ir` in `make signoff-own` | open (`signoff/pending` check-clock-ir) |
 | SLVT share | at most 35% of instances | 30.31% | r51, `make check-slvt` | met |
 | Four-state reset, scan shift, memory BIST on the final netlist | pass | scan shift: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 (r51 own checks). Four-state reset: could not build on r51's RTL (a wire used before its declaration, which Icarus refuses); passes on main after commit 051c35e, whose RTL is proved equal to r51's | r51 own checks; main | met on main |
 
