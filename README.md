@@ -8,7 +8,7 @@ The picture is the routed database of release run r51 (`runs/r51_release_run.rst
 
 ## Status
 
-**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them (run r53) passes routing and leaves slack, clocks and electrical open, each under its row. Setup, hold, slew and clock slew stay open in `signoff/pending`, with their figures in the table below. Every other sign-off check passes on r51. Of the own checks (`make signoff-own` in r51's build), the clock-tree cell drop misses its limit at one leaf buffer and the four-state reset check could not build r51's RTL (table below); the drop miss, the bench miss at four slots with a full table and the open mutant proof are rows of `signoff/pending` too.
+**Glassfish-FT is not signed off.** Release run r51 laid out main's RTL (commit cb8a63b; main has since moved one wire declaration in `table_update`, which Yosys proves changes no logic) from an empty build and routed it with no router marker, and sign-off ran on that routed layout before its ECO stage: `SIGNOFF FAIL`, with the routing check failed only because its pending row of release 1.0 no longer had anything under it, and slack, clocks and electrical open (`runs/r51_release_run.rst`). The pending rows were then written for r51's figures and the routing row removed; `signoff run --only routing,slack,clocks,electrical` with them (run r53) passes routing and leaves slack, clocks and electrical open, each under its row. Setup, hold, slew and clock slew stay open in `signoff/pending`, with their figures in the table below. Every other sign-off check passes on r51. Of the own checks (`make signoff-own` in r51's build), the clock-tree cell drop misses its limit at one leaf buffer and the four-state reset check could not build r51's RTL (table below); the drop miss, the bench miss at four slots with a full table and the open mutant proof are rows of `signoff/pending` too.
 
 The run was stopped at the start of its ECO stage so that sign-off could run within the working day; the ECO (`make eco`, which repairs hold, slew, setup and the long clock leaves on extracted parasitics and routes the whole design again) has not run on r51. `make signoff` in r51's build would take it up from there.
 
@@ -27,7 +27,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 43,767 RTL compare points rest on 20,000 random cycles) | r51 sign-off | met |
 | Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off | met |
 | Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`; `signoff/pending` mutant-proofs-advance-even-reset) | r51 sign-off, r52 | met; one own proof open |
-| CI | under 20 minutes | 597 s beside release run r51's global routing (earlier: 10 min 49 s on a machine that had just started, with no other run beside it, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME on a clean clone of cbd3440 | met |
+| CI | under 20 minutes | 574 s with no flow run beside it (earlier: 10 min 49 s on a machine that had just started, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME on a clean clone of 3075779 | met |
 | Global route | no overflow | 0 after extra iterations | r51 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
 | Slew and capacitance | Liberty limits | 243 pins over slew at SS (worst 686.2 ps); no capacitance miss | r51 sign-off, no ECO | open (`signoff/pending` electrical) |
