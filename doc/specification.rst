@@ -125,7 +125,7 @@ A result leaves 13 cycles after its request when nothing contends. The latency r
 
 The key-store port serves lookup reads first, then insert and renew writes, then scrubber reads. In the power-virus workload the spoofed SYNs and the new ACKs miss in the buckets and need no key-store read, so the port carries one insert write every four cycles and the scrubber uses the rest. Hits that renew their entries at full rate take every cycle of the port, with their reads in one phase and their writes in the other. A scrubber read that has waited eight cycles therefore takes the cycle of the next renewal that follows four writing decisions two cycles apart, and that renewal is not written (interface page, Aging). The lookups keep their rate, and the entry keeps its stored time. When no such renewal comes, because lookups with further candidates or inserts fill the port, a read that has waited ten cycles holds the pipeline for a pair of cycles and takes both cycles of the pair.
 
-Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. A lookup that deletes or inserts in every pair takes every slot of its bank. A delete's clear therefore lends its slot to the walk's read or a reclaim when the next decision can write that bank only at the clear's slot, and an insert into that slot then merges with the clear into one bank write, so an RST and a SYN of one flow in turn leave the walk every second slot of the bank. Lookups that write one bank at other buckets or slots in every pair leave the walk no slot there (interface page, Aging). The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A delete or reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after it takes that pointer without a hold. An insert waits for a pointer only when the queue had no place for a freed pointer, which then returns after the clear's bucket write, or when inserts come faster than one every four cycles and the free list's refill from its bitmap falls behind.
+Each bank has its own update slot in every odd cycle, which gives four bank slots in four cycles against about three used by one insert, one reclaim and the scrubber's walk. Inserts and reclaims fall mostly on bank 0, so the scrubber keeps a bucket with expired entries in an offer stage for its reclaims while its walk reads the next buckets and their insert times, and a walk read on the reclaim's bank goes first. A lookup that deletes or inserts in every pair takes every slot of its bank. A delete's clear therefore lends its slot to the walk's read or a reclaim when the next decision can write that bank only at the clear's slot, and an insert into that slot then merges with the clear into one bank write, so an RST and a SYN of one flow in turn leave the walk every second slot of the bank. Lookups that write one bank at other buckets or slots in every pair leave the walk no slot there (interface page, Aging), and no arbitration can give it one without taking lookup cycles. Each bank is one single-port SRAM whose pair of cycles holds the lookup's read and one update, and each of these writes is a whole word of another bucket, so holding one back only moves its slot. A reclaim in a bucket that no lookup reads needs a read and a write of its own, and the walk stops at that bank until the traffic changes. The decision holds the pipeline for a missing free pointer only for a lookup that can insert, so a SYN that gets a cookie or an ACK that is rejected never waits. A delete or reclaim puts its pointer into the free list's queue at its decision, so with the table at 2,048 entries the insert after it takes that pointer without a hold. An insert waits for a pointer only when the queue had no place for a freed pointer, which then returns after the clear's bucket write, or when inserts come faster than one every four cycles and the free list's refill from its bitmap falls behind.
 
 Memories
 --------

@@ -513,19 +513,23 @@
   endtask
 
   // The same bound holds while every lookup writes bank 0. An RST and a SYN
-  // of one flow write one bucket in turn. With spread set, the SYN brings a
-  // new flow into another bucket, and the run only reports what it finds.
+  // of one flow write one bucket in turn. With spread set, 32 flows A and 32
+  // flows B sit in 64 other buckets of bank 0, and each round deletes one
+  // set and inserts the other, so that every lookup writes bank 0 at a
+  // bucket other than the one before.
   localparam int WRITTEN_STALE = 600;
   localparam int WRITTEN_HOT = 32;
   localparam int WRITTEN_ROUNDS = 3400;
+  localparam int SPREAD_FIRST = 88;
 
   task automatic walk_under_writes(input bit spread);
     logic [295:0] hot [$];
     logic [295:0] victim;
-    logic [295:0] arrivals [$];
+    logic [295:0] side_a [$];
+    logic [295:0] side_b [$];
     int           fill [BUCKETS];
-    hash_t        hash;
-    int           flows, bucket, victim_bucket, window, reached, expected_takes;
+    int           chosen [$];
+    int           flows, bucket, window, reached, expected_takes, side;
     longint       changed, deadline, walk, poll;
     string        traffic;
     traffic = spread ? "spread_writes" : "bank_writes";
@@ -536,54 +540,66 @@
     flows = WRITTEN_STALE + WRITTEN_HOT;
     for (int b = 0; b < BUCKETS; b++) fill[b] = 0;
 
-    // Fill the low slots of every bank-0 bucket, then add the flows that
-    // the traffic will write, each in a bucket with room. Each flow draws a
-    // fingerprint hash of its own, because flows of one bucket that share it
-    // often share the whole fingerprint, and a second candidate holds the
-    // lookups for a pair of cycles.
+    // Fill the low slots of every bank-0 bucket, three deep below bucket 88
+    // and two deep above. Each flow draws a fingerprint hash of its own,
+    // because flows of one bucket that share it often share the whole
+    // fingerprint, and a second candidate holds the lookups for a pair of
+    // cycles.
     for (int k = 0; k < WRITTEN_STALE; k++) begin
       pair_index[k] = 8'(k % BUCKETS);
       pair_mix[k] = 8'(random32());
       fill[k % BUCKETS]++;
     end
-    for (int k = WRITTEN_STALE; k < flows; k++) begin
-      do bucket = random_below(BUCKETS); while (fill[bucket] >= SLOTS);
-      pair_index[k] = 8'(bucket);
-      pair_mix[k] = 8'(random32());
-      fill[bucket]++;
+
+    // Add the flows that the traffic writes: in buckets with room, or for
+    // the spread form A and then B, each in a bucket of its own above 87
+    if (spread) begin
+      while (chosen.size() < 2 * WRITTEN_HOT) begin
+        bucket = SPREAD_FIRST + random_below(BUCKETS - SPREAD_FIRST);
+        if (fill[bucket] < SLOTS - 1) begin
+          chosen.push_back(bucket);
+          fill[bucket] = SLOTS;
+        end
+      end
+      for (int k = 0; k < 2 * WRITTEN_HOT; k++) begin
+        pair_index[WRITTEN_STALE + k] = 8'(chosen[k]);
+        pair_mix[WRITTEN_STALE + k] = 8'(random32());
+      end
+      make_pairs(WRITTEN_STALE + 2 * WRITTEN_HOT);
+      for (int k = 0; k < WRITTEN_HOT; k++) begin
+        side_a.push_back(pair_out[WRITTEN_STALE + k]);
+        side_b.push_back(pair_out[WRITTEN_STALE + WRITTEN_HOT + k]);
+      end
+    end else begin
+      for (int k = WRITTEN_STALE; k < flows; k++) begin
+        do bucket = random_below(BUCKETS); while (fill[bucket] >= SLOTS);
+        pair_index[k] = 8'(bucket);
+        pair_mix[k] = 8'(random32());
+        fill[bucket]++;
+      end
+      make_pairs(flows);
     end
-    make_pairs(flows);
     for (int k = 0; k < flows; k++) void'(send(SEND_SYN, pair_out[k], 0, ACTION_INSERT));
     for (int k = WRITTEN_STALE; k < flows; k++) hot.push_back(pair_out[k]);
     drain();
     expect_register(REG_OCCUPANCY, flows);
 
-    // Pick each new flow's bucket ahead, away from the bucket of the RST
-    // beside it
-    if (spread) begin
-      for (int k = 0; k < WRITTEN_ROUNDS; k++) begin
-        hash = flow_hash(hot[k % WRITTEN_HOT]);
-        victim_bucket = (k < WRITTEN_HOT) ? hash.index : pair_index[k - WRITTEN_HOT];
-        fill[victim_bucket]--;
-        do bucket = random_below(BUCKETS); while (bucket == victim_bucket || fill[bucket] >= SLOTS);
-        pair_index[k] = 8'(bucket);
-        pair_mix[k] = 8'(random32());
-        fill[bucket]++;
-      end
-      make_pairs(WRITTEN_ROUNDS);
-      for (int k = 0; k < WRITTEN_ROUNDS; k++) arrivals.push_back(pair_out[k]);
-    end
-
     // Every entry expires at the age step except those written again after it
     axi_write(REG_AGE_LIMIT, 1);
     wait_cycles(20);
     for (int k = 0; k < WRITTEN_ROUNDS; k++) begin
-      victim = hot.pop_front();
-      void'(send(SEND_RST, victim));
       if (spread) begin
-        hot.push_back(arrivals[k]);
-        void'(send(SEND_SYN, arrivals[k]));
+        side = k % WRITTEN_HOT;
+        if ((k / WRITTEN_HOT) % 2 == 0) begin
+          void'(send(SEND_RST, side_a[side]));
+          void'(send(SEND_SYN, side_b[side]));
+        end else begin
+          void'(send(SEND_RST, side_b[side]));
+          void'(send(SEND_SYN, side_a[side]));
+        end
       end else begin
+        victim = hot.pop_front();
+        void'(send(SEND_RST, victim));
         hot.push_back(victim);
         void'(send(SEND_SYN, victim));
       end
@@ -617,9 +633,9 @@
     if (measure_taken < expected_takes)
       fail($sformatf("%0d lookups taken in the %0d cycles after the age step, one every two cycles is %0d", measure_taken,
                      window, expected_takes));
-    if (!spread && (axi_data < WRITTEN_STALE || axi_data > flows))
-      fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired under bank-0 writes, expected %0d to %0d",
-                     axi_data, walk, WRITTEN_STALE, WRITTEN_STALE, flows));
+    if (axi_data < WRITTEN_STALE || axi_data > flows)
+      fail($sformatf("RECLAIMS reads %0d one walk (%0d cycles) after %0d entries expired under bank-0 writes (%s), expected %0d to %0d",
+                     axi_data, walk, WRITTEN_STALE, traffic, WRITTEN_STALE, flows));
     drain(4 * WRITTEN_ROUNDS + 1000);
     measure_from = -1;
     measure_to = -1;
