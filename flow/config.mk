@@ -125,6 +125,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export GRT_REPAIR_PASSES = 300
 export GRT_HOLD_BUFFER_PERCENT = 1
 export GRT_HOLD_MARGIN = 20
+# Slew is repaired to 20% under the Liberty limit at global route: release
+# run r51 routed with a repair to the limit itself and sign-off read 243 pins
+# over it at SS
+export GRT_SLEW_MARGIN = 20
 # Detailed routing runs to the router's own end. It was bounded to two passes
 # before, which left 4,760 router markers, 205 DRC markers and 272 shorts in
 # release run r16; a route that does not converge is stopped and its cause

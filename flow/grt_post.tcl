@@ -32,7 +32,17 @@ proc reroute_changed {} {
 }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
+
+# Repair slew to GRT_SLEW_MARGIN percent under the limit, since detailed
+# routing adds the coupling that global-route parasitics leave out. The
+# crossings are left alone: they have their strong driver and no room for a
+# repeater over the key store.
+set crossing_nets [get_nets pass_cross_net_*]
+set_dont_touch $crossing_nets
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 repair_design_helper
+unset ::env(SLEW_MARGIN)
+unset_dont_touch $crossing_nets
 reroute_changed
 report_worst_slack -max -digits 1
 repair_timing_helper -setup -skip_last_gasp -repair_tns 20 -max_passes $::env(GRT_REPAIR_PASSES)
