@@ -61,3 +61,4 @@ r50,r50_trial_cts.rst,cts (trial of eba9f91: renewal that gives way and delete h
 r52,mutant_proofs.rst,signoff run --only lock design bench coverage mutants on cb8a63b (all pass; bench 17 of 17; coverage 99.862% of lines and 98.624% of branches; mutants 29 of 30 and 19 of 20; survivors upper_share and relocation_wait; make mutant-proofs 3 of 4 settled and fails on advance_even_reset; make mutant-proofs-bad fails on both as it must),cb8a63b,,,,,,,,
 r51,r51_release_run.rst,"release run of cb8a63b (every RTL mend on main); global route without overflow; -21.6 ps after the bounded setup repair; detailed routing 0 markers after 1 h 38 min; stopped at the start of its ECO; sign-off on the routed layout: SIGNOFF FAIL (routing failed only on its stale pending row; slack, clocks and electrical open); setup -58.2 ps at SS; hold -4.7 ps at TT and -10.3 ps at FF; 243 slew pins; clock slew 66.0 ps at TT; core skew over every sink 64.7 ps at SS and 49.2 ps at FF",cb8a63b,84765,14220.3,55.1,-58.2,-2172,-10.3,0,0
 r53,r51_release_run.rst,"signoff run --only routing slack clocks electrical on r51's build with the pending rows rewritten for r51 (routing passes; slack, clocks and electrical open under their rows); then make signoff-own in r51's build: SLVT 30.31%, skew 64.7/49.2 ps, scan shift and gate-level BIST pass, clock-tree cell drop 1.768% on VDD against 1.67% (fail), four-state could not build (Icarus: reclaim_go used before its declaration); the -bad cases fail as they must",cb8a63b,,,,-58.2,,-10.3,,
+r55,r55_walk_spread_writes.rst,"make bench-slots SLOTS_TEST=walk_under_spread_writes and walk_under_writes at SLOTS 4 and 8 on 012915f (spread form: RECLAIMS 0 of 600 one walk after the age step, fails at both sizes; one-flow form: 600 reclaimed, passes)",cb8a63b,,,,,,,,

@@ -12,7 +12,7 @@ The picture is the routed database of release run r51 (`runs/r51_release_run.rst
 
 The run was stopped at the start of its ECO stage so that sign-off could run within the working day; the ECO (`make eco`, which repairs hold, slew, setup and the long clock leaves on extracted parasitics and routes the whole design again) has not run on r51. `make signoff` in r51's build would take it up from there.
 
-Main's RTL mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound under one bank's writes; and the BIST result is captured in TCK only from a steady done. `make check-skew` judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it. The last complete sign-off of release 1.0, release run r35, is in `runs/r35_signoff.rst`.
+Main's RTL mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound while an RST and a SYN of one flow write one bank-0 bucket in turn; and the BIST result is captured in TCK only from a steady done. `make check-skew` judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it. The walk still stops when every lookup writes bank 0 at another bucket, an RST of one flow beside a SYN of another (`make bench-slots SLOTS_TEST=walk_under_spread_writes`: RECLAIMS reads 0 of 600 one walk after the age step, at four and eight slots, run r55). Each bank is one single-port SRAM whose pairs of cycles all hold a lookup read and a whole-word write under that traffic, and no mend within the lookup rate is known, so this is an open miss (`signoff/pending` bench-walk-spread-writes). The last complete sign-off of release 1.0, release run r35, is in `runs/r35_signoff.rst`.
 
 ## Targets
 
@@ -21,6 +21,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r51 sign-off, bench `test=workload`, `full_buckets`, `hit_rate` | met |
+| Scrubber walk under bank-0 writes | all expired entries reclaimed within one walk, 16 cycles per valid entry plus 4 per bucket (12,160 cycles here) | 600 of 600 under an RST and a SYN of one flow in turn; 0 of 600 when the SYN inserts into another bucket, at four and eight slots | r55 (`make bench-slots`, `walk_under_writes` and `walk_under_spread_writes`) | met for one flow; open for writes at other buckets (`signoff/pending` bench-walk-spread-writes) |
 | Result latency without contention | at most 22 cycles | 14 cycles | r51 sign-off, bench `test=latency` | met |
 | Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.9 s of simulation | r51 sign-off | met |
 | Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r51 sign-off | met |
@@ -53,7 +54,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make ci` | The test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (in a build variant of its own, `ci`, placed without the timing- and routability-driven passes, 153 s against 824 s), `signoff run --early` on that placed database, the floorplan and scan check with its bad-input case, and the adder proof with its bad case |
 | `make bench` | Every testbench run on the RTL, with its wall time and figures |
 | `make model` | The Murphi models of the update pipeline (outside CI) |
-| `make bench-slots SLOTS=8` | The bench on an RTL and model copy with another slot count, running `+test=fixed_threshold` (cookie traffic at a fixed threshold, at least 595 Mpps and the table below 2048); `SLOTS_TEST=full_table` adds a phase with the table held full, which must also keep 595 Mpps and fails at `SLOTS=4`, where the bucket pairs fill before the table, and `SLOTS_TEST=walk_under_writes` runs the aging run's walk under bank-0 writes alone (outside CI) |
+| `make bench-slots SLOTS=8` | The bench on an RTL and model copy with another slot count, running `+test=fixed_threshold` (cookie traffic at a fixed threshold, at least 595 Mpps and the table below 2048); `SLOTS_TEST=full_table` adds a phase with the table held full, which must also keep 595 Mpps and fails at `SLOTS=4`, where the bucket pairs fill before the table, `SLOTS_TEST=walk_under_writes` runs the aging run's walk under an RST and a SYN of one flow alone, and `SLOTS_TEST=walk_under_spread_writes` the walk under RSTs and SYNs of 64 flows in 64 bank-0 buckets, which fails at four and eight slots (outside CI) |
 | `make bench-slots-churn SLOTS=8` | `+test=delete_churn` on the same copy: RSTs and SYNs that take the freed slots, at full rate with the table at 2,048 entries, which must keep 595 Mpps; CI runs it and `make bench-slots` at `SLOTS=8` |
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
