@@ -295,7 +295,7 @@ The eight key-store macros stand in one row just north of a standard-cell band o
 
 The two bucket banks stand against the west edge with their pins facing east, one above the other and 1.1 um apart (169.1 um together). Each bank's lowest read-data pin lies 0.048 um above its lower edge, so with the banks flush its wire broke M4 spacing to the lower bank, the one router marker of run r27. The free-bitmap register file sits above them with its centre under the first bump column (x = 36.8 um), because the drop analysis lumps a macro's current at its centre and the file's first place at the west edge, 30 um from that column, was the worst point of the grid in run r16. Slot match, table update and the free list fill the space between the bucket banks and the key store. The band north of the macros, about 81 um deep below the stage-one strip, holds lookup ingress and hash at the west, the SipHash stages and the cookie unit in the middle, and the result queue, registers, AXI slave, TAP and BIST controller at the east.
 
-The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 227.04 um apart, so neighbouring pins are 0.436 um apart on average and 0.240 to 0.624 um apart where a strap moves a pin. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel. Since the scan flip-flop has only QN, an inverter stands between each crossing and its stage-two flip-flop; it is placed one row north of the stage-two strip at the bit's x, so that the crossing buffer, not the inverter, drives the long wire. Left to global placement, 494 of the 522 inverters stood in the north half in run r33 and drove up to 250 um each. The global route takes the crossing nets as clock nets (``flow/grt_pre.tcl``), so that they keep to M4 to M7 outside the gcells of their pins, and the flow makes them signal nets again before its repair. As signal nets the global router laid them partly on M3 through the north band, and 195 crossings missed the slew limit at their inverter in run r35; with the change, 28 crossing loads were over the limit on global-route parasitics in trial r36, against 200 in r35. The global router's clock layer range binds every clock net, so the crossings cannot be held to M7 alone: with M6 and M7 as the clock layers for the whole global route, so that their vertical run would be on M7 (12.5 ohm/um against M5's 19.3 in the platform's RC table), the global route had not removed its overflow after 30 extra iterations in release run r40, against 12 with M4 to M7, and the flow keeps M4 to M7. On r40's routed layout 194 crossing loads were still over the limit, against 28 on the global-route estimate: the extracted crossings carry up to 50.7 fF of coupling capacitance along their 253 um, up to three times their capacitance to ground, and the estimate has none. A crossing with little coupling meets the limit even on M5, so the crossings' spacing, not their layer, decides the slew. Double spacing for the crossing nets (a non-default rule) was tried and dropped: given before the global route it moved the crossings from M7 to M5 (trial r42), and given to the detailed router it made the first pass on r40's ECO database 2.6 times slower on M2 to M7 and slower still on M5 to M7, about eight hours for the whole routing, while the same database without the rule routed at r40's own pace. The crossings' slew therefore stays open (run record Release run r40).
+The pass-through bus runs straight through the block over the whole width of the key-store row. Bit ``i`` of ``pass_in`` enters the north edge and bit ``i`` of ``pass_out`` leaves the south edge at the same x, so the chip's bus needs no jog. The 522 pins of each edge are spread evenly over the row's 227.44 um, bit 0 at the west end (x = 95.24 um) and bit 521 at the east end (x = 322.28 um), 227.04 um apart, so neighbouring pins are 0.436 um apart on average and 0.240 to 0.624 um apart where a strap moves a pin. Each pin is an M5 pin 0.024 x 0.084 um on an M5 track (pitch 0.048 um, offset 0.012 um), moved to the nearest track that keeps clear of the core grid's M5 straps. The first stage stands in a strip 6.48 um deep along the north edge and the second stage in a strip of the same depth along the south edge, each over the row's width, so every bit's two registers and its pins lie on one vertical line. The bus crosses the key-store macros on M5 and M7, about 260 um with no room for a repeater, so the crossing takes the full cycle between the stages. Each crossing is driven by one BUFx16f just south of the stage-one strip, and repair leaves the crossing nets alone. Repair would otherwise buffer each of them for slew (2,824 buffers on 601 nets in run r25), and legalization could put those buffers only into the key-store channels, so every bit would jog sideways into a channel. Since the scan flip-flop has only QN, an inverter stands between each crossing and its stage-two flip-flop; it is placed one row north of the stage-two strip at the bit's x, so that the crossing buffer, not the inverter, drives the long wire. Left to global placement, 494 of the 522 inverters stood in the north half in run r33 and drove up to 250 um each. The global route takes the crossing nets as clock nets (``flow/grt_pre.tcl``), so that they keep to M4 to M7 outside the gcells of their pins, and the flow makes them signal nets again before its repair. As signal nets the global router laid them partly on M3 through the north band, and 195 crossings missed the slew limit at their inverter in run r35; with the change, 28 crossing loads were over the limit on global-route parasitics in trial r36, against 200 in r35. The global router's clock layer range binds every clock net, so the crossings cannot be held to M7 alone: with M6 and M7 as the clock layers for the whole global route, so that their vertical run would be on M7 (12.5 ohm/um against M5's 19.3 in the platform's RC table), the global route had not removed its overflow after 30 extra iterations in release run r40, against 12 with M4 to M7, and the flow keeps M4 to M7. On r40's routed layout 194 crossing loads were still over the limit, against 28 on the global-route estimate: the extracted crossings carry up to 50.7 fF of coupling capacitance along their 253 um, up to three times their capacitance to ground, and the estimate has none. A crossing with little coupling meets the limit even on M5, so the crossings' spacing, not their layer, decides the slew. Double spacing for the crossing nets (a non-default rule) was tried and dropped: given before the global route it moved the crossings from M7 to M5 (trial r42), and given to the detailed router it made the first pass on r40's ECO database 2.6 times slower on M2 to M7 and slower still on M5 to M7, about eight hours for the whole routing, while the same database without the rule routed at r40's own pace. The crossings' slew therefore stays open (run record Release run r40). The repair after global routing fixes slew to 20% under the limit (``GRT_SLEW_MARGIN``) and leaves the crossings alone, so that other nets keep their slew after detailed routing adds its coupling.
 
 In release run r21 the 522 ``pass_in`` pins were placed as one group at the minimum pitch and took 50 um (x 184 to 234 um). Their stage-one registers and 1,044 input buffers stood in that column, and global routing overflowed there vertically and in the key-store channel below it horizontally. Spread over the row, the bus's demand is spread over the row like its pins.
 
@@ -324,7 +324,7 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps 
 
 M5 to M7 carry signals, so their straps stay narrow. Wider straps there cost routing: M5 at 0.216 um every 2.7 um raised global placement's congestion estimate from 136 to 581 (run r20), and M6 and M7 twice as wide left 4,711 of global-route overflow against 282 (run r21). M8 and M9 carry no signals, so each net takes about a third of each layer, the densest pattern the deck allows at 2.0 um (minimum spacing 1.0 um). Each bump line lies midway between a VDD and a VSS strap, so each 16 um pad covers two whole straps of its own net and joins them by vias. The bump map feeds each bump at five points on each of those straps. With three pairs per 50 um and one strap's points a bump, sign-off measured 5.58% in run r16.
 
-The specification allows 3% of static drop per rail at 1.2 times the virus power at the FF corner (0.77 V). Static drop scales with current, so the limit at the virus power itself is 3% / 1.2 = 2.5% (19 mV). Every clock-tree cell must stay within 2% at 1.2 times, which is 1.67% (12.8 mV) at the measured power, and the project's own script checks it.
+The specification allows 3% of static drop per rail at 1.2 times the virus power at the FF corner (0.77 V). Static drop scales with current, so the limit at the virus power itself is 3% / 1.2 = 2.5% (19 mV). Every clock-tree cell must stay within 2% at 1.2 times, which is 1.67% (12.8 mV) at the measured power, and the project's own script checks it. In release run r35 the worst drop lay beside a crossing driver, in the rows just south of the stage-one strip where the 522 BUFx16f switch the bus's random data. Before global routing the flow therefore moves every clock-tree cell that stands in those rows 15 um south (``flow/grt_pre.tcl``), since a leaf buffer there dropped 1.768% in release run r51.
 
 SRAM power uses the specification's estimates at one access per cycle: 4 mW per bucket bank, 2.5 mW per key-store slice and 1 mW for the register file, 29 mW together. They are estimates, because the kit's macro views carry no measured power. Sign-off adds them to the power that the kit Liberty gives each macro at the workload's activity, so the macros count 69.2 mW in run r27, of which 40.2 mW come from the kit Liberty and 29.0 mW from the estimates. The plan expected about 100 mW for the block with about 70 mW of logic, and run r27 reported 189.1 mW at the FF corner (r16: 194.1 mW). On the grid of this section run r27 measured 1.72% (13.2 mV) on VDD and 1.55% on VSS, and 1.715% at the worst clock-tree cell, which stands at the worst point of the block.
 

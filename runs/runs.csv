@@ -62,3 +62,4 @@ r52,mutant_proofs.rst,signoff run --only lock design bench coverage mutants on c
 r51,r51_release_run.rst,"release run of cb8a63b (every RTL mend on main); global route without overflow; -21.6 ps after the bounded setup repair; detailed routing 0 markers after 1 h 38 min; stopped at the start of its ECO; sign-off on the routed layout: SIGNOFF FAIL (routing failed only on its stale pending row; slack, clocks and electrical open); setup -58.2 ps at SS; hold -4.7 ps at TT and -10.3 ps at FF; 243 slew pins; clock slew 66.0 ps at TT; core skew over every sink 64.7 ps at SS and 49.2 ps at FF",cb8a63b,84765,14220.3,55.1,-58.2,-2172,-10.3,0,0
 r53,r51_release_run.rst,"signoff run --only routing slack clocks electrical on r51's build with the pending rows rewritten for r51 (routing passes; slack, clocks and electrical open under their rows); then make signoff-own in r51's build: SLVT 30.31%, skew 64.7/49.2 ps, scan shift and gate-level BIST pass, clock-tree cell drop 1.768% on VDD against 1.67% (fail), four-state could not build (Icarus: reclaim_go used before its declaration); the -bad cases fail as they must",cb8a63b,,,,-58.2,,-10.3,,
 r55,r55_walk_spread_writes.rst,"make bench-slots SLOTS_TEST=walk_under_spread_writes and walk_under_writes at SLOTS 4 and 8 on 012915f (spread form: RECLAIMS 0 of 600 one walk after the age step, fails at both sizes; one-flow form: 600 reclaimed, passes)",cb8a63b,,,,,,,,
+r54,r54_release_run.rst,"release run of main with the slew margin at global route and the clock-cell move (9d81bd9; RTL of cb8a63b): clkbuf_leaf_57_lookup_clk moved 15 um south; global route without overflow, -232.5 ps after the slew repair with its margin, -29.0 ps after the bounded setup repair; detailed routing 32,113 markers after its first pass (1 h 3 min); stopped in the second pass, no sign-off",cb8a63b,84776,,,-29.0,-1446.7,10.1,0,
