@@ -52,7 +52,7 @@ Placement and the tree step shared the machine with bench runs and with
      - one clock-tree cell moved (below); no overflow after extra iterations; setup -192.2 ps on global-route parasitics, -232.5 ps after the slew repair with its margin (105 slew violations, 189 buffers on 96 nets), -29.0 ps after the bounded setup repair (74 min, 914 endpoints at its start), against r51's -152.6 and -21.6 ps; hold repair stopped at its bound with 1,120 buffers, +10.1 ps at FF
    * - Detailed route
      - stopped
-     - pin access 9 min; first pass 1 h 2 min 41 s, 32,113 markers (r51: 31,958); the second pass was at 30% after 24 minutes when the run was stopped. Peak 40.5 GB on eight threads
+     - pin access 9 min; first pass 1 h 2 min 41 s, 32,113 markers (r51: 31,958); the second pass stood at 60% after 51 minutes (17,233 markers) at the last reading before the run was stopped. Peak 40.5 GB on eight threads
    * - Report, GDS, ECO, sign-off, own checks
      - not run
      -
