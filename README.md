@@ -14,7 +14,7 @@ The run was stopped at the start of its ECO stage so that sign-off could run wit
 
 The last finished layout is therefore r51's, of commit cb8a63b, and every layout figure below is r51's. Main's flow has two changes since r51 for its misses: the repair after global routing fixes slew to 20% under the limit with the crossings left alone, and before global routing every clock-tree cell in the crossing drivers' rows moves 15 um south, where r51's `clkbuf_leaf_57_lookup_clk` missed the tree's drop limit. Release run r54 laid out main with both from an empty build and was stopped in the second pass of detailed routing (`runs/r54_release_run.rst`): the leaf buffer moved, global routing ended at -29.0 ps of setup (r51: -21.6 ps), and no sign-off or own check ran on it, so neither change is measured on a routed layout. `make gds` in r54's build goes on from its global-route database.
 
-Main's RTL mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound while an RST and a SYN of one flow write one bank-0 bucket in turn; and the BIST result is captured in TCK only from a steady done. `make check-skew` judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it. The walk still stops when every lookup writes bank 0 at another bucket, an RST of one flow beside a SYN of another (`make bench-slots SLOTS_TEST=walk_under_spread_writes`: RECLAIMS reads 0 of 600 one walk after the age step, at four and eight slots, run r55). Each bank is one single-port SRAM whose pairs of cycles all hold a lookup read and a whole-word write under that traffic, and no mend within the lookup rate is known, so this is an open miss (`signoff/pending` bench-walk-spread-writes). The last complete sign-off of release 1.0, release run r35, is in `runs/r35_signoff.rst`.
+Main's RTL mends faults of release 1.0 found later by tests at the ports and by reading its crossings (release notes, Faults of release 1.0 found after it): an AXI access cut off by a core reset ends with SLVERR; the scrubber has a share of the key-store port, and a renewal gives way to a scrubber read that waited eight cycles; reclaimed and deleted pointers go to the free list at their decision, and a delete's clear lends its bank slot to the scrubber, so the lookup rate stays at 595.24 Mpps at a full table, under delete churn and with renewing hits, and the walk keeps its bound while an RST and a SYN of one flow write one bank-0 bucket in turn; and the BIST result is captured in TCK only from a steady done. `make check-skew` judges the spread over every sink of the core clock, the SRAM clock pins included. Each mend has a bench run or unit test that fails on the RTL before it. The walk still stops when every lookup writes bank 0 at another bucket, an RST of one flow beside a SYN of another (`make bench-slots SLOTS_TEST=walk_under_spread_writes`: RECLAIMS reads 0 of 600 one walk after the age step, at four and eight slots, run r55). No mend within the lookup rate is known (specification, Pipeline), so this is an open miss (`signoff/pending` bench-walk-spread-writes). The last complete sign-off of release 1.0, release run r35, is in `runs/r35_signoff.rst`.
 
 ## Targets
 
@@ -23,7 +23,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r51 sign-off, bench `test=workload`, `full_buckets`, `hit_rate` | met |
-| Scrubber walk under bank-0 writes | all expired entries reclaimed within one walk, 16 cycles per valid entry plus 4 per bucket (12,160 cycles here) | 600 of 600 under an RST and a SYN of one flow in turn; 0 of 600 when the SYN inserts into another bucket, at four and eight slots | r55 (`make bench-slots`, `walk_under_writes` and `walk_under_spread_writes`) | met for one flow; open for writes at other buckets (`signoff/pending` bench-walk-spread-writes) |
+| Scrubber walk under bank-0 writes | all expired entries reclaimed within one walk, 16 cycles per valid entry plus 4 per bucket (12,160 cycles here) | 600 of 600 under an RST and a SYN of one flow in turn; 0 of 600 when the SYN inserts into another bucket, at four and eight slots | r55 on 012915f (`make bench-slots`, `walk_under_writes` and `walk_under_spread_writes`) | met for one flow; open for writes at other buckets (`signoff/pending` bench-walk-spread-writes) |
 | Result latency without contention | at most 22 cycles | 14 cycles | r51 sign-off, bench `test=latency` | met |
 | Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.9 s of simulation | r51 sign-off | met |
 | Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r51 sign-off | met |
@@ -33,7 +33,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | CI | under 20 minutes | 574 s with no flow run beside it on a clean clone of 3075779; 19 min 19 s on a clean clone of 9d81bd9 beside release run r54's global routing (earlier: 10 min 49 s on a machine that had just started, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME | met |
 | Global route | no overflow | 0 after extra iterations | r51 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
-| Slew and capacitance | Liberty limits | 243 pins over slew at SS (worst 686.2 ps), six more than release 1.0's 237; no capacitance miss; main's flow repairs slew to 20% under the limit at global route (r54, not routed to the end) | r51 sign-off, no ECO | open (`signoff/pending` electrical) |
+| Slew and capacitance | Liberty limits | 243 pins over slew at SS (worst 686.2 ps), six more than release 1.0's 237; no capacitance miss | r51 sign-off, no ECO | open (`signoff/pending` electrical) |
 | Port-register skew | 42 ps from the mean | 21.9 ps at FF, 19.9 ps at SS | r51 sign-off | met |
 | Core-domain skew | at most 80 ps over every sink | 64.7 ps at SS, 49.2 ps at FF, over 13,366 flip-flops and 11 SRAM clock pins (flip-flops alone 53.5 ps at SS) | r51, `scripts/check_skew.tcl` on the routed layout with its extraction | met |
 | Clock slew | 60 ps at TT | 66.0 ps, 18 of 13,617 clock pins over | r51 sign-off, no ECO | open (`signoff/pending` clocks) |
@@ -43,7 +43,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Die area | at most 87,364 um2 | 87,363 um2 | r51 sign-off | met |
 | Power of the workload | reported | 186.9 mW at FF (macros 69.2 mW, clock 26.8 mW, leakage 1.6 mW) | r51 sign-off | reported |
 | Static IR drop | 2.5% at the virus power | 1.819% on VDD (14.0 mV), 1.514% on VSS | r51 sign-off | met |
-| Clock-tree cell IR drop | 1.67% at the virus power | 1.768% on VDD at `clkbuf_leaf_57_lookup_clk` (1 of 1,503 clock-tree cells over), 1.505% on VSS; main's flow moves that buffer 15 um south (r54, not routed to the end) | r51, `make check-clock-ir` in `make signoff-own` | open (`signoff/pending` check-clock-ir) |
+| Clock-tree cell IR drop | 1.67% at the virus power | 1.768% on VDD at `clkbuf_leaf_57_lookup_clk` (1 of 1,503 clock-tree cells over), 1.505% on VSS | r51, `make check-clock-ir` in `make signoff-own` | open (`signoff/pending` check-clock-ir) |
 | SLVT share | at most 35% of instances | 30.31% | r51, `make check-slvt` | met |
 | Four-state reset, scan shift, memory BIST on the final netlist | pass | scan shift: 16 chains shift at their lengths; BIST done and passing on all eleven macros, read at core cycle 30,921 (r51 own checks). Four-state reset: could not build on r51's RTL (a wire used before its declaration, which Icarus refuses); passes on main after commit 051c35e, whose RTL is proved equal to r51's | r51 own checks; main | met on main |
 
