@@ -1100,7 +1100,7 @@
 
   task automatic test_bist();
     longint start_cycle, first_length;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 280000;
     power_on();
 
     $display("IDCODE, IR capture and BYPASS");
@@ -1198,6 +1198,50 @@
     drain();
     expect_occupancy();
     check_counters(1);
+
+    // A stopped BIST leaves nothing behind for the next one. BIST tests the
+    // eleven macros at once, so in its first cycles it works on the low words
+    // of every macro, the 256-word bucket banks' words included; the stops
+    // above come about 3000 cycles after RUNBIST, past those words. No port
+    // shows where BIST stands, so the stops here are placed by time: with no
+    // lookup to drain, BIST starts a few cycles after the RUNBIST scan, and
+    // stops 40 and 140 cycles after the scan fall in its first 256 words.
+    // The next RUNBIST must then run to its end with done and pass and no
+    // fail flag.
+    foreach (early_stop_cycles[n]) begin
+      $display("Core reset %0d cycles after RUNBIST, then RUNBIST to its end", early_stop_cycles[n]);
+      stop_early_then_run(0, early_stop_cycles[n]);
+      $display("TAP reset %0d cycles after RUNBIST, then RUNBIST to its end", early_stop_cycles[n]);
+      stop_early_then_run(1, early_stop_cycles[n]);
+    end
+  endtask
+
+  // Core cycles from the end of the RUNBIST scan to the stop
+  int early_stop_cycles[2] = '{40, 140};
+
+  // Start BIST with no lookups in flight, stop it wait_after_scan core cycles
+  // after the RUNBIST scan by a core reset or, with by_tap, a TAP reset, then
+  // run BIST again and read its result over AXI and through the TAP
+  task automatic stop_early_then_run(input bit by_tap, input int wait_after_scan);
+    longint scan_end;
+    wait_clear_done();
+    clear_expected = 1;
+    tap_ir(IR_RUNBIST, 0);
+    scan_end = cycle;
+    axi_read(REG_STATUS);
+    if (!axi_data[1]) fail("BIST is not running after RUNBIST");
+    if (cycle - scan_end >= wait_after_scan)
+      fail($sformatf("the status read took %0d cycles, past the stop at %0d", cycle - scan_end, wait_after_scan));
+    wait_cycles(int'(scan_end + wait_after_scan - cycle));
+    if (by_tap) hold_tap_reset();
+    else hold_core_reset();
+    wait_clear_done();
+    expect_register(REG_BIST_STATUS, 0);
+    if (!by_tap) configure(64, 0, 0, 0);
+    tap_ir(IR_RUNBIST, 0);
+    wait_bist_done(100);
+    expect_register(REG_BIST_STATUS, 32'h0000_0003);
+    expect_bist_by_tap(13'h0003);
   endtask
 
   // ---------------------------------------------------------------------

@@ -59,6 +59,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `make bench-slots SLOTS=8` | The bench on an RTL and model copy with another slot count, running `+test=fixed_threshold` (cookie traffic at a fixed threshold, at least 595 Mpps and the table below 2048); `SLOTS_TEST=full_table` adds a phase with the table held full, which must also keep 595 Mpps and fails at `SLOTS=4`, where the bucket pairs fill before the table, `SLOTS_TEST=walk_under_writes` runs the aging run's walk under an RST and a SYN of one flow alone, and `SLOTS_TEST=walk_under_spread_writes` the walk under RSTs and SYNs of 64 flows in 64 bank-0 buckets, which fails at four and eight slots (outside CI) |
 | `make bench-slots-churn SLOTS=8` | `+test=delete_churn` on the same copy: RSTs and SYNs that take the freed slots, at full rate with the table at 2,048 entries, which must keep 595 Mpps; CI runs it and `make bench-slots` at `SLOTS=8` |
 | `make bench-regfile-clock-bad` | The bench on an RTL copy whose free-bitmap register file runs on the lookup clock; `+test=hold_churn` and `full_buckets` must fail (outside CI) |
+| `make bench-bist-hold-bad` | The bench on an RTL copy whose BIST bucket enable is not cleared when BIST stops (`tests/cases/bist_bucket_enable_hold.sh`); `+test=bist`, which stops BIST by a core reset and by a TAP reset 40 and 140 cycles after RUNBIST and then runs it to its end, must fail with the bucket banks' fail flags set (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, under `build/flow` |
 | `make regrid REGRID_STAGE=4_cts` | Replace the supply wiring of a placed or tree database with the one `flow/pdn.tcl` builds now (`flow/regrid.tcl`); the later stages then run again. Used on r21's tree database and on its placement for a probe |
 | `make eco` | ECO on the routed database, a stage of `make signoff`: `flow/eco.tcl` splits clock leaves whose register clock pins are over 60 ps at the slow corner, then repairs slew, capacitance, hold and setup at every violating endpoint on extracted parasitics at both corners, with only new and resized cells free to move, and reroutes the changed nets globally; `flow/eco_route.tcl`, in a process of its own, then routes the whole design again in detail from its global routes (about 3.7 hours and 42 GB on eight threads, by r35's own detailed routing), since routing only the changed nets ran out of memory in its first pass every way it was tried (`runs/r39_eco_trial.rst`); then the final report and GDS again. Checksums of its inputs and result (`7_1_eco_repaired.input`, `7_eco.done`) let a stopped ECO resume at its routing and keep a finished one from running again on its own result. The ECO ran to its end once, in release run r40, whose own extraction after it read setup -117.6 ps at SS, worse than before its repair and not traced (`runs/r40_release_run.rst`); r47's was stopped in its reroute |
@@ -85,7 +86,7 @@ You need the tools that this machine kind provides: OpenROAD with the OpenROAD f
 | `signoff/` | Sign-off configuration, locked limits, bump map and the pending list |
 | `doc/` | Specification, interface, units, update pipeline, model check, design review |
 | `runs/` | Table of runs, run records, layout pictures and `signoff.csv` |
-| `tests/` | Test cases of the own checks, the gate-level BIST bench |
+| `tests/` | Test cases of the own checks and the RTL copies that the bench must refuse, the gate-level BIST bench |
 
 The scan chains leave out the TAP, whose flip-flops keep the asynchronous `jtag_trst_n`, and the first two stages of each reset synchronizer.
 
