@@ -63,3 +63,4 @@ r51,r51_release_run.rst,"release run of cb8a63b (every RTL mend on main); global
 r53,r51_release_run.rst,"signoff run --only routing slack clocks electrical on r51's build with the pending rows rewritten for r51 (routing passes; slack, clocks and electrical open under their rows); then make signoff-own in r51's build: SLVT 30.31%, skew 64.7/49.2 ps, scan shift and gate-level BIST pass, clock-tree cell drop 1.768% on VDD against 1.67% (fail), four-state could not build (Icarus: reclaim_go used before its declaration); the -bad cases fail as they must",cb8a63b,,,,-58.2,,-10.3,,
 r55,r55_walk_spread_writes.rst,"make bench-slots SLOTS_TEST=walk_under_spread_writes and walk_under_writes at SLOTS 4 and 8 on 012915f (spread form: RECLAIMS 0 of 600 one walk after the age step, fails at both sizes; one-flow form: 600 reclaimed, passes)",cb8a63b,,,,,,,,
 r54,r54_release_run.rst,"release run of main with the slew margin at global route and the clock-cell move (9d81bd9; RTL of cb8a63b): clkbuf_leaf_57_lookup_clk moved 15 um south; global route without overflow, -232.5 ps after the slew repair with its margin, -29.0 ps after the bounded setup repair; detailed routing 32,113 markers after its first pass (1 h 3 min); stopped in the second pass, no sign-off",cb8a63b,84776,,,-29.0,-1446.7,10.1,0,
+r56,r56_bist_early_stop.rst,"make bench, make bench-bist-hold-bad and signoff run --only lock design bench coverage mutants on 5ec1470 (bench: 12 runs pass in 21.08 s, the bist run stops BIST 40 and 140 cycles after RUNBIST by a core and a TAP reset and runs it again; the copy without the bucket-enable clear fails every stop with result 000d; sign-off groups all pass, bench 17 of 17, mutants 29 of 30 and 19 of 20)",cb8a63b,,,,,,,,

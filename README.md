@@ -18,18 +18,18 @@ Main's RTL mends faults of release 1.0 found later by tests at the ports and by 
 
 ## Targets
 
-Every figure below is from release run r51 (commit cb8a63b, routed, before its ECO stage), from its sign-off (`runs/signoff.csv`, `runs/r51_release_run.rst`) or its own checks, unless the row names another run. Run r52 is sign-off's function groups (`signoff run --only lock,design,bench,coverage,mutants`) on the same RTL on main, where the lock is compared.
+Every figure below is from release run r51 (commit cb8a63b, routed, before its ECO stage), from its sign-off (`runs/signoff.csv`, `runs/r51_release_run.rst`) or its own checks, unless the row names another run. Run r52 is sign-off's function groups (`signoff run --only lock,design,bench,coverage,mutants`) on the same RTL on main, where the lock is compared. Run r56 is the same groups, with `make bench` and `make bench-bist-hold-bad`, on commit 5ec1470, whose bench stops BIST early.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Lookup rate (workload run) | at least 595 Mpps | 595.24 Mpps; also 595.24 Mpps under delete churn at a full table (with and without hits) and for renewing hits while the scrubber walks | r51 sign-off, bench `test=workload`, `full_buckets`, `hit_rate` | met |
 | Scrubber walk under bank-0 writes | all expired entries reclaimed within one walk, 16 cycles per valid entry plus 4 per bucket (12,160 cycles here) | 600 of 600 under an RST and a SYN of one flow in turn; 0 of 600 when the SYN inserts into another bucket, at four and eight slots | r55 on 012915f (`make bench-slots`, `walk_under_writes` and `walk_under_spread_writes`) | met for one flow; open for writes at other buckets (`signoff/pending` bench-walk-spread-writes) |
 | Result latency without contention | at most 22 cycles | 14 cycles | r51 sign-off, bench `test=latency` | met |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass, 12.9 s of simulation | r51 sign-off | met |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass; `make bench` 21.08 s for its 12 runs (the bist run now also stops BIST early and runs it again, `runs/r56_bist_early_stop.rst`) | r56 on 5ec1470 (sign-off's bench, `make bench`) | met |
 | Gate-level bench | every run passes on the synthesised and the final netlist | pass (24 of 24) | r51 sign-off | met |
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 43,767 RTL compare points rest on 20,000 random cycles) | r51 sign-off | met |
-| Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off | met |
-| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`; `signoff/pending` mutant-proofs-advance-even-reset) | r51 sign-off, r52 | met; one own proof open |
+| Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off; the same in r56 | met |
+| Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`; `signoff/pending` mutant-proofs-advance-even-reset) | r51 sign-off, r52; the same figures and survivors in r56 | met; one own proof open |
 | CI | under 20 minutes | 574 s with no flow run beside it on a clean clone of 3075779; 19 min 19 s on a clean clone of 9d81bd9 beside release run r54's global routing (earlier: 10 min 49 s on a machine that had just started, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME | met |
 | Global route | no overflow | 0 after extra iterations | r51 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
