@@ -4,7 +4,9 @@ Run r56: BIST stopped early and run again
 Run r56 is, on the bench of commit 5ec1470 (main's RTL, unchanged since
 cb8a63b): ``make bench`` (the twelve runs of the design's bench list),
 ``make bench-bist-hold-bad``, and ``signoff run signoff/glassfish_ft.toml
---only lock,design,bench,coverage,mutants -j 12``.
+--only lock,design,bench,coverage,mutants -j 12``; then CI (``bash .ci/run``
+with an empty HOME) on a clean clone of 5ec1470, which passed in 13 min 18 s
+with nothing else running.
 
 What the bist run adds
 ----------------------
@@ -55,9 +57,10 @@ miss:
    BENCH FAIL (8 errors)
    bench-bist-hold-bad: the bench refused the held bucket enable, as it must
 
-0x000d is done with the fail flags of bucket banks 0 and 1. Before commit
-5ec1470 the bench passed on this copy: its stops all came after the bucket
-banks' words, where the copy's enable is already low.
+0x000d is done with the fail flags of bucket banks 0 and 1. The bist run of
+the bench before commit 5ec1470 (that of f654cf9), built on the same copy in
+this run, ends in BENCH PASS at cycle 87,607: its stops all come after the
+bucket banks' words, where the copy's enable is already low.
 
 Sign-off's function groups on commit 5ec1470, 6 min 29 s in all:
 
