@@ -77,6 +77,17 @@ Sign-off's function groups on commit 5ec1470, 6 min 29 s in all:
 Coverage is 99.862% of lines and 98.624% of branches, and the mutants 29 of
 30 and 19 of 20, the same figures and survivors as run r52.
 
+Gate-level bench on the synthesised netlist
+-------------------------------------------
+
+``make synth`` of main in this run's build (3 min 33 s), then ``signoff run
+signoff/glassfish_ft.toml --only gatesim -j 12`` (4 min 11 s): every one of
+the twelve runs passes on the synthesised netlist from seed1, seed2, seed3
+and all ones; the bist run took 29.2 to 35.8 s of wall time on it (178 us
+of simulated time). The final-netlist item ended in an error, because this
+build has no routed layout (``files.odb`` is missing), so the gate-level
+bench of the final netlist was not run on this bench.
+
 Weakness
 --------
 
