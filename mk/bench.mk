@@ -15,15 +15,22 @@ BENCH_MODELS = sim/fakeram7_256x256.v sim/fakeram7_2048x39.v sim/fakeregfile_64x
 
 .PHONY: bench bench-one bench-build
 
+# The bench's Verilator build, for this bench and for its copies on other RTL:
+# $(1) the build folder (obj/ and build.log go there), $(2) compile threads,
+# $(3) the RTL and bench sources after the macro and kit models, $(4) more flags
+define bench_build
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(2) $(4) \
+		--Mdir $(1)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+		$(BENCH_MODELS) $(3) > $(1)/build.log 2>&1 \
+		|| { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
 bench-build: $(BENCH_DIR)/obj/bench
 
 $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) tb/glassfish_ft_tests.svh $(BENCH_MODELS) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(BENCH_THREADS) \
-		--Mdir $(BENCH_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	$(call bench_build,$(BENCH_DIR),$(BENCH_THREADS),$(BENCH_RTL) $(BENCH_SOURCES))
 
 # Each run from the repository root, with its wall time
 bench: $(BENCH_DIR)/obj/bench

@@ -14,11 +14,7 @@ $(BIST_HOLD_DIR)/rtl/.stamp: $(BENCH_RTL) $(BIST_HOLD_SCRIPT)
 
 $(BIST_HOLD_DIR)/obj/bench: $(BIST_HOLD_DIR)/rtl/.stamp $(BENCH_SOURCES) tb/glassfish_ft_tests.svh $(BENCH_MODELS) design.json
 	@echo "bench-bist-hold-bad: building the bench on the mutant RTL"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(BIST_HOLD_THREADS) \
-		--Mdir $(BIST_HOLD_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-		$(BENCH_MODELS) $(BIST_HOLD_RTL) $(BENCH_SOURCES) > $(BIST_HOLD_DIR)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(BIST_HOLD_DIR)/build.log; exit 1; }
+	$(call bench_build,$(BIST_HOLD_DIR),$(BIST_HOLD_THREADS),$(BIST_HOLD_RTL) $(BENCH_SOURCES))
 
 # The bist run must end in BENCH FAIL, and for the reason that the stops early
 # in BIST give: the run after the stop reads done with both bucket banks'

@@ -17,11 +17,7 @@ $(REGFILE_DIR)/rtl/.stamp: $(BENCH_RTL) $(REGFILE_MUTANT_SCRIPT)
 # 2.4 GB. Unsplit, one C++ unit of the bench takes 4.5 GB.
 $(REGFILE_DIR)/obj/bench: $(REGFILE_DIR)/rtl/.stamp $(BENCH_SOURCES) tb/glassfish_ft_tests.svh $(BENCH_MODELS) design.json
 	@echo "bench-regfile-clock-bad: building the bench on the mutant RTL"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(REGFILE_THREADS) \
-		--output-split-cfuncs 1000 --Mdir $(REGFILE_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-		$(BENCH_MODELS) $(REGFILE_RTL) $(BENCH_SOURCES) > $(REGFILE_DIR)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(REGFILE_DIR)/build.log; exit 1; }
+	$(call bench_build,$(REGFILE_DIR),$(REGFILE_THREADS),$(REGFILE_RTL) $(BENCH_SOURCES),--output-split-cfuncs 1000)
 
 # hold_churn alone, then full_buckets, the listed run that carries it. Each
 # must end in BENCH FAIL with a lost or doubled pointer, not a crash.

@@ -26,11 +26,7 @@ $(SLOTS_DIR)/.stamp: $(BENCH_RTL) $(BENCH_SOURCES) mk/bench_slots.mk
 
 $(SLOTS_DIR)/obj/bench: $(SLOTS_DIR)/.stamp tb/glassfish_ft_tests.svh $(BENCH_MODELS) design.json
 	@echo "bench-slots: building the bench with SLOTS = $(SLOTS)"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(BENCH_THREADS) \
-		--Mdir $(SLOTS_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-		$(BENCH_MODELS) $(SLOTS_RTL) $(SLOTS_SOURCES) > $(SLOTS_DIR)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(SLOTS_DIR)/build.log; exit 1; }
+	$(call bench_build,$(SLOTS_DIR),$(BENCH_THREADS),$(SLOTS_RTL) $(SLOTS_SOURCES))
 
 # Run one test on the copy; it passes only on its BENCH PASS line
 define slots_run

@@ -17,11 +17,7 @@ $(VIRUS_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) tb/glassfish_ft_tests.svh 
 		scripts/virus/port_dump.sv
 	mkdir -p $(VIRUS_DIR)
 	@echo "virus: building the bench with the port dump in $(VIRUS_DIR)/obj"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -I. --top-module glassfish_ft_tb -j $(VIRUS_THREADS) \
-		--Mdir $(VIRUS_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) scripts/virus/port_dump.sv > $(VIRUS_DIR)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(VIRUS_DIR)/build.log; exit 1; }
+	$(call bench_build,$(VIRUS_DIR),$(VIRUS_THREADS),$(BENCH_RTL) $(BENCH_SOURCES) scripts/virus/port_dump.sv)
 
 # The workload run with sign-off's seed and period, dumping every core edge
 $(VIRUS_DIR)/workload.log $(VIRUS_DIR)/dump.txt &: $(VIRUS_DIR)/obj/bench
