@@ -6,7 +6,10 @@ cb8a63b): ``make bench`` (the twelve runs of the design's bench list),
 ``make bench-bist-hold-bad``, and ``signoff run signoff/glassfish_ft.toml
 --only lock,design,bench,coverage,mutants -j 12``; then CI (``bash .ci/run``
 with an empty HOME) on a clean clone of 5ec1470, which passed in 13 min 18 s
-with nothing else running.
+with nothing else running, and again on a clean clone of 7b3de38 (the
+bench's Verilator command moved into one make define), which passed in
+15 min 33 s with nothing else running, 644 s of it in sign-off's mutants
+group.
 
 What the bist run adds
 ----------------------

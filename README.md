@@ -30,7 +30,7 @@ Every figure below is from release run r51 (commit cb8a63b, routed, before its E
 | Equivalence of the final netlist | equal to synthesis and RTL | pass (76 of 43,767 RTL compare points rest on 20,000 random cycles) | r51 sign-off | met |
 | Coverage | 90% of lines and branches | 99.86% of lines, 98.62% of branches | r51 sign-off; the same in r56 | met |
 | Mutants | 85% of 30, and 70% of 20 in control logic | 96.7% and 95.0%; `make mutant-proofs` settles 3 of its 4 mutants and fails on `advance_even_reset`, which is not a survivor of r52 (`runs/mutant_proofs.rst`; `signoff/pending` mutant-proofs-advance-even-reset) | r51 sign-off, r52; the same figures and survivors in r56 | met; one own proof open |
-| CI | under 20 minutes | 13 min 18 s on a clean clone of 5ec1470 with nothing beside it (r56); 574 s with no flow run beside it on a clean clone of 3075779; 19 min 19 s on a clean clone of 9d81bd9 beside release run r54's global routing (earlier: 10 min 49 s on a machine that had just started, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME | met |
+| CI | under 20 minutes | 15 min 33 s on a clean clone of 7b3de38 and 13 min 18 s on one of 5ec1470, each with nothing beside it (r56; sign-off's mutants group took 644 s of the later one); 574 s with no flow run beside it on a clean clone of 3075779; 19 min 19 s on a clean clone of 9d81bd9 beside release run r54's global routing (earlier: 10 min 49 s on a machine that had just started, `runs/ci_clean_clone.rst`) | `bash .ci/run` with an empty HOME | met |
 | Global route | no overflow | 0 after extra iterations | r51 | met |
 | Core clock, routed | setup and hold slack 0 at SS, TT and FF | setup -58.2 ps at SS (171 endpoints, TNS -2.17 ns), +70.2 ps at TT, +106.5 ps at FF; hold +7.0 ps at SS, -4.7 ps at TT (2 endpoints), -10.3 ps at FF (4 endpoints) | r51 sign-off, no ECO | open (`signoff/pending` slack) |
 | Slew and capacitance | Liberty limits | 243 pins over slew at SS (worst 686.2 ps), six more than release 1.0's 237; no capacitance miss | r51 sign-off, no ECO | open (`signoff/pending` electrical) |
